@@ -1,0 +1,600 @@
+Thiers-ULM specification
+========================
+
+Thiers-ULM is the UFS 4.0 host link manager of an automotive storage
+controller. It serves eight UFS devices, each over two M-PHY lanes in each
+direction, and brings their frames into one 1.125 GHz core clock. It is built
+in ASAP7 as two hardened levels: the port partition ``ulm_port``, placed eight
+times as ``u_port0`` to ``u_port7`` (west to east), and the top ``ulm_top``,
+which holds the shared frame store, the crossbar, the 256-bit host stream each
+way and the AHB-Lite register block. The planned size is about 192,000 cells
+and 32 SRAMs as placed (8 x 22,000 + 16,000 cells, 8 x 2 + 16 SRAMs).
+
+This document is the specification. The ports and registers are listed in
+*Thiers-ULM interface* (doc/interface.rst), which is precise enough to verify
+from. The review of the plan is in *Thiers-ULM design review*.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name = port)
+     - level
+     - period
+     - source
+     - notes
+   * - ``core_clk``
+     - both
+     - 888.8 ps
+     - SoC PLL through the top root
+     - main clock
+   * - ``pN_tx_symclk`` / ``tx_symclk``
+     - top / partition
+     - 1371.7 ps
+     - port N's PHY
+     - one per port
+   * - ``pN_rx_symclk0``, ``pN_rx_symclk1`` / ``rx_symclk0``, ``rx_symclk1``
+     - top / partition
+     - 1371.7 ps
+     - recovered by the PHY lane
+     - stopped in hibernate
+   * - ``hclk``
+     - top only
+     - 4.0 ns
+     - fabric
+     -
+   * - ``scan_clk``
+     - both
+     - 10 ns
+     - tester
+     - scan shift only
+
+Every clock is asynchronous to every other, including the two RX lanes of one
+port. One symbol clock is 1.543 core cycles, so a lane at HS-G5 delivers 0.648
+lane words per core cycle.
+
+There are two modes. In ``func`` (HS-G5, which covers the lower gears, because
+their symbol clocks are slower) ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, every register is clocked by ``scan_clk`` through the
+clock mux at its domain's root, and the shift SDC defines ``scan_clk`` alone.
+The corners are ASAP7's SS (0.63 V, 100 C), TT and FF. Setup is closed at SS,
+hold at SS and FF, with 5% OCV, setup uncertainty of 3% of each period and
+hold uncertainty of 8 ps.
+
+Data flow
+---------
+
+Receive: each RX lane's four symbols per symbol clock are captured at the
+south edge, written into the lane's elastic buffer, read into the core clock,
+aligned against the other lane and merged into a 64-bit link word with 8 flags.
+The RX link layer parses link words into frames and control words, checks the
+CRC and the sequence number, and commits good frames into the RX queue, from
+which ``core_rx_*`` delivers them to the top.
+
+Transmit: the top sends payload words on ``core_tx_*``. The TX link layer
+stores them in the replay buffer, builds frames (header, payload read from the
+replay buffer, trailer with the CRC), inserts AFC, NAC and alignment words, and
+writes link words into the TX FIFO, which crosses them into ``tx_symclk`` and
+drives both TX lanes from the south edge.
+
+Link words
+----------
+
+A link word is 64 data bits and 8 flags, one per byte. Lane 0 carries bits
+31:0 and flags 3:0 of a word, lane 1 bits 63:32 and flags 7:4, in the same
+symbol clock. Byte k of a word is bits 8k+7:8k, and its flag is 1 for a
+control symbol. Within one lane, ``rmmi_rxL_data[7:0]`` is the first symbol in
+time and ``rmmi_rxL_ctrl[0]`` its flag.
+
+.. list-table:: Link word kinds
+   :header-rows: 1
+
+   * - kind
+     - flags
+     - byte 0
+     - fields
+   * - payload
+     - 0x00
+     - data
+     - 64 bits of frame payload
+   * - header (SOF)
+     - 0x01
+     - 0xFB
+     - [12:8] sequence number, [13] error flag, [21:16] payload length 1 to 36, other bits 0
+   * - trailer (EOF)
+     - 0x01
+     - 0xFD
+     - [63:48] frame CRC, other bits 0
+   * - AFC
+     - 0x01
+     - 0x5C
+     - [12:8] acknowledged sequence number, [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+   * - NAC
+     - 0x01
+     - 0x9C
+     - as AFC; also asks for a replay of every frame after the acknowledged one
+   * - INIT_REQ
+     - 0x01
+     - 0x3C
+     - [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+   * - INIT_ACK
+     - 0x01
+     - 0x7C
+     - [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+   * - IDLE
+     - 0x01
+     - 0xBC
+     - other bits 0
+   * - ALIGN
+     - 0xFF
+     - 0xF7
+     - every byte 0xF7; sent on both lanes in the same symbol clock
+
+A lane word with ``ctrl`` = 4'b1111 and data 32'hF7F7F7F7 is a lane ALIGN. The
+receiver treats any other word with flag 0 set and an unknown byte 0, a
+control word whose other flags are not 0, and a control word with a bad CRC as
+a *bad word*: it is dropped and counted, and if it falls inside a frame the
+frame is bad.
+
+A frame is a header, 1 to 36 payload words and a trailer, so a maximum-size
+frame is 38 link words (288 payload bytes). AFC, NAC, INIT, IDLE and ALIGN
+words may stand between any two words of a frame. They are not part of the
+frame or its CRC, so the transmitter can send an acknowledgement without
+waiting for a frame boundary.
+
+CRC-16
+~~~~~~
+
+The CRC is CRC-16/CCITT with polynomial x^16 + x^12 + x^5 + 1 (0x1021),
+initial value 0xFFFF, no reflection and no final inversion. It runs over the
+bytes in order, byte 0 of a word first, and each byte from bit 7 down to bit 0.
+A frame's CRC covers all eight bytes of its header and of each payload word.
+A control word's CRC covers its bytes 0 to 5. The check value of the ASCII
+string "123456789" is 0x29B1. The RTL computes the CRC over a whole 64-bit
+word in one cycle.
+
+Link protocol
+-------------
+
+Each direction of a link has a sender and a receiver with their own sequence
+numbers and credits. The rules are the same for the port and for its device.
+
+Sequence numbers and acknowledgement
+  Frames carry a 5-bit sequence number, incremented by one per new frame
+  modulo 32. After link initialisation the first frame is 0, and the receiver's
+  acknowledged number is 31. A sender has at most 13 frames outstanding (sent
+  and not acknowledged). An AFC or NAC acknowledges every frame up to and
+  including its sequence number. An acknowledgement that does not name one of
+  the outstanding frames is stale and is ignored.
+
+Receiver rules
+  The receiver expects sequence number E. A frame whose CRC is good and whose
+  number is E is committed: its words become visible to the core side, E
+  advances, and an AFC is due. A frame with a good CRC whose number lies in
+  E-16 to E-1 (modulo 32) is a duplicate: it is dropped and an AFC is due. Any
+  other frame, a frame with a bad CRC, a frame whose length field disagrees
+  with its payload count, and a frame cut by a bad word are dropped, and a NAC
+  is due, unless a NAC was already sent since the last committed frame. A
+  NAC is sent again when the AFC timer expires while the receiver still waits
+  for the frame after a NAC.
+
+Sender rules
+  A NAC acknowledges as an AFC does and then starts a replay from the oldest
+  outstanding frame. A replay sends every outstanding frame again, in order,
+  with its original number, then goes on with new frames. A NAC that arrives
+  during a replay restarts it from the oldest outstanding frame, after the
+  frame being sent is finished. The replay timer restarts on every
+  acknowledgement that frees at least one frame, and on expiry with frames
+  outstanding it starts a replay in the same way.
+
+Credits
+  Credits count payload words. A receiver's credit limit is the number of
+  payload words that it has delivered from its RX queue since link
+  initialisation plus the queue depth, modulo 2^16. The sender counts the
+  payload words of its new frames (replays are not counted again) and may
+  start a new frame of n words only while that count plus n does not pass the
+  last credit limit received (a difference taken modulo 2^16 and read as
+  signed). Because only committed frames take queue space and each new frame
+  is committed once, the RX queue never overflows, and a frame that failed its
+  CRC is written again into the space that it had taken.
+
+AFC timing
+  An AFC is due after every committed or duplicate frame and whenever at least
+  16 words of credit have been freed since the last AFC. Due AFCs and NACs are
+  merged: one word carries the latest state. The AFC timer (``AFC_TIMEOUT``)
+  sends the current AFC again when no AFC or NAC has been sent for that long,
+  so a lost AFC is repaired without help from the other side.
+
+Link initialisation
+  After ``core_rst_n`` the port sends INIT_REQ, with its credit limit, every
+  ``INIT_INTERVAL`` (256) core cycles. A device that receives INIT_REQ clears
+  its sequence numbers, its outstanding frames and its credit counts, takes
+  the credit limit, and answers with INIT_ACK carrying its own. When the port
+  receives INIT_ACK it takes that credit limit, sends an AFC, and the link is
+  up. Until then the port sends and accepts no frame, grants no ``core_tx``
+  credit, and drops every received word but INIT_ACK and ALIGN. A device that
+  receives INIT_REQ while up answers the same way, so a port reset alone
+  always brings both ends back to sequence 0 with fresh credits. Frames that
+  were outstanding on either side when the port was reset are lost, and the
+  port reports that in ``STATUS.init_count``.
+
+Elastic buffers and deskew
+--------------------------
+
+Each RX lane has an elastic buffer of ``EB_DEPTH`` entries of 36 bits
+(``EB_DEPTH`` is 8, accepted 6 to 16, even only). The writer, in the lane's
+symbol clock, writes every symbol clock while its lane is out of reset and
+never looks at the reader. Its Gray write pointer crosses into ``core_clk``
+through a two-flop synchronizer. The reader is faster than the writer (1.125
+GHz against 729 MHz), so the buffer runs nearly empty and needs no skip
+symbols.
+
+The deskew unit reads both lanes. Out of lock, it drops entries of each lane
+until a lane ALIGN is at its head, then holds that lane and drops entries of
+the other lane until a lane ALIGN is at its head too. It then pops both
+together and is locked. A lane that waits more than ``EB_DEPTH/2`` entries for
+the other lane's ALIGN starts the search again. Locked, it pops one entry of
+each lane when both have one, and merges them into a link word. An ALIGN on
+one lane and not on the other is a deskew fault: lock is lost and the fault is
+counted. ALIGN words are consumed by deskew and never reach the link layer.
+
+The core side flags an overflow when the synchronized write pointer runs more
+than ``EB_DEPTH - 2`` entries ahead of the read pointer, which allows for the
+synchronizer's lag. An overflow drops lock and resets both lanes' core-side
+halves.
+
+Occupancy at full skew: with the later lane ``EB_DEPTH/2`` symbols behind,
+the early lane holds an entry for ``EB_DEPTH/2`` symbols of skew plus the
+write, the Gray pointer and the two-flop synchronizer (at most about 3
+symbols together at the worst phase). At ``EB_DEPTH`` = 8 that is 7 entries
+against an overflow threshold of more than 6 ahead of the read pointer as
+seen through the synchronizer, whose lag takes two of the eight entries. The
+bench runs at full skew with the lanes' phases varied and checks that no
+overflow is flagged.
+
+Transmitters send eight ALIGN words in a row after each lane start (reset
+release or hibernate exit), and one ALIGN whenever they are idle and 128 words
+have passed since the last.
+
+Port units
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - RX capture
+     - ``ulm_rx_capture``
+     - ``rx_symclkN``
+     - port flops for one lane's 36 bits at the south edge
+   * - elastic buffer
+     - ``ulm_elastic_buffer``
+     - ``rx_symclkN`` to ``core_clk``
+     - asynchronous FIFO of ``EB_DEPTH`` entries, Gray write pointer
+   * - deskew and merge
+     - ``ulm_deskew``
+     - ``core_clk``
+     - lane alignment, 64-bit link word and 8 flags
+   * - RX link layer
+     - ``ulm_dl_rx``
+     - ``core_clk``
+     - parse, CRC check, sequence check, AFC and NAC requests, credits, RX queue
+   * - TX link layer
+     - ``ulm_dl_tx``
+     - ``core_clk``
+     - frame build, CRC, AFC and NAC insertion, replay control, ALIGN insertion
+   * - replay buffer
+     - ``ulm_replay``
+     - ``core_clk``
+     - two 256x64 SRAMs and the frame table; also the TX queue
+   * - TX FIFO
+     - ``ulm_tx_fifo``
+     - ``core_clk`` to ``tx_symclk``
+     - asynchronous FIFO of link words, split into lanes at the write side, port flops
+   * - hibernate manager
+     - ``ulm_hibernate``
+     - ``core_clk``
+     - hibernate entry and exit with gear change, replay and credit restore
+   * - registers
+     - ``ulm_port_regs``
+     - ``core_clk``
+     - control and status behind the register port
+
+Common wrappers: ``ulm_sync`` (two-flop synchronizer, three stages where
+asked), ``ulm_reset_sync`` (asynchronous assertion, release through two flops
+of the target clock, forced released in ``test_mode``), ``ulm_clock_gate``
+(the kit's ICG cell, test enable from ``scan_en``), ``ulm_clock_mux`` (the
+domain root's ``test_mode`` mux onto ``scan_clk``) and ``ulm_sram_256x64``
+(one ``fakeram_256x64``).
+
+RX queue
+~~~~~~~~
+
+The RX queue is a flop queue of ``RXQ_DEPTH`` = 64 words with an end-of-frame
+and an error bit each. Words of the frame being received are written beyond
+the committed tail. When the trailer's CRC and the sequence check pass, the
+tail moves past the frame, which is then visible on ``core_rx_*``; on failure
+the write pointer returns to the tail. A frame is visible only whole, so
+``core_rx_valid`` never stalls inside a frame for want of received words, and
+the queue delivers one word per core cycle while ``core_rx_ready`` is high.
+With 64 words of credit and about 60 core cycles of credit round trip through
+the device, the link runs at its line rate of 0.648 words per cycle.
+
+``core_rx_error`` is set on the last word of a frame whose header had the
+error flag set by the device. The port passes it on unchanged.
+
+Replay buffer
+~~~~~~~~~~~~~
+
+The replay buffer stores payload words only, 512 of them, in two 256x64 SRAMs
+striped by address parity (even addresses in SRAM 0, odd in SRAM 1). Headers
+and trailers are built when a frame is read. A frame table of 32 entries,
+indexed by sequence number, holds each frame's start address (9 bits) and
+length (6 bits) and its error flag. A frame gets its number and its table
+entry when its first word arrives from ``core_tx``; frames therefore queue
+behind the outstanding ones in the same table and the same SRAMs.
+
+Credits toward the top are given per payload word (``core_tx_credit``) and per
+table entry (``core_tx_frame_credit``). After link initialisation the port
+grants 512 word credits and 31 frame credits, one of each per cycle at most,
+and then one more of each kind for every word and entry that an
+acknowledgement frees. One entry is kept back so that the table, which is
+indexed by a 5-bit number, never wraps onto an occupied entry.
+
+A new word and a read for transmission or replay can go in one cycle when they
+fall in different SRAMs. When they meet in one SRAM the read goes first and the
+word waits in the write holding register. The held word and the next incoming
+word always fall in different SRAMs, so both can be written in the next cycle.
+When the holding register is full and a read meets it again, the write goes
+first and the read waits a cycle. So the core side accepts a word every cycle
+while the buffer has room.
+
+A frame of more than 36 payload words is cut: words after the 36th are dropped
+with their credit returned, ``IRQ.tx_protocol`` is set, and the next word that
+starts a frame is taken normally. A word that arrives without a credit is
+dropped and flagged the same way.
+
+Rewind on a NAC
+~~~~~~~~~~~~~~~
+
+The NAC's acknowledged number is compared with the outstanding range and the
+start address of the next frame is selected from the frame table in the cycle
+after the NAC is decoded. That address is registered and drives the SRAM's
+address pins directly in the following cycle, so the rewind is a one-cycle
+path from a register to the SRAM. The rewind starts when the NAC is decoded,
+in parallel with its CRC check, and a NAC whose CRC fails cancels the replay
+before the first replayed word reaches the TX FIFO.
+
+The time from the NAC's last symbol arriving on the RMMI, on the later lane,
+to the first replayed symbol leaving is at most 32 core cycles with the TX idle
+or at a frame boundary. The planned sum is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core cycles
+   * - capture and elastic-buffer write (2 symbol clocks)
+     - 3.1
+   * - write-pointer synchronizer
+     - 3
+   * - read and deskew
+     - 2
+   * - parse and NAC decode
+     - 1
+   * - rewind
+     - 1
+   * - SRAM read and output register
+     - 2
+   * - frame build and CRC
+     - 2
+   * - lane split and TX FIFO write
+     - 1
+   * - TX pointer synchronizer (3 symbol clocks)
+     - 4.6
+   * - TX FIFO read and output flop (2 symbol clocks)
+     - 3.1
+   * - total
+     - 22.8
+
+Lane skew adds nothing, because the count starts on the later lane.
+
+TX FIFO
+~~~~~~~
+
+The TX FIFO holds 8 link words, each split at the write side into its two lane
+halves (32 data bits and 4 flags). Its Gray write pointer crosses into
+``tx_symclk`` and its Gray read pointer back into ``core_clk``, both through
+two-flop synchronizers. When it is empty the read side sends IDLE on both
+lanes. The TX link layer keeps it short, so that a replay is not held behind
+old words.
+
+Hibernate and gear change
+-------------------------
+
+Hibernate is requested by writing ``CTRL.hibernate`` = 1 and ended by writing
+0, with the gear for the exit in ``CTRL.gear``. The manager's states are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - action
+     - leaves when
+   * - ``ACTIVE``
+     - normal traffic
+     - ``CTRL.hibernate`` = 1 and ``park_busy`` = 0
+   * - ``PARK``
+     - ``park_req`` = 1; takes every ``core_tx`` word ahead of ``park_eod``
+     - ``park_eod`` seen, every queued frame sent once, TX FIFO empty
+   * - ``ENTER``
+     - ``phy_hibern8_req`` = 1
+     - synchronized ``phy_hibern8_ack`` = 1
+   * - ``HIBERNATED``
+     - RX clocks may stop; RX lanes held in reset
+     - ``CTRL.hibernate`` = 0
+   * - ``EXIT``
+     - ``phy_hibern8_req`` = 0 with ``phy_gear`` from ``CTRL.gear``
+     - ``phy_hibern8_ack`` = 0, both lanes up, out of reset and deskew locked
+   * - ``RESTORE``
+     - eight ALIGN words, replay of every outstanding frame in order, an AFC with the current credit limit
+     - the replay has sent every outstanding frame
+   * - ``UNPARK``
+     - ``park_req`` = 0; the top drains the parked words into the port, then reopens the direct path
+     - at once, back to ``ACTIVE``
+
+Sequence numbers, outstanding frames and credits are kept through hibernate.
+The device model stops sending at a frame boundary when ``phy_hibern8_req``
+rises, and the PHY raises ``phy_hibern8_ack`` once both directions are quiet.
+A register write to ``CTRL.hibernate`` during ``PARK`` or ``ENTER`` is
+recorded and acted on when ``HIBERNATED`` is reached, so an exit requested
+early follows at once; a write of 1 during ``EXIT`` or ``RESTORE`` is acted on
+in ``ACTIVE``.
+
+Frame store and host stream (top)
+---------------------------------
+
+The host stream carries up to four 64-bit words a beat each way, each in a
+lane with its own valid, port number, start and end of frame. The valid lanes
+of one ingress beat must name different ports. A beat that breaks this rule is
+taken, the first word for each port (in lane order) is kept, the others are
+dropped, and ``HOST_ERROR.same_port`` is set.
+
+Ingress is credit based. The top keeps, for each port, a word credit count and
+a frame credit count, which the port fills by ``core_tx_credit`` and
+``core_tx_frame_credit``. ``host_space`` shows the engine, for each port, the
+number of words it may send: the word count, or 0 when the port is between
+frames and has no frame credit. It counts every beat accepted before the
+current cycle, so the engine may send up to that many words for the port from
+the current cycle on. A word for a port whose ``host_space`` was 0 in its cycle
+is dropped and flags ``HOST_ERROR.no_space``. The crossbar never waits on a
+port.
+
+Parking: when a port raises ``park_req``, the top takes a bank from the free
+list and switches that port's ingress to the bank at the next frame boundary
+of its ingress. It sends ``park_eod`` to the port behind the last direct word.
+From then on ``host_space`` for that port shows the bank's free words (and
+free frame-table entries, as for a port). A bank holds 512 words and a
+32-entry frame length table. When ``park_req`` falls, ``host_space`` for the
+port drops to 0 and the bank keeps accepting words for ``CLOSE_CYCLES`` = 16
+cycles, within which the engine must have stopped using the space it saw.
+The top then waits until the crossbar pipeline holds no word for the port,
+drains the bank into the port, paced by the port's credits, returns the bank to
+the free list, and reopens the direct path. ``park_busy`` is 1 from the
+bank's allocation until it is free again, and a port does not raise
+``park_req`` while it is 1. A bank never takes a read and a write in one
+cycle. The drain of a full bank ends within 512 / 0.61 cycles when the link
+runs at line rate.
+
+Egress: each port's ``core_rx`` words go through the crossbar to
+``host_out``. Each beat carries at most one word for a port. Ports are served
+round-robin, and words of one port leave in order. The crossbar has a register
+stage at each pair of partitions (about 320 um apart). Its latency is free; its
+throughput is one word per cycle per port and four per cycle each way on the
+host stream.
+
+Registers: the AHB-Lite slave runs on ``hclk``. A port register access crosses
+into ``core_clk`` by a four-phase handshake and is answered with wait states.
+The address map and the registers are in the interface document.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - minimum length
+   * - ``core_rst_n``
+     - every core-clock register of top and ports, and through each port's
+       symbol-domain reset synchronizers every symbol domain; the link then
+       initialises again
+     - 16 core cycles
+   * - ``hresetn``
+     - the AHB-Lite slave and the hclk half of the register handshake; the
+       core half of the handshake is reset by its synchronized copy; port and
+       top core-clock registers keep their values
+     - 4 hclk cycles
+   * - port soft reset ``CTRL.tx_reset``
+     - the ``tx_symclk`` domain and the core-side half of the TX FIFO; the
+       TX link layer holds off writes until the synchronized status shows the
+       symbol side out of reset at pointer 0
+     - the bit is written 1 and then 0; the domain stays in reset at least 2
+       of its clocks after the 0
+   * - port soft reset ``CTRL.rx_reset[L]``
+     - lane L's symbol domain, its elastic buffer's core-side half and the
+       deskew state; deskew searches again
+     - as ``CTRL.tx_reset``
+   * - lane down (``phy_rx_lane_up[L]`` = 0)
+     - as ``CTRL.rx_reset[L]``, held until the lane's clock has run two cycles
+       after the lane is up again
+     - none
+   * - reset inputs in ``test_mode``
+     - the synchronized resets are held released, so that shift is not cut
+     -
+
+Registers have synchronous resets, because ASAP7 has no scan flop with an
+asynchronous reset. Only the reset synchronizers' flops are asynchronous, and
+they stay off the scan chains. No interface accepts a transfer while the logic
+behind it is in reset: ``host_in_ready``, ``core_rx_valid``, ``core_tx_credit``
+and ``hreadyout`` are low through reset, and a port that is in reset or whose
+link is down returns no credit.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - Gray write pointer of each elastic buffer
+     - ``core_clk``
+     - two-flop synchronizer per bit; entries qualified by it
+   * - Gray write pointer of the TX FIFO
+     - ``tx_symclk``
+     - as above
+   * - Gray read pointer of the TX FIFO
+     - ``core_clk``
+     - as above
+   * - symbol-domain reset status (pointer at 0, out of reset)
+     - ``core_clk``
+     - two-flop synchronizer
+   * - ``phy_hibern8_ack``, ``phy_rx_lane_up``
+     - ``core_clk`` (and the lane's clock for the lane reset)
+     - two-flop synchronizer
+   * - AHB request and response
+     - ``hclk`` and ``core_clk``
+     - four-phase handshake, request and acknowledge through two-flop
+       synchronizers, data held stable
+   * - ``core_rst_n``, ``hresetn``
+     - their clocks
+     - reset synchronizer
+
+Every Gray bus has bit-to-bit skew of at most 120 ps and delay of at most 600
+ps, bounded in the SDC with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, and measured by our own script.
+
+Scan and clock gating
+---------------------
+
+Full scan. Flops are swapped to SDFH scan flops in the flow and stitched by
+location after placement. A partition has eight chains: 0 to 4 on
+``core_clk``, 5 on ``rx_symclk0``, 6 on ``rx_symclk1`` and 7 on
+``tx_symclk``. The top has 72 scan inputs and outputs: bits 8N to 8N+7 are
+port N's chains, 64 to 70 the top's ``core_clk`` chains and 71 its ``hclk``
+chain. Scan ports are declared in the RTL with outputs tied low. Clock gates
+are the ICG behind ``ulm_clock_gate``, with ``scan_en`` as test enable.
+
+Sizing
+------
+
+``EB_DEPTH`` is set at the first placement to bring the partition's placed
+cells nearest 22,000. The counts and the chosen value are recorded in runs/.
