@@ -18,6 +18,8 @@
     "rtl/port/ulm_hibernate.sv",
     "rtl/port/ulm_port_regs.sv",
     "rtl/port/ulm_port.sv",
+    "rtl/top/ulm_row_pipe.sv",
+    "rtl/top/ulm_skid_buffer.sv",
     "rtl/top/ulm_frame_bank.sv",
     "rtl/top/ulm_frame_store.sv",
     "rtl/top/ulm_ingress.sv",
@@ -189,7 +191,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=park",
+      "+test=full",
+      "+test=close",
+      "+test=sameport",
+      "+test=shortframes",
+      "+test=ahb",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",
