@@ -118,11 +118,11 @@ time and ``rmmi_rxL_ctrl[0]`` its flag.
    * - INIT_REQ
      - 0x01
      - 0x3C
-     - [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+     - [12:8] initialisation number, [31:16] credit limit, [63:48] CRC of bytes 0 to 5
    * - INIT_ACK
      - 0x01
      - 0x7C
-     - [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+     - [12:8] the initialisation number of the INIT_REQ it answers, [31:16] credit limit, [63:48] CRC of bytes 0 to 5
    * - IDLE
      - 0x01
      - 0xBC
@@ -167,7 +167,10 @@ Sequence numbers and acknowledgement
   acknowledged number is 31. A sender has at most 13 frames outstanding (sent
   and not acknowledged). An AFC or NAC acknowledges every frame up to and
   including its sequence number. An acknowledgement that does not name one of
-  the outstanding frames is stale and is ignored.
+  the outstanding frames is stale: it frees nothing, but its credit limit is
+  still taken, because the receiver may have freed queue space since it last
+  acknowledged. A NAC that names the last acknowledged frame starts a replay
+  of every outstanding frame.
 
 Receiver rules
   The receiver expects sequence number E. A frame whose CRC is good and whose
@@ -176,9 +179,10 @@ Receiver rules
   E-16 to E-1 (modulo 32) is a duplicate: it is dropped and an AFC is due. Any
   other frame, a frame with a bad CRC, a frame whose length field disagrees
   with its payload count, and a frame cut by a bad word are dropped, and a NAC
-  is due, unless a NAC was already sent since the last committed frame. A
-  NAC is sent again when the AFC timer expires while the receiver still waits
-  for the frame after a NAC.
+  is due, unless a NAC was already sent since the last committed frame. When
+  the AFC timer expires while the receiver still waits for the frame after a
+  NAC, the NAC is sent once more. Later expiries send AFCs, so a corrupted
+  duplicate on an idle link does not make the NAC repeat for ever.
 
 Sender rules
   A NAC acknowledges as an AFC does and then starts a replay from the oldest
@@ -208,12 +212,22 @@ AFC timing
   so a lost AFC is repaired without help from the other side.
 
 Link initialisation
-  After ``core_rst_n`` the port sends INIT_REQ, with its credit limit, every
-  ``INIT_INTERVAL`` (256) core cycles. A device that receives INIT_REQ clears
-  its sequence numbers, its outstanding frames and its credit counts, takes
-  the credit limit, and answers with INIT_ACK carrying its own. When the port
-  receives INIT_ACK it takes that credit limit, sends an AFC, and the link is
-  up. Until then the port sends and accepts no frame, grants no ``core_tx``
+  After ``core_rst_n`` the port sends INIT_REQ, with its credit limit and an
+  initialisation number, every ``INIT_INTERVAL`` (256) core cycles. The
+  number is the low five bits of ``STATUS.init_count``, which counts the
+  port's initialisations, so it changes with every port reset. A device that
+  receives INIT_REQ clears its sequence numbers, its outstanding frames and
+  its credit counts, takes the credit limit, and answers with INIT_ACK
+  carrying the same number and its own credit limit. The port takes only an
+  INIT_ACK whose number matches its current one, and none while the link is
+  up, so an INIT_ACK that answered an INIT_REQ from before a second reset is
+  ignored. On a matching INIT_ACK the port takes the credit limit, sends an
+  AFC, and the link is up. The device sends no frame until it has received an
+  AFC, a NAC or a frame from the port after its INIT_ACK, because a repeated
+  INIT_REQ still in flight would otherwise clear a frame that it had already
+  sent. The credit limit granted at initialisation is the receiver's free
+  queue space at that moment: words that were in its queue before are not
+  counted when they are delivered. Until then the port sends and accepts no frame, grants no ``core_tx``
   credit, and drops every received word but INIT_ACK and ALIGN. A device that
   receives INIT_REQ while up answers the same way, so a port reset alone
   always brings both ends back to sequence 0 with fresh credits. Frames that
@@ -234,7 +248,11 @@ symbols.
 The deskew unit reads both lanes. Out of lock, it drops entries of each lane
 until a lane ALIGN is at its head, then holds that lane and drops entries of
 the other lane until a lane ALIGN is at its head too. It then pops both
-together and is locked. A lane that waits more than ``EB_DEPTH/2`` entries for
+together and is locked. Because the transmitter starts with a run of ALIGN
+words, a lane that came up late can lock a word or two into the run. So just
+after lock the unit settles: while one lane still shows ALIGN and the other
+does not, it pops the ALIGN lane alone, up to ``EB_DEPTH/2`` entries, and the
+lanes line up on the end of the run. A lane that waits more than ``EB_DEPTH/2`` entries for
 the other lane's ALIGN starts the search again. Locked, it pops one entry of
 each lane when both have one, and merges them into a link word. An ALIGN on
 one lane and not on the other is a deskew fault: lock is lost and the fault is
@@ -490,6 +508,11 @@ bank's allocation until it is free again, and a port does not raise
 ``park_req`` while it is 1. A bank never takes a read and a write in one
 cycle. The drain of a full bank ends within 512 / 0.61 cycles when the link
 runs at line rate.
+
+Banks are taken from the free list lowest number first. A bank's frame table
+holds each parked frame's length. The port cuts frames at 36 words, so a
+parked frame never needs more. ``BANK_STATUS`` shows a port as parked from
+``park_eod`` until its direct path reopens.
 
 Egress: each port's ``core_rx`` words go through the crossbar to
 ``host_out``. Each beat carries at most one word for a port. Ports are served
