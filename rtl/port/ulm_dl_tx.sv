@@ -1,0 +1,591 @@
+// TX link layer: link initialisation, frame build, control word insertion and
+// the sender's replay rules.
+// The issue stage walks the frame table one link word a cycle (header, payload
+// read from ulm_replay, trailer), the words go through the SRAM stage and the
+// build stage, where the CRC is added, into a short frame word queue. The
+// output register takes ALIGN, INIT_REQ, AFC or NAC words ahead of frame
+// words, and writes are paced to the line rate so that the TX FIFO stays short.
+// A NAC rewinds the issue stage in the cycle it is decoded when the stage is at
+// a frame boundary, and a failed CRC check in the next cycle undoes it.
+module ulm_dl_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        ctrl_valid,
+  input  logic [1:0]  ctrl_kind,
+  input  logic [4:0]  ctrl_seq,
+  input  logic [15:0] ctrl_credit,
+  input  logic        ctrl_checked,
+  input  logic        ctrl_crc_ok,
+  input  logic [4:0]  ack_seq,
+  input  logic [15:0] credit_limit,
+  input  logic        afc_due,
+  input  logic        nac_due,
+  output logic        ctrl_sent,
+
+  output logic        link_up,
+  output logic [7:0]  init_count,
+  output logic [4:0]  next_seq,
+  output logic [4:0]  acked_seq,
+  output logic [15:0] tx_credit_limit,
+  output logic        replay_active,
+  output logic        tx_drained,
+
+  input  logic [4:0]  tail_seq,
+  output logic [4:0]  lookup_seq,
+  input  logic [8:0]  lookup_start,
+  input  logic [5:0]  lookup_length,
+  input  logic        lookup_error,
+  input  logic [5:0]  new_length,
+  output logic        read_req,
+  output logic [8:0]  read_addr,
+  input  logic        read_grant,
+  input  logic [63:0] read_data,
+  output logic        busy,
+  output logic [4:0]  busy_seq,
+
+  output logic        wr_valid,
+  output logic [63:0] wr_data,
+  output logic [7:0]  wr_flags,
+  input  logic        wr_ready,
+  input  logic        fifo_empty,
+
+  input  logic [15:0] replay_timeout,
+  input  logic [2:0]  gear,
+  input  logic        lane_start,
+  input  logic        tx_hold,
+  input  logic        replay_req,
+
+  output logic        ev_nac_received,
+  output logic        ev_nac_sent,
+  output logic        ev_replay_start,
+  output logic        ev_replay_timeout,
+  output logic        ev_tx_frame
+);
+
+  localparam logic [1:0] KIND_AFC = 2'd0;
+  localparam logic [1:0] KIND_NAC = 2'd1;
+  localparam logic [1:0] KIND_INIT_ACK = 2'd3;
+  localparam int WINDOW = 13;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int FIFO_LIMIT = 2;
+
+  typedef enum logic [1:0] {
+    BOUNDARY,
+    PAYLOAD,
+    TRAILER
+  } issue_state_t;
+
+  typedef enum logic [1:0] {
+    SLOT_HEADER,
+    SLOT_PAYLOAD,
+    SLOT_TRAILER
+  } slot_kind_t;
+
+  // sender state
+  logic [4:0]  acked;
+  logic [4:0]  issue_seq;
+  logic [4:0]  outstanding;
+  logic [15:0] peer_limit;
+  logic [15:0] sent_words;
+  logic        pend;
+  logic        new_ok;
+  logic        frame_is_replay;
+  issue_state_t state;
+  logic [5:0]  left;
+
+  assign outstanding = next_seq - acked - 5'd1;
+
+  // control word awaiting its CRC check
+  logic        check_valid;
+  logic [1:0]  check_kind;
+  logic [4:0]  check_seq;
+  logic [15:0] check_credit;
+  logic        check_started;
+  logic [4:0]  cancel_seq;
+  logic        check_good;
+  logic        cancel;
+  logic        check_in_range;
+  logic        ack_frees;
+
+  assign check_good = check_valid && ctrl_checked && ctrl_crc_ok;
+  assign cancel = check_started && ctrl_checked && !ctrl_crc_ok;
+  assign check_in_range = (check_seq - acked) <= outstanding;
+  assign ack_frees = check_good && link_up && (check_kind == KIND_AFC || check_kind == KIND_NAC)
+                     && check_in_range && check_seq != acked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_kind <= '0;
+      check_seq <= '0;
+      check_credit <= '0;
+    end else begin
+      check_valid <= ctrl_valid;
+      check_kind <= ctrl_kind;
+      check_seq <= ctrl_seq;
+      check_credit <= ctrl_credit;
+    end
+  end
+
+  // link initialisation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up <= 1'b0;
+      init_count <= '0;
+    end else if (check_good && !link_up && check_kind == KIND_INIT_ACK) begin
+      link_up <= 1'b1;
+      init_count <= init_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_limit <= '0;
+    end else if (check_good && !link_up && check_kind == KIND_INIT_ACK) begin
+      peer_limit <= check_credit;
+    end else if (check_good && link_up && (check_kind == KIND_AFC || check_kind == KIND_NAC)) begin
+      peer_limit <= check_credit;
+    end
+  end
+
+  // replay timer
+  logic [15:0] replay_timer;
+  logic        timer_expired;
+
+  assign timer_expired = link_up && !tx_hold && outstanding != 5'd0 && replay_timer >= replay_timeout;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up || outstanding == 5'd0 || ack_frees || timer_expired) begin
+      replay_timer <= '0;
+    end else if (!tx_hold) begin
+      replay_timer <= replay_timer + 16'd1;
+    end
+  end
+
+  // issue stage
+  logic [2:0]  queue_count;
+  logic        s1_valid;
+  logic        s2_valid;
+  logic        room;
+  logic        immediate;
+  logic        issue_stale;
+  logic        pend_start;
+  logic        issue_header;
+  logic        issue_replay;
+  logic        issue_new;
+  logic        issue_payload;
+  logic        issue_trailer;
+  logic        nac_in_range;
+  logic [8:0]  read_pointer;
+
+  assign room = ({1'b0, queue_count} + {3'd0, s1_valid} + {3'd0, s2_valid}) < 4'(QUEUE_DEPTH);
+  assign nac_in_range = (ctrl_seq - acked) <= outstanding;
+  assign immediate = ctrl_valid && ctrl_kind == KIND_NAC && link_up && !tx_hold
+                     && !check_valid && state == BOUNDARY && room
+                     && nac_in_range && ctrl_seq + 5'd1 != next_seq;
+  assign issue_stale = (issue_seq - acked - 5'd1) > outstanding;
+  assign pend_start = pend && acked + 5'd1 != next_seq;
+
+  always_comb begin
+    if (immediate) begin
+      lookup_seq = ctrl_seq + 5'd1;
+    end else if (pend_start || issue_stale) begin
+      lookup_seq = acked + 5'd1;
+    end else begin
+      lookup_seq = issue_seq;
+    end
+  end
+
+  assign issue_replay = lookup_seq != next_seq;
+  assign issue_new = !issue_replay && new_ok;
+  assign issue_header = state == BOUNDARY && link_up && !tx_hold && room && !cancel
+                        && (immediate || issue_replay || issue_new);
+  assign read_req = state == PAYLOAD && room && !cancel;
+  assign read_addr = read_pointer;
+  assign issue_payload = read_req && read_grant;
+  assign issue_trailer = state == TRAILER && room && !cancel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      state <= BOUNDARY;
+      issue_seq <= '0;
+      cancel_seq <= '0;
+      check_started <= 1'b0;
+      frame_is_replay <= 1'b0;
+    end else begin
+      check_started <= immediate && issue_header;
+      if (cancel) begin
+        state <= BOUNDARY;
+        issue_seq <= cancel_seq;
+      end else if (issue_header) begin
+        state <= PAYLOAD;
+        issue_seq <= lookup_seq;
+        frame_is_replay <= issue_replay;
+        if (immediate) begin
+          cancel_seq <= issue_seq;
+        end
+      end else if (issue_payload && left == 6'd1) begin
+        state <= TRAILER;
+      end else if (issue_trailer) begin
+        state <= BOUNDARY;
+        issue_seq <= issue_seq + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_header) begin
+      read_pointer <= lookup_start;
+      left <= lookup_length;
+    end else if (issue_payload) begin
+      read_pointer <= read_pointer + 9'd1;
+      left <= left - 6'd1;
+    end
+  end
+
+  assign busy = state != BOUNDARY;
+  assign busy_seq = issue_seq;
+
+  // new frames, window and credit
+  logic [15:0] credit_margin;
+
+  assign credit_margin = sent_words + {10'd0, new_length} - peer_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      new_ok <= 1'b0;
+    end else begin
+      new_ok <= tail_seq != next_seq && outstanding < 5'(WINDOW)
+                && (credit_margin[15] || credit_margin == 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      next_seq <= '0;
+      sent_words <= '0;
+    end else if (issue_header && issue_new) begin
+      next_seq <= next_seq + 5'd1;
+      sent_words <= sent_words + {10'd0, lookup_length};
+    end
+  end
+
+  // acknowledgement and replay requests
+  logic nac_pends;
+
+  assign nac_pends = check_good && link_up && check_kind == KIND_NAC && !check_started
+                     && check_in_range && check_seq + 5'd1 != next_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      acked <= 5'd31;
+    end else if (ack_frees) begin
+      acked <= check_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      pend <= 1'b0;
+    end else if (nac_pends || timer_expired || (replay_req && outstanding != 5'd0)) begin
+      pend <= 1'b1;
+    end else if (issue_header && !immediate && pend_start) begin
+      pend <= 1'b0;
+    end else if (outstanding == 5'd0) begin
+      pend <= 1'b0;
+    end
+  end
+
+  assign ev_nac_received = check_good && link_up && check_kind == KIND_NAC;
+  assign ev_replay_start = (check_good && check_started) || nac_pends || timer_expired
+                           || (replay_req && outstanding != 5'd0);
+  assign ev_replay_timeout = timer_expired;
+  assign ev_tx_frame = issue_header && issue_new;
+
+  // SRAM stage
+  slot_kind_t s1_kind;
+  logic [4:0] s1_seq;
+  logic [5:0] s1_length;
+  logic       s1_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_header || issue_payload || issue_trailer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_header) begin
+      s1_kind <= SLOT_HEADER;
+      s1_seq <= lookup_seq;
+      s1_length <= lookup_length;
+      s1_error <= lookup_error;
+    end else if (issue_payload) begin
+      s1_kind <= SLOT_PAYLOAD;
+    end else if (issue_trailer) begin
+      s1_kind <= SLOT_TRAILER;
+    end
+  end
+
+  // build stage
+  slot_kind_t  s2_kind;
+  logic [4:0]  s2_seq;
+  logic [5:0]  s2_length;
+  logic        s2_error;
+  logic [15:0] crc;
+  logic [63:0] header_word;
+  logic [63:0] build_word;
+  logic [7:0]  build_flags;
+  logic [15:0] crc_in;
+  logic [63:0] crc_data;
+  logic [15:0] crc_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid && !cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_kind <= s1_kind;
+    s2_seq <= s1_seq;
+    s2_length <= s1_length;
+    s2_error <= s1_error;
+  end
+
+  assign header_word = {42'd0, s2_length, 2'b00, s2_error, s2_seq, 8'hFB};
+
+  always_comb begin
+    case (s2_kind)
+      SLOT_HEADER: begin
+        build_word = header_word;
+        build_flags = 8'h01;
+      end
+      SLOT_PAYLOAD: begin
+        build_word = read_data;
+        build_flags = 8'h00;
+      end
+      default: begin
+        build_word = {crc, 40'd0, 8'hFD};
+        build_flags = 8'h01;
+      end
+    endcase
+  end
+
+  assign crc_in = s2_kind == SLOT_HEADER ? 16'hFFFF : crc;
+  assign crc_data = s2_kind == SLOT_HEADER ? header_word : read_data;
+
+  ulm_crc16_64 #(.BYTES(8)) u_frame_crc (
+    .crc_in (crc_in),
+    .data   (crc_data),
+    .crc_out(crc_out)
+  );
+
+  always_ff @(posedge clk) begin
+    if (s2_valid && s2_kind != SLOT_TRAILER) begin
+      crc <= crc_out;
+    end
+  end
+
+  // frame word queue
+  logic [71:0] queue [QUEUE_DEPTH];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic        queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (s2_valid) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + {2'd0, s2_valid} - {2'd0, queue_pop};
+    end
+  end
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic entry_clk;
+    logic [71:0] entry;
+
+    ulm_clock_gate u_gate (
+      .clk    (clk),
+      .enable (s2_valid && queue_tail == 2'(e)),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {build_flags, build_word};
+    end
+
+    assign queue[e] = entry;
+  end
+
+  // line-rate estimate: 164/256 of a word a core cycle at HS-G5, halved per gear below
+  logic [7:0] drain_rate;
+  logic [7:0] drain_acc;
+  logic       drain_tick;
+  logic [2:0] fifo_level;
+  logic       fifo_write;
+
+  always_comb begin
+    case (gear)
+      3'd1: drain_rate = 8'd10;
+      3'd2: drain_rate = 8'd20;
+      3'd3: drain_rate = 8'd41;
+      3'd4: drain_rate = 8'd82;
+      default: drain_rate = 8'd164;
+    endcase
+  end
+
+  assign fifo_write = wr_valid && wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_acc <= '0;
+      drain_tick <= 1'b0;
+    end else begin
+      {drain_tick, drain_acc} <= {1'b0, drain_acc} + {1'b0, drain_rate};
+    end
+  end
+
+  // The estimate is cleared whenever the FIFO is seen empty, so its error
+  // against the real level never builds up.
+  always_ff @(posedge clk) begin
+    if (!rst_n || fifo_empty) begin
+      fifo_level <= {2'd0, fifo_write};
+    end else begin
+      fifo_level <= fifo_level + {2'd0, fifo_write} - {2'd0, drain_tick && fifo_level != 3'd0};
+    end
+  end
+
+  // output word selection
+  logic [3:0]  align_left;
+  logic [7:0]  align_gap;
+  logic [7:0]  init_timer;
+  logic        init_due;
+  logic        afc_local;
+  logic        out_free;
+  logic        load;
+  logic        send_align;
+  logic        send_init;
+  logic        send_ctrl;
+  logic        send_frame;
+  logic        send_gap_align;
+  logic [47:0] ctrl_body;
+  logic [7:0]  ctrl_code;
+  logic [15:0] ctrl_crc;
+
+  assign out_free = !wr_valid || wr_ready;
+  assign load = out_free && fifo_level < 3'(FIFO_LIMIT) && !tx_hold;
+  assign send_align = load && align_left != 4'd0;
+  assign send_init = load && !send_align && !link_up && init_due;
+  assign send_ctrl = load && !send_align && link_up && (afc_local || afc_due || nac_due);
+  assign send_frame = load && !send_align && !send_init && !send_ctrl && queue_count != 3'd0;
+  assign send_gap_align = load && !send_align && !send_init && !send_ctrl && !send_frame && align_gap[7];
+  assign queue_pop = send_frame;
+  assign ctrl_sent = send_ctrl;
+  assign ev_nac_sent = send_ctrl && nac_due;
+
+  always_comb begin
+    if (!link_up) begin
+      ctrl_code = 8'h3C;
+    end else if (nac_due) begin
+      ctrl_code = 8'h9C;
+    end else begin
+      ctrl_code = 8'h5C;
+    end
+  end
+
+  assign ctrl_body = {16'd0, credit_limit, 3'd0, link_up ? ack_seq : 5'd0, ctrl_code};
+
+  ulm_crc16_64 #(.BYTES(6)) u_ctrl_crc (
+    .crc_in (16'hFFFF),
+    .data   (ctrl_body),
+    .crc_out(ctrl_crc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else if (out_free) begin
+      wr_valid <= send_align || send_init || send_ctrl || send_frame || send_gap_align;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_align || send_gap_align) begin
+      wr_data <= {8{8'hF7}};
+      wr_flags <= 8'hFF;
+    end else if (send_init || send_ctrl) begin
+      wr_data <= {ctrl_crc, ctrl_body};
+      wr_flags <= 8'h01;
+    end else if (send_frame) begin
+      {wr_flags, wr_data} <= queue[queue_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || lane_start) begin
+      align_left <= 4'd8;
+    end else if (send_align) begin
+      align_left <= align_left - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || send_align || send_gap_align) begin
+      align_gap <= '0;
+    end else if (drain_tick && !align_gap[7]) begin
+      align_gap <= align_gap + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_timer <= '0;
+      init_due <= 1'b1;
+    end else if (link_up) begin
+      init_timer <= '0;
+      init_due <= 1'b0;
+    end else begin
+      init_timer <= init_timer + 8'd1;
+      if (init_timer == 8'd255) begin
+        init_due <= 1'b1;
+      end else if (send_init) begin
+        init_due <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      afc_local <= 1'b0;
+    end else if (check_good && !link_up && check_kind == KIND_INIT_ACK) begin
+      afc_local <= 1'b1;
+    end else if (send_ctrl) begin
+      afc_local <= 1'b0;
+    end
+  end
+
+  // status
+  assign acked_seq = acked;
+  assign tx_credit_limit = peer_limit;
+  assign replay_active = link_up
+                         && (pend || (state == BOUNDARY ? (issue_replay || immediate) : frame_is_replay));
+  assign tx_drained = state == BOUNDARY && !issue_replay && tail_seq == next_seq
+                      && !s1_valid && !s2_valid && queue_count == 3'd0 && !wr_valid;
+
+endmodule

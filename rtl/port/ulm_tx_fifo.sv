@@ -1,0 +1,158 @@
+// TX FIFO of eight link words from the core clock into the TX symbol clock.
+// Each word is stored as its two lane halves. The write and read positions cross
+// as Gray codes through two-flop synchronizers, and the read side sends IDLE on
+// both lanes whenever it sees no stored word. The core side takes words only once
+// it has seen the TX side out of reset with its read position at 0.
+module ulm_tx_fifo (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        rst_n,
+  input  logic        wr_valid,
+  input  logic [63:0] wr_data,
+  input  logic [7:0]  wr_flags,
+  output logic        wr_ready,
+  output logic        empty,
+  input  logic        tx_clk,
+  input  logic        tx_rst_n,
+  output logic [31:0] rmmi_tx0_data,
+  output logic [3:0]  rmmi_tx0_ctrl,
+  output logic [31:0] rmmi_tx1_data,
+  output logic [3:0]  rmmi_tx1_ctrl
+);
+
+  localparam int DEPTH = 8;
+  localparam logic [35:0] IDLE_LANE0 = {4'b0001, 32'h0000_00BC};
+  localparam logic [35:0] IDLE_LANE1 = {4'b0000, 32'h0000_0000};
+
+  // Read side status into the core clock
+  logic       tx_active;
+  logic       tx_active_sync;
+  logic [3:0] rd_gray;
+  logic [3:0] rd_gray_sync;
+  logic [3:0] rd_pos_sync;
+
+  ulm_sync #(
+    .WIDTH(1)
+  ) u_sync_active (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (tx_active),
+    .q    (tx_active_sync)
+  );
+
+  ulm_sync #(
+    .WIDTH(4)
+  ) u_sync_rd_pos (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (rd_gray),
+    .q    (rd_gray_sync)
+  );
+
+  assign rd_pos_sync = {rd_gray_sync[3],
+                        ^rd_gray_sync[3:2],
+                        ^rd_gray_sync[3:1],
+                        ^rd_gray_sync[3:0]};
+
+  // Write side
+  logic       armed;
+  logic       write;
+  logic [3:0] wr_pos;
+  logic [3:0] wr_pos_next;
+  logic [3:0] wr_gray;
+  logic [3:0] level_next;
+
+  assign write = wr_valid && wr_ready;
+  assign wr_pos_next = wr_pos + 4'(write);
+  assign level_next = wr_pos_next - rd_pos_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= tx_active_sync && (armed || rd_gray_sync == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !armed) begin
+      wr_pos <= '0;
+      wr_gray <= '0;
+      wr_ready <= 1'b0;
+      empty <= 1'b1;
+    end else begin
+      wr_pos <= wr_pos_next;
+      wr_gray <= wr_pos_next ^ (wr_pos_next >> 1);
+      wr_ready <= !level_next[3];
+      empty <= level_next == 4'd0;
+    end
+  end
+
+  // Entries, one lane half in each 36 bits
+  logic [71:0] entry [DEPTH];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic [71:0] value;
+
+    ulm_clock_gate u_gate (
+      .clk    (clk),
+      .enable (write && wr_pos[2:0] == 3'(e)),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {wr_flags[7:4], wr_data[63:32], wr_flags[3:0], wr_data[31:0]};
+    end
+
+    assign entry[e] = value;
+  end
+
+  // Write position into the TX clock
+  logic [3:0] wr_gray_sync;
+  logic [3:0] wr_pos_sync;
+
+  ulm_sync #(
+    .WIDTH(4)
+  ) u_sync_wr_pos (
+    .clk  (tx_clk),
+    .rst_n(tx_rst_n),
+    .d    (wr_gray),
+    .q    (wr_gray_sync)
+  );
+
+  assign wr_pos_sync = {wr_gray_sync[3],
+                        ^wr_gray_sync[3:2],
+                        ^wr_gray_sync[3:1],
+                        ^wr_gray_sync[3:0]};
+
+  // Read side and RMMI port flops
+  logic       available;
+  logic [3:0] rd_pos;
+  logic [3:0] rd_pos_next;
+
+  assign available = tx_active && wr_pos_sync != rd_pos;
+  assign rd_pos_next = rd_pos + 4'(available);
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      tx_active <= 1'b0;
+      rd_pos <= '0;
+      rd_gray <= '0;
+      {rmmi_tx1_ctrl, rmmi_tx1_data} <= IDLE_LANE1;
+      {rmmi_tx0_ctrl, rmmi_tx0_data} <= IDLE_LANE0;
+    end else begin
+      tx_active <= 1'b1;
+      rd_pos <= rd_pos_next;
+      rd_gray <= rd_pos_next ^ (rd_pos_next >> 1);
+      if (available) begin
+        {rmmi_tx1_ctrl, rmmi_tx1_data, rmmi_tx0_ctrl, rmmi_tx0_data} <= entry[rd_pos[2:0]];
+      end else begin
+        {rmmi_tx1_ctrl, rmmi_tx1_data} <= IDLE_LANE1;
+        {rmmi_tx0_ctrl, rmmi_tx0_data} <= IDLE_LANE0;
+      end
+    end
+  end
+
+endmodule
