@@ -65,8 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=nac",
+      "+test=rxerr",
+      "+test=short",
+      "+test=hib",
+      "+test=deskew",
+      "+test=rst_core",
+      "+test=rst_soft",
+      "+test=rst_all",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/ulm_link.py",

@@ -333,15 +333,21 @@ domain root's ``test_mode`` mux onto ``scan_clk``) and ``ulm_sram_256x64``
 RX queue
 ~~~~~~~~
 
-The RX queue is a flop queue of ``RXQ_DEPTH`` = 64 words with an end-of-frame
+The RX queue is a flop queue of ``RXQ_DEPTH`` = 128 words with an end-of-frame
 and an error bit each. Words of the frame being received are written beyond
 the committed tail. When the trailer's CRC and the sequence check pass, the
 tail moves past the frame, which is then visible on ``core_rx_*``; on failure
 the write pointer returns to the tail. A frame is visible only whole, so
 ``core_rx_valid`` never stalls inside a frame for want of received words, and
 the queue delivers one word per core cycle while ``core_rx_ready`` is high.
-With 64 words of credit and about 60 core cycles of credit round trip through
-the device, the link runs at its line rate of 0.648 words per cycle.
+
+The depth comes from the credit loop. Because a frame is held until its
+trailer, the credit window must cover a whole frame on the wire (36 payload
+words, 59 core cycles at HS-G5), a committed frame still draining toward the
+host, and the words sent during the credit return (about 30 cycles through
+the AFC, the TX FIFO and the device, 18 words). That is about 90 words. With
+64 words the top bench's workload delivered 0.37 words a cycle per port and
+2.98 host words a cycle; with 128 it delivered the full 4.0.
 
 ``core_rx_error`` is set on the last word of a frame whose header had the
 error flag set by the device. The port passes it on unchanged.

@@ -1,0 +1,26 @@
+# Thiers-ULM build: partition flow, sign-off runs and CI
+
+LEVEL ?= ulm_port
+include flow/$(LEVEL)/config.mk
+include flow/common/stage.mk
+
+SIGNOFF := signoff run
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+scan: $(OUT)/4_scan.odb
+global_place: $(OUT)/5_gpl.odb
+place: $(OUT)/6_place.odb
+report: $(OUT)/6_report.txt
+checks: $(OUT)/check_func.txt $(OUT)/check_shift.txt $(OUT)/floorplan_check.txt
+
+model:
+	$(MAKE) -C model
+
+bench:
+	$(SIGNOFF) signoff/ulm_port.toml --only design,bench --out build/flow/so_port_bench
+	$(SIGNOFF) signoff/ulm_top.toml --only design,bench --out build/flow/so_top_bench
+
+ci:
+	scripts/ci.sh

@@ -1,0 +1,107 @@
+# ulm_port, functional mode (HS-G5), in ps and fF
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 888.8 [get_ports core_clk]
+create_clock -name tx_symclk -period 1371.7 [get_ports tx_symclk]
+create_clock -name rx_symclk0 -period 1371.7 [get_ports rx_symclk0]
+create_clock -name rx_symclk1 -period 1371.7 [get_ports rx_symclk1]
+
+set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
+set_clock_uncertainty -setup 41.2 [get_clocks {tx_symclk rx_symclk0 rx_symclk1}]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Functional clocks at every domain root
+set_case_analysis 0 [get_ports test_mode]
+# Scan flops capture through D and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so it gets twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# RMMI receive lanes, against the PHY's clock pin
+set_input_delay -clock rx_symclk0 -max 892 [get_ports {rmmi_rx0_data* rmmi_rx0_ctrl*}]
+set_input_delay -clock rx_symclk0 -min 0 [get_ports {rmmi_rx0_data* rmmi_rx0_ctrl*}]
+set_input_delay -clock rx_symclk1 -max 892 [get_ports {rmmi_rx1_data* rmmi_rx1_ctrl*}]
+set_input_delay -clock rx_symclk1 -min 0 [get_ports {rmmi_rx1_data* rmmi_rx1_ctrl*}]
+
+# RMMI transmit lanes, against the PHY's clock pin
+set_output_delay -clock tx_symclk -max 892 [get_ports {rmmi_tx0_* rmmi_tx1_*}]
+set_output_delay -clock tx_symclk -min 0 [get_ports {rmmi_tx0_* rmmi_tx1_*}]
+
+# North edge and PHY controls, against the mean core clock arrival
+# We give the top 35% of the core period (311 ps) on each side of the edge, which
+# leaves the crossbar's register stage a wire and a buffer to the partition pins.
+set core_inputs [get_ports {core_rst_n core_tx_valid core_tx_data* core_tx_sof core_tx_eof core_rx_ready reg_valid reg_write reg_addr* reg_wdata* park_eod park_busy}]
+set core_outputs [get_ports {core_tx_credit core_tx_frame_credit core_rx_valid core_rx_data* core_rx_sof core_rx_eof core_rx_error
+  reg_ack reg_rdata* park_req irq phy_hibern8_req phy_gear*}]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 311 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 311 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Scan chain ends stay timed in function too, at the north-edge budget
+set_input_delay {*}$outside -max 311 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 311 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Receive lane 0 into the core clock
+# Gray write position, one bit changing per symbol clock: bound its skew, not its phase
+set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_symclk0] -to [get_cells u_rx0_buffer.u_sync_pos.stage*]
+set_false_path -hold -from [get_clocks rx_symclk0] -to [get_cells u_rx0_buffer.u_sync_pos.stage*] ;# no hold relation between unrelated clocks
+# Writer status, a level that settles before any entry is read
+set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_symclk0] -to [get_cells u_rx0_buffer.u_sync_active.stage*]
+set_false_path -hold -from [get_clocks rx_symclk0] -to [get_cells u_rx0_buffer.u_sync_active.stage*] ;# no hold relation between unrelated clocks
+# Entries are read only after the synchronized position shows them written
+set_max_delay 600 -ignore_clock_latency -from [get_cells u_rx0_buffer.g_entry*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_rx0_buffer.g_entry*] -to [get_clocks core_clk] ;# no hold relation between unrelated clocks
+
+# Receive lane 1 into the core clock
+# Gray write position, as lane 0
+set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_symclk1] -to [get_cells u_rx1_buffer.u_sync_pos.stage*]
+set_false_path -hold -from [get_clocks rx_symclk1] -to [get_cells u_rx1_buffer.u_sync_pos.stage*] ;# no hold relation between unrelated clocks
+# Writer status, as lane 0
+set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_symclk1] -to [get_cells u_rx1_buffer.u_sync_active.stage*]
+set_false_path -hold -from [get_clocks rx_symclk1] -to [get_cells u_rx1_buffer.u_sync_active.stage*] ;# no hold relation between unrelated clocks
+# Entries, as lane 0
+set_max_delay 600 -ignore_clock_latency -from [get_cells u_rx1_buffer.g_entry*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_rx1_buffer.g_entry*] -to [get_clocks core_clk] ;# no hold relation between unrelated clocks
+
+# TX FIFO between the core clock and the TX symbol clock
+# Gray write position into the TX clock
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_tx_fifo.u_sync_wr_pos.stage*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_tx_fifo.u_sync_wr_pos.stage*] ;# no hold relation between unrelated clocks
+# Gray read position back into the core clock
+set_max_delay 600 -ignore_clock_latency -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_rd_pos.stage*]
+set_false_path -hold -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_rd_pos.stage*] ;# no hold relation between unrelated clocks
+# TX side out of reset, a level
+set_max_delay 600 -ignore_clock_latency -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_active.stage*]
+set_false_path -hold -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_active.stage*] ;# no hold relation between unrelated clocks
+# Entries are read only after the synchronized position shows them written
+set_max_delay 600 -ignore_clock_latency -from [get_cells u_tx_fifo.g_entry*] -to [get_clocks tx_symclk]
+set_false_path -hold -from [get_cells u_tx_fifo.g_entry*] -to [get_clocks tx_symclk] ;# no hold relation between unrelated clocks
+
+# Symbol-domain resets, asserted asynchronously from core-clock registers and released through two flops
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_tx_reset.* u_rx0_reset.* u_rx1_reset.*}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_tx_reset.* u_rx0_reset.* u_rx1_reset.*}] ;# asynchronous assertion
+
+# PHY status inputs
+# Hibernate acknowledge, asynchronous to every clock here, into its synchronizer
+set_max_delay 600 -ignore_clock_latency -from [get_ports phy_hibern8_ack] -to [get_cells u_hibernate.u_ack_sync.stage*]
+set_false_path -hold -from [get_ports phy_hibern8_ack] -to [get_cells u_hibernate.u_ack_sync.stage*] ;# asynchronous input
+# Lane up, asynchronous, into its synchronizer and each lane's reset synchronizer
+set_max_delay 600 -ignore_clock_latency -from [get_ports phy_rx_lane_up*] -to [get_cells {u_lane_up_sync.stage* u_rx0_reset.* u_rx1_reset.*}]
+set_false_path -hold -from [get_ports phy_rx_lane_up*] -to [get_cells {u_lane_up_sync.stage* u_rx0_reset.* u_rx1_reset.*}] ;# asynchronous input

@@ -1,0 +1,18 @@
+# Electrical repair and detailed placement
+source flow/common/load.tcl
+load_checkpoint 5_gpl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New buffers join the supplies
+global_connect
+
+save_checkpoint 6_place

@@ -1,0 +1,37 @@
+# Top settings; the partition is a hardened block and a black box to synthesis
+
+DESIGN_JSON := design.json
+TOP := ulm_top
+SDC_FUNC := constraints/ulm_top_func.sdc
+SDC_SHIFT := constraints/ulm_top_shift.sdc
+MACROS := fakeram_256x64
+
+# Hardened partition and its views
+PARTITION := ulm_port
+BLOCKS := $(PARTITION)
+PARTITION_ODB := build/$(PARTITION)/6_place.odb
+VIEWS := build/views
+
+# Synthesis
+CORE_PERIOD_PS := 888.8
+SYNTH_VT := RVT LVT SLVT
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* SDF* ICG* DHL* DLL*
+
+# Floorplan: the die follows from the partition row
+PARTITION_CHANNEL := 4.32
+CROSSBAR_BAND := 20.0
+NORTH_BAND := 40.5
+CORE_MARGIN := 1.08
+MACRO_HALO := 2.0
+MACRO_CHANNEL := 10.0
+PIN_LAYER := M5
+PIN_PITCH := 0.192
+
+# Routing and grid
+MIN_LAYER := M2
+MAX_LAYER := M7
+PDN_TOP := M7
+FEED_PITCH := 43.2
+
+# Placement
+PLACE_DENSITY := 0.45

@@ -1,0 +1,16 @@
+# Electrical repair and detailed placement, with the partition's timing model
+source flow/common/load.tcl
+source flow/ulm_top/partition.tcl
+load_checkpoint 5_gpl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_checkpoint 6_place

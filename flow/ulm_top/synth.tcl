@@ -1,0 +1,85 @@
+# Yosys synthesis of the top: the common steps, then the hardened blocks' parameters are dropped
+yosys -import
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set out_dir $::env(OUT_DIR)
+set top $::env(TOP)
+set period_ps $::env(CORE_PERIOD_PS)
+
+# Liberty at SS, RVT first
+set cell_libs {}
+foreach vt $::env(SYNTH_VT) {
+  set tag [string map {VT ""} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    lappend cell_libs $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
+  }
+  lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set seq_lib $lib_dir/asap7sc7p5t_SEQ_[lindex $::env(SYNTH_VT) 0]_SS_nldm_220123.lib
+
+foreach lib $cell_libs {
+  read_liberty -lib $lib
+}
+
+# Macros stay black boxes
+foreach macro $::env(MACROS) {
+  read_liberty -lib $lib_dir/$macro.lib
+}
+
+# Sources
+set files [split [string trim [read [open $::env(FILE_LIST)]]] "\n"]
+set blocks {}
+foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
+  lappend blocks --blackboxed-module $block
+}
+read_slang --top $top {*}$blocks {*}$files
+hierarchy -check -top $top
+
+synth -top $top -flatten -run :fine
+opt -purge
+synth -top $top -run fine:check
+
+# Registers keep the names of the RTL variables that they drive
+splitnets
+yosys rename -wire t:*DFF*
+
+# Flops with a scan twin only; DFFHQx4 and the low-active ones have none
+set dont_use {}
+foreach cell $::env(DONT_USE) {
+  lappend dont_use -dont_use $cell
+}
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt_clean
+
+# Logic for the core period; liberty list carries every allowed Vt
+set abc_libs {}
+foreach lib $cell_libs {
+  lappend abc_libs -liberty $lib
+}
+abc -D $period_ps {*}$abc_libs {*}$dont_use
+opt_clean -purge
+
+# Hardened blocks' instances carry their default parameters, which OpenROAD's netlist reader refuses
+foreach block $::env(BLOCKS) {
+  tee -q -o $out_dir/block_cells.il dump t:$block
+  set dump [open $out_dir/block_cells.il]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $dump]] {
+    lappend names $name
+  }
+  close $dump
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$block
+  }
+}
+
+set tag [string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
+setundef -zero
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
+opt_clean -purge
+
+tee -o $out_dir/synth_stat.txt stat -top $top {*}$abc_libs
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

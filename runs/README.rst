@@ -1,0 +1,36 @@
+Runs
+====
+
+The port partition ``ulm_port`` is built by ``make place`` (Yosys, then OpenROAD
+through detailed placement) and judged by ``make checks report``. Slack is at
+SS (0.63 V, 100 C) with 5% OCV and the setup and hold uncertainties of the
+SDC, with ideal clocks and placement parasitics. The RTL was still changing
+between the two runs below, so each run names its synthesized cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - ulm_port_place_1 (21,713 cells synthesized)
+     - detailed placement
+     - -871.4 (core_clk)
+     - -150,916
+     - -6.8
+     - not routed
+     - not routed
+     - 10,481 core, 56.4% used
+   * - :doc:`ulm_port_place` (19,172 cells synthesized)
+     - detailed placement
+     - -720.7 (core_clk)
+     - -87,024
+     - -6.8
+     - not routed
+     - not routed
+     - 10,176 core, 56.9% used

@@ -1,0 +1,1544 @@
+// Self-checking testbench of the port partition against its device model
+module ulm_port_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ulm_tb_pkg::*;
+
+  localparam int MODEL_WORDS = 8192;
+  localparam logic [71:0] MODEL_END = {72{1'b1}};
+
+  // Register indices
+  localparam logic [4:0] REG_CTRL = 5'd0;
+  localparam logic [4:0] REG_STATUS = 5'd1;
+  localparam logic [4:0] REG_IRQ_STATUS = 5'd2;
+  localparam logic [4:0] REG_IRQ_ENABLE = 5'd3;
+  localparam logic [4:0] REG_CRC_ERRORS = 5'd4;
+  localparam logic [4:0] REG_NACS = 5'd5;
+  localparam logic [4:0] REG_REPLAYS = 5'd6;
+  localparam logic [4:0] REG_REPLAY_TIMEOUT = 5'd7;
+  localparam logic [4:0] REG_AFC_TIMEOUT = 5'd8;
+  localparam logic [4:0] REG_CREDITS = 5'd9;
+  localparam logic [4:0] REG_FRAMES = 5'd10;
+
+  // IRQ_STATUS bits
+  localparam int IRQ_CRC_ERROR = 0;
+  localparam int IRQ_NAC_RECEIVED = 1;
+  localparam int IRQ_REPLAY_TIMEOUT = 2;
+  localparam int IRQ_EB_OVERFLOW = 3;
+  localparam int IRQ_DESKEW_FAULT = 4;
+  localparam int IRQ_TX_PROTOCOL = 5;
+  localparam int IRQ_BAD_WORD = 6;
+  localparam int IRQ_HIBERNATE_DONE = 7;
+
+  // Hibernate states in STATUS
+  localparam int HIB_ACTIVE = 0;
+  localparam int HIB_PARK = 1;
+  localparam int HIB_ENTER = 2;
+  localparam int HIB_HIBERNATED = 3;
+
+  string test;
+  real   core_period = 0.8888;
+  int    seed = 1;
+
+  // Port signals
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        tx_symclk;
+  logic        rx_symclk0;
+  logic        rx_symclk1;
+  logic [31:0] rmmi_rx0_data;
+  logic [3:0]  rmmi_rx0_ctrl;
+  logic [31:0] rmmi_rx1_data;
+  logic [3:0]  rmmi_rx1_ctrl;
+  logic [31:0] rmmi_tx0_data;
+  logic [3:0]  rmmi_tx0_ctrl;
+  logic [31:0] rmmi_tx1_data;
+  logic [3:0]  rmmi_tx1_ctrl;
+  logic        phy_hibern8_req;
+  logic        phy_hibern8_ack;
+  logic [2:0]  phy_gear;
+  logic [1:0]  phy_rx_lane_up;
+  logic        core_tx_valid = 1'b0;
+  logic [63:0] core_tx_data = '0;
+  logic        core_tx_sof = 1'b0;
+  logic        core_tx_eof = 1'b0;
+  logic        core_tx_credit;
+  logic        core_tx_frame_credit;
+  logic        core_rx_valid;
+  logic        core_rx_ready = 1'b0;
+  logic [63:0] core_rx_data;
+  logic        core_rx_sof;
+  logic        core_rx_eof;
+  logic        core_rx_error;
+  logic        reg_valid = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [4:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        park_req;
+  logic        park_eod = 1'b0;
+  logic        park_busy = 1'b0;
+  logic        irq;
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  ulm_port dut (
+    .rx_symclk0          (rx_symclk0),
+    .rx_symclk1          (rx_symclk1),
+    .tx_symclk           (tx_symclk),
+    .rmmi_rx0_data       (rmmi_rx0_data),
+    .rmmi_rx0_ctrl       (rmmi_rx0_ctrl),
+    .rmmi_rx1_data       (rmmi_rx1_data),
+    .rmmi_rx1_ctrl       (rmmi_rx1_ctrl),
+    .rmmi_tx0_data       (rmmi_tx0_data),
+    .rmmi_tx0_ctrl       (rmmi_tx0_ctrl),
+    .rmmi_tx1_data       (rmmi_tx1_data),
+    .rmmi_tx1_ctrl       (rmmi_tx1_ctrl),
+    .phy_hibern8_req     (phy_hibern8_req),
+    .phy_hibern8_ack     (phy_hibern8_ack),
+    .phy_gear            (phy_gear),
+    .phy_rx_lane_up      (phy_rx_lane_up),
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .core_tx_valid       (core_tx_valid),
+    .core_tx_data        (core_tx_data),
+    .core_tx_sof         (core_tx_sof),
+    .core_tx_eof         (core_tx_eof),
+    .core_tx_credit      (core_tx_credit),
+    .core_tx_frame_credit(core_tx_frame_credit),
+    .core_rx_valid       (core_rx_valid),
+    .core_rx_ready       (core_rx_ready),
+    .core_rx_data        (core_rx_data),
+    .core_rx_sof         (core_rx_sof),
+    .core_rx_eof         (core_rx_eof),
+    .core_rx_error       (core_rx_error),
+    .reg_valid           (reg_valid),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .park_req            (park_req),
+    .park_eod            (park_eod),
+    .park_busy           (park_busy),
+    .irq                 (irq),
+    .scan_clk            (scan_clk),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  ulm_device dev (
+    .tx_symclk      (tx_symclk),
+    .rx_symclk0     (rx_symclk0),
+    .rx_symclk1     (rx_symclk1),
+    .rmmi_rx0_data  (rmmi_rx0_data),
+    .rmmi_rx0_ctrl  (rmmi_rx0_ctrl),
+    .rmmi_rx1_data  (rmmi_rx1_data),
+    .rmmi_rx1_ctrl  (rmmi_rx1_ctrl),
+    .rmmi_tx0_data  (rmmi_tx0_data),
+    .rmmi_tx0_ctrl  (rmmi_tx0_ctrl),
+    .rmmi_tx1_data  (rmmi_tx1_data),
+    .rmmi_tx1_ctrl  (rmmi_tx1_ctrl),
+    .phy_hibern8_req(phy_hibern8_req),
+    .phy_hibern8_ack(phy_hibern8_ack),
+    .phy_gear       (phy_gear),
+    .phy_rx_lane_up (phy_rx_lane_up)
+  );
+
+  // Core clock
+  initial begin : core_clock
+    real next;
+    void'($value$plusargs("period_ns=%f", core_period));
+    next = 0.0;
+    forever begin
+      next = next + core_period / 2.0;
+      #(next - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  longint unsigned cycle = 0;
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Reference model vectors
+  logic [71:0] model_crc_mem [MODEL_WORDS];
+  logic [71:0] model_ctrl_mem [MODEL_WORDS];
+  int          model_frame_at [32][16];
+  int          model_frame_count [32];
+  int          model_frame_next [32];
+  int          model_frames = 0;
+  int          model_frames_used = 0;
+
+  // Model lines are {data[63:0], flags[7:0]}
+  function automatic logic [63:0] model_data(int index);
+    return model_crc_mem[index][71:8];
+  endfunction
+
+  function automatic logic [7:0] model_flags(int index);
+    return model_crc_mem[index][7:0];
+  endfunction
+
+  task automatic load_model();
+    int index;
+    int length;
+    int controls;
+    logic [15:0] crc;
+    logic [63:0] word;
+
+    if (crc_check_value() != 16'h29B1) begin
+      fail($sformatf("bench CRC check value %04h, expected 29B1", crc_check_value()));
+    end
+
+    foreach (model_crc_mem[i]) begin
+      model_crc_mem[i] = MODEL_END;
+      model_ctrl_mem[i] = MODEL_END;
+    end
+    foreach (model_frame_count[i]) begin
+      model_frame_count[i] = 0;
+      model_frame_next[i] = 0;
+    end
+    $readmemh("tests/cases/model_crc.hex", model_crc_mem);
+    $readmemh("tests/cases/model_ctrl.hex", model_ctrl_mem);
+
+    // Frames: header, payload, trailer with the model's CRC
+    index = 0;
+    while (index < MODEL_WORDS && model_crc_mem[index] != MODEL_END) begin
+      word = model_data(index);
+      length = int'(word[21:16]);
+      if (word[7:0] != KIND_SOF || model_flags(index) != 8'h01 || length < 1 || length > MAX_PAYLOAD
+          || index + length + 1 >= MODEL_WORDS || model_data(index + length + 1)[7:0] != KIND_EOF
+          || model_flags(index + length + 1) != 8'h01) begin
+        fail($sformatf("model_crc.hex word %0d is not a frame header with its trailer: %018h", index, model_crc_mem[index]));
+        return;
+      end
+      crc = crc_bytes(16'hFFFF, word, 8);
+      for (int i = 1; i <= length; i++) begin
+        if (model_flags(index + i) != 8'h00) begin
+          fail($sformatf("model_crc.hex word %0d: payload with flags %02h", index + i, model_flags(index + i)));
+        end
+        crc = crc_bytes(crc, model_data(index + i), 8);
+      end
+      if (crc != model_data(index + length + 1)[63:48]) begin
+        fail($sformatf("model frame at word %0d: bench CRC %04h, model CRC %04h",
+                       index, crc, model_data(index + length + 1)[63:48]));
+      end
+      if (!word[13] && model_frame_count[word[12:8]] < 16) begin
+        model_frame_at[word[12:8]][model_frame_count[word[12:8]]] = index;
+        model_frame_count[word[12:8]]++;
+      end
+      model_frames++;
+      index = index + length + 2;
+    end
+    if (model_frames == 0) begin
+      fail("tests/cases/model_crc.hex is missing or holds no frame");
+    end
+
+    // Control words: the bench encoder must give the same words
+    controls = 0;
+    index = 0;
+    while (index < MODEL_WORDS && model_ctrl_mem[index] != MODEL_END) begin
+      word = model_ctrl_mem[index][71:8];
+      case (word[7:0])
+        KIND_AFC, KIND_NAC, KIND_INIT_REQ, KIND_INIT_ACK, KIND_IDLE: begin
+          if (model_ctrl_mem[index][7:0] != 8'h01 || (word[7:0] == KIND_IDLE ? make_idle()
+              : make_control(word[7:0], word[12:8], word[31:16])) != {8'h01, word}) begin
+            fail($sformatf("model control word %018h, bench encodes %016h", model_ctrl_mem[index],
+                           make_control(word[7:0], word[12:8], word[31:16]) & 72'hFF_FFFF_FFFF_FFFF_FFFF));
+          end
+        end
+        KIND_ALIGN: begin
+          if (make_align() != {model_ctrl_mem[index][7:0], word}) begin
+            fail($sformatf("model ALIGN word %018h", model_ctrl_mem[index]));
+          end
+        end
+        default: begin
+          fail($sformatf("model_ctrl.hex word %0d unparsed: %018h", index, model_ctrl_mem[index]));
+        end
+      endcase
+      controls++;
+      index++;
+    end
+    if (controls == 0) begin
+      fail("tests/cases/model_ctrl.hex is missing or holds no control word");
+    end
+    info($sformatf("model vectors: %0d frames, %0d control words", model_frames, controls));
+  endtask
+
+  // Core TX queue, the host engine's view
+  logic [63:0] txq_data [$];
+  bit          txq_sof [$];
+  bit          txq_eof [$];
+  bit          txq_has_crc [$];
+  logic [15:0] txq_crc [$];
+  int          tx_enqueue_seq = 0;
+  bit          tx_enable = 1'b1;
+  bit          tx_force = 1'b0;
+  bit          tx_release_word = 1'b0;
+  bit          tx_in_frame = 1'b0;
+  int          tx_frame_index = 0;
+  int          word_credits = 0;
+  int          frame_credits = 0;
+  longint      word_credits_total = 0;
+  longint      frame_credits_total = 0;
+  longint      words_cut = 0;
+  int          min_word_credits = 1 << 30;
+  int          min_frame_credits = 1 << 30;
+  longint      tx_words_issued = 0;
+  longint      tx_first_cycle = -1;
+  longint      tx_last_cycle = -1;
+  int          reset_low_cycles = 0;
+
+  // Hibernate parking, as the top does it
+  typedef enum int {PARK_IDLE, PARK_SWITCH, PARK_PARKED, PARK_CLOSE, PARK_DRAIN} park_state_t;
+  park_state_t park_state = PARK_IDLE;
+  int          park_close = 0;
+  int          park_drain_left = 0;
+  int          parks_done = 0;
+
+  function automatic void queue_tx_words(int length, bit use_model);
+    int index;
+    logic [4:0] seq;
+    seq = 5'(tx_enqueue_seq);
+    if (use_model && model_frame_count[seq] > 0) begin
+      index = model_frame_at[seq][model_frame_next[seq]];
+      model_frame_next[seq] = (model_frame_next[seq] + 1) % model_frame_count[seq];
+      length = int'(model_data(index)[21:16]);
+      for (int i = 0; i < length; i++) begin
+        txq_data.push_back(model_data(index + 1 + i));
+        txq_sof.push_back(i == 0);
+        txq_eof.push_back(i == length - 1);
+        txq_has_crc.push_back(i == length - 1);
+        txq_crc.push_back(model_data(index + 1 + length)[63:48]);
+      end
+      model_frames_used++;
+    end else begin
+      for (int i = 0; i < length; i++) begin
+        txq_data.push_back({$urandom(), $urandom()});
+        txq_sof.push_back(i == 0);
+        txq_eof.push_back(i == length - 1);
+        txq_has_crc.push_back(1'b0);
+        txq_crc.push_back('0);
+      end
+    end
+    tx_enqueue_seq++;
+  endfunction
+
+  function automatic void queue_tx_frame(int length);
+    queue_tx_words(length, 1'b1);
+  endfunction
+
+  function automatic void queue_tx_exact(int length);
+    queue_tx_words(length, 1'b0);
+  endfunction
+
+  function automatic int txq_frames();
+    int count;
+    count = 0;
+    foreach (txq_eof[i]) begin
+      if (txq_eof[i]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void flush_tx();
+    txq_data.delete();
+    txq_sof.delete();
+    txq_eof.delete();
+    txq_has_crc.delete();
+    txq_crc.delete();
+    tx_in_frame = 1'b0;
+    tx_enqueue_seq = 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit issue;
+    bit direct_open;
+
+    core_tx_valid <= 1'b0;
+    core_tx_sof <= 1'b0;
+    core_tx_eof <= 1'b0;
+    park_eod <= 1'b0;
+
+    if (!core_rst_n) begin
+      reset_low_cycles++;
+      if (reset_low_cycles >= 2 && (core_tx_credit || core_tx_frame_credit || core_rx_valid || park_req)) begin
+        fail("core_tx credit, core_rx_valid or park_req high in reset");
+      end
+      word_credits = 0;
+      frame_credits = 0;
+      word_credits_total = 0;
+      frame_credits_total = 0;
+      words_cut = 0;
+      park_state = PARK_IDLE;
+      park_busy <= 1'b0;
+
+      // A word without credit in the first cycle after reset
+      if (tx_release_word) begin
+        tx_release_word = 1'b0;
+        core_tx_valid <= 1'b1;
+        core_tx_data <= 64'hDEAD_0000_0000_0001;
+        core_tx_sof <= 1'b1;
+        core_tx_eof <= 1'b1;
+      end
+    end else begin
+      reset_low_cycles = 0;
+
+      // Credits returned in the last cycle
+      if (core_tx_credit) begin
+        word_credits++;
+        word_credits_total++;
+      end
+      if (core_tx_frame_credit) begin
+        frame_credits++;
+        frame_credits_total++;
+      end
+      if (word_credits > REPLAY_WORDS || frame_credits > FRAME_ENTRIES) begin
+        fail($sformatf("bench holds %0d word and %0d frame credits", word_credits, frame_credits));
+      end
+      if (word_credits_total > REPLAY_WORDS + longint'(dev.epoch_words_committed) + words_cut
+          || frame_credits_total > FRAME_ENTRIES + longint'(dev.epoch_frames_committed)) begin
+        fail($sformatf("port returned %0d word and %0d frame credits with %0d words and %0d frames acknowledged",
+                       word_credits_total, frame_credits_total, dev.epoch_words_committed, dev.epoch_frames_committed));
+      end
+
+      // Parking
+      direct_open = 1'b1;
+      case (park_state)
+        PARK_IDLE: begin
+          if (park_req && !park_busy) begin
+            park_busy <= 1'b1;
+            park_state = PARK_SWITCH;
+          end
+        end
+        PARK_SWITCH: begin
+          if (!tx_in_frame) begin
+            park_eod <= 1'b1;
+            direct_open = 1'b0;
+            park_state = PARK_PARKED;
+          end
+        end
+        PARK_PARKED: begin
+          direct_open = 1'b0;
+          if (!park_req) begin
+            park_close = 16;
+            park_state = PARK_CLOSE;
+          end
+        end
+        PARK_CLOSE: begin
+          direct_open = 1'b0;
+          park_close--;
+          if (park_close == 0) begin
+            park_drain_left = txq_data.size() < REPLAY_WORDS ? txq_data.size() : REPLAY_WORDS;
+            park_state = PARK_DRAIN;
+          end
+        end
+        PARK_DRAIN: begin
+          if (park_drain_left == 0 && !tx_in_frame) begin
+            park_busy <= 1'b0;
+            parks_done++;
+            park_state = PARK_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // Issue one word
+      issue = 1'b0;
+      if (tx_force && txq_data.size() > 0) begin
+        issue = 1'b1;
+      end else if (tx_enable && direct_open && txq_data.size() > 0 && word_credits > 0
+                   && (!txq_sof[0] || frame_credits > 0)) begin
+        issue = 1'b1;
+      end
+      if (issue) begin
+        core_tx_valid <= 1'b1;
+        core_tx_data <= txq_data[0];
+        core_tx_sof <= txq_sof[0];
+        core_tx_eof <= txq_eof[0];
+        if (txq_sof[0]) begin
+          tx_frame_index = 0;
+        end
+        if (!tx_force) begin
+          word_credits--;
+          if (txq_sof[0]) begin
+            frame_credits--;
+          end
+          if (tx_frame_index < MAX_PAYLOAD) begin
+            dev.expect_port_word(txq_data[0], txq_eof[0] || tx_frame_index == MAX_PAYLOAD - 1,
+                                 txq_has_crc[0], txq_crc[0]);
+          end else begin
+            words_cut++;
+          end
+          if (park_state == PARK_DRAIN && park_drain_left > 0) begin
+            park_drain_left--;
+          end
+          if (tx_first_cycle < 0) begin
+            tx_first_cycle = longint'(cycle);
+          end
+          tx_last_cycle = longint'(cycle);
+          tx_words_issued++;
+        end
+        tx_frame_index++;
+        tx_in_frame = !txq_eof[0];
+        void'(txq_data.pop_front());
+        void'(txq_sof.pop_front());
+        void'(txq_eof.pop_front());
+        void'(txq_has_crc.pop_front());
+        void'(txq_crc.pop_front());
+      end
+      if (word_credits < min_word_credits) begin
+        min_word_credits = word_credits;
+      end
+      if (frame_credits < min_frame_credits) begin
+        min_frame_credits = frame_credits;
+      end
+    end
+  end
+
+  // Hibernate request only after park_eod, with every direct word sent
+  always @(posedge phy_hibern8_req) begin
+    if (core_rst_n) begin
+      if (park_state != PARK_PARKED) begin
+        fail($sformatf("phy_hibern8_req rose with the top's parking in state %0d, before park_eod", park_state));
+      end
+      repeat (8) @(posedge tx_symclk);
+      if (dev.expected_from_port() != 0) begin
+        fail($sformatf("phy_hibern8_req rose with %0d words taken before park_eod not yet sent", dev.expected_from_port()));
+      end
+    end
+  end
+
+  // Core RX side
+  int          rx_ready_mode = 1;
+  int          rx_ready_percent = 70;
+  bit          rx_in_frame = 1'b0;
+  bit          rx_stalled = 1'b0;
+  logic [66:0] rx_held;
+  longint      rx_words = 0;
+  longint      rx_ready_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rx_in_frame = 1'b0;
+      rx_stalled = 1'b0;
+    end else begin
+      if (rx_stalled && (!core_rx_valid || {core_rx_data, core_rx_sof, core_rx_eof, core_rx_error} != rx_held)) begin
+        fail("core_rx word changed or withdrawn while core_rx_ready was low");
+      end
+      if (core_rx_ready) begin
+        rx_ready_cycles++;
+      end
+      if (core_rx_valid && core_rx_ready) begin
+        dev.check_core_word(core_rx_data, core_rx_sof, core_rx_eof, core_rx_error);
+        rx_words++;
+        if (core_rx_sof == rx_in_frame) begin
+          fail($sformatf("core_rx_sof %0b inside a frame %0b", core_rx_sof, rx_in_frame));
+        end
+        rx_in_frame = !core_rx_eof;
+      end else if (rx_in_frame && !core_rx_valid) begin
+        fail("core_rx_valid fell inside a frame");
+      end
+      rx_stalled = core_rx_valid && !core_rx_ready;
+      rx_held = {core_rx_data, core_rx_sof, core_rx_eof, core_rx_error};
+    end
+    case (rx_ready_mode)
+      0: core_rx_ready <= 1'b0;
+      1: core_rx_ready <= 1'b1;
+      default: core_rx_ready <= ($urandom_range(99) < rx_ready_percent);
+    endcase
+  end
+
+  // Register port: ack one cycle after the access, read data 0 otherwise
+  bit prev_valid = 1'b0;
+  bit prev_read = 1'b0;
+  bit prev_reset_n = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reg_ack !== (prev_valid && prev_reset_n)) begin
+      fail($sformatf("reg_ack %0b, expected %0b", reg_ack, prev_valid && prev_reset_n));
+    end
+    if (reg_rdata !== 32'h0 && !(reg_ack && prev_read)) begin
+      fail($sformatf("reg_rdata %08h outside a read", reg_rdata));
+    end
+    prev_valid = reg_valid;
+    prev_read = reg_valid && !reg_write;
+    prev_reset_n = core_rst_n;
+  end
+
+  // Bench tasks drive on the falling edge, so the port samples them cleanly
+  task automatic reg_access(input bit write, input logic [4:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    @(negedge core_clk);
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge core_clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    reg_wdata = '0;
+    result = reg_rdata;
+  endtask
+
+  task automatic reg_read(input logic [4:0] address, output logic [31:0] result);
+    reg_access(1'b0, address, '0, result);
+  endtask
+
+  task automatic reg_write_word(input logic [4:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic expect_reg(input logic [4:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] result;
+    reg_read(address, result);
+    if ((result & mask) != (value & mask)) begin
+      fail($sformatf("%s: register %0d reads %08h, expected %08h under mask %08h", what, address, result, value, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] ctrl_value(int gear, bit hibernate);
+    return {25'h0, 3'b000, 3'(gear), hibernate};
+  endfunction
+
+  // Common steps
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic apply_reset(input int length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_link(input int max_cycles, input string what);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    status = '0;
+    while (!(dev.link_up && status[0]) && waited < max_cycles) begin
+      wait_cycles(14);
+      reg_read(REG_STATUS, status);
+      waited += 16;
+    end
+    if (!(dev.link_up && status[0])) begin
+      fail($sformatf("%s: link not up after %0d cycles (device %0b, STATUS %08h)", what, max_cycles, dev.link_up, status));
+    end
+  endtask
+
+  task automatic wait_quiet(input int max_cycles, input string what);
+    int waited;
+    int settled;
+    int saved_mode;
+    saved_mode = rx_ready_mode;
+    rx_ready_mode = 1;
+    waited = 0;
+    settled = 0;
+    while (settled < 64 && waited < max_cycles) begin
+      wait_cycles(8);
+      waited += 8;
+      if (txq_data.size() == 0 && !tx_in_frame && dev.quiet() && dev.frames_pending() == 0) begin
+        settled += 8;
+      end else begin
+        settled = 0;
+      end
+    end
+    rx_ready_mode = saved_mode;
+    if (settled < 64) begin
+      fail($sformatf("%s: traffic did not drain in %0d cycles (core_tx queue %0d, device pending %0d, unacknowledged %0d, owed to device %0d, owed to core %0d)",
+                     what, max_cycles, txq_data.size(), dev.frames_pending(), dev.outstanding(),
+                     dev.expected_from_port(), dev.expected_at_core()));
+    end
+  endtask
+
+  // Link counters against the device at rest
+  task automatic check_link_state(input string what);
+    logic [31:0] status;
+    logic [31:0] frames;
+    logic [31:0] credits;
+    wait_cycles(400);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_FRAMES, frames);
+    reg_read(REG_CREDITS, credits);
+    if (status[0] !== 1'b1 || status[3:1] != 3'(HIB_ACTIVE) || status[4] !== 1'b1 || status[6:5] != 2'b11 || status[7] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %08h, expected link up, ACTIVE, locked, both lanes up, no replay", what, status));
+    end
+    if (status[15:8] == 0) begin
+      fail($sformatf("%s: STATUS.init_count is 0 with the link up", what));
+    end
+    if (status[20:16] != dev.rx_expected || status[25:21] != 5'(dev.rx_expected - 5'd1) || status[30:26] != dev.tx_next_seq) begin
+      fail($sformatf("%s: STATUS sequence numbers %0d %0d %0d, device expects %0d and sends %0d next",
+                     what, status[20:16], status[25:21], status[30:26], dev.rx_expected, dev.tx_next_seq));
+    end
+    if (frames[15:0] != 16'(dev.epoch_frames_sent) || frames[31:16] != 16'(dev.epoch_frames_committed)) begin
+      fail($sformatf("%s: FRAMES %08h, device sent %0d and committed %0d new frames",
+                     what, frames, dev.epoch_frames_sent, dev.epoch_frames_committed));
+    end
+    if (credits[15:0] != dev.last_credit_sent || credits[31:16] != 16'(dev.host_delivered + RXQ_DEPTH)
+        || credits[31:16] != dev.last_credit_received) begin
+      fail($sformatf("%s: CREDITS %08h, device limit %0d, core delivered %0d, port limit seen %0d",
+                     what, credits, dev.last_credit_sent, dev.host_delivered, dev.last_credit_received));
+    end
+    if (word_credits != REPLAY_WORDS || frame_credits != FRAME_ENTRIES) begin
+      fail($sformatf("%s: bench holds %0d word and %0d frame credits at rest, expected 512 and 31",
+                     what, word_credits, frame_credits));
+    end
+  endtask
+
+  task automatic start_link(input int reset_length);
+    flush_tx();
+    apply_reset(reset_length);
+    wait_link(6000, "link initialisation");
+  endtask
+
+  task automatic traffic(input int frames_each_way, input int max_length);
+    for (int i = 0; i < frames_each_way; i++) begin
+      queue_tx_frame(1 + $urandom_range(max_length - 1));
+      dev.add_frame(1 + $urandom_range(max_length - 1), $urandom_range(7) == 0);
+    end
+  endtask
+
+  task automatic clear_irq();
+    reg_write_word(REG_IRQ_STATUS, 32'hFF);
+  endtask
+
+  task automatic read_irq(output logic [31:0] value);
+    reg_read(REG_IRQ_STATUS, value);
+  endtask
+
+  // workload: sustained traffic and the throughput figure
+  task automatic run_workload();
+    real tx_rate;
+    real rx_rate;
+    int backlog;
+    longint start_cycle;
+    longint start_words;
+    logic [31:0] irq_status;
+
+    start_link(20);
+
+    // TX burst within the replay buffer, once every credit has arrived
+    wait_cycles(600);
+    if (word_credits != REPLAY_WORDS || frame_credits != FRAME_ENTRIES) begin
+      fail($sformatf("credits after link initialisation: %0d words and %0d frames", word_credits, frame_credits));
+    end
+    tx_first_cycle = -1;
+    tx_words_issued = 0;
+    for (int i = 0; i < 13; i++) begin
+      queue_tx_exact(MAX_PAYLOAD);
+    end
+    wait (txq_data.size() == 0);
+    tx_rate = real'(tx_words_issued) / real'(tx_last_cycle - tx_first_cycle + 1);
+    wait_quiet(8000, "TX burst");
+
+    // RX backlog drain
+    rx_ready_mode = 0;
+    for (int i = 0; i < 12; i++) begin
+      dev.add_frame(1 + $urandom_range(15), 1'b0);
+    end
+    wait_cycles(400);
+    backlog = dev.expected_at_core();
+    if (backlog < RXQ_DEPTH - 16) begin
+      fail($sformatf("RX backlog of only %0d words with core_rx_ready low", backlog));
+    end
+    start_words = rx_words;
+    start_cycle = rx_ready_cycles;
+    rx_ready_mode = 1;
+    wait (rx_words - start_words >= longint'(backlog));
+    rx_rate = real'(rx_words - start_words) / real'(rx_ready_cycles - start_cycle);
+    wait_quiet(8000, "RX backlog");
+
+    // Sustained traffic both ways
+    rx_ready_mode = 2;
+    rx_ready_percent = 85;
+    traffic(120, MAX_PAYLOAD);
+    wait_quiet(60000, "sustained traffic");
+    check_link_state("workload");
+    read_irq(irq_status);
+    if (irq_status[6:0] != 0) begin
+      fail($sformatf("IRQ_STATUS %08h after clean traffic", irq_status));
+    end
+
+    info($sformatf("TX burst %0.3f words per cycle, RX drain %0.3f words per cycle over %0d words, %0d model frames sent",
+                   tx_rate, rx_rate, backlog, model_frames_used));
+    $display("FIGURE port_words_per_cycle %0.3f", tx_rate < rx_rate ? tx_rate : rx_rate);
+  endtask
+
+  // nac: replay latency and replay corner cases
+  task automatic nac_round(input int lost);
+    int committed;
+    committed = dev.frames_committed;
+    queue_tx_exact(2 + $urandom_range(6));
+    wait (dev.frames_committed > committed);
+    wait_cycles(40);
+    dev.lose_port_frames = lost;
+    for (int i = 0; i < lost; i++) begin
+      queue_tx_exact(2 + $urandom_range(6));
+    end
+    wait (dev.lose_port_frames == 0);
+    wait (dev.port_quiet >= 24);
+  endtask
+
+  task automatic run_nac();
+    real latency;
+    int count;
+    int headers;
+    logic [31:0] value;
+    logic [31:0] replays_before;
+
+    start_link(20);
+    dev.expect_clean = 1'b0;
+    rx_ready_mode = 2;
+
+    // Latency with the TX idle and the device clocks shifted each round
+    for (int round = 0; round < 8; round++) begin
+      dev.shift_phase(0.13 + 0.11 * round);
+      wait_cycles(20 + round);
+      count = dev.nac_latency_count;
+      nac_round(2);
+      dev.nac_now = 1'b1;
+      for (int waited = 0; waited < 400 && dev.nac_latency_count == count; waited++) begin
+        wait_cycles(1);
+      end
+      if (dev.nac_latency_count == count) begin
+        fail($sformatf("round %0d: no replay within 400 cycles of a NAC", round));
+      end else begin
+        latency = dev.nac_latency_ns / core_period;
+        info($sformatf("round %0d: NAC to replay %0.1f core cycles", round, latency));
+        if (latency > 32.0) begin
+          fail($sformatf("NAC to replay %0.1f core cycles, above 32", latency));
+        end
+      end
+      wait_quiet(4000, "latency round");
+    end
+    $display("FIGURE nac_replay_cycles %0.1f", dev.nac_latency_max_ns / core_period);
+    expect_reg(REG_REPLAYS, 32'hFFFF, 32'd8, "REPLAYS after eight NACs");
+
+    // A NAC during a replay
+    nac_round(5);
+    dev.nac_on_replay = 1'b1;
+    dev.nac_now = 1'b1;
+    wait_quiet(6000, "NAC during replay");
+    if (dev.nac_on_replay) begin
+      fail("second NAC was never sent, no replay seen");
+    end
+
+    // A NAC with a bad CRC starts no replay
+    clear_irq();
+    nac_round(2);
+    headers = dev.port_headers;
+    dev.corrupt_nacs = 1;
+    dev.nac_now = 1'b1;
+    wait_cycles(200);
+    if (dev.port_headers != headers) begin
+      fail("port replayed after a NAC with a bad CRC");
+    end
+    read_irq(value);
+    if (!value[IRQ_BAD_WORD]) begin
+      fail($sformatf("NAC with a bad CRC not counted as a bad word, IRQ_STATUS %08h", value));
+    end
+    dev.nac_now = 1'b1;
+    wait_quiet(4000, "after bad NAC");
+
+    // Corrupted AFC at a full window, repaired by the replay timer
+    clear_irq();
+    reg_read(REG_REPLAYS, replays_before);
+    dev.hold_acks = 1'b1;
+    dev.afc_timeout = 100000;
+    headers = dev.port_headers;
+    for (int i = 0; i < 16; i++) begin
+      queue_tx_exact(2);
+    end
+    wait (dev.port_headers >= headers + MAX_OUTSTANDING);
+    wait_cycles(200);
+    if (dev.port_headers != headers + MAX_OUTSTANDING) begin
+      fail($sformatf("port sent %0d frames with no acknowledgement, window is 13", dev.port_headers - headers));
+    end
+    dev.corrupt_afcs = 1;
+    dev.hold_acks = 1'b0;
+    wait_quiet(8000, "corrupted AFC at a full window");
+    dev.afc_timeout = 200;
+    read_irq(value);
+    if (!value[IRQ_REPLAY_TIMEOUT]) begin
+      fail($sformatf("IRQ_STATUS.replay_timeout not set after the lost AFC (%08h)", value));
+    end
+    expect_reg(REG_REPLAYS, 32'hFFFF, replays_before + 1, "REPLAYS after one timeout");
+    expect_reg(REG_NACS, 32'hFFFF, dev.nacs_sent, "NACS received");
+    check_link_state("nac");
+  endtask
+
+  // rxerr: receive errors, credits with the queue full
+  task automatic run_rxerr();
+    logic [31:0] value;
+    int sent;
+
+    start_link(20);
+    dev.expect_clean = 1'b0;
+    clear_irq();
+
+    // Queue filled to its credits with egress stalled, one frame corrupted
+    rx_ready_mode = 0;
+    for (int i = 0; i < 24; i++) begin
+      dev.add_frame(4, 1'b0);
+    end
+    wait (dev.new_frames_sent >= 9);
+    dev.corrupt_frames = 1;
+    wait_cycles(1500);
+    sent = dev.expected_at_core();
+    if (sent > RXQ_DEPTH) begin
+      fail($sformatf("device could send %0d words into a queue of 64", sent));
+    end
+    if (credit_margin(dev.port_credit, dev.tx_words_sent) != 0 || sent != RXQ_DEPTH) begin
+      fail($sformatf("with egress stalled: %0d words sent, port credit %0d for %0d words sent",
+                     sent, dev.port_credit, dev.tx_words_sent));
+    end
+    expect_reg(REG_CREDITS, 32'hFFFF_0000, {16'(RXQ_DEPTH), 16'h0}, "RX credit limit with egress stalled");
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF, 1, "CRC_ERRORS");
+    rx_ready_mode = 2;
+    wait_quiet(8000, "queue full with a bad frame");
+    read_irq(value);
+    if (!value[IRQ_CRC_ERROR]) begin
+      fail($sformatf("IRQ_STATUS.crc_error not set (%08h)", value));
+    end
+
+    // Duplicates, out-of-order frames and bad words
+    for (int i = 0; i < 30; i++) begin
+      dev.add_frame(1 + $urandom_range(20), $urandom_range(3) == 0);
+      queue_tx_frame(1 + $urandom_range(8));
+    end
+    wait (dev.new_frames_sent >= 30);
+    dev.duplicate_frames = 3;
+    wait (dev.new_frames_sent >= 36);
+    dev.out_of_order_frames = 2;
+    wait (dev.new_frames_sent >= 42);
+    dev.bad_words = 3;
+    dev.bad_words_in_frame = 2;
+    wait_quiet(20000, "duplicates, out-of-order frames and bad words");
+    read_irq(value);
+    if (!value[IRQ_BAD_WORD] || !value[IRQ_CRC_ERROR]) begin
+      fail($sformatf("IRQ_STATUS %08h, expected crc_error and bad_word", value));
+    end
+    expect_reg(REG_NACS, 32'hFFFF_0000, {16'(dev.nacs_received), 16'h0}, "NACs sent by the port");
+    check_link_state("rxerr");
+  endtask
+
+  // short: one-word and maximum-size frames against a slow device
+  task automatic run_short();
+    logic [31:0] value;
+    start_link(20);
+    wait_cycles(600);
+    dev.ack_delay = 150;
+    dev.afc_timeout = 400;
+    min_word_credits = 1 << 30;
+    min_frame_credits = 1 << 30;
+    for (int i = 0; i < 200; i++) begin
+      queue_tx_exact(1);
+    end
+    wait (txq_data.size() == 0);
+    for (int i = 0; i < 16; i++) begin
+      queue_tx_exact(MAX_PAYLOAD);
+    end
+    for (int i = 0; i < 40; i++) begin
+      dev.add_frame(1 + (i % 2) * 35, 1'b0);
+    end
+    rx_ready_mode = 2;
+    wait_quiet(40000, "short and maximum-size frames");
+    if (min_frame_credits != 0 || min_word_credits != 0) begin
+      fail($sformatf("credits never ran out: lowest %0d words and %0d frames", min_word_credits, min_frame_credits));
+    end
+    dev.ack_delay = 0;
+    dev.afc_timeout = 200;
+    read_irq(value);
+    if (value[IRQ_TX_PROTOCOL]) begin
+      fail("IRQ_STATUS.tx_protocol set for credited words");
+    end
+    check_link_state("short");
+  endtask
+
+  // hib: hibernate entry and exit with gear changes
+  task automatic poll_state(input int wanted, input int max_cycles, input string what, output bit reached);
+    logic [31:0] status;
+    int waited;
+    reached = 1'b0;
+    waited = 0;
+    while (waited < max_cycles) begin
+      reg_read(REG_STATUS, status);
+      waited += 3;
+      if (int'(status[3:1]) == wanted) begin
+        reached = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("%s: hibernate state %0d not reached in %0d cycles (STATUS %08h)", what, wanted, max_cycles, status));
+  endtask
+
+  task automatic run_hib();
+    bit reached;
+    logic [31:0] value;
+    int gear;
+    int afcs;
+    int replays;
+    int unacknowledged;
+
+    start_link(20);
+    rx_ready_mode = 2;
+    gear = 5;
+    for (int round = 0; round < 8; round++) begin
+      dev.hib_extra_edges = round;
+      dev.hib_lane_lead = (round % 2 == 0) ? 1 : -1;
+      dev.expect_clean = 1'b0;
+      clear_irq();
+
+      // Traffic outstanding both ways, the device holding its AFCs, then the request
+      traffic(10, 20);
+      wait_cycles(150 + 37 * round);
+      dev.hold_acks = round != 2;
+      wait_cycles(60);
+      reg_write_word(REG_CTRL, ctrl_value(gear, 1'b1));
+      gear = (gear == 5) ? 4 : 5;
+      for (int i = 0; i < 6; i++) begin
+        queue_tx_frame(1 + $urandom_range(10));
+      end
+
+      if (round == 2) begin
+        // Exit requested during entry takes effect once hibernated
+        wait (park_req === 1'b1);
+        afcs = dev.afcs_received;
+        replays = dev.port_replays_seen;
+        unacknowledged = 0;
+        reg_write_word(REG_CTRL, ctrl_value(gear, 1'b0));
+        wait (dev.hibernated);
+      end else begin
+        poll_state(HIB_HIBERNATED, 20000, "entry", reached);
+        if (park_state != PARK_PARKED) begin
+          fail($sformatf("hibernated with the top's ingress not parked (%0d)", park_state));
+        end
+        if (!dev.hibernated || phy_hibern8_req !== 1'b1) begin
+          fail("HIBERNATED without the PHY in hibernate");
+        end
+        read_irq(value);
+        if (!value[IRQ_HIBERNATE_DONE]) begin
+          fail($sformatf("IRQ_STATUS.hibernate_done not set at entry (%08h)", value));
+        end
+        clear_irq();
+        wait_cycles(300);
+        if (round == 3) begin
+          dev.corrupt_afcs = 1;
+        end
+        unacknowledged = int'(5'(dev.rx_expected - dev.last_ack_seq_sent - 5'd1));
+        afcs = dev.afcs_received;
+        replays = dev.port_replays_seen;
+        reg_write_word(REG_CTRL, ctrl_value(gear, 1'b0));
+      end
+
+      wait (!dev.hibernated);
+      if (dev.gear != gear) begin
+        fail($sformatf("exit at gear %0d, CTRL.gear is %0d", dev.gear, gear));
+      end
+      poll_state(HIB_ACTIVE, 20000, "exit", reached);
+
+      // The restore AFC may still be in the TX FIFO when ACTIVE shows
+      for (int waited = 0; waited < 200 && dev.afcs_received == afcs; waited++) begin
+        wait_cycles(1);
+      end
+      if (round != 2 && dev.afcs_received == afcs) begin
+        fail("no AFC from the port within 200 cycles of ACTIVE after hibernate exit");
+      end
+      if (int'(dev.port_replays_seen - replays) < unacknowledged) begin
+        fail($sformatf("%0d frames unacknowledged through hibernate, %0d replayed after exit",
+                       unacknowledged, dev.port_replays_seen - replays));
+      end
+      dev.hold_acks = 1'b0;
+      read_irq(value);
+      if (!value[IRQ_HIBERNATE_DONE]) begin
+        fail($sformatf("IRQ_STATUS.hibernate_done not set at exit (%08h)", value));
+      end
+      wait_quiet(40000, "after hibernate exit");
+      info($sformatf("round %0d: gear %0d, %0d frames unacknowledged at entry, %0d replayed by the port after exit",
+                     round, gear, unacknowledged, dev.port_replays_seen - replays));
+    end
+    if (gear != 5) begin
+      fail("hibernate rounds must end at HS-G5");
+    end
+    if (parks_done != 8) begin
+      fail($sformatf("%0d parking rounds completed, expected 8", parks_done));
+    end
+    check_link_state("hib");
+  endtask
+
+  // deskew: lanes at the edge of the range, then a deskew fault
+  task automatic run_deskew();
+    logic [31:0] value;
+    logic [31:0] nacs;
+    start_link(20);
+    clear_irq();
+    reg_read(REG_NACS, nacs);
+    rx_ready_mode = 2;
+    rx_ready_percent = 90;
+
+    // Lane 1 later by just under four symbols, drifting back by 0.6 symbol
+    traffic(110, MAX_PAYLOAD);
+    wait_quiet(60000, "lane 1 late");
+    read_irq(value);
+    if (value[IRQ_EB_OVERFLOW] || value[IRQ_DESKEW_FAULT] || value[IRQ_BAD_WORD] || value[IRQ_CRC_ERROR]) begin
+      fail($sformatf("lane 1 four symbols late: IRQ_STATUS %08h", value));
+    end
+    expect_reg(REG_NACS, 32'hFFFF_0000, nacs, "no NAC at full skew");
+
+    // Lane 0 later by four symbols
+    dev.expect_clean = 1'b0;
+    dev.tolerant = 1'b1;
+    dev.ppm_lane = '{-25.0, -25.0};
+    dev.relane(5, 1, 0.35, 0.35);
+    wait_cycles(2000);
+    wait_quiet(20000, "lane restart");
+    dev.expect_clean = 1'b1;
+    dev.tolerant = 1'b0;
+    clear_irq();
+    reg_read(REG_NACS, nacs);
+    traffic(60, MAX_PAYLOAD);
+    wait_quiet(40000, "lane 0 late");
+    read_irq(value);
+    if (value[IRQ_EB_OVERFLOW] || value[IRQ_DESKEW_FAULT] || value[IRQ_BAD_WORD] || value[IRQ_CRC_ERROR]) begin
+      fail($sformatf("lane 0 four symbols late: IRQ_STATUS %08h", value));
+    end
+    expect_reg(REG_NACS, 32'hFFFF_0000, nacs, "no NAC at full skew");
+
+    // ALIGN on one lane only
+    dev.expect_clean = 1'b0;
+    traffic(20, 12);
+    wait (dev.new_frames_sent >= 175);
+    dev.align_faults = 1;
+    wait_quiet(40000, "deskew fault");
+    read_irq(value);
+    if (!value[IRQ_DESKEW_FAULT]) begin
+      fail($sformatf("IRQ_STATUS.deskew_fault not set by a one-lane ALIGN (%08h)", value));
+    end
+    check_link_state("deskew");
+  endtask
+
+  // Reset at its minimum length, then a register read and a core_tx word in the first cycle after it
+  task automatic reset_then_access(input int length);
+    logic [31:0] result;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (length - 1) @(negedge core_clk);
+    tx_release_word = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_CTRL;
+    @(negedge core_clk);
+    reg_valid = 1'b0;
+    result = reg_rdata;
+    if (result != ctrl_value(5, 1'b0)) begin
+      fail($sformatf("CTRL reads %08h in the first cycle after reset", result));
+    end
+  endtask
+
+  // rst_core: core reset alone with the device running on
+  task automatic run_rst_core();
+    logic [31:0] value;
+    logic [31:0] status;
+    start_link(16);
+    rx_ready_mode = 2;
+    for (int round = 0; round < 3; round++) begin
+      traffic(40, 24);
+      wait_cycles(300 + $urandom_range(900));
+      dev.expect_clean = 1'b0;
+      dev.tolerant = 1'b1;
+      flush_tx();
+      reset_then_access(16);
+      read_irq(value);
+      if (!value[IRQ_TX_PROTOCOL]) begin
+        fail($sformatf("word without credit after reset not flagged (IRQ_STATUS %08h)", value));
+      end
+      wait_link(6000, "after core reset");
+      clear_irq();
+      dev.tolerant = 1'b0;
+      dev.expect_clean = 1'b1;
+      info($sformatf("round %0d: %0d frames toward the core and %0d toward the device lost so far",
+                     round, dev.lost_to_core, dev.lost_to_device));
+      traffic(30, 24);
+      wait_quiet(30000, "after core reset");
+      reg_read(REG_STATUS, status);
+      check_link_state("rst_core");
+    end
+  endtask
+
+  // rst_soft: each soft reset alone, and lane loss
+  task automatic soft_reset(input int bit_index, input string what);
+    logic [31:0] status;
+    bit locked;
+    int waited;
+    dev.expect_clean = 1'b0;
+    dev.tolerant = 1'b1;
+    traffic(30, 30);
+    if (bit_index == 4) begin
+      wait (dev.rx_in_frame);
+    end else begin
+      wait (dev.in_frame);
+    end
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0) | (32'h1 << bit_index));
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0));
+    if (bit_index == 4) begin
+      queue_tx_exact(5);
+    end else begin
+      locked = 1'b0;
+      waited = 0;
+      while (!locked && waited < 3000) begin
+        reg_read(REG_STATUS, status);
+        locked = status[4] && status[6:5] == 2'b11;
+        waited += 3;
+      end
+      if (!locked) begin
+        fail($sformatf("%s: deskew not locked again (STATUS %08h)", what, status));
+      end
+      dev.add_frame(3, 1'b0);
+    end
+    wait_quiet(30000, what);
+    dev.tolerant = 1'b0;
+    dev.expect_clean = 1'b1;
+    check_link_state(what);
+  endtask
+
+  task automatic run_rst_soft();
+    start_link(20);
+    rx_ready_mode = 2;
+    soft_reset(4, "CTRL.tx_reset");
+    soft_reset(5, "CTRL.rx_reset[0]");
+    soft_reset(6, "CTRL.rx_reset[1]");
+    for (int lane = 0; lane < 2; lane++) begin
+      dev.expect_clean = 1'b0;
+      dev.tolerant = 1'b1;
+      traffic(20, 30);
+      wait (dev.in_frame);
+      dev.lane_down(lane, 40);
+      wait_quiet(30000, "lane down and up");
+      dev.tolerant = 1'b0;
+      dev.expect_clean = 1'b1;
+      check_link_state("lane down and up");
+    end
+  endtask
+
+  // rst_all: resets together, and reset start swept over a symbol period
+  task automatic run_rst_all();
+    start_link(16);
+    rx_ready_mode = 2;
+
+    // Every reset at once at its minimum length
+    dev.expect_clean = 1'b0;
+    dev.tolerant = 1'b1;
+    traffic(20, 20);
+    wait (dev.in_frame);
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0) | 32'h70);
+    flush_tx();
+    apply_reset(16);
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0) | 32'h70);
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0));
+    wait_link(6000, "after every reset");
+    dev.tolerant = 1'b0;
+    traffic(20, 20);
+    wait_quiet(30000, "after every reset");
+    check_link_state("every reset");
+
+    // Core reset and each soft reset started at each core cycle of a symbol period
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        dev.expect_clean = 1'b0;
+        dev.tolerant = 1'b1;
+        traffic(12, 16);
+        if (kind == 1) begin
+          wait (dev.rx_in_frame);
+          @(posedge tx_symclk);
+        end else begin
+          wait (dev.in_frame);
+          @(posedge rx_symclk0);
+        end
+        @(posedge core_clk);
+        wait_cycles(offset);
+        if (kind == 0) begin
+          flush_tx();
+          apply_reset(16);
+          wait_link(6000, "after swept core reset");
+        end else begin
+          reg_write_word(REG_CTRL, ctrl_value(5, 1'b0) | (32'h8 << kind));
+          reg_write_word(REG_CTRL, ctrl_value(5, 1'b0));
+        end
+        traffic(6, 16);
+        wait_quiet(30000, $sformatf("reset %0d at offset %0d", kind, offset));
+        dev.tolerant = 1'b0;
+        dev.expect_clean = 1'b1;
+      end
+    end
+    check_link_state("swept resets");
+  endtask
+
+  // regs: every register, W1C against a same-cycle event, irq
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit          reached;
+
+    dev.answer_init = 1'b0;
+    flush_tx();
+    apply_reset(16);
+
+    // Reset values, read from the first cycle after reset
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_000A, "CTRL reset");
+    expect_reg(REG_STATUS, 32'h0000_FF8F, 32'h0, "STATUS reset");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS reset");
+    expect_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF_FFFF, 32'h0, "CRC_ERRORS reset");
+    expect_reg(REG_NACS, 32'hFFFF_FFFF, 32'h0, "NACS reset");
+    expect_reg(REG_REPLAYS, 32'hFFFF_FFFF, 32'h0, "REPLAYS reset");
+    expect_reg(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "REPLAY_TIMEOUT reset");
+    expect_reg(REG_AFC_TIMEOUT, 32'hFFFF_FFFF, 32'd256, "AFC_TIMEOUT reset");
+    expect_reg(REG_CREDITS, 32'h0000_FFFF, 32'h0, "CREDITS reset");
+    expect_reg(REG_FRAMES, 32'hFFFF_FFFF, 32'h0, "FRAMES reset");
+    if (irq !== 1'b0) begin
+      fail("irq high after reset");
+    end
+
+    // RW registers
+    reg_write_word(REG_CTRL, 32'hFFFF_FF86);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0006, "CTRL.gear write");
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0));
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      value = pattern == 0 ? 32'hFFFF_FFFF : 32'h5A5A_A5A5;
+      reg_write_word(REG_IRQ_ENABLE, value);
+      expect_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, value & 32'hFF, "IRQ_ENABLE");
+      reg_write_word(REG_REPLAY_TIMEOUT, value);
+      expect_reg(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF, value & 32'hFFFF, "REPLAY_TIMEOUT");
+      reg_write_word(REG_AFC_TIMEOUT, value);
+      expect_reg(REG_AFC_TIMEOUT, 32'hFFFF_FFFF, value & 32'hFFFF, "AFC_TIMEOUT");
+    end
+    reg_write_word(REG_IRQ_ENABLE, 32'h0);
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'd1024);
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+
+    // RO registers ignore writes, unused indices read 0
+    reg_read(REG_STATUS, status);
+    for (int index = 4; index <= 10; index++) begin
+      if (index == 7 || index == 8) begin
+        continue;
+      end
+      reg_write_word(5'(index), 32'hFFFF_FFFF);
+      expect_reg(5'(index), index == 9 ? 32'h0000_FFFF : 32'hFFFF_FFFF, 32'h0, "read-only register after a write");
+    end
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_STATUS, 32'h0000_008F, status, "STATUS after a write");
+    for (int index = 11; index < 32; index++) begin
+      reg_write_word(5'(index), 32'hFFFF_FFFF);
+      expect_reg(5'(index), 32'hFFFF_FFFF, 32'h0, "unused index");
+    end
+
+    // Words without credit set tx_protocol in every cycle; a clear in that time loses to them
+    for (int i = 0; i < 60; i++) begin
+      txq_data.push_back({32'hBAD0_0000, 32'(i)});
+      txq_sof.push_back(1'b1);
+      txq_eof.push_back(1'b1);
+      txq_has_crc.push_back(1'b0);
+      txq_crc.push_back('0);
+    end
+    tx_force = 1'b1;
+    wait_cycles(20);
+    @(negedge core_clk);
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_IRQ_STATUS;
+    reg_wdata = 32'h0000_0020;
+    @(negedge core_clk);
+    reg_write = 1'b0;
+    reg_wdata = '0;
+    @(negedge core_clk);
+    reg_valid = 1'b0;
+    if (!reg_rdata[IRQ_TX_PROTOCOL]) begin
+      fail($sformatf("tx_protocol clear won against an event in the same cycle (IRQ_STATUS %08h)", reg_rdata));
+    end
+    wait (txq_data.size() == 0);
+    tx_force = 1'b0;
+    wait_cycles(10);
+    expect_reg(REG_IRQ_STATUS, 32'h0000_00FF, 32'h0000_0020, "tx_protocol only");
+    reg_write_word(REG_IRQ_STATUS, 32'hFFFF_FFDF);
+    expect_reg(REG_IRQ_STATUS, 32'h0000_00FF, 32'h0000_0020, "W1C of other bits");
+
+    // irq follows IRQ_STATUS and IRQ_ENABLE
+    wait_cycles(2);
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_ENABLE 0");
+    end
+    reg_write_word(REG_IRQ_ENABLE, 32'h0000_00DF);
+    wait_cycles(2);
+    if (irq !== 1'b0) begin
+      fail("irq high with the pending bit disabled");
+    end
+    reg_write_word(REG_IRQ_ENABLE, 32'h0000_0020);
+    wait_cycles(2);
+    if (irq !== 1'b1) begin
+      fail("irq low with tx_protocol pending and enabled");
+    end
+    reg_write_word(REG_IRQ_STATUS, 32'h0000_0020);
+    wait_cycles(2);
+    if (irq !== 1'b0) begin
+      fail("irq high after tx_protocol was cleared");
+    end
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after clear");
+    reg_write_word(REG_IRQ_ENABLE, 32'h0);
+
+    // Link up, then the timers and error counters
+    dev.answer_init = 1'b1;
+    wait_link(6000, "link initialisation");
+    wait_cycles(600);
+    reg_read(REG_STATUS, status);
+    if (status[15:8] == 0 || status[25:21] != 5'd31 || status[20:16] != 5'd0 || status[30:26] != 5'd0) begin
+      fail($sformatf("STATUS %08h after link initialisation", status));
+    end
+    expect_reg(REG_CREDITS, 32'hFFFF_FFFF, {16'(RXQ_DEPTH), 16'(dev.dev_queue_depth)}, "CREDITS after initialisation");
+
+    // AFC_TIMEOUT paces the port's idle AFCs
+    reg_write_word(REG_AFC_TIMEOUT, 32'd64);
+    wait_cycles(100);
+    begin
+      int afcs;
+      afcs = dev.afcs_received;
+      wait_cycles(2048);
+      afcs = dev.afcs_received - afcs;
+      if (afcs < 24 || afcs > 40) begin
+        fail($sformatf("%0d idle AFCs in 2048 cycles with AFC_TIMEOUT 64", afcs));
+      end
+    end
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+
+    // REPLAY_TIMEOUT sets the replay after a lost acknowledgement
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'd300);
+    dev.expect_clean = 1'b0;
+    dev.hold_acks = 1'b1;
+    begin
+      int headers;
+      real sent;
+      real replayed;
+      headers = dev.port_headers;
+      queue_tx_exact(3);
+      wait (dev.port_headers > headers);
+      sent = $realtime;
+      wait (dev.port_headers > headers + 1);
+      replayed = $realtime;
+      if ((replayed - sent) / core_period < 280.0 || (replayed - sent) / core_period > 400.0) begin
+        fail($sformatf("replay %0.0f cycles after the frame with REPLAY_TIMEOUT 300", (replayed - sent) / core_period));
+      end
+    end
+    dev.hold_acks = 1'b0;
+    wait_quiet(6000, "replay timeout");
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'd1024);
+
+    // Error counters and their IRQ bits
+    clear_irq();
+    rx_ready_mode = 2;
+    dev.corrupt_frames = 2;
+    traffic(10, 12);
+    wait_quiet(20000, "corrupted frames");
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF_FFFF, 32'd2, "CRC_ERRORS");
+    expect_reg(REG_NACS, 32'hFFFF_0000, {16'(dev.nacs_received), 16'h0}, "NACs sent");
+    nac_round(1);
+    dev.nac_now = 1'b1;
+    wait_quiet(6000, "NAC received");
+    expect_reg(REG_NACS, 32'h0000_FFFF, dev.nacs_sent, "NACs received");
+    read_irq(value);
+    if (value[1:0] != 2'b11) begin
+      fail($sformatf("IRQ_STATUS %08h, expected crc_error and nac_received", value));
+    end
+    reg_write_word(REG_IRQ_ENABLE, 32'h0000_0002);
+    wait_cycles(2);
+    if (irq !== 1'b1) begin
+      fail("irq low with nac_received pending and enabled");
+    end
+
+    // A frame cut after 36 words returns its extra credits
+    queue_tx_exact(40);
+    wait_quiet(6000, "frame of 40 words");
+    read_irq(value);
+    if (!value[IRQ_TX_PROTOCOL]) begin
+      fail($sformatf("frame of 40 words not flagged (IRQ_STATUS %08h)", value));
+    end
+    dev.expect_clean = 1'b1;
+    reg_write_word(REG_IRQ_ENABLE, 32'h0);
+    poll_state(HIB_ACTIVE, 30, "regs", reached);
+    check_link_state("regs");
+  endtask
+
+  // Watchdog and dispatch
+  initial begin : watchdog
+    int limit_us;
+    limit_us = 200;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: run still going after %0d us", limit_us));
+    finish_run();
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    test_name = test;
+    void'($urandom(seed));
+    dev.random_state = seed * 7919 + 17;
+
+    // Lane skew per run, set before the device starts its lanes
+    case (test)
+      "nac": begin
+        dev.lane_delay = '{1, 5};
+        dev.lane_phase = '{0.45, 0.40};
+      end
+      "deskew": begin
+        dev.lane_delay = '{1, 5};
+        dev.lane_phase = '{0.30, 0.25};
+        dev.ppm_lane = '{-25.0, -65.0};
+      end
+      "hib": begin
+        dev.lane_delay = '{2, 1};
+        dev.lane_phase = '{0.20, 0.70};
+      end
+      default: begin
+      end
+    endcase
+
+    load_model();
+    case (test)
+      "workload": run_workload();
+      "nac": run_nac();
+      "rxerr": run_rxerr();
+      "short": run_short();
+      "hib": run_hib();
+      "deskew": run_deskew();
+      "rst_core": run_rst_core();
+      "rst_soft": run_rst_soft();
+      "rst_all": run_rst_all();
+      "regs": run_regs();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    info($sformatf("%0d core cycles: device sent %0d new and %0d replayed frames, committed %0d, %0d duplicates, NACs %0d sent and %0d received, %0d replay timeouts, %0d words delivered on core_rx, %0d issued on core_tx",
+                   cycle, dev.new_frames_sent, dev.frames_resent, dev.frames_committed, dev.duplicates_received,
+                   dev.nacs_sent, dev.nacs_received, dev.replay_timeouts, rx_words, tx_words_issued));
+    finish_run();
+  end
+
+endmodule

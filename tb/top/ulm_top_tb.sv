@@ -1,0 +1,1452 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of ulm_top with a device model on every port
+module ulm_top_tb;
+
+  localparam int PORTS = 8;
+  localparam int LANES = 4;
+  localparam int MAX_PAYLOAD = 36;
+  localparam int BANK_WORDS = 512;
+  localparam int BANK_FRAMES = 32;
+  localparam int CLOSE_CYCLES = 16;
+  localparam int RXQ_DEPTH = 64;
+
+  // The device compares the port's credit limit with the words seen at host_out, so we allow for words
+  // that the port has delivered and the top still holds in its egress pipeline.
+  localparam int EGRESS_IN_FLIGHT = 32;
+  localparam real HCLK_PERIOD_NS = 4.0;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h554C4D01;
+
+  // Register indices
+  localparam int TOP_ID = 0;
+  localparam int TOP_IRQ_STATUS = 1;
+  localparam int TOP_IRQ_ENABLE = 2;
+  localparam int HOST_ERROR = 3;
+  localparam int BANK_STATUS = 4;
+  localparam int CTRL = 0;
+  localparam int STATUS = 1;
+  localparam int IRQ_STATUS = 2;
+  localparam int IRQ_ENABLE = 3;
+  localparam int CRC_ERRORS = 4;
+  localparam int NACS = 5;
+  localparam int REPLAYS = 6;
+  localparam int REPLAY_TIMEOUT = 7;
+  localparam int AFC_TIMEOUT = 8;
+  localparam int CREDITS = 9;
+  localparam int FRAMES = 10;
+
+  // IRQ_STATUS bits that no clean run may set
+  localparam logic [31:0] IRQ_FAULTS = 32'h0000_0069;
+
+  string test_name = "workload";
+  real core_period_ns = 0.8888;
+  longint cycle = 0;
+
+  // Clocks
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(0.37);
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // DUT
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic host_in_valid = 1'b0;
+  logic host_in_ready;
+  logic [3:0] host_in_lane_valid = '0;
+  logic [11:0] host_in_port = '0;
+  logic [3:0] host_in_sof = '0;
+  logic [3:0] host_in_eof = '0;
+  logic [255:0] host_in_data = '0;
+  logic [79:0] host_space;
+  logic host_out_valid;
+  logic host_out_ready = 1'b0;
+  logic [3:0] host_out_lane_valid;
+  logic [11:0] host_out_port;
+  logic [3:0] host_out_sof;
+  logic [3:0] host_out_eof;
+  logic [255:0] host_out_data;
+  logic [3:0] host_out_error;
+
+  logic hsel = 1'b0;
+  logic [31:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [2:0] hburst = 3'd0;
+  logic [3:0] hprot = 4'b0011;
+  logic [31:0] hwdata = '0;
+  logic hreadyout;
+  logic [31:0] hrdata;
+  logic hresp;
+  logic irq;
+  logic [71:0] scan_out;
+
+  logic [PORTS-1:0] tx_symclk;
+  logic [PORTS-1:0] rx_symclk0;
+  logic [PORTS-1:0] rx_symclk1;
+  logic [31:0] rx0_data [PORTS];
+  logic [3:0] rx0_ctrl [PORTS];
+  logic [31:0] rx1_data [PORTS];
+  logic [3:0] rx1_ctrl [PORTS];
+  logic [31:0] tx0_data [PORTS];
+  logic [3:0] tx0_ctrl [PORTS];
+  logic [31:0] tx1_data [PORTS];
+  logic [3:0] tx1_ctrl [PORTS];
+  logic [PORTS-1:0] hibern8_req;
+  logic [PORTS-1:0] hibern8_ack;
+  logic [2:0] phy_gear [PORTS];
+  logic [1:0] rx_lane_up [PORTS];
+
+  ulm_top dut (
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .host_in_valid (host_in_valid),
+    .host_in_ready (host_in_ready),
+    .host_in_lane_valid (host_in_lane_valid),
+    .host_in_port (host_in_port),
+    .host_in_sof (host_in_sof),
+    .host_in_eof (host_in_eof),
+    .host_in_data (host_in_data),
+    .host_space (host_space),
+    .host_out_valid (host_out_valid),
+    .host_out_ready (host_out_ready),
+    .host_out_lane_valid (host_out_lane_valid),
+    .host_out_port (host_out_port),
+    .host_out_sof (host_out_sof),
+    .host_out_eof (host_out_eof),
+    .host_out_data (host_out_data),
+    .host_out_error (host_out_error),
+    .hclk (hclk),
+    .hresetn (hresetn),
+    .hsel (hsel),
+    .haddr (haddr),
+    .htrans (htrans),
+    .hwrite (hwrite),
+    .hsize (hsize),
+    .hburst (hburst),
+    .hprot (hprot),
+    .hwdata (hwdata),
+    .hready (hreadyout),
+    .hreadyout (hreadyout),
+    .hrdata (hrdata),
+    .hresp (hresp),
+    .irq (irq),
+    .scan_clk (1'b0),
+    .test_mode (1'b0),
+    .scan_en (1'b0),
+    .scan_in (72'd0),
+    .scan_out (scan_out),
+    .p0_rx_symclk0(rx_symclk0[0]),
+    .p0_rx_symclk1(rx_symclk1[0]),
+    .p0_tx_symclk(tx_symclk[0]),
+    .p0_rmmi_rx0_data(rx0_data[0]),
+    .p0_rmmi_rx0_ctrl(rx0_ctrl[0]),
+    .p0_rmmi_rx1_data(rx1_data[0]),
+    .p0_rmmi_rx1_ctrl(rx1_ctrl[0]),
+    .p0_rmmi_tx0_data(tx0_data[0]),
+    .p0_rmmi_tx0_ctrl(tx0_ctrl[0]),
+    .p0_rmmi_tx1_data(tx1_data[0]),
+    .p0_rmmi_tx1_ctrl(tx1_ctrl[0]),
+    .p0_phy_hibern8_req(hibern8_req[0]),
+    .p0_phy_hibern8_ack(hibern8_ack[0]),
+    .p0_phy_gear(phy_gear[0]),
+    .p0_phy_rx_lane_up(rx_lane_up[0]),
+    .p1_rx_symclk0(rx_symclk0[1]),
+    .p1_rx_symclk1(rx_symclk1[1]),
+    .p1_tx_symclk(tx_symclk[1]),
+    .p1_rmmi_rx0_data(rx0_data[1]),
+    .p1_rmmi_rx0_ctrl(rx0_ctrl[1]),
+    .p1_rmmi_rx1_data(rx1_data[1]),
+    .p1_rmmi_rx1_ctrl(rx1_ctrl[1]),
+    .p1_rmmi_tx0_data(tx0_data[1]),
+    .p1_rmmi_tx0_ctrl(tx0_ctrl[1]),
+    .p1_rmmi_tx1_data(tx1_data[1]),
+    .p1_rmmi_tx1_ctrl(tx1_ctrl[1]),
+    .p1_phy_hibern8_req(hibern8_req[1]),
+    .p1_phy_hibern8_ack(hibern8_ack[1]),
+    .p1_phy_gear(phy_gear[1]),
+    .p1_phy_rx_lane_up(rx_lane_up[1]),
+    .p2_rx_symclk0(rx_symclk0[2]),
+    .p2_rx_symclk1(rx_symclk1[2]),
+    .p2_tx_symclk(tx_symclk[2]),
+    .p2_rmmi_rx0_data(rx0_data[2]),
+    .p2_rmmi_rx0_ctrl(rx0_ctrl[2]),
+    .p2_rmmi_rx1_data(rx1_data[2]),
+    .p2_rmmi_rx1_ctrl(rx1_ctrl[2]),
+    .p2_rmmi_tx0_data(tx0_data[2]),
+    .p2_rmmi_tx0_ctrl(tx0_ctrl[2]),
+    .p2_rmmi_tx1_data(tx1_data[2]),
+    .p2_rmmi_tx1_ctrl(tx1_ctrl[2]),
+    .p2_phy_hibern8_req(hibern8_req[2]),
+    .p2_phy_hibern8_ack(hibern8_ack[2]),
+    .p2_phy_gear(phy_gear[2]),
+    .p2_phy_rx_lane_up(rx_lane_up[2]),
+    .p3_rx_symclk0(rx_symclk0[3]),
+    .p3_rx_symclk1(rx_symclk1[3]),
+    .p3_tx_symclk(tx_symclk[3]),
+    .p3_rmmi_rx0_data(rx0_data[3]),
+    .p3_rmmi_rx0_ctrl(rx0_ctrl[3]),
+    .p3_rmmi_rx1_data(rx1_data[3]),
+    .p3_rmmi_rx1_ctrl(rx1_ctrl[3]),
+    .p3_rmmi_tx0_data(tx0_data[3]),
+    .p3_rmmi_tx0_ctrl(tx0_ctrl[3]),
+    .p3_rmmi_tx1_data(tx1_data[3]),
+    .p3_rmmi_tx1_ctrl(tx1_ctrl[3]),
+    .p3_phy_hibern8_req(hibern8_req[3]),
+    .p3_phy_hibern8_ack(hibern8_ack[3]),
+    .p3_phy_gear(phy_gear[3]),
+    .p3_phy_rx_lane_up(rx_lane_up[3]),
+    .p4_rx_symclk0(rx_symclk0[4]),
+    .p4_rx_symclk1(rx_symclk1[4]),
+    .p4_tx_symclk(tx_symclk[4]),
+    .p4_rmmi_rx0_data(rx0_data[4]),
+    .p4_rmmi_rx0_ctrl(rx0_ctrl[4]),
+    .p4_rmmi_rx1_data(rx1_data[4]),
+    .p4_rmmi_rx1_ctrl(rx1_ctrl[4]),
+    .p4_rmmi_tx0_data(tx0_data[4]),
+    .p4_rmmi_tx0_ctrl(tx0_ctrl[4]),
+    .p4_rmmi_tx1_data(tx1_data[4]),
+    .p4_rmmi_tx1_ctrl(tx1_ctrl[4]),
+    .p4_phy_hibern8_req(hibern8_req[4]),
+    .p4_phy_hibern8_ack(hibern8_ack[4]),
+    .p4_phy_gear(phy_gear[4]),
+    .p4_phy_rx_lane_up(rx_lane_up[4]),
+    .p5_rx_symclk0(rx_symclk0[5]),
+    .p5_rx_symclk1(rx_symclk1[5]),
+    .p5_tx_symclk(tx_symclk[5]),
+    .p5_rmmi_rx0_data(rx0_data[5]),
+    .p5_rmmi_rx0_ctrl(rx0_ctrl[5]),
+    .p5_rmmi_rx1_data(rx1_data[5]),
+    .p5_rmmi_rx1_ctrl(rx1_ctrl[5]),
+    .p5_rmmi_tx0_data(tx0_data[5]),
+    .p5_rmmi_tx0_ctrl(tx0_ctrl[5]),
+    .p5_rmmi_tx1_data(tx1_data[5]),
+    .p5_rmmi_tx1_ctrl(tx1_ctrl[5]),
+    .p5_phy_hibern8_req(hibern8_req[5]),
+    .p5_phy_hibern8_ack(hibern8_ack[5]),
+    .p5_phy_gear(phy_gear[5]),
+    .p5_phy_rx_lane_up(rx_lane_up[5]),
+    .p6_rx_symclk0(rx_symclk0[6]),
+    .p6_rx_symclk1(rx_symclk1[6]),
+    .p6_tx_symclk(tx_symclk[6]),
+    .p6_rmmi_rx0_data(rx0_data[6]),
+    .p6_rmmi_rx0_ctrl(rx0_ctrl[6]),
+    .p6_rmmi_rx1_data(rx1_data[6]),
+    .p6_rmmi_rx1_ctrl(rx1_ctrl[6]),
+    .p6_rmmi_tx0_data(tx0_data[6]),
+    .p6_rmmi_tx0_ctrl(tx0_ctrl[6]),
+    .p6_rmmi_tx1_data(tx1_data[6]),
+    .p6_rmmi_tx1_ctrl(tx1_ctrl[6]),
+    .p6_phy_hibern8_req(hibern8_req[6]),
+    .p6_phy_hibern8_ack(hibern8_ack[6]),
+    .p6_phy_gear(phy_gear[6]),
+    .p6_phy_rx_lane_up(rx_lane_up[6]),
+    .p7_rx_symclk0(rx_symclk0[7]),
+    .p7_rx_symclk1(rx_symclk1[7]),
+    .p7_tx_symclk(tx_symclk[7]),
+    .p7_rmmi_rx0_data(rx0_data[7]),
+    .p7_rmmi_rx0_ctrl(rx0_ctrl[7]),
+    .p7_rmmi_rx1_data(rx1_data[7]),
+    .p7_rmmi_rx1_ctrl(rx1_ctrl[7]),
+    .p7_rmmi_tx0_data(tx0_data[7]),
+    .p7_rmmi_tx0_ctrl(tx0_ctrl[7]),
+    .p7_rmmi_tx1_data(tx1_data[7]),
+    .p7_rmmi_tx1_ctrl(tx1_ctrl[7]),
+    .p7_phy_hibern8_req(hibern8_req[7]),
+    .p7_phy_hibern8_ack(hibern8_ack[7]),
+    .p7_phy_gear(phy_gear[7]),
+    .p7_phy_rx_lane_up(rx_lane_up[7])
+  );
+
+  // Failure and watchdog
+  bit failed = 1'b0;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  longint watchdog_cycles = 40000;
+
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running", test_name));
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic int space_of(input int port);
+    return int'(host_space[10*port +: 10]);
+  endfunction
+
+  function automatic logic [63:0] word_data(input int port, input longint index);
+    logic [31:0] mix;
+    mix = 32'(index) * 32'h9E3779B1 ^ 32'(port + 1) * 32'h85EBCA6B;
+    return {8'(port), 24'(index), mix};
+  endfunction
+
+  // Rates
+  longint in_words [PORTS];
+  longint out_words [PORTS];
+  longint in_words_total = 0;
+  longint out_words_total = 0;
+  longint out_beats [LANES + 1];
+  longint out_idle_cycles = 0;
+
+  // Host ingress engine
+  bit offer [PORTS];
+  bit stop_at_boundary [PORTS];
+  int frames_left [PORTS];
+  int frame_length [PORTS];
+  int pace [PORTS];
+  int pace_phase [PORTS];
+  longint start_cycle [PORTS];
+  int space_delay [PORTS];
+  bit priority_port [PORTS];
+  int current_length [PORTS];
+  int current_position [PORTS];
+  longint next_index [PORTS];
+  longint last_eof_cycle [PORTS];
+  int space_history [PORTS][16];
+  int sent_history [PORTS][16];
+  int round_robin = 0;
+  int lane_rotation = 0;
+  longint beat_cycle = 0;
+  logic [3:0] forced_drop = '0;
+
+  bit forced_pending = 1'b0;
+  logic [3:0] forced_lane_valid;
+  logic [11:0] forced_port;
+  logic [3:0] forced_sof;
+  logic [3:0] forced_eof;
+  logic [255:0] forced_data;
+  logic [3:0] forced_drop_next;
+
+  initial begin
+    for (int lanes = 0; lanes <= LANES; lanes++) out_beats[lanes] = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      offer[port] = 1'b0;
+      stop_at_boundary[port] = 1'b0;
+      frames_left[port] = -1;
+      frame_length[port] = MAX_PAYLOAD;
+      pace[port] = 1;
+      pace_phase[port] = 0;
+      start_cycle[port] = 0;
+      space_delay[port] = 0;
+      priority_port[port] = 1'b0;
+      current_length[port] = 0;
+      current_position[port] = 0;
+      next_index[port] = 0;
+      last_eof_cycle[port] = -100;
+      in_words[port] = 0;
+      out_words[port] = 0;
+      for (int k = 0; k < 16; k++) begin
+        space_history[port][k] = 0;
+        sent_history[port][k] = 0;
+      end
+    end
+  end
+
+  function automatic int allowance(input int port);
+    int total;
+    int delay;
+    delay = space_delay[port];
+    if (delay == 0) begin
+      return space_of(port);
+    end
+    if (current_position[port] == 0 && last_eof_cycle[port] >= cycle - delay) begin
+      return 0;
+    end
+    total = space_history[port][int'((cycle - delay) % 16)];
+    for (longint k = cycle - delay; k < cycle; k++) begin
+      total -= sent_history[port][int'(k % 16)];
+    end
+    return total;
+  endfunction
+
+  function automatic bit can_send(input int port);
+    if (!offer[port]) return 1'b0;
+    if (current_position[port] == 0 && (stop_at_boundary[port] || frames_left[port] == 0)) return 1'b0;
+    if (current_position[port] == 0 && cycle < start_cycle[port]) return 1'b0;
+    if (pace[port] > 1 && (cycle + pace_phase[port]) % pace[port] != 0) return 1'b0;
+    return allowance(port) > 0;
+  endfunction
+
+  function automatic void next_word(input int port, output logic [63:0] data, output logic sof,
+                                    output logic eof);
+    if (current_position[port] == 0) begin
+      current_length[port] = frame_length[port] != 0 ? frame_length[port] : 1 + $urandom_range(MAX_PAYLOAD - 1);
+      if (frames_left[port] > 0) frames_left[port]--;
+    end
+    data = word_data(port, next_index[port]);
+    sof = current_position[port] == 0;
+    eof = current_position[port] == current_length[port] - 1;
+    next_index[port]++;
+    current_position[port] = eof ? 0 : current_position[port] + 1;
+    if (eof) last_eof_cycle[port] = cycle;
+  endfunction
+
+  function automatic void build_beat();
+    int chosen [$];
+    int lane;
+    logic [63:0] data;
+    logic sof;
+    logic eof;
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (priority_port[port] && can_send(port) && chosen.size() < LANES) chosen.push_back(port);
+    end
+    for (int k = 0; k < PORTS; k++) begin
+      int port;
+      port = (round_robin + k) % PORTS;
+      if (!priority_port[port] && can_send(port) && chosen.size() < LANES) chosen.push_back(port);
+    end
+    round_robin = (round_robin + 1) % PORTS;
+    lane_rotation = (lane_rotation + 1) % LANES;
+
+    host_in_lane_valid <= '0;
+    host_in_sof <= '0;
+    host_in_eof <= '0;
+    host_in_port <= '0;
+    host_in_data <= '0;
+    for (int k = 0; k < chosen.size(); k++) begin
+      lane = (k + lane_rotation) % LANES;
+      next_word(chosen[k], data, sof, eof);
+      host_in_lane_valid[lane] <= 1'b1;
+      host_in_port[3*lane +: 3] <= 3'(chosen[k]);
+      host_in_sof[lane] <= sof;
+      host_in_eof[lane] <= eof;
+      host_in_data[64*lane +: 64] <= data;
+    end
+    host_in_valid <= chosen.size() > 0;
+    forced_drop <= '0;
+  endfunction
+
+  bit beat_taken = 1'b0;
+
+  always @(negedge core_clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      space_history[port][int'(cycle % 16)] = space_of(port);
+      sent_history[port][int'(cycle % 16)] = 0;
+    end
+    // The engine drops its beat and its frames in progress when the top is reset
+    if (!core_rst_n) begin
+      host_in_valid <= 1'b0;
+      for (int port = 0; port < PORTS; port++) current_position[port] = 0;
+    end else if (!host_in_valid || beat_taken) begin
+      beat_cycle <= cycle;
+      if (forced_pending) begin
+        host_in_valid <= 1'b1;
+        host_in_lane_valid <= forced_lane_valid;
+        host_in_port <= forced_port;
+        host_in_sof <= forced_sof;
+        host_in_eof <= forced_eof;
+        host_in_data <= forced_data;
+        forced_drop <= forced_drop_next;
+        forced_pending = 1'b0;
+      end else begin
+        build_beat();
+      end
+    end
+  end
+
+  // Ingress acceptance
+  always @(posedge core_clk) begin
+    beat_taken <= host_in_valid && host_in_ready;
+    if (host_in_valid && host_in_ready) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (host_in_lane_valid[lane]) begin
+          int port;
+          port = int'(host_in_port[3*lane +: 3]);
+          in_words[port]++;
+          in_words_total++;
+          sent_history[port][int'(beat_cycle % 16)]++;
+        end
+      end
+    end
+  end
+
+  // Host egress
+  bit out_random_ready = 1'b0;
+  logic held_valid = 1'b0;
+  logic [3:0] held_lane_valid;
+  logic [11:0] held_port;
+  logic [255:0] held_data;
+
+  always @(negedge core_clk) begin
+    if (out_random_ready) begin
+      host_out_ready <= $urandom_range(3) != 0;
+    end else begin
+      host_out_ready <= core_rst_n;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (host_out_valid === 1'b1 && host_out_ready) out_beats[$countones(host_out_lane_valid)]++;
+    if (host_out_valid !== 1'b1 && core_rst_n) out_idle_cycles++;
+    if (host_out_valid === 1'b1 && host_out_ready) begin
+      logic [PORTS-1:0] seen;
+      seen = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (host_out_lane_valid[lane]) begin
+          int port;
+          port = int'(host_out_port[3*lane +: 3]);
+          if (seen[port]) fail($sformatf("egress beat holds two words for port %0d", port));
+          seen[port] = 1'b1;
+          out_words[port]++;
+          out_words_total++;
+        end
+      end
+    end
+    if (held_valid && core_rst_n && (host_out_valid !== 1'b1 || host_out_lane_valid != held_lane_valid ||
+                       host_out_port != held_port || host_out_data != held_data)) begin
+      fail("egress beat changed while host_out_ready was 0");
+    end
+    held_valid <= host_out_valid === 1'b1 && !host_out_ready && core_rst_n;
+    held_lane_valid <= host_out_lane_valid;
+    held_port <= host_out_port;
+    held_data <= host_out_data;
+  end
+
+  // Interfaces stay closed in reset
+  int core_reset_age = 0;
+  int core_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_reset_age <= !core_rst_n ? 0 : (core_reset_age == 7 ? 7 : core_reset_age + 1);
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+    if (!core_rst_n && core_reset_edges >= 2) begin
+      if (host_in_ready !== 1'b0) fail("host_in_ready high in core reset");
+      if (host_out_valid !== 1'b0) fail("host_out_valid high in core reset");
+    end
+    if (core_rst_n && core_reset_age == 7 && host_in_ready !== 1'b1) begin
+      fail("host_in_ready low out of reset");
+    end
+    if (core_rst_n && core_reset_age == 7) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (space_of(port) > BANK_WORDS) fail($sformatf("host_space of port %0d is %0d", port, space_of(port)));
+      end
+    end
+  end
+
+  // AHB-Lite master
+  bit ahb_busy = 1'b0;
+  bit ahb_reset_expected = 1'b0;
+  longint hclk_cycle = 0;
+  int hreset_edges = 0;
+
+  always @(posedge hclk) begin
+    hclk_cycle <= hclk_cycle + 1;
+    hreset_edges <= hresetn ? 0 : hreset_edges + 1;
+    if (hreset_edges >= 2 && !hresetn && hreadyout !== 1'b0) fail("hreadyout high in hresetn");
+  end
+
+  function automatic bit ahb_aborted();
+    if (hresetn) return 1'b0;
+    if (!ahb_reset_expected) fail("AHB transfer cut by an unexpected hresetn");
+    hsel = 1'b0;
+    htrans = 2'b00;
+    return 1'b1;
+  endfunction
+
+  task automatic ahb_access(input bit write, input logic [31:0] address, input logic [2:0] size,
+                            input logic [31:0] write_data, output logic [31:0] read_data,
+                            output bit error);
+    bit waited;
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1'b1;
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) begin
+      if (ahb_aborted()) begin
+        error = 1'b1;
+        return;
+      end
+      @(posedge hclk);
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = write ? write_data : 32'hDEAD_BEEF;
+    waited = 1'b0;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) begin
+      if (ahb_aborted()) begin
+        error = 1'b1;
+        return;
+      end
+      if (hresp === 1'b1) waited = 1'b1;
+      @(posedge hclk);
+    end
+    read_data = hrdata;
+    error = hresp === 1'b1;
+    if (error && !waited) fail($sformatf("AHB ERROR at %h without its first cycle", address));
+    if (!error && hresp !== 1'b0) fail($sformatf("AHB hresp unknown at %h", address));
+    ahb_busy = 1'b0;
+  endtask
+
+  function automatic logic [31:0] top_address(input int index);
+    return 32'(index << 2);
+  endfunction
+
+  function automatic logic [31:0] port_address(input int port, input int index);
+    return 32'(((port + 1) << 8) | (index << 2));
+  endfunction
+
+  task automatic ahb_write(input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, address, 3'd2, data, unused, error);
+    if (error) fail($sformatf("AHB write to %h answered ERROR", address));
+  endtask
+
+  task automatic ahb_read(input logic [31:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(1'b0, address, 3'd2, 32'd0, data, error);
+    if (error) fail($sformatf("AHB read of %h answered ERROR", address));
+    if ($isunknown(data)) fail($sformatf("AHB read of %h returned %h", address, data));
+  endtask
+
+  task automatic expect_read(input logic [31:0] address, input logic [31:0] mask, input logic [31:0] value,
+                             input string name);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("%s reads %h, expected %h under mask %h", name, data, value, mask));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [31:0] address, input logic [2:0] size,
+                              input string name);
+    logic [31:0] data;
+    bit error;
+    ahb_access(write, address, size, 32'hFFFF_FFFF, data, error);
+    if (!error) fail($sformatf("%s at %h size %0d was not answered ERROR", name, address, size));
+  endtask
+
+  // Port state through the register port
+  function automatic int hibernate_state(input logic [31:0] status);
+    return int'(status[3:1]);
+  endfunction
+
+  task automatic wait_port_state(input int port, input int state, input int limit_cycles);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      ahb_read(port_address(port, STATUS), status);
+      if (hibernate_state(status) == state) break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("port %0d stays in hibernate state %0d, waiting for %0d", port, hibernate_state(status),
+                       state));
+      end
+    end
+  endtask
+
+  task automatic wait_links_up(input int limit_cycles);
+    longint start;
+    start = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      while (space_of(port) == 0) begin
+        if (cycle - start > limit_cycles) fail($sformatf("port %0d never offers host_space", port));
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // Every device has sent its frames, received every word and seen every frame reach the host
+  task automatic drain(input int limit_cycles);
+    longint start;
+    start = cycle;
+    stop_devices();
+    while (device_quiet != '1) begin
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("traffic never drained, quiet devices %b", device_quiet));
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  task automatic check_nothing_lost();
+    for (int port = 0; port < PORTS; port++) begin
+      if (device_lost[port] != 0) fail($sformatf("device %0d lost %0d frames to a re-initialisation", port,
+                                                 device_lost[port]));
+    end
+  endtask
+
+  task automatic check_port_faults();
+    logic [31:0] data;
+    for (int port = 0; port < PORTS; port++) begin
+      ahb_read(port_address(port, IRQ_STATUS), data);
+      if ((data & IRQ_FAULTS) != 0) fail($sformatf("port %0d IRQ_STATUS %h", port, data));
+    end
+  endtask
+
+  task automatic check_host_error(input logic [31:0] value);
+    expect_read(top_address(HOST_ERROR), 32'h3, value, "HOST_ERROR");
+  endtask
+
+  task automatic stop_engine();
+    for (int port = 0; port < PORTS; port++) stop_at_boundary[port] = 1'b1;
+    wait_cycles(2 * MAX_PAYLOAD * PORTS / LANES + 4);
+  endtask
+
+  task automatic stream(input int port, input int length);
+    frame_length[port] = length;
+    start_cycle[port] = 0;
+    frames_left[port] = -1;
+    stop_at_boundary[port] = 1'b0;
+    offer[port] = 1'b1;
+  endtask
+  // Devices
+  bit device_offer [PORTS];
+  int device_length [PORTS];
+  bit device_hold [PORTS];
+  bit device_errors [PORTS];
+  logic [PORTS-1:0] device_quiet;
+  logic [PORTS-1:0] device_link_up;
+  int unsigned device_lost [PORTS];
+  int unsigned device_committed [PORTS];
+
+  // The port's TX outputs carry no link words while it is in reset, so the devices tolerate them then
+  int reset_settle = 0;
+
+  always @(posedge core_clk) begin
+    reset_settle <= !core_rst_n ? 32 : (reset_settle > 0 ? reset_settle - 1 : 0);
+  end
+
+  initial begin
+    for (int port = 0; port < PORTS; port++) begin
+      device_offer[port] = 1'b0;
+      device_length[port] = MAX_PAYLOAD;
+      device_hold[port] = 1'b0;
+      device_errors[port] = 1'b0;
+      device_lost[port] = 0;
+      device_committed[port] = 0;
+    end
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : devices
+    ulm_device #(.SEED(n + 1)) u_device (
+      .tx_symclk (tx_symclk[n]),
+      .rx_symclk0 (rx_symclk0[n]),
+      .rx_symclk1 (rx_symclk1[n]),
+      .rmmi_rx0_data (rx0_data[n]),
+      .rmmi_rx0_ctrl (rx0_ctrl[n]),
+      .rmmi_rx1_data (rx1_data[n]),
+      .rmmi_rx1_ctrl (rx1_ctrl[n]),
+      .rmmi_tx0_data (tx0_data[n]),
+      .rmmi_tx0_ctrl (tx0_ctrl[n]),
+      .rmmi_tx1_data (tx1_data[n]),
+      .rmmi_tx1_ctrl (tx1_ctrl[n]),
+      .phy_hibern8_req (hibern8_req[n]),
+      .phy_hibern8_ack (hibern8_ack[n]),
+      .phy_gear (phy_gear[n]),
+      .phy_rx_lane_up (rx_lane_up[n])
+    );
+
+    // Devices share their clock settings, because every distinct clock edge costs a whole evaluation of the
+    // design in simulation; the later lane alternates from port to port
+    initial begin
+      u_device.lane_delay[0] = 1 + n % 2;
+      u_device.lane_delay[1] = 2 - n % 2;
+    end
+
+    // Frames toward the host and the device's view of the link
+    always @(negedge core_clk) begin
+      if (device_offer[n] && u_device.frames_pending() < 2) begin
+        u_device.add_frame(device_length[n] != 0 ? device_length[n] : 1 + $urandom_range(MAX_PAYLOAD - 1),
+                           device_errors[n] && $urandom_range(7) == 0);
+      end
+      u_device.hold_acks = device_hold[n];
+      u_device.tolerant = !core_rst_n || reset_settle != 0;
+      if (u_device.link_up && u_device.inits_seen > inits_at_reset && u_device.port_queue_depth == RXQ_DEPTH) begin
+        u_device.port_queue_depth = RXQ_DEPTH + EGRESS_IN_FLIGHT;
+      end
+      device_quiet[n] <= u_device.quiet();
+      device_link_up[n] <= u_device.link_up;
+      device_lost[n] = u_device.lost_to_core + u_device.lost_to_device;
+      device_committed[n] = u_device.frames_committed;
+    end
+
+    // Ingress words kept by the top, in order, and egress words of this port
+    always @(posedge core_clk) begin
+      if (host_in_valid && host_in_ready) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (host_in_lane_valid[lane] && int'(host_in_port[3*lane +: 3]) == n && !forced_drop[lane]) begin
+            u_device.expect_port_word(host_in_data[64*lane +: 64], host_in_eof[lane], 1'b0, 16'h0);
+          end
+        end
+      end
+      if (host_out_valid === 1'b1 && host_out_ready) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (host_out_lane_valid[lane] && int'(host_out_port[3*lane +: 3]) == n) begin
+            u_device.check_core_word(host_out_data[64*lane +: 64], host_out_sof[lane], host_out_eof[lane],
+                                     host_out_error[lane]);
+          end
+        end
+      end
+    end
+
+    // The INIT_REQ check needs the plain queue depth again until the link is back
+    int unsigned inits_at_reset = 0;
+
+    always @(negedge core_rst_n) begin
+      u_device.port_queue_depth = RXQ_DEPTH;
+      inits_at_reset = u_device.inits_seen;
+    end
+  end
+
+  task automatic device_stream(input int port, input int length);
+    device_length[port] = length;
+    device_offer[port] = 1'b1;
+  endtask
+
+  task automatic stop_devices();
+    for (int port = 0; port < PORTS; port++) device_offer[port] = 1'b0;
+  endtask
+
+  task automatic hold_device_credit(input int port, input bit hold);
+    device_hold[port] = hold;
+  endtask
+
+  // Resets
+  task automatic apply_core_reset(input int cycles);
+    #(core_period_ns * $urandom_range(99) / 100.0);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period_ns * $urandom_range(99) / 100.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic apply_hclk_reset(input int cycles);
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    ahb_busy = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #(HCLK_PERIOD_NS * $urandom_range(99) / 100.0);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(20);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_links_up(4000);
+  endtask
+  // Runs
+  task automatic run_workload();
+    longint in_start;
+    longint out_start;
+    longint in_port_start [PORTS];
+    longint out_port_start [PORTS];
+    longint beats_start [LANES + 1];
+    longint idle_start;
+    real in_rate;
+    real out_rate;
+    int window;
+
+    window = 2000;
+    watchdog_cycles = 9000;
+    start_up();
+    for (int port = 0; port < PORTS; port++) begin
+      stream(port, MAX_PAYLOAD);
+      device_stream(port, MAX_PAYLOAD);
+    end
+    wait_cycles(1200);
+
+    in_start = in_words_total;
+    out_start = out_words_total;
+    for (int port = 0; port < PORTS; port++) begin
+      in_port_start[port] = in_words[port];
+      out_port_start[port] = out_words[port];
+    end
+    for (int lanes = 0; lanes <= LANES; lanes++) beats_start[lanes] = out_beats[lanes];
+    idle_start = out_idle_cycles;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    wait_cycles(window);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    in_rate = real'(in_words_total - in_start) / real'(window);
+    out_rate = real'(out_words_total - out_start) / real'(window);
+    $display("ingress %0.4f and egress %0.4f host words per core cycle over %0d cycles", in_rate, out_rate, window);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0.3f words per cycle in, %0.3f out", port,
+               real'(in_words[port] - in_port_start[port]) / real'(window),
+               real'(out_words[port] - out_port_start[port]) / real'(window));
+    end
+    $display("egress beats with 0 to 4 words: %0d %0d %0d %0d %0d, cycles without a beat: %0d",
+             out_beats[0] - beats_start[0], out_beats[1] - beats_start[1], out_beats[2] - beats_start[2],
+             out_beats[3] - beats_start[3], out_beats[4] - beats_start[4], out_idle_cycles - idle_start);
+    $display("FIGURE host_words_per_cycle %0.4f", in_rate < out_rate ? in_rate : out_rate);
+
+    stop_engine();
+    drain(3000);
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  // Entry requested at every cycle offset of a train of maximum-size frames
+  task automatic park_sweep(input int first_port, input int second_port);
+    int ports [2];
+    int lead [2];
+    longint reference;
+
+    ports[0] = first_port;
+    ports[1] = second_port;
+    lead[0] = 18;
+    lead[1] = 34;
+    for (int offset = 0; offset < MAX_PAYLOAD; offset++) begin
+      wait_banks_free(4000);
+
+      // Each train starts one cycle earlier than the last, relative to the hclk edge of its write
+      @(posedge hclk);
+      reference = hclk_cycle;
+      for (int k = 0; k < 2; k++) begin
+        frame_length[ports[k]] = MAX_PAYLOAD;
+        frames_left[ports[k]] = 5;
+        stop_at_boundary[ports[k]] = 1'b0;
+        start_cycle[ports[k]] = cycle + longint'(real'(lead[k]) * HCLK_PERIOD_NS / core_period_ns) - 40 - offset;
+        offer[ports[k]] = 1'b1;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (hclk_cycle >= reference + lead[k]) fail("hibernate write missed its hclk edge");
+        while (hclk_cycle < reference + lead[k] - 1) @(posedge hclk);
+        ahb_write(port_address(ports[k], CTRL), 32'h0000_000B);
+      end
+      for (int k = 0; k < 2; k++) ahb_write(port_address(ports[k], CTRL), 32'h0000_000A);
+      for (int k = 0; k < 2; k++) begin
+        while (frames_left[ports[k]] != 0 || current_position[ports[k]] != 0) @(posedge core_clk);
+      end
+    end
+    for (int k = 0; k < 2; k++) wait_port_state(ports[k], 0, 4000);
+  endtask
+
+  task automatic wait_banks_free(input int limit_cycles);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      ahb_read(top_address(BANK_STATUS), status);
+      if (status[23:0] == 0) break;
+      if (cycle - start > limit_cycles) fail($sformatf("BANK_STATUS stays %h", status));
+    end
+  endtask
+
+  task automatic bank_of_port(output int bank);
+    logic [31:0] status;
+    ahb_read(top_address(BANK_STATUS), status);
+    bank = -1;
+    for (int b = 0; b < PORTS; b++) if (status[8 + b]) bank = b;
+  endtask
+
+  task automatic run_park();
+    logic [31:0] status;
+    longint drain_start;
+    longint drain_end;
+    int bank;
+    int allocated;
+    real bound;
+
+    watchdog_cycles = 60000;
+    start_up();
+    for (int port = 1; port < PORTS - 1; port++) begin
+      stream(port, 0);
+      device_stream(port, 0);
+    end
+    device_stream(0, MAX_PAYLOAD);
+    device_stream(7, MAX_PAYLOAD);
+    priority_port[0] = 1'b1;
+    priority_port[7] = 1'b1;
+    park_sweep(0, 7);
+
+    // Port 0 hibernated at full load fills its bank
+    stream(0, MAX_PAYLOAD);
+    stream(3, MAX_PAYLOAD);
+    ahb_write(port_address(0, CTRL), 32'h0000_000B);
+    wait_port_state(0, 3, 4000);
+    bank_of_port(bank);
+    if (bank < 0) fail("no bank allocated to hibernated port 0");
+    while (space_of(0) != 0) @(posedge core_clk);
+    wait_cycles(40);
+    expect_read(top_address(BANK_STATUS), 32'h00FF_FFFF, 32'h0000_0001 | (32'h100 << bank), "BANK_STATUS with port 0 full");
+
+    // Port 3 parks while port 0's bank drains
+    ahb_write(port_address(0, CTRL), 32'h0000_000A);
+    drain_start = -1;
+    drain_end = -1;
+    forever begin
+      ahb_read(top_address(BANK_STATUS), status);
+      allocated = $countones(status[15:8]);
+      if (allocated > 2) fail($sformatf("%0d banks allocated for two parking ports", allocated));
+      if (drain_start < 0 && status[16 + bank]) begin
+        drain_start = cycle;
+        ahb_write(port_address(3, CTRL), 32'h0000_000B);
+      end
+      if (drain_start >= 0 && !status[8 + bank]) begin
+        drain_end = cycle;
+        break;
+      end
+      if (cycle > watchdog_cycles - 2000) fail("port 0's bank never drained");
+    end
+    bound = real'(BANK_WORDS) / 0.61;
+    $display("port 0 bank drained in %0d core cycles (bound %0.1f)", drain_end - drain_start, bound);
+    if (real'(drain_end - drain_start) > bound) fail("drain of a full bank slower than 512 / 0.61 cycles");
+    wait_port_state(3, 3, 4000);
+    ahb_read(top_address(BANK_STATUS), status);
+    if (!status[3]) fail($sformatf("port 3 not parked during port 0's drain, BANK_STATUS %h", status));
+    ahb_write(port_address(3, CTRL), 32'h0000_000A);
+    wait_port_state(3, 0, 4000);
+
+    stop_engine();
+    drain(4000);
+    wait_banks_free(2000);
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  task automatic run_full();
+    longint counts [PORTS];
+    int window;
+    int others [6];
+
+    window = 1000;
+    watchdog_cycles = 12000;
+    others = '{0, 1, 3, 4, 6, 7};
+    hold_device_credit(2, 1'b1);
+    hold_device_credit(5, 1'b1);
+    start_up();
+    for (int port = 0; port < PORTS; port++) device_stream(port, 0);
+
+    // Fill ports 2 and 5
+    priority_port[2] = 1'b1;
+    priority_port[5] = 1'b1;
+    stream(2, MAX_PAYLOAD);
+    stream(5, MAX_PAYLOAD);
+    while (space_of(2) != 0 || space_of(5) != 0) @(posedge core_clk);
+
+    // Others stream at 0.5 words a cycle each, three words a beat
+    for (int k = 0; k < 6; k++) begin
+      stream(others[k], 0);
+      pace[others[k]] = 2;
+      pace_phase[others[k]] = k % 2;
+    end
+    wait_cycles(300);
+    for (int port = 0; port < PORTS; port++) counts[port] = in_words[port];
+    wait_cycles(window);
+    if (space_of(2) != 0 || space_of(5) != 0) fail("held ports regained space while their devices withheld credit");
+    for (int k = 0; k < 6; k++) begin
+      longint taken;
+      taken = in_words[others[k]] - counts[others[k]];
+      $display("port %0d took %0d words in %0d cycles beside two full ports", others[k], taken, window);
+      if (taken < window / 2 - 1) fail($sformatf("port %0d slowed to %0d words in %0d cycles beside full ports",
+                                                others[k], taken, window));
+    end
+
+    // Same window with the two ports released and idle
+    stop_at_boundary[2] = 1'b1;
+    stop_at_boundary[5] = 1'b1;
+    hold_device_credit(2, 1'b0);
+    hold_device_credit(5, 1'b0);
+    while (current_position[2] != 0 || current_position[5] != 0) @(posedge core_clk);
+    for (int port = 0; port < PORTS; port++) counts[port] = in_words[port];
+    wait_cycles(window);
+    for (int k = 0; k < 6; k++) begin
+      $display("port %0d took %0d words in %0d cycles with the other ports released", others[k],
+               in_words[others[k]] - counts[others[k]], window);
+    end
+
+    stop_engine();
+    drain(4000);
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  // Close period: the engine acts on host_space seen eight cycles earlier
+  task automatic run_close();
+    int port;
+    longint drop_cycle;
+    longint words_before;
+    bit was_open;
+
+    port = 2;
+    watchdog_cycles = 12000;
+    start_up();
+    for (int other = 0; other < PORTS; other++) begin
+      stream(other, MAX_PAYLOAD);
+      device_stream(other, MAX_PAYLOAD);
+    end
+    frame_length[port] = 0;
+    priority_port[port] = 1'b1;
+    space_delay[port] = 8;
+    pace[port] = 2;
+    wait_cycles(200);
+
+    ahb_write(port_address(port, CTRL), 32'h0000_000B);
+    wait_port_state(port, 3, 4000);
+    wait_cycles(100);
+    ahb_write(port_address(port, CTRL), 32'h0000_000A);
+
+    drop_cycle = -1;
+    was_open = 1'b0;
+    while (drop_cycle < 0) begin
+      @(negedge core_clk);
+      if (space_of(port) != 0) was_open = 1'b1;
+      if (was_open && space_of(port) == 0) drop_cycle = cycle;
+      if (cycle > watchdog_cycles - 3000) fail("host_space of the parked port never closed");
+    end
+    words_before = in_words[port];
+    for (int k = 0; k < CLOSE_CYCLES + 8; k++) begin
+      @(negedge core_clk);
+      if (host_in_ready !== 1'b1) fail("host_in_ready fell during the close period");
+      for (int other = 0; other < PORTS; other++) begin
+        if (other != port && space_of(other) == 0) fail($sformatf("port %0d blocked during the close period", other));
+      end
+    end
+    $display("%0d words sent to port %0d after its host_space closed", in_words[port] - words_before, port);
+    if (in_words[port] == words_before) fail("no word was in flight when host_space closed");
+
+    wait_port_state(port, 0, 4000);
+    stop_engine();
+    drain(4000);
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  task automatic force_beat(input logic [3:0] lane_valid, input logic [11:0] ports, input logic [3:0] sof,
+                            input logic [3:0] eof, input logic [255:0] data, input logic [3:0] drop);
+    @(posedge core_clk);
+    forced_lane_valid = lane_valid;
+    forced_port = ports;
+    forced_sof = sof;
+    forced_eof = eof;
+    forced_data = data;
+    forced_drop_next = drop;
+    forced_pending = 1'b1;
+    while (forced_pending) @(posedge core_clk);
+    while (!beat_taken) @(posedge core_clk);
+  endtask
+
+  task automatic run_sameport();
+    logic [255:0] data;
+    int space_before;
+
+    watchdog_cycles = 6000;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(20);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+
+    // A word for a port without space is dropped
+    while (host_in_ready !== 1'b1) @(posedge core_clk);
+    if (space_of(6) != 0) fail("port 6 shows host_space before its link is up");
+    data = '0;
+    data[63:0] = word_data(6, 64'hFF_0000);
+    force_beat(4'b0001, 12'd6, 4'b0001, 4'b0001, data, 4'b0001);
+    wait_cycles(4);
+    check_host_error(32'h2);
+    ahb_write(top_address(HOST_ERROR), 32'h2);
+    check_host_error(32'h0);
+
+    // Settle every port at full space
+    wait_links_up(4000);
+    for (int port = 0; port < PORTS; port++) begin
+      while (space_of(port) != BANK_WORDS) @(posedge core_clk);
+    end
+
+    // Three words for port 4 and one for port 1 in one beat
+    data[63:0] = word_data(4, 64'hFF_0001);
+    data[127:64] = word_data(1, 64'hFF_0002);
+    data[191:128] = word_data(4, 64'hFF_0003);
+    data[255:192] = word_data(4, 64'hFF_0004);
+    space_before = space_of(4);
+    force_beat(4'b1111, {3'd4, 3'd4, 3'd1, 3'd4}, 4'b1111, 4'b1111, data, 4'b1100);
+    @(negedge core_clk);
+    if (space_of(4) != space_before - 1) fail($sformatf("host_space of port 4 went from %0d to %0d for one kept word",
+                                                  space_before, space_of(4)));
+    ahb_write(top_address(TOP_IRQ_ENABLE), 32'h100);
+    check_host_error(32'h1);
+    expect_read(top_address(TOP_IRQ_STATUS), 32'h100, 32'h100, "TOP_IRQ_STATUS.host_error");
+    if (irq !== 1'b1) fail("irq low with HOST_ERROR set and enabled");
+    ahb_write(top_address(HOST_ERROR), 32'h0);
+    check_host_error(32'h1);
+    ahb_write(top_address(HOST_ERROR), 32'h1);
+    check_host_error(32'h0);
+    wait_cycles(8);
+    if (irq !== 1'b0) fail("irq high after HOST_ERROR was cleared");
+
+    // Same-port beat between the frames of running traffic
+    for (int port = 0; port < PORTS; port++) begin
+      stream(port, 0);
+      device_stream(port, 0);
+    end
+    wait_cycles(300);
+    stop_engine();
+    while (space_of(5) == 0 || space_of(0) == 0) @(posedge core_clk);
+    data[63:0] = word_data(5, 64'hFF_0005);
+    data[127:64] = word_data(5, 64'hFF_0006);
+    data[191:128] = word_data(0, 64'hFF_0007);
+    data[255:192] = word_data(0, 64'hFF_0008);
+    force_beat(4'b1111, {3'd0, 3'd0, 3'd5, 3'd5}, 4'b1111, 4'b1111, data, 4'b1010);
+    check_host_error(32'h1);
+    ahb_write(top_address(HOST_ERROR), 32'h1);
+    ahb_write(top_address(TOP_IRQ_ENABLE), 32'h0);
+
+    drain(3000);
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  task automatic run_shortframes();
+    int port;
+    int expected;
+    int frames_parked;
+
+    port = 2;
+    watchdog_cycles = 12000;
+    out_random_ready = 1'b1;
+    start_up();
+    for (int other = 0; other < PORTS; other++) begin
+      device_stream(other, 0);
+      device_errors[other] = 1'b1;
+      if (other != port) begin
+        stream(other, other < 2 ? 1 : 0);
+      end
+    end
+    ahb_write(port_address(port, CTRL), 32'h0000_000B);
+    wait_port_state(port, 3, 4000);
+    @(negedge core_clk);
+    if (space_of(port) != BANK_WORDS) fail($sformatf("parked port shows %0d words, not an empty bank", space_of(port)));
+
+    // 100 two-word frames, 32 of them parked
+    frame_length[port] = 2;
+    frames_left[port] = 100;
+    priority_port[port] = 1'b1;
+    offer[port] = 1'b1;
+    stop_at_boundary[port] = 1'b0;
+    for (int k = 0; k < 200; k++) begin
+      @(negedge core_clk);
+      frames_parked = int'(in_words[port]) / 2;
+      expected = (in_words[port] % 2 == 0 && frames_parked >= BANK_FRAMES) ? 0 : BANK_WORDS - int'(in_words[port]);
+      if (space_of(port) != expected) begin
+        fail($sformatf("parked port shows %0d words after %0d words in %0d frames, expected %0d", space_of(port),
+                       in_words[port], frames_parked, expected));
+      end
+    end
+    if (in_words[port] != 2 * BANK_FRAMES) fail($sformatf("%0d words parked, expected %0d", in_words[port], 2 * BANK_FRAMES));
+
+    ahb_write(port_address(port, CTRL), 32'h0000_000A);
+    wait_port_state(port, 0, 4000);
+    while (frames_left[port] != 0 || current_position[port] != 0) @(posedge core_clk);
+    stop_engine();
+    drain(4000);
+    if (device_committed[port] != 100) begin
+      fail($sformatf("device %0d committed %0d frames of 100", port, device_committed[port]));
+    end
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  // hresetn while a port register read waits, then a read in the first hclk cycle after it
+  task automatic hclk_reset_during_access(input int port, input int delay);
+    ahb_reset_expected = 1'b1;
+    fork
+      begin
+        logic [31:0] unused;
+        bit error;
+        ahb_access(1'b0, port_address(port, STATUS), 3'd2, 32'd0, unused, error);
+      end
+    join_none
+    repeat (delay) @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.3);
+    apply_hclk_reset(4);
+    ahb_reset_expected = 1'b0;
+    expect_read(port_address(port, REPLAY_TIMEOUT), 32'hFFFF, 32'h0500 + port, "REPLAY_TIMEOUT after hresetn");
+  endtask
+
+  logic [63:0] register_table [32];
+
+  task automatic run_ahb();
+
+    watchdog_cycles = 16000;
+    start_up();
+    for (int port = 0; port < PORTS; port++) begin
+      stream(port, 0);
+      device_stream(port, 0);
+      device_errors[port] = 1'b1;
+    end
+
+    // Top registers
+    expect_read(top_address(TOP_ID), 32'hFFFF_FFFF, TOP_ID_VALUE, "TOP_ID");
+    expect_read(32'hFFFF_F080 | top_address(TOP_ID), 32'hFFFF_FFFF, TOP_ID_VALUE, "TOP_ID through ignored address bits");
+    expect_read(top_address(TOP_IRQ_STATUS), 32'h1FF, 32'h0, "TOP_IRQ_STATUS");
+    ahb_write(top_address(TOP_IRQ_STATUS), 32'h1FF);
+    expect_read(top_address(TOP_IRQ_STATUS), 32'h1FF, 32'h0, "TOP_IRQ_STATUS after a write");
+    expect_read(top_address(TOP_IRQ_ENABLE), 32'hFFFF_FFFF, 32'h0, "TOP_IRQ_ENABLE at reset");
+    ahb_write(top_address(TOP_IRQ_ENABLE), 32'h1FF);
+    expect_read(top_address(TOP_IRQ_ENABLE), 32'hFFFF_FFFF, 32'h1FF, "TOP_IRQ_ENABLE");
+    ahb_write(top_address(TOP_IRQ_ENABLE), 32'h0A5);
+    expect_read(top_address(TOP_IRQ_ENABLE), 32'hFFFF_FFFF, 32'h0A5, "TOP_IRQ_ENABLE");
+    ahb_write(top_address(TOP_IRQ_ENABLE), 32'h0);
+    expect_read(top_address(TOP_IRQ_ENABLE), 32'hFFFF_FFFF, 32'h0, "TOP_IRQ_ENABLE");
+    expect_read(top_address(HOST_ERROR), 32'h3, 32'h0, "HOST_ERROR");
+    expect_read(top_address(BANK_STATUS), 32'h00FF_FFFF, 32'h0, "BANK_STATUS");
+
+    // Port registers of every port, every index on the outer two
+    foreach (register_table[index]) register_table[index] = 64'hBAD0_BAD0_BAD0_BAD0;
+    $readmemh("tests/cases/top_port_registers.hex", register_table);
+    foreach (register_table[index]) begin
+      if (register_table[index] == 64'hBAD0_BAD0_BAD0_BAD0) fail("tests/cases/top_port_registers.hex incomplete");
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < (port == 0 || port == PORTS - 1 ? 32 : FRAMES + 2); index++) begin
+        expect_read(port_address(port, index), register_table[index][63:32], register_table[index][31:0],
+                    $sformatf("port %0d register %0d at reset", port, index));
+      end
+      ahb_write(port_address(port, IRQ_ENABLE), 32'h5A);
+      expect_read(port_address(port, IRQ_ENABLE), 32'hFF, 32'h5A, "IRQ_ENABLE");
+      ahb_write(port_address(port, IRQ_ENABLE), 32'h0);
+      ahb_write(port_address(port, REPLAY_TIMEOUT), 32'h0500 + port);
+      expect_read(port_address(port, REPLAY_TIMEOUT), 32'hFFFF, 32'h0500 + port, "REPLAY_TIMEOUT");
+      ahb_write(port_address(port, AFC_TIMEOUT), 32'h0100 + port);
+      expect_read(32'h0000_0080 | port_address(port, AFC_TIMEOUT), 32'hFFFF, 32'h0100 + port, "AFC_TIMEOUT with bit 7 set");
+      ahb_write(port_address(port, CRC_ERRORS), 32'hFFFF);
+      expect_read(port_address(port, CRC_ERRORS), 32'hFFFF, 32'h0, "CRC_ERRORS after a write");
+      ahb_write(port_address(port, 17), 32'hFFFF_FFFF);
+      expect_read(port_address(port, 17), 32'hFFFF_FFFF, 32'h0, "index 17 without a register");
+      expect_error(1'b0, port_address(port, CTRL), 3'd1, "halfword read");
+    end
+
+    // ERROR responses
+    for (int block = PORTS + 1; block < 16; block++) begin
+      expect_error(1'b0, 32'(block << 8), 3'd2, "read outside the map");
+      expect_error(1'b1, 32'(block << 8) | 32'h8, 3'd2, "write outside the map");
+    end
+    expect_error(1'b0, top_address(TOP_ID), 3'd0, "byte read");
+    expect_error(1'b0, top_address(TOP_ID), 3'd3, "doubleword read");
+    expect_error(1'b1, top_address(TOP_IRQ_ENABLE), 3'd1, "halfword write");
+    expect_error(1'b1, top_address(TOP_IRQ_ENABLE) | 32'h2, 3'd2, "misaligned write");
+    expect_read(top_address(TOP_IRQ_ENABLE), 32'hFFFF_FFFF, 32'h0, "TOP_IRQ_ENABLE after refused writes");
+    expect_error(1'b1, port_address(3, IRQ_ENABLE), 3'd0, "byte write to a port");
+    expect_read(port_address(3, IRQ_ENABLE), 32'hFF, 32'h0, "IRQ_ENABLE after a refused write");
+
+    // hresetn alone, at each hclk cycle of a port register read
+    for (int delay = 0; delay < 8; delay++) begin
+      hclk_reset_during_access(delay % PORTS, delay);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      expect_read(port_address(port, AFC_TIMEOUT), 32'hFFFF, 32'h0100 + port, "AFC_TIMEOUT after hresetn");
+      expect_read(port_address(port, STATUS), 32'h7F, 32'h71, "STATUS after hresetn");
+    end
+    expect_read(top_address(TOP_ID), 32'hFFFF_FFFF, TOP_ID_VALUE, "TOP_ID after hresetn");
+
+    stop_engine();
+    drain(3000);
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  task automatic run_resets();
+    watchdog_cycles = 16000;
+
+    // Both resets at their minimum length from the random start state
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    fork
+      begin
+        repeat (16) @(posedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    for (int port = 0; port < PORTS; port++) stream(port, 0);
+    expect_read(port_address(5, CTRL), 32'h7F, 32'h0A, "CTRL in the first hclk cycle after both resets");
+    wait_links_up(4000);
+    for (int port = 0; port < PORTS; port++) device_stream(port, 0);
+    wait_cycles(400 + $urandom_range(200));
+
+    // core_rst_n alone in mid-traffic, the devices keep running
+    ahb_write(port_address(1, REPLAY_TIMEOUT), 32'h0777);
+    apply_core_reset(16);
+    expect_read(port_address(1, REPLAY_TIMEOUT), 32'hFFFF, 32'd1024, "REPLAY_TIMEOUT in the first hclk cycle after core_rst_n");
+    wait_links_up(4000);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_read(port_address(port, STATUS), 32'hFF01, 32'h0101, "STATUS after core_rst_n");
+    end
+    wait_cycles(400 + $urandom_range(200));
+
+    // Both resets together in mid-traffic
+    fork
+      apply_core_reset(16);
+      begin
+        ahb_reset_expected = 1'b1;
+        apply_hclk_reset(4);
+        ahb_reset_expected = 1'b0;
+      end
+    join
+    expect_read(port_address(6, CTRL), 32'h7F, 32'h0A, "CTRL in the first hclk cycle after both resets");
+    wait_links_up(4000);
+    wait_cycles(400);
+
+    stop_engine();
+    drain(4000);
+    check_host_error(32'h0);
+    check_port_faults();
+  endtask
+
+  initial begin
+    #(0.01);
+    case (test_name)
+      "workload": run_workload();
+      "park": run_park();
+      "full": run_full();
+      "close": run_close();
+      "sameport": run_sameport();
+      "shortframes": run_shortframes();
+      "ahb": run_ahb();
+      "resets": run_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (ulm_tb_pkg::fail_count != 0) begin
+      $display("BENCH FAIL %0d device checks failed in %s", ulm_tb_pkg::fail_count, test_name);
+    end else if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+endmodule
