@@ -38,6 +38,11 @@ hierarchy -check -top $top
 
 synth -top $top -flatten -run :fine
 opt -purge
+
+# Parallel-prefix adders
+# The stock map gives ripple carries, and the sequence and credit counters
+# then take over 30 levels; Kogge-Stone keeps a 16-bit sum near six.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -run fine:check
 
 # Registers keep the names of the RTL variables that they drive

@@ -1,7 +1,7 @@
 // RX link layer: parses link words into frames and control words, checks the
 // CRC and the sequence number, and commits good frames into the RX queue.
-// The parse stage decodes each word and reports control words at once, their
-// CRC follows one cycle later. The frame stage runs the CRC over 64 bits a
+// The parse stage decodes each word and reports a control word at once, with
+// its CRC result one cycle later. The frame stage runs the CRC over 64 bits a
 // cycle and checks the frame at its trailer, and the outcome stage moves the
 // queue tail, the expected sequence number and the AFC and NAC requests.
 module ulm_dl_rx (
