@@ -34,3 +34,11 @@ between the two runs below, so each run names its synthesized cell count.
      - not routed
      - not routed
      - 10,176 core, 56.9% used
+   * - :doc:`ulm_port_place_3` (prefix adders, setup repair)
+     - detailed placement
+     - -8.9 (core_clk)
+     - -19.7
+     - -6.6
+     - not routed
+     - not routed
+     - 10,176 core, 55.5% used

@@ -7,6 +7,11 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 estimate_parasitics -placement
 repair_design
 
+# Setup repair on the placed netlist
+# Sizing and buffering here show what the clock tree stage has to start
+# from, so that long RTL paths are told apart from placement.
+repair_timing -setup -setup_margin 0
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
