@@ -26,7 +26,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Scan chains and every other pin, against the mean scan clock arrival
-set data_inputs [get_ports {scan_in* p*_rmmi_rx* p*_phy_hibern8_ack p*_phy_rx_lane_up* core_rst_n hresetn host_in_* host_out_ready
+set data_inputs [get_ports {scan_in* p*_rmmi_rx* p*_phy_hibern8_ack p*_phy_rx_lane_up* core_rst_n hresetn host_in_valid host_in_lane_valid* host_in_port* host_in_sof* host_in_eof* host_in_data* host_out_ready
   hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 3000 $data_inputs
