@@ -30,7 +30,7 @@ number, no more than 13 frames unacknowledged and no more payload than the
 device has granted credit for. Its payload must equal, word for word, what the
 testbench sent into ``core_tx`` (a frame longer than 36 words is expected cut
 after its 36th word). Every AFC and NAC must have a good CRC, acknowledge only
-frames that were sent, and advertise no more than 64 words of RX queue beyond
+frames that were sent, and advertise no more than the RX queue's 128 words beyond
 the words that ``core_rx`` has delivered. A NAC, a replay timeout or an
 out-of-order frame from the port fails the run wherever the test injects no
 error.
@@ -86,7 +86,7 @@ HS-G5 with a ppm offset on every clock.
      - result as last run
    * - ``workload``
      - 13 maximum-size frames sent as one burst once all credits are held,
-       then a backlog of at least 48 words drained from the RX queue with
+       then a backlog of at least 112 words drained from the RX queue with
        ``core_rx_ready`` held low until then, then 120 frames each way with
        random sizes and ``core_rx_ready`` low 15% of the time. Prints
        ``FIGURE port_words_per_cycle``, the lower of the TX burst and RX drain
@@ -106,9 +106,9 @@ HS-G5 with a ppm offset on every clock.
      - findings 1, 4 and 11
      - pass, 16.3 cycles worst
    * - ``rxerr``
-     - RX queue filled to its 64 words of credit with ``core_rx_ready`` low
-       and the tenth frame corrupted: the device may send exactly 64 words,
-       ``CREDITS`` shows a limit of 64, ``CRC_ERRORS`` is 1, and every word is
+     - RX queue filled to its 128 words of credit with ``core_rx_ready`` low
+       and the tenth frame corrupted: the device may send exactly 128 words,
+       ``CREDITS`` shows a limit of 128, ``CRC_ERRORS`` is 1, and every word is
        delivered once after ``core_rx_ready`` rises. Then duplicate frames,
        frames out of order, bad words between frames and inside a frame.
        ``NACS`` must count the NACs the device received.
@@ -125,19 +125,25 @@ HS-G5 with a ppm offset on every clock.
      - Eight hibernate rounds with traffic outstanding both ways and words
        parked, alternating the exit gear between HS-G4 and HS-G5. The lanes
        stop at eight successive elastic-buffer pointer values with one lane an
-       entry ahead of the other (lane 0 in even rounds, lane 1 in odd). The
-       device holds its AFCs from shortly before entry until the port is
-       ``ACTIVE`` again, and every frame left unacknowledged must be replayed
+       entry ahead of the other (lane 0 in even rounds, lane 1 in odd), and
+       ``park_eod`` comes 0 to 280 cycles after ``park_req``. The device holds
+       its AFCs from ``park_eod`` until the port is ``ACTIVE`` again, and every frame left unacknowledged must be replayed
        after exit and followed by an AFC within 200 cycles. Checks that
        ``phy_hibern8_req`` rises only after ``park_eod`` and after every word
        taken before it has reached the device, that no frame is sent into a
        hibernated PHY, ``phy_gear`` at exit and ``hibernate_done`` at entry
        and exit. One round writes the exit into ``CTRL`` while the port is
-       parking, and one corrupts the device's first AFC after exit.
+       parking, and one corrupts the device's first AFC after exit. A last
+       entry is made with the device acknowledging nothing from before
+       ``PARK``, and must reach ``HIBERNATED`` within 6,000 cycles, because
+       ``PARK`` waits for every queued frame to be sent once and not for its
+       acknowledgement.
      - findings 3, 4 and 7 (port side)
      - pass
    * - ``deskew``
-     - Lane 1 later by 3.95 symbols with 40 ppm between the lanes, so the skew
+     - A lane restart with lane 1 later by 3.95 symbols, whose whole burst of
+       eight ALIGN words must give lock with no deskew fault or overflow.
+       Then lane 1 later by 3.95 symbols with 40 ppm between the lanes, so the skew
        drifts down by about 0.8 symbol over 110 frames each way, then lane 0
        later by four symbols after a lane restart. No ``eb_overflow``,
        ``deskew_fault``, bad word, CRC error or NAC. Then an ALIGN on lane 0
@@ -168,7 +174,8 @@ HS-G5 with a ppm offset on every clock.
      - pass
    * - ``regs``
      - Reset values of every register read from the first cycles after reset,
-       RW fields, RO registers and unused indices ignoring writes, W1C of
+       three frames sent by the device while the link is down (dropped, with
+       no interrupt), RW fields, RO registers and unused indices ignoring writes, W1C of
        ``tx_protocol`` while words without credit set it in every cycle (the
        event must win), ``irq`` against ``IRQ_ENABLE``, ``AFC_TIMEOUT`` and
        ``REPLAY_TIMEOUT`` measured on the link, ``CRC_ERRORS`` and ``NACS``
@@ -200,19 +207,27 @@ The device model prints every non-IDLE word it sends and receives with
 Results
 -------
 
-Last run with ``signoff run signoff/ulm_port.toml --only design,bench --out
-build/tbport/so``: design and bench pass, every run ends with ``BENCH PASS``,
-and the figures are ``bench_port_words_per_cycle`` = 1 and
-``bench_nac_replay_cycles`` = 16.3. The same ten runs pass when built with the
-command above. The ten runs simulate 4,600 to 13,400 core cycles each and take
-about 4 s of wall time together.
+The specification now sets ``RXQ_DEPTH`` to 128 words, and the testbench
+expects that depth. Against the RTL with a 64-word queue, every run fails on
+its first check, the credit limit of INIT_REQ (64, expected 128), and then on
+``CREDITS`` at rest. The latency and hibernate checks of those runs pass.
+
+The last full pass was against the RTL with a 64-word queue, when the
+specification gave that depth: design and bench passed in
+``signoff run signoff/ulm_port.toml --only design,bench --out build/tbport/so``,
+every run ended with ``BENCH PASS``, and the figures were
+``bench_port_words_per_cycle`` = 1 and ``bench_nac_replay_cycles`` = 16.3. The
+same ten runs passed when built with the command above. The runs simulate
+3,200 to 13,400 core cycles each and take about 4 s of wall time together. The
+mutant check of that RTL caught 24 of 30 mutants over all modules, below its
+bar of 26, and passed the control-logic bar.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - core cycles
-     - notes
+     - notes from the last full pass
    * - ``workload``
      - 7,150
      - TX burst and RX drain both 1.000 words per cycle
@@ -221,15 +236,15 @@ about 4 s of wall time together.
      - NAC to replay 15.1 to 16.3 core cycles over eight phases
    * - ``rxerr``
      - 3,233
-     - device held to exactly 64 words with egress stalled
+     - device held to exactly the queue's credit with egress stalled
    * - ``short``
      - 6,533
      - both kinds of credit ran out
    * - ``hib``
-     - 13,005
-     - 1 to 10 frames replayed after each exit, as many as were unacknowledged
+     - 12,870
+     - up to 20 frames replayed after an exit, never fewer than were unacknowledged
    * - ``deskew``
-     - 9,628
+     - 11,338
      - no overflow, fault or NAC at four symbols of skew either way
    * - ``rst_core``
      - 6,952
@@ -241,13 +256,12 @@ about 4 s of wall time together.
      - 13,434
      -
    * - ``regs``
-     - 4,561
+     - 4,817
      -
 
-Each check was first seen to fail on a bad input: a trailer CRC changed by
-one bit in a copy of the model file, and missing model files, both fail the
-run. The mutant check of sign-off measures how many RTL faults the runs
-catch.
+The model checks were seen to fail on bad input: a trailer CRC changed by one
+bit in a copy of the model file, and missing model files, each fail the run.
+The checks against the RTL are measured by sign-off's mutant check.
 
 Limits
 ------

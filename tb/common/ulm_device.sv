@@ -59,6 +59,7 @@ module ulm_device #(
   int lose_port_frames = 0;
   int ignore_port_acks = 0;
   int align_faults = 0;
+  int frames_while_down = 0;
   bit nac_now = 0;
   bit nac_on_replay = 0;
 
@@ -636,6 +637,14 @@ module ulm_device #(
       return;
     end
 
+    // Frames that a port whose link is down must drop
+    if (state != LINK_UP && frames_while_down > 0) begin
+      frames_while_down--;
+      build_frame(5'd0, 1'b1);
+      word = frame_words.pop_front();
+      return;
+    end
+
     // Frame start
     if (state == LINK_UP && !stop_request) begin
       if (duplicate_frames > 0 && table_valid[tx_acked]) begin
@@ -1030,7 +1039,7 @@ module ulm_device #(
     lane_gate = '{1'b1, 1'b1};
     repeat (4) @(posedge lane_clk[0]);
     phy_rx_lane_up = 2'b11;
-    repeat (6) @(posedge lane_clk[0]);
+    repeat (16) @(posedge lane_clk[0]);
     align_left = 8;
   endtask
 

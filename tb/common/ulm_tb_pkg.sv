@@ -16,7 +16,7 @@ package ulm_tb_pkg;
 
   localparam int MAX_PAYLOAD = 36;
   localparam int MAX_OUTSTANDING = 13;
-  localparam int RXQ_DEPTH = 64;
+  localparam int RXQ_DEPTH = 128;
   localparam int REPLAY_WORDS = 512;
   localparam int FRAME_ENTRIES = 31;
 
@@ -119,10 +119,6 @@ package ulm_tb_pkg;
 
   function automatic logic control_crc_good(logic [63:0] data);
     return data[63:48] == crc_bytes(16'hFFFF, data, 6);
-  endfunction
-
-  function automatic logic is_control_kind(logic [7:0] kind);
-    return kind == KIND_AFC || kind == KIND_NAC || kind == KIND_INIT_REQ || kind == KIND_INIT_ACK;
   endfunction
 
   // Signed difference modulo 2^16, as the credit rule reads it

@@ -24,7 +24,6 @@ module ulm_port_tb;
 
   // IRQ_STATUS bits
   localparam int IRQ_CRC_ERROR = 0;
-  localparam int IRQ_NAC_RECEIVED = 1;
   localparam int IRQ_REPLAY_TIMEOUT = 2;
   localparam int IRQ_EB_OVERFLOW = 3;
   localparam int IRQ_DESKEW_FAULT = 4;
@@ -34,8 +33,6 @@ module ulm_port_tb;
 
   // Hibernate states in STATUS
   localparam int HIB_ACTIVE = 0;
-  localparam int HIB_PARK = 1;
-  localparam int HIB_ENTER = 2;
   localparam int HIB_HIBERNATED = 3;
 
   string test;
@@ -302,6 +299,8 @@ module ulm_port_tb;
   typedef enum int {PARK_IDLE, PARK_SWITCH, PARK_PARKED, PARK_CLOSE, PARK_DRAIN} park_state_t;
   park_state_t park_state = PARK_IDLE;
   int          park_close = 0;
+  int          park_delay = 0;
+  int          park_eod_delay = 0;
   int          park_drain_left = 0;
   int          parks_done = 0;
 
@@ -419,11 +418,14 @@ module ulm_port_tb;
         PARK_IDLE: begin
           if (park_req && !park_busy) begin
             park_busy <= 1'b1;
+            park_delay = park_eod_delay;
             park_state = PARK_SWITCH;
           end
         end
         PARK_SWITCH: begin
-          if (!tx_in_frame) begin
+          if (park_delay > 0) begin
+            park_delay--;
+          end else if (!tx_in_frame) begin
             park_eod <= 1'b1;
             direct_open = 1'b0;
             park_state = PARK_PARKED;
@@ -748,7 +750,7 @@ module ulm_port_tb;
 
     // RX backlog drain
     rx_ready_mode = 0;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 24; i++) begin
       dev.add_frame(1 + $urandom_range(15), 1'b0);
     end
     wait_cycles(400);
@@ -893,7 +895,7 @@ module ulm_port_tb;
 
     // Queue filled to its credits with egress stalled, one frame corrupted
     rx_ready_mode = 0;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < RXQ_DEPTH / 4 + 8; i++) begin
       dev.add_frame(4, 1'b0);
     end
     wait (dev.new_frames_sent >= 9);
@@ -901,7 +903,7 @@ module ulm_port_tb;
     wait_cycles(1500);
     sent = dev.expected_at_core();
     if (sent > RXQ_DEPTH) begin
-      fail($sformatf("device could send %0d words into a queue of 64", sent));
+      fail($sformatf("device could send %0d words into a queue of %0d", sent, RXQ_DEPTH));
     end
     if (credit_margin(dev.port_credit, dev.tx_words_sent) != 0 || sent != RXQ_DEPTH) begin
       fail($sformatf("with egress stalled: %0d words sent, port credit %0d for %0d words sent",
@@ -1007,8 +1009,8 @@ module ulm_port_tb;
       // Traffic outstanding both ways, the device holding its AFCs, then the request
       traffic(10, 20);
       wait_cycles(150 + 37 * round);
-      dev.hold_acks = round != 2;
-      wait_cycles(60);
+      // The top's ingress may switch well after park_req, so park_eod comes late
+      park_eod_delay = 40 * round;
       reg_write_word(REG_CTRL, ctrl_value(gear, 1'b1));
       gear = (gear == 5) ? 4 : 5;
       for (int i = 0; i < 6; i++) begin
@@ -1024,6 +1026,8 @@ module ulm_port_tb;
         reg_write_word(REG_CTRL, ctrl_value(gear, 1'b0));
         wait (dev.hibernated);
       end else begin
+        wait (park_state == PARK_PARKED);
+        dev.hold_acks = 1'b1;
         poll_state(HIB_HIBERNATED, 20000, "entry", reached);
         if (park_state != PARK_PARKED) begin
           fail($sformatf("hibernated with the top's ingress not parked (%0d)", park_state));
@@ -1036,7 +1040,7 @@ module ulm_port_tb;
           fail($sformatf("IRQ_STATUS.hibernate_done not set at entry (%08h)", value));
         end
         clear_irq();
-        wait_cycles(300);
+        wait_cycles(150);
         if (round == 3) begin
           dev.corrupt_afcs = 1;
         end
@@ -1075,8 +1079,24 @@ module ulm_port_tb;
     if (gear != 5) begin
       fail("hibernate rounds must end at HS-G5");
     end
-    if (parks_done != 8) begin
-      fail($sformatf("%0d parking rounds completed, expected 8", parks_done));
+
+    // PARK ends once every queued frame has been sent, acknowledged or not
+    traffic(6, 20);
+    wait_cycles(150);
+    dev.hold_acks = 1'b1;
+    wait_cycles(60);
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b1));
+    poll_state(HIB_HIBERNATED, 6000, "entry with the device acknowledging nothing", reached);
+    dev.hold_acks = 1'b0;
+    if (!reached) begin
+      poll_state(HIB_HIBERNATED, 20000, "entry once acknowledged", reached);
+    end
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0));
+    poll_state(HIB_ACTIVE, 20000, "exit", reached);
+    wait_quiet(40000, "after the last hibernate exit");
+
+    if (parks_done != 9) begin
+      fail($sformatf("%0d parking rounds completed, expected 9", parks_done));
     end
     check_link_state("hib");
   endtask
@@ -1086,6 +1106,17 @@ module ulm_port_tb;
     logic [31:0] value;
     logic [31:0] nacs;
     start_link(20);
+
+    // A whole ALIGN burst after a lane restart locks without a fault
+    clear_irq();
+    dev.relane(1, 5, 0.30, 0.25);
+    wait_cycles(300);
+    read_irq(value);
+    if (value[IRQ_DESKEW_FAULT] || value[IRQ_EB_OVERFLOW]) begin
+      fail($sformatf("lock on a full ALIGN burst with lane 1 late: IRQ_STATUS %08h", value));
+    end
+    expect_reg(REG_STATUS, 32'h0000_0071, 32'h0000_0071, "locked after the lane restart");
+
     clear_irq();
     reg_read(REG_NACS, nacs);
     rx_ready_mode = 2;
@@ -1348,6 +1379,11 @@ module ulm_port_tb;
       reg_write_word(5'(index), 32'hFFFF_FFFF);
       expect_reg(5'(index), 32'hFFFF_FFFF, 32'h0, "unused index");
     end
+
+    // Frames while the link is down are dropped
+    dev.frames_while_down = 3;
+    wait (dev.frames_while_down == 0);
+    wait_cycles(100);
 
     // Words without credit set tx_protocol in every cycle; a clear in that time loses to them
     for (int i = 0; i < 60; i++) begin
