@@ -138,6 +138,12 @@ control word whose other flags are not 0, and a control word with a bad CRC as
 a *bad word*: it is dropped and counted, and if it falls inside a frame the
 frame is bad.
 
+A word whose flag 0 is clear while another flag is set is also a bad word.
+A header whose length field is 0 or above 36 starts a bad frame. A header
+inside an open frame cuts that frame, which is dropped, and a payload word
+or trailer outside a frame is a bad word that makes a NAC due. Bad words are
+counted only while the link is up.
+
 A frame is a header, 1 to 36 payload words and a trailer, so a maximum-size
 frame is 38 link words (288 payload bytes). AFC, NAC, INIT, IDLE and ALIGN
 words may stand between any two words of a frame. They are not part of the
@@ -209,7 +215,11 @@ AFC timing
   16 words of credit have been freed since the last AFC. Due AFCs and NACs are
   merged: one word carries the latest state. The AFC timer (``AFC_TIMEOUT``)
   sends the current AFC again when no AFC or NAC has been sent for that long,
-  so a lost AFC is repaired without help from the other side.
+  so a lost AFC is repaired without help from the other side. The timer
+  compares with greater-or-equal, so a lowered ``AFC_TIMEOUT`` takes effect at
+  once. An AFC is also due when the link comes up. A duplicate frame is
+  written into the queue before its number is known; if it meets a full queue
+  it is dropped as a duplicate all the same.
 
 Link initialisation
   After ``core_rst_n`` the port sends INIT_REQ, with its credit limit and an
@@ -507,6 +517,10 @@ free frame-table entries, as for a port). A bank holds 512 words and a
 32-entry frame length table. When ``park_req`` falls, ``host_space`` for the
 port drops to 0 and the bank keeps accepting words for ``CLOSE_CYCLES`` = 16
 cycles, within which the engine must have stopped using the space it saw.
+Words in the closing period are taken into the bank within the space last
+shown and are not flagged as ``no_space``. All 32 entries of a bank's frame
+table are usable, because the bank's table is a queue and not indexed by a
+sequence number.
 The top then waits until the crossbar pipeline holds no word for the port,
 drains the bank into the port, paced by the port's credits, returns the bank to
 the free list, and reopens the direct path. ``park_busy`` is 1 from the
