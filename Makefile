@@ -2,7 +2,7 @@
 
 LEVEL ?= ulm_port
 include flow/$(LEVEL)/config.mk
-include flow/common/stage.mk
+include $(firstword $(wildcard flow/$(LEVEL)/stage.mk) flow/common/stage.mk)
 
 SIGNOFF := signoff run
 

@@ -29,8 +29,10 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# Partition supply pins on M6, joined from the M7 straps that cross them
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $::env(PARTITION)
+# Partition supply pins on M6, joined from the M7 straps that cross them; the halo keeps the
+# core grid's M5 and M6 out of the channels, where they would reach into the partitions
+set channel_halo [expr {$::env(PARTITION_CHANNEL) / 2}]
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $::env(PARTITION) -halo [list $channel_halo 0 $channel_halo 0]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $v6_pitch
 
 pdngen

@@ -68,4 +68,5 @@ close $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out_dir/6_report_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $out_dir/6_report_paths.txt
 
-save_image -resolution 0.5 $out_dir/6_place.png
+# Supply nets hidden, so that the cells show
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out_dir/6_place.png

@@ -48,6 +48,4 @@ $(OUT)/6_report.key: $(OUT)/6_place.odb FORCE
 
 $(OUT)/6_report.txt: $(OUT)/6_report.key
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/6_report.log flow/ulm_top/report.tcl >/dev/null
-	mkdir -p runs
 	cp $(OUT)/6_place.png runs/ulm_top_place.png
-	cp $(OUT)/6_report.txt runs/ulm_top_place.txt

@@ -1,4 +1,4 @@
-# Yosys synthesis of the top: the common steps, then the hardened blocks' parameters are dropped
+# Yosys synthesis of the top: the common steps, with row stages kept apart and the blocks' parameters dropped
 yosys -import
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -37,7 +37,17 @@ read_slang --top $top {*}$blocks {*}$files
 hierarchy -check -top $top
 
 synth -top $top -flatten -run :fine
+
+# Pipeline and synchronizer stages (ulm_row_pipe, ulm_sync) sit at set places along the row:
+# equal ones of different instances would otherwise merge into one flop that spans the die
+memory_map
+setattr -set keep 1 t:$*dff* c:*.stage* %i
 opt -purge
+
+# Parallel-prefix adders
+# The stock map gives ripple carries, and the sequence and credit counters
+# then take over 30 levels; Kogge-Stone keeps a 16-bit sum near six.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -run fine:check
 
 # Registers keep the names of the RTL variables that they drive

@@ -64,5 +64,8 @@ if {$::env(PARTITION_CLOCKS) eq "ideal"} {
     puts $output $line
   }
   close $output
+  if {$zeroed == 0} {
+    error "views: no clock tree path found in $view"
+  }
   puts "views: $zeroed clock tree delays of $view set to 0"
 }
