@@ -82,6 +82,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ahb_regs.u_ack
 # Held request fields, stable from before the request rises until the acknowledge
 set_max_delay 600 -ignore_clock_latency -from [get_cells u_ahb_regs.held_*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells u_ahb_regs.held_*] -to [get_clocks core_clk] ;# no hold relation between unrelated clocks
+# Answer fields, stable from before the acknowledge rises until the bus has taken them
+set_max_delay 600 -ignore_clock_latency -from [get_cells u_ahb_regs.answer_*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells u_ahb_regs.answer_*] -to [get_clocks hclk] ;# no hold relation between unrelated clocks
 
 # Resets, asserted asynchronously and released through their synchronizers
 # Core reset pin into the core clock's synchronizer

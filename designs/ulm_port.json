@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -74,7 +74,9 @@
       "+test=rst_core",
       "+test=rst_soft",
       "+test=rst_all",
-      "+test=regs"
+      "+test=regs",
+      "+test=init",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

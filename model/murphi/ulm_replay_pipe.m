@@ -1,11 +1,12 @@
 -- Replay pipeline of ulm_replay and ulm_dl_tx, one rule step per core cycle.
 --
 -- We model the write side (input register, write holding register, parity
--- striped SRAMs, frame table, credit pulses), the read side (issue stage S0,
--- SRAM stage S1, build stage S2, frame word queue) and the sender state
--- (acknowledged and next numbers, window, NAC rewind in the decode cycle with
--- its cancel by the CRC check one cycle later, replay request at the next
--- frame boundary, free walker). The top, the receiver's AFC and NAC words and
+-- striped SRAMs, frame table, credit pulses), the read side (frame number
+-- chosen one cycle ahead, issue stage S0 reading its table entry, SRAM stage
+-- S1, build stage S2, frame word queue) and the sender state (acknowledged and
+-- next numbers, window with its registered check, NAC rewind chosen in the
+-- decode cycle and issued only after its CRC check, replay request at the
+-- next frame boundary, free walker). The top, the receiver's AFC and NAC words and
 -- the replay timer's expiry are free inputs. Sizes are cut to the smallest at
 -- which requests meet: 4 table entries, 4 words in two SRAMs of 2, a window of
 -- 2 and frames of 1 or 2 words.
@@ -100,12 +101,19 @@ var
   rd_addr: Addr;
   left: Len;
   pend: boolean;
-  cancel_seq: Seq;
+  next_closed: boolean;
+  new_ok: boolean;
+
+  -- frame chosen in the previous cycle
+  cand_fresh: boolean;
+  cand_nac: boolean;
+  cand_pend: boolean;
+  cand_replay: boolean;
+  cand_seq: Seq;
 
   -- control word decoded in the previous cycle, checked in this one
   prev_kind: CtrlKind;
   prev_seq: Seq;
-  prev_started: boolean;
 
   -- read pipeline and frame word queue
   s1: Slot;
@@ -217,35 +225,45 @@ procedure cycle(top: TopWord; ctrl: CtrlKind; ctrl_seq: Seq; ok: boolean;
                 expire: boolean);
 var
   room: boolean;
-  cancel: boolean;
-  issued: boolean;
   started: boolean;
   grant: boolean;
   read_par: 0..1;
   idx: Seq;
+  base: Seq;
   n_s1: Slot;
   new_acked: Seq;
+  frees: boolean;
   pend_set: boolean;
   pend_clear: boolean;
+  nac_rewind: boolean;
+  pend_start: boolean;
   outstanding_reg: Seq;
+  next_reg: Seq;
   s0_reg: IssueState;
   issue_reg: Seq;
   word_owed_reg: WordCount;
   frame_owed_reg: FrameCount;
+  n_fresh: boolean;
+  n_nac: boolean;
+  n_pend: boolean;
+  n_replay: boolean;
+  n_seq: Seq;
+  n_closed: boolean;
+  n_new_ok: boolean;
   in_addr: Addr;
   in_tag: Tag;
   head: Slot;
   sram_busy: array [0..1] of boolean;
 begin
   clear_slot(n_s1);
-  cancel := false;
-  issued := false;
   started := false;
   grant := false;
   new_acked := acked;
+  frees := false;
   pend_set := false;
   pend_clear := false;
   outstanding_reg := outstanding();
+  next_reg := next_seq;
   s0_reg := s0;
   issue_reg := issue_seq;
   word_owed_reg := word_owed;
@@ -253,69 +271,50 @@ begin
   sram_busy[0] := false;
   sram_busy[1] := false;
 
-  -- check of last cycle's control word
-  if prev_kind != NONE then
-    if ok then
-      if ack_in_range(prev_seq) then
-        new_acked := prev_seq;
-        if prev_kind = NAC & !prev_started & inc(prev_seq) != next_seq then
-          pend_set := true;
-        endif;
-      endif;
-    else
-      cancel := prev_started;
-    endif;
+  -- frame choice for the next cycle, from this cycle's registers and table
+  if s0 = TRAILER then
+    base := inc(issue_seq);
+  else
+    base := issue_seq;
   endif;
-
-  -- replay timer
-  if expire then
-    pend_set := true;
+  nac_rewind := ctrl = NAC & ack_in_range(ctrl_seq) & inc(ctrl_seq) != next_seq;
+  pend_start := pend & inc(acked) != next_seq;
+  if nac_rewind then
+    n_seq := inc(ctrl_seq);
+  elsif pend_start | dist(inc(acked), base) > outstanding() then
+    n_seq := inc(acked);
+  else
+    n_seq := base;
   endif;
+  n_nac := nac_rewind;
+  n_pend := pend_start & !nac_rewind;
+  n_replay := n_seq != next_seq;
+  n_closed := tail != next_seq;
+  n_new_ok := next_closed & outstanding() < WINDOW;
 
   -- issue stage
   room := (s1.valid ? 1 : 0) + (s2.valid ? 1 : 0) + fq_count < FQ_DEPTH;
-  if cancel then
-    s0 := BOUND;
-    issue_seq := cancel_seq;
-    undefine rd_addr;
-    undefine left;
-  elsif ctrl = NAC & prev_kind = NONE & s0 = BOUND & room
-        & ack_in_range(ctrl_seq) & inc(ctrl_seq) != next_seq then
-    -- rewind from the decoded NAC, before its CRC is known
-    idx := inc(ctrl_seq);
-    assert sent[idx] "rewind to a frame never sent";
-    header_slot(n_s1, idx);
-    cancel_seq := issue_seq;
-    issue_seq := idx;
-    rd_addr := tbl_start[idx];
-    left := tbl_len[idx];
-    s0 := PAYLOAD;
-    started := true;
-  elsif room then
+  if room then
     switch s0
     case BOUND:
-      if pend & inc(acked) != next_seq then
-        idx := inc(acked);
-        pend_clear := true;
-      elsif dist(inc(acked), issue_seq) > outstanding() then
-        idx := inc(acked);
-      else
-        idx := issue_seq;
-      endif;
-      if idx != next_seq then
-        assert sent[idx] "replay of a frame never sent";
-        issued := true;
-      elsif dist(next_seq, tail) > 0 & outstanding() < WINDOW then
-        sent[idx] := true;
-        next_seq := inc(next_seq);
-        issued := true;
-      endif;
-      if issued then
+      if cand_fresh & (cand_replay | new_ok)
+         & (cand_nac ? (prev_kind = NAC & ok) : ctrl != NAC) then
+        idx := cand_seq;
+        assert !isundefined(tbl_len[idx]) "issue from a table entry not written or freed";
+        if cand_replay then
+          assert sent[idx] "replay of a frame never sent";
+        else
+          assert idx = next_seq "new frame out of order";
+          sent[idx] := true;
+          next_seq := inc(next_seq);
+        endif;
         header_slot(n_s1, idx);
         issue_seq := idx;
         rd_addr := tbl_start[idx];
         left := tbl_len[idx];
         s0 := PAYLOAD;
+        started := cand_nac;
+        pend_clear := cand_pend | cand_nac;
       endif;
     case PAYLOAD:
       grant := !(hold_valid & hold_addr % 2 = rd_addr % 2);
@@ -341,8 +340,31 @@ begin
       issue_seq := inc(issue_seq);
     endswitch;
   endif;
-  if !started then
-    undefine cancel_seq;
+
+  -- check of last cycle's control word, against this cycle's registers
+  if prev_kind != NONE & ok then
+    if dist(acked, prev_seq) <= outstanding_reg then
+      frees := prev_seq != acked;
+      new_acked := prev_seq;
+      if prev_kind = NAC & !started & inc(prev_seq) != next_reg then
+        pend_set := true;
+      endif;
+    endif;
+  endif;
+
+  -- replay timer
+  if expire then
+    pend_set := true;
+  endif;
+
+  -- a candidate issues only fresh and at a frame boundary, so otherwise its
+  -- fields are cleared
+  n_fresh := !frees & !pend_set & s0 = BOUND;
+  if !n_fresh then
+    n_nac := false;
+    n_pend := false;
+    n_replay := false;
+    n_seq := 0;
   endif;
 
   -- free walker: one entry a cycle, never the frame being read
@@ -366,6 +388,13 @@ begin
   acked := new_acked;
   -- a new request wins over the start of the replay it would repeat
   pend := pend_set | (pend & !pend_clear & outstanding_reg != 0);
+  cand_fresh := n_fresh;
+  cand_nac := n_nac;
+  cand_pend := n_pend;
+  cand_replay := n_replay;
+  cand_seq := n_seq;
+  next_closed := n_closed;
+  new_ok := n_new_ok;
 
   -- held word first, then the incoming word unless the read took its SRAM
   if hold_valid then
@@ -470,14 +499,10 @@ begin
     fq_count := fq_count + 1;
   endif;
   s2 := s1;
-  if cancel then
-    clear_slot(s2);
-  endif;
   s1 := n_s1;
 
   prev_kind := ctrl;
   prev_seq := ctrl_seq;
-  prev_started := started;
   if ctrl = NONE then
     undefine prev_seq;
   endif;
@@ -555,10 +580,15 @@ startstate "link up"
   undefine rd_addr;
   undefine left;
   pend := false;
-  undefine cancel_seq;
+  next_closed := false;
+  new_ok := false;
+  cand_fresh := false;
+  cand_nac := false;
+  cand_pend := false;
+  cand_replay := false;
+  cand_seq := 0;
   prev_kind := NONE;
   undefine prev_seq;
-  prev_started := false;
   clear_slot(s1);
   clear_slot(s2);
   for i: 0..FQ_DEPTH-1 do

@@ -7,6 +7,7 @@
 module ulm_dl_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_up,
 
   input  logic        word_valid,
@@ -41,7 +42,8 @@ module ulm_dl_rx (
   output logic        ev_rx_frame
 );
 
-  localparam logic [15:0] QUEUE_WORDS = 16'd64;
+  localparam int          QUEUE_DEPTH = 128;
+  localparam logic [15:0] QUEUE_WORDS = 16'(QUEUE_DEPTH);
   localparam logic [5:0]  MAX_PAYLOAD = 6'd36;
 
   // Word decode
@@ -244,14 +246,12 @@ module ulm_dl_rx (
   end
 
   // RX queue
-  // The agreed port list of this unit carries no scan_en, so the entry gates
-  // get their test enable tied low here.
   logic delivered;
 
-  ulm_rx_queue u_queue (
+  ulm_rx_queue #(.DEPTH(QUEUE_DEPTH)) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .clear      (!link_up),
     .wr_valid   (parse_payload && frame_active),
     .wr_data    (parse_data),
@@ -268,7 +268,15 @@ module ulm_dl_rx (
     .rd_error   (core_rx_error)
   );
 
-  assign delivered = core_rx_valid && core_rx_ready;
+  // The credit limit counts a delivered word one cycle late, which keeps
+  // core_rx_ready off the adder's enable.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivered <= 1'b0;
+    end else begin
+      delivered <= core_rx_valid && core_rx_ready;
+    end
+  end
 
   // Sequence state
   always_ff @(posedge clk) begin
@@ -318,15 +326,24 @@ module ulm_dl_rx (
   // AFC and NAC requests
   // A word sent in this cycle carries the registered state of this cycle, so
   // an event of the same cycle still leaves its request set.
+  // The receiver waits from sending a NAC until the next commit. The first
+  // AFC timer expiry in that time sends the NAC again and later ones send
+  // AFCs, since a NAC repeated on every expiry would never end on an idle link
+  // after a corrupted duplicate.
   logic link_was_up;
+  logic nac_sending;
   logic waiting;
+  logic nac_repeated;
+  logic repeat_nac;
   logic afc_event;
   logic nac_event;
 
+  assign nac_sending = ctrl_sent && nac_due;
+  assign repeat_nac = waiting && !nac_repeated;
   assign afc_event = ev_rx_frame || outcome_duplicate || force_afc || (link_up && !link_was_up) ||
                      (!ctrl_sent && (credit_freed >= 16'd16)) ||
-                     (!ctrl_sent && timer_expired && !waiting);
-  assign nac_event = (outcome_fail && !waiting) || (!ctrl_sent && timer_expired && waiting);
+                     (!ctrl_sent && timer_expired && !repeat_nac);
+  assign nac_event = (outcome_fail && !waiting && !nac_sending) || (!ctrl_sent && timer_expired && repeat_nac);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,13 +358,19 @@ module ulm_dl_rx (
       afc_due <= 1'b0;
       nac_due <= 1'b0;
       waiting <= 1'b0;
+      nac_repeated <= 1'b0;
     end else begin
       afc_due <= (afc_due && !ctrl_sent) || afc_event;
       nac_due <= !ev_rx_frame && ((nac_due && !ctrl_sent) || nac_event);
       if (ev_rx_frame) begin
         waiting <= 1'b0;
-      end else if (outcome_fail) begin
+      end else if (nac_sending) begin
         waiting <= 1'b1;
+      end
+      if (ev_rx_frame) begin
+        nac_repeated <= 1'b0;
+      end else if (!ctrl_sent && timer_expired && repeat_nac) begin
+        nac_repeated <= 1'b1;
       end
     end
   end

@@ -5,8 +5,8 @@
 // build stage, where the CRC is added, into a short frame word queue. The
 // output register takes ALIGN, INIT_REQ, AFC or NAC words ahead of frame
 // words, and writes are paced to the line rate so that the TX FIFO stays short.
-// A NAC rewinds the issue stage in the cycle it is decoded when the stage is at
-// a frame boundary, and a failed CRC check in the next cycle undoes it.
+// The frame to issue is chosen a cycle ahead. A decoded NAC chooses its
+// replay while its CRC is checked, and the replay issues once the check passes.
 module ulm_dl_tx (
   input  logic        clk,
   input  logic        rst_n,
@@ -102,18 +102,17 @@ module ulm_dl_tx (
   logic [1:0]  check_kind;
   logic [4:0]  check_seq;
   logic [15:0] check_credit;
-  logic        check_started;
-  logic [4:0]  cancel_seq;
   logic        check_good;
-  logic        cancel;
   logic        check_in_range;
   logic        ack_frees;
+  logic        init_match;
 
   assign check_good = check_valid && ctrl_checked && ctrl_crc_ok;
-  assign cancel = check_started && ctrl_checked && !ctrl_crc_ok;
   assign check_in_range = (check_seq - acked) <= outstanding;
   assign ack_frees = check_good && link_up && (check_kind == KIND_AFC || check_kind == KIND_NAC)
                      && check_in_range && check_seq != acked;
+  assign init_match = check_good && !link_up && check_kind == KIND_INIT_ACK
+                      && check_seq == init_count[4:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,21 +128,35 @@ module ulm_dl_tx (
     end
   end
 
+  // initialisation number
+  // The count has no reset. It steps in the first cycle of every core_rst_n,
+  // so each initialisation sends a new number and an INIT_ACK that answered
+  // the INIT_REQ of an earlier one does not match.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      init_count <= init_count + 8'd1;
+    end
+  end
+
   // link initialisation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_up <= 1'b0;
-      init_count <= '0;
-    end else if (check_good && !link_up && check_kind == KIND_INIT_ACK) begin
+    end else if (init_match) begin
       link_up <= 1'b1;
-      init_count <= init_count + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peer_limit <= '0;
-    end else if (check_good && !link_up && check_kind == KIND_INIT_ACK) begin
+    end else if (init_match) begin
       peer_limit <= check_credit;
     end else if (check_good && link_up && (check_kind == KIND_AFC || check_kind == KIND_NAC)) begin
       peer_limit <= check_credit;
@@ -164,68 +177,136 @@ module ulm_dl_tx (
     end
   end
 
+  // acknowledgement and replay requests
+  logic nac_decoded;
+  logic nac_started;
+  logic nac_pends;
+  logic pend_event;
+  logic issue_header;
+  logic cand_nac;
+  logic cand_pend;
+
+  assign nac_decoded = ctrl_valid && ctrl_kind == KIND_NAC;
+  assign nac_started = issue_header && cand_nac;
+  assign nac_pends = check_good && link_up && check_kind == KIND_NAC && !nac_started
+                     && check_in_range && check_seq + 5'd1 != next_seq;
+  assign pend_event = nac_pends || timer_expired || (replay_req && outstanding != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      acked <= 5'd31;
+    end else if (ack_frees) begin
+      acked <= check_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      pend <= 1'b0;
+    end else if (pend_event) begin
+      pend <= 1'b1;
+    end else if (issue_header && (cand_pend || cand_nac)) begin
+      pend <= 1'b0;
+    end else if (outstanding == 5'd0) begin
+      pend <= 1'b0;
+    end
+  end
+
+  assign ev_nac_received = check_good && link_up && check_kind == KIND_NAC;
+  assign ev_replay_start = nac_started || pend_event;
+  assign ev_replay_timeout = timer_expired;
+
+  // frame choice
+  // The number of the next frame is chosen a cycle ahead from registered
+  // state (the candidate), and its table entry is read in the issue cycle. In
+  // TRAILER the choice already looks past the frame being finished. An
+  // acknowledgement or a replay request makes the candidate stale for one
+  // cycle. A decoded NAC chooses the frame after the one it names, and that
+  // candidate issues only if the CRC check of the next cycle passes, so a bad
+  // NAC never starts a replay.
+  logic [4:0]  base_seq;
+  logic        nac_in_range;
+  logic        nac_rewind;
+  logic        issue_stale;
+  logic        after_stale;
+  logic        base_stale;
+  logic        pend_start;
+  logic        cand_fresh;
+  logic        cand_replay;
+  logic [4:0]  choice_seq;
+  logic [4:0]  cand_seq;
+
+  assign base_seq = state == TRAILER ? issue_seq + 5'd1 : issue_seq;
+  assign nac_in_range = (ctrl_seq - acked) <= outstanding;
+  assign nac_rewind = nac_decoded && link_up && nac_in_range && ctrl_seq + 5'd1 != next_seq;
+  // Both range checks run on issue_seq itself, so the increment stays off them
+  assign issue_stale = (issue_seq - acked - 5'd1) > outstanding;
+  assign after_stale = (issue_seq - acked) > outstanding;
+  assign base_stale = state == TRAILER ? after_stale : issue_stale;
+  assign pend_start = pend && acked + 5'd1 != next_seq;
+
+  always_comb begin
+    if (nac_rewind) begin
+      choice_seq = ctrl_seq + 5'd1;
+    end else if (pend_start || base_stale) begin
+      choice_seq = acked + 5'd1;
+    end else begin
+      choice_seq = base_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      cand_fresh <= 1'b0;
+      cand_nac <= 1'b0;
+      cand_pend <= 1'b0;
+      cand_replay <= 1'b0;
+    end else begin
+      cand_fresh <= !ack_frees && !pend_event;
+      cand_nac <= nac_rewind;
+      cand_pend <= pend_start && !nac_rewind;
+      cand_replay <= choice_seq != next_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_seq <= choice_seq;
+  end
+
+  assign lookup_seq = cand_seq;
+
   // issue stage
+  // A decoded NAC holds back an ordinary frame for a cycle, so that the
+  // replay it asks for is not queued behind a whole new frame.
   logic [2:0]  queue_count;
   logic        s1_valid;
   logic        s2_valid;
   logic        room;
-  logic        immediate;
-  logic        issue_stale;
-  logic        pend_start;
-  logic        issue_header;
-  logic        issue_replay;
   logic        issue_new;
   logic        issue_payload;
   logic        issue_trailer;
-  logic        nac_in_range;
   logic [8:0]  read_pointer;
 
   assign room = ({1'b0, queue_count} + {3'd0, s1_valid} + {3'd0, s2_valid}) < 4'(QUEUE_DEPTH);
-  assign nac_in_range = (ctrl_seq - acked) <= outstanding;
-  assign immediate = ctrl_valid && ctrl_kind == KIND_NAC && link_up && !tx_hold
-                     && !check_valid && state == BOUNDARY && room
-                     && nac_in_range && ctrl_seq + 5'd1 != next_seq;
-  assign issue_stale = (issue_seq - acked - 5'd1) > outstanding;
-  assign pend_start = pend && acked + 5'd1 != next_seq;
-
-  always_comb begin
-    if (immediate) begin
-      lookup_seq = ctrl_seq + 5'd1;
-    end else if (pend_start || issue_stale) begin
-      lookup_seq = acked + 5'd1;
-    end else begin
-      lookup_seq = issue_seq;
-    end
-  end
-
-  assign issue_replay = lookup_seq != next_seq;
-  assign issue_new = !issue_replay && new_ok;
-  assign issue_header = state == BOUNDARY && link_up && !tx_hold && room && !cancel
-                        && (immediate || issue_replay || issue_new);
-  assign read_req = state == PAYLOAD && room && !cancel;
+  assign issue_new = !cand_replay && new_ok;
+  assign issue_header = state == BOUNDARY && link_up && !tx_hold && room && cand_fresh
+                        && (cand_nac ? check_good : !nac_decoded)
+                        && (cand_replay || new_ok);
+  assign read_req = state == PAYLOAD && room;
   assign read_addr = read_pointer;
   assign issue_payload = read_req && read_grant;
-  assign issue_trailer = state == TRAILER && room && !cancel;
+  assign issue_trailer = state == TRAILER && room;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       state <= BOUNDARY;
       issue_seq <= '0;
-      cancel_seq <= '0;
-      check_started <= 1'b0;
       frame_is_replay <= 1'b0;
     end else begin
-      check_started <= immediate && issue_header;
-      if (cancel) begin
-        state <= BOUNDARY;
-        issue_seq <= cancel_seq;
-      end else if (issue_header) begin
+      if (issue_header) begin
         state <= PAYLOAD;
-        issue_seq <= lookup_seq;
-        frame_is_replay <= issue_replay;
-        if (immediate) begin
-          cancel_seq <= issue_seq;
-        end
+        issue_seq <= cand_seq;
+        frame_is_replay <= cand_replay;
       end else if (issue_payload && left == 6'd1) begin
         state <= TRAILER;
       end else if (issue_trailer) begin
@@ -249,15 +330,27 @@ module ulm_dl_tx (
   assign busy_seq = issue_seq;
 
   // new frames, window and credit
+  // The credit check takes two registered steps. Headers issue at most every
+  // third cycle, so the check has always seen the last new frame.
+  logic        next_closed;
+  logic [5:0]  next_length;
+  logic [15:0] credit_used;
   logic [15:0] credit_margin;
 
-  assign credit_margin = sent_words + {10'd0, new_length} - peer_limit;
+  assign credit_margin = credit_used + {10'd0, next_length};
+
+  always_ff @(posedge clk) begin
+    next_length <= new_length;
+    credit_used <= sent_words - peer_limit;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
+      next_closed <= 1'b0;
       new_ok <= 1'b0;
     end else begin
-      new_ok <= tail_seq != next_seq && outstanding < 5'(WINDOW)
+      next_closed <= tail_seq != next_seq;
+      new_ok <= next_closed && outstanding < 5'(WINDOW)
                 && (credit_margin[15] || credit_margin == 16'd0);
     end
   end
@@ -272,36 +365,6 @@ module ulm_dl_tx (
     end
   end
 
-  // acknowledgement and replay requests
-  logic nac_pends;
-
-  assign nac_pends = check_good && link_up && check_kind == KIND_NAC && !check_started
-                     && check_in_range && check_seq + 5'd1 != next_seq;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      acked <= 5'd31;
-    end else if (ack_frees) begin
-      acked <= check_seq;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      pend <= 1'b0;
-    end else if (nac_pends || timer_expired || (replay_req && outstanding != 5'd0)) begin
-      pend <= 1'b1;
-    end else if (issue_header && !immediate && pend_start) begin
-      pend <= 1'b0;
-    end else if (outstanding == 5'd0) begin
-      pend <= 1'b0;
-    end
-  end
-
-  assign ev_nac_received = check_good && link_up && check_kind == KIND_NAC;
-  assign ev_replay_start = (check_good && check_started) || nac_pends || timer_expired
-                           || (replay_req && outstanding != 5'd0);
-  assign ev_replay_timeout = timer_expired;
   assign ev_tx_frame = issue_header && issue_new;
 
   // SRAM stage
@@ -321,7 +384,7 @@ module ulm_dl_tx (
   always_ff @(posedge clk) begin
     if (issue_header) begin
       s1_kind <= SLOT_HEADER;
-      s1_seq <= lookup_seq;
+      s1_seq <= cand_seq;
       s1_length <= lookup_length;
       s1_error <= lookup_error;
     end else if (issue_payload) begin
@@ -348,7 +411,7 @@ module ulm_dl_tx (
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid && !cancel;
+      s2_valid <= s1_valid;
     end
   end
 
@@ -509,7 +572,7 @@ module ulm_dl_tx (
     end
   end
 
-  assign ctrl_body = {16'd0, credit_limit, 3'd0, link_up ? ack_seq : 5'd0, ctrl_code};
+  assign ctrl_body = {16'd0, credit_limit, 3'd0, link_up ? ack_seq : init_count[4:0], ctrl_code};
 
   ulm_crc16_64 #(.BYTES(6)) u_ctrl_crc (
     .crc_in (16'hFFFF),
@@ -573,7 +636,7 @@ module ulm_dl_tx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       afc_local <= 1'b0;
-    end else if (check_good && !link_up && check_kind == KIND_INIT_ACK) begin
+    end else if (init_match) begin
       afc_local <= 1'b1;
     end else if (send_ctrl) begin
       afc_local <= 1'b0;
@@ -583,9 +646,8 @@ module ulm_dl_tx (
   // status
   assign acked_seq = acked;
   assign tx_credit_limit = peer_limit;
-  assign replay_active = link_up
-                         && (pend || (state == BOUNDARY ? (issue_replay || immediate) : frame_is_replay));
-  assign tx_drained = state == BOUNDARY && !issue_replay && tail_seq == next_seq
+  assign replay_active = link_up && (pend || (state == BOUNDARY ? cand_replay : frame_is_replay));
+  assign tx_drained = state == BOUNDARY && cand_fresh && !cand_replay && tail_seq == next_seq
                       && !s1_valid && !s2_valid && queue_count == 3'd0 && !wr_valid;
 
 endmodule

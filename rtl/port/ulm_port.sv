@@ -255,6 +255,7 @@ module ulm_port #(
   ulm_dl_rx u_dl_rx (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .link_up      (link_up),
     .word_valid   (word_valid),
     .word_data    (word_data),

@@ -118,6 +118,34 @@ module ulm_port_regs (
     end
   end
 
+  // Counter events
+  // Events come late in the link layers' cycles, so the counters count them
+  // one cycle after they happen.
+  logic count_crc_error;
+  logic count_nac_received;
+  logic count_nac_sent;
+  logic count_replay_start;
+  logic count_rx_frame;
+  logic count_tx_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_crc_error <= 1'b0;
+      count_nac_received <= 1'b0;
+      count_nac_sent <= 1'b0;
+      count_replay_start <= 1'b0;
+      count_rx_frame <= 1'b0;
+      count_tx_frame <= 1'b0;
+    end else begin
+      count_crc_error <= ev_crc_error;
+      count_nac_received <= ev_nac_received;
+      count_nac_sent <= ev_nac_sent;
+      count_replay_start <= ev_replay_start;
+      count_rx_frame <= ev_rx_frame;
+      count_tx_frame <= ev_tx_frame;
+    end
+  end
+
   // Counters
   logic [15:0] crc_errors;
   logic [15:0] nacs_received;
@@ -135,12 +163,12 @@ module ulm_port_regs (
       rx_frames <= '0;
       tx_frames <= '0;
     end else begin
-      crc_errors <= saturating_add(crc_errors, ev_crc_error);
-      nacs_received <= saturating_add(nacs_received, ev_nac_received);
-      nacs_sent <= saturating_add(nacs_sent, ev_nac_sent);
-      replays <= saturating_add(replays, ev_replay_start);
-      rx_frames <= rx_frames + 16'(ev_rx_frame);
-      tx_frames <= tx_frames + 16'(ev_tx_frame);
+      crc_errors <= saturating_add(crc_errors, count_crc_error);
+      nacs_received <= saturating_add(nacs_received, count_nac_received);
+      nacs_sent <= saturating_add(nacs_sent, count_nac_sent);
+      replays <= saturating_add(replays, count_replay_start);
+      rx_frames <= rx_frames + 16'(count_rx_frame);
+      tx_frames <= tx_frames + 16'(count_tx_frame);
     end
   end
 

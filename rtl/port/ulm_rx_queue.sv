@@ -1,9 +1,11 @@
-// RX queue of 64 payload words with end-of-frame and error bits, committed a
+// RX queue of payload words with end-of-frame and error bits, committed a
 // frame at a time. Words are written beyond the committed tail, a commit moves
 // the tail up to the write pointer and a rewind moves the write pointer back.
 // Both cover the writes of earlier cycles only, so a write in the same cycle
 // already belongs to the next frame.
-module ulm_rx_queue (
+module ulm_rx_queue #(
+  parameter int DEPTH = 128
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -25,19 +27,20 @@ module ulm_rx_queue (
   output logic        rd_error
 );
 
-  localparam int DEPTH = 64;
+  localparam int ADDR_WIDTH = $clog2(DEPTH);
 
   // Pointers carry a wrap bit
-  logic [6:0] head;
-  logic [6:0] tail;
-  logic [6:0] write_pointer;
-  logic [6:0] write_base;
-  logic       full;
-  logic       write_accept;
+  logic [ADDR_WIDTH:0] head;
+  logic [ADDR_WIDTH:0] tail;
+  logic [ADDR_WIDTH:0] write_pointer;
+  logic [ADDR_WIDTH:0] write_base;
+  logic                full;
+  logic                write_accept;
 
   // Write path
   assign write_base = rewind ? tail : write_pointer;
-  assign full = (write_base[6] != head[6]) && (write_base[5:0] == head[5:0]);
+  assign full = (write_base[ADDR_WIDTH] != head[ADDR_WIDTH])
+                && (write_base[ADDR_WIDTH-1:0] == head[ADDR_WIDTH-1:0]);
   assign write_accept = wr_valid && !full;
 
   always_ff @(posedge clk) begin
@@ -46,7 +49,7 @@ module ulm_rx_queue (
       tail <= '0;
       wr_overflow <= 1'b0;
     end else begin
-      write_pointer <= write_base + {6'd0, write_accept};
+      write_pointer <= write_base + (ADDR_WIDTH+1)'(write_accept);
       if (commit) begin
         tail <= write_pointer;
       end
@@ -59,10 +62,10 @@ module ulm_rx_queue (
   // Writes are registered once before the array, so that each entry's clock
   // gate enable comes from a flop and a short decode. The word is loaded on
   // wr_valid alone and only entry_write waits for the full check, which keeps
-  // that check off the 72 enables.
-  logic        entry_write;
-  logic [5:0]  entry_address;
-  logic [65:0] entry_data;
+  // that check off the entry enables.
+  logic                  entry_write;
+  logic [ADDR_WIDTH-1:0] entry_address;
+  logic [65:0]           entry_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -74,7 +77,7 @@ module ulm_rx_queue (
 
   always_ff @(posedge clk) begin
     if (wr_valid) begin
-      entry_address <= write_base[5:0];
+      entry_address <= write_base[ADDR_WIDTH-1:0];
       entry_data <= {wr_error, wr_eof, wr_data};
     end
   end
@@ -86,7 +89,7 @@ module ulm_rx_queue (
     logic entry_clock;
     logic entry_enable;
 
-    assign entry_enable = entry_write && (entry_address == 6'(i));
+    assign entry_enable = entry_write && (entry_address == ADDR_WIDTH'(i));
 
     ulm_clock_gate u_gate (
       .clk    (clk),
@@ -137,7 +140,7 @@ module ulm_rx_queue (
       rd_error <= 1'b0;
     end else begin
       if (load) begin
-        head <= head + 7'd1;
+        head <= head + 1'b1;
         head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
         last_eof <= head_entry[64];
         rd_sof <= last_eof;
