@@ -235,6 +235,9 @@ Port registers
      - RO
      - [15:0] frames committed on RX, [31:16] new frames sent on TX, both wrapping
 
+``STATUS.init_count`` is the one field that ``core_rst_n`` does not clear: it
+steps by one at the start of every reset, so its value after power-up is
+undefined until the first reset and then counts the port's initialisations.
 An index without a register reads 0 and ignores writes. ``IRQ_STATUS`` bits
 are set by their event and cleared by writing 1; an event in the same cycle as
 the clearing write wins.

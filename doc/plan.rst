@@ -396,13 +396,13 @@ dropped and flagged the same way.
 Rewind on a NAC
 ~~~~~~~~~~~~~~~
 
-The NAC's acknowledged number is compared with the outstanding range and the
-start address of the next frame is selected from the frame table in the cycle
-after the NAC is decoded. That address is registered and drives the SRAM's
-address pins directly in the following cycle, so the rewind is a one-cycle
-path from a register to the SRAM. The rewind starts when the NAC is decoded,
-in parallel with its CRC check, and a NAC whose CRC fails cancels the replay
-before the first replayed word reaches the TX FIFO.
+The NAC's acknowledged number is compared with the outstanding range, and
+the frame to replay from is chosen and registered, in the cycle in which the
+NAC is decoded, in parallel with its CRC check. The replay issues only if that
+check passes in the next cycle, so a NAC whose CRC fails never starts one.
+The chosen frame's start address is read from the frame table into the read
+pointer, a register that drives the SRAM's address pins directly, so the
+rewind reaches the SRAM through a one-cycle path from a register.
 
 The time from the NAC's last symbol arriving on the RMMI, on the later lane,
 to the first replayed symbol leaving is at most 32 core cycles with the TX idle
@@ -529,7 +529,10 @@ bank's allocation until it is free again, and a port does not raise
 cycle. The drain of a full bank ends within 512 / 0.61 cycles when the link
 runs at line rate.
 
-Banks are taken from the free list lowest number first. A bank's frame table
+Banks are taken from the free list lowest number first, and the number shows
+in ``BANK_STATUS``. A parking port's words are kept in the SRAM pair north of
+its own partition, so the bank number is a label and the store needs no
+switch from any port to any bank. A bank's frame table
 holds each parked frame's length. The port cuts frames at 36 words, so a
 parked frame never needs more. ``BANK_STATUS`` shows a port as parked from
 ``park_eod`` until its direct path reopens.
@@ -555,7 +558,9 @@ Resets
      - what it clears
      - minimum length
    * - ``core_rst_n``
-     - every core-clock register of top and ports, and through each port's
+     - every core-clock register of top and ports but the port's
+       initialisation count, which steps by one at the start of every reset
+       so that each initialisation has a new number; through each port's
        symbol-domain reset synchronizers every symbol domain; the link then
        initialises again
      - 16 core cycles
@@ -581,6 +586,13 @@ Resets
    * - reset inputs in ``test_mode``
      - the synchronized resets are held released, so that shift is not cut
      -
+
+The synchronized core reset reaches each partition through a flop at the
+inner pair of partitions of its half of the row and one more at the outer
+pair. The top's stages and bank beside a partition leave reset in the same
+cycle as that partition, one or two cycles after the centre, and the core
+half of the register handshake leaves reset with the outer pairs, so no port
+register access reaches a partition in reset.
 
 Registers have synchronous resets, because ASAP7 has no scan flop with an
 asynchronous reset. Only the reset synchronizers' flops are asynchronous, and
@@ -639,5 +651,18 @@ are the ICG behind ``ulm_clock_gate``, with ``scan_en`` as test enable.
 Sizing
 ------
 
-``EB_DEPTH`` is set at the first placement to bring the partition's placed
-cells nearest 22,000. The counts and the chosen value are recorded in runs/.
+The size compared with the estimate is the placed instance count without
+taps, end caps or fill. At the first placement on the full RTL the partition
+had 20,767 placed cells with ``EB_DEPTH`` = 8 and the 64-word RX queue. The
+credit loop then set the RX queue at 128 words (see *RX queue*), which added
+about 7,000 cells: the partition now places 27,179 cells at ``EB_DEPTH`` = 8
+(25,873 after synthesis). Each step of two entries moves the count by about
+400 cells, so no depth from 6 to 16 comes within the estimate of 22,000.
+Depth 6 would come nearest, but at full skew it flags overflow at some lane
+phases (the occupancy derived under *Elastic buffers and deskew*), so the
+depth stays at 8 and the planned partition size is corrected to about 27,000
+cells. The top's own logic places about 35,000 to 38,000 cells against its
+estimate of 16,000; most of it is the frame store's any-port-to-any-bank
+switch, the crossbar's register stages along the row and the registered
+egress. The chip total is then about 8 x 27,000 + 37,000 = 253,000 cells and
+32 SRAMs.

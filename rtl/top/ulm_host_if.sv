@@ -1,9 +1,10 @@
 // Host egress: round-robin packing of port words into four-lane beats.
-// Each port's head word is the last crossbar skid stage, at the pair next to
-// the centre. A beat takes up to four heads, at most one per port, starting
-// from the port after the last one served, and lane k gets the k-th of them.
-// The beat goes out through a skid stage, so host_out_ready only steers the
-// output register's mux.
+// Each port's head word is the last crossbar skid stage. A beat takes up to
+// four heads, at most one per port, starting from the port after the last one
+// served, and lane k gets the k-th of them. We count the valid heads ahead of
+// each port directly from the pointer instead of rotating the heads, so the
+// lane of every port is a short function of registers. The beat goes out
+// through a skid stage, so host_out_ready only steers the output register's mux.
 module ulm_host_if (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,50 +24,47 @@ module ulm_host_if (
   output logic [255:0] host_out_data
 );
 
-  logic [7:0]   head_valid;
-  logic [7:0]   head_pop;
-  logic [66:0]  head_data [8];
+  logic [2:0]  pointer;
+  logic        beat_ready;
+  logic [7:0]  ahead [8];
+  logic [2:0]  rank [8];
+  logic [7:0]  chosen;
+  logic [7:0]  last;
+  logic [3:0]  lane_select [8];
+  logic        any_chosen;
+  logic [2:0]  last_port;
 
-  assign head_valid = egress_valid;
-  assign head_data = egress_data;
-  assign egress_ready = head_pop;
-
-  // Round-robin selection of up to four ports
-  logic [2:0]   pointer;
-  logic         beat_ready;
-  logic [7:0]   rotated;
-  logic [2:0]   rank [8];
-  logic [7:0]   chosen;
-  logic [1:0]   chosen_lane [8];
-  logic         any_chosen;
-  logic [2:0]   last_chosen;
-  logic [3:0]   lane_select [8];
-
+  // Ports served before port p in this beat's order
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      rotated[i] = head_valid[3'(pointer + 3'(i))];
-    end
-
-    rank[0] = 3'd0;
-    for (int i = 1; i < 8; i++) begin
-      rank[i] = rank[i-1] + {2'd0, rotated[i-1] && (rank[i-1] != 3'd4)};
-    end
-
-    any_chosen = 1'b0;
-    last_chosen = '0;
-    for (int i = 0; i < 8; i++) begin
-      chosen[i] = beat_ready && rotated[i] && (rank[i] != 3'd4);
-      chosen_lane[i] = rank[i][1:0];
-      if (chosen[i]) begin
-        any_chosen = 1'b1;
-        last_chosen = 3'(i);
+    for (int p = 0; p < 8; p++) begin
+      for (int q = 0; q < 8; q++) begin
+        ahead[p][q] = 3'(3'(q) - pointer) < 3'(3'(p) - pointer);
       end
     end
+  end
 
+  // Rank of each head among the valid ones, saturating at four
+  always_comb begin
     for (int p = 0; p < 8; p++) begin
-      head_pop[p] = chosen[3'(3'(p) - pointer)];
+      rank[p] = '0;
+      for (int q = 0; q < 8; q++) begin
+        rank[p] = rank[p] + {2'd0, egress_valid[q] && ahead[p][q]};
+      end
+      chosen[p] = beat_ready && egress_valid[p] && rank[p] < 3'd4;
       for (int k = 0; k < 4; k++) begin
-        lane_select[p][k] = head_pop[p] && (chosen_lane[3'(3'(p) - pointer)] == 2'(k));
+        lane_select[p][k] = chosen[p] && (rank[p][1:0] == 2'(k));
+      end
+    end
+  end
+
+  // The next beat starts after the last port served
+  always_comb begin
+    any_chosen = |chosen;
+    last_port = '0;
+    for (int p = 0; p < 8; p++) begin
+      last[p] = chosen[p] && !(|(chosen & ~ahead[p] & ~(8'd1 << p)));
+      if (last[p]) begin
+        last_port = 3'(p);
       end
     end
   end
@@ -75,9 +73,11 @@ module ulm_host_if (
     if (!rst_n) begin
       pointer <= '0;
     end else if (any_chosen) begin
-      pointer <= pointer + last_chosen + 3'd1;
+      pointer <= last_port + 3'd1;
     end
   end
+
+  assign egress_ready = chosen;
 
   // Beat assembly
   logic [283:0] beat;
@@ -89,10 +89,10 @@ module ulm_host_if (
         if (lane_select[p][k]) begin
           beat[256 + k] = 1'b1;
           beat[260 + 3*k +: 3] = beat[260 + 3*k +: 3] | 3'(p);
-          beat[272 + k] = beat[272 + k] | head_data[p][64];
-          beat[276 + k] = beat[276 + k] | head_data[p][65];
-          beat[280 + k] = beat[280 + k] | head_data[p][66];
-          beat[64*k +: 64] = beat[64*k +: 64] | head_data[p][63:0];
+          beat[272 + k] = beat[272 + k] | egress_data[p][64];
+          beat[276 + k] = beat[276 + k] | egress_data[p][65];
+          beat[280 + k] = beat[280 + k] | egress_data[p][66];
+          beat[64*k +: 64] = beat[64*k +: 64] | egress_data[p][63:0];
         end
       end
     end

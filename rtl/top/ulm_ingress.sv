@@ -123,6 +123,7 @@ module ulm_ingress (
   for (genvar p = 0; p < 8; p++) begin : gen_port
     logic [2:0] state;
     logic [2:0] state_next;
+    logic [1:0] bank_flight;
     logic [3:0] close_count;
     logic [9:0] port_words;
     logic [5:0] port_frames;
@@ -148,25 +149,34 @@ module ulm_ingress (
     logic [5:0] bank_frames_minus;
     logic [9:0] words_take;
     logic [9:0] words_hold;
-    logic       words_take_live;
-    logic       words_hold_live;
     logic       frames_hold_live;
     logic       frames_take_live;
     logic       frames_take_sof_live;
 
     logic [3:0] match;
     logic [3:0] first;
-    logic       hit;
     logic       sof_in;
     logic       eof_in;
     logic       accept;
     logic       accept_direct;
     logic       accept_bank;
-    logic [9:0] words_next;
-    logic       words_next_live;
-    logic       frames_next_live;
+    logic       hold_allowed;
+    logic       single_allowed;
+    logic       last_allowed;
+    logic [9:0] space_hold;
+    logic [9:0] space_take;
+    logic [9:0] space_single;
+    logic [9:0] space_last;
+    logic       open_hold;
+    logic       open_take;
+    logic       open_single;
+    logic       open_last;
+    logic       take_open;
+    logic       take_single;
+    logic       take_last;
+    logic [9:0] space_next;
+    logic       open_next;
     logic       in_frame_next;
-    logic       frame_allowed;
 
     // Park sequence
     assign switch_to_bank = (state == PENDING) && !in_frame[p];
@@ -200,7 +210,7 @@ module ulm_ingress (
           end
         end
         FLUSH: begin
-          if (port_write_idle[p]) begin
+          if (port_write_idle[p] && bank_flight == 2'd0) begin
             state_next = DRAIN;
           end
         end
@@ -268,8 +278,22 @@ module ulm_ingress (
         frames_take_live = 1'b0;
         frames_take_sof_live = 1'b0;
       end
-      words_take_live = (words_take != 10'd0);
-      words_hold_live = (words_hold != 10'd0);
+    end
+
+    // Outcomes of the four late cases: no word, a word that leaves the frame open,
+    // a one-word frame, and the last word of a longer frame
+    always_comb begin
+      hold_allowed = in_frame[p] || (frames_hold_live && !pending);
+      single_allowed = frames_take_sof_live && !pending;
+      last_allowed = frames_take_live && !pending;
+      space_hold = (shown && hold_allowed) ? words_hold : 10'd0;
+      space_take = shown ? words_take : 10'd0;
+      space_single = (shown && single_allowed) ? words_take : 10'd0;
+      space_last = (shown && last_allowed) ? words_take : 10'd0;
+      open_hold = (words_hold != 10'd0) && hold_allowed;
+      open_take = (words_take != 10'd0);
+      open_single = open_take && single_allowed;
+      open_last = open_take && last_allowed;
     end
 
     // Late terms, steered by the host inputs
@@ -281,24 +305,21 @@ module ulm_ingress (
       first[1] = match[1] && !match[0];
       first[2] = match[2] && !(|match[1:0]);
       first[3] = match[3] && !(|match[2:0]);
-      hit = |match;
       sof_in = |(first & host_in_sof);
       eof_in = |(first & host_in_eof);
-      accept = hit && space_open[p];
+      accept = (|match) && space_open[p];
       accept_direct = accept && direct_mode[p];
       accept_bank = accept && bank_mode[p];
 
-      words_next = accept ? words_take : words_hold;
-      words_next_live = accept ? words_take_live : words_hold_live;
-      if (!accept) begin
-        frames_next_live = frames_hold_live;
-      end else if (sof_in) begin
-        frames_next_live = frames_take_sof_live;
-      end else begin
-        frames_next_live = frames_take_live;
-      end
+      // One-hot choice among the outcomes, so the host inputs pass few gates
+      take_open = space_open[p] && (|(first & ~host_in_eof));
+      take_single = space_open[p] && (|(first & host_in_eof & host_in_sof));
+      take_last = space_open[p] && (|(first & host_in_eof & ~host_in_sof));
+      space_next = ({10{!accept}} & space_hold) | ({10{take_open}} & space_take)
+                 | ({10{take_single}} & space_single) | ({10{take_last}} & space_last);
+      open_next = (!accept && open_hold) || (take_open && open_take)
+               || (take_single && open_single) || (take_last && open_last);
       in_frame_next = accept ? !eof_in : in_frame[p];
-      frame_allowed = in_frame_next || (frames_next_live && !pending);
     end
 
     always_ff @(posedge clk) begin
@@ -311,15 +332,19 @@ module ulm_ingress (
         space_open[p] <= 1'b0;
         space <= '0;
         park_eod[p] <= 1'b0;
+        bank_flight <= '0;
       end else begin
         port_words <= accept_direct ? port_words_minus : port_words_hold;
         port_frames <= (accept_direct && sof_in) ? port_frames_minus : port_frames_hold;
         bank_words <= accept_bank ? bank_words_minus : bank_words_hold;
         bank_frames <= (accept_bank && !in_frame[p]) ? bank_frames_minus : bank_frames_hold;
         in_frame[p] <= in_frame_next;
-        space_open[p] <= words_next_live && frame_allowed;
-        space <= (shown && frame_allowed) ? words_next : 10'd0;
+        space_open[p] <= open_next;
+        space <= space_next;
         park_eod[p] <= switch_to_bank;
+        // A parked word spends up to two cycles in the lane register and the
+        // crossbar stages before its bank counts it, so FLUSH waits those out
+        bank_flight <= {bank_flight[0], accept_bank};
       end
     end
 

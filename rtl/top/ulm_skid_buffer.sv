@@ -1,4 +1,6 @@
-// Two-entry valid/ready stage with a registered ready
+// Two-entry valid/ready stage with a registered ready.
+// The ready has a flop of its own, apart from the spare entry's valid, so that
+// it can sit at the upstream end of a long wire without pulling the data mux along.
 module ulm_skid_buffer #(
   parameter int WIDTH = 64
 ) (
@@ -15,6 +17,8 @@ module ulm_skid_buffer #(
 
   logic             main_valid;
   logic             spare_valid;
+  logic             spare_next;
+  logic             ready;
   logic [WIDTH-1:0] main_data;
   logic [WIDTH-1:0] spare_data;
   logic             take;
@@ -23,19 +27,23 @@ module ulm_skid_buffer #(
   logic             main_clk;
   logic             spare_clk;
 
-  assign in_ready = !spare_valid;
-  assign take = in_valid && !spare_valid;
+  assign in_ready = ready;
+  assign take = in_valid && ready;
   assign advance = out_ready || !main_valid;
+  assign spare_next = !advance && (spare_valid || take);
 
+  // Ready stays low through reset and for the first cycle after it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (advance) begin
-      main_valid <= spare_valid || take;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
+      ready <= 1'b0;
+    end else begin
+      if (advance) begin
+        main_valid <= spare_valid || take;
+      end
+      spare_valid <= spare_next;
+      ready <= !spare_next;
     end
   end
 

@@ -1,7 +1,7 @@
 // Thiers-ULM top: eight port partitions, frame store, crossbar and host interfaces.
 // The top's registers run on its own core_clk and hclk roots and synchronized
 // resets. Each partition takes the raw core_clk, since it has its own clock mux,
-// and the synchronized core reset.
+// and the core reset of its pair, one or two flops after the synchronizer.
 module ulm_top (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -224,7 +224,57 @@ module ulm_top (
     .rst_n      (handshake_hrst_n)
   );
 
-  assign handshake_rst_n = top_rst_n && handshake_hrst_n;
+  // Core reset out along the row, one flop at the inner pair of each half and one
+  // more at the outer pair. Each partition has a flop of its own beside the one
+  // for the top's stages at its pair, with the same input, so that both leave
+  // reset in the same cycle, later than the centre.
+  logic [3:0] pair_rst_n;
+  logic [7:0] port_rst_n;
+  logic       register_rst_n;
+
+  for (genvar h = 0; h < 2; h++) begin : gen_reset
+    localparam int INNER = (h == 0) ? 1 : 2;
+    localparam int OUTER = (h == 0) ? 0 : 3;
+
+    ulm_row_pipe #(.STAGES(1), .WIDTH(1), .CLEAR(1'b0)) u_inner (
+      .clk  (top_clk),
+      .rst_n(top_rst_n),
+      .d    (top_rst_n),
+      .q    (pair_rst_n[INNER])
+    );
+
+    ulm_row_pipe #(.STAGES(1), .WIDTH(2), .CLEAR(1'b0)) u_inner_ports (
+      .clk  (top_clk),
+      .rst_n(top_rst_n),
+      .d    ({2{top_rst_n}}),
+      .q    (port_rst_n[2*INNER +: 2])
+    );
+
+    ulm_row_pipe #(.STAGES(1), .WIDTH(1), .CLEAR(1'b0)) u_outer (
+      .clk  (top_clk),
+      .rst_n(top_rst_n),
+      .d    (pair_rst_n[INNER]),
+      .q    (pair_rst_n[OUTER])
+    );
+
+    ulm_row_pipe #(.STAGES(1), .WIDTH(2), .CLEAR(1'b0)) u_outer_ports (
+      .clk  (top_clk),
+      .rst_n(top_rst_n),
+      .d    ({2{pair_rst_n[INNER]}}),
+      .q    (port_rst_n[2*OUTER +: 2])
+    );
+  end
+
+  // Port register accesses start only once the outer pairs are out of reset,
+  // since a partition in reset drops reg_valid and would never answer
+  ulm_row_pipe #(.STAGES(2), .WIDTH(1), .CLEAR(1'b0)) u_register_reset (
+    .clk  (top_clk),
+    .rst_n(top_rst_n),
+    .d    (top_rst_n),
+    .q    (register_rst_n)
+  );
+
+  assign handshake_rst_n = register_rst_n && handshake_hrst_n;
 
   // Partition signals
   logic [7:0]  core_tx_valid;
@@ -282,6 +332,9 @@ module ulm_top (
   logic [7:0]   drain_sof;
   logic [7:0]   drain_eof;
   logic [63:0]  drain_data [8];
+  logic [7:0]   bank_write_valid;
+  logic [7:0]   bank_write_first;
+  logic [7:0]   bank_write_last;
   logic [7:0]   bank_allocated;
   logic [7:0]   bank_draining;
 
@@ -336,6 +389,7 @@ module ulm_top (
   ulm_frame_store u_frame_store (
     .clk              (top_clk),
     .rst_n            (top_rst_n),
+    .pair_rst_n       (pair_rst_n),
     .scan_en          (scan_en),
     .alloc_request    (alloc_request),
     .alloc_grant      (alloc_grant),
@@ -346,11 +400,10 @@ module ulm_top (
     .port_drain_first (port_drain_first),
     .port_write_idle  (port_write_idle),
     .port_drained     (port_drained),
-    .lane_to_bank     (lane_to_bank),
-    .lane_port        (lane_port),
-    .lane_first       (lane_first),
-    .lane_eof         (lane_eof),
-    .lane_data        (lane_data),
+    .write_valid      (bank_write_valid),
+    .write_first      (bank_write_first),
+    .write_last       (bank_write_last),
+    .write_data       (core_tx_data),
     .drain_valid      (drain_valid),
     .drain_sof        (drain_sof),
     .drain_eof        (drain_eof),
@@ -361,10 +414,12 @@ module ulm_top (
 
   ulm_crossbar u_crossbar (
     .clk                 (top_clk),
-    .rst_n               (top_rst_n),
+    .pair_rst_n          (pair_rst_n),
     .scan_en             (scan_en),
     .lane_to_port        (lane_to_port),
+    .lane_to_bank        (lane_to_bank),
     .lane_port           (lane_port),
+    .lane_first          (lane_first),
     .lane_sof            (lane_sof),
     .lane_eof            (lane_eof),
     .lane_data           (lane_data),
@@ -374,6 +429,9 @@ module ulm_top (
     .drain_data          (drain_data),
     .park_eod_centre     (park_eod_centre),
     .park_busy_centre    (park_busy_centre),
+    .bank_write_valid    (bank_write_valid),
+    .bank_write_first    (bank_write_first),
+    .bank_write_last     (bank_write_last),
     .credit_word         (credit_word),
     .credit_frame        (credit_frame),
     .park_request        (park_request),
@@ -480,7 +538,7 @@ module ulm_top (
     .phy_gear            (p0_phy_gear),
     .phy_rx_lane_up      (p0_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[0]),
     .core_tx_valid       (core_tx_valid[0]),
     .core_tx_data        (core_tx_data[0]),
     .core_tx_sof         (core_tx_sof[0]),
@@ -527,7 +585,7 @@ module ulm_top (
     .phy_gear            (p1_phy_gear),
     .phy_rx_lane_up      (p1_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[1]),
     .core_tx_valid       (core_tx_valid[1]),
     .core_tx_data        (core_tx_data[1]),
     .core_tx_sof         (core_tx_sof[1]),
@@ -574,7 +632,7 @@ module ulm_top (
     .phy_gear            (p2_phy_gear),
     .phy_rx_lane_up      (p2_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[2]),
     .core_tx_valid       (core_tx_valid[2]),
     .core_tx_data        (core_tx_data[2]),
     .core_tx_sof         (core_tx_sof[2]),
@@ -621,7 +679,7 @@ module ulm_top (
     .phy_gear            (p3_phy_gear),
     .phy_rx_lane_up      (p3_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[3]),
     .core_tx_valid       (core_tx_valid[3]),
     .core_tx_data        (core_tx_data[3]),
     .core_tx_sof         (core_tx_sof[3]),
@@ -668,7 +726,7 @@ module ulm_top (
     .phy_gear            (p4_phy_gear),
     .phy_rx_lane_up      (p4_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[4]),
     .core_tx_valid       (core_tx_valid[4]),
     .core_tx_data        (core_tx_data[4]),
     .core_tx_sof         (core_tx_sof[4]),
@@ -715,7 +773,7 @@ module ulm_top (
     .phy_gear            (p5_phy_gear),
     .phy_rx_lane_up      (p5_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[5]),
     .core_tx_valid       (core_tx_valid[5]),
     .core_tx_data        (core_tx_data[5]),
     .core_tx_sof         (core_tx_sof[5]),
@@ -762,7 +820,7 @@ module ulm_top (
     .phy_gear            (p6_phy_gear),
     .phy_rx_lane_up      (p6_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[6]),
     .core_tx_valid       (core_tx_valid[6]),
     .core_tx_data        (core_tx_data[6]),
     .core_tx_sof         (core_tx_sof[6]),
@@ -809,7 +867,7 @@ module ulm_top (
     .phy_gear            (p7_phy_gear),
     .phy_rx_lane_up      (p7_phy_rx_lane_up),
     .core_clk            (core_clk),
-    .core_rst_n          (top_rst_n),
+    .core_rst_n          (port_rst_n[7]),
     .core_tx_valid       (core_tx_valid[7]),
     .core_tx_data        (core_tx_data[7]),
     .core_tx_sof         (core_tx_sof[7]),
