@@ -42,3 +42,27 @@ between the two runs below, so each run names its synthesized cell count.
      - not routed
      - not routed
      - 10,176 core, 55.5% used
+   * - :doc:`ulm_port_place_4` (RTL revision 2, 128-word RX queue)
+     - detailed placement
+     - +13.5 (core_clk)
+     - 0
+     - -6.7
+     - not routed
+     - not routed
+     - 27,179 placed cells, 55.3% used
+   * - :doc:`ulm_top_place` (first top placement)
+     - detailed placement
+     - -790.1 (core_clk)
+     - -72,358
+     - -9.1
+     - not routed
+     - not routed
+     - 37,775 top cells placed, die 1307 x 170 um
+   * - :doc:`ulm_top_place_2` (top and partition RTL revision 2)
+     - detailed placement
+     - -98.2 (core_clk)
+     - -3,910
+     - -9.1
+     - not routed
+     - not routed
+     - 35,859 top cells placed, die 1511 x 181 um

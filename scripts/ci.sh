@@ -26,8 +26,8 @@ for tool in signoff yosys openroad jq; do
   step "tool_$tool" which "$tool"
 done
 
-step port_function signoff run signoff/ulm_port.toml --only lock,design,bench --out build/flow/so_port_function
-step top_function signoff run signoff/ulm_top.toml --only lock,design,bench --out build/flow/so_top_function
+step port_function signoff run signoff/ulm_port.toml --only lock,design,bench,mutants --out build/flow/so_port_function
+step top_function signoff run signoff/ulm_top.toml --only lock,design,bench,mutants --out build/flow/so_top_function
 
 step port_place make place LEVEL=ulm_port
 step port_checks make checks LEVEL=ulm_port
