@@ -10,6 +10,10 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Scan flops shift through SI and clock gates stay open
 set_case_analysis 1 [get_ports scan_en]
+# Functional clocks are idle in shift. The partitions' timing views still show
+# their functional clock pins, which the test mux inside each partition leaves
+# unused, so the clock ports that feed them are held low
+set_case_analysis 0 [get_ports {core_clk p*_tx_symclk p*_rx_symclk*}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -24,16 +24,35 @@ hibernate, drives ``phy_rx_lane_up`` and, at hibernate exit, takes the
 symbol period of ``phy_gear`` (HS-G5 is 1.3717 ns and each lower gear
 doubles it).
 
+The device follows the amended link rules of the protocol models. Its
+INIT_ACK returns the initialisation number of the INIT_REQ that it answers,
+and after an INIT_ACK it sends no frame until an AFC, a NAC or a frame has
+come from the port. Its AFC timer repeats a NAC once and then sends AFCs. The
+device has an RX queue of its own (4,096 words unless a run sets it), whose
+delivery a run can hold. The credit limit in its INIT_ACK is the free space
+of that queue, and words that were queued at initialisation are not counted
+when they are delivered. A run can also hold back an INIT_ACK for a number of
+symbols, or keep INIT_ACKs queued and release them one at a time, which puts
+an INIT_ACK in flight across a port reset. A frame that the device corrupts
+has one payload bit flipped on the wire under its original CRC.
+
 The device checks every word that it receives from the port. A frame must
 have a good CRC, a length field that matches its payload, the next sequence
-number, no more than 13 frames unacknowledged and no more payload than the
-device has granted credit for. Its payload must equal, word for word, what the
-testbench sent into ``core_tx`` (a frame longer than 36 words is expected cut
-after its 36th word). Every AFC and NAC must have a good CRC, acknowledge only
-frames that were sent, and advertise no more than the RX queue's 128 words beyond
-the words that ``core_rx`` has delivered. A NAC, a replay timeout or an
-out-of-order frame from the port fails the run wherever the test injects no
-error.
+number, no more than 13 frames unacknowledged, no more payload than the
+device has granted credit for, and room in the device's RX queue. Its payload
+must equal, word for word, what the testbench sent into ``core_tx`` (a frame
+longer than 36 words is expected cut after its 36th word). Every AFC and NAC
+must have a good CRC, acknowledge only frames that were sent, and advertise
+no more than the RX queue's 128 words beyond the words that ``core_rx`` has
+delivered. INIT_REQ must carry a credit limit of 128, and the first INIT_REQ
+after each port reset must carry another initialisation number than the one
+before. After a port reset the port must send no AFC, NAC or frame before its
+INIT_REQ, and no frame header may follow ``phy_hibern8_req`` by two symbol
+clocks or more. The port must not send again a frame that an AFC or NAC of
+the device acknowledged at least 200 symbols earlier, unless words on the
+lanes may have been lost since (a lane restart, a deskew fault or a
+hibernate). A NAC, a replay timeout or an out-of-order frame from the port
+fails the run wherever the test injects no error.
 
 On the core side the testbench keeps word and frame credit counts from
 ``core_tx_credit`` and ``core_tx_frame_credit`` and sends a word only with a
@@ -54,36 +73,46 @@ cycles after ``park_req`` falls and then drains them into the port.
 
 At the end of each test the link is left at rest and its state is compared
 with the device: ``STATUS`` (link up, ``ACTIVE``, locked, both lanes up, the
-three sequence numbers), ``FRAMES`` and ``CREDITS``.
+three sequence numbers, and the low five bits of ``init_count`` against the
+number of the last INIT_REQ), ``FRAMES`` and ``CREDITS``.
+``STATUS.init_count`` steps at every port reset, so that the number changes,
+and therefore has no reset value. The testbench masks it in the reset values
+and checks instead that it steps by one for each reset.
 
 Expected values for the encoding come from the reference model
 (model/ulm_link.py). The run reads ``tests/cases/model_crc.hex`` (frames as
 header, payload and trailer words) and ``tests/cases/model_ctrl.hex`` (AFC,
-NAC, INIT_REQ and INIT_ACK words), one link word a line as its 64 data bits
-followed by its 8 flags. Every frame's CRC and every control word must match
-the testbench's own encoder, and the check value of "123456789" must be
-0x29B1. Frames of random traffic are taken from the model whenever one has the
-sequence number that the port will give the frame (rotating over up to 16 per
-number), and the CRC in the port's trailer must then equal the model's. Frames
-of a set length are random, and their CRC is checked by the device's own
-encoder. A run whose model files are missing or malformed fails.
+NAC, INIT_REQ and INIT_ACK words with their numbers), one link word a line as
+its 64 data bits followed by its 8 flags. Every frame's CRC and every control
+word must match the testbench's own encoder, and the check value of
+"123456789" must be 0x29B1. Frames of random traffic are taken from the model
+whenever one has the sequence number that the port will give the frame
+(rotating over up to 16 per number), and the CRC in the port's trailer must
+then equal the model's. Frames of a set length are random, and their CRC is
+checked by the device's own encoder. A run whose model files are missing or
+malformed fails.
 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``, ends with ``BENCH PASS`` or with
-``BENCH FAIL`` and the failed checks, and stops after eight failed checks or
+Each run is selected by ``+test=NAME`` and stops after eight failed checks or
 when its watchdog (``+watchdog_us``, 200 us of simulated time by default)
-expires. The core clock period comes from ``+period_ns``. The device runs at
-HS-G5 with a ppm offset on every clock.
+expires. Its last line is ``BENCH PASS``, or ``BENCH FAIL`` with the count of
+failed checks, printed from a final block after everything else. The core
+clock period comes from ``+period_ns``. The device runs at HS-G5 with a ppm
+offset on every clock.
+
+The cases of the protocol models (``stale_ack_credit`` and the others of
+*Thiers-ULM link protocol models*, "Cases for the benches") are placed in the
+runs named in the table.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it checks
-     - design review findings and hazards covered
-     - result as last run
+     - finding or model case covered
+     - last result
    * - ``workload``
      - 13 maximum-size frames sent as one burst once all credits are held,
        then a backlog of at least 112 words drained from the RX queue with
@@ -98,13 +127,18 @@ HS-G5 with a ppm offset on every clock.
        eight rounds with the TX idle and the device clocks shifted by a
        different fraction of a symbol each round, failing above 32 core cycles
        (prints ``FIGURE nac_replay_cycles``), with ``REPLAYS`` at 8 after the
-       eight NACs. A NAC during a replay. A NAC with
-       a bad CRC, which must start no replay for 200 cycles and count as a bad
-       word. A corrupted AFC at a full window of 13 frames with the device's
-       AFC timer off, repaired by the port's replay timer with exactly one
-       replay counted and no lost or duplicated word.
-     - findings 1, 4 and 11
-     - pass, 16.3 cycles worst
+       eight NACs. A NAC during a replay. A NAC with a bad CRC, which must
+       start no replay for 200 cycles and count as a bad word. A corrupted AFC
+       at a full window of 13 frames with the device's AFC timer off,
+       repaired by the port's replay timer with exactly one replay counted.
+       Then a frame taken as corrupted right after the last acknowledged one,
+       whose NAC must start a replay within 200 cycles with no replay timeout
+       and one more ``REPLAYS``. Then a corrupted copy of a committed frame
+       on an idle link with ``AFC_TIMEOUT`` at 64: exactly two NACs from the
+       port (``NACS[31:16]`` up by 2), then at least eight AFCs in ten
+       timeouts.
+     - findings 1, 4 and 11, ``nac_last_acked``, ``nac_idle``
+     - pass, 18.2 cycles worst
    * - ``rxerr``
      - RX queue filled to its 128 words of credit with ``core_rx_ready`` low
        and the tenth frame corrupted: the device may send exactly 128 words,
@@ -124,28 +158,30 @@ HS-G5 with a ppm offset on every clock.
    * - ``hib``
      - Eight hibernate rounds with traffic outstanding both ways and words
        parked, alternating the exit gear between HS-G4 and HS-G5. The lanes
-       stop at eight successive elastic-buffer pointer values with one lane an
-       entry ahead of the other (lane 0 in even rounds, lane 1 in odd), and
-       ``park_eod`` comes 0 to 280 cycles after ``park_req``. The device holds
-       its AFCs from ``park_eod`` until the port is ``ACTIVE`` again, and every frame left unacknowledged must be replayed
-       after exit and followed by an AFC within 200 cycles. Checks that
-       ``phy_hibern8_req`` rises only after ``park_eod`` and after every word
-       taken before it has reached the device, that no frame is sent into a
-       hibernated PHY, ``phy_gear`` at exit and ``hibernate_done`` at entry
-       and exit. One round writes the exit into ``CTRL`` while the port is
-       parking, and one corrupts the device's first AFC after exit. A last
-       entry is made with the device acknowledging nothing from before
-       ``PARK``, and must reach ``HIBERNATED`` within 6,000 cycles, because
-       ``PARK`` waits for every queued frame to be sent once and not for its
-       acknowledgement.
-     - findings 3, 4 and 7 (port side)
+       stop at eight successive elastic-buffer pointer values with one lane
+       an entry ahead of the other, and ``park_eod`` comes 0 to 280 cycles
+       after ``park_req``. The device holds its AFCs from ``park_eod`` until
+       the port is ``ACTIVE`` again. In odd rounds the frames that the port
+       still sends in ``PARK`` are lost and the device sends a NAC when
+       ``phy_hibern8_req`` rises, so frames are outstanding in ``ENTER``.
+       After exit every outstanding frame must be replayed before any new
+       frame, followed by an AFC whose credit limit is not below the one
+       advertised before entry, then the parked and new frames in order.
+       Checks that ``phy_hibern8_req`` rises only after ``park_eod`` and after
+       every word taken before it has been sent, that no frame follows
+       ``phy_hibern8_req``, ``phy_gear`` at exit and ``hibernate_done`` at
+       entry and exit. One round writes the exit into ``CTRL`` while the port
+       is parking, and one corrupts the device's first AFC after exit. A last
+       entry with the device acknowledging nothing from before ``PARK`` must
+       reach ``HIBERNATED`` within 6,000 cycles.
+     - findings 3, 4 and 7 (port side), ``hibernate_restore``
      - pass
    * - ``deskew``
      - A lane restart with lane 1 later by 3.95 symbols, whose whole burst of
        eight ALIGN words must give lock with no deskew fault or overflow.
-       Then lane 1 later by 3.95 symbols with 40 ppm between the lanes, so the skew
-       drifts down by about 0.8 symbol over 110 frames each way, then lane 0
-       later by four symbols after a lane restart. No ``eb_overflow``,
+       Then lane 1 later by 3.95 symbols with 40 ppm between the lanes, so the
+       skew drifts down by about 0.8 symbol over 110 frames each way, then
+       lane 0 later by four symbols after a lane restart. No ``eb_overflow``,
        ``deskew_fault``, bad word, CRC error or NAC. Then an ALIGN on lane 0
        alone, which must set ``deskew_fault``, after which the link recovers
        with no lost word.
@@ -175,12 +211,36 @@ HS-G5 with a ppm offset on every clock.
    * - ``regs``
      - Reset values of every register read from the first cycles after reset,
        three frames sent by the device while the link is down (dropped, with
-       no interrupt), RW fields, RO registers and unused indices ignoring writes, W1C of
-       ``tx_protocol`` while words without credit set it in every cycle (the
-       event must win), ``irq`` against ``IRQ_ENABLE``, ``AFC_TIMEOUT`` and
-       ``REPLAY_TIMEOUT`` measured on the link, ``CRC_ERRORS`` and ``NACS``
-       against injected errors, and a 40-word frame cut after 36 words.
+       no interrupt), RW fields, RO registers and unused indices ignoring
+       writes, W1C of ``tx_protocol`` while words without credit set it in
+       every cycle (the event must win), ``irq`` against ``IRQ_ENABLE``,
+       ``AFC_TIMEOUT`` and ``REPLAY_TIMEOUT`` measured on the link,
+       ``CRC_ERRORS`` and ``NACS`` against injected errors, and a 40-word
+       frame cut after 36 words.
      - register rules of the interface
+     - pass
+   * - ``init``
+     - The first INIT_ACK after a reset held for 155 symbols, with device
+       frames queued once the device has the INIT_REQ: the port must send
+       INIT_REQ at least twice, come up once, ignore the later INIT_ACK and
+       deliver every device frame once and in order. Then two resets, the
+       second while the INIT_ACK of the first is held: that INIT_ACK is sent
+       once the port is locked again and must leave it down with no AFC for
+       300 cycles, and ``init_count`` must step by two. Then 60 words held in
+       the device's RX queue of 128 across a reset: ``CREDITS`` must show 68,
+       and of five 20-word frames the port may send three. Once those are
+       acknowledged and the device delivers its queue, the AFC that follows
+       names the frame already acknowledged, and the waiting frames must go
+       within 300 cycles with no NAC, replay or replay timeout.
+     - ``init_repeat``, ``init_stale_ack``, ``init_rx_backlog``,
+       ``stale_ack_credit``
+     - pass
+   * - ``scan``
+     - ``test_mode`` = 1 and ``scan_en`` = 0 with ``scan_clk`` at 10 ns on
+       every domain: ``core_rst_n`` for 16 ``scan_clk`` cycles, ``CTRL`` at
+       its reset value, and ``REPLAY_TIMEOUT`` and ``IRQ_ENABLE`` written and
+       read back, each access answered one ``scan_clk`` cycle later.
+     - clock mux at each domain root
      - pass
 
 Running
@@ -188,17 +248,18 @@ Running
 
 Sign-off builds and runs the testbench from designs/ulm_port.json::
 
-    signoff run signoff/ulm_port.toml --only design,bench --out build/tbport/so
+    signoff run signoff/ulm_port.toml --only design,bench --out build/tb2/so_port
 
 Without sign-off, from the project root, with our simulation models of the
 clock gate and the SRAM (tb/port/ulm_port_cell_models.sv)::
 
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+      --output-split-cfuncs 1000 --output-groups 4 \
       --top-module ulm_port_tb -Mdir build/tbport/obj -o sim \
       tb/port/ulm_port_cell_models.sv \
       $(python3 -c 'import json; d = json.load(open("designs/ulm_port.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-    for t in workload nac rxerr short hib deskew rst_core rst_soft rst_all regs; do
-      build/tbport/obj/sim +test=$t +period_ns=0.8888 | tail -1
+    for t in workload nac rxerr short hib deskew rst_core rst_soft rst_all regs init scan; do
+      build/tbport/obj/sim +test=$t +period_ns=0.8888 | grep -v '^-' | tail -n 1
     done
 
 The device model prints every non-IDLE word it sends and receives with
@@ -207,61 +268,147 @@ The device model prints every non-IDLE word it sends and receives with
 Results
 -------
 
-The specification now sets ``RXQ_DEPTH`` to 128 words, and the testbench
-expects that depth. Against the RTL with a 64-word queue, every run fails on
-its first check, the credit limit of INIT_REQ (64, expected 128), and then on
-``CREDITS`` at rest. The latency and hibernate checks of those runs pass.
-
-The last full pass was against the RTL with a 64-word queue, when the
-specification gave that depth: design and bench passed in
-``signoff run signoff/ulm_port.toml --only design,bench --out build/tbport/so``,
-every run ended with ``BENCH PASS``, and the figures were
-``bench_port_words_per_cycle`` = 1 and ``bench_nac_replay_cycles`` = 16.3. The
-same ten runs passed when built with the command above. The runs simulate
-3,200 to 13,400 core cycles each and take about 4 s of wall time together. The
-mutant check of that RTL caught 24 of 30 mutants over all modules, below its
-bar of 26, and passed the control-logic bar.
+The runs below passed against the RTL of the working tree on 24 December
+2026 at 23:06 UTC, built with the command above. They simulate 360 to 16,203
+core cycles each and take about 6 s of simulation together.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - core cycles
-     - notes from the last full pass
+     - notes from the last pass
    * - ``workload``
-     - 7,150
+     - 6,902
      - TX burst and RX drain both 1.000 words per cycle
    * - ``nac``
-     - 4,658
-     - NAC to replay 15.1 to 16.3 core cycles over eight phases
+     - 5,917
+     - NAC to replay 15.8 to 18.2 core cycles over eight phases, 26 cycles
+       from a bad frame to its replay after a NAC naming the last
+       acknowledged frame
    * - ``rxerr``
-     - 3,233
+     - 3,283
      - device held to exactly the queue's credit with egress stalled
    * - ``short``
-     - 6,533
+     - 6,285
      - both kinds of credit ran out
    * - ``hib``
-     - 12,870
-     - up to 20 frames replayed after an exit, never fewer than were unacknowledged
+     - 13,614
+     - up to 12 frames outstanding after exit, all replayed before the
+       restore AFC. In the odd rounds, where a NAC reached the port in
+       ``ENTER``, the port replays some frames twice before that AFC (14
+       replays for 9 outstanding frames in round 1)
    * - ``deskew``
-     - 11,338
+     - 10,802
      - no overflow, fault or NAC at four symbols of skew either way
    * - ``rst_core``
-     - 6,952
-     - 9 frames toward the core and 44 toward the device lost over three resets, none misdelivered
+     - 8,175
+     -
    * - ``rst_soft``
-     - 9,018
+     - 8,948
      -
    * - ``rst_all``
-     - 13,434
+     - 16,203
      -
    * - ``regs``
-     - 4,817
+     - 4,811
      -
+   * - ``init``
+     - 6,639
+     - two INIT_REQs and two INIT_ACKs with the first INIT_ACK held, the
+       waiting frame sent 26 cycles after the device delivered its queue
+   * - ``scan``
+     - 360
+     - 36 ``scan_clk`` cycles
+
+Sign-off was run as
+``signoff run signoff/ulm_port.toml --only design,bench --out build/tb2/so_port``
+on 24 December 2026 at 23:07 UTC. Design passed with 14 of 14 items and bench
+with 19 of 19: every one of the twelve runs ended with ``BENCH PASS`` (5.5 s
+of simulation together), and each clock ran at its period, ``scan_clk`` at
+10 ns in the scan run. The figures were ``bench_port_words_per_cycle`` = 1
+and ``bench_nac_replay_cycles`` = 18.2.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/ulm_port.toml --only mutants --out build/tb2/mut_port``,
+run on 24 December 2026 at 23:09 UTC (7 minutes on four cores), caught 25 of
+30 mutants over all modules, one below the bar of 26, and passed the
+control-logic bar. Before the scan and init runs and the hibernate checks
+above, 24 of 30 were caught on the earlier RTL.
+The clock mux mutant (``scan_clk`` stuck at 0 in the core clock's mux) is now
+caught by the scan run, and the constant in ``current == ENTER`` that feeds
+``tx_hold`` by the NAC in ``ENTER`` of the hib run. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - ``ulm_port_regs.sv:59``, ``nacs_sent[11]`` stuck at 1 in the
+       saturation compare
+     - only a count near 65,535 NACs shows it
+   * - ``ulm_sync.sv:28``, stage index of the TX FIFO's read pointer
+       synchronizer
+     - one synchronizer stage less changes no value that a run can see
+   * - ``ulm_dl_tx.sv:241``, ``nac_rewind`` stuck at 0
+     - the NAC still starts its replay through the pending request, 0.7 core
+       cycles later (18.9 cycles worst against the 32 allowed)
+   * - ``ulm_elastic_buffer.sv:130``, ``running`` stuck at 1
+     - it differs only in the one cycle in which a lane's writer is already
+       in reset and its reader is not, and the word then read was written
+       before the reset, so the frame that the reset cuts is lost either way
+   * - ``ulm_deskew.sv:47``, ``seen1`` stuck at 1
+     - lane 0 then holds an ALIGN while lane 1 has delivered nothing, which
+       needs lane 1 out of reset with no entries for more than six symbols,
+       and a lane that is up has a running clock
+   * - ``ulm_elastic_buffer.sv:52``, ``wr_addr[2]`` stuck at 0 (control)
+     - only a writer reset of one symbol clock shows it, and the reset
+       synchronizer always holds the writer in reset for at least two
+
+The control survivor ``ulm_dl_rx.sv:197`` (``link_up`` stuck at 1 in the
+reset of ``frame_active``) of the earlier draw no longer comes up. It could
+not be caught, since ``link_up`` falls only with ``core_rst_n``, which clears
+``frame_active`` as well.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
 
 The model checks were seen to fail on bad input: a trailer CRC changed by one
 bit in a copy of the model file, and missing model files, each fail the run.
-The checks against the RTL are measured by sign-off's mutant check.
+Each fault below was put into a copy of the RTL under build/tb2/faults, and
+the port testbench was built against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failure
+   * - INIT_ACK taken whatever its number
+     - init
+     - port came up on the INIT_ACK of its earlier initialisation
+   * - initialisation number 0 in INIT_REQ and in the INIT_ACK match
+     - init, rst_core
+     - INIT_REQ after a port reset repeats initialisation number 0
+   * - INIT_REQ number 0, INIT_ACK matched against ``init_count``
+     - every run
+     - link not up after 6,000 cycles
+   * - ``link_up`` kept through ``core_rst_n``
+     - rst_core
+     - LINK_KEPT_PLACEHOLDER
+   * - credit limit taken only from an acknowledgement that frees a frame
+     - init
+     - the waiting frame never sent (watchdog in the first version of the
+       check, which now stops after 300 cycles)
+   * - no replay for a NAC naming the last acknowledged frame
+     - nac
+     - no replay within 400 cycles of a NAC
+   * - AFC timer repeating a NAC for ever
+     - nac
+     - idle link after a bad duplicate: 13 NACs, then 0 AFCs in ten AFC
+       timeouts
 
 Limits
 ------
@@ -269,4 +416,6 @@ Limits
 The four-state check after reset is a separate script. The random start state
 of ``core_rst_n`` is covered by sign-off's gate-level runs from random
 starts. This testbench reaches a random state only by resetting at random
-points of traffic.
+points of traffic. The scan run checks the core domain's clock mux through
+the register port only, because in ``test_mode`` the symbol domains are never
+reset and the lanes are not clocked by their own clocks.

@@ -26,19 +26,27 @@ and writes registers between beats, holding the address phase while
 
 Every word kept at ingress is handed to its port's device, which checks that
 the frames reach it whole, once and in order, with no frame beyond its
-credit. Every frame that a device sends is checked where it leaves
+credit. The devices run the link rules of the port testbench, including the
+initialisation number, which must change at every ``core_rst_n``, and the
+check that a port never sends again a frame that an AFC or NAC sent at least
+200 symbols earlier has acknowledged. Every frame that a device sends is checked where it leaves
 ``host_out``, with its frame bounds and error flag. The bench also checks that
 no egress beat names a port twice, that a beat held by ``host_out_ready`` = 0
 does not change, that ``host_in_ready``, ``host_out_valid`` and ``hreadyout``
-are low in reset, and at the end of each run that every device is quiet, no
-port reports a CRC error, an elastic-buffer overflow, a TX protocol error or
-a bad word, and ``HOST_ERROR`` is clear. A run stops at its first failed check
-with a line that starts with ``BENCH FAIL``. A watchdog ends every run.
+are low in reset, that ``BANK_STATUS`` never shows a bank draining that is
+not allocated, and at the end of each run that every device is quiet, no
+port reports an elastic-buffer overflow or a TX protocol error, no port
+reports a CRC error or a bad word unless the run injected one, and
+``HOST_ERROR`` is clear. A run stops at its first failed check
+with a line that starts with ``BENCH FAIL``. A watchdog ends every run. The
+verdict, ``BENCH PASS`` or ``BENCH FAIL``, is printed from a final block, so
+that it is the last line of every run.
 
 The device compares each credit limit that the port sends with the words
 that have left ``host_out``. Words the port has delivered can still be in the
-top's egress pipeline, so the bench allows 32 such words per port
-(``EGRESS_IN_FLIGHT``).
+top's egress pipeline, so each device is told to allow 32 such words
+(``EGRESS_IN_FLIGHT``, the device's ``port_delivery_slack``). The credit limit
+of INIT_REQ is still checked against the RX queue's 128 words exactly.
 
 Runs
 ~~~~
@@ -56,7 +64,7 @@ Runs
        host words per core cycle over 2,000 cycles of steady traffic, and the
        window's bounds in ns for the power activity.
      - throughput goal of 4.0 words per cycle
-     - pass, figure 2.979 (goal missed)
+     - pass, figure 4.000
    * - ``+test=park``
      - Hibernate entry requested on ports 0 and 7 at each of the 36 cycle
        offsets of a train of maximum-size frames while the other ports
@@ -72,7 +80,11 @@ Runs
        and credit. The six other ports, offered 0.5 words per cycle each,
        must take every offered word over 1,500 cycles, and every word must
        arrive once the two devices release.
-     - design review: a full port stalls the crossbar
+       Then every device holds its acknowledgements for 700 cycles with
+       ``REPLAY_TIMEOUT`` at 300 on every port, and each port must count a
+       replay and resend no frame that an earlier AFC acknowledged.
+     - design review: a full port stalls the crossbar, replay timer of
+       every port
      - pass
    * - ``+test=close``
      - Port 2 leaves hibernate while the engine, acting on ``host_space``
@@ -94,8 +106,17 @@ Runs
      - 100 two-word frames for hibernated port 2. ``host_space`` must show
        the bank's free words after each word and 0 once the 32 frame entries
        are used. All 100 frames reach the device with two words each. Other
-       ports use one-word and random frames under random ``host_out_ready``.
-     - frame table of a bank, frame credits
+       ports use one-word and random frames under random ``host_out_ready``,
+       and every device corrupts two of its frames, which ``CRC_ERRORS``
+       must count and the replay must deliver intact. Then all eight ports
+       are parked at once: ``BANK_STATUS`` must show eight banks allocated,
+       and each bank's frame table fills with 32 two-word frames while every
+       port's ``host_space`` is checked in every cycle as above. The ports
+       then leave hibernate one at a time from port 7 down, each bank being
+       freed before the next exit, and every frame reaches its device in
+       order.
+     - frame table of a bank, frame credits, every bank in use, CRC check
+       of every port
      - pass
    * - ``+test=ahb``
      - Every top register, the reset values and access rules of every port
@@ -111,17 +132,30 @@ Runs
        state, ``core_rst_n`` alone in mid-traffic with the devices running,
        and both together in mid-traffic, each followed by a register read in
        the first hclk cycle and ingress from the first cycle with space.
-     - resets
+       ``STATUS.init_count`` of every port must step by one over the
+       ``core_rst_n`` alone, and every device checks that the first INIT_REQ
+       after each reset carries a new number. Between the resets each lane
+       of every port goes down for 40 symbols in traffic, lane 0 and then
+       lane 1, and every port must be locked again with no ``deskew_fault``
+       or ``eb_overflow``.
+     - resets, lane down on every port
      - pass
 
-The last results are from ``signoff run signoff/ulm_top.toml --only
-design,bench`` on the RTL as it stood at the time of writing. The eight runs
-took about 27 s together, of which the park run took about 16 s.
+The last results are from
+``signoff run signoff/ulm_top.toml --only design,bench --out build/tb2/so_top``,
+run on 24 December 2026 at 23:35 UTC against the RTL committed at 23:01 UTC
+(the 128-word RX queue, the numbered link initialisation and the fixed bank
+pairs). Design passed with 14 of 14 items and bench with 37 of 37, and every
+run ended with ``BENCH PASS``. The eight runs took 44 s together on a loaded
+machine, above the 40 s budget: park took 23 s, shortframes and ahb 4.7 s
+each, resets 3.4 s, workload 3.1 s, full 2.8 s, close 1.1 s and sameport
+0.9 s. Sign-off notes that more than 40 s slows its gate-level and mutant
+runs.
 
 Throughput
 ~~~~~~~~~~
 
-The workload run meets the ingress side of the goal but not the egress side.
+The workload run meets the goal both ways.
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +167,14 @@ The workload run meets the ingress side of the goal but not the egress side.
      - 4.000
      - 0.500
    * - egress (``host_out``)
-     - 2.979
-     - 0.365 to 0.378
+     - 4.000
+     - 0.500
 
-``host_out_ready`` is held at 1 in this run, and 133 of the 2,000 cycles have
-no egress beat while most beats carry fewer than four words, so the ports
-deliver too few received words rather than the crossbar holding them back.
-Each port receives maximum-size frames at about 0.37 words per cycle, below
-the line rate of about 0.61 payload words per cycle. This fits the credit
-loop of the link. A frame is committed to the RX queue only after its trailer
-(38 link words, about 59 core cycles at HS-G5), and with 64 words of credit
-the device can start a second 36-word frame only after words of the first
-have been delivered and the AFC carrying the new limit has come back. Frames
-then cannot follow each other without a gap, which gives roughly 36 words
-every 95 cycles. The egress goal is therefore missed by the link's credit
-sizing (``RXQ_DEPTH`` against the maximum frame), not by the top.
+``host_out_ready`` is held at 1 in this run, and every one of the 2,000
+cycles of the window carries an egress beat of four words. With the 64-word
+RX queue of the earlier RTL the egress side reached only 2.979 words per
+cycle, because a device could not start its next maximum-size frame before
+the previous one had been delivered and its credit had come back.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -176,6 +203,10 @@ stopped with the failure shown.
    * - close run with an engine that sees ``host_space`` at once
      - close
      - no word was in flight when ``host_space`` closed
+   * - no allowance for words in the egress pipeline (``EGRESS_IN_FLIGHT`` = 0)
+     - workload, shortframes
+     - port advertised credit limit 1775 with 1646 words delivered and a
+       queue of 128
 
 The command that sign-off runs is given by the ``bench`` key of design.json.
 To run one test by hand from the project's root::

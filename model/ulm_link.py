@@ -13,7 +13,7 @@ MAX_OUTSTANDING = 13
 DUPLICATE_RANGE = 16
 MAX_PAYLOAD = 36
 AFC_CREDIT_STEP = 16
-RXQ_DEPTH = 64
+RXQ_DEPTH = 128
 CREDIT_MODULUS = 1 << 16
 
 SOF = 0xFB
@@ -89,11 +89,11 @@ def trailer(crc):
     return Word(EOF | crc << 48, 0x01)
 
 
+# Bits 12:8 hold the acknowledged sequence number of an AFC or NAC and the
+# initialisation number of an INIT_REQ or INIT_ACK.
 def control(code, seq=0, limit=0):
     assert code in (AFC, NAC, INIT_REQ, INIT_ACK)
     assert 0 <= seq < SEQ_MODULUS and 0 <= limit < CREDIT_MODULUS
-    if code in (INIT_REQ, INIT_ACK):
-        seq = 0
     data = code | seq << 8 | limit << 16
     crc = crc16(word_bytes(data)[:6])
     return Word(data | crc << 48, 0x01)
@@ -147,8 +147,6 @@ def decode(word):
         return Decoded(kind)
     if crc16(word_bytes(data)[:6]) != data >> 48:
         return Decoded("bad", reason="control word CRC")
-    if kind in ("init_req", "init_ack"):
-        seq = 0
     return Decoded(kind, seq=seq, limit=data >> 16 & 0xFFFF, crc=data >> 48)
 
 
@@ -308,11 +306,12 @@ class Receiver:
         self.nac_due = False
         self.delivered = 0
         self.backlog = len(self.queue)
+        self.free_at_init = self.depth - self.backlog
         self.last_limit = self.limit
 
     @property
     def limit(self):
-        return (self.delivered + self.depth - self.backlog) % CREDIT_MODULUS
+        return (self.delivered + self.free_at_init) % CREDIT_MODULUS
 
     def receive(self, received):
         """Returns "commit", "duplicate" or "drop"."""
@@ -365,6 +364,77 @@ class Receiver:
         if nac:
             self.nac_repeated = True
         return self.ack_word(nac)
+
+
+class PortInit:
+    """The port's side of link initialisation: the number of its INIT_REQ and the INIT_ACK it takes."""
+
+    def __init__(self, count=0):
+        self.count = count
+        self.up = False
+
+    # Every port reset steps the count, so an INIT_ACK that answered the
+    # INIT_REQ of an earlier initialisation carries another number.
+    def reset(self):
+        self.count = (self.count + 1) % 256
+        self.up = False
+
+    @property
+    def number(self):
+        return self.count % SEQ_MODULUS
+
+    def init_req(self, limit):
+        return control(INIT_REQ, self.number, limit)
+
+    def take(self, decoded):
+        """True when an INIT_ACK brings the link up."""
+        if decoded.kind != "init_ack" or self.up or decoded.seq != self.number:
+            return False
+        self.up = True
+        return True
+
+
+class DeviceInit:
+    """The device's side of link initialisation: INIT_ACK, and no frame until the port is heard."""
+
+    def __init__(self):
+        self.number = None
+        self.may_send = False
+
+    # A repeated INIT_REQ still in flight would clear a frame sent after the
+    # first INIT_ACK, so frames wait for an AFC, NAC or frame from the port.
+    def take(self, kind, number=0, limit=0):
+        """Returns the INIT_ACK that answers an INIT_REQ, else None."""
+        if kind == "init_req":
+            self.number = number
+            self.may_send = False
+            return control(INIT_ACK, number, limit)
+        if kind in ("afc", "nac", "frame") and self.number is not None:
+            self.may_send = True
+        return None
+
+
+def _initialise(delays):
+    """Port resets and INIT_ACKs held back by the given delays; returns the words the port took."""
+    port = PortInit()
+    device = DeviceInit()
+    taken = []
+    in_flight = []
+    for step, delay in enumerate(delays):
+        if delay is None:
+            port.reset()
+            continue
+        answer = device.take("init_req", port.number, 0x0040 + step)
+        in_flight.append((delay, answer))
+        in_flight.sort(key=lambda item: item[0])
+        while in_flight and in_flight[0][0] <= step:
+            _, word = in_flight.pop(0)
+            if port.take(decode(word)):
+                taken.append(decode(word))
+    for _, word in in_flight:
+        if port.take(decode(word)):
+            taken.append(decode(word))
+    return port, device, taken
 
 
 # Self-test
@@ -450,9 +520,55 @@ def self_test():
                 check(decode(broken).kind == "bad", f"{kind} with a bad CRC")
                 check(decode(Word(word.data, 0x03)).kind == "bad", f"{kind} with flags 0x03")
     for code, kind in ((INIT_REQ, "init_req"), (INIT_ACK, "init_ack")):
-        for limit in (0, 64, 0xFFFF):
-            got = decode(control(code, 0, limit))
-            check(got.kind == kind and got.limit == limit, f"{kind} {limit}")
+        for number in range(SEQ_MODULUS):
+            for limit in (0, RXQ_DEPTH, 0xFFFF):
+                got = decode(control(code, number, limit))
+                check(got.kind == kind and got.seq == number and got.limit == limit,
+                      f"{kind} {number} {limit}")
+
+    # Initialisation: a repeated INIT_REQ, and a stale INIT_ACK after a second reset
+    port, device, taken = _initialise([5, 6])
+    check(len(taken) == 1 and port.up and taken[0].limit == 0x0040,
+          "port comes up once on the first of two INIT_ACKs")
+    check(not device.may_send, "device sends no frame before the port is heard")
+    device.take("afc")
+    check(device.may_send, "device sends frames after the port's AFC")
+    port, device, taken = _initialise([None, 9, None, 3])
+    check(len(taken) == 1 and taken[0].seq == 2 and taken[0].limit == 0x0043,
+          "port ignores the INIT_ACK of the initialisation before its reset")
+    port = PortInit(count=255)
+    number = port.number
+    port.reset()
+    check(port.number != number, "initialisation number changes when the count wraps")
+
+    # Credit limit at initialisation is the free queue space
+    receiver = Receiver()
+    receiver.receive(ReceivedFrame(0, False, [1] * 20, True))
+    receiver.reset()
+    check(receiver.limit == RXQ_DEPTH - 20, "INIT credit limit with 20 words queued")
+    for _ in range(20):
+        receiver.deliver()
+    check(receiver.limit == RXQ_DEPTH - 20, "backlog words are not counted when delivered")
+    receiver.receive(ReceivedFrame(0, False, [2] * (RXQ_DEPTH - 20), True))
+    check(len(receiver.queue) == RXQ_DEPTH - 20, "frame of the free space committed")
+
+    # Stale acknowledgement delivers its credit, a NAC naming the last acknowledged frame replays
+    sender = Sender(8)
+    sender.start([1] * 8)
+    sender.acknowledge(0, 8, False)
+    check(not sender.may_start(4), "no credit for a second frame")
+    sender.acknowledge(0, 24, False)
+    check(sender.may_start(4), "stale AFC delivers its credit limit")
+    sender.start([2] * 4)
+    sender.acknowledge(0, 24, True)
+    check(sender.replay_next == 0 and sender.replays == 1, "NAC naming the last acknowledged frame replays")
+
+    # The AFC timer repeats a NAC once
+    receiver = Receiver()
+    receiver.receive(ReceivedFrame(5, False, [1], False))
+    kinds = [decode(receiver.ack_word()).kind]
+    kinds += [decode(receiver.afc_timer()).kind for _ in range(10)]
+    check(kinds == ["nac", "nac"] + ["afc"] * 9, "AFC timer after a NAC: " + " ".join(kinds))
     for crc in (0, 0x29B1, 0xFFFF):
         check(decode(trailer(crc)) == Decoded("trailer", crc=crc), f"trailer {crc:04x}")
     check(decode(idle()).kind == "idle", "IDLE")
@@ -524,8 +640,8 @@ def write_vectors(directory, frames=300):
     with open(os.path.join(directory, "model_ctrl.hex"), "w") as out:
         out.write(f"// {generator}: the {len(lines)} lines that follow, each "
                   "{data[63:0], flags[7:0]}, are 64 each of AFC, NAC, INIT_REQ and "
-                  "INIT_ACK with sequence numbers 0 to 31 twice (0 for INIT) and their "
-                  "CRCs in bits 63:48\n")
+                  "INIT_ACK with sequence or initialisation numbers 0 to 31 twice in bits "
+                  "12:8 and their CRCs in bits 63:48\n")
         out.write("\n".join(lines) + "\n")
 
 

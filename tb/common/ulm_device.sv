@@ -34,12 +34,18 @@ module ulm_device #(
 
   // Link settings
   int dev_queue_depth = 4096;
+  bit hold_delivery = 0;
   int port_queue_depth = RXQ_DEPTH;
+  // Words that the port has delivered and the bench has not seen yet, as in the top's egress pipeline
+  int port_delivery_slack = 0;
   int replay_timeout = 800;
   int afc_timeout = 200;
   int ack_delay = 0;
   bit hold_acks = 0;
   bit answer_init = 1;
+  bit init_ack_hold = 0;
+  int init_ack_release = 0;
+  int init_ack_delay = 0;
   bit expect_clean = 1;
   bit tolerant = 0;
   bit verbose = 0;
@@ -60,7 +66,9 @@ module ulm_device #(
   int ignore_port_acks = 0;
   int align_faults = 0;
   int frames_while_down = 0;
+  int corrupt_port_frames = 0;
   bit nac_now = 0;
+  bit nac_at_hibernate = 0;
   bit nac_on_replay = 0;
 
   // Hibernate settings
@@ -82,9 +90,12 @@ module ulm_device #(
   int unsigned replay_timeouts = 0;
   int unsigned crc_errors_injected = 0;
   int unsigned inits_seen = 0;
+  int unsigned init_reqs_seen = 0;
+  int unsigned init_acks_sent = 0;
   int unsigned lost_to_device = 0;
   int unsigned lost_to_core = 0;
   int unsigned host_delivered = 0;
+  int unsigned lost_words = 0;
   int unsigned port_frames_bad = 0;
   int unsigned port_replays_seen = 0;
   int unsigned port_headers = 0;
@@ -95,6 +106,28 @@ module ulm_device #(
   bit          hibernated = 0;
   logic [15:0] last_credit_sent = '0;
   logic [15:0] last_credit_received = '0;
+  logic [4:0]  init_number = '0;
+  bit          init_number_valid = 0;
+  bit          awaiting_init = 0;
+
+  // Acknowledgements that the port has received for certain: sent 200 symbols ago or more, with no
+  // word lost on the lanes since. A frame that one of them acknowledged must not be sent again.
+  localparam real ACK_SETTLE_SYMBOLS = 200.0;
+  logic [4:0]  ack_sent_seq [$];
+  real         ack_sent_time [$];
+  bit          port_has_ack = 0;
+  logic [4:0]  port_ack_seq = '0;
+  real         port_ack_time = 0.0;
+  int          ack_blind = 0;
+
+  // Port frames after a hibernate exit: replays of the restore_target outstanding frames, then an AFC
+  logic [4:0]  port_next_seq = '0;
+  bit          watch_restore = 0;
+  int          restore_target = 0;
+  bit          restore_afc_seen = 0;
+  logic [15:0] restore_afc_credit = '0;
+  int unsigned restore_replays = 0;
+  int unsigned restore_new_early = 0;
 
   // Lane timeline
   real  sym_period = 1.3717;
@@ -125,7 +158,8 @@ module ulm_device #(
   bit          stop_request = 0;
   int          align_left = 0;
   int          since_align = 0;
-  bit          init_ack_due = 0;
+  logic [4:0]  init_ack_number [$];
+  int          init_ack_wait = 0;
   logic [4:0]  tx_next_seq = '0;
   logic [4:0]  tx_acked = 5'd31;
   logic [15:0] tx_words_sent = '0;
@@ -159,11 +193,16 @@ module ulm_device #(
   // Device receiver state
   logic [4:0]  rx_expected = '0;
   bit          rx_nac_sent = 0;
+  bit          rx_nac_repeated = 0;
   bit          afc_due = 0;
   bit          nac_due = 0;
   int          due_age = 0;
   int          afc_idle = 0;
   logic [15:0] rx_committed_words = '0;
+  int unsigned rx_queued = 0;
+  int unsigned rx_backlog = 0;
+  logic [15:0] rx_freed = '0;
+  logic [15:0] rx_free_at_init = '0;
   logic [15:0] credit_at_last_afc = '0;
   bit          rx_in_frame = 0;
   logic [63:0] rx_header;
@@ -171,6 +210,7 @@ module ulm_device #(
   logic [15:0] rx_crc;
   bit          rx_frame_bad = 0;
   int          port_quiet = 0;
+  int          hibernate_req_edges = 0;
   bit          port_started = 0;
   real         last_tx_edge = 0.0;
 
@@ -199,8 +239,38 @@ module ulm_device #(
     return int'(5'(tx_next_seq - tx_acked - 5'd1));
   endfunction
 
+  // Words queued at initialisation are not counted when they are delivered
   function automatic logic [15:0] own_credit();
-    return 16'(rx_committed_words + 16'(dev_queue_depth));
+    return 16'(rx_freed + rx_free_at_init);
+  endfunction
+
+  function automatic void deliver_rx();
+    while (rx_queued > 0) begin
+      rx_queued--;
+      if (rx_backlog > 0) begin
+        rx_backlog--;
+      end else begin
+        rx_freed = 16'(rx_freed + 16'd1);
+      end
+    end
+  endfunction
+
+  function automatic void settle_acks();
+    while (ack_sent_time.size() > 0 && $realtime - ack_sent_time[0] >= ACK_SETTLE_SYMBOLS * sym_period) begin
+      port_ack_seq = ack_sent_seq.pop_front();
+      port_ack_time = ack_sent_time.pop_front();
+      port_has_ack = 1'b1;
+    end
+  endfunction
+
+  // Acknowledgements still on the lanes are lost when the lanes stop or restart, and so are those sent
+  // before the port's deskew has locked again
+  function automatic void forget_recent_acks();
+    ack_blind = 300;
+    while (ack_sent_time.size() > 0 && $realtime - ack_sent_time[$] < 40.0 * sym_period) begin
+      void'(ack_sent_seq.pop_back());
+      void'(ack_sent_time.pop_back());
+    end
   endfunction
 
   function automatic string hex72(link_word_t word);
@@ -264,6 +334,11 @@ module ulm_device #(
     void'(core_eof.pop_front());
     void'(core_error.pop_front());
     host_delivered++;
+  endfunction
+
+  // Bench interface: the port is being reset, so its next INIT_REQ must carry a new number
+  function automatic void port_was_reset();
+    awaiting_init = 1'b1;
   endfunction
 
   function automatic bit quiet();
@@ -438,6 +513,10 @@ module ulm_device #(
       end else begin
         nacs_sent++;
         last_ack_seq_sent = 5'(rx_expected - 5'd1);
+        if (ack_blind == 0) begin
+          ack_sent_seq.push_back(last_ack_seq_sent);
+          ack_sent_time.push_back($realtime);
+        end
         if (arm_latency) begin
           nac_armed = 1'b1;
           nac_tag = 0;
@@ -453,6 +532,10 @@ module ulm_device #(
     end else begin
       acks_sent++;
       last_ack_seq_sent = 5'(rx_expected - 5'd1);
+      if (ack_blind == 0) begin
+        ack_sent_seq.push_back(last_ack_seq_sent);
+        ack_sent_time.push_back($realtime);
+      end
     end
     afc_due = 1'b0;
     nac_due = 1'b0;
@@ -476,10 +559,11 @@ module ulm_device #(
       crc = crc_bytes(crc, data, 8);
       frame_words.push_back({8'h00, data});
     end
+    // A corrupted frame has one payload bit flipped on the wire and keeps its CRC
     if (!bogus && corrupt_frames > 0) begin
       corrupt_frames--;
       crc_errors_injected++;
-      crc = crc ^ 16'h0100;
+      frame_words[1][0] = ~frame_words[1][0];
     end
     frame_words.push_back(make_trailer(crc));
     in_frame = 1'b1;
@@ -545,6 +629,13 @@ module ulm_device #(
   task automatic generate_word(output link_word_t word);
     bit frame_boundary;
 
+    if (!hold_delivery) begin
+      deliver_rx();
+    end
+    if (ack_blind > 0) begin
+      ack_blind--;
+    end
+
     if (gen_paused) begin
       word = make_idle();
       return;
@@ -565,8 +656,9 @@ module ulm_device #(
       end
       afc_idle++;
       if (afc_idle >= afc_timeout && !hold_acks) begin
-        if (rx_nac_sent) begin
+        if (rx_nac_sent && !rx_nac_repeated) begin
           nac_due = 1'b1;
+          rx_nac_repeated = 1'b1;
         end else begin
           afc_due = 1'b1;
         end
@@ -591,15 +683,22 @@ module ulm_device #(
 
     if (align_faults > 0 && frame_boundary) begin
       align_faults--;
+      forget_recent_acks();
       word = {8'h0F, 32'h0, {4{KIND_ALIGN}}};
       return;
     end
 
-    if (init_ack_due) begin
-      init_ack_due = 1'b0;
-      word = make_control(KIND_INIT_ACK, 5'd0, own_credit());
+    // INIT_ACKs go out in the order of their INIT_REQs; a held one is still in flight
+    if (init_ack_wait > 0) begin
+      init_ack_wait--;
+    end else if (init_ack_number.size() > 0 && (!init_ack_hold || init_ack_release > 0)) begin
+      if (init_ack_hold) begin
+        init_ack_release--;
+      end
+      word = make_control(KIND_INIT_ACK, init_ack_number.pop_front(), own_credit());
       last_credit_sent = own_credit();
       credit_at_last_afc = own_credit();
+      init_acks_sent++;
       return;
     end
 
@@ -730,17 +829,30 @@ module ulm_device #(
     in_frame = 1'b0;
     frame_words.delete();
     rx_expected = '0;
+    port_next_seq = '0;
+    lost_words = 0;
     rx_nac_sent = 1'b0;
+    rx_nac_repeated = 1'b0;
     afc_due = 1'b0;
     nac_due = 1'b0;
     last_ack_seq_sent = 5'd31;
+    ack_sent_seq.delete();
+    ack_sent_time.delete();
+    port_has_ack = 1'b0;
     rx_committed_words = '0;
+    rx_backlog = rx_queued;
+    rx_free_at_init = 16'(dev_queue_depth - int'(rx_queued));
+    rx_freed = '0;
     rx_in_frame = 1'b0;
     host_delivered = 0;
     epoch_frames_sent = 0;
     epoch_frames_committed = 0;
     epoch_words_committed = 0;
-    init_ack_due = 1'b1;
+    if (init_ack_number.size() == 0) begin
+      init_ack_wait = init_ack_delay;
+      init_ack_delay = 0;
+    end
+    init_ack_number.push_back(init_number);
     inits_seen++;
     state = LINK_ACKED;
     link_up = 1'b0;
@@ -759,9 +871,16 @@ module ulm_device #(
     int distance;
     acked = data[12:8];
     credit = data[31:16];
-    if (credit_margin(credit, 16'(host_delivered)) > port_queue_depth) begin
+    if (awaiting_init) begin
+      port_anomaly($sformatf("%s from the port after its reset and before its INIT_REQ", is_nac ? "NAC" : "AFC"));
+    end
+    if (credit_margin(credit, 16'(host_delivered)) > port_queue_depth + port_delivery_slack) begin
       fail($sformatf("port advertised credit limit %0d with %0d words delivered and a queue of %0d",
                      credit, host_delivered, port_queue_depth));
+    end
+    if (watch_restore && !is_nac && !restore_afc_seen && int'(restore_replays) >= restore_target) begin
+      restore_afc_seen = 1'b1;
+      restore_afc_credit = credit;
     end
     if (is_nac) begin
       nacs_received++;
@@ -771,9 +890,9 @@ module ulm_device #(
     end else begin
       afcs_received++;
     end
-    if (state == LINK_ACKED && !is_nac) begin
+    if (state == LINK_ACKED) begin
       if (acked != 5'd31) begin
-        port_anomaly($sformatf("first AFC after INIT_ACK acknowledges %0d, not 31", acked));
+        port_anomaly($sformatf("first AFC or NAC after INIT_ACK acknowledges %0d, not 31", acked));
       end
       state = LINK_UP;
       link_up = 1'b1;
@@ -807,6 +926,12 @@ module ulm_device #(
     length = int'(rx_header[21:16]);
     rx_in_frame = 1'b0;
 
+    // Any frame from the port lets the device start sending after INIT_ACK
+    if (state == LINK_ACKED) begin
+      state = LINK_UP;
+      link_up = 1'b1;
+    end
+
     if (rx_frame_bad || length != rx_payload.size() || length == 0 || length > MAX_PAYLOAD || rx_crc != rx_payload_crc()) begin
       port_anomaly($sformatf("bad frame %0d from the port: length field %0d, %0d words, crc %04h",
                              seq, length, rx_payload.size(), rx_crc));
@@ -816,8 +941,21 @@ module ulm_device #(
       return;
     end
 
+    // Words of new frames lost here stay owed until their replay is committed
     if (lose_port_frames > 0) begin
       lose_port_frames--;
+      if (seq == seq_add(port_next_seq, -1)) begin
+        lost_words += length;
+      end
+      return;
+    end
+
+    // A frame taken as corrupted on the wire
+    if (corrupt_port_frames > 0 && seq == rx_expected) begin
+      corrupt_port_frames--;
+      if (!rx_nac_sent) begin
+        nac_due = 1'b1;
+      end
       return;
     end
 
@@ -828,6 +966,10 @@ module ulm_device #(
       if (credit_margin(last_credit_sent, 16'(rx_committed_words + 16'(length))) < 0) begin
         fail($sformatf("port sent frame %0d of %0d words beyond the device credit limit %0d",
                        seq, length, last_credit_sent));
+      end
+      if (rx_queued + length > dev_queue_depth) begin
+        fail($sformatf("frame %0d of %0d words overruns the device RX queue, %0d of %0d words taken",
+                       seq, length, rx_queued, dev_queue_depth));
       end
       for (int i = 0; i < length; i++) begin
         if (expect_word.size() == 0) begin
@@ -848,7 +990,13 @@ module ulm_device #(
       end
       rx_expected = seq_add(rx_expected, 1);
       rx_committed_words = 16'(rx_committed_words + 16'(length));
+      rx_queued += length;
+      lost_words = lost_words > length ? lost_words - length : 0;
+      if (!hold_delivery) begin
+        deliver_rx();
+      end
       rx_nac_sent = 1'b0;
+      rx_nac_repeated = 1'b0;
       frames_committed++;
       epoch_frames_committed++;
       epoch_words_committed += length;
@@ -917,8 +1065,11 @@ module ulm_device #(
       end
       KIND_SOF: begin
         port_quiet = 0;
-        if (phy_hibern8_req === 1'b1 && phy_hibern8_ack === 1'b1) begin
-          port_anomaly($sformatf("frame header %s sent into a hibernated PHY", hex72(word)));
+        if (awaiting_init) begin
+          port_anomaly("frame from the port after its reset and before its INIT_REQ");
+        end
+        if (hibernate_req_edges >= 2) begin
+          port_anomaly($sformatf("frame header %s sent after phy_hibern8_req rose", hex72(word)));
         end
         if (rx_in_frame) begin
           port_anomaly("header inside a frame from the port");
@@ -944,6 +1095,20 @@ module ulm_device #(
         end
         if (int'(5'(rx_expected - data[12:8])) <= 16 && data[12:8] != rx_expected) begin
           port_replays_seen++;
+        end
+        settle_acks();
+        if (port_has_ack && int'(5'(rx_expected - data[12:8])) >= 1 && int'(5'(rx_expected - data[12:8])) <= 16
+            && int'(5'(rx_expected - data[12:8])) >= int'(5'(rx_expected - port_ack_seq))) begin
+          port_anomaly($sformatf("%m: port sent frame %0d again, acknowledged by an AFC or NAC for %0d sent at %0.1f ns",
+                                 data[12:8], port_ack_seq, port_ack_time));
+        end
+        if (data[12:8] == port_next_seq) begin
+          port_next_seq = seq_add(port_next_seq, 1);
+          if (watch_restore && !restore_afc_seen) begin
+            restore_new_early++;
+          end
+        end else if (watch_restore && !restore_afc_seen) begin
+          restore_replays++;
         end
         port_headers++;
         if (data[63:22] != 0 || data[15:14] != 0) begin
@@ -974,6 +1139,13 @@ module ulm_device #(
           if (data[31:16] != 16'(port_queue_depth)) begin
             port_anomaly($sformatf("INIT_REQ credit limit %0d, expected %0d", data[31:16], port_queue_depth));
           end
+          if (awaiting_init && init_number_valid && data[12:8] == init_number) begin
+            port_anomaly($sformatf("INIT_REQ after a port reset repeats initialisation number %0d", init_number));
+          end
+          awaiting_init = 1'b0;
+          init_number = data[12:8];
+          init_number_valid = 1'b1;
+          init_reqs_seen++;
           if (answer_init) begin
             reinitialise(data[31:16]);
           end
@@ -991,6 +1163,7 @@ module ulm_device #(
   always @(posedge tx_symclk) begin
     link_word_t word;
     word = {rmmi_tx1_ctrl, rmmi_tx0_ctrl, rmmi_tx1_data, rmmi_tx0_data};
+    hibernate_req_edges = phy_hibern8_req === 1'b1 ? hibernate_req_edges + 1 : 0;
     if (!$isunknown(word)) begin
       if ((rmmi_tx0_ctrl == 4'hF && rmmi_tx0_data == {4{KIND_ALIGN}})
           != (rmmi_tx1_ctrl == 4'hF && rmmi_tx1_data == {4{KIND_ALIGN}})) begin
@@ -1015,6 +1188,7 @@ module ulm_device #(
 
   // Take one lane down with its clock stopped, then bring it back
   task automatic lane_down(input int lane, input int symbols);
+    forget_recent_acks();
     phy_rx_lane_up[lane] = 1'b0;
     lane_stop_edges[lane] = 1;
     repeat (symbols) @(posedge tx_symclk);
@@ -1028,6 +1202,7 @@ module ulm_device #(
 
   // Restart both lanes with new delays and phases, as after a lane loss
   task automatic relane(input int delay0, input int delay1, input real phase0, input real phase1);
+    forget_recent_acks();
     phy_rx_lane_up = 2'b00;
     lane_stop_edges = '{1, 1};
     wait (!lane_gate[0] && !lane_gate[1]);
@@ -1051,12 +1226,18 @@ module ulm_device #(
     forever begin
       wait (phy_hibern8_req === 1'b1);
       stop_request = 1'b1;
+      if (nac_at_hibernate) begin
+        nac_at_hibernate = 1'b0;
+        lose_port_frames = 0;
+        nac_now = 1'b1;
+      end
       wait (!in_frame && port_quiet >= 16);
       repeat (4) @(posedge tx_symclk);
       phy_hibern8_ack = 1'b1;
       hibernated = 1'b1;
       gen_paused = 1'b1;
       repeat (2) @(posedge tx_symclk);
+      forget_recent_acks();
       phy_rx_lane_up = 2'b00;
       lane_stop_edges[0] = 2 + hib_extra_edges + (hib_lane_lead > 0 ? hib_lane_lead : 0);
       lane_stop_edges[1] = 2 + hib_extra_edges + (hib_lane_lead < 0 ? -hib_lane_lead : 0);
@@ -1079,6 +1260,7 @@ module ulm_device #(
       repeat (4) @(posedge lane_clk[0]);
       hibernated = 1'b0;
       stop_request = 1'b0;
+      forget_recent_acks();
       gen_paused = 1'b0;
       align_left = 8;
       replay_restart = outstanding() > 0;

@@ -41,13 +41,20 @@ package ulm_tb_pkg;
     $display("INFO %0t %s", $time, message);
   endfunction
 
+  // The verdict is printed from the bench's final block, so that it is the run's last line
+  bit run_done = 0;
+
   function automatic void finish_run();
-    if (fail_count == 0) begin
+    run_done = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void report_verdict();
+    if (fail_count == 0 && run_done) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d checks failed in %s", fail_count, test_name);
     end
-    $finish;
   endfunction
 
   // CRC-16/CCITT, byte 0 first, each byte MSB first
@@ -97,13 +104,12 @@ package ulm_tb_pkg;
     return {8'h01, data};
   endfunction
 
+  // Bits 12:8 carry the acknowledged number of an AFC or NAC and the initialisation number of an INIT word
   function automatic link_word_t make_control(logic [7:0] kind, logic [4:0] seq, logic [15:0] credit);
     logic [63:0] data;
     data = '0;
     data[7:0] = kind;
-    if (kind == KIND_AFC || kind == KIND_NAC) begin
-      data[12:8] = seq;
-    end
+    data[12:8] = seq;
     data[31:16] = credit;
     data[63:48] = crc_bytes(16'hFFFF, data, 6);
     return {8'h01, data};

@@ -24,6 +24,7 @@ module ulm_port_tb;
 
   // IRQ_STATUS bits
   localparam int IRQ_CRC_ERROR = 0;
+  localparam int IRQ_NAC_RECEIVED = 1;
   localparam int IRQ_REPLAY_TIMEOUT = 2;
   localparam int IRQ_EB_OVERFLOW = 3;
   localparam int IRQ_DESKEW_FAULT = 4;
@@ -370,7 +371,9 @@ module ulm_port_tb;
     core_tx_eof <= 1'b0;
     park_eod <= 1'b0;
 
-    if (!core_rst_n) begin
+    // In test mode the port runs on scan_clk and the scan run checks it there
+    if (test_mode) begin
+    end else if (!core_rst_n) begin
       reset_low_cycles++;
       if (reset_low_cycles >= 2 && (core_tx_credit || core_tx_frame_credit || core_rx_valid || park_req)) begin
         fail("core_tx credit, core_rx_valid or park_req high in reset");
@@ -517,8 +520,9 @@ module ulm_port_tb;
         fail($sformatf("phy_hibern8_req rose with the top's parking in state %0d, before park_eod", park_state));
       end
       repeat (8) @(posedge tx_symclk);
-      if (dev.expected_from_port() != 0) begin
-        fail($sformatf("phy_hibern8_req rose with %0d words taken before park_eod not yet sent", dev.expected_from_port()));
+      if (dev.expected_from_port() != int'(dev.lost_words)) begin
+        fail($sformatf("phy_hibern8_req rose with %0d words taken before park_eod not yet sent (%0d lost on the way)",
+                       dev.expected_from_port() - int'(dev.lost_words), dev.lost_words));
       end
     end
   end
@@ -533,7 +537,7 @@ module ulm_port_tb;
   longint      rx_ready_cycles = 0;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || test_mode) begin
       rx_in_frame = 1'b0;
       rx_stalled = 1'b0;
     end else begin
@@ -569,10 +573,11 @@ module ulm_port_tb;
   bit prev_reset_n = 1'b0;
 
   always @(posedge core_clk) begin
-    if (reg_ack !== (prev_valid && prev_reset_n)) begin
+    if (test_mode) begin
+    end else if (reg_ack !== (prev_valid && prev_reset_n)) begin
       fail($sformatf("reg_ack %0b, expected %0b", reg_ack, prev_valid && prev_reset_n));
     end
-    if (reg_rdata !== 32'h0 && !(reg_ack && prev_read)) begin
+    if (!test_mode && reg_rdata !== 32'h0 && !(reg_ack && prev_read)) begin
       fail($sformatf("reg_rdata %08h outside a read", reg_rdata));
     end
     prev_valid = reg_valid;
@@ -623,6 +628,7 @@ module ulm_port_tb;
 
   task automatic apply_reset(input int length);
     @(negedge core_clk);
+    dev.port_was_reset();
     core_rst_n = 1'b0;
     repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -680,8 +686,8 @@ module ulm_port_tb;
     if (status[0] !== 1'b1 || status[3:1] != 3'(HIB_ACTIVE) || status[4] !== 1'b1 || status[6:5] != 2'b11 || status[7] !== 1'b0) begin
       fail($sformatf("%s: STATUS %08h, expected link up, ACTIVE, locked, both lanes up, no replay", what, status));
     end
-    if (status[15:8] == 0) begin
-      fail($sformatf("%s: STATUS.init_count is 0 with the link up", what));
+    if (status[12:8] != dev.init_number) begin
+      fail($sformatf("%s: STATUS.init_count %0d, the port's INIT_REQ carried %0d", what, status[15:8], dev.init_number));
     end
     if (status[20:16] != dev.rx_expected || status[25:21] != 5'(dev.rx_expected - 5'd1) || status[30:26] != dev.tx_next_seq) begin
       fail($sformatf("%s: STATUS sequence numbers %0d %0d %0d, device expects %0d and sends %0d next",
@@ -881,6 +887,55 @@ module ulm_port_tb;
     end
     expect_reg(REG_REPLAYS, 32'hFFFF, replays_before + 1, "REPLAYS after one timeout");
     expect_reg(REG_NACS, 32'hFFFF, dev.nacs_sent, "NACS received");
+
+    // A NAC naming the last acknowledged frame replays at once
+    clear_irq();
+    reg_read(REG_REPLAYS, replays_before);
+    headers = dev.port_headers;
+    dev.corrupt_port_frames = 1;
+    queue_tx_exact(6);
+    wait (dev.corrupt_port_frames == 0);
+    begin
+      real corrupted;
+      corrupted = $realtime;
+      wait (dev.port_headers >= headers + 2);
+      latency = ($realtime - corrupted) / core_period;
+      info($sformatf("NAC naming the last acknowledged frame: replay %0.1f core cycles after the bad frame", latency));
+      if (latency > 200.0) begin
+        fail($sformatf("replay %0.1f cycles after a NAC naming the last acknowledged frame", latency));
+      end
+    end
+    wait_quiet(4000, "NAC naming the last acknowledged frame");
+    read_irq(value);
+    if (value[IRQ_REPLAY_TIMEOUT]) begin
+      fail($sformatf("replay timer expired after a NAC naming the last acknowledged frame (%08h)", value));
+    end
+    expect_reg(REG_REPLAYS, 32'hFFFF, replays_before + 1, "REPLAYS after a NAC naming the last acknowledged frame");
+
+    // A corrupted copy of a committed frame on an idle link: a NAC, one repeat, then AFCs
+    dev.add_frame(4, 1'b0);
+    wait_quiet(4000, "device frame before the bad duplicate");
+    reg_write_word(REG_AFC_TIMEOUT, 32'd64);
+    wait_cycles(100);
+    reg_read(REG_NACS, value);
+    count = dev.nacs_received;
+    dev.corrupt_frames = 1;
+    dev.duplicate_frames = 1;
+    wait (dev.duplicate_frames == 0);
+    begin
+      int afcs;
+      wait_cycles(200);
+      afcs = dev.afcs_received;
+      wait_cycles(10 * 64);
+      afcs = dev.afcs_received - afcs;
+      if (dev.nacs_received - count != 2 || afcs < 8) begin
+        fail($sformatf("idle link after a bad duplicate: %0d NACs, then %0d AFCs in ten AFC timeouts",
+                       dev.nacs_received - count, afcs));
+      end
+    end
+    expect_reg(REG_NACS, 32'hFFFF_0000, value + 32'h0002_0000, "NACS sent on an idle link after a bad duplicate");
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+    wait_quiet(4000, "idle link after a bad duplicate");
     check_link_state("nac");
   endtask
 
@@ -996,6 +1051,7 @@ module ulm_port_tb;
     int afcs;
     int replays;
     int unacknowledged;
+    logic [15:0] credits_before_exit;
 
     start_link(20);
     rx_ready_mode = 2;
@@ -1017,6 +1073,8 @@ module ulm_port_tb;
         queue_tx_frame(1 + $urandom_range(10));
       end
 
+      dev.restore_target = 0;
+      dev.restore_replays = 0;
       if (round == 2) begin
         // Exit requested during entry takes effect once hibernated
         wait (park_req === 1'b1);
@@ -1028,6 +1086,13 @@ module ulm_port_tb;
       end else begin
         wait (park_state == PARK_PARKED);
         dev.hold_acks = 1'b1;
+
+        // In odd rounds the frames that the port still sends in PARK are lost and a NAC meets it in
+        // ENTER, so frames are outstanding while the port must stay quiet toward the PHY
+        if (round % 2 == 1) begin
+          dev.lose_port_frames = 1000;
+          dev.nac_at_hibernate = 1'b1;
+        end
         poll_state(HIB_HIBERNATED, 20000, "entry", reached);
         if (park_state != PARK_PARKED) begin
           fail($sformatf("hibernated with the top's ingress not parked (%0d)", park_state));
@@ -1044,9 +1109,15 @@ module ulm_port_tb;
         if (round == 3) begin
           dev.corrupt_afcs = 1;
         end
+        credits_before_exit = dev.last_credit_received;
         unacknowledged = int'(5'(dev.rx_expected - dev.last_ack_seq_sent - 5'd1));
         afcs = dev.afcs_received;
         replays = dev.port_replays_seen;
+        dev.restore_target = int'(5'(dev.port_next_seq - dev.last_ack_seq_sent - 5'd1));
+        dev.restore_afc_seen = 1'b0;
+        dev.restore_replays = 0;
+        dev.restore_new_early = 0;
+        dev.watch_restore = 1'b1;
         reg_write_word(REG_CTRL, ctrl_value(gear, 1'b0));
       end
 
@@ -1063,6 +1134,19 @@ module ulm_port_tb;
       if (round != 2 && dev.afcs_received == afcs) begin
         fail("no AFC from the port within 200 cycles of ACTIVE after hibernate exit");
       end
+
+      // Restore order: the outstanding frames, an AFC with the current credit limit, then new frames
+      if (round != 2) begin
+        if (!dev.restore_afc_seen || dev.restore_new_early != 0) begin
+          fail($sformatf("after hibernate exit: %0d of %0d outstanding frames replayed, %0d new frames before the AFC that follows them (AFC seen %0b)",
+                         dev.restore_replays, dev.restore_target, dev.restore_new_early, dev.restore_afc_seen));
+        end
+        if (credit_margin(dev.restore_afc_credit, credits_before_exit) < 0) begin
+          fail($sformatf("restore AFC carries credit limit %0d, below the %0d advertised before hibernate",
+                         dev.restore_afc_credit, credits_before_exit));
+        end
+      end
+      dev.watch_restore = 1'b0;
       if (int'(dev.port_replays_seen - replays) < unacknowledged) begin
         fail($sformatf("%0d frames unacknowledged through hibernate, %0d replayed after exit",
                        unacknowledged, dev.port_replays_seen - replays));
@@ -1073,8 +1157,8 @@ module ulm_port_tb;
         fail($sformatf("IRQ_STATUS.hibernate_done not set at exit (%08h)", value));
       end
       wait_quiet(40000, "after hibernate exit");
-      info($sformatf("round %0d: gear %0d, %0d frames unacknowledged at entry, %0d replayed by the port after exit",
-                     round, gear, unacknowledged, dev.port_replays_seen - replays));
+      info($sformatf("round %0d: gear %0d, %0d frames unacknowledged at entry, %0d replayed by the port after exit, %0d of %0d outstanding replayed before the restore AFC",
+                     round, gear, unacknowledged, dev.port_replays_seen - replays, dev.restore_replays, dev.restore_target));
     end
     if (gear != 5) begin
       fail("hibernate rounds must end at HS-G5");
@@ -1167,6 +1251,7 @@ module ulm_port_tb;
   task automatic reset_then_access(input int length);
     logic [31:0] result;
     @(negedge core_clk);
+    dev.port_was_reset();
     core_rst_n = 1'b0;
     repeat (length - 1) @(negedge core_clk);
     tx_release_word = 1'b1;
@@ -1333,7 +1418,8 @@ module ulm_port_tb;
 
     // Reset values, read from the first cycle after reset
     expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_000A, "CTRL reset");
-    expect_reg(REG_STATUS, 32'h0000_FF8F, 32'h0, "STATUS reset");
+    // STATUS.init_count steps at every reset, so it has no reset value
+    expect_reg(REG_STATUS, 32'h0000_008F, 32'h0, "STATUS reset");
     expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS reset");
     expect_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
     expect_reg(REG_CRC_ERRORS, 32'hFFFF_FFFF, 32'h0, "CRC_ERRORS reset");
@@ -1443,7 +1529,7 @@ module ulm_port_tb;
     wait_link(6000, "link initialisation");
     wait_cycles(600);
     reg_read(REG_STATUS, status);
-    if (status[15:8] == 0 || status[25:21] != 5'd31 || status[20:16] != 5'd0 || status[30:26] != 5'd0) begin
+    if (status[12:8] != dev.init_number || status[25:21] != 5'd31 || status[20:16] != 5'd0 || status[30:26] != 5'd0) begin
       fail($sformatf("STATUS %08h after link initialisation", status));
     end
     expect_reg(REG_CREDITS, 32'hFFFF_FFFF, {16'(RXQ_DEPTH), 16'(dev.dev_queue_depth)}, "CREDITS after initialisation");
@@ -1519,6 +1605,209 @@ module ulm_port_tb;
     check_link_state("regs");
   endtask
 
+  // init: link initialisation races, and credits around a device RX backlog
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input int max_cycles,
+                             input string what, output logic [31:0] status);
+    int waited;
+    waited = 0;
+    reg_read(REG_STATUS, status);
+    while ((status & mask) != value && waited < max_cycles) begin
+      wait_cycles(5);
+      reg_read(REG_STATUS, status);
+      waited += 8;
+    end
+    if ((status & mask) != value) begin
+      fail($sformatf("%s: STATUS %08h in %0d cycles, expected %08h under mask %08h", what, status, max_cycles, value, mask));
+    end
+  endtask
+
+  task automatic run_init();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [7:0]  count;
+    int          requests;
+    int          afcs;
+    int          held;
+    real         released;
+
+    start_link(20);
+    rx_ready_mode = 2;
+    traffic(10, 20);
+    wait_quiet(20000, "first link");
+
+    // Repeated INIT_REQ: the first INIT_ACK is held until the port's second INIT_REQ is about to arrive
+    reg_read(REG_STATUS, status);
+    count = status[15:8];
+    requests = dev.init_reqs_seen;
+    held = dev.init_acks_sent;
+    dev.init_ack_delay = 155;
+    flush_tx();
+    apply_reset(16);
+    wait (dev.init_reqs_seen > requests);
+    for (int i = 0; i < 6; i++) begin
+      dev.add_frame(1 + $urandom_range(30), 1'b0);
+    end
+    wait_link(6000, "INIT_ACK held 155 symbols");
+    wait_cycles(400);
+    info($sformatf("first INIT_ACK held: %0d INIT_REQs and %0d INIT_ACKs", dev.init_reqs_seen - requests, dev.init_acks_sent - held));
+    if (dev.init_reqs_seen - requests < 2) begin
+      fail($sformatf("port sent %0d INIT_REQs with the first INIT_ACK held 155 symbols", dev.init_reqs_seen - requests));
+    end
+    traffic(10, 20);
+    wait_quiet(20000, "after a repeated INIT_REQ");
+    reg_read(REG_STATUS, status);
+    if (status[15:8] != 8'(count + 8'd1)) begin
+      fail($sformatf("STATUS.init_count went from %0d to %0d over one reset", count, status[15:8]));
+    end
+    check_link_state("repeated INIT_REQ");
+
+    // Two resets, the INIT_ACK of the first still in flight through the second
+    count = status[15:8];
+    dev.init_ack_hold = 1'b1;
+    dev.init_ack_release = 0;
+    requests = dev.init_reqs_seen;
+    dev.expect_clean = 1'b0;
+    dev.tolerant = 1'b1;
+    flush_tx();
+    apply_reset(16);
+    wait (dev.init_reqs_seen > requests);
+    wait_cycles(20);
+    requests = dev.init_reqs_seen;
+    apply_reset(16);
+    dev.tolerant = 1'b0;
+    wait (dev.init_reqs_seen > requests);
+    poll_status(32'h0000_0071, 32'h0000_0070, 3000, "locked and down after the second reset", status);
+    afcs = dev.afcs_received;
+    held = dev.init_acks_sent;
+    dev.init_ack_release = 1;
+    wait (dev.init_acks_sent > held);
+    wait_cycles(300);
+    reg_read(REG_STATUS, status);
+    if (status[0] || dev.afcs_received != afcs) begin
+      fail($sformatf("port came up on the INIT_ACK of its earlier initialisation (STATUS %08h, %0d AFCs)",
+                     status, dev.afcs_received - afcs));
+    end
+    dev.init_ack_hold = 1'b0;
+    wait_link(3000, "INIT_ACK of the current initialisation");
+    dev.expect_clean = 1'b1;
+    reg_read(REG_STATUS, status);
+    if (status[15:8] != 8'(count + 8'd2)) begin
+      fail($sformatf("STATUS.init_count went from %0d to %0d over two resets", count, status[15:8]));
+    end
+    traffic(10, 20);
+    wait_quiet(20000, "after a stale INIT_ACK");
+    check_link_state("stale INIT_ACK");
+
+    // Reset with words held in the device's RX queue: INIT_ACK grants only the free space
+    rx_ready_mode = 1;
+    dev.dev_queue_depth = RXQ_DEPTH;
+    flush_tx();
+    apply_reset(16);
+    wait_link(6000, "device queue of 128 words");
+    wait_cycles(300);
+    dev.hold_delivery = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      queue_tx_exact(20);
+    end
+    wait_quiet(8000, "device backlog");
+    if (dev.rx_queued != 60) begin
+      fail($sformatf("device RX queue holds %0d words, expected 60", dev.rx_queued));
+    end
+    flush_tx();
+    apply_reset(16);
+    wait_link(6000, "reset with a device backlog");
+    expect_reg(REG_CREDITS, 32'h0000_FFFF, RXQ_DEPTH - 60, "TX credit limit with 60 words of backlog at the device");
+    for (int i = 0; i < 5; i++) begin
+      queue_tx_exact(20);
+    end
+    wait_cycles(1500);
+    if (dev.rx_committed_words != 60 || dev.expected_from_port() != 40) begin
+      fail($sformatf("port sent %0d words into 68 words of free space, %0d still to send",
+                     dev.rx_committed_words, dev.expected_from_port()));
+    end
+
+    // Every frame acknowledged and the credit used up: the stale AFC that follows delivery carries the credit
+    clear_irq();
+    reg_read(REG_REPLAYS, value);
+    requests = dev.port_headers;
+    dev.hold_delivery = 1'b0;
+    released = $realtime;
+    for (int waited = 0; waited < 300 && dev.port_headers == requests; waited++) begin
+      wait_cycles(1);
+    end
+    if (dev.port_headers == requests) begin
+      fail("waiting frame not sent within 300 cycles of the device delivering its queue");
+    end else begin
+      info($sformatf("frame sent %0.1f core cycles after the device delivered its queue", ($realtime - released) / core_period));
+    end
+    wait_quiet(8000, "credit after a stale AFC");
+    read_irq(status);
+    if (status[IRQ_REPLAY_TIMEOUT] || status[IRQ_NAC_RECEIVED]) begin
+      fail($sformatf("replay timeout or NAC while waiting for credit (IRQ_STATUS %08h)", status));
+    end
+    expect_reg(REG_REPLAYS, 32'hFFFF, value, "REPLAYS while waiting for credit");
+    check_link_state("stale AFC with credit");
+  endtask
+
+  // scan: test_mode with scan_clk on every domain, a register write and read through the port
+  task automatic scan_access(input bit write, input logic [4:0] address, input logic [31:0] data,
+                             output logic [31:0] result);
+    @(negedge scan_clk);
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge scan_clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    reg_wdata = '0;
+    result = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("test mode: no reg_ack one scan_clk cycle after the access to register %0d", address));
+    end
+    @(negedge scan_clk);
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+      fail($sformatf("test mode: reg_ack %0b and reg_rdata %08h after the access", reg_ack, reg_rdata));
+    end
+  endtask
+
+  task automatic run_scan();
+    logic [31:0] value;
+    dev.expect_clean = 1'b0;
+    dev.tolerant = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    fork
+      forever begin
+        #5.0;
+        scan_clk = ~scan_clk;
+      end
+    join_none
+
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    repeat (16) @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    scan_access(1'b0, REG_CTRL, '0, value);
+    if (value != ctrl_value(5, 1'b0)) begin
+      fail($sformatf("test mode: CTRL reads %08h after reset", value));
+    end
+    scan_access(1'b1, REG_REPLAY_TIMEOUT, 32'h0000_5A3C, value);
+    scan_access(1'b0, REG_REPLAY_TIMEOUT, '0, value);
+    if (value != 32'h0000_5A3C) begin
+      fail($sformatf("test mode: REPLAY_TIMEOUT reads %08h after a write of 00005A3C", value));
+    end
+    scan_access(1'b1, REG_IRQ_ENABLE, 32'h0000_00A5, value);
+    scan_access(1'b0, REG_IRQ_ENABLE, '0, value);
+    if (value != 32'h0000_00A5) begin
+      fail($sformatf("test mode: IRQ_ENABLE reads %08h after a write of 000000A5", value));
+    end
+  endtask
+
+  final begin
+    report_verdict();
+  end
+
   // Watchdog and dispatch
   initial begin : watchdog
     int limit_us;
@@ -1569,6 +1858,8 @@ module ulm_port_tb;
       "rst_soft": run_rst_soft();
       "rst_all": run_rst_all();
       "regs": run_regs();
+      "init": run_init();
+      "scan": run_scan();
       default: fail($sformatf("unknown test %s", test));
     endcase
     info($sformatf("%0d core cycles: device sent %0d new and %0d replayed frames, committed %0d, %0d duplicates, NACs %0d sent and %0d received, %0d replay timeouts, %0d words delivered on core_rx, %0d issued on core_tx",

@@ -9,7 +9,6 @@ module ulm_top_tb;
   localparam int BANK_WORDS = 512;
   localparam int BANK_FRAMES = 32;
   localparam int CLOSE_CYCLES = 16;
-  localparam int RXQ_DEPTH = 64;
 
   // The device compares the port's credit limit with the words seen at host_out, so we allow for words
   // that the port has delivered and the top still holds in its egress pipeline.
@@ -35,8 +34,10 @@ module ulm_top_tb;
   localparam int CREDITS = 9;
   localparam int FRAMES = 10;
 
-  // IRQ_STATUS bits that no clean run may set
+  // IRQ_STATUS bits that no clean run may set, and those that a run's injected errors may set
   localparam logic [31:0] IRQ_FAULTS = 32'h0000_0069;
+  localparam logic [31:0] IRQ_CRC_ERROR = 32'h0000_0001;
+  logic [31:0] allowed_faults = '0;
 
   string test_name = "workload";
   real core_period_ns = 0.8888;
@@ -279,6 +280,15 @@ module ulm_top_tb;
     failed = 1'b1;
     $finish;
   endfunction
+
+  // The verdict comes last, after anything printed in the cycle of $finish
+  final begin
+    if (failed || ulm_tb_pkg::fail_count != 0 || !ulm_tb_pkg::run_done) begin
+      $display("BENCH FAIL %0d device checks failed in %s", ulm_tb_pkg::fail_count, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+  end
 
   longint watchdog_cycles = 40000;
 
@@ -700,7 +710,7 @@ module ulm_top_tb;
     logic [31:0] data;
     for (int port = 0; port < PORTS; port++) begin
       ahb_read(port_address(port, IRQ_STATUS), data);
-      if ((data & IRQ_FAULTS) != 0) fail($sformatf("port %0d IRQ_STATUS %h", port, data));
+      if ((data & IRQ_FAULTS & ~allowed_faults) != 0) fail($sformatf("port %0d IRQ_STATUS %h", port, data));
     end
   endtask
 
@@ -729,6 +739,11 @@ module ulm_top_tb;
   logic [PORTS-1:0] device_link_up;
   int unsigned device_lost [PORTS];
   int unsigned device_committed [PORTS];
+  int device_corrupt [PORTS];
+  bit device_nacs_ok [PORTS];
+  bit device_tolerant [PORTS];
+  bit device_lanes_down [PORTS];
+  int unsigned device_crc_errors [PORTS];
 
   // The port's TX outputs carry no link words while it is in reset, so the devices tolerate them then
   int reset_settle = 0;
@@ -745,6 +760,11 @@ module ulm_top_tb;
       device_errors[port] = 1'b0;
       device_lost[port] = 0;
       device_committed[port] = 0;
+      device_corrupt[port] = 0;
+      device_nacs_ok[port] = 1'b0;
+      device_tolerant[port] = 1'b0;
+      device_lanes_down[port] = 1'b0;
+      device_crc_errors[port] = 0;
     end
   end
 
@@ -772,6 +792,7 @@ module ulm_top_tb;
     initial begin
       u_device.lane_delay[0] = 1 + n % 2;
       u_device.lane_delay[1] = 2 - n % 2;
+      u_device.port_delivery_slack = EGRESS_IN_FLIGHT;
     end
 
     // Frames toward the host and the device's view of the link
@@ -781,10 +802,13 @@ module ulm_top_tb;
                            device_errors[n] && $urandom_range(7) == 0);
       end
       u_device.hold_acks = device_hold[n];
-      u_device.tolerant = !core_rst_n || reset_settle != 0;
-      if (u_device.link_up && u_device.inits_seen > inits_at_reset && u_device.port_queue_depth == RXQ_DEPTH) begin
-        u_device.port_queue_depth = RXQ_DEPTH + EGRESS_IN_FLIGHT;
+      u_device.tolerant = !core_rst_n || reset_settle != 0 || device_tolerant[n];
+      u_device.expect_clean = !device_nacs_ok[n] && !device_tolerant[n];
+      if (device_corrupt[n] > 0) begin
+        u_device.corrupt_frames += device_corrupt[n];
+        device_corrupt[n] = 0;
       end
+      device_crc_errors[n] = u_device.crc_errors_injected;
       device_quiet[n] <= u_device.quiet();
       device_link_up[n] <= u_device.link_up;
       device_lost[n] = u_device.lost_to_core + u_device.lost_to_device;
@@ -810,12 +834,18 @@ module ulm_top_tb;
       end
     end
 
-    // The INIT_REQ check needs the plain queue depth again until the link is back
-    int unsigned inits_at_reset = 0;
-
     always @(negedge core_rst_n) begin
-      u_device.port_queue_depth = RXQ_DEPTH;
-      inits_at_reset = u_device.inits_seen;
+      u_device.port_was_reset();
+    end
+
+    // Each lane taken down with its clock stopped for 40 symbols, lane 0 first
+    initial begin
+      forever begin
+        wait (device_lanes_down[n]);
+        u_device.lane_down(0, 40);
+        u_device.lane_down(1, 40);
+        device_lanes_down[n] = 1'b0;
+      end
     end
   end
 
@@ -953,6 +983,7 @@ module ulm_top_tb;
     start = cycle;
     forever begin
       ahb_read(top_address(BANK_STATUS), status);
+      if ((status[23:16] & ~status[15:8]) != 0) fail($sformatf("BANK_STATUS %h shows a bank draining that is not allocated", status));
       if (status[23:0] == 0) break;
       if (cycle - start > limit_cycles) fail($sformatf("BANK_STATUS stays %h", status));
     end
@@ -1080,6 +1111,20 @@ module ulm_top_tb;
     for (int k = 0; k < 6; k++) begin
       $display("port %0d took %0d words in %0d cycles with the other ports released", others[k],
                in_words[others[k]] - counts[others[k]], window);
+    end
+
+    // Every port's replay timer: acknowledgements held on all links with REPLAY_TIMEOUT at 300
+    stream(2, 0);
+    stream(5, 0);
+    for (int port = 0; port < PORTS; port++) ahb_write(port_address(port, REPLAY_TIMEOUT), 32'd300);
+    for (int port = 0; port < PORTS; port++) hold_device_credit(port, 1'b1);
+    wait_cycles(700);
+    for (int port = 0; port < PORTS; port++) hold_device_credit(port, 1'b0);
+    for (int port = 0; port < PORTS; port++) begin
+      logic [31:0] replays;
+      ahb_read(port_address(port, REPLAYS), replays);
+      if (replays[15:0] == 0) fail($sformatf("port %0d started no replay with its acknowledgements held", port));
+      ahb_write(port_address(port, REPLAY_TIMEOUT), 32'd1024);
     end
 
     stop_engine();
@@ -1233,12 +1278,14 @@ module ulm_top_tb;
     int frames_parked;
 
     port = 2;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     out_random_ready = 1'b1;
     start_up();
     for (int other = 0; other < PORTS; other++) begin
       device_stream(other, 0);
       device_errors[other] = 1'b1;
+      device_nacs_ok[other] = 1'b1;
+      device_corrupt[other] = 2;
       if (other != port) begin
         stream(other, other < 2 ? 1 : 0);
       end
@@ -1273,6 +1320,61 @@ module ulm_top_tb;
     if (device_committed[port] != 100) begin
       fail($sformatf("device %0d committed %0d frames of 100", port, device_committed[port]));
     end
+
+    // Each device's two corrupted frames are dropped, counted and replayed
+    for (int other = 0; other < PORTS; other++) begin
+      expect_read(port_address(other, CRC_ERRORS), 32'hFFFF, device_crc_errors[other], "CRC_ERRORS against corrupted frames");
+    end
+
+    // Every port parked at once: each takes a bank, and every bank fills its frame table with 2-word frames
+    for (int other = 0; other < PORTS; other++) ahb_write(port_address(other, CTRL), 32'h0000_000B);
+    for (int other = 0; other < PORTS; other++) wait_port_state(other, 3, 4000);
+    begin
+      longint words_before [PORTS];
+      int parked;
+      bit full;
+      for (int other = 0; other < PORTS; other++) begin
+        words_before[other] = in_words[other];
+        frame_length[other] = 2;
+        frames_left[other] = BANK_FRAMES + 8;
+        priority_port[other] = 1'b0;
+        stop_at_boundary[other] = 1'b0;
+        offer[other] = 1'b1;
+      end
+      full = 1'b0;
+      for (int k = 0; k < 3000 && !full; k++) begin
+        @(negedge core_clk);
+        full = 1'b1;
+        for (int other = 0; other < PORTS; other++) begin
+          parked = int'(in_words[other] - words_before[other]);
+          expected = (parked % 2 == 0 && parked / 2 >= BANK_FRAMES) ? 0 : BANK_WORDS - parked;
+          if (space_of(other) != expected) begin
+            fail($sformatf("parked port %0d shows %0d words after %0d parked words, expected %0d", other,
+                           space_of(other), parked, expected));
+          end
+          full = full && expected == 0;
+        end
+      end
+      if (!full) fail("banks of the parked ports never filled");
+    end
+    expect_read(top_address(BANK_STATUS), 32'h0000_FFFF, 32'h0000_FFFF, "BANK_STATUS with every port parked");
+    for (int other = PORTS - 1; other >= 0; other--) begin
+      logic [31:0] status;
+      ahb_write(port_address(other, CTRL), 32'h0000_000A);
+      do begin
+        ahb_read(top_address(BANK_STATUS), status);
+        if ((status[23:16] & ~status[15:8]) != 0) fail($sformatf("BANK_STATUS %h shows a bank draining that is not allocated", status));
+      end while (status[other] || $countones(status[15:8]) > other);
+    end
+    for (int other = 0; other < PORTS; other++) wait_port_state(other, 0, 6000);
+    for (int other = 0; other < PORTS; other++) begin
+      while (frames_left[other] != 0 || current_position[other] != 0) @(posedge core_clk);
+    end
+    stop_engine();
+    drain(6000);
+    wait_banks_free(2000);
+
+    allowed_faults = IRQ_CRC_ERROR;
     check_host_error(32'h0);
     check_port_faults();
     check_nothing_lost();
@@ -1379,6 +1481,8 @@ module ulm_top_tb;
   endtask
 
   task automatic run_resets();
+    logic [31:0] status;
+    logic [7:0] init_counts [PORTS];
     watchdog_cycles = 16000;
 
     // Both resets at their minimum length from the random start state
@@ -1400,15 +1504,35 @@ module ulm_top_tb;
     for (int port = 0; port < PORTS; port++) device_stream(port, 0);
     wait_cycles(400 + $urandom_range(200));
 
-    // core_rst_n alone in mid-traffic, the devices keep running
+    // core_rst_n alone in mid-traffic, the devices keep running; STATUS.init_count steps once
+    for (int port = 0; port < PORTS; port++) begin
+      ahb_read(port_address(port, STATUS), status);
+      init_counts[port] = status[15:8];
+    end
     ahb_write(port_address(1, REPLAY_TIMEOUT), 32'h0777);
     apply_core_reset(16);
     expect_read(port_address(1, REPLAY_TIMEOUT), 32'hFFFF, 32'd1024, "REPLAY_TIMEOUT in the first hclk cycle after core_rst_n");
     wait_links_up(4000);
     for (int port = 0; port < PORTS; port++) begin
-      expect_read(port_address(port, STATUS), 32'hFF01, 32'h0101, "STATUS after core_rst_n");
+      expect_read(port_address(port, STATUS), 32'hFF01, {16'h0, 8'(init_counts[port] + 8'd1), 8'h01},
+                  "STATUS after core_rst_n");
     end
     wait_cycles(400 + $urandom_range(200));
+
+    // Each lane of every port down and up again in traffic; the ALIGN burst must relock with no fault
+    for (int port = 0; port < PORTS; port++) ahb_write(port_address(port, IRQ_STATUS), 32'hFF);
+    for (int port = 0; port < PORTS; port++) begin
+      device_tolerant[port] = 1'b1;
+      device_lanes_down[port] = 1'b1;
+    end
+    for (int port = 0; port < PORTS; port++) wait (!device_lanes_down[port]);
+    wait_cycles(400);
+    for (int port = 0; port < PORTS; port++) device_tolerant[port] = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      expect_read(port_address(port, STATUS), 32'h71, 32'h71, "STATUS after both lanes went down and up");
+      expect_read(port_address(port, IRQ_STATUS), 32'h18, 32'h0, "deskew_fault and eb_overflow after the lanes went down and up");
+    end
+    allowed_faults = IRQ_CRC_ERROR | 32'h0000_0040;
 
     // Both resets together in mid-traffic
     fork
@@ -1442,11 +1566,7 @@ module ulm_top_tb;
       "resets": run_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (ulm_tb_pkg::fail_count != 0) begin
-      $display("BENCH FAIL %0d device checks failed in %s", ulm_tb_pkg::fail_count, test_name);
-    end else if (!failed) begin
-      $display("BENCH PASS");
-    end
-    $finish;
+    ulm_tb_pkg::test_name = test_name;
+    ulm_tb_pkg::finish_run();
   end
 endmodule
