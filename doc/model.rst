@@ -47,7 +47,7 @@ an error.
      - 16
      - 2
    * - RX queue depth (words)
-     - 64
+     - 128
      - 2
    * - credit freed before an AFC is due (words)
      - 16
@@ -215,9 +215,12 @@ specification's table and computes the CRC-16 bit by bit, byte 0 of a word
 first and each byte from bit 7 down. ``FrameParser`` splits a word stream into
 frames and control words. ``Sender`` and ``Receiver`` hold one direction's
 sequence numbers, outstanding frames, credits, replay, AFC and NAC rules,
-with the amended rules above. INIT words carry no number, as in the
-specification's table, so the number check of the amended initialisation is
-not in the Python model.
+with the amended rules above. ``PortInit`` and ``DeviceInit`` hold the
+initialisation: INIT words carry the initialisation number in bits 12:8, the
+device echoes it, and the port takes only an INIT_ACK with its current
+number. Words that were in a receiver's queue at initialisation are not
+counted when they are delivered, so the credit limit granted is the free
+space.
 
 The decoder had to settle cases that the specification leaves open:
 
@@ -256,7 +259,7 @@ The first line is a comment that names the generator and the line count.
    * - tests/cases/model_ctrl.hex
      - 256
      - 64 each of AFC, NAC, INIT_REQ and INIT_ACK, with sequence numbers 0 to
-       31 twice (0 for INIT), credit limits 0x0000, 0xFFFF, 0x0040, 0x8000
+       31 twice (the initialisation number for INIT), credit limits 0x0000, 0xFFFF, 0x0040, 0x8000
        and random values, and their CRCs.
 
 Results

@@ -378,7 +378,11 @@ Checks seen to fail
 The model checks were seen to fail on bad input: a trailer CRC changed by one
 bit in a copy of the model file, and missing model files, each fail the run.
 Each fault below was put into a copy of the RTL under build/tb2/faults, and
-the port testbench was built against it.
+the port testbench was built against it. The check on frames after
+``phy_hibern8_req`` and the scan run were seen to fail through sign-off's
+mutants: the constant of ``current == ENTER`` behind ``tx_hold`` fails the
+hib run, and ``scan_clk`` stuck at 0 in the core clock's mux fails the scan
+run.
 
 .. list-table::
    :header-rows: 1
@@ -393,15 +397,16 @@ the port testbench was built against it.
      - init, rst_core
      - INIT_REQ after a port reset repeats initialisation number 0
    * - INIT_REQ number 0, INIT_ACK matched against ``init_count``
-     - every run
+     - nac, init, rst_core
      - link not up after 6,000 cycles
    * - ``link_up`` kept through ``core_rst_n``
-     - rst_core
-     - LINK_KEPT_PLACEHOLDER
+     - init, rst_core
+     - AFC from the port after its reset and before its INIT_REQ
    * - credit limit taken only from an acknowledgement that frees a frame
      - init
-     - the waiting frame never sent (watchdog in the first version of the
-       check, which now stops after 300 cycles)
+     - the waiting frame never sent, seen as the run's watchdog with the
+       earlier form of the check, which waited without a bound; the bounded
+       form has not been run against this fault
    * - no replay for a NAC naming the last acknowledged frame
      - nac
      - no replay within 400 cycles of a NAC

@@ -152,6 +152,45 @@ each, resets 3.4 s, workload 3.1 s, full 2.8 s, close 1.1 s and sameport
 0.9 s. Sign-off notes that more than 40 s slows its gate-level and mutant
 runs.
 
+Mutants
+~~~~~~~
+
+``signoff run signoff/ulm_top.toml --only mutants --out build/tb2/mut_top``,
+run on 24 December 2026 at 23:35 UTC (28 minutes on four cores), caught 25
+of 30 mutants over all modules, one below the bar of 26, and passed the
+control-logic bar. The run before the replay, CRC, all-banks and lane-down
+additions above caught 24 of 30 on the same RTL, and 21 of 30 on the RTL
+before its second revision. The shortframes run now catches two survivors of
+the earlier runs, a port that takes a frame with a bad CRC and a bank shown
+draining under another bank's number. A replay that starts at the last
+acknowledged frame, against which the full run's replay section was added,
+was not drawn this time, so that section is not yet seen to catch anything.
+The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - ``ulm_reset_sync.sv:23``, ``test_mode`` stuck at 0 in port 2's RX lane
+       0 reset
+     - only in ``test_mode``, which this testbench never sets; the partition
+       testbench's scan run covers the core domain's clock mux only
+   * - ``ulm_ingress.sv:259``, bit 4 inverted in ``bank_frames - 1`` of port 0
+     - the exact ``host_space`` checks of the shortframes run, over 0 to 32
+       frames in every bank, do not show it, and it is not yet understood
+       which count it changes
+   * - ``ulm_deskew.sv:120``, ``!live1`` stuck at 1 in port 1
+     - port 1's lane 0 is the later lane, so lane 0 never has to hold its
+       ALIGN, also after the lane-down in the resets run
+   * - ``ulm_port.sv:165``, ``lane_up[0]`` stuck at 1 in port 1's lane reset
+     - the lane-down of the resets run does not show it; the lane's
+       core-side reset also depends on its symbol domain's status
+   * - ``ulm_sram_256x64.sv:11``, clock inverted at an SRAM of bank 4
+     - no run shows a difference. In zero-delay simulation an SRAM clocked
+       on the falling edge still sees the address and data that its
+       registers hold for the whole cycle
+
 Throughput
 ~~~~~~~~~~
 

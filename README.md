@@ -37,6 +37,8 @@ RTL they were made from.
 | partition starting utilization | 54% | 53.9% | floorplan check, 9400bc4 |
 | channels between partitions | at most 12 um | 4.4 um | runs/ulm_top_place_2.rst, d0a72ab |
 | SLVT share | at most 35% | 0.0% (partition) | runs/ulm_port_place_4.rst |
+| mutants caught, `ulm_port` | 26 of 30, 14 of 20 control | 25 of 30; control passed | signoff --only mutants, df59c3d |
+| mutants caught, `ulm_top` | 26 of 30, 14 of 20 control | 25 of 30; control passed | signoff --only mutants, df59c3d |
 
 Clock insertion and skew, Gray-bus skew, IR drop, DRC and LVS need the clock
 tree and routing, which have not been built yet.
@@ -48,14 +50,16 @@ tree and routing, which have not been built yet.
 - The top's core_clk paths at placement: the ready flop toward each
   partition and the host inputs into the space counters (-98.2 ps), and the
   top's size against its estimate.
-- Mutant survivors of both benches.
+- Mutant survivors of both benches (signoff/pending).
+- Coverage, gate-level simulation, the scan shift simulation and the four-state
+  simulation have not been run.
 - The misses listed in signoff/pending.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci` |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; about 45 minutes, most of it the top's mutants |
 | `make ci` | sign-off's lock, design, bench and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan check |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make bench` | both testbenches under sign-off |
