@@ -48,4 +48,3 @@ $(OUT)/6_report.key: $(OUT)/6_place.odb FORCE
 
 $(OUT)/6_report.txt: $(OUT)/6_report.key
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/6_report.log flow/ulm_top/report.tcl >/dev/null
-	cp $(OUT)/6_place.png runs/ulm_top_place.png

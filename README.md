@@ -10,7 +10,7 @@ eight times, and the top `ulm_top` (a frame store of sixteen 256x64 SRAMs in
 eight banks, the port-to-bank crossbar, a 256-bit host stream each way and an
 AHB-Lite register block).
 
-![ulm_top placed, partitions along the south edge](runs/ulm_top_place.png)
+![ulm_top placed (run ulm_top_place_2, reduced from runs/ulm_top_place_2.png with ImageMagick convert -resize 1400x): eight partitions along the south edge, each bank's SRAM pair north of its partition](runs/ulm_top.png)
 
 The design is **not signed off**. It is placed at both levels at full size
 and at the real clocks; clock trees, routing and the whole sign-off run are
