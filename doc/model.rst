@@ -265,6 +265,14 @@ The first line is a comment that names the generator and the line count.
 Results
 -------
 
+The order of work was not kept exactly. The RTL of ``ulm_dl_tx``,
+``ulm_replay`` and ``ulm_hibernate`` was first written while the message
+model was still being built, and ``ulm_dl_rx`` before it had passed; the
+replay-pipeline model came before the replay RTL. The five amended rules
+reached the RTL after the message model passed, in the RTL's second revision,
+and the benches test each of them.
+
+
 .. list-table::
    :header-rows: 1
 

@@ -46,20 +46,29 @@ tree and routing, which have not been built yet.
 ## What is open
 
 - Clock trees, routing, GDS, hand-off views and the whole `signoff run` at
-  both levels.
-- The top's core_clk paths at placement: the ready flop toward each
-  partition and the host inputs into the space counters (-98.2 ps), and the
-  top's size against its estimate.
+  both levels; scan chains are swapped in but not stitched.
+- The top's core_clk paths at placement (-98.2 ps): the ready flop toward
+  each partition and the host inputs into the space counters.
+- Sizes: the partition places 27,179 cells against its 22,000 estimate
+  (the 128-word RX queue that the credit loop needs) and the top's own logic
+  35,859 against 16,000. The specification's *Sizing* corrects the plan.
 - Mutant survivors of both benches (signoff/pending).
-- Coverage, gate-level simulation, the scan shift simulation and the four-state
-  simulation have not been run.
-- The misses listed in signoff/pending.
+- Coverage, gate-level simulation, the scan shift simulation, the four-state
+  simulation and our own clock, Gray-bus, IR and flat-timing scripts have not
+  been written or run yet.
+- Weaknesses seen and not yet acted on: the top bench's eight runs took 44 s
+  together on a loaded machine, over the 40 s budget; with a NAC arriving
+  during hibernate entry the port replays some frames twice before its
+  restore AFC (14 replays for 9 outstanding frames), which the specification
+  allows but wastes the link; the TX link layer keeps the TX FIFO short by a
+  line-rate estimate, not by the FIFO's level; the port's initialisation
+  count has no reset, by design, so its value after power-up is undefined.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; about 45 minutes, most of it the top's mutants |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; about 35 minutes on this machine (34 in the last clean run), most of it the top's mutants |
 | `make ci` | sign-off's lock, design, bench and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan check |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make bench` | both testbenches under sign-off |
