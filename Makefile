@@ -24,3 +24,6 @@ bench:
 
 ci:
 	scripts/ci.sh
+
+# Sign-off: every level to GDS, the sign-off command on each, then the own scripts
+include $(wildcard flow/signoff/*.mk)
