@@ -20,6 +20,7 @@
     "rtl/port/ulm_port.sv",
     "rtl/top/ulm_row_pipe.sv",
     "rtl/top/ulm_skid_buffer.sv",
+    "rtl/top/ulm_credit_fifo.sv",
     "rtl/top/ulm_frame_bank.sv",
     "rtl/top/ulm_frame_store.sv",
     "rtl/top/ulm_ingress.sv",
@@ -162,7 +163,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -198,7 +199,8 @@
       "+test=sameport",
       "+test=shortframes",
       "+test=ahb",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -542,7 +542,11 @@ Egress: each port's ``core_rx`` words go through the crossbar to
 round-robin, and words of one port leave in order. The crossbar has a register
 stage at each pair of partitions (about 320 um apart). Its latency is free; its
 throughput is one word per cycle per port and four per cycle each way on the
-host stream.
+host stream. Egress is credit based, so that ``core_rx_ready`` comes from a
+flop beside the partition: a count there holds the free places of the port's
+queue at the centre, and each word that leaves the queue sends its credit back
+along the row. A credit returns 4 cycles after it is spent for ports 2 to 5 and
+6 cycles for the outer ports, so their queues hold 4 and 6 words.
 
 Registers: the AHB-Lite slave runs on ``hclk``. A port register access crosses
 into ``core_clk`` by a four-phase handshake and is answered with wait states.
@@ -661,8 +665,8 @@ about 7,000 cells: the partition now places 27,179 cells at ``EB_DEPTH`` = 8
 Depth 6 would come nearest, but at full skew it flags overflow at some lane
 phases (the occupancy derived under *Elastic buffers and deskew*), so the
 depth stays at 8 and the planned partition size is corrected to about 27,000
-cells. The top's own logic places about 35,000 to 38,000 cells against its
-estimate of 16,000; most of it is the frame store's any-port-to-any-bank
-switch, the crossbar's register stages along the row and the registered
-egress. The chip total is then about 8 x 27,000 + 37,000 = 253,000 cells and
-32 SRAMs.
+cells. The top's own logic places about 40,000 cells against its estimate of
+16,000; most of it is the frame store's any-port-to-any-bank switch, the
+crossbar's register stages along the row, the egress queues at the centre
+(40 words in all) and the registered egress. The chip total is then about
+8 x 27,000 + 40,000 = 256,000 cells and 32 SRAMs.

@@ -1,22 +1,22 @@
 // Row crossbar between the top's centre and the eight partitions, with a
 // register stage at each pair of partitions that a path passes (one for ports
-// 2 to 5, two for ports 0, 1, 6 and 7). Ingress is credit based and needs no
-// backpressure, while egress has a skid stage at each pair, so every ready
-// comes from a register. A parked port's words take the same stages out to
-// the bank north of the partition, and the bank's drained words join the
-// port's path at its last stage. The register bus runs out along each half of the row
-// through the same pairs, and the answers come back through them, merged by OR,
-// because only one access is outstanding at a time and a port's reg_rdata is 0
-// without its reg_ack. Each stage takes the core reset of its pair.
+// 2 to 5, two for ports 0, 1, 6 and 7), on the core reset of that pair. Both
+// directions are credit based: ingress by the host_space counts, egress by a
+// count beside each partition of the free places in the port's queue at the
+// centre, so that the partition's ready comes from a flop next to it. Parked
+// words take the ingress stages out to the bank north of the partition, and
+// the register bus runs out through the same pairs, its answers merged by OR
+// on the way back, since only one access is outstanding at a time and a
+// port's reg_rdata is 0 without its reg_ack.
 module ulm_crossbar (
   input  logic         clk,
   input  logic [3:0]   pair_rst_n,
+  input  logic [7:0]   port_rst_n,
   input  logic         scan_en,
 
-  input  logic [3:0]   lane_to_port,
-  input  logic [3:0]   lane_to_bank,
-  input  logic [11:0]  lane_port,
-  input  logic [3:0]   lane_first,
+  input  logic [3:0]   lane_to_port [8],
+  input  logic [3:0]   lane_to_bank [8],
+  input  logic [7:0]   bank_first,
   input  logic [3:0]   lane_sof,
   input  logic [3:0]   lane_eof,
   input  logic [255:0] lane_data,
@@ -77,7 +77,6 @@ module ulm_crossbar (
     localparam int STAGES = (PAIR == INNER) ? 1 : 2;
 
     logic        stage_rst_n [STAGES];
-    logic [3:0]  match;
     logic [3:0]  to_port;
     logic [3:0]  to_bank;
     logic [5:0]  control [STAGES+1];
@@ -85,24 +84,21 @@ module ulm_crossbar (
     logic [5:0]  control_in [STAGES];
     logic [63:0] data_in [STAGES];
     logic [3:0]  status [STAGES+1];
-    logic        stage_valid [STAGES+1];
-    logic        stage_ready [STAGES+1];
-    logic [66:0] stage_data [STAGES+1];
+    logic        rx_valid [STAGES];
+    logic [66:0] rx_data [STAGES];
+    logic        rx_credit [STAGES+1];
 
     for (genvar s = 0; s < STAGES; s++) begin : gen_reset
       assign stage_rst_n[s] = pair_rst_n[(s == 0) ? INNER : PAIR];
     end
 
-    // Host lane for the port or for its bank, never both at once
+    // Host lanes for the port or for its bank, never both at once
     always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        match[k] = (lane_port[3*k +: 3] == 3'(p));
-      end
-      to_port = match & lane_to_port;
-      to_bank = match & lane_to_bank;
+      to_port = lane_to_port[p];
+      to_bank = lane_to_bank[p];
       control[0][0] = |to_port;
       control[0][1] = |to_bank;
-      control[0][2] = (|(to_port & lane_sof)) || (|(to_bank & lane_first));
+      control[0][2] = (|(to_port & lane_sof)) || ((|to_bank) && bank_first[p]);
       control[0][3] = |((to_port | to_bank) & lane_eof);
       control[0][4] = park_eod_centre[p];
       control[0][5] = park_busy_centre[p];
@@ -124,11 +120,8 @@ module ulm_crossbar (
       end
     end
 
-    // Toward the port, credits and status toward the centre, egress one skid stage per pair
+    // Toward the port, credits and status toward the centre
     assign status[STAGES] = {irq[p], park_req[p], core_tx_frame_credit[p], core_tx_credit[p]};
-    assign stage_valid[STAGES] = core_rx_valid[p];
-    assign stage_data[STAGES] = {core_rx_error[p], core_rx_eof[p], core_rx_sof[p], core_rx_data[p]};
-    assign core_rx_ready[p] = stage_ready[STAGES];
 
     for (genvar s = 0; s < STAGES; s++) begin : gen_stage
       ulm_row_pipe #(.STAGES(1), .WIDTH(6), .CLEAR(1'b1)) u_tx_control (
@@ -152,18 +145,82 @@ module ulm_crossbar (
         .q    (status[s])
       );
 
-      ulm_skid_buffer #(.WIDTH(67)) u_skid (
-        .clk      (clk),
-        .rst_n    (stage_rst_n[s]),
-        .scan_en  (scan_en),
-        .in_valid (stage_valid[s+1]),
-        .in_ready (stage_ready[s+1]),
-        .in_data  (stage_data[s+1]),
-        .out_valid(stage_valid[s]),
-        .out_ready(stage_ready[s]),
-        .out_data (stage_data[s])
+      // Egress words toward the centre, their credits back out
+      if (s < STAGES - 1) begin : gen_rx
+        ulm_row_pipe #(.STAGES(1), .WIDTH(1), .CLEAR(1'b1)) u_rx_valid (
+          .clk  (clk),
+          .rst_n(stage_rst_n[s]),
+          .d    (rx_valid[s+1]),
+          .q    (rx_valid[s])
+        );
+
+        ulm_row_pipe #(.STAGES(1), .WIDTH(67), .CLEAR(1'b0)) u_rx_data (
+          .clk  (clk),
+          .rst_n(stage_rst_n[s]),
+          .d    (rx_data[s+1]),
+          .q    (rx_data[s])
+        );
+      end
+
+      ulm_row_pipe #(.STAGES(1), .WIDTH(1), .CLEAR(1'b1)) u_rx_credit (
+        .clk  (clk),
+        .rst_n((s == STAGES - 1) ? port_rst_n[p] : stage_rst_n[s]),
+        .d    (rx_credit[s]),
+        .q    (rx_credit[s+1])
       );
     end
+
+    // Egress credits beside the partition: a credit spent on a word can be spent
+    // again 2 * STAGES + 2 cycles later at the soonest, so that many of them
+    // keep one word a cycle moving. The count and its last credit stage take the
+    // partition's own reset, which leaves reset in the same cycle as the pair's,
+    // so that they sit by the partition's reset pin and not by the pair's flop.
+    localparam int DEPTH = 2 * STAGES + 2;
+
+    logic [2:0] credits;
+    logic [2:0] credits_next;
+    logic       rx_ready;
+    logic       rx_take;
+
+    assign rx_take = core_rx_valid[p] && rx_ready;
+    assign credits_next = credits - 3'(rx_take) + 3'(rx_credit[STAGES]);
+
+    always_ff @(posedge clk) begin
+      if (!port_rst_n[p]) begin
+        credits <= 3'(DEPTH);
+        rx_ready <= 1'b0;
+        rx_valid[STAGES-1] <= 1'b0;
+      end else begin
+        credits <= credits_next;
+        rx_ready <= (credits_next != 3'd0);
+        rx_valid[STAGES-1] <= rx_take;
+      end
+    end
+
+    assign core_rx_ready[p] = rx_ready;
+
+    // The word register takes every cycle and has no link to the count, so that
+    // its pull toward the centre does not move the count away from the partition
+    ulm_row_pipe #(.STAGES(1), .WIDTH(67), .CLEAR(1'b0)) u_rx_word (
+      .clk  (clk),
+      .rst_n(stage_rst_n[STAGES-1]),
+      .d    ({core_rx_error[p], core_rx_eof[p], core_rx_sof[p], core_rx_data[p]}),
+      .q    (rx_data[STAGES-1])
+    );
+
+    // Queue at the centre, ahead of the host egress
+    ulm_credit_fifo #(.WIDTH(67), .DEPTH(DEPTH)) u_rx_queue (
+      .clk      (clk),
+      .rst_n    (stage_rst_n[0]),
+      .scan_en  (scan_en),
+      .in_valid (rx_valid[0]),
+      .in_data  (rx_data[0]),
+      .out_valid(egress_valid[p]),
+      .out_ready(egress_ready[p]),
+      .out_data (egress_data[p])
+    );
+
+    assign rx_credit[0] = egress_valid[p] && egress_ready[p];
 
     assign core_tx_valid[p] = control[STAGES][0];
     assign bank_write_valid[p] = control[STAGES][1];
@@ -176,10 +233,6 @@ module ulm_crossbar (
     assign core_tx_data[p] = data[STAGES];
 
     assign {port_irq[p], park_request[p], credit_frame[p], credit_word[p]} = status[0];
-
-    assign egress_valid[p] = stage_valid[0];
-    assign egress_data[p] = stage_data[0];
-    assign stage_ready[0] = egress_ready[p];
   end
 
   // Register bus, west half (ports 0 to 3) and east half (ports 4 to 7)

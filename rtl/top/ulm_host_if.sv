@@ -1,10 +1,11 @@
 // Host egress: round-robin packing of port words into four-lane beats.
-// Each port's head word is the last crossbar skid stage. A beat takes up to
-// four heads, at most one per port, starting from the port after the last one
-// served, and lane k gets the k-th of them. We count the valid heads ahead of
-// each port directly from the pointer instead of rotating the heads, so the
-// lane of every port is a short function of registers. The beat goes out
-// through a skid stage, so host_out_ready only steers the output register's mux.
+// Each port's head word is the head of its egress queue in the crossbar. A
+// beat takes up to four heads, at most one per port, starting from the port
+// after the last one served, and lane k gets the k-th of them. We count the
+// valid heads ahead of each port directly from a one-hot pointer instead of
+// rotating the heads, so the lane of every port is a short function of
+// registers. The beat goes out through a skid stage, so host_out_ready only
+// steers the output register's mux.
 module ulm_host_if (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,7 +25,7 @@ module ulm_host_if (
   output logic [255:0] host_out_data
 );
 
-  logic [2:0]  pointer;
+  logic [7:0]  pointer;
   logic        beat_ready;
   logic [7:0]  ahead [8];
   logic [2:0]  rank [8];
@@ -32,13 +33,18 @@ module ulm_host_if (
   logic [7:0]  last;
   logic [3:0]  lane_select [8];
   logic        any_chosen;
-  logic [2:0]  last_port;
 
-  // Ports served before port p in this beat's order
+  // Ports served before port p in this beat's order: q is ahead of p unless
+  // the pointer lies after q, up to and including p
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int q = 0; q < 8; q++) begin
-        ahead[p][q] = 3'(3'(q) - pointer) < 3'(3'(p) - pointer);
+        ahead[p][q] = (q != p);
+        for (int r = 1; r < 8; r++) begin
+          if (r <= (p - q + 8) % 8) begin
+            ahead[p][q] = ahead[p][q] && !pointer[(q + r) % 8];
+          end
+        end
       end
     end
   end
@@ -60,20 +66,16 @@ module ulm_host_if (
   // The next beat starts after the last port served
   always_comb begin
     any_chosen = |chosen;
-    last_port = '0;
     for (int p = 0; p < 8; p++) begin
       last[p] = chosen[p] && !(|(chosen & ~ahead[p] & ~(8'd1 << p)));
-      if (last[p]) begin
-        last_port = 3'(p);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
+      pointer <= 8'd1;
     end else if (any_chosen) begin
-      pointer <= last_port + 3'd1;
+      pointer <= {last[6:0], last[7]};
     end
   end
 

@@ -1,9 +1,11 @@
 // Host ingress: credit counts, host_space and the per-port park sequence.
 // Each port has a word and a frame count, filled by the port's credits and
 // emptied by the words sent to it. While the port is parked host_space shows
-// the bank's free words and table entries instead. The counts and host_space
-// are updated at the edge that takes the beat, so that every early term is
-// computed from registers and the host inputs only steer the last mux.
+// the bank's free words and table entries instead. The host inputs reach
+// registers through the lane-to-port decode alone: a beat is applied in the
+// next cycle, where its registered decode picks one of the outcomes that were
+// computed a cycle ahead for each count, so host_space still counts every beat
+// taken before the current cycle.
 module ulm_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,10 +33,9 @@ module ulm_ingress (
   input  logic [7:0]   port_write_idle,
   input  logic [7:0]   port_drained,
 
-  output logic [3:0]   lane_to_port,
-  output logic [3:0]   lane_to_bank,
-  output logic [11:0]  lane_port,
-  output logic [3:0]   lane_first,
+  output logic [3:0]   lane_to_port [8],
+  output logic [3:0]   lane_to_bank [8],
+  output logic [7:0]   bank_first,
   output logic [3:0]   lane_sof,
   output logic [3:0]   lane_eof,
   output logic [255:0] lane_data,
@@ -57,10 +58,15 @@ module ulm_ingress (
   localparam int CLOSE_CYCLES = 16;
 
   logic       ready;
-  logic [3:0] lane_live;
-  logic [2:0] live_port [4];
-  logic [3:0] lane_duplicate;
-  logic [3:0] lane_keep;
+  logic [3:0] lane_match [8];
+  logic [3:0] lane_first [8];
+  logic       beat_valid;
+  logic [3:0] beat_lanes;
+  logic [3:0] beat_first [8];
+  logic [7:0] beat_hit;
+  logic [7:0] beat_sof;
+  logic [7:0] beat_eof;
+  logic [7:0] open_before;
   logic [7:0] space_open;
   logic [7:0] in_frame;
   logic [7:0] direct_mode;
@@ -77,45 +83,66 @@ module ulm_ingress (
 
   assign host_in_ready = ready;
 
-  // Lane checks
+  // First lane of the beat for each port; later lanes for the same port are dropped
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      lane_live[k] = host_in_valid && ready && host_in_lane_valid[k];
-      live_port[k] = host_in_port[3*k +: 3];
-      lane_duplicate[k] = 1'b0;
-      for (int j = 0; j < 3; j++) begin
-        if (j < k && lane_live[j] && live_port[j] == live_port[k]) begin
-          lane_duplicate[k] = 1'b1;
-        end
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        lane_match[p][k] = host_in_lane_valid[k] && (host_in_port[3*k +: 3] == 3'(p));
       end
-      lane_keep[k] = lane_live[k] && !lane_duplicate[k] && space_open[live_port[k]];
+      lane_first[p][0] = lane_match[p][0];
+      lane_first[p][1] = lane_match[p][1] && !lane_match[p][0];
+      lane_first[p][2] = lane_match[p][2] && !(|lane_match[p][1:0]);
+      lane_first[p][3] = lane_match[p][3] && !(|lane_match[p][2:0]);
     end
   end
 
-  // Registered beat
+  // Registered beat, with each port's word and its frame flags picked out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_to_port <= '0;
-      lane_to_bank <= '0;
-      same_port_error <= 1'b0;
-      no_space_error <= 1'b0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        lane_to_port[k] <= lane_keep[k] && direct_mode[live_port[k]];
-        lane_to_bank[k] <= lane_keep[k] && bank_mode[live_port[k]];
+      beat_valid <= 1'b0;
+      beat_hit <= '0;
+      for (int p = 0; p < 8; p++) begin
+        beat_first[p] <= '0;
       end
-      same_port_error <= |(lane_live & lane_duplicate);
-      no_space_error <= |(lane_live & ~lane_duplicate & ~lane_keep);
+    end else begin
+      beat_valid <= host_in_valid && ready;
+      for (int p = 0; p < 8; p++) begin
+        beat_hit[p] <= host_in_valid && ready && (|lane_match[p]);
+        beat_first[p] <= lane_first[p] & {4{host_in_valid && ready}};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_port <= host_in_port;
+    for (int p = 0; p < 8; p++) begin
+      beat_sof[p] <= |(lane_first[p] & host_in_sof);
+      beat_eof[p] <= |(lane_first[p] & host_in_eof);
+    end
+    beat_lanes <= host_in_lane_valid;
     lane_sof <= host_in_sof;
     lane_eof <= host_in_eof;
     lane_data <= host_in_data;
-    for (int k = 0; k < 4; k++) begin
-      lane_first[k] <= !in_frame[live_port[k]];
+  end
+
+  // Errors of the registered beat
+  logic [3:0] first_lanes;
+  logic [7:0] refused;
+
+  always_comb begin
+    first_lanes = '0;
+    for (int p = 0; p < 8; p++) begin
+      first_lanes = first_lanes | beat_first[p];
+      refused[p] = beat_hit[p] && !open_before[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      same_port_error <= 1'b0;
+      no_space_error <= 1'b0;
+    end else begin
+      same_port_error <= beat_valid && (|(beat_lanes & ~first_lanes));
+      no_space_error <= beat_valid && (|refused);
     end
   end
 
@@ -124,12 +151,32 @@ module ulm_ingress (
     logic [2:0] state;
     logic [2:0] state_next;
     logic [1:0] bank_flight;
+    logic       flight_before;
     logic [3:0] close_count;
     logic [9:0] port_words;
     logic [5:0] port_frames;
     logic [9:0] bank_words;
     logic [5:0] bank_frames;
     logic [9:0] space;
+    logic       in_frame_before;
+    logic       direct_before;
+    logic       bank_before;
+
+    // Outcomes for the beat of the next cycle, from the counts of this one
+    logic [9:0] port_words_none;
+    logic [9:0] port_words_word;
+    logic [5:0] port_frames_none;
+    logic [5:0] port_frames_start;
+    logic [9:0] bank_words_none;
+    logic [9:0] bank_words_word;
+    logic [5:0] bank_frames_none;
+    logic [5:0] bank_frames_word;
+    logic [9:0] space_none;
+    logic [9:0] space_word;
+    logic       open_none;
+    logic       open_word;
+    logic       single_allowed_before;
+    logic       last_allowed_before;
 
     logic       switch_to_bank;
     logic       source_port;
@@ -152,31 +199,42 @@ module ulm_ingress (
     logic       frames_hold_live;
     logic       frames_take_live;
     logic       frames_take_sof_live;
-
-    logic [3:0] match;
-    logic [3:0] first;
-    logic       sof_in;
-    logic       eof_in;
-    logic       accept;
-    logic       accept_direct;
-    logic       accept_bank;
     logic       hold_allowed;
     logic       single_allowed;
     logic       last_allowed;
-    logic [9:0] space_hold;
-    logic [9:0] space_take;
-    logic [9:0] space_single;
-    logic [9:0] space_last;
-    logic       open_hold;
-    logic       open_take;
-    logic       open_single;
-    logic       open_last;
-    logic       take_open;
-    logic       take_single;
-    logic       take_last;
-    logic [9:0] space_next;
-    logic       open_next;
-    logic       in_frame_next;
+
+    logic       accept;
+    logic       sof_in;
+    logic       eof_in;
+    logic       word_inside;
+    logic       word_single;
+    logic       word_last;
+    logic       word_shown;
+
+    // The registered beat picks this cycle's counts among last cycle's outcomes
+    always_comb begin
+      accept = beat_hit[p] && open_before[p];
+      sof_in = beat_sof[p];
+      eof_in = beat_eof[p];
+      word_inside = accept && !eof_in;
+      word_single = accept && eof_in && sof_in;
+      word_last = accept && eof_in && !sof_in;
+
+      word_shown = word_inside || (word_single && single_allowed_before) || (word_last && last_allowed_before);
+      space = ({10{!accept}} & space_none) | ({10{word_shown}} & space_word);
+      port_words = accept ? port_words_word : port_words_none;
+      port_frames = (accept && sof_in) ? port_frames_start : port_frames_none;
+      bank_words = accept ? bank_words_word : bank_words_none;
+      bank_frames = accept ? bank_frames_word : bank_frames_none;
+      bank_flight = {flight_before, accept && bank_before};
+    end
+
+    assign space_open[p] = (!accept && open_none) || (word_shown && open_word);
+    assign in_frame[p] = accept ? !eof_in : in_frame_before;
+
+    assign lane_to_port[p] = beat_first[p] & {4{open_before[p] && direct_before}};
+    assign lane_to_bank[p] = beat_first[p] & {4{open_before[p] && bank_before}};
+    assign bank_first[p] = !in_frame_before;
 
     // Park sequence
     assign switch_to_bank = (state == PENDING) && !in_frame[p];
@@ -246,7 +304,7 @@ module ulm_ingress (
     assign shown = source_port || (state_next == PARKED);
     assign pending = (state_next == PENDING);
 
-    // Early terms, from registers only
+    // Counts without the next beat
     assign port_words_plus = port_words + {9'd0, credit_word[p]};
     assign port_words_minus = port_words_plus - 10'd1;
     assign port_words_hold = port_drain_issue[p] ? port_words_minus : port_words_plus;
@@ -280,79 +338,69 @@ module ulm_ingress (
       end
     end
 
-    // Outcomes of the four late cases: no word, a word that leaves the frame open,
-    // a one-word frame, and the last word of a longer frame
+    // Whether host_space stays shown after each kind of beat: no word, a word
+    // inside a frame (always), a one-word frame, and the last word of a frame
     always_comb begin
       hold_allowed = in_frame[p] || (frames_hold_live && !pending);
       single_allowed = frames_take_sof_live && !pending;
       last_allowed = frames_take_live && !pending;
-      space_hold = (shown && hold_allowed) ? words_hold : 10'd0;
-      space_take = shown ? words_take : 10'd0;
-      space_single = (shown && single_allowed) ? words_take : 10'd0;
-      space_last = (shown && last_allowed) ? words_take : 10'd0;
-      open_hold = (words_hold != 10'd0) && hold_allowed;
-      open_take = (words_take != 10'd0);
-      open_single = open_take && single_allowed;
-      open_last = open_take && last_allowed;
-    end
-
-    // Late terms, steered by the host inputs
-    always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        match[k] = lane_live[k] && (live_port[k] == 3'(p));
-      end
-      first[0] = match[0];
-      first[1] = match[1] && !match[0];
-      first[2] = match[2] && !(|match[1:0]);
-      first[3] = match[3] && !(|match[2:0]);
-      sof_in = |(first & host_in_sof);
-      eof_in = |(first & host_in_eof);
-      accept = (|match) && space_open[p];
-      accept_direct = accept && direct_mode[p];
-      accept_bank = accept && bank_mode[p];
-
-      // One-hot choice among the outcomes, so the host inputs pass few gates
-      take_open = space_open[p] && (|(first & ~host_in_eof));
-      take_single = space_open[p] && (|(first & host_in_eof & host_in_sof));
-      take_last = space_open[p] && (|(first & host_in_eof & ~host_in_sof));
-      space_next = ({10{!accept}} & space_hold) | ({10{take_open}} & space_take)
-                 | ({10{take_single}} & space_single) | ({10{take_last}} & space_last);
-      open_next = (!accept && open_hold) || (take_open && open_take)
-               || (take_single && open_single) || (take_last && open_last);
-      in_frame_next = accept ? !eof_in : in_frame[p];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        port_words <= '0;
-        port_frames <= '0;
-        bank_words <= '0;
-        bank_frames <= '0;
-        in_frame[p] <= 1'b0;
-        space_open[p] <= 1'b0;
-        space <= '0;
+        port_words_none <= '0;
+        port_words_word <= '0;
+        port_frames_none <= '0;
+        port_frames_start <= '0;
+        bank_words_none <= '0;
+        bank_words_word <= '0;
+        bank_frames_none <= '0;
+        bank_frames_word <= '0;
+        space_none <= '0;
+        space_word <= '0;
+        open_none <= 1'b0;
+        open_word <= 1'b0;
+        single_allowed_before <= 1'b0;
+        last_allowed_before <= 1'b0;
+        open_before[p] <= 1'b0;
+        in_frame_before <= 1'b0;
+        direct_before <= 1'b0;
+        bank_before <= 1'b0;
+        flight_before <= 1'b0;
         park_eod[p] <= 1'b0;
-        bank_flight <= '0;
       end else begin
-        port_words <= accept_direct ? port_words_minus : port_words_hold;
-        port_frames <= (accept_direct && sof_in) ? port_frames_minus : port_frames_hold;
-        bank_words <= accept_bank ? bank_words_minus : bank_words_hold;
-        bank_frames <= (accept_bank && !in_frame[p]) ? bank_frames_minus : bank_frames_hold;
-        in_frame[p] <= in_frame_next;
-        space_open[p] <= open_next;
-        space <= space_next;
-        park_eod[p] <= switch_to_bank;
-        // A parked word spends up to two cycles in the lane register and the
+        port_words_none <= port_words_hold;
+        port_words_word <= direct_mode[p] ? port_words_minus : port_words_hold;
+        port_frames_none <= port_frames_hold;
+        port_frames_start <= direct_mode[p] ? port_frames_minus : port_frames_hold;
+        bank_words_none <= bank_words_hold;
+        bank_words_word <= bank_mode[p] ? bank_words_minus : bank_words_hold;
+        bank_frames_none <= bank_frames_hold;
+        bank_frames_word <= (bank_mode[p] && !in_frame[p]) ? bank_frames_minus : bank_frames_hold;
+        space_none <= (shown && hold_allowed) ? words_hold : 10'd0;
+        space_word <= shown ? words_take : 10'd0;
+        open_none <= (words_hold != 10'd0) && hold_allowed;
+        open_word <= (words_take != 10'd0);
+        single_allowed_before <= single_allowed;
+        last_allowed_before <= last_allowed;
+        open_before[p] <= space_open[p];
+        in_frame_before <= in_frame[p];
+        direct_before <= direct_mode[p];
+        bank_before <= bank_mode[p];
+        // A parked word spends up to two cycles in the beat register and the
         // crossbar stages before its bank counts it, so FLUSH waits those out
-        bank_flight <= {bank_flight[0], accept_bank};
+        flight_before <= bank_flight[0];
+        park_eod[p] <= switch_to_bank;
       end
     end
 
     assign host_space[10*p +: 10] = space;
     assign alloc_request[p] = (state == ALLOC);
     assign port_drain[p] = (state == DRAIN);
-    assign port_word_credit[p] = (port_words != 10'd0);
-    assign port_frame_credit[p] = (port_frames != 6'd0);
+    // The bank reads these only while draining, and no host word is taken for
+    // the port then, so the counts without a beat are the counts
+    assign port_word_credit[p] = (port_words_none != 10'd0);
+    assign port_frame_credit[p] = (port_frames_none != 6'd0);
     assign park_busy[p] = !direct_mode[p] || (state == PENDING);
     assign port_parked[p] = !direct_mode[p];
   end

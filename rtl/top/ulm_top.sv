@@ -301,10 +301,9 @@ module ulm_top (
   logic [7:0]  port_irq_out;
 
   // Centre signals
-  logic [3:0]   lane_to_port;
-  logic [3:0]   lane_to_bank;
-  logic [11:0]  lane_port;
-  logic [3:0]   lane_first;
+  logic [3:0]   lane_to_port [8];
+  logic [3:0]   lane_to_bank [8];
+  logic [7:0]   bank_first;
   logic [3:0]   lane_sof;
   logic [3:0]   lane_eof;
   logic [255:0] lane_data;
@@ -374,8 +373,7 @@ module ulm_top (
     .port_drained      (port_drained),
     .lane_to_port      (lane_to_port),
     .lane_to_bank      (lane_to_bank),
-    .lane_port         (lane_port),
-    .lane_first        (lane_first),
+    .bank_first        (bank_first),
     .lane_sof          (lane_sof),
     .lane_eof          (lane_eof),
     .lane_data         (lane_data),
@@ -415,11 +413,11 @@ module ulm_top (
   ulm_crossbar u_crossbar (
     .clk                 (top_clk),
     .pair_rst_n          (pair_rst_n),
+    .port_rst_n          (port_rst_n),
     .scan_en             (scan_en),
     .lane_to_port        (lane_to_port),
     .lane_to_bank        (lane_to_bank),
-    .lane_port           (lane_port),
-    .lane_first          (lane_first),
+    .bank_first          (bank_first),
     .lane_sof            (lane_sof),
     .lane_eof            (lane_eof),
     .lane_data           (lane_data),
