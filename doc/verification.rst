@@ -96,9 +96,10 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME`` and stops after eight failed checks or
-when its watchdog (``+watchdog_us``, 200 us of simulated time by default)
-expires. Its last line is ``BENCH PASS``, or ``BENCH FAIL`` with the count of
-failed checks, printed from a final block after everything else. The core
+when its watchdog (``+watchdog_us``, 200 us of simulated time by default and
+400 us in the regs run) expires. Its last line is ``BENCH PASS``, or
+``BENCH FAIL`` with the count of failed checks, printed from a final block
+after everything else. The core
 clock period comes from ``+period_ns``. The device runs at HS-G5 with a ppm
 offset on every clock.
 
@@ -127,8 +128,15 @@ runs named in the table.
        eight rounds with the TX idle and the device clocks shifted by a
        different fraction of a symbol each round, failing above 32 core cycles
        (prints ``FIGURE nac_replay_cycles``), with ``REPLAYS`` at 8 after the
-       eight NACs. A NAC during a replay. A NAC with a bad CRC, which must
-       start no replay for 200 cycles and count as a bad word. A corrupted AFC
+       eight NACs. In each round with no other TX word near the replay, the
+       launch of the first replayed word must fall on the clock edge that the
+       stages give: two edges of the later lane (capture and elastic-buffer
+       write), two core edges (write-pointer synchronizer), the nine core
+       cycles of the specification's stage table from read and deskew to the
+       TX FIFO write, then three ``tx_symclk`` edges (TX pointer synchronizer
+       and output flop). At least four of the eight rounds must be compared.
+       A NAC during a replay. A NAC with a bad CRC, which must start no
+       replay for 200 cycles and count as a bad word. A corrupted AFC
        at a full window of 13 frames with the device's AFC timer off,
        repaired by the port's replay timer with exactly one replay counted.
        Then a frame taken as corrupted right after the last acknowledged one,
@@ -138,7 +146,7 @@ runs named in the table.
        port (``NACS[31:16]`` up by 2), then at least eight AFCs in ten
        timeouts.
      - findings 1, 4 and 11, ``nac_last_acked``, ``nac_idle``
-     - pass, 18.2 cycles worst
+     - pass, 17.4 cycles worst
    * - ``rxerr``
      - RX queue filled to its 128 words of credit with ``core_rx_ready`` low
        and the tenth frame corrupted: the device may send exactly 128 words,
@@ -152,7 +160,10 @@ runs named in the table.
      - 200 one-word frames and 16 maximum-size frames against a device that
        holds each AFC for 150 symbols. Frame credits and word credits must
        both run out at some point. No ``tx_protocol`` event, one credit per
-       word and one frame credit per frame.
+       word and one frame credit per frame. Then every table entry taken
+       with the device holding its AFCs, and a first word sent with a word
+       credit and no frame credit: it must be dropped, never reach the
+       device, set ``tx_protocol`` and have its word credit returned.
      - replay buffer and frame table limits
      - pass
    * - ``hib``
@@ -170,10 +181,17 @@ runs named in the table.
        Checks that ``phy_hibern8_req`` rises only after ``park_eod`` and after
        every word taken before it has been sent, that no frame follows
        ``phy_hibern8_req``, ``phy_gear`` at exit and ``hibernate_done`` at
-       entry and exit. One round writes the exit into ``CTRL`` while the port
-       is parking, and one corrupts the device's first AFC after exit. A last
+       entry and exit. Where ``park_eod`` came early, ``phy_hibern8_req`` must
+       rise exactly five core edges after the launch of the last TX word: the
+       read pointer's two-flop synchronizer, the FIFO's empty flag, the
+       hibernate state and the output flop. At least four of the nine entries
+       must be timed this way. One round writes the exit into ``CTRL`` while
+       the port is parking, and one corrupts the device's first AFC after
+       exit. A last
        entry with the device acknowledging nothing from before ``PARK`` must
-       reach ``HIBERNATED`` within 6,000 cycles.
+       reach ``HIBERNATED`` within 6,000 cycles. Then exits at HS-G3, HS-G2 and
+       HS-G1 on an idle link with one frame each way at each gear, and back
+       to HS-G5.
      - findings 3, 4 and 7 (port side), ``hibernate_restore``
      - pass
    * - ``deskew``
@@ -184,7 +202,11 @@ runs named in the table.
        lane 0 later by four symbols after a lane restart. No ``eb_overflow``,
        ``deskew_fault``, bad word, CRC error or NAC. Then an ALIGN on lane 0
        alone, which must set ``deskew_fault``, after which the link recovers
-       with no lost word.
+       with no lost word. Then a lane restart with lane 1 later by nine
+       symbols, beyond the range: ``eb_overflow`` must be set, and once it is
+       cleared it must not be set again within 150 cycles, since the overflow
+       restarts both buffers empty and deskew drops entries until the next
+       ALIGN. The link must recover after a restart at 3.95 symbols.
      - findings 2 and 12
      - pass
    * - ``rst_core``
@@ -199,7 +221,10 @@ runs named in the table.
      - ``CTRL.tx_reset``, ``CTRL.rx_reset[0]`` and ``CTRL.rx_reset[1]`` each
        alone, written 1 and then 0 in the next cycle while a frame crosses,
        followed by a frame as soon as the state returns. Each lane taken down
-       through ``phy_rx_lane_up`` with its clock stopped for 40 symbols.
+       through ``phy_rx_lane_up`` with its clock stopped for 40 symbols. Then
+       each lane down for 400 symbols on an idle link, while the other lane
+       carries its idle ALIGN words: deskew is held in reset, so neither
+       ``eb_overflow`` nor ``deskew_fault`` may be set.
      - finding 3, reset rules
      - pass
    * - ``rst_all``
@@ -216,7 +241,12 @@ runs named in the table.
        every cycle (the event must win), ``irq`` against ``IRQ_ENABLE``,
        ``AFC_TIMEOUT`` and ``REPLAY_TIMEOUT`` measured on the link,
        ``CRC_ERRORS`` and ``NACS`` against injected errors, and a 40-word
-       frame cut after 36 words.
+       frame cut after 36 words. Then ``NACS[31:16]`` taken to saturation: the
+       device sends one-word frames, each followed by a trailer outside a
+       frame, with ``AFC_TIMEOUT`` at 1, so that each frame brings a NAC and
+       its repeat (the device starts no replay for these NACs, since no frame
+       was lost). The count must equal the device's at about 65,000 and read
+       65,535 after 65,599.
      - register rules of the interface
      - pass
    * - ``init``
@@ -248,7 +278,7 @@ Running
 
 Sign-off builds and runs the testbench from designs/ulm_port.json::
 
-    signoff run signoff/ulm_port.toml --only design,bench --out build/tb2/so_port
+    signoff run signoff/ulm_port.toml --only design,bench --out build/tbport/so_bench
 
 Without sign-off, from the project root, with our simulation models of the
 clock gate and the SRAM (tb/port/ulm_port_cell_models.sv)::
@@ -262,15 +292,17 @@ clock gate and the SRAM (tb/port/ulm_port_cell_models.sv)::
       build/tbport/obj/sim +test=$t +period_ns=0.8888 | grep -v '^-' | tail -n 1
     done
 
-The device model prints every non-IDLE word it sends and receives with
-``+device_verbose``.
+The bench's main process is long, and an optimising C++ compiler takes a few
+minutes over it. The device model prints every non-IDLE word it sends and
+receives with ``+device_verbose``.
 
 Results
 -------
 
-The runs below passed against the RTL of the working tree on 24 December
-2026 at 23:06 UTC, built with the command above. They simulate 360 to 16,203
-core cycles each and take about 6 s of simulation together.
+The runs below passed against the RTL of the working tree on 25 December
+2026 at 03:05 UTC under sign-off. They simulate 360 to 215,371 core cycles
+each and take 14.2 s of simulation together, most of it the NAC storm of the
+regs run.
 
 .. list-table::
    :header-rows: 1
@@ -282,37 +314,40 @@ core cycles each and take about 6 s of simulation together.
      - 6,902
      - TX burst and RX drain both 1.000 words per cycle
    * - ``nac``
-     - 5,917
-     - NAC to replay 15.8 to 18.2 core cycles over eight phases, 26 cycles
-       from a bad frame to its replay after a NAC naming the last
-       acknowledged frame
+     - 5,971
+     - NAC to replay 15.8 to 17.4 core cycles over eight phases; six rounds
+       compared with the clock edges, each on the edge that nine core stages
+       give; 26 cycles from a bad frame to its replay after a NAC naming the
+       last acknowledged frame
    * - ``rxerr``
      - 3,283
      - device held to exactly the queue's credit with egress stalled
    * - ``short``
-     - 6,285
+     - 6,916
      - both kinds of credit ran out
    * - ``hib``
-     - 13,614
+     - 17,532
      - up to 12 frames outstanding after exit, all replayed before the
        restore AFC. In the odd rounds, where a NAC reached the port in
        ``ENTER``, the port replays some frames twice before that AFC (14
-       replays for 9 outstanding frames in round 1)
+       replays for 9 outstanding frames in round 1). ``phy_hibern8_req``
+       timed against the last TX word at 8 of the 13 entries
    * - ``deskew``
-     - 10,802
-     - no overflow, fault or NAC at four symbols of skew either way
+     - 13,538
+     - no overflow, fault or NAC at four symbols of skew either way; one
+       overflow at nine symbols
    * - ``rst_core``
      - 8,175
      -
    * - ``rst_soft``
-     - 8,948
+     - 11,800
      -
    * - ``rst_all``
      - 16,203
      -
    * - ``regs``
-     - 4,811
-     -
+     - 215,371
+     - 65,606 NACs sent in the storm, at about 1.9 per one-word frame
    * - ``init``
      - 6,639
      - two INIT_REQs and two INIT_ACKs with the first INIT_ACK held, the
@@ -322,55 +357,110 @@ core cycles each and take about 6 s of simulation together.
      - 36 ``scan_clk`` cycles
 
 Sign-off was run as
-``signoff run signoff/ulm_port.toml --only design,bench --out build/tb2/so_port``
-on 24 December 2026 at 23:07 UTC. Design passed with 14 of 14 items and bench
-with 19 of 19: every one of the twelve runs ended with ``BENCH PASS`` (5.5 s
-of simulation together), and each clock ran at its period, ``scan_clk`` at
-10 ns in the scan run. The figures were ``bench_port_words_per_cycle`` = 1
-and ``bench_nac_replay_cycles`` = 18.2.
+``signoff run signoff/ulm_port.toml --only design,bench --out build/tbport/so_bench``
+on 25 December 2026. Design passed with 14 of 14 items and bench with 19 of
+19: every one of the twelve runs ended with ``BENCH PASS`` (14.2 s of
+simulation together against the budget of 40 s), and each clock ran at its
+period, ``scan_clk`` at 10 ns in the scan run. The figures were
+``bench_port_words_per_cycle`` = 1 and ``bench_nac_replay_cycles`` = 17.4.
+The NAC figure moved from 18.2 because the new checks fork processes from the
+run's main process, which changes the random frame lengths before each round.
 
 Mutants
 ~~~~~~~
 
-``signoff run signoff/ulm_port.toml --only mutants --out build/tb2/mut_port``,
-run on 24 December 2026 at 23:09 UTC (7 minutes on four cores), caught 25 of
-30 mutants over all modules, one below the bar of 26, and passed the
-control-logic bar. Before the scan and init runs and the hibernate checks
-above, 24 of 30 were caught on the earlier RTL.
-The clock mux mutant (``scan_clk`` stuck at 0 in the core clock's mux) is now
-caught by the scan run, and the constant in ``current == ENTER`` that feeds
-``tx_hold`` by the NAC in ``ENTER`` of the hib run. The survivors:
+``signoff run signoff/ulm_port.toml --only mutants --out build/tbport/mut4``,
+run on 25 December 2026 (4.5 minutes on four cores), caught 30 of 30
+mutants over all modules against the bar of 26, and 19 of 20 in control
+logic against the bar of 14. With the bench before these changes the same
+draw caught 25 of 30 and 19 of 20. The five survivors of that draw are now
+caught as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run and check that catch it
+   * - ``ulm_port_regs.sv:59``, ``nacs_sent[11]`` stuck at 1 in the
+       saturation compare
+     - regs: ``NACS[31:16]`` stops at 63,487 while the device has received
+       65,007 NACs
+   * - ``ulm_sync.sv:28``, stage index of the TX FIFO's read pointer
+       synchronizer
+     - hib: ``phy_hibern8_req`` rises four core edges after the last TX word
+       instead of five
+   * - ``ulm_dl_tx.sv:241``, ``nac_rewind`` stuck at 0
+     - nac: the first replayed word leaves one or two symbol clocks after the
+       edge that the stages give
+   * - ``ulm_elastic_buffer.sv:130``, ``running`` stuck at 1
+     - deskew: after the overflow at nine symbols of skew, lane 0's reader
+       flags an overflow again while it waits to restart, six cycles after
+       the first
+   * - ``ulm_deskew.sv:47``, ``seen1`` stuck at 1
+     - rst_soft: with lane 1 down, deskew holds lane 0 on its idle ALIGN and
+       lane 0's buffer overflows
+
+The control survivor, which no check that the specification supports can
+catch:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run catches it
-   * - ``ulm_port_regs.sv:59``, ``nacs_sent[11]`` stuck at 1 in the
-       saturation compare
-     - only a count near 65,535 NACs shows it
-   * - ``ulm_sync.sv:28``, stage index of the TX FIFO's read pointer
-       synchronizer
-     - one synchronizer stage less changes no value that a run can see
-   * - ``ulm_dl_tx.sv:241``, ``nac_rewind`` stuck at 0
-     - the NAC still starts its replay through the pending request, 0.7 core
-       cycles later (18.9 cycles worst against the 32 allowed)
-   * - ``ulm_elastic_buffer.sv:130``, ``running`` stuck at 1
-     - it differs only in the one cycle in which a lane's writer is already
-       in reset and its reader is not, and the word then read was written
-       before the reset, so the frame that the reset cuts is lost either way
-   * - ``ulm_deskew.sv:47``, ``seen1`` stuck at 1
-     - lane 0 then holds an ALIGN while lane 1 has delivered nothing, which
-       needs lane 1 out of reset with no entries for more than six symbols,
-       and a lane that is up has a running clock
    * - ``ulm_elastic_buffer.sv:52``, ``wr_addr[2]`` stuck at 0 (control)
-     - only a writer reset of one symbol clock shows it, and the reset
-       synchronizer always holds the writer in reset for at least two
+     - it changes the write address held in the first cycle out of reset,
+       which differs from 0 only after a writer reset of one symbol clock.
+       The reset synchronizer holds the writer in reset for at least two
+       edges of its clock however short the reset input is, and two edges
+       clear the address
 
-The control survivor ``ulm_dl_rx.sv:197`` (``link_up`` stuck at 1 in the
-reset of ``frame_active``) of the earlier draw no longer comes up. It could
-not be caught, since ``link_up`` falls only with ``core_rst_n``, which clears
-``frame_active`` as well.
+Coverage
+~~~~~~~~
+
+``signoff run signoff/ulm_port.toml --only coverage --out build/tbport/cov2``
+gave 99.1% of lines (840 of 848) and 99.4% of branches (340 of 342), against
+90% each. Before these changes the figures were 98.3% (834 of 848) and 98.0%
+(335 of 342). The first word without a frame credit (short run), the exits
+at HS-G3 to HS-G1 (hib run) and the search restart of deskew (deskew run)
+were reached by the new checks. Every other module is covered whole. What is
+left is in ``ulm_replay``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - why it is not reached
+   * - ``ulm_replay.sv:116``, a first word inside an open frame
+     - the interface gives no rule for it, so the bench has nothing to check
+       against
+   * - ``ulm_replay.sv:167``, a word without word credit inside an open
+       frame
+     - the RTL then marks the open frame in error, and the specification
+       does not say what becomes of that frame
+
+Findings
+~~~~~~~~
+
+*Link words* makes a payload word or a trailer outside a frame a bad word that
+makes a NAC due, and bad words are counted while the link is up. In a scratch
+run of the bench with the link up and idle, a payload word outside a frame set
+no ``IRQ_STATUS.bad_word`` and brought no NAC, and a trailer outside a frame
+brought a NAC and its repeat (``NACS[31:16]`` up by 2) but set no
+``bad_word``. In ``ulm_dl_rx`` a payload word outside a frame is dropped
+without an outcome, and a trailer outside a frame gives an outcome but is not
+a parse error. No run of the bench checks either case yet: a failing run
+would stop sign-off's mutant check, which needs every run to pass with no
+mutant on. The check, a payload word and a trailer each sent outside a frame
+on an idle link with ``IRQ_STATUS`` and ``NACS`` read back, goes into the
+rxerr run once the RTL follows the specification.
+
+In a trial of the hib rounds with exits at HS-G3, the entry that followed
+never left ``PARK`` (297 words owed to the device). The device holds its AFCs
+from ``park_eod``, and at the lower rate more than 13 frames were still queued
+then, so the port could not send every queued frame once. That comes from the
+bench's held AFCs and not from the port, so the hib run exits at HS-G3 to
+HS-G1 only on an idle link.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -382,7 +472,10 @@ the port testbench was built against it. The check on frames after
 ``phy_hibern8_req`` and the scan run were seen to fail through sign-off's
 mutants: the constant of ``current == ENTER`` behind ``tx_hold`` fails the
 hib run, and ``scan_clk`` stuck at 0 in the core clock's mux fails the scan
-run.
+run. The faults of the last six rows were built under build/tbport (the
+first five as sign-off's mutants draw them, each in the one instance that it
+names), and sign-off's mutant check then caught the same mutants in the same
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +507,27 @@ run.
      - nac
      - idle link after a bad duplicate: 13 NACs, then 0 AFCs in ten AFC
        timeouts
+   * - ``nacs_sent`` saturating at 63,487 (bit 11 forced in its compare)
+     - regs
+     - ``NACS`` reads F7FF0001, expected FDEF0000 under mask FFFF0000
+   * - TX FIFO read-pointer synchronizer of one stage
+     - hib
+     - ``phy_hibern8_req`` rose 4 core edges after the last TX word, at each
+       of the seven timed entries
+   * - ``nac_rewind`` held at 0
+     - nac
+     - first replayed word 1.4 to 2.7 ns later than the clock edges give, in
+       seven rounds
+   * - lane 0's elastic buffer with ``running`` held at 1
+     - deskew
+     - ``eb_overflow`` again 6 cycles after the first
+   * - deskew's ``seen1`` held at 1
+     - rst_soft
+     - lane 1 down for 400 symbols on an idle link: ``IRQ_STATUS`` 00000008
+   * - a first word taken without a frame credit
+     - short
+     - not flagged, and the device received a frame that the bench never
+       gave the port
 
 Limits
 ------
@@ -424,3 +538,12 @@ starts. This testbench reaches a random state only by resetting at random
 points of traffic. The scan run checks the core domain's clock mux through
 the register port only, because in ``test_mode`` the symbol domains are never
 reset and the lanes are not clocked by their own clocks.
+
+Three checks count clock edges through the port's pipeline: the NAC replay
+against nine core stages, ``phy_hibern8_req`` against five core edges after
+the last TX word, and the overflow that must not come back within 150 cycles.
+A change of the RTL that adds or removes a register on those paths fails them,
+and the constants ``NAC_CORE_CYCLES`` and ``HIB_REQ_EDGES`` in the bench must
+then follow the specification's stage table. Rounds where an edge falls within
+3 ps of another, or where another TX word goes out near the replay, are not
+compared, and each run fails if fewer than four rounds or entries remain.

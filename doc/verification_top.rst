@@ -12,9 +12,14 @@ at sign-off), ``hclk`` at 4.0 ns and every symbol clock at 1371.7 ps, with the
 device model's offsets (TX +40 ppm, RX lanes -25 ppm) and lane phases. The
 eight devices share these settings, because every distinct clock edge costs an
 evaluation of the whole design and separate phases made the runs about five
-times slower. The later RX lane alternates from port to port, and a port's
-clocks take a new phase at each hibernate exit. Phase sweeps of one port are
-left to the partition testbench.
+times slower. The later RX lane alternates from port to port. A hibernate exit
+restarts the device's clocks, and the bench then shifts them back onto the
+edges that the devices share, which made the park run about a third faster.
+Their phase against ``core_clk`` still changes at every exit, because the exit
+time does. Phase sweeps of one port are left to the partition testbench.
+
+In the test-mode run the bench drives every RX lane and ``phy_rx_lane_up``
+itself in place of the devices, and ``scan_clk`` is ``hclk`` at 10 ns.
 
 The host side is a model of the command engine. Each core cycle it reads
 ``host_space`` and builds one ingress beat with up to four words for different
@@ -37,7 +42,9 @@ are low in reset, that ``BANK_STATUS`` never shows a bank draining that is
 not allocated, and at the end of each run that every device is quiet, no
 port reports an elastic-buffer overflow or a TX protocol error, no port
 reports a CRC error or a bad word unless the run injected one, and
-``HOST_ERROR`` is clear. A run stops at its first failed check
+``HOST_ERROR`` is clear. The devices tolerate the port's TX words from the
+falling edge of ``core_rst_n`` until 32 cycles after its release, since
+words in flight can still leave the TX FIFO. A run stops at its first failed check
 with a line that starts with ``BENCH FAIL``. A watchdog ends every run. The
 verdict, ``BENCH PASS`` or ``BENCH FAIL``, is printed from a final block, so
 that it is the last line of every run.
@@ -61,24 +68,30 @@ Runs
    * - ``+test=workload``
      - All eight links at HS-G5 with maximum-size frames both ways. Prints
        ``FIGURE host_words_per_cycle``, the lower of the ingress and egress
-       host words per core cycle over 2,000 cycles of steady traffic, and the
-       window's bounds in ns for the power activity.
+       host words per core cycle over 1,000 cycles of steady traffic that
+       start 800 cycles after the links are up, and the window's bounds in
+       ns for the power activity.
      - throughput goal of 4.0 words per cycle
      - pass, figure 4.000
    * - ``+test=park``
-     - Hibernate entry requested on ports 0 and 7 at each of the 36 cycle
-       offsets of a train of maximum-size frames while the other ports
-       stream, each frame arriving once and in order. Then port 0 hibernated
-       at full load until its bank is full, and port 3 parking while that bank
-       drains. The drain must end within 512 / 0.61 cycles, and no more than
-       two banks may be allocated.
+     - Hibernate entry requested at each of the 36 cycle offsets of a train
+       of maximum-size frames while the other ports stream, each frame
+       arriving once and in order: ports 0 and 7 at the even offsets and
+       ports 3 and 4 at the odd ones, one pair's writes going out while the
+       other pair is in hibernate. Then every port but 3 hibernated at full
+       load until its bank is full, so that both SRAMs of seven banks carry
+       data, with ``BANK_STATUS`` showing banks 0 to 6 taken. Port 3 parks
+       at full load while port 0's bank drains and must take bank 7, the one
+       still free. The drain must end within 512 / 0.61 cycles, and the
+       seven other full banks then drain together, so every bank's SRAM pair
+       has carried data.
      - design review: hibernate entry splits a frame, one port takes the
-       whole store
+       whole store; free list order, both SRAMs of a bank
      - pass
    * - ``+test=full``
      - Ports 2 and 5 filled while their devices withhold acknowledgements
        and credit. The six other ports, offered 0.5 words per cycle each,
-       must take every offered word over 1,500 cycles, and every word must
+       must take every offered word over 1,000 cycles, and every word must
        arrive once the two devices release.
        Then every device holds its acknowledgements for 700 cycles with
        ``REPLAY_TIMEOUT`` at 300 on every port, and each port must count a
@@ -108,15 +121,20 @@ Runs
        are used. All 100 frames reach the device with two words each. Other
        ports use one-word and random frames under random ``host_out_ready``,
        and every device corrupts two of its frames, which ``CRC_ERRORS``
-       must count and the replay must deliver intact. Then all eight ports
+       must count and the replay must deliver intact, and cuts one with a
+       bad word, which must set ``IRQ_STATUS.bad_word``, leave
+       ``CRC_ERRORS`` alone and also be replayed. Then all eight ports
        are parked at once: ``BANK_STATUS`` must show eight banks allocated,
        and each bank's frame table fills with 32 two-word frames while every
        port's ``host_space`` is checked in every cycle as above. The ports
        then leave hibernate one at a time from port 7 down, each bank being
        freed before the next exit, and every frame reaches its device in
-       order.
+       order. The lanes come back from this hibernate with the other lane
+       ahead. Each device then sends one ALIGN on lane 0 alone while idle:
+       every port must count a ``deskew_fault`` and lock again on the next
+       single ALIGN pair, with no ALIGN burst.
      - frame table of a bank, frame credits, every bank in use, CRC check
-       of every port
+       of every port, lock on one ALIGN pair with either lane ahead
      - pass
    * - ``+test=ahb``
      - Every top register, the reset values and access rules of every port
@@ -137,34 +155,91 @@ Runs
        after each reset carries a new number. Between the resets each lane
        of every port goes down for 40 symbols in traffic, lane 0 and then
        lane 1, and every port must be locked again with no ``deskew_fault``
-       or ``eb_overflow``.
+       or ``eb_overflow``. Then the lone ALIGN of the shortframes run, with
+       the lanes in their first order.
      - resets, lane down on every port
+     - pass
+   * - ``+test=testmode``
+     - The links are not brought up. After both resets the run enters
+       ``test_mode`` with ``scan_en`` at 0, so that every domain runs on
+       ``scan_clk``, while the bench sends a lane ALIGN pair every 16 cycles
+       and IDLE words between them. Every port must be locked. With
+       ``core_rst_n`` and ``hresetn`` both asserted, ``host_in_ready`` stays
+       1 and the top and port registers keep their values. Then
+       ``phy_rx_lane_up`` of lane 0, and later of lane 1, of every port falls
+       for 2 ns between two ``scan_clk`` edges, which only the lane's reset
+       synchronizer sees. It holds its reset released, so no port may report
+       a ``deskew_fault`` or ``eb_overflow`` (watched through ``irq``).
+     - reset inputs in ``test_mode``
      - pass
 
 The last results are from
-``signoff run signoff/ulm_top.toml --only design,bench --out build/tb2/so_top``,
-run on 24 December 2026 at 23:35 UTC against the RTL committed at 23:01 UTC
-(the 128-word RX queue, the numbered link initialisation and the fixed bank
-pairs). Design passed with 14 of 14 items and bench with 37 of 37, and every
-run ended with ``BENCH PASS``. The eight runs took 44 s together on a loaded
-machine, above the 40 s budget: park took 23 s, shortframes and ahb 4.7 s
-each, resets 3.4 s, workload 3.1 s, full 2.8 s, close 1.1 s and sameport
-0.9 s. Sign-off notes that more than 40 s slows its gate-level and mutant
-runs.
+``signoff run signoff/ulm_top.toml --only design,bench --out build/tbtop/so_bench``,
+run on 25 December 2026 at 03:12 UTC against the working RTL of that time, in
+which the crossbar's skid stages and the host-input registers were being
+revised. Design passed with 14 of 14 items and bench with 38 of 38, and every
+run ended with ``BENCH PASS``. The nine runs took 26.0 s together on a loaded
+machine (load average about 7 on 15 cores), within the 40 s budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seconds
+   * - workload
+     - 1.2
+   * - park
+     - 9.1
+   * - full
+     - 2.3
+   * - close
+     - 0.6
+   * - sameport
+     - 0.9
+   * - shortframes
+     - 2.6
+   * - ahb
+     - 4.4
+   * - resets
+     - 2.9
+   * - testmode
+     - 1.9
+
+On the same machine at the same load, with both sets run side by side, the
+eight runs as they stood before took 47.3 s of CPU time and the nine runs
+of this version, before the bad word in a frame was added, 30.9 s. Most of the gain is in park (25.1 s to 12.5 s),
+from the common clock edges after a hibernate exit and the two pairs of
+ports that take turns in the sweep. The workload window was shortened from
+2,000 to 1,000 cycles, which keeps the figure at 4.000, and the full run's
+second window, which only prints rates, from 1,000 to 300 cycles.
 
 Mutants
 ~~~~~~~
 
-``signoff run signoff/ulm_top.toml --only mutants --out build/tb2/mut_top``,
-run on 24 December 2026 at 23:35 UTC (28 minutes on four cores), caught 25
-of 30 mutants over all modules, one below the bar of 26, and passed the
-control-logic bar. The run before the replay, CRC, all-banks and lane-down
-additions above caught 24 of 30 on the same RTL, and 21 of 30 on the RTL
-before its second revision. The shortframes run now catches two survivors of
-the earlier runs, a port that takes a frame with a bad CRC and a bank shown
-draining under another bank's number. A replay that starts at the last
-acknowledged frame, against which the full run's replay section was added,
-was not drawn this time, so that section is not yet seen to catch anything.
+``signoff run signoff/ulm_top.toml --only mutants --out build/tbtop/mut2``,
+run on 25 December 2026 at 02:45 UTC against the working RTL of that time,
+caught 27 of 30 mutants (90%) over all modules (bar 85%) and 16 of 20 (80%) in control logic (bar
+70%), in 15 minutes on four cores. The run before the additions of this
+version caught 25 of 30 (83%) on the RTL committed at 23:01 UTC, in 28
+minutes. The three survivors that the additions were written for are now
+caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - ``ulm_reset_sync.sv:23``, ``test_mode`` stuck at 0 in port 2's RX lane
+       0 reset
+     - testmode: after the lane-up pulse lane 0 loses words against lane 1,
+       and the port reports ``deskew_fault`` and ``eb_overflow``
+   * - ``ulm_deskew.sv:120``, ``!live1`` stuck at 1 in port 1
+     - shortframes: with lane 0 ahead, port 1 drops its lane 0 ALIGN instead
+       of holding it and never locks again after the lone ALIGN
+   * - ``ulm_sram_256x64.sv:11``, clock inverted at the upper SRAM of bank 4
+     - park: port 4's full bank reads the upper SRAM on consecutive cycles,
+       and each word arrives one place early
+
 The survivors:
 
 .. list-table::
@@ -172,24 +247,71 @@ The survivors:
 
    * - mutant
      - why no run catches it
-   * - ``ulm_reset_sync.sv:23``, ``test_mode`` stuck at 0 in port 2's RX lane
-       0 reset
-     - only in ``test_mode``, which this testbench never sets; the partition
-       testbench's scan run covers the core domain's clock mux only
-   * - ``ulm_ingress.sv:259``, bit 4 inverted in ``bank_frames - 1`` of port 0
-     - the exact ``host_space`` checks of the shortframes run, over 0 to 32
-       frames in every bank, do not show it, and it is not yet understood
-       which count it changes
-   * - ``ulm_deskew.sv:120``, ``!live1`` stuck at 1 in port 1
-     - port 1's lane 0 is the later lane, so lane 0 never has to hold its
-       ALIGN, also after the lane-down in the resets run
+   * - ``ulm_ingress.sv``, bit 4 inverted in ``bank_frames - 1`` of port 0
+     - equivalent on the states that can be reached. From its load value of
+       32 the mutated count runs 47, 62, 45, 60 and so on and reaches 0 after
+       exactly 32 frame starts, and its decrement is 0 only at 17, which it
+       reaches after 31, as the correct count reaches 1. Every use of the
+       count is a test against 0, and every park loads 32 again, so
+       ``host_space`` never differs. The proof from zeros needs 32 frames
+       and does not finish within its minute. The exact ``host_space``
+       checks of the shortframes run pass with this change in a copy of
+       the RTL.
    * - ``ulm_port.sv:165``, ``lane_up[0]`` stuck at 1 in port 1's lane reset
-     - the lane-down of the resets run does not show it; the lane's
-       core-side reset also depends on its symbol domain's status
-   * - ``ulm_sram_256x64.sv:11``, clock inverted at an SRAM of bank 4
-     - no run shows a difference. In zero-delay simulation an SRAM clocked
-       on the falling edge still sees the address and data that its
-       registers hold for the whole cycle
+     - no stimulus within the interface shows it, as far as we can see. When
+       a lane's symbol domain is reset, its writer drops its active flag one
+       symbol clock before it moves its position, and the reader disarms on
+       that flag, so the core-side reset from the synchronized
+       ``phy_rx_lane_up`` repeats what the flag already does. The resets
+       and park runs pass with this change on every port in a copy of the
+       RTL. Not proved.
+   * - ``ulm_skid_buffer.sv:62``, ``advance`` stuck at 0 in the spare
+       entry's clock-gate enable of the host output stage
+     - equivalent. The spare entry is then loaded on every beat taken, but
+       it is read only while ``spare_valid`` is 1, which only a load with
+       ``advance`` low sets, and no beat is taken while it is 1, because
+       ``in_ready`` is low. New with the skid-stage revision.
+
+Every survivor is equivalent or, for the lane reset, not shown different by
+any stimulus we found, so no better test is known for them.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/ulm_top.toml --only coverage --out build/tbtop/cov2``,
+run on 25 December 2026 at 03:02 UTC, passed both bars. The runs as they
+stood before, on the same RTL, reached the same lines and three branches
+fewer: the clock mux's test-mode arm, the AHB slave waiting for the
+handshake to clear, and a parking port waiting a cycle for its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before
+     - now
+     - bar
+   * - lines
+     - 98.3% (1,293 of 1,315)
+     - 98.3% (1,293 of 1,315)
+     - 90%
+   * - branches
+     - 97.6% (533 of 546)
+     - 98.2% (536 of 546)
+     - 90%
+
+The branches not reached are in four modules. ``ulm_replay`` has four, all
+on words that break the ``core_tx`` rules and set ``IRQ_STATUS.tx_protocol``:
+a start inside an open frame, a start without a frame credit, a frame cut
+after its 36th word and a word without a word credit inside a frame.
+``ulm_dl_tx`` has three: the replay start chosen on a NAC from the device,
+which no run provokes, and the drain rates of HS-G2 and HS-G4, since every hibernate exit of this testbench
+stays at HS-G5. ``ulm_frame_bank`` has two, a parked frame of more than 63
+words, and ``ulm_ingress`` one, the flush of the park sequence waiting on
+the bank's writes. The partition testbench covers the port's cases. A frame
+of more than 36 words from the host is not forbidden by the ingress rules,
+so a run that sends one, direct and parked, would reach the frame-cut and
+bank branches; it has not been written.
 
 Throughput
 ~~~~~~~~~~
@@ -209,7 +331,7 @@ The workload run meets the goal both ways.
      - 4.000
      - 0.500
 
-``host_out_ready`` is held at 1 in this run, and every one of the 2,000
+``host_out_ready`` is held at 1 in this run, and every one of the 1,000
 cycles of the window carries an egress beat of four words. With the 64-word
 RX queue of the earlier RTL the egress side reached only 2.979 words per
 cycle, because a device could not start its next maximum-size frame before
@@ -246,6 +368,27 @@ stopped with the failure shown.
      - workload, shortframes
      - port advertised credit limit 1775 with 1646 words delivered and a
        queue of 128
+
+The checks added in this version were seen to fail on faults put into a copy
+of the RTL, each in every instance of its module:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failure
+   * - lane 0 reset synchronizer of every port without ``test_mode``
+     - testmode
+     - lane 0 lost its place after a lane-up pulse in test mode,
+       ``TOP_IRQ_STATUS`` 0x0FF
+   * - clock inverted at the upper SRAM of every bank
+     - park
+     - the device receives frame 2 word 4 one place early
+   * - ``!live1`` taken as 1 in the deskew of every port
+     - shortframes, resets
+     - port 1 never locked again after a lone ALIGN; in resets, port 0
+       never offers ``host_space``
 
 The command that sign-off runs is given by the ``bench`` key of design.json.
 To run one test by hand from the project's root::

@@ -69,6 +69,9 @@ module ulm_device #(
   int corrupt_port_frames = 0;
   bit nac_now = 0;
   bit nac_at_hibernate = 0;
+  // One-word frames, each followed by a trailer outside a frame, so that every frame brings a NAC
+  int nac_storm = 0;
+  bit stray_due = 0;
   bit nac_on_replay = 0;
 
   // Hibernate settings
@@ -721,6 +724,12 @@ module ulm_device #(
       return;
     end
 
+    if (stray_due && frame_boundary) begin
+      stray_due = 1'b0;
+      word = make_trailer(16'(next_random()));
+      return;
+    end
+
     if (bad_words_in_frame > 0 && in_frame && frame_words.size() >= 2) begin
       bad_words_in_frame--;
       word = bad_word();
@@ -771,7 +780,14 @@ module ulm_device #(
         word = frame_words.pop_front();
         return;
       end
+      if (nac_storm > 0 && pending_word.size() == 0) begin
+        add_frame(1, 1'b0);
+      end
       if (start_new_frame()) begin
+        if (nac_storm > 0) begin
+          nac_storm--;
+          stray_due = 1'b1;
+        end
         word = frame_words.pop_front();
         return;
       end
@@ -914,7 +930,8 @@ module ulm_device #(
       tx_acked = acked;
       replay_timer = 0;
     end
-    if (is_nac) begin
+    // The NACs of a storm ask for no frame that was lost
+    if (is_nac && nac_storm == 0 && !stray_due) begin
       replay_restart = 1'b1;
     end
   endfunction

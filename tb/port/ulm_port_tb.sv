@@ -168,6 +168,51 @@ module ulm_port_tb;
     cycle <= cycle + 1;
   end
 
+  // Recent core clock edges, and launch times of the words other than IDLE on the TX lanes. The word
+  // seen at a tx_symclk edge was launched at the edge before.
+  localparam real EDGE_GUARD_NS = 0.003;
+  real core_edges [$];
+  real tx_launches [$];
+  real tx_prev_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 64) begin
+      void'(core_edges.pop_front());
+    end
+  end
+
+  always @(posedge tx_symclk) begin
+    if (!(rmmi_tx0_ctrl == 4'h1 && rmmi_tx0_data == 32'(KIND_IDLE) && rmmi_tx1_ctrl == 4'h0 && rmmi_tx1_data == 32'h0)) begin
+      tx_launches.push_back(tx_prev_edge);
+      if (tx_launches.size() > 64) begin
+        void'(tx_launches.pop_front());
+      end
+    end
+    tx_prev_edge = $realtime;
+  end
+
+  // Core edges after a time, and whether one falls within the guard of it
+  function automatic int core_edges_between(real after, real upto);
+    int count;
+    count = 0;
+    foreach (core_edges[i]) begin
+      if (core_edges[i] > after && core_edges[i] <= upto) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit core_edge_near(real at);
+    foreach (core_edges[i]) begin
+      if (core_edges[i] > at - EDGE_GUARD_NS && core_edges[i] < at + EDGE_GUARD_NS) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Reference model vectors
   logic [71:0] model_crc_mem [MODEL_WORDS];
   logic [71:0] model_ctrl_mem [MODEL_WORDS];
@@ -281,6 +326,7 @@ module ulm_port_tb;
   int          tx_enqueue_seq = 0;
   bit          tx_enable = 1'b1;
   bit          tx_force = 1'b0;
+  bit          tx_no_frame_credit = 1'b0;
   bit          tx_release_word = 1'b0;
   bit          tx_in_frame = 1'b0;
   int          tx_frame_index = 0;
@@ -304,6 +350,7 @@ module ulm_port_tb;
   int          park_eod_delay = 0;
   int          park_drain_left = 0;
   int          parks_done = 0;
+  real         park_eod_edge = 0.0;
 
   function automatic void queue_tx_words(int length, bit use_model);
     int index;
@@ -430,6 +477,7 @@ module ulm_port_tb;
             park_delay--;
           end else if (!tx_in_frame) begin
             park_eod <= 1'b1;
+            park_eod_edge = $realtime;
             direct_open = 1'b0;
             park_state = PARK_PARKED;
           end
@@ -464,6 +512,8 @@ module ulm_port_tb;
       issue = 1'b0;
       if (tx_force && txq_data.size() > 0) begin
         issue = 1'b1;
+      end else if (tx_no_frame_credit && txq_data.size() > 0 && word_credits > 0) begin
+        issue = 1'b1;
       end else if (tx_enable && direct_open && txq_data.size() > 0 && word_credits > 0
                    && (!txq_sof[0] || frame_credits > 0)) begin
         issue = 1'b1;
@@ -476,7 +526,12 @@ module ulm_port_tb;
         if (txq_sof[0]) begin
           tx_frame_index = 0;
         end
-        if (!tx_force) begin
+        // A first word without a frame credit spends its word credit and must be dropped
+        if (tx_no_frame_credit) begin
+          tx_no_frame_credit = 1'b0;
+          word_credits--;
+          words_cut++;
+        end else if (!tx_force) begin
           word_credits--;
           if (txq_sof[0]) begin
             frame_credits--;
@@ -523,6 +578,32 @@ module ulm_port_tb;
       if (dev.expected_from_port() != int'(dev.lost_words)) begin
         fail($sformatf("phy_hibern8_req rose with %0d words taken before park_eod not yet sent (%0d lost on the way)",
                        dev.expected_from_port() - int'(dev.lost_words), dev.lost_words));
+      end
+    end
+  end
+
+  // PARK ends on the TX FIFO seen empty: the read pointer's two-flop synchronizer, the FIFO's empty flag,
+  // the hibernate state and the phy_hibern8_req flop give five core edges after the last word's launch.
+  // Counted only where park_eod came early enough not to decide the exit.
+  localparam int HIB_REQ_EDGES = 5;
+  int hib_exact_entries = 0;
+
+  always @(posedge phy_hibern8_req) begin
+    real rise;
+    real last;
+    rise = $realtime;
+    repeat (2) @(posedge tx_symclk);
+    last = 0.0;
+    foreach (tx_launches[i]) begin
+      if (tx_launches[i] < rise) begin
+        last = tx_launches[i];
+      end
+    end
+    if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= 2) begin
+      hib_exact_entries++;
+      if (core_edges_between(last, rise) != HIB_REQ_EDGES) begin
+        fail($sformatf("phy_hibern8_req rose %0d core edges after the last TX word, expected %0d",
+                       core_edges_between(last, rise), HIB_REQ_EDGES));
       end
     end
   end
@@ -802,8 +883,70 @@ module ulm_port_tb;
     wait (dev.port_quiet >= 24);
   endtask
 
+  // NAC to replay counted on the clock edges: the later lane's capture and elastic-buffer write (two of
+  // its edges), the write-pointer synchronizer (two core edges), the core stages up to the TX FIFO write,
+  // then the TX pointer synchronizer and the RMMI output flop (three tx_symclk edges). The core stages
+  // are the nine cycles of the stage table from read and deskew to the TX FIFO write.
+  localparam int NAC_CORE_CYCLES = 9;
+  real nac_core_after [$];
+  real nac_tx_after [$];
+  bit  nac_edges_clean = 1'b0;
+
+  task automatic follow_nac();
+    real written [2];
+    nac_core_after.delete();
+    nac_tx_after.delete();
+    wait (dev.nac_tag == 1);
+    fork
+      begin
+        wait (dev.tag_seen[0] == 1);
+        repeat (2) @(posedge rx_symclk0);
+        written[0] = $realtime;
+        repeat (2) @(posedge core_clk);
+      end
+      begin
+        wait (dev.tag_seen[1] == 1);
+        repeat (2) @(posedge rx_symclk1);
+        written[1] = $realtime;
+        repeat (2) @(posedge core_clk);
+      end
+    join
+    nac_edges_clean = !core_edge_near(written[0]) && !core_edge_near(written[1]);
+    fork
+      repeat (20) begin
+        @(posedge core_clk);
+        nac_core_after.push_back($realtime);
+      end
+      repeat (24) begin
+        @(posedge tx_symclk);
+        nac_tx_after.push_back($realtime);
+      end
+    join
+  endtask
+
+  // Launch edge of the first replayed word for a count of core stages, or 0 where an edge is too close to call
+  function automatic real nac_predicted(int core_cycles);
+    real write;
+    int  after;
+    write = nac_core_after[core_cycles - 1];
+    after = 0;
+    foreach (nac_tx_after[i]) begin
+      if (nac_tx_after[i] > write - EDGE_GUARD_NS && nac_tx_after[i] < write + EDGE_GUARD_NS) begin
+        return 0.0;
+      end
+      if (nac_tx_after[i] > write) begin
+        after++;
+        if (after == 3) begin
+          return nac_tx_after[i];
+        end
+      end
+    end
+    return 0.0;
+  endfunction
+
   task automatic run_nac();
     real latency;
+    int exact_rounds;
     int count;
     int headers;
     logic [31:0] value;
@@ -812,6 +955,7 @@ module ulm_port_tb;
     start_link(20);
     dev.expect_clean = 1'b0;
     rx_ready_mode = 2;
+    exact_rounds = 0;
 
     // Latency with the TX idle and the device clocks shifted each round
     for (int round = 0; round < 8; round++) begin
@@ -820,19 +964,58 @@ module ulm_port_tb;
       count = dev.nac_latency_count;
       nac_round(2);
       dev.nac_now = 1'b1;
+      fork
+        follow_nac();
+      join_none
       for (int waited = 0; waited < 400 && dev.nac_latency_count == count; waited++) begin
         wait_cycles(1);
       end
       if (dev.nac_latency_count == count) begin
         fail($sformatf("round %0d: no replay within 400 cycles of a NAC", round));
       end else begin
+        real arrival;
+        real launch;
+        real predicted;
+        int  others;
         latency = dev.nac_latency_ns / core_period;
         info($sformatf("round %0d: NAC to replay %0.1f core cycles", round, latency));
         if (latency > 32.0) begin
           fail($sformatf("NAC to replay %0.1f core cycles, above 32", latency));
         end
+
+        // Exact on the edges, when no other word went out near the replay
+        arrival = dev.tag_time[0] > dev.tag_time[1] ? dev.tag_time[0] : dev.tag_time[1];
+        launch = arrival + dev.nac_latency_ns;
+        others = 0;
+        foreach (tx_launches[i]) begin
+          if (tx_launches[i] > arrival - 5.0 && tx_launches[i] < launch - EDGE_GUARD_NS) begin
+            others++;
+          end
+        end
+        wait (nac_tx_after.size() == 24);
+        predicted = nac_predicted(NAC_CORE_CYCLES);
+        begin
+          string fits;
+          fits = "";
+          for (int k = 1; k <= 16; k++) begin
+            if (nac_predicted(k) != 0.0 && nac_predicted(k) > launch - EDGE_GUARD_NS && nac_predicted(k) < launch + EDGE_GUARD_NS) begin
+              fits = {fits, $sformatf(" %0d", k)};
+            end
+          end
+          info($sformatf("round %0d: %0d other words near the replay, core stages that fit:%s", round, others, fits));
+        end
+        if (others == 0 && nac_edges_clean && predicted != 0.0) begin
+          exact_rounds++;
+          if (predicted < launch - EDGE_GUARD_NS || predicted > launch + EDGE_GUARD_NS) begin
+            fail($sformatf("round %0d: first replayed word launched at %0.3f ns, the clock edges give %0.3f ns",
+                           round, launch, predicted));
+          end
+        end
       end
       wait_quiet(4000, "latency round");
+    end
+    if (exact_rounds < 4) begin
+      fail($sformatf("NAC to replay compared with the clock edges in %0d rounds of 8, at least 4 needed", exact_rounds));
     end
     $display("FIGURE nac_replay_cycles %0.1f", dev.nac_latency_max_ns / core_period);
     expect_reg(REG_REPLAYS, 32'hFFFF, 32'd8, "REPLAYS after eight NACs");
@@ -1025,6 +1208,29 @@ module ulm_port_tb;
       fail("IRQ_STATUS.tx_protocol set for credited words");
     end
     check_link_state("short");
+
+    // A first word with word credit and no frame credit is dropped, flagged and its word credit returned
+    dev.hold_acks = 1'b1;
+    for (int i = 0; i < FRAME_ENTRIES; i++) begin
+      queue_tx_exact(1);
+    end
+    wait (txq_data.size() == 0);
+    wait_cycles(20);
+    if (frame_credits != 0 || word_credits == 0) begin
+      fail($sformatf("%0d frame and %0d word credits with every table entry taken", frame_credits, word_credits));
+    end
+    queue_tx_exact(1);
+    tx_no_frame_credit = 1'b1;
+    wait (txq_data.size() == 0);
+    wait_cycles(4);
+    read_irq(value);
+    if (!value[IRQ_TX_PROTOCOL]) begin
+      fail($sformatf("first word without a frame credit not flagged (IRQ_STATUS %08h)", value));
+    end
+    clear_irq();
+    dev.hold_acks = 1'b0;
+    wait_quiet(20000, "first word without a frame credit");
+    check_link_state("first word without a frame credit");
   endtask
 
   // hib: hibernate entry and exit with gear changes
@@ -1179,8 +1385,28 @@ module ulm_port_tb;
     poll_state(HIB_ACTIVE, 20000, "exit", reached);
     wait_quiet(40000, "after the last hibernate exit");
 
-    if (parks_done != 9) begin
-      fail($sformatf("%0d parking rounds completed, expected 9", parks_done));
+    // Exits at HS-G3, HS-G2 and HS-G1 on an idle link, one frame each way at each gear, then back to HS-G5
+    for (int slow = 3; slow >= 0; slow--) begin
+      gear = slow == 0 ? 5 : slow;
+      reg_write_word(REG_CTRL, ctrl_value(gear, 1'b1));
+      poll_state(HIB_HIBERNATED, 6000, "idle entry", reached);
+      reg_write_word(REG_CTRL, ctrl_value(gear, 1'b0));
+      wait (!dev.hibernated);
+      if (dev.gear != gear) begin
+        fail($sformatf("exit at gear %0d, CTRL.gear is %0d", dev.gear, gear));
+      end
+      poll_state(HIB_ACTIVE, 20000, "idle exit", reached);
+      queue_tx_exact(3);
+      dev.add_frame(3, 1'b0);
+      wait_quiet(20000, $sformatf("one frame each way at gear %0d", gear));
+    end
+
+    if (hib_exact_entries < 4) begin
+      fail($sformatf("phy_hibern8_req timed against the last TX word at %0d entries of 13, at least 4 needed", hib_exact_entries));
+    end
+    info($sformatf("phy_hibern8_req timed against the last TX word at %0d entries of 13", hib_exact_entries));
+    if (parks_done != 13) begin
+      fail($sformatf("%0d parking rounds completed, expected 13", parks_done));
     end
     check_link_state("hib");
   endtask
@@ -1244,6 +1470,39 @@ module ulm_port_tb;
     if (!value[IRQ_DESKEW_FAULT]) begin
       fail($sformatf("IRQ_STATUS.deskew_fault not set by a one-lane ALIGN (%08h)", value));
     end
+
+    // Lane 1 later by nine symbols, beyond the range. An overflow drops lock and restarts both buffers
+    // empty, and deskew then drops entries until the next ALIGN, so no second overflow may follow within
+    // 150 cycles of the first.
+    dev.tolerant = 1'b1;
+    clear_irq();
+    dev.relane(1, 10, 0.30, 0.25);
+    begin
+      int waited;
+      waited = 0;
+      value = '0;
+      while (!value[IRQ_EB_OVERFLOW] && waited < 2000) begin
+        read_irq(value);
+        waited += 2;
+      end
+      if (!value[IRQ_EB_OVERFLOW]) begin
+        fail($sformatf("no eb_overflow with lane 1 nine symbols late (IRQ_STATUS %08h)", value));
+      end
+      reg_write_word(REG_IRQ_STATUS, 32'(1) << IRQ_EB_OVERFLOW);
+      value = '0;
+      for (waited = 0; waited < 150 && !value[IRQ_EB_OVERFLOW]; waited += 2) begin
+        read_irq(value);
+      end
+      if (value[IRQ_EB_OVERFLOW]) begin
+        fail($sformatf("eb_overflow again %0d cycles after the first, with the buffers restarted", waited));
+      end
+    end
+    dev.relane(1, 5, 0.30, 0.25);
+    wait_cycles(2000);
+    wait_quiet(20000, "lane restart after the overflow");
+    dev.tolerant = 1'b0;
+    traffic(10, 20);
+    wait_quiet(20000, "after the overflow");
     check_link_state("deskew");
   endtask
 
@@ -1350,6 +1609,23 @@ module ulm_port_tb;
       dev.tolerant = 1'b0;
       dev.expect_clean = 1'b1;
       check_link_state("lane down and up");
+    end
+
+    // A lane down on an idle link while the other lane carries its idle ALIGN words. Deskew is held in
+    // reset, so nothing may hold the running lane and its buffer must not overflow.
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [31:0] value;
+      clear_irq();
+      dev.lane_down(lane, 400);
+      wait_cycles(300);
+      read_irq(value);
+      if (value[IRQ_EB_OVERFLOW] || value[IRQ_DESKEW_FAULT]) begin
+        fail($sformatf("lane %0d down for 400 symbols on an idle link: IRQ_STATUS %08h", lane, value));
+      end
+      dev.add_frame(3, 1'b0);
+      queue_tx_exact(3);
+      wait_quiet(30000, "lane down on an idle link");
+      check_link_state("lane down on an idle link");
     end
   endtask
 
@@ -1599,8 +1875,31 @@ module ulm_port_tb;
     if (!value[IRQ_TX_PROTOCOL]) begin
       fail($sformatf("frame of 40 words not flagged (IRQ_STATUS %08h)", value));
     end
-    dev.expect_clean = 1'b1;
     reg_write_word(REG_IRQ_ENABLE, 32'h0);
+
+    // NACS[31:16] up to saturation. Every one-word frame of the storm is followed by a payload word
+    // outside a frame, which makes a NAC due, and the AFC timer at 1 cycle sends each NAC once more.
+    begin
+      logic [31:0] start;
+      int unsigned base;
+      wait_quiet(6000, "before the NAC storm");
+      reg_read(REG_NACS, start);
+      reg_write_word(REG_AFC_TIMEOUT, 32'd1);
+      base = dev.nacs_received;
+      dev.nac_storm = 1 << 30;
+      wait (dev.nacs_received - base + start[31:16] >= 65000);
+      dev.nac_storm = 0;
+      wait_quiet(6000, "NAC storm to 65000");
+      expect_reg(REG_NACS, 32'hFFFF_0000, {16'(start[31:16] + dev.nacs_received - base), 16'h0},
+                 "NACS sent below saturation");
+      dev.nac_storm = 1 << 30;
+      wait (dev.nacs_received - base + start[31:16] >= 65535 + 64);
+      dev.nac_storm = 0;
+      wait_quiet(6000, "NAC storm past saturation");
+      expect_reg(REG_NACS, 32'hFFFF_0000, 32'hFFFF_0000, "NACS sent saturated");
+      reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+    end
+    dev.expect_clean = 1'b1;
     poll_state(HIB_ACTIVE, 30, "regs", reached);
     check_link_state("regs");
   endtask
@@ -1811,7 +2110,11 @@ module ulm_port_tb;
   // Watchdog and dispatch
   initial begin : watchdog
     int limit_us;
+    string name;
     limit_us = 200;
+    if ($value$plusargs("test=%s", name) && name == "regs") begin
+      limit_us = 400;
+    end
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(real'(limit_us) * 1000.0);
     fail($sformatf("watchdog: run still going after %0d us", limit_us));

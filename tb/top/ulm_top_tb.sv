@@ -14,6 +14,12 @@ module ulm_top_tb;
   // that the port has delivered and the top still holds in its egress pipeline.
   localparam int EGRESS_IN_FLIGHT = 32;
   localparam real HCLK_PERIOD_NS = 4.0;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam real SYMBOL_NS = 1.3717;
+
+  // The device model starts its lane clocks at 1 ps and restarts them 5 ns after a hibernate exit
+  localparam real DEVICE_START_NS = 0.001;
+  localparam real DEVICE_RESTART_NS = 5.0;
   localparam logic [31:0] TOP_ID_VALUE = 32'h554C4D01;
 
   // Register indices
@@ -53,10 +59,18 @@ module ulm_top_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // In test mode every domain runs on scan_clk, and the AHB master runs on it too
+  logic test_mode = 1'b0;
+  logic scan_clk;
+  real hclk_period_ns = HCLK_PERIOD_NS;
+
   initial begin
     #(0.37);
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    if (test_name == "testmode") hclk_period_ns = SCAN_PERIOD_NS;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
+
+  assign scan_clk = test_name == "testmode" && hclk;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -106,6 +120,11 @@ module ulm_top_tb;
   logic [3:0] tx0_ctrl [PORTS];
   logic [31:0] tx1_data [PORTS];
   logic [3:0] tx1_ctrl [PORTS];
+  logic [31:0] device_rx0_data [PORTS];
+  logic [3:0] device_rx0_ctrl [PORTS];
+  logic [31:0] device_rx1_data [PORTS];
+  logic [3:0] device_rx1_ctrl [PORTS];
+  logic [1:0] device_lane_up [PORTS];
   logic [PORTS-1:0] hibern8_req;
   logic [PORTS-1:0] hibern8_ack;
   logic [2:0] phy_gear [PORTS];
@@ -145,8 +164,8 @@ module ulm_top_tb;
     .hrdata (hrdata),
     .hresp (hresp),
     .irq (irq),
-    .scan_clk (1'b0),
-    .test_mode (1'b0),
+    .scan_clk (scan_clk),
+    .test_mode (test_mode),
     .scan_en (1'b0),
     .scan_in (72'd0),
     .scan_out (scan_out),
@@ -301,6 +320,10 @@ module ulm_top_tb;
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
+
+  function automatic real picoseconds(input real time_ns);
+    return $floor(time_ns * 1000.0 + 0.5) / 1000.0;
+  endfunction
 
   function automatic int space_of(input int port);
     return int'(host_space[10*port +: 10]);
@@ -542,7 +565,7 @@ module ulm_top_tb;
   always @(posedge core_clk) begin
     core_reset_age <= !core_rst_n ? 0 : (core_reset_age == 7 ? 7 : core_reset_age + 1);
     core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
-    if (!core_rst_n && core_reset_edges >= 2) begin
+    if (!core_rst_n && core_reset_edges >= 2 && !test_mode) begin
       if (host_in_ready !== 1'b0) fail("host_in_ready high in core reset");
       if (host_out_valid !== 1'b0) fail("host_out_valid high in core reset");
     end
@@ -565,11 +588,11 @@ module ulm_top_tb;
   always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
     hreset_edges <= hresetn ? 0 : hreset_edges + 1;
-    if (hreset_edges >= 2 && !hresetn && hreadyout !== 1'b0) fail("hreadyout high in hresetn");
+    if (hreset_edges >= 2 && !hresetn && !test_mode && hreadyout !== 1'b0) fail("hreadyout high in hresetn");
   end
 
   function automatic bit ahb_aborted();
-    if (hresetn) return 1'b0;
+    if (hresetn || test_mode) return 1'b0;
     if (!ahb_reset_expected) fail("AHB transfer cut by an unexpected hresetn");
     hsel = 1'b0;
     htrans = 2'b00;
@@ -739,11 +762,19 @@ module ulm_top_tb;
   logic [PORTS-1:0] device_link_up;
   int unsigned device_lost [PORTS];
   int unsigned device_committed [PORTS];
+  int device_outstanding [PORTS];
   int device_corrupt [PORTS];
+  int device_align_faults [PORTS];
+  int device_bad_in_frame [PORTS];
   bit device_nacs_ok [PORTS];
   bit device_tolerant [PORTS];
   bit device_lanes_down [PORTS];
+  bit device_lanes_swapped [PORTS];
   int unsigned device_crc_errors [PORTS];
+
+  bit phy_from_bench = 1'b0;
+  logic [35:0] bench_lane [2];
+  logic [1:0] bench_lane_up [PORTS];
 
   // The port's TX outputs carry no link words while it is in reset, so the devices tolerate them then
   int reset_settle = 0;
@@ -761,9 +792,12 @@ module ulm_top_tb;
       device_lost[port] = 0;
       device_committed[port] = 0;
       device_corrupt[port] = 0;
+      device_align_faults[port] = 0;
+      device_bad_in_frame[port] = 0;
       device_nacs_ok[port] = 1'b0;
       device_tolerant[port] = 1'b0;
       device_lanes_down[port] = 1'b0;
+      device_lanes_swapped[port] = 1'b0;
       device_crc_errors[port] = 0;
     end
   end
@@ -773,10 +807,10 @@ module ulm_top_tb;
       .tx_symclk (tx_symclk[n]),
       .rx_symclk0 (rx_symclk0[n]),
       .rx_symclk1 (rx_symclk1[n]),
-      .rmmi_rx0_data (rx0_data[n]),
-      .rmmi_rx0_ctrl (rx0_ctrl[n]),
-      .rmmi_rx1_data (rx1_data[n]),
-      .rmmi_rx1_ctrl (rx1_ctrl[n]),
+      .rmmi_rx0_data (device_rx0_data[n]),
+      .rmmi_rx0_ctrl (device_rx0_ctrl[n]),
+      .rmmi_rx1_data (device_rx1_data[n]),
+      .rmmi_rx1_ctrl (device_rx1_ctrl[n]),
       .rmmi_tx0_data (tx0_data[n]),
       .rmmi_tx0_ctrl (tx0_ctrl[n]),
       .rmmi_tx1_data (tx1_data[n]),
@@ -784,15 +818,54 @@ module ulm_top_tb;
       .phy_hibern8_req (hibern8_req[n]),
       .phy_hibern8_ack (hibern8_ack[n]),
       .phy_gear (phy_gear[n]),
-      .phy_rx_lane_up (rx_lane_up[n])
+      .phy_rx_lane_up (device_lane_up[n])
     );
+
+    // The bench drives the RX lanes in place of the device in the test-mode run
+    assign rx0_data[n] = phy_from_bench ? bench_lane[0][31:0] : device_rx0_data[n];
+    assign rx0_ctrl[n] = phy_from_bench ? bench_lane[0][35:32] : device_rx0_ctrl[n];
+    assign rx1_data[n] = phy_from_bench ? bench_lane[1][31:0] : device_rx1_data[n];
+    assign rx1_ctrl[n] = phy_from_bench ? bench_lane[1][35:32] : device_rx1_ctrl[n];
+    assign rx_lane_up[n] = phy_from_bench ? bench_lane_up[n] : device_lane_up[n];
 
     // Devices share their clock settings, because every distinct clock edge costs a whole evaluation of the
     // design in simulation; the later lane alternates from port to port
+    real grid_tx_phase;
+
     initial begin
       u_device.lane_delay[0] = 1 + n % 2;
       u_device.lane_delay[1] = 2 - n % 2;
       u_device.port_delivery_slack = EGRESS_IN_FLIGHT;
+      grid_tx_phase = u_device.tx_phase;
+    end
+
+    // A hibernate exit restarts the device's clocks and its word timing 5 ns after phy_hibern8_req falls, at a
+    // new phase. Every distinct clock edge costs an evaluation of the whole design, so we shift the device
+    // back onto the edges that it shares with the other devices once its restart has settled. Its phase
+    // against core_clk still changes with the time of every exit.
+    always @(negedge hibern8_req[n]) begin
+      if (u_device.hibernated && phy_gear[n] == 3'd5) begin
+        real restart;
+        real period;
+        real first;
+        real edge_count;
+        restart = $realtime + DEVICE_RESTART_NS;
+
+        // The TX clock takes its new phase from the simulation time of its next edge, which is rounded to
+        // 1 ps, so we hand back the fraction that the rounding lost
+        period = SYMBOL_NS * (1.0 + u_device.ppm_tx * 1.0e-6) / 2.0;
+        first = picoseconds(grid_tx_phase * SYMBOL_NS + period) + grid_tx_phase * SYMBOL_NS;
+        edge_count = $ceil((restart - first) / period);
+        first = first + edge_count * period;
+        u_device.tx_phase = (first - picoseconds(first)) / SYMBOL_NS;
+
+        // Lanes and word timing follow the lane period from the device's start
+        period = SYMBOL_NS * (1.0 + u_device.ppm_lane[0] * 1.0e-6);
+        edge_count = $ceil((restart - DEVICE_START_NS) / period);
+        first = DEVICE_START_NS + edge_count * period - restart;
+        #(DEVICE_RESTART_NS + 2.0 * SYMBOL_NS);
+        u_device.shift_phase(first / SYMBOL_NS);
+      end
     end
 
     // Frames toward the host and the device's view of the link
@@ -808,11 +881,24 @@ module ulm_top_tb;
         u_device.corrupt_frames += device_corrupt[n];
         device_corrupt[n] = 0;
       end
+      if (device_lanes_swapped[n]) begin
+        u_device.lane_delay[0] = 2 - n % 2;
+        u_device.lane_delay[1] = 1 + n % 2;
+      end
+      if (device_bad_in_frame[n] > 0) begin
+        u_device.bad_words_in_frame += device_bad_in_frame[n];
+        device_bad_in_frame[n] = 0;
+      end
+      if (device_align_faults[n] > 0) begin
+        u_device.align_faults += device_align_faults[n];
+        device_align_faults[n] = 0;
+      end
       device_crc_errors[n] = u_device.crc_errors_injected;
       device_quiet[n] <= u_device.quiet();
       device_link_up[n] <= u_device.link_up;
       device_lost[n] = u_device.lost_to_core + u_device.lost_to_device;
       device_committed[n] = u_device.frames_committed;
+      device_outstanding[n] = u_device.outstanding() + u_device.frames_pending();
     end
 
     // Ingress words kept by the top, in order, and egress words of this port
@@ -834,7 +920,9 @@ module ulm_top_tb;
       end
     end
 
+    // The TX words still in flight when the reset falls are tolerated at once, not from the next core edge
     always @(negedge core_rst_n) begin
+      u_device.tolerant = 1'b1;
       u_device.port_was_reset();
     end
 
@@ -877,7 +965,7 @@ module ulm_top_tb;
     htrans = 2'b00;
     ahb_busy = 1'b0;
     repeat (cycles) @(posedge hclk);
-    #(HCLK_PERIOD_NS * $urandom_range(99) / 100.0);
+    #(hclk_period_ns * $urandom_range(99) / 100.0);
     hresetn = 1'b1;
   endtask
 
@@ -889,6 +977,53 @@ module ulm_top_tb;
     hresetn = 1'b1;
     wait_links_up(4000);
   endtask
+  // One ALIGN on lane 0 alone: every port counts a deskew fault and locks again on the device's next single
+  // ALIGN pair, with no ALIGN burst to help it. A device sends that ALIGN only when it is idle, so the
+  // devices stop offering frames and first see every frame that they hold acknowledged. They tolerate the
+  // lost words until then, which also covers the recovery from any earlier lane fault.
+  task automatic relock_after_lone_align();
+    logic [31:0] status;
+    bit offered [PORTS];
+    offered = device_offer;
+    stop_devices();
+    for (int port = 0; port < PORTS; port++) device_tolerant[port] = 1'b1;
+    wait_devices_idle(3000);
+    for (int port = 0; port < PORTS; port++) begin
+      ahb_write(port_address(port, IRQ_STATUS), 32'h10);
+      device_align_faults[port] = 1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      longint start;
+      start = cycle;
+      do begin
+        if (cycle - start > 2000) fail($sformatf("port %0d never saw the lone ALIGN", port));
+        ahb_read(port_address(port, IRQ_STATUS), status);
+      end while (!status[4]);
+      do begin
+        if (cycle - start > 2000) fail($sformatf("port %0d never locked again after a lone ALIGN", port));
+        ahb_read(port_address(port, STATUS), status);
+      end while (!status[4]);
+    end
+    wait_cycles(400);
+    wait_devices_idle(3000);
+    for (int port = 0; port < PORTS; port++) begin
+      device_tolerant[port] = 1'b0;
+      ahb_write(port_address(port, IRQ_STATUS), 32'h10);
+    end
+    device_offer = offered;
+  endtask
+
+  task automatic wait_devices_idle(input int limit_cycles);
+    longint start;
+    start = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      while (device_outstanding[port] != 0) begin
+        if (cycle - start > limit_cycles) fail($sformatf("device %0d still holds %0d frames", port, device_outstanding[port]));
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
   // Runs
   task automatic run_workload();
     longint in_start;
@@ -901,14 +1036,14 @@ module ulm_top_tb;
     real out_rate;
     int window;
 
-    window = 2000;
+    window = 1000;
     watchdog_cycles = 9000;
     start_up();
     for (int port = 0; port < PORTS; port++) begin
       stream(port, MAX_PAYLOAD);
       device_stream(port, MAX_PAYLOAD);
     end
-    wait_cycles(1200);
+    wait_cycles(800);
 
     in_start = in_words_total;
     out_start = out_words_total;
@@ -941,8 +1076,8 @@ module ulm_top_tb;
     check_nothing_lost();
   endtask
 
-  // Entry requested at every cycle offset of a train of maximum-size frames
-  task automatic park_sweep(input int first_port, input int second_port);
+  // Entry requested on two ports at one cycle offset of a train of maximum-size frames
+  task automatic park_launch(input int first_port, input int second_port, input int offset);
     int ports [2];
     int lead [2];
     longint reference;
@@ -951,30 +1086,61 @@ module ulm_top_tb;
     ports[1] = second_port;
     lead[0] = 18;
     lead[1] = 34;
-    for (int offset = 0; offset < MAX_PAYLOAD; offset++) begin
-      wait_banks_free(4000);
 
-      // Each train starts one cycle earlier than the last, relative to the hclk edge of its write
-      @(posedge hclk);
-      reference = hclk_cycle;
+    // Each train starts one cycle earlier than the last, relative to the hclk edge of its write
+    @(posedge hclk);
+    reference = hclk_cycle;
+    for (int k = 0; k < 2; k++) begin
+      frame_length[ports[k]] = MAX_PAYLOAD;
+      frames_left[ports[k]] = 5;
+      stop_at_boundary[ports[k]] = 1'b0;
+      start_cycle[ports[k]] = cycle + longint'(real'(lead[k]) * HCLK_PERIOD_NS / core_period_ns) - 40 - offset;
+      offer[ports[k]] = 1'b1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (hclk_cycle >= reference + lead[k]) fail("hibernate write missed its hclk edge");
+      while (hclk_cycle < reference + lead[k] - 1) @(posedge hclk);
+      ahb_write(port_address(ports[k], CTRL), 32'h0000_000B);
+    end
+    for (int k = 0; k < 2; k++) ahb_write(port_address(ports[k], CTRL), 32'h0000_000A);
+  endtask
+
+  // Both trains sent and both ports back on their direct path
+  task automatic wait_pair_direct(input int first_port, input int second_port, input int limit_cycles);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    while (frames_left[first_port] > 0 || current_position[first_port] != 0 ||
+           frames_left[second_port] > 0 || current_position[second_port] != 0) begin
+      if (cycle - start > limit_cycles) fail($sformatf("trains of ports %0d and %0d never finished", first_port,
+                                                       second_port));
+      @(posedge core_clk);
+    end
+    forever begin
+      ahb_read(top_address(BANK_STATUS), status);
+      if ((status[23:16] & ~status[15:8]) != 0) fail($sformatf("BANK_STATUS %h shows a bank draining that is not allocated", status));
+      if (!status[first_port] && !status[second_port]) break;
+      if (cycle - start > limit_cycles) fail($sformatf("BANK_STATUS stays %h", status));
+    end
+  endtask
+
+  // Entry at every cycle offset of a train on two pairs of ports, ports 0 and 7 at even offsets and ports 3
+  // and 4 at odd ones. One pair's writes go out while the other pair is still in hibernate.
+  task automatic park_sweep();
+    int pairs [2][2];
+    pairs[0] = '{0, 7};
+    pairs[1] = '{3, 4};
+    for (int offset = 0; offset < MAX_PAYLOAD; offset += 2) begin
       for (int k = 0; k < 2; k++) begin
-        frame_length[ports[k]] = MAX_PAYLOAD;
-        frames_left[ports[k]] = 5;
-        stop_at_boundary[ports[k]] = 1'b0;
-        start_cycle[ports[k]] = cycle + longint'(real'(lead[k]) * HCLK_PERIOD_NS / core_period_ns) - 40 - offset;
-        offer[ports[k]] = 1'b1;
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (hclk_cycle >= reference + lead[k]) fail("hibernate write missed its hclk edge");
-        while (hclk_cycle < reference + lead[k] - 1) @(posedge hclk);
-        ahb_write(port_address(ports[k], CTRL), 32'h0000_000B);
-      end
-      for (int k = 0; k < 2; k++) ahb_write(port_address(ports[k], CTRL), 32'h0000_000A);
-      for (int k = 0; k < 2; k++) begin
-        while (frames_left[ports[k]] != 0 || current_position[ports[k]] != 0) @(posedge core_clk);
+        wait_pair_direct(pairs[k][0], pairs[k][1], 4000);
+        park_launch(pairs[k][0], pairs[k][1], offset + k);
       end
     end
-    for (int k = 0; k < 2; k++) wait_port_state(ports[k], 0, 4000);
+    for (int k = 0; k < 2; k++) wait_pair_direct(pairs[k][0], pairs[k][1], 4000);
+    for (int k = 0; k < 2; k++) begin
+      wait_port_state(pairs[k][0], 0, 4000);
+      wait_port_state(pairs[k][1], 0, 4000);
+    end
   endtask
 
   task automatic wait_banks_free(input int limit_cycles);
@@ -989,72 +1155,77 @@ module ulm_top_tb;
     end
   endtask
 
-  task automatic bank_of_port(output int bank);
-    logic [31:0] status;
-    ahb_read(top_address(BANK_STATUS), status);
-    bank = -1;
-    for (int b = 0; b < PORTS; b++) if (status[8 + b]) bank = b;
-  endtask
-
   task automatic run_park();
     logic [31:0] status;
     longint drain_start;
     longint drain_end;
-    int bank;
-    int allocated;
     real bound;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 40000;
     start_up();
-    for (int port = 1; port < PORTS - 1; port++) begin
-      stream(port, 0);
-      device_stream(port, 0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port == 0 || port == 3 || port == 4 || port == 7) begin
+        device_stream(port, MAX_PAYLOAD);
+        priority_port[port] = 1'b1;
+      end else begin
+        stream(port, 0);
+        device_stream(port, 0);
+      end
     end
-    device_stream(0, MAX_PAYLOAD);
-    device_stream(7, MAX_PAYLOAD);
-    priority_port[0] = 1'b1;
-    priority_port[7] = 1'b1;
-    park_sweep(0, 7);
+    park_sweep();
 
-    // Port 0 hibernated at full load fills its bank
-    stream(0, MAX_PAYLOAD);
-    stream(3, MAX_PAYLOAD);
-    ahb_write(port_address(0, CTRL), 32'h0000_000B);
-    wait_port_state(0, 3, 4000);
-    bank_of_port(bank);
-    if (bank < 0) fail("no bank allocated to hibernated port 0");
-    while (space_of(0) != 0) @(posedge core_clk);
+    // Every port but 3 hibernated at full load fills its bank, and the banks go out lowest number first
+    for (int port = 0; port < PORTS; port++) begin
+      priority_port[port] = 1'b0;
+      if (port != 3) stream(port, MAX_PAYLOAD);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != 3) ahb_write(port_address(port, CTRL), 32'h0000_000B);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != 3) wait_port_state(port, 3, 4000);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      while (port != 3 && space_of(port) != 0) begin
+        if (cycle > watchdog_cycles - 8000) fail($sformatf("bank of hibernated port %0d never filled", port));
+        @(posedge core_clk);
+      end
+    end
     wait_cycles(40);
-    expect_read(top_address(BANK_STATUS), 32'h00FF_FFFF, 32'h0000_0001 | (32'h100 << bank), "BANK_STATUS with port 0 full");
+    expect_read(top_address(BANK_STATUS), 32'h00FF_FFFF, 32'h0000_7FF7, "BANK_STATUS with seven full banks");
 
-    // Port 3 parks while port 0's bank drains
+    // Port 3 parks at full load while port 0's bank drains and takes bank 7, the one still free
+    stream(3, MAX_PAYLOAD);
     ahb_write(port_address(0, CTRL), 32'h0000_000A);
     drain_start = -1;
     drain_end = -1;
     forever begin
       ahb_read(top_address(BANK_STATUS), status);
-      allocated = $countones(status[15:8]);
-      if (allocated > 2) fail($sformatf("%0d banks allocated for two parking ports", allocated));
-      if (drain_start < 0 && status[16 + bank]) begin
+      if ((status[23:16] & ~status[15:8]) != 0) fail($sformatf("BANK_STATUS %h shows a bank draining that is not allocated", status));
+      if (drain_start < 0 && status[16]) begin
         drain_start = cycle;
         ahb_write(port_address(3, CTRL), 32'h0000_000B);
       end
-      if (drain_start >= 0 && !status[8 + bank]) begin
+      if (drain_start >= 0 && !status[8]) begin
         drain_end = cycle;
         break;
       end
-      if (cycle > watchdog_cycles - 2000) fail("port 0's bank never drained");
+      if (cycle > watchdog_cycles - 6000) fail("port 0's bank never drained");
     end
     bound = real'(BANK_WORDS) / 0.61;
     $display("port 0 bank drained in %0d core cycles (bound %0.1f)", drain_end - drain_start, bound);
     if (real'(drain_end - drain_start) > bound) fail("drain of a full bank slower than 512 / 0.61 cycles");
     wait_port_state(3, 3, 4000);
-    ahb_read(top_address(BANK_STATUS), status);
-    if (!status[3]) fail($sformatf("port 3 not parked during port 0's drain, BANK_STATUS %h", status));
-    ahb_write(port_address(3, CTRL), 32'h0000_000A);
-    wait_port_state(3, 0, 4000);
+    while (space_of(3) != 0) begin
+      if (cycle > watchdog_cycles - 4000) fail("bank of hibernated port 3 never filled");
+      @(posedge core_clk);
+    end
+    expect_read(top_address(BANK_STATUS), 32'h00FF_FFFF, 32'h0000_FEFE, "BANK_STATUS with port 3 parked in bank 7");
 
+    // The seven full banks drain together
     stop_engine();
+    for (int port = 1; port < PORTS; port++) ahb_write(port_address(port, CTRL), 32'h0000_000A);
+    for (int port = 1; port < PORTS; port++) wait_port_state(port, 0, 4000);
     drain(4000);
     wait_banks_free(2000);
     check_host_error(32'h0);
@@ -1100,17 +1271,17 @@ module ulm_top_tb;
                                                 others[k], taken, window));
     end
 
-    // Same window with the two ports released and idle
+    // The two ports released and idle
     stop_at_boundary[2] = 1'b1;
     stop_at_boundary[5] = 1'b1;
     hold_device_credit(2, 1'b0);
     hold_device_credit(5, 1'b0);
     while (current_position[2] != 0 || current_position[5] != 0) @(posedge core_clk);
     for (int port = 0; port < PORTS; port++) counts[port] = in_words[port];
-    wait_cycles(window);
+    wait_cycles(300);
     for (int k = 0; k < 6; k++) begin
-      $display("port %0d took %0d words in %0d cycles with the other ports released", others[k],
-               in_words[others[k]] - counts[others[k]], window);
+      $display("port %0d took %0d words in 300 cycles with the other ports released", others[k],
+               in_words[others[k]] - counts[others[k]]);
     end
 
     // Every port's replay timer: acknowledgements held on all links with REPLAY_TIMEOUT at 300
@@ -1286,6 +1457,7 @@ module ulm_top_tb;
       device_errors[other] = 1'b1;
       device_nacs_ok[other] = 1'b1;
       device_corrupt[other] = 2;
+      device_bad_in_frame[other] = 1;
       if (other != port) begin
         stream(other, other < 2 ? 1 : 0);
       end
@@ -1321,9 +1493,11 @@ module ulm_top_tb;
       fail($sformatf("device %0d committed %0d frames of 100", port, device_committed[port]));
     end
 
-    // Each device's two corrupted frames are dropped, counted and replayed
+    // Each device's two corrupted frames are dropped, counted and replayed, and its frame cut by a bad word
+    // is dropped without a CRC check and replayed
     for (int other = 0; other < PORTS; other++) begin
       expect_read(port_address(other, CRC_ERRORS), 32'hFFFF, device_crc_errors[other], "CRC_ERRORS against corrupted frames");
+      expect_read(port_address(other, IRQ_STATUS), 32'h40, 32'h40, "IRQ_STATUS.bad_word after a bad word in a frame");
     end
 
     // Every port parked at once: each takes a bank, and every bank fills its frame table with 2-word frames
@@ -1358,6 +1532,9 @@ module ulm_top_tb;
       if (!full) fail("banks of the parked ports never filled");
     end
     expect_read(top_address(BANK_STATUS), 32'h0000_FFFF, 32'h0000_FFFF, "BANK_STATUS with every port parked");
+
+    // Lanes come back from hibernate with the other lane ahead
+    for (int other = 0; other < PORTS; other++) device_lanes_swapped[other] = 1'b1;
     for (int other = PORTS - 1; other >= 0; other--) begin
       logic [31:0] status;
       ahb_write(port_address(other, CTRL), 32'h0000_000A);
@@ -1367,6 +1544,8 @@ module ulm_top_tb;
       end while (status[other] || $countones(status[15:8]) > other);
     end
     for (int other = 0; other < PORTS; other++) wait_port_state(other, 0, 6000);
+    allowed_faults = IRQ_CRC_ERROR | 32'h0000_0040;
+    relock_after_lone_align();
     for (int other = 0; other < PORTS; other++) begin
       while (frames_left[other] != 0 || current_position[other] != 0) @(posedge core_clk);
     end
@@ -1374,7 +1553,6 @@ module ulm_top_tb;
     drain(6000);
     wait_banks_free(2000);
 
-    allowed_faults = IRQ_CRC_ERROR;
     check_host_error(32'h0);
     check_port_faults();
     check_nothing_lost();
@@ -1527,12 +1705,12 @@ module ulm_top_tb;
     end
     for (int port = 0; port < PORTS; port++) wait (!device_lanes_down[port]);
     wait_cycles(400);
-    for (int port = 0; port < PORTS; port++) device_tolerant[port] = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       expect_read(port_address(port, STATUS), 32'h71, 32'h71, "STATUS after both lanes went down and up");
       expect_read(port_address(port, IRQ_STATUS), 32'h18, 32'h0, "deskew_fault and eb_overflow after the lanes went down and up");
     end
     allowed_faults = IRQ_CRC_ERROR | 32'h0000_0040;
+    relock_after_lone_align();
 
     // Both resets together in mid-traffic
     fork
@@ -1553,6 +1731,82 @@ module ulm_top_tb;
     check_port_faults();
   endtask
 
+  // Lane ALIGN on both lanes every 16 scan_clk cycles, and IDLE words between them
+  localparam int BENCH_ALIGN_PERIOD = 16;
+
+  // One port of each pair of partitions, each pair taking the core reset through its own flop
+  localparam int PAIR_PORTS [4] = '{0, 3, 4, 7};
+
+  task automatic run_testmode();
+    int count;
+
+    watchdog_cycles = 10000;
+    phy_from_bench = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      device_tolerant[port] = 1'b1;
+      bench_lane_up[port] = 2'b11;
+    end
+    fork
+      forever begin
+        @(negedge scan_clk);
+        if (count % BENCH_ALIGN_PERIOD == 0) begin
+          bench_lane[0] = {4'hF, {4{ulm_tb_pkg::KIND_ALIGN}}};
+          bench_lane[1] = {4'hF, {4{ulm_tb_pkg::KIND_ALIGN}}};
+        end else begin
+          bench_lane[0] = {4'h1, 24'h0, ulm_tb_pkg::KIND_IDLE};
+          bench_lane[1] = {4'h0, 32'h0};
+        end
+        count++;
+      end
+    join_none
+
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(20);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    ahb_write(top_address(TOP_IRQ_ENABLE), 32'h0FF);
+    for (int port = 0; port < PORTS; port++) ahb_write(port_address(port, IRQ_ENABLE), 32'h18);
+
+    // Into test mode between two scan_clk edges; every lane locks on the bench's ALIGN words
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (4 * BENCH_ALIGN_PERIOD) @(posedge scan_clk);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_read(port_address(port, STATUS), 32'h10, 32'h10, "deskew_locked in test mode");
+      ahb_write(port_address(port, IRQ_STATUS), 32'hFF);
+    end
+    repeat (2) @(posedge scan_clk);
+    if (irq !== 1'b0) fail("irq high in test mode after the faults of the mode change were cleared");
+
+    // Both reset inputs asserted: the synchronized resets stay released, so every pair of partitions keeps
+    // the enables written above
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (8) @(posedge scan_clk);
+    if (host_in_ready !== 1'b1) fail("host_in_ready low with core_rst_n asserted in test mode");
+    expect_read(top_address(TOP_IRQ_ENABLE), 32'hFFFF_FFFF, 32'h0FF, "TOP_IRQ_ENABLE with both resets asserted in test mode");
+    foreach (PAIR_PORTS[k]) begin
+      expect_read(port_address(PAIR_PORTS[k], IRQ_ENABLE), 32'hFF, 32'h18, "IRQ_ENABLE with both resets asserted in test mode");
+    end
+
+    // A lane-up pulse between two scan_clk edges reaches only the lane's reset synchronizer, which holds
+    // its reset released, so the lane keeps its place against the other lane
+    for (int lane = 0; lane < 2; lane++) begin
+      @(negedge scan_clk);
+      #(SCAN_PERIOD_NS * 0.1);
+      for (int port = 0; port < PORTS; port++) bench_lane_up[port][lane] = 1'b0;
+      #(SCAN_PERIOD_NS * 0.2);
+      for (int port = 0; port < PORTS; port++) bench_lane_up[port][lane] = 1'b1;
+      repeat (3 * BENCH_ALIGN_PERIOD) @(posedge scan_clk);
+      if (irq !== 1'b0) begin
+        logic [31:0] status;
+        ahb_read(top_address(TOP_IRQ_STATUS), status);
+        fail($sformatf("lane %0d lost its place after a lane-up pulse in test mode, TOP_IRQ_STATUS %h", lane, status));
+      end
+    end
+  endtask
+
   initial begin
     #(0.01);
     case (test_name)
@@ -1564,6 +1818,7 @@ module ulm_top_tb;
       "shortframes": run_shortframes();
       "ahb": run_ahb();
       "resets": run_resets();
+      "testmode": run_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ulm_tb_pkg::test_name = test_name;
