@@ -1,0 +1,60 @@
+# Own sign-off scripts: four-state simulation, utilization and channels, SLVT share, IR-drop sum
+
+# Delivered files of both levels
+OWN_PORT_ODB ?= build/ulm_port/final.odb
+OWN_TOP_ODB ?= build/ulm_top/final.odb
+OWN_PORT_NETLIST ?= build/ulm_port/final.v
+OWN_TOP_NETLIST ?= build/ulm_top/final.v
+OWN_PORT_SYNTH ?= build/ulm_port/1_synth.v
+OWN_PORT_IR ?= build/signoff/ulm_port/report.json
+OWN_TOP_IR ?= build/signoff/ulm_top/report.json
+
+OWN_CHECKS := fourstate utilization slvt ir_sum
+
+.PHONY: own_checks $(OWN_CHECKS) fourstate_netlist
+
+# Every check runs, and the make fails if any of them failed
+own_checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own_checks: failed$$failed"; exit 1; fi
+
+# Four-state simulation of the RTL of each level
+fourstate:
+	@failed=0; \
+	scripts/fourstate/run.sh ulm_port rtl build/ulm_port/fourstate build/ulm_port/fourstate.txt || failed=1; \
+	scripts/fourstate/run.sh ulm_top rtl build/ulm_top/fourstate build/ulm_top/fourstate.txt || failed=1; \
+	exit $$failed
+
+# The same on the netlists, with the kit's cell models
+fourstate_netlist:
+	@failed=0; \
+	scripts/fourstate/run.sh ulm_port netlist build/ulm_port/fourstate_netlist build/ulm_port/fourstate_netlist.txt \
+	  $(OWN_PORT_NETLIST) || failed=1; \
+	scripts/fourstate/run.sh ulm_top netlist build/ulm_top/fourstate_netlist build/ulm_top/fourstate_netlist.txt \
+	  $(OWN_PORT_NETLIST) $(OWN_TOP_NETLIST) || failed=1; \
+	exit $$failed
+
+# Partition's starting utilization, and the top's partition row and channels
+utilization:
+	@failed=0; \
+	NETLIST=$(OWN_PORT_SYNTH) ODB=$(OWN_PORT_ODB) scripts/checks/run_tcl.sh utilization \
+	  build/ulm_port/utilization.txt build/ulm_port/utilization.log scripts/checks/utilization.tcl || failed=1; \
+	ODB=$(OWN_TOP_ODB) scripts/checks/run_tcl.sh channels \
+	  build/ulm_top/channels.txt build/ulm_top/channels.log scripts/checks/channels.tcl || failed=1; \
+	exit $$failed
+
+# SLVT share of each level and of the flat chip
+slvt:
+	@failed=0; \
+	TOP=ulm_port ODB=$(OWN_PORT_ODB) scripts/checks/run_tcl.sh slvt \
+	  build/ulm_port/slvt.txt build/ulm_port/slvt.log scripts/checks/slvt.tcl || failed=1; \
+	TOP=ulm_top ODB=$(OWN_TOP_ODB) PARTITION_ODB=$(OWN_PORT_ODB) scripts/checks/run_tcl.sh slvt \
+	  build/ulm_top/slvt.txt build/ulm_top/slvt.log scripts/checks/slvt.tcl || failed=1; \
+	exit $$failed
+
+# Static IR drop of the partition and the top added per rail, from each level's sign-off report
+ir_sum:
+	@mkdir -p build/ulm_top; rm -f build/ulm_top/ir_sum.txt
+	@scripts/checks/ir_sum.py --port-report $(OWN_PORT_IR) --top-report $(OWN_TOP_IR) \
+	  --port-odb $(OWN_PORT_ODB) --top-odb $(OWN_TOP_ODB) --verdict build/ulm_top/ir_sum.txt
