@@ -153,8 +153,20 @@ runs named in the table.
        ``CREDITS`` shows a limit of 128, ``CRC_ERRORS`` is 1, and every word is
        delivered once after ``core_rx_ready`` rises. Then duplicate frames,
        frames out of order, bad words between frames and inside a frame.
-       ``NACS`` must count the NACs the device received.
-     - credit returned twice for a frame that failed its CRC
+       ``NACS`` must count the NACs the device received. Then a payload word
+       and, separately, a trailer sent outside a frame on an idle link with
+       ``AFC_TIMEOUT`` at 64, each after a committed frame. Each must set
+       ``IRQ_STATUS.bad_word`` alone, which a write of 1 clears, and bring a
+       NAC within 32 core cycles of the word's last symbol on the later lane,
+       the bound that the specification sets from a NAC's arrival to its
+       replay, taken here for a word's way in and a NAC's way out. The AFC
+       timer must repeat the NAC once, 62 to 72 cycles after the first, and
+       then send at least eight AFCs in ten timeouts. No word may reach
+       ``core_rx``, ``NACS[31:16]`` must rise by 2, and ``CREDITS``,
+       ``FRAMES`` and the sequence numbers in ``STATUS`` must not change.
+       Four frames each way follow.
+     - credit returned twice for a frame that failed its CRC, payload word
+       and trailer outside a frame
      - pass
    * - ``short``
      - 200 one-word frames and 16 maximum-size frames against a device that
@@ -299,10 +311,10 @@ receives with ``+device_verbose``.
 Results
 -------
 
-The runs below passed against the RTL of the working tree on 25 December
-2026 at 03:05 UTC under sign-off. They simulate 360 to 215,371 core cycles
-each and take 14.2 s of simulation together, most of it the NAC storm of the
-regs run.
+The runs below passed under sign-off on 25 December 2026 at 03:47 UTC,
+against the RTL of the working tree with ``ulm_dl_rx`` fixed for words outside
+a frame (see Findings). They simulate 360 to 215,371 core cycles each and take
+14.3 s of simulation together, most of it the NAC storm of the regs run.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +332,10 @@ regs run.
        give; 26 cycles from a bad frame to its replay after a NAC naming the
        last acknowledged frame
    * - ``rxerr``
-     - 3,283
-     - device held to exactly the queue's credit with egress stalled
+     - 5,526
+     - device held to exactly the queue's credit with egress stalled; NAC
+       15.3 core cycles after a payload word and 13.8 after a trailer outside
+       a frame, each repeated 64.8 to 66.4 cycles later
    * - ``short``
      - 6,916
      - both kinds of credit ran out
@@ -340,8 +354,9 @@ regs run.
      - 8,175
      -
    * - ``rst_soft``
-     - 11,800
-     -
+     - 11,750
+     - one replayed frame fewer than with the ``ulm_dl_rx`` of the last
+       commit (11,800 cycles)
    * - ``rst_all``
      - 16,203
      -
@@ -356,15 +371,18 @@ regs run.
      - 360
      - 36 ``scan_clk`` cycles
 
-Sign-off was run as
-``signoff run signoff/ulm_port.toml --only design,bench --out build/tbport/so_bench``
-on 25 December 2026. Design passed with 14 of 14 items and bench with 19 of
-19: every one of the twelve runs ended with ``BENCH PASS`` (14.2 s of
-simulation together against the budget of 40 s), and each clock ran at its
-period, ``scan_clk`` at 10 ns in the scan run. The figures were
+``signoff run signoff/ulm_port.toml --only design,bench`` was run on 25
+December 2026 with the RTL that treats words outside a frame as bad words.
+Design passed with 14 of 14 items and bench with 19 of 19: every one of the
+twelve runs ended with ``BENCH PASS`` (14.3 s of simulation together against
+the budget of 40 s, and 17.7 s in an earlier run of the same bench while
+other builds loaded the machine), and each clock ran at its period,
+``scan_clk`` at 10 ns in the scan run. The figures were
 ``bench_port_words_per_cycle`` = 1 and ``bench_nac_replay_cycles`` = 17.4.
-The NAC figure moved from 18.2 because the new checks fork processes from the
-run's main process, which changes the random frame lengths before each round.
+The checks of words outside a frame add 2,243 cycles and about 0.13 s of CPU
+time to the rxerr run. With the earlier ``ulm_dl_rx``, which set no bad word
+for a payload word outside a frame and sent no NAC for it, the same command
+fails the bench in the rxerr run alone (see Checks seen to fail).
 
 Mutants
 ~~~~~~~
@@ -443,17 +461,16 @@ Findings
 ~~~~~~~~
 
 *Link words* makes a payload word or a trailer outside a frame a bad word that
-makes a NAC due, and bad words are counted while the link is up. In a scratch
-run of the bench with the link up and idle, a payload word outside a frame set
-no ``IRQ_STATUS.bad_word`` and brought no NAC, and a trailer outside a frame
-brought a NAC and its repeat (``NACS[31:16]`` up by 2) but set no
-``bad_word``. In ``ulm_dl_rx`` a payload word outside a frame is dropped
-without an outcome, and a trailer outside a frame gives an outcome but is not
-a parse error. No run of the bench checks either case yet: a failing run
-would stop sign-off's mutant check, which needs every run to pass with no
-mutant on. The check, a payload word and a trailer each sent outside a frame
-on an idle link with ``IRQ_STATUS`` and ``NACS`` read back, goes into the
-rxerr run once the RTL follows the specification.
+makes a NAC due, and bad words are counted while the link is up. The rxerr run
+checks both. Against the earlier ``ulm_dl_rx``, a payload word
+outside a frame sets no ``IRQ_STATUS.bad_word`` and brings no NAC, and a
+trailer outside a frame brings a NAC 13.9 core cycles after the word and its
+repeat but sets no ``bad_word``. There a payload word outside a frame is
+dropped without an outcome, and a trailer outside a frame gives an outcome but
+is not a parse error. With ``ulm_dl_rx`` fixed to flag both words as bad and
+to give both an outcome that fails, the run passes: the NAC leaves 15.3 core
+cycles after a payload word and 13.8 after a trailer, and its repeat 64.8 and
+66.4 cycles after the first.
 
 In a trial of the hib rounds with exits at HS-G3, the entry that followed
 never left ``PARK`` (297 words owed to the device). The device holds its AFCs
@@ -472,10 +489,12 @@ the port testbench was built against it. The check on frames after
 ``phy_hibern8_req`` and the scan run were seen to fail through sign-off's
 mutants: the constant of ``current == ENTER`` behind ``tx_hold`` fails the
 hib run, and ``scan_clk`` stuck at 0 in the core clock's mux fails the scan
-run. The faults of the last six rows were built under build/tbport (the
-first five as sign-off's mutants draw them, each in the one instance that it
-names), and sign-off's mutant check then caught the same mutants in the same
-runs.
+run. The six faults from ``nacs_sent`` saturating at 63,487 to a first word
+taken without a frame credit were built under build/tbport (the first five as
+sign-off's mutants draw them, each in the one instance that it names), and
+sign-off's mutant check then caught the same mutants in the same runs. The
+last four rows concern words outside a frame. The first is the earlier ``ulm_dl_rx``,
+and the other three faults were put into copies of the fixed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +547,22 @@ runs.
      - short
      - not flagged, and the device received a frame that the bench never
        gave the port
+   * - the earlier ``ulm_dl_rx``: no bad word for a payload word or a
+       trailer outside a frame, and no outcome for the payload word
+     - rxerr
+     - no NAC within 400 cycles of the payload word, then ``IRQ_STATUS``
+       00000000 after it and after the trailer, with ``bad_word`` expected
+   * - the NAC for a payload word outside a frame delayed by 32 core cycles
+     - rxerr
+     - NAC 46.2 core cycles after the word, above 32
+   * - a payload word outside a frame written into the RX queue and committed
+     - rxerr
+     - ``core_rx`` delivered the word with no frame outstanding, then a credit
+       limit of 620 with 491 words delivered
+   * - a trailer outside a frame committed as a frame
+     - rxerr
+     - the port acknowledged a frame that the device never sent, and sent no
+       NAC within 400 cycles
 
 Limits
 ------
@@ -547,3 +582,10 @@ and the constants ``NAC_CORE_CYCLES`` and ``HIB_REQ_EDGES`` in the bench must
 then follow the specification's stage table. Rounds where an edge falls within
 3 ps of another, or where another TX word goes out near the replay, are not
 compared, and each run fails if fewer than four rounds or entries remain.
+
+The checks after a word outside a frame that ``core_rx`` delivers nothing and
+that ``CREDITS``, ``FRAMES`` and ``STATUS`` keep their values have not been
+seen to fail on their own. The faults that broke them were caught first by the
+device's checks of ``core_rx`` words, of the credit limit and of
+acknowledgements, and the run stopped at its eight failed checks before
+reaching them.

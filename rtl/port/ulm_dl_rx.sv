@@ -97,6 +97,8 @@ module ulm_dl_rx (
   logic        parse_bad;
   logic [63:0] parse_data;
   logic [15:0] parse_crc;
+  logic        frame_active;
+  logic        stray_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,12 +155,11 @@ module ulm_dl_rx (
     end else begin
       ctrl_checked <= ctrl_valid;
       ctrl_crc_ok <= ctrl_valid && control_match;
-      ev_bad_word <= link_up && (parse_bad || (ctrl_valid && !control_match));
+      ev_bad_word <= link_up && (parse_bad || stray_word || (ctrl_valid && !control_match));
     end
   end
 
   // Frame stage
-  logic        frame_active;
   logic [4:0]  frame_seq;
   logic        frame_error;
   logic [5:0]  frame_length;
@@ -184,6 +185,9 @@ module ulm_dl_rx (
   // A control word with a bad CRC is known one cycle after the word, so it
   // marks the frame that is still open then, unless a header starts a new one.
   assign control_failed = ctrl_checked && !ctrl_crc_ok;
+
+  // Payload and trailer outside a frame
+  assign stray_word = !frame_active && (parse_payload || parse_trailer);
 
   assign last_word = (frame_count + 6'd1) == frame_length;
   assign crc_good = frame_crc == parse_data[63:48];
@@ -239,7 +243,7 @@ module ulm_dl_rx (
     end else begin
       ev_rx_frame <= parse_trailer && frame_active && accept;
       outcome_duplicate <= parse_trailer && frame_active && duplicate;
-      outcome_fail <= (parse_trailer && !(frame_active && (accept || duplicate))) || (parse_header && frame_active);
+      outcome_fail <= (parse_trailer && !(frame_active && (accept || duplicate))) || (parse_header && frame_active) || stray_word;
       outcome_rewind <= frame_active && ((parse_trailer && !accept) || parse_header);
       ev_crc_error <= parse_trailer && frame_active && !crc_good;
     end

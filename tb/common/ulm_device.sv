@@ -73,6 +73,10 @@ module ulm_device #(
   int nac_storm = 0;
   bit stray_due = 0;
   bit nac_on_replay = 0;
+  // Payload words and trailers outside a frame, each tagged on the lanes with tag 2
+  int stray_payloads = 0;
+  int stray_trailers = 0;
+  bit stray_tag = 0;
 
   // Hibernate settings
   int hib_extra_edges = 0;
@@ -89,6 +93,7 @@ module ulm_device #(
   int unsigned nacs_sent = 0;
   int unsigned nacs_received = 0;
   int unsigned afcs_received = 0;
+  real         nac_launch_ns = 0.0;
   int unsigned acks_sent = 0;
   int unsigned replay_timeouts = 0;
   int unsigned crc_errors_injected = 0;
@@ -487,7 +492,12 @@ module ulm_device #(
   function automatic void push_lanes(link_word_t word);
     logic [11:0] tag;
     tag = '0;
-    if (word[71:64] == 8'h01 && word[7:0] == KIND_NAC && nac_armed && nac_tag == 0) begin
+    if (stray_tag) begin
+      stray_tag = 1'b0;
+      tag_seen[0] = 0;
+      tag_seen[1] = 0;
+      tag = 12'd2;
+    end else if (word[71:64] == 8'h01 && word[7:0] == KIND_NAC && nac_armed && nac_tag == 0) begin
       nac_tag = 1;
       tag_seen[0] = 0;
       tag_seen[1] = 0;
@@ -730,6 +740,20 @@ module ulm_device #(
       return;
     end
 
+    if (stray_payloads > 0 && frame_boundary) begin
+      stray_payloads--;
+      stray_tag = 1'b1;
+      word = {8'h00, random_word()};
+      return;
+    end
+
+    if (stray_trailers > 0 && frame_boundary) begin
+      stray_trailers--;
+      stray_tag = 1'b1;
+      word = make_trailer(16'(next_random()));
+      return;
+    end
+
     if (bad_words_in_frame > 0 && in_frame && frame_words.size() >= 2) begin
       bad_words_in_frame--;
       word = bad_word();
@@ -900,6 +924,7 @@ module ulm_device #(
     end
     if (is_nac) begin
       nacs_received++;
+      nac_launch_ns = last_tx_edge;
       if (expect_clean && !tolerant) begin
         fail($sformatf("port sent NAC %0d with no error injected", acked));
       end

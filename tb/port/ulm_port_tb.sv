@@ -1122,6 +1122,117 @@ module ulm_port_tb;
     check_link_state("nac");
   endtask
 
+  // A payload word or a trailer outside a frame on an idle link. The NAC that it makes due must leave
+  // within 32 core cycles of the word's last symbol on the later lane, the bound that the stage table
+  // sets from a NAC's arrival to its replay, and the AFC timer must repeat it once and then send AFCs.
+  localparam int STRAY_NAC_CYCLES = 32;
+  localparam int STRAY_AFC_TIMEOUT = 64;
+
+  task automatic stray_word(input bit trailer);
+    string what;
+    logic [31:0] value;
+    logic [31:0] nacs;
+    logic [31:0] credits;
+    logic [31:0] frames;
+    logic [31:0] status;
+    longint delivered;
+    int unsigned nacs_before;
+    int afcs;
+    int waited;
+    real arrival;
+    real first_nac;
+    real cycles;
+
+    what = trailer ? "trailer outside a frame" : "payload word outside a frame";
+
+    // A committed frame first, so that a NAC is due again
+    dev.add_frame(1 + $urandom_range(3), 1'b0);
+    wait_quiet(4000, {what, ": frame before it"});
+    reg_write_word(REG_AFC_TIMEOUT, STRAY_AFC_TIMEOUT);
+    wait_cycles(2 * STRAY_AFC_TIMEOUT);
+    clear_irq();
+    read_irq(value);
+    if (value[7:0] != 8'h00) begin
+      fail($sformatf("%s: IRQ_STATUS %08h on an idle link before it", what, value));
+    end
+    reg_read(REG_NACS, nacs);
+    reg_read(REG_CREDITS, credits);
+    reg_read(REG_FRAMES, frames);
+    reg_read(REG_STATUS, status);
+    delivered = rx_words;
+    nacs_before = dev.nacs_received;
+
+    // The word, then its NAC
+    dev.tag_seen[0] = 0;
+    dev.tag_seen[1] = 0;
+    if (trailer) begin
+      dev.stray_trailers = 1;
+    end else begin
+      dev.stray_payloads = 1;
+    end
+    wait (dev.tag_seen[0] == 2 && dev.tag_seen[1] == 2);
+    arrival = dev.tag_time[0] > dev.tag_time[1] ? dev.tag_time[0] : dev.tag_time[1];
+    for (waited = 0; waited < 400 && dev.nacs_received == nacs_before; waited++) begin
+      wait_cycles(1);
+    end
+    if (dev.nacs_received == nacs_before) begin
+      fail($sformatf("%s: no NAC from the port within 400 cycles", what));
+    end else begin
+      first_nac = dev.nac_launch_ns;
+      cycles = (first_nac - arrival) / core_period;
+      info($sformatf("%s: NAC %0.1f core cycles after the word", what, cycles));
+      if (cycles > real'(STRAY_NAC_CYCLES)) begin
+        fail($sformatf("%s: NAC %0.1f core cycles after the word, above %0d", what, cycles, STRAY_NAC_CYCLES));
+      end
+
+      // The NAC repeated once at the AFC timer
+      for (waited = 0; waited < 4 * STRAY_AFC_TIMEOUT && dev.nacs_received == nacs_before + 1; waited++) begin
+        wait_cycles(1);
+      end
+      if (dev.nacs_received != nacs_before + 2) begin
+        fail($sformatf("%s: %0d NACs from the port, expected the NAC and one repeat",
+                       what, dev.nacs_received - nacs_before));
+      end else begin
+        cycles = (dev.nac_launch_ns - first_nac) / core_period;
+        info($sformatf("%s: NAC repeated %0.1f core cycles after the first", what, cycles));
+        if (cycles < real'(STRAY_AFC_TIMEOUT - 2) || cycles > real'(STRAY_AFC_TIMEOUT + 8)) begin
+          fail($sformatf("%s: NAC repeated %0.1f core cycles after the first, AFC_TIMEOUT is %0d",
+                         what, cycles, STRAY_AFC_TIMEOUT));
+        end
+      end
+    end
+    afcs = dev.afcs_received;
+    wait_cycles(10 * STRAY_AFC_TIMEOUT);
+    afcs = dev.afcs_received - afcs;
+    if (dev.nacs_received - nacs_before != 2 || afcs < 8) begin
+      fail($sformatf("%s: %0d NACs, then %0d AFCs in ten AFC timeouts", what, dev.nacs_received - nacs_before, afcs));
+    end
+
+    // A bad word, cleared by its write of 1
+    read_irq(value);
+    if (value[7:0] != 8'(1 << IRQ_BAD_WORD)) begin
+      fail($sformatf("%s: IRQ_STATUS %08h, expected bad_word alone", what, value));
+    end
+    reg_write_word(REG_IRQ_STATUS, 32'(1 << IRQ_BAD_WORD));
+    read_irq(value);
+    if (value[IRQ_BAD_WORD]) begin
+      fail($sformatf("%s: IRQ_STATUS.bad_word not cleared by writing 1 (%08h)", what, value));
+    end
+
+    // Nothing delivered, committed or lost
+    if (rx_words != delivered) begin
+      fail($sformatf("%s: %0d words delivered on core_rx", what, rx_words - delivered));
+    end
+    expect_reg(REG_NACS, 32'hFFFF_FFFF, nacs + 32'h0002_0000, {what, ": NACS"});
+    expect_reg(REG_CREDITS, 32'hFFFF_FFFF, credits, {what, ": CREDITS"});
+    expect_reg(REG_FRAMES, 32'hFFFF_FFFF, frames, {what, ": FRAMES"});
+    expect_reg(REG_STATUS, 32'h7FFF_00FF, status, {what, ": STATUS"});
+    if (dev.last_credit_received != credits[31:16]) begin
+      fail($sformatf("%s: credit limit %0d from the port, CREDITS shows %0d", what, dev.last_credit_received, credits[31:16]));
+    end
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+  endtask
+
   // rxerr: receive errors, credits with the queue full
   task automatic run_rxerr();
     logic [31:0] value;
@@ -1174,6 +1285,12 @@ module ulm_port_tb;
       fail($sformatf("IRQ_STATUS %08h, expected crc_error and bad_word", value));
     end
     expect_reg(REG_NACS, 32'hFFFF_0000, {16'(dev.nacs_received), 16'h0}, "NACs sent by the port");
+
+    // Payload word and trailer outside a frame
+    stray_word(1'b0);
+    stray_word(1'b1);
+    traffic(4, 8);
+    wait_quiet(4000, "frames after the words outside a frame");
     check_link_state("rxerr");
   endtask
 
