@@ -52,11 +52,17 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 311 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-# Scan chain ends stay timed in function too, at the north-edge budget
-set_input_delay {*}$outside -max 311 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 311 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan chain ends stay timed in function too, at the north-edge budget, each
+# against the clock of its chain: 0 to 4 core_clk, 5 and 6 the RX lanes, 7 tx_symclk
+foreach {bits clock} {{0 1 2 3 4} core_clk 5 rx_symclk0 6 rx_symclk1 7 tx_symclk} {
+  set chain_ends [at_mean_arrival $clock]
+  foreach bit $bits {
+    set_input_delay {*}$chain_ends -max 311 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$chain_ends -min 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$chain_ends -max 311 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$chain_ends -min 0 [get_ports "scan_out\[$bit\]"]
+  }
+}
 
 # Receive lane 0 into the core clock
 # Gray write position, one bit changing per symbol clock: bound its skew, not its phase

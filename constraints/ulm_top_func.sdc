@@ -57,12 +57,6 @@ set_output_delay {*}$outside -min 0 $host_outputs
 set_output_delay {*}$outside -max 311 [get_ports {p*_phy_hibern8_req p*_phy_gear* irq}]
 set_output_delay {*}$outside -min 0 [get_ports {p*_phy_hibern8_req p*_phy_gear* irq}]
 
-# Scan chain ends stay timed in function too
-set_input_delay {*}$outside -max 311 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 311 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
 # AHB-Lite slave, against the mean hclk arrival
 set bus [at_mean_arrival hclk]
 set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
@@ -97,3 +91,29 @@ set_false_path -hold -from [get_ports hresetn] -to [get_cells {u_hreset_sync.* u
 # PHY status pins go straight into the partitions, which synchronize them
 set_max_delay 600 -ignore_clock_latency -from [get_ports {p*_phy_hibern8_ack p*_phy_rx_lane_up*}] -to [get_pins {u_port*/phy_hibern8_ack u_port*/phy_rx_lane_up*}]
 set_false_path -hold -from [get_ports {p*_phy_hibern8_ack p*_phy_rx_lane_up*}] -to [get_pins {u_port*/phy_hibern8_ack u_port*/phy_rx_lane_up*}] ;# asynchronous inputs
+
+# Scan chain ends stay timed in function too, each against the clock of its
+# chain: 8N to 8N+4 core_clk, 8N+5 to 8N+7 port N's RX lanes and TX, 64 to 70
+# core_clk and 71 hclk
+set chain_clocks {64 core_clk 65 core_clk 66 core_clk 67 core_clk 68 core_clk 69 core_clk 70 core_clk 71 hclk}
+foreach port {0 1 2 3 4 5 6 7} {
+  foreach chain {0 1 2 3 4} {
+    lappend chain_clocks [expr {8 * $port + $chain}] core_clk
+  }
+  lappend chain_clocks [expr {8 * $port + 5}] p${port}_rx_symclk0
+  lappend chain_clocks [expr {8 * $port + 6}] p${port}_rx_symclk1
+  lappend chain_clocks [expr {8 * $port + 7}] p${port}_tx_symclk
+}
+# One arrival a clock, since each call walks every register
+set chain_ends [dict create core_clk $outside hclk $bus]
+foreach {bit clock} $chain_clocks {
+  if {![dict exists $chain_ends $clock]} {
+    dict set chain_ends $clock [at_mean_arrival $clock]
+  }
+}
+foreach {bit clock} $chain_clocks {
+  set_input_delay {*}[dict get $chain_ends $clock] -max 311 [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}[dict get $chain_ends $clock] -min 0 [get_ports "scan_in\[$bit\]"]
+  set_output_delay {*}[dict get $chain_ends $clock] -max 311 [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}[dict get $chain_ends $clock] -min 0 [get_ports "scan_out\[$bit\]"]
+}
