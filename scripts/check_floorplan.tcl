@@ -147,7 +147,7 @@ foreach {clock pattern} {rx_symclk0 rmmi_rx0_* rx_symclk1 rmmi_rx1_*} {
 }
 verdict pins $problems
 
-# Scan: chains are not stitched yet, so every flop but the reset synchronizers' must be a scan flop
+# Scan: every flop but the reset synchronizers' must be a scan flop
 set problems {}
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -195,6 +195,145 @@ foreach term [$block getBTerms] {
   }
 }
 verdict layers [lsort -unique $problems]
+
+# Chains of the stitched partition, traced from each scan_in through SI and QN
+source scripts/scan/domains.tcl
+set stitched_path [expr {[info exists ::env(STITCHED_DB)] ? $::env(STITCHED_DB) : "$out_dir/6_stitch.odb"}]
+set problems {}
+if {![file exists $stitched_path]} {
+  verdict chains [list "no stitched database $stitched_path"]
+  error "$failures floorplan checks failed"
+}
+set stitched_db [odb::dbDatabase_create]
+odb::read_db $stitched_db $stitched_path
+set stitched [[$stitched_db getChip] getBlock]
+set expected {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 rx_symclk0 6 rx_symclk1 7 tx_symclk}
+set clocks [lsort -unique [dict values $expected]]
+set reset_syncs [reset_synchronizers $stitched]
+
+# Next stage of a chain: the one SI or scan_out reached from a net through
+# buffers and inverters, with the inversions on the way
+proc next_stage {net} {
+  set found {}
+  set front [list [list $net 0]]
+  while {[llength $front]} {
+    set front [lassign $front item]
+    lassign $item net inversions
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list $inst $inversions]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set records {}
+set record_path [file join [file dirname $stitched_path] scan_chains.txt]
+if {[file exists $record_path]} {
+  set record_file [open $record_path]
+  foreach line [split [read $record_file] \n] {
+    if {[regexp {^([0-9]+) (\S+) ([0-9]+) ([0-9]+) } $line -> number domain length inversions]} {
+      dict set records $number [list $domain $length $inversions]
+    } elseif {[string trim $line] ne "" && ![string match #* $line]} {
+      lappend problems "unparsed line in $record_path: $line"
+    }
+  }
+  close $record_file
+} else {
+  lappend problems "no chain record $record_path"
+}
+
+set chain_ports [lmap term [$stitched getBTerms] {expr {[string match scan_in* [$term getName]] ? [$term getName] : [continue]}}]
+if {[llength $chain_ports] != 8} {
+  lappend problems "[llength $chain_ports] scan inputs, not 8"
+}
+set on_chain {}
+set lengths {}
+foreach {number domain} $expected {
+  set net [[$stitched findBTerm "scan_in\[$number\]"] getNet]
+  set flops {}
+  set inversions 0
+  set end ""
+  while {$net ne "NULL"} {
+    set next [next_stage $net]
+    if {[llength $next] != 1} {
+      lappend problems "chain $number forks or breaks after [llength $flops] flops ([llength $next] next stages)"
+      break
+    }
+    lassign [lindex $next 0] stage inverted
+    incr inversions $inverted
+    if {[string match scan_out* $stage]} {
+      set end $stage
+      break
+    }
+    if {[dict exists $on_chain [$stage getName]] || [llength $flops] > 100000} {
+      lappend problems "chain $number meets [$stage getName] a second time"
+      break
+    }
+    dict set on_chain [$stage getName] $number
+    lappend flops $stage
+    incr inversions
+    set net [[$stage findITerm QN] getNet]
+  }
+  if {$end eq ""} continue
+  if {$end ne "scan_out\[$number\]"} {
+    lappend problems "chain $number ends on $end"
+  }
+
+  set domains [lsort -unique [lmap flop $flops {clock_domain [[$flop findITerm CLK] getNet] $clocks}]]
+  if {$domains ne [list $domain]} {
+    lappend problems "chain $number runs on $domains, not $domain alone"
+  }
+  if {[llength $flops] && [first_stage [[lindex $flops end] getName]]} {
+    lappend problems "chain $number ends on the synchronizer first stage [[lindex $flops end] getName]"
+  }
+  foreach flop $flops {
+    foreach prefix $reset_syncs {
+      if {[string first "$prefix." [$flop getName]] == 0} {
+        lappend problems "chain $number holds [$flop getName] of the reset synchronizer $prefix"
+      }
+    }
+  }
+  if {![dict exists $records $number]} {
+    lappend problems "chain $number is not in $record_path"
+  } elseif {[dict get $records $number] ne [list $domain [llength $flops] $inversions]} {
+    lappend problems "chain $number has [llength $flops] flops and $inversions inversions on $domain, recorded [dict get $records $number]"
+  }
+  puts "floorplan_check: chain $number on $domain, [llength $flops] flops, $inversions inversions"
+  dict lappend lengths $domain [llength $flops]
+}
+
+# Chains of one domain within one flop of each other
+foreach {domain counts} $lengths {
+  if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+    lappend problems "chains on $domain have [join $counts {, }] flops"
+  }
+}
+set loose 0
+foreach inst [$stitched getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    incr loose
+  }
+}
+if {$loose} {
+  lappend problems "$loose scan flops on no chain"
+}
+verdict chains $problems
 
 if {$failures} {
   error "$failures floorplan checks failed"

@@ -1,0 +1,3 @@
+# Gate-level netlist of a stitched database
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
