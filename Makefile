@@ -12,7 +12,13 @@ pdn: $(OUT)/3_pdn.odb
 scan: $(OUT)/4_scan.odb
 global_place: $(OUT)/5_gpl.odb
 place: $(OUT)/6_place.odb
+stitch: $(OUT)/6_stitch.odb
 report: $(OUT)/6_report.txt
+cts: $(OUT)/7_cts.odb
+grt: $(OUT)/8_grt.odb
+route: $(OUT)/9_route.odb
+final: $(OUT)/final.odb $(OUT)/final_func.sdc $(OUT)/final_shift.sdc
+gds: $(OUT)/final.gds
 checks: $(OUT)/check_func.txt $(OUT)/check_shift.txt $(OUT)/floorplan_check.txt
 
 model:

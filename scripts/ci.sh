@@ -2,22 +2,22 @@
 # Every CI step runs, each is counted, and the run fails when any step fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/flow/ci
+results=build/flow/ci
+rm -rf "$results"
+mkdir -p "$results"
 
-passed=0
-failed=0
-failures=()
-
+# One step: its log, and a result file that the summary counts
 step() {
   local name=$1
   shift
-  local log=build/flow/ci/$name.log
-  echo "ci: $name"
+  local log=$results/$name.log
+  echo "ci: $name started"
   if timeout 3600 "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass >"$results/$name.result"
+    echo "ci: $name passed"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail >"$results/$name.result"
+    echo "ci: $name failed"
     tail -25 "$log"
   fi
 }
@@ -26,19 +26,52 @@ for tool in signoff yosys openroad jq; do
   step "tool_$tool" which "$tool"
 done
 
-step port_function signoff run signoff/ulm_port.toml --only lock,design,bench,mutants --out build/flow/so_port_function
-step top_function signoff run signoff/ulm_top.toml --only lock,design,bench,mutants --out build/flow/so_top_function
+# Four independent lanes run side by side; the steps of one lane run in order
+lane_port_function() {
+  step port_function signoff run signoff/ulm_port.toml --only lock,design,bench,mutants --out build/flow/so_port_function
+}
 
-step port_place make place LEVEL=ulm_port
-step port_checks make checks LEVEL=ulm_port
-step port_report make report LEVEL=ulm_port
-step port_early signoff run signoff/ulm_port.toml --early build/ulm_port/6_place.odb --out build/flow/so_port_early
+lane_top_function() {
+  step top_function signoff run signoff/ulm_top.toml --only lock,design,bench,mutants --out build/flow/so_top_function
+}
 
-step top_synth make synth LEVEL=ulm_top
-step top_early signoff run signoff/ulm_top.toml --early build/ulm_top/1_synth.v --out build/flow/so_top_early
+lane_port_flow() {
+  step port_place make place LEVEL=ulm_port
+  step port_checks make checks LEVEL=ulm_port
+  step port_report make report LEVEL=ulm_port
+  step port_early signoff run signoff/ulm_port.toml --early build/ulm_port/6_place.odb --out build/flow/so_port_early
+}
 
-for name in "${failures[@]}"; do
-  echo "ci: failed $name"
+lane_top_flow() {
+  step top_synth make synth LEVEL=ulm_top
+  step top_early signoff run signoff/ulm_top.toml --early build/ulm_top/1_synth.v --out build/flow/so_top_early
+}
+
+lane_port_function &
+lane_top_function &
+lane_port_flow &
+lane_top_flow &
+wait
+
+# Summary
+passed=0
+failed=0
+for result in "$results"/*.result; do
+  name=$(basename "$result" .result)
+  if [[ $(cat "$result") == pass ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "ci: failed $name"
+  fi
 done
+# A step that left no result counts as failed
+expected=$(grep -c '^ *step ' "$0")
+expected=$((expected + 3))
+missing=$((expected - passed - failed))
+if ((missing > 0)); then
+  echo "ci: $missing steps left no result"
+  failed=$((failed + missing))
+fi
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -1,7 +1,7 @@
 # Stages of one level; each is redone when the content of its inputs changes
 
 OUT := build/$(LEVEL)
-THREADS := 4
+THREADS := 8
 RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
 CONFIG := flow/$(LEVEL)/config.mk
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -9,6 +9,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OUT_DIR := $(OUT)
 export FLOW_HOME LEVEL TOP OUT_DIR BLOCKS THREADS SYNTH_VT DONT_USE MACROS CORE_PERIOD_PS SDC_FUNC SDC_SHIFT
 export ASYNC_INPUTS CLOCK_PORTS CORE_UTIL ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_LAYER MIN_LAYER MAX_LAYER PDN_TOP PLACE_DENSITY SLVT_MAX_PCT
+export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PCT ROUTE_ADJUSTMENT FILL_CELLS
 
 SETTINGS = TOP=$(TOP) SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(DONT_USE)" MACROS="$(MACROS)" BLOCKS="$(BLOCKS)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
   THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
@@ -43,6 +44,17 @@ $(eval $(call stage,3_pdn,flow/common/pdn.tcl,$(OUT)/2_floorplan.odb))
 $(eval $(call stage,4_scan,flow/common/scan.tcl,$(OUT)/3_pdn.odb))
 $(eval $(call stage,5_gpl,flow/common/global_place.tcl,$(OUT)/4_scan.odb))
 $(eval $(call stage,6_place,flow/common/place.tcl,$(OUT)/5_gpl.odb))
+$(eval $(call stage,6_stitch,flow/common/stitch.tcl,$(OUT)/6_place.odb,scripts/scan/domains.tcl))
+
+# From the clock tree on, every stage times SS and FF and writes a report and a picture. Its
+# settings stand in a file of their own, so that a change there leaves placement as it is.
+BACK_END_CONFIG := flow/$(LEVEL)/backend.mk
+include $(BACK_END_CONFIG)
+BACK_END := flow/common/corners.tcl flow/common/tree_report.tcl $(BACK_END_CONFIG)
+$(eval $(call stage,7_cts,flow/common/cts.tcl,$(OUT)/6_stitch.odb,$(BACK_END)))
+$(eval $(call stage,7_shift,flow/common/shift_hold.tcl,$(OUT)/7_cts.odb,$(BACK_END) $(SDC_SHIFT)))
+$(eval $(call stage,8_grt,flow/common/grt.tcl,$(OUT)/7_shift.odb,$(BACK_END)))
+$(eval $(call stage,9_route,flow/common/route.tcl,$(OUT)/8_grt.odb,$(BACK_END)))
 
 # Timing report and picture of the placed design
 $(OUT)/6_report.key: $(OUT)/6_place.odb FORCE
@@ -66,6 +78,52 @@ $(eval $(call check,func,$(SDC_FUNC)))
 $(eval $(call check,shift,$(SDC_SHIFT)))
 
 # Floorplan and scan targets
-$(OUT)/floorplan_check.txt: $(OUT)/4_scan.odb $(OUT)/6_place.odb scripts/check_floorplan.tcl FORCE
+$(OUT)/floorplan_check.txt: $(OUT)/4_scan.odb $(OUT)/6_place.odb $(OUT)/6_stitch.odb scripts/check_floorplan.tcl scripts/scan/domains.tcl FORCE
 	$(OPENROAD) -log $(OUT)/floorplan_check.log scripts/check_floorplan.tcl >/dev/null || { grep -h 'floorplan_check' $(OUT)/floorplan_check.log; exit 1; }
 	grep -h '^floorplan_check' $(OUT)/floorplan_check.log | tee $@
+
+# Hand-off database, DEF, netlist and extracted parasitics
+$(OUT)/final.key: $(OUT)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/common/final.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SETTINGS)
+
+$(OUT)/final.odb: $(OUT)/final.key
+	$(OPENROAD) -log $(OUT)/final.log flow/common/final.tcl >/dev/null
+
+$(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef: $(OUT)/final.odb
+
+# Constraints of each mode as timed on the final layout, port budgets resolved to their reference registers
+define final_sdc
+$(OUT)/final_$(1).sdc: $(OUT)/final.odb $(2) flow/common/final_sdc.tcl
+	MODE_SDC=$(2) SDC_OUT=$$@ $(OPENROAD) -log $(OUT)/final_$(1)_sdc.log flow/common/final_sdc.tcl >/dev/null
+endef
+
+$(eval $(call final_sdc,func,$(SDC_FUNC)))
+$(eval $(call final_sdc,shift,$(SDC_SHIFT)))
+
+# Stream: the kit's cell layouts merged into the routed DEF. The technology file names its LEFs
+# relative to the DEF's folder, so it is written beside the DEF; from elsewhere the vias are lost.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(OUT)/klayout.lyt: $(CONFIG) $(BACK_END_CONFIG)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(OUT)
+
+# The kit ships no layout of fakeram_256x64, so its cell stays empty in the stream
+$(OUT)/final.gds: $(OUT)/final.def $(OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(subst $(eval) ,|,$(MACROS))' klayout -zz -rd design_name=$(TOP) -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >$(OUT)/final_gds.log 2>&1 || { grep -h ERROR $(OUT)/final_gds.log; exit 1; }
+	grep -h 'WARNING\|ERROR' $(OUT)/final_gds.log || true
+
+# Hand-off views of the partition from its routed database
+# PARTITION is exported to the view sessions alone: the stage scripts read it as the sign of a top
+PARTITION := $(TOP)
+PARTITION_ODB := $(OUT)/final.odb
+VIEWS := $(if $(filter build/$(LEVEL),$(OUT)),build/views,$(OUT)/views)
+include flow/views/views.mk
+$(VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(PARTITION)_$(corner).lib): export PARTITION := $(PARTITION)
+$(VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(PARTITION)_$(corner).lib): export VIEWS := $(VIEWS)

@@ -1,4 +1,4 @@
-# LEF abstract of the placed partition
+# LEF abstract of the partition
 set_thread_count $::env(THREADS)
 read_db $::env(PARTITION_ODB)
 

@@ -1,4 +1,4 @@
-# Liberty model of the placed partition at one corner
+# Liberty model of the partition at one corner
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
@@ -35,10 +35,19 @@ foreach line $lines {
   set command ""
 }
 close $kept
-read_sdc $sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# The SDC places the port budgets against the registers' mean clock arrival, which it
+# measures when it is read: the parasitics come first
+if {$::env(PARTITION_CLOCKS) eq "propagated"} {
+  read_spef $::env(PARTITION_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  read_sdc $sdc
+}
 
 set name [string tolower $::env(PARTITION)_$corner]
 set view $::env(VIEWS)/$::env(PARTITION)_$corner.lib

@@ -1,0 +1,21 @@
+# Hand-off: database, DEF for the stream, netlist, extracted parasitics, timing at both corners
+source flow/common/corners.tcl
+source flow/common/tree_report.tcl
+read_db $out_dir/9_route.odb
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# The kit has one set of extraction rules, so one SPEF serves SS, TT and FF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+
+# The SDC measures the registers' mean clock arrival when it is read, so it follows the parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+write_stage_report final extracted
