@@ -166,3 +166,35 @@ Second review
        breaks it keeps the first word per port in lane order and flags
        ``HOST_ERROR.same_port``
      - ``top:sameport``
+
+Third review
+------------
+
+The third review worked the top's registered ingress and credit-based egress
+through reset, stall, park and drain cases. Its findings are against the RTL,
+and the fix column gives the proposed change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - Egress queues one word short of the credit round trip (3 words for
+       ports 2 to 5, 5 for the outer ports) hold a port to 0.75 or 0.83 words
+       a cycle against the specification's one, and every top run still
+       passes with ``FIGURE host_words_per_cycle`` at 4.000. A link at line
+       rate delivers about 0.61 words a cycle, and eight ports at full load
+       share four lanes at 0.5 each, so no run asks one port for a word
+       every cycle. The queues as built are exactly the round trip, with no
+       margin.
+     - minor
+     - A top run that stalls ``host_out_ready`` until the RX queues of one
+       inner and one outer port hold a backlog, with the other ports idle,
+       then requires one word a cycle from each port until its backlog ends
+     - ``top:egress`` (not yet written); ``top:workload`` and
+       ``top:shortframes`` do not cover it
