@@ -200,7 +200,8 @@
       "+test=shortframes",
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=egress"
     ]
   },
   "spec": "doc/plan.rst",

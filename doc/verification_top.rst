@@ -172,14 +172,29 @@ Runs
        a ``deskew_fault`` or ``eb_overflow`` (watched through ``irq``).
      - reset inputs in ``test_mode``
      - pass
+   * - ``+test=egress``
+     - ``host_out_ready`` is held at 0 while the devices of ports 3 (inner)
+       and 6 (outer) send 16-word frames until the port's credit stops
+       them, which leaves 128 words waiting for each port (more than 112
+       are required). The other ports stay idle. Once ``host_out_ready`` rises, each of the two ports must
+       deliver at least 198 words in the 200 cycles that start with its
+       first word, and every word is checked against its device as in the
+       other runs. The backlog, refilled by the link at about 0.5 words a
+       cycle, lasts about 215 cycles, so the window is kept at 200.
+     - one word a cycle per port at egress, egress queues as deep as the
+       credit round trip (4 words inner, 6 outer)
+     - pass
 
 The last results are from
-``signoff run signoff/ulm_top.toml --only design,bench --out build/tbtop/so_bench``,
-run on 25 December 2026 at 03:12 UTC against the working RTL of that time, in
-which the crossbar's skid stages and the host-input registers were being
-revised. Design passed with 14 of 14 items and bench with 38 of 38, and every
-run ended with ``BENCH PASS``. The nine runs took 26.0 s together on a loaded
-machine (load average about 7 on 15 cores), within the 40 s budget.
+``signoff run signoff/ulm_top.toml --only design,bench --out build/tbegress/so_bench``,
+run on 25 December 2026 at 04:48 UTC against the RTL of commit faf1cc7.
+Design passed with 14 of 14 items and bench with 39 of 39, and every run
+ended with ``BENCH PASS``. In the egress run ports 3 and 6 each held 128
+words and each delivered 200 words in the 200 cycles of its window. The ten
+runs took 24.7 s together, within the 40 s budget, on a machine with a load
+average of about 9 on 15 cores. The egress run took 0.5 s of it. A run of
+the same bench four minutes earlier, with a second sign-off run of the
+bench going on beside it, took 37.3 s of wall time (21.9 s of CPU time).
 
 .. list-table::
    :header-rows: 1
@@ -187,27 +202,32 @@ machine (load average about 7 on 15 cores), within the 40 s budget.
    * - run
      - seconds
    * - workload
-     - 1.2
+     - 1.0
    * - park
-     - 9.1
+     - 8.3
    * - full
-     - 2.3
+     - 2.2
    * - close
      - 0.6
    * - sameport
-     - 0.9
+     - 0.8
    * - shortframes
-     - 2.6
+     - 2.7
    * - ahb
-     - 4.4
+     - 3.4
    * - resets
-     - 2.9
+     - 3.2
    * - testmode
      - 1.9
+   * - egress
+     - 0.5
+
+The nine runs before the egress run took 26.0 s together at a load average
+of about 7, in the sign-off run of 03:12 UTC.
 
 On the same machine at the same load, with both sets run side by side, the
 eight runs as they stood before took 47.3 s of CPU time and the nine runs
-of this version, before the bad word in a frame was added, 30.9 s. Most of the gain is in park (25.1 s to 12.5 s),
+that followed, before the bad word in a frame was added, 30.9 s. Most of the gain is in park (25.1 s to 12.5 s),
 from the common clock edges after a hibernate exit and the two pairs of
 ports that take turns in the sweep. The workload window was shortened from
 2,000 to 1,000 cycles, which keeps the figure at 4.000, and the full run's
@@ -337,6 +357,10 @@ RX queue of the earlier RTL the egress side reached only 2.979 words per
 cycle, because a device could not start its next maximum-size frame before
 the previous one had been delivered and its credit had come back.
 
+The workload run cannot show one port at one word a cycle, since each link
+brings only about 0.61. The egress run does, from a backlog of 128 words:
+ports 3 and 6 each delivered 200 words in 200 cycles.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -368,6 +392,9 @@ stopped with the failure shown.
      - workload, shortframes
      - port advertised credit limit 1775 with 1646 words delivered and a
        queue of 128
+   * - egress run with frames from port 3's device only
+     - egress
+     - port 6 holds a backlog of 0 words only
 
 The checks added in this version were seen to fail on faults put into a copy
 of the RTL, each in every instance of its module:
@@ -389,6 +416,18 @@ of the RTL, each in every instance of its module:
      - shortframes, resets
      - port 1 never locked again after a lone ALIGN; in resets, port 0
        never offers ``host_space``
+   * - every egress queue one word short of its credit round trip (3
+       words inner, 5 outer), ``DEPTH`` of ``ulm_crossbar`` at
+       ``2 * STAGES + 1``
+     - egress
+     - port 3 delivered 151 words in 200 cycles from its backlog (port 6,
+       167), the nine other runs passing
+
+The short egress queues were run through sign-off's bench check with a copy
+of design.json that names the changed copy of the RTL. With queues of 3 and
+5 words a port can deliver only 0.75 or 0.83 words a cycle, which is what
+ports 3 and 6 reached. The workload run does not see it, because a loaded
+link brings only about 0.61 words a cycle.
 
 The command that sign-off runs is given by the ``bench`` key of design.json.
 To run one test by hand from the project's root::

@@ -518,13 +518,16 @@ module ulm_top_tb;
 
   // Host egress
   bit out_random_ready = 1'b0;
+  bit out_hold = 1'b0;
   logic held_valid = 1'b0;
   logic [3:0] held_lane_valid;
   logic [11:0] held_port;
   logic [255:0] held_data;
 
   always @(negedge core_clk) begin
-    if (out_random_ready) begin
+    if (out_hold) begin
+      host_out_ready <= 1'b0;
+    end else if (out_random_ready) begin
       host_out_ready <= $urandom_range(3) != 0;
     end else begin
       host_out_ready <= core_rst_n;
@@ -763,6 +766,7 @@ module ulm_top_tb;
   int unsigned device_lost [PORTS];
   int unsigned device_committed [PORTS];
   int device_outstanding [PORTS];
+  int device_backlog [PORTS];
   int device_corrupt [PORTS];
   int device_align_faults [PORTS];
   int device_bad_in_frame [PORTS];
@@ -899,6 +903,7 @@ module ulm_top_tb;
       device_lost[n] = u_device.lost_to_core + u_device.lost_to_device;
       device_committed[n] = u_device.frames_committed;
       device_outstanding[n] = u_device.outstanding() + u_device.frames_pending();
+      device_backlog[n] = u_device.expected_at_core();
     end
 
     // Ingress words kept by the top, in order, and egress words of this port
@@ -1300,6 +1305,78 @@ module ulm_top_tb;
 
     stop_engine();
     drain(4000);
+    check_host_error(32'h0);
+    check_port_faults();
+    check_nothing_lost();
+  endtask
+
+  // Egress from a backlog: with host_out_ready held low, an inner and an outer port fill their RX queues with
+  // 16-word frames from their devices. Once it rises, each must deliver one word a core cycle while the backlog
+  // lasts. A link brings only about 0.61 words a cycle, so only a backlog shows an egress queue that is short of
+  // its credit round trip. The 128-word queue with the link refilling it lasts about 215 cycles, hence the
+  // window of 200.
+  task automatic run_egress();
+    int ports [2];
+    int stable [2];
+    int last_backlog [2];
+    longint base [2];
+    longint first [2];
+    longint taken [2];
+    int edges [2];
+    int length;
+    int window;
+    int least;
+
+    length = 16;
+    window = 200;
+    least = int'($ceil(0.99 * real'(window)));
+    watchdog_cycles = 8000;
+    ports = '{3, 6};
+    out_hold = 1'b1;
+    start_up();
+    for (int k = 0; k < 2; k++) device_stream(ports[k], length);
+
+    // Backlog complete once the credit stops the devices
+    stable = '{0, 0};
+    last_backlog = '{-1, -1};
+    while (stable[0] < 200 || stable[1] < 200) begin
+      @(negedge core_clk);
+      for (int k = 0; k < 2; k++) begin
+        stable[k] = device_backlog[ports[k]] == last_backlog[k] ? stable[k] + 1 : 0;
+        last_backlog[k] = device_backlog[ports[k]];
+      end
+      if (cycle > 5000) fail("backlog never settled with host_out_ready held low");
+    end
+    for (int k = 0; k < 2; k++) begin
+      $display("port %0d holds a backlog of %0d words", ports[k], last_backlog[k]);
+      if (last_backlog[k] <= ulm_tb_pkg::RXQ_DEPTH - length) begin
+        fail($sformatf("port %0d holds a backlog of %0d words only", ports[k], last_backlog[k]));
+      end
+      base[k] = out_words[ports[k]];
+      first[k] = -1;
+      edges[k] = 0;
+    end
+
+    // Words taken over the window that starts with each port's first word
+    out_hold = 1'b0;
+    while (edges[0] < window || edges[1] < window) begin
+      @(negedge core_clk);
+      for (int k = 0; k < 2; k++) begin
+        if (first[k] < 0 && out_words[ports[k]] > base[k]) first[k] = cycle - 1;
+        if (first[k] >= 0 && edges[k] < window) begin
+          edges[k]++;
+          if (edges[k] == window) taken[k] = out_words[ports[k]] - base[k];
+        end
+      end
+      if (cycle > 6000) fail("egress of the backlog never started");
+    end
+    for (int k = 0; k < 2; k++) begin
+      $display("port %0d delivered %0d words in %0d cycles from cycle %0d", ports[k], taken[k], window, first[k]);
+      if (taken[k] < least) fail($sformatf("port %0d delivered %0d words in %0d cycles from its backlog",
+                                           ports[k], taken[k], window));
+    end
+
+    drain(3000);
     check_host_error(32'h0);
     check_port_faults();
     check_nothing_lost();
@@ -1819,6 +1896,7 @@ module ulm_top_tb;
       "ahb": run_ahb();
       "resets": run_resets();
       "testmode": run_testmode();
+      "egress": run_egress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ulm_tb_pkg::test_name = test_name;
