@@ -66,3 +66,59 @@ between the two runs below, so each run names its synthesized cell count.
      - not routed
      - not routed
      - 35,859 top cells placed, die 1511 x 181 um
+   * - :doc:`ulm_port_cts` r4 (clock trees, before stitching)
+     - clock tree and repair
+     - -3.8 (core_clk)
+     - -8.2
+     - +2.9
+     - not routed
+     - not routed
+     - 31,595 placed cells, 60.8% used
+   * - :doc:`ulm_port_route` 7_cts (stitched chains)
+     - clock tree and repair
+     - -715.1 (scan_in[5], SDC); -6.7 without the scan ports
+     - -2,765
+     - -89.8 (scan_out[7], SDC); -2.6 without
+     - not routed
+     - not routed
+     - 38,601 placed cells, 64.6% used
+   * - :doc:`ulm_port_route` 8_grt
+     - global route and repair
+     - -703.9 (scan_in[7], SDC); +5.3 without the scan ports
+     - -2,722
+     - -80.7 (scan_out[7], SDC); +5.7 without
+     - 0
+     - not routed
+     - 40,951 placed cells, 66.8% used
+   * - :doc:`ulm_top_cts` r4 (trunks and taps, ideal partition views)
+     - clock tree, before repair
+     - -541 (scan_in[71], SDC)
+     - -77,727
+     - -449 (scan_out[71], SDC); -161 (core_clk)
+     - not routed
+     - not routed
+     - insertion 838 ps, skew 84 ps (SS), 117 ps (FF)
+   * - :doc:`ulm_top_route` b, 8_grt (scan enable tree, bounded repair)
+     - repair on placement parasitics, global route
+     - -194.4 (u_port7/reg_addr[0], placement parasitics)
+     - -12,611 (541 endpoints)
+     - -157.7 (partition outputs, ideal partition views)
+     - 0
+     - not routed
+     - insertion 874 ps, skew 79 ps (SS), 124 ps (FF)
+   * - :doc:`ulm_top_route` c (b's tree, no repair)
+     - global route; detailed route running
+     - -452.8 (global-route parasitics)
+     - -209,461
+     - -340.5
+     - 0 (7.8% of resources used)
+     - route running
+     - 1,025,715 um of global route
+   * - :doc:`ulm_port_route` 9_route, three routes
+     - detailed route, stopped
+     - as 8_grt
+     - as 8_grt
+     - as 8_grt
+     - 0
+     - stopped at six pins of the mirrored SRAM (DRT-0255), then at pin access (DRT-0073); the third route, with the SRAM on track, had 18,461 after its first iteration
+     - 40,951 placed cells, 66.8% used

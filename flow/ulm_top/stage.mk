@@ -1,7 +1,7 @@
 # Stages of the top; each is redone when the content of its inputs changes
 
 OUT := build/$(LEVEL)
-THREADS := 4
+THREADS := 8
 RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
 CONFIG := flow/$(LEVEL)/config.mk
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -10,6 +10,8 @@ OUT_DIR := $(OUT)
 export FLOW_HOME LEVEL TOP OUT_DIR BLOCKS THREADS SYNTH_VT DONT_USE MACROS CORE_PERIOD_PS SDC_FUNC SDC_SHIFT
 export PARTITION VIEWS PARTITION_CHANNEL CROSSBAR_BAND NORTH_BAND CORE_MARGIN MACRO_HALO MACRO_CHANNEL
 export PIN_LAYER PIN_PITCH MIN_LAYER MAX_LAYER PDN_TOP FEED_PITCH PLACE_DENSITY
+export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_BALANCE_PS TRUNK_BUFFER TRUNK_NODE_BUFFER TRUNK_SPAN TRUNK_Y TOP_TRUNK_Y PARTITION_CLOCK_LATENCY GATE_TAP_SINKS CLOCK_DELAY_STEP_PS TAP_SINKS
+export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
 
 SETTINGS = TOP=$(TOP) SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(DONT_USE)" MACROS="$(MACROS)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
   BLOCKS="$(BLOCKS)" THREADS=$(THREADS)
@@ -48,3 +50,55 @@ $(OUT)/6_report.key: $(OUT)/6_place.odb FORCE
 
 $(OUT)/6_report.txt: $(OUT)/6_report.key
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/6_report.log flow/ulm_top/report.tcl >/dev/null
+
+# Scan chains, clock trees and routing, with the partition's views at SS and FF. The
+# settings of these stages stand in a file of their own, so a change there leaves placement as it is.
+BACK_END_CONFIG := flow/$(LEVEL)/backend.mk
+include $(BACK_END_CONFIG)
+export SETUP_REPAIR_TNS HOLD_BUFFER_PERCENT ROUTE_ITERATIONS
+CORNER_VIEWS := flow/ulm_top/corners.tcl $(VIEWS)/$(PARTITION)_FF.lib $(BACK_END_CONFIG)
+$(eval $(call stage,6_stitch,flow/common/stitch.tcl,$(OUT)/6_place.odb,scripts/scan/domains.tcl))
+$(eval $(call stage,7_cts,flow/ulm_top/cts.tcl,$(OUT)/6_stitch.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl))
+$(eval $(call stage,8_grt,flow/ulm_top/global_route.tcl,$(OUT)/7_cts.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl))
+$(eval $(call stage,9_route,flow/ulm_top/route.tcl,$(OUT)/8_grt.odb,$(CORNER_VIEWS)))
+
+# Hand-off database, DEF, netlist and extracted parasitics
+$(OUT)/final.key: $(OUT)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/ulm_top/final.tcl flow/ulm_top/clock.tcl $(CORNER_VIEWS) $(PARTITION_VIEWS) $(CONFIG) $(SDC_FUNC) $(SETTINGS)
+
+$(OUT)/final.odb: $(OUT)/final.key
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/final.log flow/ulm_top/final.tcl >/dev/null
+
+$(OUT)/final.def $(OUT)/final.v $(OUT)/final_SS.spef $(OUT)/final_FF.spef: $(OUT)/final.odb
+
+# Constraints of each mode as timed on the final layout
+define final_sdc
+$(OUT)/final_$(1).sdc: $(OUT)/final.odb $(2) flow/ulm_top/final_sdc.tcl
+	MODE_SDC=$(2) SDC_OUT=$$@ $(OPENROAD) -log $(OUT)/final_$(1)_sdc.log flow/ulm_top/final_sdc.tcl >/dev/null
+endef
+
+$(eval $(call final_sdc,func,$(SDC_FUNC)))
+$(eval $(call final_sdc,shift,$(SDC_SHIFT)))
+
+# Stream: the kit's cells and the partition's own stream merged into the routed DEF. The
+# technology file names its LEFs relative to the DEF's folder, so it is written beside it.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PARTITION_GDS := build/$(PARTITION)/final.gds
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEWS)/$(PARTITION).lef
+STREAM_GDS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) \
+  $(wildcard $(PARTITION_GDS))
+
+$(OUT)/klayout.lyt: $(CONFIG) $(BACK_END_CONFIG)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(OUT)
+
+# The kit ships no layout of fakeram_256x64, so its cells stay empty; so do the partitions'
+# until the partition has its own stream, and the log then says so
+STREAM_EMPTY := $(MACROS) $(if $(wildcard $(PARTITION_GDS)),,$(PARTITION))
+$(OUT)/final.gds: $(OUT)/final.def $(OUT)/klayout.lyt $(wildcard $(PARTITION_GDS))
+	GDS_ALLOW_EMPTY='$(subst $(eval) ,|,$(strip $(STREAM_EMPTY)))' klayout -zz -rd design_name=$(TOP) -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >$(OUT)/final_gds.log 2>&1 || { grep -h ERROR $(OUT)/final_gds.log; exit 1; }
+	grep -h 'WARNING\|ERROR' $(OUT)/final_gds.log || true

@@ -1,0 +1,499 @@
+# Clock trees of the top: core_clk trunks to the partitions and to the top's own registers, and hclk
+source flow/ulm_top/corners.tcl
+load_checkpoint 6_stitch
+source flow/ulm_top/clock.tcl
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+
+# Scan enable tree
+# Case analysis holds scan_en in both modes, so repair_design passes over its 7,871 loads.
+# The loads are grouped by tiles of the core, each group behind one buffer at its centre, the
+# tile buffers again by larger tiles, and those behind one buffer beside the port; repair_design
+# then mends the tree's slew with the case lifted.
+set core [$block getCoreArea]
+
+proc clamp {value low high} {
+  expr {min(max($value, $low), $high)}
+}
+
+proc buffer_by_tile {net tile_um master prefix} {
+  global block core
+  set tile [ord::microns_to_dbu $tile_um]
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" [list $iterm $x $y]
+  }
+  set count 0
+  dict for {key loads} $groups {
+    set name ${prefix}_$count
+    incr count
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $out
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    set x [clamp [expr {$sum_x / [llength $loads]}] [$core xMin] [expr {[$core xMax] - [$master getWidth]}]]
+    set y [clamp [expr {$sum_y / [llength $loads]}] [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $count
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set leaf_buffers [buffer_by_tile $scan_enable 50 [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] scan_en_leaf]
+set branch_buffers [buffer_by_tile $scan_enable 300 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_branch]
+buffer_by_tile $scan_enable 100000 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_root
+set port_box [[$block findBTerm scan_en] getBBox]
+set root [$block findInst scan_en_root_0]
+$root setLocation [clamp [$port_box xMin] [$core xMin] [expr {[$core xMax] - [[$root getMaster] getWidth]}]] \
+  [clamp [$port_box yMin] [$core yMin] [expr {[$core yMax] - [[$root getMaster] getHeight]}]]
+puts "cts: scan_en tree of $leaf_buffers leaf and $branch_buffers branch buffers under one root"
+
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Symbol clocks are wires from the south pins into the partitions
+foreach term [$block getBTerms] {
+  if {![regexp {^p\d+_(tx_symclk|rx_symclk[01])$} [$term getName]]} continue
+  set loads [[$term getNet] getITerms]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [partition_master]} {
+    error "cts: [$term getName] reaches [llength $loads] pins, expected its partition's pin alone"
+  }
+}
+
+# Partitions and SRAMs off the tree builder
+# The partitions get a trunk of their own. The SRAMs would go on a macro tree, clocked
+# well before the registers around them, so they are hung on the register tree after.
+set partition_pins {}
+set symbol_pins {}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getMaster] eq [partition_master]} {
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "core_clk"} {
+        lappend partition_pins $iterm
+        $iterm disconnect
+      } elseif {[regexp {^(tx_symclk|rx_symclk[01])$} $name]} {
+        lappend symbol_pins $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  } else {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Clock muxes beside their pins, with double drive
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set muxes {}
+foreach port {core_clk hclk} {
+  set term [$block findBTerm $port]
+  set loads [[$term getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: $port has [llength $loads] loads, expected its clock mux alone"
+  }
+  set mux [[lindex $loads 0] getInst]
+  regexp {_ASAP7_75t_(.*)$} [[$mux getMaster] getName] -> tag
+  $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_$tag]
+  set pin [$term getBBox]
+  $mux setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 + [ord::microns_to_dbu 2.0]}] [expr {[$core yMax] - $row_height}]
+  $mux setPlacementStatus PLACED
+  dict set muxes $port $mux
+}
+
+# Two trunks along the crossbar band
+# Each is a binary tree of LVT buffers: the centre of the row, of each half, of each pair,
+# then one end above each partition's clock pin, so that the eight paths are alike. The
+# nodes at the centre of the row and of each half drive two long branches and are larger. One
+# reaches the partitions' pins from the core_clk pin. The other starts behind the top's
+# clock mux and ends above each partition, where taps take that slice of the top's registers
+# and the tree builder clocks them.
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set trunk_span $::env(TRUNK_SPAN)
+set trunk_buffers {}
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set row_um [ord::dbu_to_microns $row_height]
+
+proc trunk_buffer {prefix x y input {master ""}} {
+  global block trunk_master trunk_buffers site_width core_x core_y row_um
+  if {$master eq ""} {
+    set master $trunk_master
+  }
+  set name ${prefix}_[llength $trunk_buffers]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set x [expr {$core_x + $site_width * round(($x - $width / 2 - $core_x) / $site_width)}]
+  set y [expr {$core_y + $row_um * round(($y - $core_y) / $row_um)}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend trunk_buffers $inst
+  return $net
+}
+
+# Repeaters at most one span apart along an L from (x0, y0), upright first
+proc trunk_wire {prefix net x0 y0 x1 y1} {
+  global trunk_span
+  set vertical [expr {abs($y1 - $y0)}]
+  set length [expr {$vertical + abs($x1 - $x0)}]
+  set hops [expr {max(1, int(ceil($length / $trunk_span - 1e-6)))}]
+  for {set i 1} {$i < $hops} {incr i} {
+    set along [expr {$length * $i / $hops}]
+    if {$along <= $vertical} {
+      set net [trunk_buffer $prefix $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}] $net]
+    } else {
+      set net [trunk_buffer $prefix [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical)}] $y1 $net]
+    }
+  }
+  return $net
+}
+
+# Trunk from (x, y) down to a band at band_y; for each end, the net of its pair node and that node's x
+proc trunk {prefix net x y band_y ends} {
+  set pitch [expr {[lindex $ends 1] - [lindex $ends 0]}]
+  set centre [expr {([lindex $ends 0] + [lindex $ends 7]) / 2}]
+  set root [trunk_buffer $prefix $x $y $net]
+  set node_master [[ord::get_db] findMaster $::env(TRUNK_NODE_BUFFER)]
+  set row_node [trunk_buffer $prefix $centre $band_y [trunk_wire $prefix $root $x $y $centre $band_y] $node_master]
+  set nodes {}
+  foreach half {0 1} {
+    set half_x [expr {[lindex $ends [expr {4 * $half}]] + 1.5 * $pitch}]
+    set half_node [trunk_buffer $prefix $half_x $band_y [trunk_wire $prefix $row_node $centre $band_y $half_x $band_y] \
+      $node_master]
+    foreach pair {0 1} {
+      set pair_x [expr {[lindex $ends [expr {4 * $half + 2 * $pair}]] + 0.5 * $pitch}]
+      set pair_node [trunk_buffer $prefix $pair_x $band_y [trunk_wire $prefix $half_node $half_x $band_y $pair_x $band_y]]
+      lappend nodes [list $pair_node $pair_x] [list $pair_node $pair_x]
+    }
+  }
+  return $nodes
+}
+
+set pins {}
+foreach iterm $partition_pins {
+  set box [$iterm getBBox]
+  lappend pins [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [$box yMax]] $iterm]
+}
+set pins [lsort -real -index 0 $pins]
+if {[llength $pins] != 8} {
+  error "cts: expected eight partition clock pins, found [llength $pins]"
+}
+set ends [lmap pin $pins {lindex $pin 0}]
+set north_y [expr {[ord::dbu_to_microns [$core yMax]] - $row_um}]
+
+set port [$block findBTerm core_clk]
+set box [$port getBBox]
+set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set partition_y $::env(TRUNK_Y)
+set nodes [trunk core_clk_trunk [$port getNet] [expr {$port_x - 2.0}] $north_y $partition_y $ends]
+set partition_root [lindex $trunk_buffers 0]
+foreach pin $pins node $nodes {
+  lassign $pin x y iterm
+  lassign $node net node_x
+  $iterm connect [trunk_wire core_clk_trunk $net $node_x $partition_y $x $y]
+}
+
+# Top trunk: the registers of each slice move from the mux's net onto the slice's taps
+set mux_net [[[dict get $muxes core_clk] findITerm Y] getNet]
+set sinks {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+set top_y $::env(TOP_TRUNK_Y)
+set mux_x [ord::dbu_to_microns [lindex [[dict get $muxes core_clk] getLocation] 0]]
+set top_root_index [llength $trunk_buffers]
+set feeds {}
+set pair_nodes {}
+foreach node [trunk core_clk_tap $mux_net [expr {$mux_x + 4.0}] $north_y $top_y $ends] x $ends {
+  lassign $node net node_x
+  lappend pair_nodes $node
+  lappend feeds [trunk_wire core_clk_tap $net $node_x $top_y $x $top_y]
+}
+set top_root [lindex $trunk_buffers $top_root_index]
+
+proc location {iterm} {
+  lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}
+}
+
+proc nearest_end {iterm} {
+  set x [lindex [location $iterm] 0]
+  set best 0
+  foreach end $::ends index {0 1 2 3 4 5 6 7} {
+    if {abs($end - $x) < abs([lindex $::ends $best] - $x)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# Halves across the longer side until each group is small enough for a shallow tree
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set points [lmap iterm $sinks {concat [location $iterm] [list $iterm]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]
+}
+
+# Sinks by slice; clock gates of large groups apart
+# A large gate gets a tap of its own on its slice's pair node, one trunk level up, so that
+# its tree, which starts behind the gate, ends level with the registers on the slice's taps.
+set slices {}
+set gates {}
+foreach iterm $sinks {
+  $iterm disconnect
+  set inst [$iterm getInst]
+  set gated [expr {[string match ICG* [[$inst getMaster] getName]] ? [[$inst findITerm GCLK] getNet] : "NULL"}]
+  if {$gated ne "NULL" && [llength [$gated getITerms]] > $::env(GATE_TAP_SINKS)} {
+    lappend gates $iterm
+  } else {
+    dict lappend slices [nearest_end $iterm] $iterm
+  }
+}
+
+set taps {}
+set slice_taps {}
+dict for {end members} $slices {
+  foreach group [split_sinks $members $::env(TAP_SINKS)] {
+    set tap [trunk_buffer core_clk_tap [lindex $ends $end] $top_y [lindex $feeds $end]]
+    foreach iterm $group {
+      $iterm connect $tap
+    }
+    lappend taps $tap
+    dict lappend slice_taps $end $tap
+  }
+}
+set gate_taps {}
+foreach iterm $gates {
+  lassign [lindex $pair_nodes [nearest_end $iterm]] net node_x
+  set tap [trunk_buffer core_clk_gate $node_x $top_y $net]
+  $iterm connect $tap
+  lappend gate_taps $tap
+}
+puts "cts: [llength $trunk_buffers] buffers in the two trunks and taps, [llength $sinks] top sinks on\
+  [llength $taps] taps and [llength $gate_taps] clock gates on taps of their own"
+
+# Trees below the taps, and hclk's
+# The tree builder starts at the clock's source pins: for this step core_clk is defined on
+# the taps, so that the trunks above them are left as they are.
+set core_period [get_property [get_clocks core_clk] period]
+create_clock -name core_clk -period $core_period [lmap net [concat $taps $gate_taps] {get_pins [[[$net getFirstOutput] getInst] getName]/Y}]
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+read_sdc $::env(SDC_FUNC)
+
+# Symbol clock pins back on their wires
+foreach {iterm net} $symbol_pins {
+  $iterm connect $net
+}
+
+# SRAM clock pins onto the nearest leaf of their slice's tree
+proc tree_leaves {net} {
+  set leaves {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    incr buffers
+    set leaves [concat $leaves [tree_leaves $output]]
+  }
+  if {$buffers == 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+foreach iterm $sram_pins {
+  set pin [$iterm getBBox]
+  set best ""
+  set distance inf
+  set leaves {}
+  foreach tap [dict get $slice_taps [nearest_end $iterm]] {
+    set leaves [concat $leaves [tree_leaves $tap]]
+  }
+  foreach leaf $leaves {
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+    set d [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$d < $distance} {
+      set distance $d
+      set best $leaf
+    }
+  }
+  $iterm connect $best
+  puts "cts: [[$iterm getInst] getName]/clk on [$best getName], [ord::dbu_to_microns $distance] um from its driver"
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst [concat $trunk_buffers [dict values $muxes]] {
+  $inst setPlacementStatus FIRM
+}
+
+# Every tap's tree to the latest one
+# The tree builder balances each tap's tree on its own. Delay ahead of a tap brings its
+# registers' mean arrival at SS up to the latest tap's, one buffer for each step. New
+# buffers stand on the cell that they drive until the legalizer moves them apart.
+proc tree_sinks {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUFx* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set names [concat $names [tree_sinks $output]]
+      }
+    } elseif {[string match ICG* $master]} {
+      set names [concat $names [tree_sinks [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend names [string map {\\ ""} [$inst getName]]
+    }
+  }
+  return $names
+}
+
+# The tree builder's dummy loads are no registers and have no arrival of their own
+proc tap_mean {tap arrivals} {
+  set total 0.0
+  set count 0
+  foreach name [tree_sinks $tap] {
+    if {![dict exists $arrivals $name]} continue
+    set total [expr {$total + [dict get $arrivals $name]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set delays {}
+
+proc delay_ahead_of {iterm} {
+  global block delay_master delays
+  set name core_clk_delay_[llength $delays]
+  set inst [odb::dbInst_create $block $delay_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set before [$iterm getNet]
+  $iterm disconnect
+  [$inst findITerm A] connect $before
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend delays $inst
+}
+
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set arrivals [register_arrivals core_clk SS]
+  set means {}
+  foreach tap [concat $taps $gate_taps] {
+    dict set means $tap [tap_mean $tap $arrivals]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {tap mean} $means {
+    set count [expr {int(round(($latest - $mean) / $::env(CLOCK_DELAY_STEP_PS)))}]
+    set input [[[$tap getFirstOutput] getInst] findITerm A]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_ahead_of $input
+    }
+    incr added $count
+  }
+  puts [format "cts: taps from %.1f to %.1f ps, %d delay buffers added" \
+    [tcl::mathfunc::min {*}[dict values $means]] $latest $added]
+}
+
+# Top registers balanced to the partitions' registers
+# Delay goes ahead of the top's trunk while the top's mean register arrival at SS is early
+# against the partitions' (pin arrival plus the latency inside), and ahead of the partition
+# trunk while it is late.
+set internal [partition_latency]
+set direction ""
+while 1 {
+  estimate_parasitics -placement
+  set partitions [expr {[mean_arrival [partition_clock_pins] SS] + $internal}]
+  set top [mean_arrival [top_register_clock_pins core_clk] SS]
+  puts [format "cts: mean core_clk arrival at SS, top registers %.1f ps, partition registers %.1f ps (%.1f inside)" \
+    $top $partitions $internal]
+  set early [expr {$top < $partitions}]
+  if {abs($top - $partitions) <= $::env(CLOCK_BALANCE_PS) || ($direction ne "" && $early != $direction)} break
+  set direction $early
+  delay_ahead_of [expr {$early ? [$top_root findITerm A] : [$partition_root findITerm A]}]
+}
+puts "cts: [llength $delays] $::env(CLOCK_DELAY_BUFFER) added for balance"
+report_clocks_at_registers
+save_checkpoint 7_tree
+
+# Port budgets follow the tree: the SDC again, against the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -skip_last_gasp
+
+# Hold repair ends with RSZ-0060 when it reaches its buffer cap; the stage goes on with the
+# misses left, which the reports below list
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  puts "cts: hold repair stopped: $message"
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New buffers join the supplies
+global_connect
+
+estimate_parasitics -placement
+report_clocks_at_registers
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_checkpoint 7_cts

@@ -1,0 +1,36 @@
+# Hand-off views of the routed top: database, DEF, netlist, SPEF at each corner, timing and a picture
+source flow/ulm_top/corners.tcl
+load_checkpoint 9_route
+source flow/ulm_top/clock.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Database and DEF ahead of extraction, which drops the router's patches
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# ASAP7 has one set of extraction rules, which serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {SS FF} {
+  write_spef $out_dir/final_$corner.spef
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/final_$corner.spef
+}
+
+# Timing on the extracted parasitics
+report_checks -path_delay max -corner SS -format slack_only -digits 1 > $out_dir/final_report.txt
+foreach corner {SS FF} {
+  report_checks -path_delay min -corner $corner -format slack_only -digits 1 >> $out_dir/final_report.txt
+}
+report_clocks_at_registers
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -corner SS -fields {slew cap fanout} -digits 1 > $out_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner FF -digits 1 >> $out_dir/final_paths.txt
+
+# Supply nets hidden, so that cells and signal wires show
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out_dir/final.png
