@@ -25,9 +25,18 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $out_dir/9_route_drc.rpt -save_guide_updates -verbose 1
+write_db $out_dir/9_droute.odb
 
-# Filler cells only: decap cells placed among finished wires can break their spacing
-filler_placement $::env(FILL_CELLS)
+# Filler cells only: decap cells placed among finished wires can break their spacing.
+# Each threshold voltage has its own implant layer, so each named filler is taken in
+# every flavour of the synthesis.
+set fillers {}
+foreach filler $::env(FILL_CELLS) {
+  foreach vt $::env(SYNTH_VT) {
+    lappend fillers [regsub {_R$} $filler _[string map {VT ""} $vt]]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
