@@ -122,3 +122,27 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - stopped at six pins of the mirrored SRAM (DRT-0255), then at pin access (DRT-0073); the third route, with the SRAM on track, had 18,461 after its first iteration
      - 40,951 placed cells, 66.8% used
+   * - :doc:`ulm_port_route` routed run on the frozen RTL (bca65fc)
+     - final, stream, views
+     - -20.2 (core_clk, extracted)
+     - -156.8
+     - -8.1 (func, FF); -30.4 (shift)
+     - 0
+     - 0 after four iterations; sign-off DRC and LVS pass
+     - 41,399 placed cells, 67.2% used
+   * - :doc:`ulm_port_signoff` whole sign-off run
+     - sign-off
+     - -20.2
+     - -156.9
+     - -30.4 (shift, SS)
+     - 0
+     - 0 judged
+     - SIGNOFF FAIL: gatesim, structure, crossings, slack, electrical, record
+   * - :doc:`ulm_top_route` integration run (87f32fa, placed views)
+     - global route, not finished in the pass
+     - -199.5 (after the tree, placement parasitics)
+     - -10,753
+     - -162.0
+     - not read
+     - not routed
+     - insertion 883 ps, skew 79 ps (SS), 123 ps (FF)

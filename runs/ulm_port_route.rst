@@ -210,8 +210,90 @@ The third route passed the pins and went on converging:
 The lasting fix belongs in the floorplan, which should place the mirrored
 SRAM with its pin edge on an M5 track; the move in ``route.tcl`` then finds
 nothing to do. The third route was stopped in its first optimization
-iteration, when the whole flow was started again from synthesis in the same
-folder, so this record has no routed, extracted or sign-off figures.
+iteration, when the whole flow was started again from synthesis.
+
+Routed run on the frozen RTL
+----------------------------
+
+The flow then ran from synthesis with the RTL of commit bca65fc (words
+outside a frame flagged as bad), the per-chain scan constraints of commit
+12ba07d and 8 threads: ``make final gds views LEVEL=ulm_port``. Its detailed
+route converged in four iterations (32 minutes):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18050.
+   [INFO DRT-0199]   Number of violations = 2552.
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 356668 um.
+
+Filling then stopped with ``[ERROR DPL-0050] No fillers found for LVTN``:
+each threshold flavour has its own implant layer and the flow named only the
+RVT fillers, so the routed database was lost. ``route.tcl`` now takes every
+named filler in each flavour of the synthesis (144,936 fillers) and saves the
+routed database before filling; the route was run again with the same result.
+
+Timing of ``final`` at SS (setup) and SS and FF (hold), with parasitics
+extracted by OpenRCX and propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - insertion (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - -20.2 (14 endpoints)
+     - -156.8
+     - -8.1 (3 endpoints)
+     - 313.6 to 389.5 (budget 205)
+     - 76.0
+   * - ``tx_symclk``
+     - +68.4
+     - 0
+     - +8.1
+     - 101.5 to 108.7 (port flops to 106.6)
+     - 7.2
+   * - ``rx_symclk0``
+     - +197.5
+     - 0
+     - +4.0
+     - 205.5 to 211.9
+     - 6.4
+   * - ``rx_symclk1``
+     - +176.9
+     - 0
+     - +6.9
+     - 184.6 to 204.3
+     - 19.7
+
+Every failing setup path starts at ``core_rx_ready``, whose budget puts it
+311 ps into the cycle, and ends at the RX queue's head select or the
+``core_rx_data`` register:
+
+.. code-block:: text
+
+   -20.2 core_rx_ready -> u_dl_rx.u_queue.head_select[4]$_SDFFE_PP0P_/D
+   -13.4 core_rx_ready -> core_rx_data[50]$_DFFE_PP_/D
+
+These paths met at global route (+5.7 ps); the extracted wires of the
+ready's fan-out to 128 head-select registers cost 26 ps. A register on the
+ready inside the partition, with one more word of skid in the RX queue's
+output, would take them off the port; in this pass they stand as misses.
+The partition holds 41,399 cells after the tree and repair (13,608 of them
+clock and hold buffers), 67.2% of the core.
+
+.. image:: ulm_port_final.png
+
+The picture is the routed partition (``final.png``, reduced with ImageMagick
+``convert -resize 900x -colors 64``).
+
+Global route picture
+--------------------
 
 .. image:: ulm_port_route.png
 

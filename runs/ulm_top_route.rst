@@ -141,6 +141,32 @@ between the two estimates was not examined. No change to the trunk was tried
 in this pass, so insertion stays over the specification's 595 ps, by 280 ps
 on placement parasitics and by 450 ps at global route.
 
+Integration run on the frozen RTL
+---------------------------------
+
+The top was then built from synthesis with the RTL of commit 87f32fa, the
+per-chain scan constraints of commit 12ba07d, the placed partition views
+(``VIEWS=build/views_place``, ideal clocks inside, 205 ps planned) and 8
+threads: ``make final gds LEVEL=ulm_top VIEWS=build/views_place``. Placement
+repeated the figures of the timing runs (-0.8 ps on one endpoint, 40,151
+cells). The clock tree stage took 31 minutes:
+
+.. code-block:: text
+
+   cts: scan_en tree of 63 leaf and 5 branch buffers under one root
+   [INFO RSZ-0032] Inserted 2996 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   clock: core_clk SS top registers 9898, 803.8 to 882.9 ps; partition pins 646.0 to 648.6 ps (+205.0 inside); skew 79.1 ps, insertion 882.9 ps
+   clock: core_clk FF top registers 9898, 510.5 to 570.6 ps; partition pins 425.7 to 428.0 ps (+205.0 inside); skew 122.5 ps, insertion 633.0 ps
+   worst slack max -199.5
+   worst slack min -162.0
+   tns max -10753.5
+
+Its global route stage passed repair and routing within 30 minutes (50,331
+cells) and was still in its closing reports when this record was written;
+the detailed route, final files and stream of this run did not finish before
+the end of the pass.
+
 Open
 ----
 

@@ -28,11 +28,11 @@ done
 
 # Four independent lanes run side by side; the steps of one lane run in order
 lane_port_function() {
-  step port_function signoff run signoff/ulm_port.toml --only lock,design,bench,mutants --out build/flow/so_port_function
+  step port_function signoff run signoff/ulm_port.toml --only lock,design,bench,coverage,mutants --out build/flow/so_port_function
 }
 
 lane_top_function() {
-  step top_function signoff run signoff/ulm_top.toml --only lock,design,bench,mutants --out build/flow/so_top_function
+  step top_function signoff run signoff/ulm_top.toml --only lock,design,bench,coverage,mutants --out build/flow/so_top_function
 }
 
 lane_port_flow() {

@@ -10,67 +10,92 @@ eight times, and the top `ulm_top` (a frame store of sixteen 256x64 SRAMs in
 eight banks, the port-to-bank crossbar, a 256-bit host stream each way and an
 AHB-Lite register block).
 
-![ulm_top placed (run ulm_top_place_2, reduced from runs/ulm_top_place_2.png with ImageMagick convert -resize 1400x): eight partitions along the south edge, each bank's SRAM pair north of its partition](runs/ulm_top.png)
+![ulm_port routed (run ulm_port_route, section "Routed run on the frozen RTL", reduced from final.png with ImageMagick convert -resize 900x -colors 64): the RX path in the west half, the two replay SRAMs facing each other in the east half](runs/ulm_port_final.png)
 
-The design is **not signed off**. It is placed at both levels at full size
-and at the real clocks; clock trees, routing and the whole sign-off run are
-the next work.
+The design is **not signed off**. The partition is routed, streamed and
+through a whole sign-off run, which fails on six checks (runs/ulm_port_signoff.rst).
+The top has clock trees and a global route but no routed database yet, and
+has had no whole sign-off run.
+
+The RTL is frozen at commit bca65fc. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-All slack is at SS (0.63 V, 100 C) with 5% OCV, the SDC's uncertainties,
-ideal clocks and placement parasitics, from our own flow's report
-(`make report`). Figures name the run record in runs/ and the commit of the
-RTL they were made from.
+Slack is at SS (0.63 V, 100 C) with 5% OCV and the SDC's uncertainties; hold
+is also checked at FF. Figures name the run record in runs/ and the commit of
+the RTL they were made from.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `ulm_port` placed cells | about 22,000 | 27,179 (128-word RX queue; estimate corrected in the specification) | runs/ulm_port_place_4.rst, 9400bc4 |
-| `ulm_port` core_clk setup, placed | 888.8 ps period, slack >= 0 | +13.5 ps | runs/ulm_port_place_4.rst, 9400bc4 |
-| `ulm_port` symbol clocks setup, placed | 1371.7 ps, slack >= 0 | +203.6 (tx), +370.6 (rx) ps | runs/ulm_port_place_4.rst, 9400bc4 |
-| `ulm_top` own placed cells | about 16,000 | 35,859 (25,563 synthesized) | runs/ulm_top_place_2.rst, d0a72ab |
-| `ulm_top` core_clk setup, placed | slack >= 0 | -98.2 ps (119 endpoints) | runs/ulm_top_place_2.rst, d0a72ab |
-| `ulm_top` hclk setup, placed | slack >= 0 | +1,628.3 ps | runs/ulm_top_place_2.rst, d0a72ab |
-| port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | port bench, workload run, 9400bc4 |
-| host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, d0a72ab |
-| NAC to first replayed symbol | at most 32 core cycles | 18.2 (worst over the nac run) | port bench, nac run, 9400bc4 |
-| partition starting utilization | 54% | 53.9% | floorplan check, 9400bc4 |
-| channels between partitions | at most 12 um | 4.4 um | runs/ulm_top_place_2.rst, d0a72ab |
-| SLVT share | at most 35% | 0.0% (partition) | runs/ulm_port_place_4.rst |
-| mutants caught, `ulm_port` | 26 of 30, 14 of 20 control | 25 of 30; control passed | signoff --only mutants, df59c3d |
-| mutants caught, `ulm_top` | 26 of 30, 14 of 20 control | 25 of 30; control passed | signoff --only mutants, df59c3d |
+| `ulm_port` cells | about 22,000 | 25,914 synthesized; 27,000 placed before the tree, 41,399 after the tree and hold repair | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | -20.2 ps (14 endpoints from `core_rx_ready`) | runs/ulm_port_route.rst, bca65fc |
+| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | -3.2 ps func FF; -30.4 ps shift SS | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_port` symbol clocks setup, routed | 1371.7 ps, slack >= 0 | +68.4 (tx), +176.9 (rx) ps | runs/ulm_port_route.rst, bca65fc |
+| symbol clock insertion and skew | at most 350 ps, 80 ps | tx 101.5 to 108.7 ps, skew 7.2; rx 184.6 to 211.9 ps, skew 19.7 | runs/ulm_port_route.rst, bca65fc |
+| TX port flop insertion | at most 250 ps | 106.6 ps | runs/ulm_port_route.rst, bca65fc |
+| core_clk insertion in the partition | 205 ps (share of 595 ps) | 313.6 to 389.5 ps, skew 76.0 ps | runs/ulm_port_route.rst, bca65fc |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | 883 ps to the top's registers, 646 ps to the partition pins (placement parasitics) | runs/ulm_top_route.rst, 87f32fa |
+| Gray buses | delay 600 ps, skew 120 ps | 365.2 ps, 42.0 ps (`make gray_bus`) | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_port` static IR drop | at most 1% | 0.50% VDD, 0.48% VSS (sign-off) | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_port` DRC and LVS | clean | pass (sign-off; SRAM as a black box) | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_top` own cells | about 16,000 | 29,770 synthesized, 40,151 placed | runs/ulm_top_route.rst, 87f32fa |
+| `ulm_top` core_clk setup, placed (ideal clocks) | within 5% of the period | -0.8 ps (1 endpoint) | runs/README.rst, 87f32fa |
+| port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | port bench, workload run, bca65fc |
+| host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
+| NAC to first replayed symbol | at most 32 core cycles | 17.4 (worst over the nac run) | port bench, nac run, bca65fc |
+| partition starting utilization | 54% | 53.9% | `make utilization` on the floorplan, 9400bc4 |
+| channels between partitions | at most 12 um | 4.4 um | `make utilization` on the placed top, d0a72ab |
+| SLVT share | at most 35% | 0.0% partition, 2.3% top, 0.3% flat (placed) | `make slvt` on the placed levels, 9400bc4 and d0a72ab |
+| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 30 of 30, 19 of 20; `ulm_top` 27 of 30, 16 of 20 | doc/verification.rst, doc/verification_top.rst |
+| coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
+| scan shift simulation | every chain shifts | `ulm_port` 8 chains on the routed netlist; `ulm_top` 72 chains on the placed netlist | runs/ulm_port_signoff.rst |
+| four-state simulation | no control output unknown after reset | pass on the RTL of both levels | runs/ulm_port_signoff.rst |
 
-Clock insertion and skew, Gray-bus skew, IR drop, DRC and LVS need the clock
-tree and routing, which have not been built yet.
+The outlines at 54% starting utilization from the frozen netlist are: the
+partition's die 183.924 x 77.760 um (core 181.764 x 75.600 um), and the top's
+die 1511.136 x 180.900 um (core 1508.976 x 178.740 um).
 
 ## What is open
 
-- Clock trees, routing, GDS, hand-off views and the whole `signoff run` at
-  both levels; scan chains are swapped in but not stitched.
-- The top's core_clk paths at placement (-98.2 ps): the ready flop toward
-  each partition and the host inputs into the space counters.
-- Sizes: the partition places 27,179 cells against its 22,000 estimate
-  (the 128-word RX queue that the credit loop needs) and the top's own logic
-  35,859 against 16,000. The specification's *Sizing* corrects the plan.
-- Mutant survivors of both benches (signoff/pending).
-- Coverage, gate-level simulation, the scan shift simulation, the four-state
-  simulation and our own clock, Gray-bus, IR and flat-timing scripts have not
-  been written or run yet.
-- Weaknesses seen and not yet acted on: the top bench's eight runs took 44 s
-  together on a loaded machine, over the 40 s budget; with a NAC arriving
-  during hibernate entry the port replays some frames twice before its
-  restore AFC (14 replays for 9 outstanding frames), which the specification
-  allows but wastes the link; the TX link layer keeps the TX FIFO short by a
-  line-rate estimate, not by the FIFO's level; the port's initialisation
-  count has no reset, by design, so its value after power-up is undefined.
+signoff/pending lists each miss with its figure. In short:
+
+- `ulm_top` has no routed database, GDS or whole sign-off run. Its detailed
+  route and final stages ran only on a scratch top before the last changes.
+- CORE_CLK insertion misses by far: about 640 ps from the root to the
+  partition pins and up to 390 ps inside the partition, against 360 and 205.
+  The top's trunk is balanced to its own deeper tree, and the partition's
+  tree builder delays the free registers to match the 175 clock gates.
+- `ulm_port` sign-off misses: setup -20.2 ps from `core_rx_ready`, shift-mode
+  hold on the synchronizers' first stages, 12 slew pins and 13 unbuffered
+  input ports, crossing entries that no longer match the netlist's names, 16
+  unread register write bits, the gate-level benches judging outputs before
+  reset, and no record row yet.
+- Own scripts not yet run on final files of both levels: flat timing, clock
+  tree, clock-pin slew (no SDC limits clock slew, so it binds nothing yet),
+  the IR-drop sum, utilization and SLVT on the final databases. The
+  four-state simulation of the netlists fails on X pessimism in the
+  synchronous reset logic (`make fourstate_netlist`), and is listed as a miss.
+- Sizes: the partition places about 27,000 cells before the tree against its
+  22,000 estimate, and the top's own logic about 40,000 against 16,000. The
+  specification's *Sizing* corrects the plan.
+- Weaknesses seen and not yet acted on: with a NAC arriving during hibernate
+  entry the port replays some frames twice before its restore AFC, which the
+  specification allows but wastes the link; the TX link layer keeps the TX
+  FIFO short by a line-rate estimate, not by the FIFO's level; the port's
+  initialisation count has no reset, by design; most of the 13,600 clock and
+  hold buffers of the partition sit on scan links between neighbours on
+  different clock leaves.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; about 35 minutes on this machine (34 in the last clean run), most of it the top's mutants |
-| `make ci` | sign-off's lock, design, bench and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan check |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 17 minutes in the last clean run on this machine |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan and scan chain check, in four lanes side by side |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
+| `make final gds views` | partition through clock trees, routing, fill, extraction, stream and the top's views of it (`LEVEL=ulm_top`: the top through `final gds`) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own scripts (scan shift, flat timing, clock trees, Gray buses, clock slew, four-state, utilization, SLVT, IR sum); hours, outside CI |
 | `make bench` | both testbenches under sign-off |
 | `make model` | the Murphi models and the reference model's self-test (needs Debian's rumur; not in CI) |
 
