@@ -127,3 +127,18 @@ Own scripts on the same database
 The flat timing, clock tree, clock-slew, utilization and channel, SLVT and
 IR-sum scripts need the top's final database, which this pass did not reach
 in time, so they were not run on the final files.
+
+Configuration fixes after the run
+---------------------------------
+
+The crossing entries were written again from the netlist's names
+(crossings/crossings.tsv of the run): the Gray position registers as
+synthesis names them, the TX read position's merged top bit, the PHY lane
+status and the domain-run bits into the symbol domains' reset synchronizers
+as ``reset`` entries, and the core-side synchronizers' clear under
+``gated_by``. ``core_rst_n``, which is synchronous to ``core_clk`` in the
+partition, is no longer named as a crossing. The sixteen unread write bits
+are listed under ``[[allow]]``.
+``signoff run signoff/ulm_port.toml --only crossings,structure`` on the same
+database then passed both checks (crossings 8 of 8 items, structure 7 of 7),
+so their rows left signoff/pending.

@@ -59,16 +59,36 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Crossings
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field of the partition lies above bit 15; the register port keeps the 32-bit width of the top's bus"
+
+# Crossings. Synthesis names each Gray position register by the synchronizer input it drives
+# (u_sync_pos.d), and merges the top bit of the TX read position with its Gray bit (rd_pos[3]).
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_rx0_buffer.wr_gray", "u_rx1_buffer.wr_gray", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray"]
-reason = "Gray positions of the elastic buffers and the TX FIFO, one bit changing per write or read"
+scheme = "reset"
+from = ["phy_rx_lane_up"]
+to = ["u_rx0_reset.meta", "u_rx0_reset.release_n", "u_rx1_reset.meta", "u_rx1_reset.release_n"]
+reason = "a lane that is down holds its symbol domain in reset, released through the domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_domain_run", "tx_domain_run"]
+reason = "each symbol domain's reset, made in the core domain from core_rst_n and the soft-reset bits, released through the domain's reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx0_buffer.wr_active", "u_rx1_buffer.wr_active", "u_tx_fifo.tx_active"]
-reason = "writer and reader out of reset, levels"
+from = ["u_rx0_buffer.u_sync_pos.d", "u_rx1_buffer.u_sync_pos.d", "u_tx_fifo.u_sync_wr_pos.d", "u_tx_fifo.rd_gray", "u_tx_fifo.rd_pos[3]"]
+gated_by = ["lane_core_rst_n", "tx_domain_run"]
+reason = "Gray positions of the elastic buffers and the TX FIFO, one bit changing per write or read; a symbol domain's reset also clears the core-side synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx0_buffer.u_sync_active.d", "u_rx1_buffer.u_sync_active.d", "u_tx_fifo.tx_active"]
+gated_by = ["lane_core_rst_n", "tx_domain_run"]
+reason = "writer and reader out of reset, levels; a symbol domain's reset also clears the core-side synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,18 +99,6 @@ reason = "FIFO words, read only after the synchronized Gray position shows them 
 scheme = "synchroniser"
 from = ["phy_hibern8_ack", "phy_rx_lane_up"]
 reason = "PHY status pins, asynchronous to every clock of the partition"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "the symbol domains take the core reset through their reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in test_mode the synchronized resets are held released, so shift is not cut"
 
 [power]
 mode = "func"
