@@ -139,10 +139,10 @@ between the two runs below, so each run names its synthesized cell count.
      - 0 judged
      - SIGNOFF FAIL: gatesim, structure, crossings, slack, electrical, record
    * - :doc:`ulm_top_route` integration run (87f32fa, placed views)
-     - global route, not finished in the pass
+     - global route, stopped on congestion (GRT-0116)
      - -199.5 (after the tree, placement parasitics)
      - -10,753
      - -162.0
-     - not read
+     - 47,931, all inside the partitions' outlines, from buffers on the pass-through RMMI and PHY nets
      - not routed
      - insertion 883 ps, skew 79 ps (SS), 123 ps (FF)

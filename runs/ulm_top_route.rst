@@ -162,10 +162,39 @@ cells). The clock tree stage took 31 minutes:
    worst slack min -162.0
    tns max -10753.5
 
-Its global route stage passed repair and routing within 30 minutes (50,331
-cells) and was still in its closing reports when this record was written;
-the detailed route, final files and stream of this run did not finish before
-the end of the pass.
+Its global route stage repaired (3,146 more hold buffers, again to the cap)
+and then stopped on congestion, at 8.4% of the routing resources:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3819189        708299           18.55%             3 /  0 / 17007
+   M3             4742855        327699            6.91%             0 /  3 / 26081
+   M4             3534486        408035           11.54%             3 /  0 / 2338
+   Total         20656774       1733606            8.39%            14 / 13 / 47931
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow in 8_congestion.rpt lies inside a partition's outline (y from
+8 to 27 um), on tiles of no capacity, and its nets are the RMMI and PHY nets
+between a top pin on the south edge and the partition pin right above it,
+or the nets of buffers put on them:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   	srcs: net:p1_rmmi_rx0_data[30]
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (220.5900, 17.1000) - (221.1600, 17.6700) on Layer -
+
+After the clock tree stage, 32 of these pass-through ports already drove a
+``BUFx2`` (hold repair on ``p0_rmmi_rx1_data[27]``, and the PHY gear and
+hibernate outputs) in place of their partition pin, and the repair of
+``8_grt`` added more. Such a buffer can only stand in a channel, so its wires
+must cross the partition, which the abstract closes on M1 to M6. Run c,
+which had no repair after its tree, routed with no overflow. The fix is to
+mark the nets from the top's ``pN_*`` pins to the partitions as
+``dont_touch`` before every repair at the top, since their timing belongs to
+the partition and its budgets; it has not been run yet.
 
 Open
 ----

@@ -14,8 +14,8 @@ AHB-Lite register block).
 
 The design is **not signed off**. The partition is routed, streamed and
 through a whole sign-off run, which fails on six checks (runs/ulm_port_signoff.rst).
-The top has clock trees and a global route but no routed database yet, and
-has had no whole sign-off run.
+The top has clock trees but its global route stopped on congestion, so it
+has no routed database and has had no whole sign-off run.
 
 The RTL is frozen at commit bca65fc. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -60,8 +60,12 @@ die 1511.136 x 180.900 um (core 1508.976 x 178.740 um).
 
 signoff/pending lists each miss with its figure. In short:
 
-- `ulm_top` has no routed database, GDS or whole sign-off run. Its detailed
-  route and final stages ran only on a scratch top before the last changes.
+- `ulm_top` has no routed database, GDS or whole sign-off run. Its
+  integration run stopped at global route on congestion inside the
+  partitions' outlines: repair put buffers on the pass-through RMMI and PHY
+  nets between the top's pins and the partition pins, whose wires must then
+  cross the partitions (runs/ulm_top_route.rst). Those nets are to be kept
+  from repair at the top.
 - CORE_CLK insertion misses by far: about 640 ps from the root to the
   partition pins and up to 390 ps inside the partition, against 360 and 205.
   The top's trunk is balanced to its own deeper tree, and the partition's
