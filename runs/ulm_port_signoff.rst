@@ -121,12 +121,15 @@ Own scripts on the same database
        worst skew 42.0 ps (limit 120)
    * - ``make fourstate`` (RTL of both levels)
      - PASS: no control output unknown in 2,000 core cycles after reset
+   * - ``make utilization slvt OWN_TOP_ODB=build/ulm_top/7_cts.odb``
+     - PASS: starting utilization 54.08% (54% within 0.10 points), channels
+       4.428 um, SLVT 0.2% of the partition, 2.7% of the top's own cells and
+       0.5% flat
    * - core clock insertion inside the partition (from the flow's report)
      - 313.6 to 389.5 ps against the 205 ps share of the 595 ps budget
 
-The flat timing, clock tree, clock-slew, utilization and channel, SLVT and
-IR-sum scripts need the top's final database, which this pass did not reach
-in time, so they were not run on the final files.
+The flat timing, clock tree, clock-slew and IR-sum scripts need the top's
+final database, which this pass did not reach, so they were not run.
 
 Configuration fixes after the run
 ---------------------------------

@@ -44,9 +44,9 @@ the RTL they were made from.
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | port bench, workload run, bca65fc |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
 | NAC to first replayed symbol | at most 32 core cycles | 17.4 (worst over the nac run) | port bench, nac run, bca65fc |
-| partition starting utilization | 54% | 53.9% | `make utilization` on the floorplan, 9400bc4 |
-| channels between partitions | at most 12 um | 4.4 um | `make utilization` on the placed top, d0a72ab |
-| SLVT share | at most 35% | 0.0% partition, 2.3% top, 0.3% flat (placed) | `make slvt` on the placed levels, 9400bc4 and d0a72ab |
+| partition starting utilization | 54% | 54.08% (frozen netlist over the routed core) | `make utilization`, runs/ulm_port_signoff.rst, bca65fc |
+| channels between partitions | at most 12 um | 4.428 um | `make utilization` on the top after its tree, 87f32fa |
+| SLVT share | at most 35% | 0.2% partition (routed), 2.7% top (after its tree), 0.5% flat | `make slvt`, bca65fc and 87f32fa |
 | mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 30 of 30, 19 of 20; `ulm_top` 27 of 30, 16 of 20 | doc/verification.rst, doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains on the routed netlist; `ulm_top` 72 chains on the placed netlist | runs/ulm_port_signoff.rst |
@@ -72,12 +72,13 @@ signoff/pending lists each miss with its figure. In short:
   tree builder delays the free registers to match the 175 clock gates.
 - `ulm_port` sign-off misses: setup -20.2 ps from `core_rx_ready`, shift-mode
   hold on the synchronizers' first stages, 12 slew pins and 13 unbuffered
-  input ports, crossing entries that no longer match the netlist's names, 16
-  unread register write bits, the gate-level benches judging outputs before
-  reset, and no record row yet.
-- Own scripts not yet run on final files of both levels: flat timing, clock
-  tree, clock-pin slew (no SDC limits clock slew, so it binds nothing yet),
-  the IR-drop sum, utilization and SLVT on the final databases. The
+  input ports, the gate-level benches judging outputs before reset, and no
+  record row yet. Crossings and structure pass since the configuration was
+  written from the netlist's names.
+- Own scripts not yet run, for want of the top's final files: flat timing,
+  the clock tree figures over both levels, clock-pin slew (no SDC limits
+  clock slew, so it binds nothing yet) and the IR-drop sum. Utilization,
+  channels and SLVT ran on the routed partition and the top after its tree. The
   four-state simulation of the netlists fails on X pessimism in the
   synchronous reset logic (`make fourstate_netlist`), and is listed as a miss.
 - Sizes: the partition places about 27,000 cells before the tree against its
