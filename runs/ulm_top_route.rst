@@ -210,3 +210,12 @@ Open
   only, and ``test_mode`` has no buffer tree.
 - Hold repair should wait for partition views with the partition's clock
   tree. Insertion and skew are over the specification's limits.
+
+Early sign-off of the integration run
+-------------------------------------
+
+``signoff run signoff/ulm_top.toml --early build/ulm_top/7_cts.odb`` on the
+integration run's clock-tree database (ideal clocks, no parasitics) passed
+its five checks: lock, placement (taps on all 47,266 cells), exceptions,
+constrained (19 of 19; the PHY status pins are timed by ``set_max_delay``
+alone) and sdc (48 of 48).
