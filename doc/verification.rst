@@ -64,9 +64,12 @@ device's record of the frames it sent new, in order, with ``core_rx_sof``,
 ``core_rx_eof`` and ``core_rx_error``. ``core_rx_valid`` must not fall inside
 a frame, and a word held with ``core_rx_ready`` low must not change. Each
 register access must be answered by ``reg_ack`` exactly one cycle later, and
-``reg_rdata`` must be 0 outside a read. In reset, ``core_tx_credit``,
-``core_tx_frame_credit``, ``core_rx_valid`` and ``park_req`` must be low from
-the second reset cycle on. The testbench also plays the top's parking
+``reg_rdata`` must be 0 outside a read. These two are judged from the edge
+after the first core edge in reset, since a netlist starts from arbitrary
+register values, and the device ignores the TX lanes until the reset has
+reached the TX domain through its run flop and synchronizer. In reset,
+``core_tx_credit``, ``core_tx_frame_credit``, ``core_rx_valid`` and
+``park_req`` must be low from the second reset cycle on. The testbench also plays the top's parking
 handshake: it raises ``park_busy`` on ``park_req``, pulses ``park_eod`` at the
 next frame boundary of its ingress, holds its words while parked, waits 16
 cycles after ``park_req`` falls and then drains them into the port.

@@ -44,7 +44,8 @@ port reports an elastic-buffer overflow or a TX protocol error, no port
 reports a CRC error or a bad word unless the run injected one, and
 ``HOST_ERROR`` is clear. The devices tolerate the port's TX words from the
 falling edge of ``core_rst_n`` until 32 cycles after its release, since
-words in flight can still leave the TX FIFO. A run stops at its first failed check
+words in flight can still leave the TX FIFO, and from the start of a run,
+when a netlist's TX lanes carry arbitrary register values. A run stops at its first failed check
 with a line that starts with ``BENCH FAIL``. A watchdog ends every run. The
 verdict, ``BENCH PASS`` or ``BENCH FAIL``, is printed from a final block, so
 that it is the last line of every run.

@@ -145,3 +145,12 @@ are listed under ``[[allow]]``.
 ``signoff run signoff/ulm_port.toml --only crossings,structure`` on the same
 database then passed both checks (crossings 8 of 8 items, structure 7 of 7),
 so their rows left signoff/pending.
+
+The gate-level failures came from the benches: their register-port check and
+the device model's view of the TX lanes judged power-up values before the
+first clock edge in reset. With those checks starting after that edge,
+``signoff run signoff/ulm_port.toml --only gatesim`` on the same netlists
+passed 24 of 24 items (12 runs on each netlist from three random starts and
+from all ones), and a copy of the register block that holds ``reg_ack`` high
+in reset still fails the checker from the second edge. The gatesim row left
+signoff/pending.

@@ -648,17 +648,25 @@ module ulm_port_tb;
     endcase
   end
 
-  // Register port: ack one cycle after the access, read data 0 otherwise
+  // Register port: ack one cycle after the access, read data 0 otherwise. The outputs hold their power-up
+  // values until a core edge in reset has acted, so we judge them only from the edge after that one.
   bit prev_valid = 1'b0;
   bit prev_read = 1'b0;
   bit prev_reset_n = 1'b0;
+  bit core_reset_taken = 1'b0;
 
   always @(posedge core_clk) begin
-    if (test_mode) begin
+    if (!core_rst_n) begin
+      core_reset_taken <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (test_mode || !core_reset_taken) begin
     end else if (reg_ack !== (prev_valid && prev_reset_n)) begin
       fail($sformatf("reg_ack %0b, expected %0b", reg_ack, prev_valid && prev_reset_n));
     end
-    if (!test_mode && reg_rdata !== 32'h0 && !(reg_ack && prev_read)) begin
+    if (!test_mode && core_reset_taken && reg_rdata !== 32'h0 && !(reg_ack && prev_read)) begin
       fail($sformatf("reg_rdata %08h outside a read", reg_rdata));
     end
     prev_valid = reg_valid;
@@ -2222,6 +2230,15 @@ module ulm_port_tb;
 
   final begin
     report_verdict();
+  end
+
+  // The TX lanes carry power-up values until the core reset has reached the TX domain, which takes a core
+  // edge for the domain's run flop and up to two tx_symclk edges through its synchronizer
+  initial begin : tx_reset_reach
+    dev.tolerant = 1'b1;
+    @(posedge core_clk iff !core_rst_n);
+    repeat (3) @(posedge tx_symclk);
+    dev.tolerant = 1'b0;
   end
 
   // Watchdog and dispatch

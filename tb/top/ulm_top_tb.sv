@@ -836,7 +836,10 @@ module ulm_top_tb;
     // design in simulation; the later lane alternates from port to port
     real grid_tx_phase;
 
+    // The port's TX lanes carry power-up values until the first core reset has acted, and the first
+    // tx_symclk edges come before the bench's first falling core edge sets the device's tolerance
     initial begin
+      u_device.tolerant = 1'b1;
       u_device.lane_delay[0] = 1 + n % 2;
       u_device.lane_delay[1] = 2 - n % 2;
       u_device.port_delivery_slack = EGRESS_IN_FLIGHT;

@@ -13,7 +13,7 @@ AHB-Lite register block).
 ![ulm_port routed (run ulm_port_route, section "Routed run on the frozen RTL", reduced from final.png with ImageMagick convert -resize 900x -colors 64): the RX path in the west half, the two replay SRAMs facing each other in the east half](runs/ulm_port_final.png)
 
 The design is **not signed off**. The partition is routed, streamed and
-through a whole sign-off run, which fails on six checks (runs/ulm_port_signoff.rst).
+through a whole sign-off run, which failed on six checks, three of them since mended (runs/ulm_port_signoff.rst).
 The top has clock trees but its global route stopped on congestion, so it
 has no routed database and has had no whole sign-off run.
 
@@ -72,9 +72,9 @@ signoff/pending lists each miss with its figure. In short:
   tree builder delays the free registers to match the 175 clock gates.
 - `ulm_port` sign-off misses: setup -20.2 ps from `core_rx_ready`, shift-mode
   hold on the synchronizers' first stages, 12 slew pins and 13 unbuffered
-  input ports, the gate-level benches judging outputs before reset, and no
-  record row yet. Crossings and structure pass since the configuration was
-  written from the netlist's names.
+  input ports, and no record row yet. Crossings, structure and gatesim pass
+  since the configuration was written from the netlist's names and the
+  benches stopped judging power-up values before reset.
 - Own scripts not yet run, for want of the top's final files: flat timing,
   the clock tree figures over both levels, clock-pin slew (no SDC limits
   clock slew, so it binds nothing yet) and the IR-drop sum. Utilization,
