@@ -66,6 +66,14 @@ between the two runs below, so each run names its synthesized cell count.
      - not routed
      - not routed
      - 35,859 top cells placed, die 1511 x 181 um
+   * - :doc:`ulm_top_place_3` (top RTL timing revision, 87f32fa)
+     - detailed placement
+     - -0.8 (core_clk)
+     - -0.8
+     - -6.7
+     - not routed
+     - not routed
+     - 40,151 top cells placed, die 1511 x 181 um
    * - :doc:`ulm_port_cts` r4 (clock trees, before stitching)
      - clock tree and repair
      - -3.8 (core_clk)

@@ -40,7 +40,7 @@ the RTL they were made from.
 | `ulm_port` static IR drop | at most 1% | 0.50% VDD, 0.48% VSS (sign-off) | runs/ulm_port_signoff.rst, bca65fc |
 | `ulm_port` DRC and LVS | clean | pass (sign-off; SRAM as a black box) | runs/ulm_port_signoff.rst, bca65fc |
 | `ulm_top` own cells | about 16,000 | 29,770 synthesized, 40,151 placed | runs/ulm_top_route.rst, 87f32fa |
-| `ulm_top` core_clk setup, placed (ideal clocks) | within 5% of the period | -0.8 ps (1 endpoint) | runs/README.rst, 87f32fa |
+| `ulm_top` core_clk setup, placed (ideal clocks) | within 5% of the period | -0.8 ps (1 endpoint) | runs/ulm_top_place_3.rst, 87f32fa |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | port bench, workload run, bca65fc |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
 | NAC to first replayed symbol | at most 32 core cycles | 17.4 (worst over the nac run) | port bench, nac run, bca65fc |
