@@ -96,7 +96,7 @@ signoff/pending lists each miss with its figure. In short:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 17 minutes in the last clean run on this machine |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 12 minutes in the last clean run on this machine (commit fdc5ee1: 12 passed, 0 failed) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan and scan chain check, in four lanes side by side |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make final gds views` | partition through clock trees, routing, fill, extraction, stream and the top's views of it (`LEVEL=ulm_top`: the top through `final gds`) |
