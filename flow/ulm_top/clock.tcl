@@ -4,15 +4,22 @@ proc partition_master {} {
   [ord::get_db] findMaster $::env(PARTITION)
 }
 
-# Latency from the partition's core_clk pin to its registers, from the SS view (ps); a view
-# written with ideal clocks has none, and the partition's planned latency stands in
-proc partition_latency {} {
+# Latency from the partition's core_clk pin to its registers, the earliest (min) or the latest
+# (max), from the SS view (ps); a view written with ideal clocks has none, and the partition's
+# planned latency stands in
+proc partition_latency {{type max}} {
   set file [open $::env(VIEWS)/$::env(PARTITION)_SS.lib]
   set text [read $file]
   close $file
-  set pattern {pin\("core_clk"\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}
-  if {![regexp $pattern $text -> latency]} {
-    error "clock: no max_clock_tree_path on core_clk in $::env(VIEWS)/$::env(PARTITION)_SS.lib"
+  set start [string first {pin("core_clk")} $text]
+  set end [string first {pin(} $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set pin [string range $text $start [expr {$end - 1}]]
+  set pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}]
+  if {$start < 0 || ![regexp $pattern $pin -> latency]} {
+    error "clock: no ${type}_clock_tree_path on core_clk in $::env(VIEWS)/$::env(PARTITION)_SS.lib"
   }
   if {$latency == 0} {
     puts "clock: the partition's view has ideal clocks; its planned $::env(PARTITION_CLOCK_LATENCY) ps stand in"
@@ -77,14 +84,15 @@ proc register_arrivals {clock corner} {
 # Insertion and skew of core_clk over the top's registers and the partitions' registers, and of hclk
 proc report_clocks_at_registers {} {
   sta::worst_slack_cmd max
-  set internal [partition_latency]
+  set earliest [partition_latency min]
+  set latest [partition_latency max]
   foreach corner {SS FF} {
     set top [lmap pin [top_register_clock_pins core_clk] {late_arrival $pin $corner}]
     set pins [lmap pin [partition_clock_pins] {late_arrival $pin $corner}]
-    set all [concat $top [lmap arrival $pins {expr {$arrival + $internal}}]]
-    puts [format "clock: core_clk %s top registers %d, %.1f to %.1f ps; partition pins %.1f to %.1f ps (+%.1f inside); skew %.1f ps, insertion %.1f ps" \
+    set all [concat $top [lmap arrival $pins {expr {$arrival + $earliest}}] [lmap arrival $pins {expr {$arrival + $latest}}]]
+    puts [format "clock: core_clk %s top registers %d, %.1f to %.1f ps; partition pins %.1f to %.1f ps (+%.1f to %.1f inside); skew %.1f ps, insertion %.1f ps" \
       $corner [llength $top] [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
-      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $internal \
+      [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $earliest $latest \
       [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [tcl::mathfunc::max {*}$all]]
     set bus [lmap pin [top_register_clock_pins hclk] {late_arrival $pin $corner}]
     puts [format "clock: hclk %s registers %d, %.1f to %.1f ps" $corner [llength $bus] \

@@ -2,6 +2,7 @@
 source flow/ulm_top/corners.tcl
 load_checkpoint 6_stitch
 source flow/ulm_top/clock.tcl
+source flow/ulm_top/pass_through.tcl
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -54,20 +55,24 @@ proc buffer_by_tile {net tile_um master prefix} {
   return $count
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-set leaf_buffers [buffer_by_tile $scan_enable 50 [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] scan_en_leaf]
-set branch_buffers [buffer_by_tile $scan_enable 300 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_branch]
-buffer_by_tile $scan_enable 100000 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_en_root
-set port_box [[$block findBTerm scan_en] getBBox]
-set root [$block findInst scan_en_root_0]
-$root setLocation [clamp [$port_box xMin] [$core xMin] [expr {[$core xMax] - [[$root getMaster] getWidth]}]] \
-  [clamp [$port_box yMin] [$core yMin] [expr {[$core yMax] - [[$root getMaster] getHeight]}]]
-puts "cts: scan_en tree of $leaf_buffers leaf and $branch_buffers branch buffers under one root"
+# test_mode is held the same way and gets the same tree
+foreach port {scan_en test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set leaf_buffers [buffer_by_tile $net 50 [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] ${port}_leaf]
+  set branch_buffers [buffer_by_tile $net 300 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${port}_branch]
+  buffer_by_tile $net 100000 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${port}_root
+  set port_box [[$block findBTerm $port] getBBox]
+  set root [$block findInst ${port}_root_0]
+  $root setLocation [clamp [$port_box xMin] [$core xMin] [expr {[$core xMax] - [[$root getMaster] getWidth]}]] \
+    [clamp [$port_box yMin] [$core yMin] [expr {[$core yMax] - [[$root getMaster] getHeight]}]]
+  puts "cts: $port tree of $leaf_buffers leaf and $branch_buffers branch buffers under one root"
+}
 
-unset_case_analysis [get_ports scan_en]
+keep_pass_through_nets
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Symbol clocks are wires from the south pins into the partitions
 foreach term [$block getBTerms] {
@@ -449,8 +454,9 @@ foreach pass {1 2} {
 # Top registers balanced to the partitions' registers
 # Delay goes ahead of the top's trunk while the top's mean register arrival at SS is early
 # against the partitions' (pin arrival plus the latency inside), and ahead of the partition
-# trunk while it is late.
-set internal [partition_latency]
+# trunk while it is late. The view gives the earliest and latest latency inside, and the top's
+# registers are brought to the middle of that range, which keeps the skew over both levels least.
+set internal [expr {([partition_latency min] + [partition_latency max]) / 2.0}]
 set direction ""
 while 1 {
   estimate_parasitics -placement

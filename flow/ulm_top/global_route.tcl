@@ -2,6 +2,7 @@
 source flow/ulm_top/corners.tcl
 load_checkpoint 7_cts
 source flow/ulm_top/clock.tcl
+source flow/ulm_top/pass_through.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -15,6 +16,7 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(R
 # finished after 30 minutes, setup repair over 1,423 endpoints took 15, and the incremental
 # router once stopped with an edge's usage underflowed (GRT-0229, usage=65535). So the top
 # is repaired on placement parasitics, setup only on its worst endpoints, and routed once.
+keep_pass_through_nets
 estimate_parasitics -placement
 report_clocks_at_registers
 report_worst_slack -max -digits 1
