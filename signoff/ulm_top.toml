@@ -2,6 +2,9 @@
 include = "signoff/ulm_top.limits.toml"
 design = "design.json"
 
+# Eight partitions flat in DRC, LVS and extraction: every tool gets three times its time
+patience = 3
+
 [files]
 synth = "build/ulm_top/1_synth.v"
 odb = "build/ulm_top/final.odb"
