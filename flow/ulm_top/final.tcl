@@ -6,6 +6,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
+# Nets named like an instance
+# The tree stage names each buffer's output net after the buffer. In SPEF a net's inner node
+# (net:3) then reads as that instance's pin, and the reader drops the net's parasitics
+# (STA-1652), so those nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename ${name}_net
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from their drivers"
+
 # Database and DEF ahead of extraction, which drops the router's patches
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
