@@ -154,3 +154,19 @@ between the two runs below, so each run names its synthesized cell count.
      - 47,931, all inside the partitions' outlines, from buffers on the pass-through RMMI and PHY nets
      - not routed
      - insertion 883 ps, skew 79 ps (SS), 123 ps (FF)
+   * - :doc:`ulm_port_eco` r1 (scratch, ``scan_en`` held in the shift session)
+     - ECO on the routed database, final, stream, views
+     - -38.8 (``core_rx_ready``, sign-off)
+     - -439.2
+     - -26.5 (shift, SS); +3.7 (func, FF)
+     - 0 (changed nets only)
+     - 0 after five iterations
+     - 565 cells added, 9 resized; slew and port buffers pass
+   * - :doc:`ulm_port_eco` canonical run (``build/ulm_port``, whole sign-off)
+     - ECO on the routed database, final, stream, views
+     - +0.4 (core_clk, sign-off)
+     - 0
+     - -1.6 (shift output hold, FF, 3 RMMI TX outputs); +3.2 (func, FF)
+     - 0 (changed nets only)
+     - 0 after five iterations; sign-off DRC and LVS pass
+     - 716 cells added, 13 resized; 42,115 placed cells, 67.6% used

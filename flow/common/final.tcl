@@ -1,7 +1,7 @@
 # Hand-off: database, DEF for the stream, netlist, extracted parasitics, timing at both corners
 source flow/common/corners.tcl
 source flow/common/tree_report.tcl
-read_db $out_dir/9_route.odb
+read_db $out_dir/9_eco.odb
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def

@@ -82,8 +82,29 @@ $(OUT)/floorplan_check.txt: $(OUT)/4_scan.odb $(OUT)/6_place.odb $(OUT)/6_stitch
 	$(OPENROAD) -log $(OUT)/floorplan_check.log scripts/check_floorplan.tcl >/dev/null || { grep -h 'floorplan_check' $(OUT)/floorplan_check.log; exit 1; }
 	grep -h '^floorplan_check' $(OUT)/floorplan_check.log | tee $@
 
+# Timing and electrical ECO on the routed database: extraction, shift-mode hold, the functional
+# repairs, and the detailed route of the changed nets, which is tried again when the router
+# stops at a pin without access point (DRT-1231). Its settings stand
+# in a file of their own, which the earlier stages do not read.
+ECO_CONFIG := flow/$(LEVEL)/eco.mk
+include $(ECO_CONFIG)
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_BUFFER ECO_TIGHT_REGISTERS ECO_TIGHT_UNCERTAINTY
+ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco_shift.tcl flow/common/eco.tcl flow/common/eco_route.tcl
+
+$(OUT)/9_eco.key: $(OUT)/9_route.odb FORCE
+	@$(STAMP) $@ $< $(ECO_SCRIPTS) $(ECO_CONFIG) flow/common/load.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS)
+
+$(OUT)/9_eco.odb: $(OUT)/9_eco.key
+	$(OPENROAD) -log $(OUT)/9_eco_extract.log flow/common/eco_extract.tcl >/dev/null
+	$(OPENROAD) -log $(OUT)/9_eco_shift.log flow/common/eco_shift.tcl >/dev/null
+	$(OPENROAD) -log $(OUT)/9_eco.log flow/common/eco.tcl >/dev/null
+	rm -f $(OUT)/9_eco_route_*.log
+	for attempt in 1 2 3; do \
+	  $(OPENROAD) -log $(OUT)/9_eco_route_$$attempt.log flow/common/eco_route.tcl >/dev/null && exit 0; \
+	done; exit 1
+
 # Hand-off database, DEF, netlist and extracted parasitics
-$(OUT)/final.key: $(OUT)/9_route.odb FORCE
+$(OUT)/final.key: $(OUT)/9_eco.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SETTINGS)
 
 $(OUT)/final.odb: $(OUT)/final.key

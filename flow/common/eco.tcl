@@ -1,0 +1,194 @@
+# ECO, functional session: slew, setup and hold on the routed wires' parasitics, then the
+# changed cells legalized and their nets routed again
+source flow/common/corners.tcl
+source flow/common/tree_report.tcl
+read_db $out_dir/9_eco_shift.odb
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# Cells and connections of the routed database
+set start_insts {}
+set start_nets {}
+set record [open $out_dir/9_eco_start.txt]
+while {[gets $record line] >= 0} {
+  if {[lindex $line 0] eq "inst"} {
+    dict set start_insts [lindex $line 1] [lrange $line 2 end]
+  } else {
+    dict set start_nets [lindex $line 1] [lindex $line 2]
+  }
+}
+close $record
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+
+set_wire_models
+estimate_parasitics -placement
+read_spef -corner ss $out_dir/9_eco_start.spef
+read_spef -corner ff $out_dir/9_eco_start.spef
+
+# Nets that the first session changed are estimated, since their extracted wires no longer fit
+set shift_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    lappend shift_cells [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} continue
+  est::estimate_parasitic_net [sta::find_net $name]
+}
+puts "eco: [llength $shift_cells] port buffers and hold cells from the shift session"
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+set_dont_use $dont_use_cells
+
+# The shift session's hold cells stay as they are
+set hold_cells [lsearch -all -inline -not $shift_cells port_buffer_*]
+if {[llength $hold_cells]} {
+  set_dont_touch [get_cells $hold_cells]
+}
+
+repair_design
+
+# test_mode is held in both modes, so repair_design leaves its nets alone. The inverter on
+# it drives the four clock muxes at the edges of the die with 0.7 ns of slew, above the
+# 0.32 ns of the kit's Liberty; it gets eight times the drive.
+foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^INVx1_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> tag]} {
+    $inst swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_$tag]
+    puts "eco: [$inst getName] on test_mode sized up"
+  }
+}
+
+# The registers behind the RX queue's ready input are met with more margin, through a larger
+# clock uncertainty at their clock pins in this session only. The high-fanout nets on their
+# paths read about 35 ps faster in placement estimates than routed once a driver is resized.
+set tight_pins [get_pins [lmap pattern $::env(ECO_TIGHT_REGISTERS) {string cat $pattern /CLK}]]
+set_clock_uncertainty -setup $::env(ECO_TIGHT_UNCERTAINTY) $tight_pins
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+unset_clock_uncertainty -setup $tight_pins
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 5
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+if {[llength $hold_cells]} {
+  unset_dont_touch [get_cells $hold_cells]
+}
+
+# Unchanged cells locked while the new and resized ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} continue
+  lassign [dict get $start_insts $name] master x y status
+  if {[[$inst getMaster] getName] ne $master} continue
+  lappend locked $inst $status
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Cells added, resized and removed
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    incr added
+  } elseif {[lindex [dict get $start_insts $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $start_insts] - ([llength [$block getInsts]] - $added)}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+write_stage_report 9_eco "extracted, changed nets estimated from placement"
+
+# Wires off every net whose pins changed or moved
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} break
+    set inst [$iterm getInst]
+    lassign [dict get $start_insts [$inst getName]] master x y
+    set touched [expr {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]}]
+  }
+  if {$touched} {
+    dict set changed $name $net
+  }
+}
+puts "eco: [dict size $changed] nets with changed or moved pins"
+
+# Data nets of the cells beside a new, moved or resized one
+# The router stopped with DRT-1231 (a pin without access point) on untouched nets of such
+# neighbours once it had to tear their old wires up. Their data nets are routed again too;
+# clock nets keep their wires.
+set site [[lindex [$block getRows] 0] getSite]
+set reach [expr {2 * [$site getWidth]}]
+set row_height [$site getHeight]
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name]} {
+    lassign [dict get $start_insts $name] master x y
+    if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+  }
+  set box [$inst getBBox]
+  foreach {row gap} [list [$box yMin] $reach [expr {[$box yMin] - $row_height}] 0 [expr {[$box yMin] + $row_height}] 0] {
+    if {![dict exists $rows $row]} continue
+    foreach cell [dict get $rows $row] {
+      lassign $cell low high other
+      if {$high + $gap >= [$box xMin] && $low - $gap <= [$box xMax]} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+foreach other [dict values $neighbours] {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm isClocked]} continue
+    dict set changed [$net getName] $net
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets routed again, with those of [dict size $neighbours] neighbouring cells"
+
+# Global route of those nets; the detailed route follows in a session of its own
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+foreach net [dict values $changed] {
+  grt::add_net_to_route $net
+}
+global_route -congestion_iterations 50 -verbose
+
+write_db $out_dir/9_eco_grt.odb
+puts "eco: [expr {([clock seconds] - $start_time) / 60}] minutes in this session"

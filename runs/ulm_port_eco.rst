@@ -1,0 +1,213 @@
+ulm_port timing and electrical ECO
+==================================
+
+The partition's whole sign-off run (runs/ulm_port_signoff.rst) failed on
+setup from ``core_rx_ready``, on functional hold at three scan inputs, on
+shift-mode hold and output hold, on the slew of one net and on thirteen ports
+without a buffer. This run mends them in a scripted stage, ``9_eco``, between
+``9_route`` and ``final``, on the routed database of the frozen RTL
+(bca65fc). The RTL, the constraints and the earlier stages are unchanged.
+The command is ``make eco`` (``make final gds views`` runs it on the way).
+
+Stage
+-----
+
+OpenROAD times one mode at a time, and the sign-off SDC helper refuses a
+second set of port budgets in one session, so the stage runs four sessions
+one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - script
+     - what it does
+   * - extraction
+     - flow/common/eco_extract.tcl
+     - OpenRCX on ``9_route.odb`` with the kit's via resistances, as sign-off
+       extracts; ``9_eco_start.spef`` equals sign-off's ``SS.spef`` of the
+       same database but for its date line
+   * - shift
+     - flow/common/eco_shift.tcl
+     - record of the cells and nets; fillers off; the shift SDC on the
+       extracted parasitics; a buffer at each port whose net meets logic;
+       hold repair
+   * - functional
+     - flow/common/eco.tcl
+     - the functional SDC; nets changed by the shift session estimated from
+       placement; ``repair_design``; the ``test_mode`` inverter sized up;
+       setup and hold repair; detailed placement with the unchanged cells
+       locked; wires off the changed nets and the data nets of their
+       neighbours; global route of those nets
+   * - route
+     - flow/common/eco_route.tcl
+     - detailed route, fillers, ``global_connect``; started again, up to
+       three times, when the router stops at a pin without access point
+       (DRT-1231), with those pins' nets added
+
+The settings are in flow/ulm_port/eco.mk. The stage reads ``9_route.odb``,
+the stage's own output, rather than ``9_droute.odb``: make knows how to build
+it, and removing the fillers costs a second.
+
+Parasitics
+----------
+
+The repair reads parasitics extracted in the stage itself, with the kit's via
+resistances (the figures of the platform's setRC.tcl). These equal sign-off's
+``parasitics/SS.spef`` byte for byte but for the date. ``final.spef`` of the
+flow leaves the vias out; on the routed database it read the same setup slack
+(-20.2 ps) but differs on short nets. Nets that a repair changes are estimated
+from their placement until they are routed.
+
+Scratch run r1
+--------------
+
+Run r1 (``OUT=build/eco/r1``, four threads) held ``scan_en`` at 1 in the
+shift session. Sign-off's timing and layout checks on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - r1
+   * - setup, func, SS
+     - -20.2 ps, 14 endpoints
+     - -38.8 ps, 23 endpoints (``core_rx_ready``)
+   * - hold, func, FF
+     - -3.2 ps, 3 endpoints
+     - +3.7 ps
+   * - hold, shift, SS
+     - -30.4 ps, 56 endpoints
+     - -26.5 ps, 51 endpoints
+   * - output hold, shift, FF
+     - -21.6 ps, 73 endpoints
+     - -4.2 ps, 20 endpoints
+   * - slew, capacitance, port buffers
+     - 12 pins, 13 ports
+     - pass
+   * - routing (router violations, opens, shorts)
+     - pass
+     - pass
+
+Two causes stood out:
+
+- The failing shift-mode endpoints are mostly not the synchronizers: they are
+  the RX elastic buffers' entries into ``u_deskew.lane*_word``, whose
+  registers sit behind clock gates. With ``scan_en`` held at 1 OpenSTA
+  passes no edge through an ICG, so the shift session saw neither these
+  paths nor the gated registers in the mean clock arrival of the output
+  budgets. The shift session now leaves ``scan_en`` free with a false path
+  from it, which times the gated registers and nothing from ``scan_en``
+  itself.
+- The setup repair met ``core_rx_ready`` at +11.3 ps on its own estimates,
+  and sign-off read -38.8 ps. Resizing the drivers of the queue's
+  high-fanout select nets (43 and 32 loads) turns their extracted wires into
+  placement estimates, which read about 35 ps fast there; the detailed route
+  cost another 14 ps. The head-select and ``core_rx_data`` registers are now
+  repaired with 40 ps more setup uncertainty, in the session only.
+
+The first attempts also showed that a shift-session hold buffer right behind
+the ``core_rx_ready`` port cost 80 ps of functional setup; the port buffers
+now go in before the shift hold repair, so that their delay counts towards
+the input hold. The first detailed route stopped at 40% with DRT-1231 on two
+untouched flops beside new cells; with the data nets of the cells beside
+each new, moved or resized cell routed again, it ran through.
+
+The detailed route reroutes all of the partition in its first iteration
+(16,655 violations, then 1,194, 704, 30 and 0), so every net's parasitics
+move a little, not only the changed ones. In r1 the stage took 46 minutes,
+40 of them in detailed route.
+
+Canonical run
+-------------
+
+With those two changes the stage ran once in ``build/ulm_port`` at eight
+threads (``make final gds views LEVEL=ulm_port``), followed by a whole
+``signoff run signoff/ulm_port.toml --out build/eco/so_full``. The stage
+took 33 minutes: one for extraction, two for the shift session, three for
+the functional session and 27 for the detailed route, which ran through at
+its first attempt and ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - buffers at ``core_rst_n``, ``core_rx_ready``, ``reg_addr[0..4]``,
+       ``reg_valid``, ``scan_in[1,5,6]`` and ``scan_out[3,4]``
+     - 13 added (BUFx4, LVT)
+   * - shift-mode hold, margin 6 ps
+     - 700 added (549 endpoints, most of them scan links and the RX
+       entries into the deskew registers)
+   * - setup repair, functional
+     - 2 buffers and 1 clone added, 12 resized (VT and size)
+   * - ``test_mode`` inverter, INVx1 to INVx8
+     - 1 resized
+   * - functional hold
+     - none needed after the shift-mode buffers
+   * - in all
+     - 716 added, 13 resized, 0 removed; 5,845 nets routed again (1,455
+       with changed or moved pins, the rest beside them); 42,115 placed
+       cells, 67.6% utilization
+
+Sign-off's figures before (runs/ulm_port_signoff.rst) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - setup, func, SS
+     - -20.2 ps, 14 endpoints
+     - +0.4 ps
+   * - hold, func, SS / TT / FF
+     - +13.2 / +8.2 / -3.2 ps
+     - +20.2 / +12.9 / +3.2 ps
+   * - hold, shift, SS / TT / FF (registers and outputs)
+     - -30.4 / -21.5 / -21.6 ps
+     - +0.0 / +0.1 / -1.6 ps
+   * - output hold, shift, FF
+     - -21.6 ps, 73 endpoints
+     - -1.6 ps, 3 endpoints (``rmmi_tx1_data[30]``, ``[27]``, ``[22]``)
+   * - output setup, func, SS
+     - +68.4 ps (``rmmi_tx0_ctrl[1]``)
+     - +14.0 ps
+   * - slew, func and shift, SS
+     - 12 pins, worst 0.707 ns against 0.32
+     - none over
+   * - port buffers
+     - 13 ports
+     - pass
+   * - routing (router violations, opens, shorts)
+     - pass
+     - pass
+
+The shift-mode hold is met with no margin, and three RMMI TX outputs miss
+their output hold in shift at FF by up to 1.6 ps. The shift session had
+repaired every endpoint to +6.0 ps; the full detailed route and the choice
+of the mean-arrival reference register, which the session makes over both
+corners at once and sign-off at each corner alone, took the 6 ps. The hold
+buffers on the TX outputs also cost 54 ps of their functional output setup.
+
+The whole run's verdict was ``SIGNOFF FAIL ulm_port (not signed off): 26
+passed; failed: electrical; open: slack, record``. Every electrical item
+passed; the check failed only because signoff/pending still lists
+``ulm_port:electrical``, under which nothing fails now. DRC (0 judged
+markers) and LVS pass, as do routing, placement, grid, IR drop, equivalence
+and gate-level simulation on the new netlist.
+
+Open
+----
+
+- Output hold in shift at FF misses by 1.6 ps on three RMMI TX outputs, and
+  the shift-mode hold of the registers is met with no margin, against the
+  5 ps that the top's flat timing needs. The next round should repair the
+  shift session with a larger margin, or time it one corner at a time as
+  sign-off does.
+- Functional setup is met by 0.4 ps. The head-select paths rely on the 40 ps
+  over-constraint of the functional session; a buffer tree for the queue's
+  ``core_rx_ready`` select nets, built before the route, would leave margin.
+- The detailed route reroutes the whole partition in its first iteration,
+  so an ECO costs about as much routing time as the route stage.
