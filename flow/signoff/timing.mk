@@ -63,7 +63,7 @@ clock_tree:
 	@scripts/timing/verdict.sh clock_tree $(TIMING_TOP_OUT)/clock_tree.txt $(TIMING_TOP_OUT)/clock_tree_SS.rpt
 
 # Gray buses on the partition's own layout: judged at SS, figures at FF
-GRAY_ENV = CROSSINGS=signoff/ulm_port.toml MAX_DELAY_PS=$(GRAY_MAX_DELAY_PS) MAX_SKEW_PS=$(GRAY_MAX_SKEW_PS)
+GRAY_ENV = MAX_DELAY_PS=$(GRAY_MAX_DELAY_PS) MAX_SKEW_PS=$(GRAY_MAX_SKEW_PS)
 gray_bus:
 	@mkdir -p $(TIMING_PORT_OUT)
 	@rm -f $(TIMING_PORT_OUT)/gray_bus*

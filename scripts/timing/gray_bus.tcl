@@ -12,24 +12,6 @@ set max_delay $::env(MAX_DELAY_PS)
 set max_skew $::env(MAX_SKEW_PS)
 set judged [expr {$::env(JUDGE) eq "1"}]
 
-# Gray buses named in the crossing list
-set config [read [open [need_file $::env(CROSSINGS)]]]
-set gray_names {}
-foreach block [lrange [split [string map {"\[\[" \x01} $config] \x01] 1 end] {
-  if {![string match "crossing\]\]*" $block]} continue
-  if {![regexp {\n\s*from\s*=\s*(\[[^\]]*\]|"[^"]*")} $block -> from]} {
-    error "a crossing in $::env(CROSSINGS) has no readable 'from'"
-  }
-  foreach {-> name} [regexp -all -inline {"([^"]+)"} $from] {
-    if {[string match *gray* [lindex [split $name .] end]]} {
-      lappend gray_names $name
-    }
-  }
-}
-if {![llength $gray_names]} {
-  error "no Gray bus in the crossing list of $::env(CROSSINGS)"
-}
-
 # Bounded crossings in the SDC: launch clock and synchronizer
 set sdc [read [open $::env(PORT_SDC)]]
 set bounds {}
@@ -46,14 +28,9 @@ foreach line [split $sdc \n] {
 
 # Give the early side a bound of its own so that each bit's early data delay can be read, as the late one is
 # under set_max_delay. Done before any timing query: a search after the exceptions change frees earlier paths.
-set prefixes [lsort -unique [lmap name $gray_names {join [lrange [split $name .] 0 end-1] .}]]
 foreach {clock pattern} $bounds {
-  foreach prefix $prefixes {
-    if {[string match $prefix.* $pattern]} {
-      unset_path_exceptions -hold -from [get_clocks $clock] -to [get_cells $pattern]
-      set_min_delay 0 -ignore_clock_latency -from [get_clocks $clock] -to [get_cells $pattern]
-    }
-  }
+  unset_path_exceptions -hold -from [get_clocks $clock] -to [get_cells $pattern]
+  set_min_delay 0 -ignore_clock_latency -from [get_clocks $clock] -to [get_cells $pattern]
 }
 
 # First stage of a synchronizer: the flops whose D is launched by the other clock
@@ -69,47 +46,17 @@ proc first_stage {clock pattern} {
   return $bits
 }
 
-# Each Gray name is tied to the bounded synchronizer in its instance whose launch flops carry the name; yosys may
-# name those flops after the synchronizer's input instead, so a last name left over takes the last bus left over.
+# Every bounded synchronizer with more than one first-stage flop carries a Gray position; the
+# single-bit ones carry levels. A bus is named after its synchronizer.
 set buses {}
-foreach prefix $prefixes {
-  set names [lsearch -all -inline -glob $gray_names $prefix.*]
-  set groups {}
-  foreach {clock pattern} $bounds {
-    if {![string match $prefix.* $pattern]} continue
-    set bits [first_stage $clock $pattern]
-    if {[llength $bits] > 1} {
-      lappend groups [list $clock $pattern $bits]
-    }
+foreach {clock pattern} $bounds {
+  set bits [first_stage $clock $pattern]
+  if {[llength $bits] > 1} {
+    dict set buses [regsub {\.stage\*$} $pattern ""] [list $clock $pattern $bits]
   }
-  if {[llength $groups] != [llength $names]} {
-    error "$prefix: [llength $names] Gray names in the crossing list and [llength $groups] bounded multi-bit synchronizers in the SDC"
-  }
-  set left {}
-  foreach group $groups {
-    lassign $group clock pattern bits
-    set tied ""
-    foreach pe [find_timing_paths -from [get_clocks $clock] -to [lindex $bits 0] -path_delay max -endpoint_path_count 10 -unique_paths_to_endpoint] {
-      set launch [get_full_name [[[[$pe path] start_path] pin] instance]]
-      foreach name $names {
-        if {[string match $name\\\[* $launch]} {
-          set tied $name
-        }
-      }
-    }
-    if {$tied eq ""} {
-      lappend left $group
-    } else {
-      dict set buses $tied $group
-      set names [lsearch -all -inline -not -exact $names $tied]
-    }
-  }
-  if {[llength $left] > 1} {
-    error "$prefix: can't tie the Gray names $names to synchronizers"
-  }
-  if {[llength $left]} {
-    dict set buses [lindex $names 0] [lindex $left 0]
-  }
+}
+if {![dict size $buses]} {
+  error "no bounded multi-bit synchronizer in $::env(PORT_SDC)"
 }
 
 # Each bit: launch clock arrival and data delay, late and early
