@@ -51,7 +51,15 @@ $(eval $(call stage,6_stitch,flow/common/stitch.tcl,$(OUT)/6_place.odb,scripts/s
 BACK_END_CONFIG := flow/$(LEVEL)/backend.mk
 include $(BACK_END_CONFIG)
 BACK_END := flow/common/corners.tcl flow/common/tree_report.tcl $(BACK_END_CONFIG)
-$(eval $(call stage,7_cts,flow/common/cts.tcl,$(OUT)/6_stitch.odb,$(BACK_END)))
+# The core clock tree comes from the tree builder, or with CORE_TREE=own from the flow's own tree
+# by location (runs/ulm_port_clock.rst), which has not yet been routed in detail
+CORE_TREE ?= builder
+CTS_SCRIPT := $(if $(filter own,$(CORE_TREE)),flow/common/cts_core_tree.tcl,flow/common/cts.tcl)
+CTS_CONFIG := $(if $(filter own,$(CORE_TREE)),flow/$(LEVEL)/core_tree.mk)
+ifneq ($(CTS_CONFIG),)
+include $(CTS_CONFIG)
+endif
+$(eval $(call stage,7_cts,$(CTS_SCRIPT),$(OUT)/6_stitch.odb,$(BACK_END) $(CTS_CONFIG)))
 $(eval $(call stage,7_shift,flow/common/shift_hold.tcl,$(OUT)/7_cts.odb,$(BACK_END) $(SDC_SHIFT)))
 $(eval $(call stage,8_grt,flow/common/grt.tcl,$(OUT)/7_shift.odb,$(BACK_END)))
 $(eval $(call stage,9_route,flow/common/route.tcl,$(OUT)/8_grt.odb,$(BACK_END)))

@@ -1,0 +1,367 @@
+# Clock trees from the clock pins, the core clock by location, then timing repair at SS and FF with propagated clocks
+source flow/common/corners.tcl
+source flow/common/tree_report.tcl
+read_db $out_dir/6_stitch.odb
+read_sdc $::env(SDC_FUNC)
+set_wire_models
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_placement_padding -global -left 1 -right 1
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+
+# Clock roots beside their pins
+# The clock mux of each domain (an AO21 after synthesis) is the only load of its pin. We move it
+# into the row next to the pin and give it double drive, so that every tree starts at the edge.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set muxes {}
+foreach port {core_clk tx_symclk rx_symclk0 rx_symclk1} {
+  set term [$block findBTerm $port]
+  set loads [[$term getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: $port has [llength $loads] loads, expected its clock mux alone"
+  }
+  set mux [[lindex $loads 0] getInst]
+  regexp {_ASAP7_75t_(.*)$} [[$mux getMaster] getName] -> tag
+  $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_$tag]
+
+  set pin [$term getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [[$mux getMaster] getWidth]) / 2}]
+  if {[$pin yMin] <= [$core yMin]} {
+    set y [$core yMin]
+  } else {
+    set y [expr {[$core yMax] - $row_height}]
+  }
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  lappend muxes $port [$mux getName]
+  puts "cts: $port root mux [$mux getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+detailed_placement
+foreach {port name} $muxes {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Core clock sinks off the tree builder
+# The tree builder clocks the 175 gates early and delays the free registers by six buffers to
+# meet them, and below each gate it spreads three levels over registers that placement has put
+# by bit, all across the partition. We take the core clock's loads off here and build its
+# tree below, with the gate as the last stage before its registers.
+set core_root [[[$block findInst [dict get $muxes core_clk]] findITerm Y] getNet]
+set core_gates {}
+set core_free {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend core_gates $inst
+  } else {
+    lappend core_free $iterm
+  }
+  $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# Core clock tree
+# Each gate is copied once for every group of its registers that lie together, so that a gate
+# drives its registers directly; the free registers and the SRAMs get leaf buffers of the same
+# reach. Taps and branches above them are grouped by location up to a root beside the mux.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc with_locations {iterms} {
+  lmap iterm $iterms {concat [pin_location $iterm] [list $iterm]}
+}
+
+# Groups of at most count loads and span (um) of half-perimeter, split at the median of the longer side
+proc split_by_location {loads count span} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set size [llength $loads]
+  if {$size < 2 || ($size <= $count && [ord::dbu_to_microns [expr {$width + $height}]] <= $span)} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set groups [expr {max(2, ($size + $count - 1) / $count)}]
+  set left [expr {max(1, round(double($size) * ($groups / 2) / $groups))}]
+  concat [split_by_location [lrange $sorted 0 $left-1] $count $span] \
+    [split_by_location [lrange $sorted $left end] $count $span]
+}
+
+proc place_at_loads {inst loads} {
+  global core
+  set x 0
+  set y 0
+  foreach load $loads {
+    incr x [lindex $load 0]
+    incr y [lindex $load 1]
+  }
+  set master [$inst getMaster]
+  set x [expr {min(max($x / [llength $loads] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y / [llength $loads], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc connect_loads {net loads} {
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# One buffer for each group of loads; returns the buffers' inputs
+proc buffer_groups {loads count span master prefix} {
+  global block
+  set inputs {}
+  foreach group [split_by_location $loads $count $span] {
+    set name ${prefix}_[llength $inputs]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    connect_loads $net $group
+    place_at_loads $inst $group
+    lappend inputs [$inst findITerm A]
+  }
+  return $inputs
+}
+
+set db [ord::get_db]
+set gate_master [$db findMaster $::env(CORE_GATE_CELL)]
+set leaf_drivers {}
+set core_sinks [llength $core_free]
+foreach gate $core_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers $iterm
+    }
+  }
+  incr core_sinks [llength $registers]
+  set copies 0
+  foreach group [split_by_location [with_locations $registers] $::env(CORE_GATE_SINKS) $::env(CORE_LEAF_SPAN)] {
+    if {$copies == 0} {
+      set copy $gate
+      $copy swapMaster $gate_master
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copies"]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$copies"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      connect_loads $net $group
+    }
+    place_at_loads $copy $group
+    lappend leaf_drivers [$copy findITerm CLK]
+    incr copies
+  }
+}
+puts "cts: [llength $core_gates] core clock gates in [llength $leaf_drivers] copies"
+
+# Each SRAM gets a leaf buffer of its own: among registers its clock came late enough to break
+# hold at its address and data pins
+set leaf_master [$db findMaster $::env(CORE_LEAF_BUFFER)]
+set free_registers {}
+set srams {}
+foreach iterm $core_free {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend srams $iterm
+  } else {
+    lappend free_registers $iterm
+  }
+}
+set free_leaves [concat \
+  [buffer_groups [with_locations $free_registers] $::env(CORE_LEAF_SINKS) $::env(CORE_LEAF_SPAN) $leaf_master clkbuf_core_leaf] \
+  [buffer_groups [with_locations $srams] 1 0 $leaf_master clkbuf_core_sram]]
+puts "cts: [llength $core_free] free core clock sinks on [llength $free_leaves] leaf buffers"
+
+# Tree above the leaves: each node splits its loads by location into a few groups, each group
+# behind a buffer at its centre, down to taps that drive the leaves directly
+set tree_master [$db findMaster $::env(CORE_TREE_BUFFER)]
+set tree_nodes 0
+
+proc tree_node {loads} {
+  global block tree_master tree_nodes
+  set inst [odb::dbInst_create $block $tree_master clkbuf_core_$tree_nodes]
+  set net [odb::dbNet_create $block clknet_core_$tree_nodes]
+  incr tree_nodes
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  place_at_loads $inst $loads
+  set groups [split_by_location $loads $::env(CORE_TAP_LOADS) $::env(CORE_TAP_SPAN)]
+  if {[llength $groups] == 1} {
+    connect_loads $net $loads
+    lappend ::core_taps $inst
+    return [$inst findITerm A]
+  }
+  if {[llength $groups] > $::env(CORE_TREE_FANOUT)} {
+    set size [expr {([llength $loads] + $::env(CORE_TREE_FANOUT) - 1) / $::env(CORE_TREE_FANOUT)}]
+    set groups [split_by_location $loads $size inf]
+  }
+  set children {}
+  foreach group $groups {
+    set input [tree_node $group]
+    lappend children [concat [pin_location $input] [list $input]]
+  }
+  connect_loads $net $children
+  return [$inst findITerm A]
+}
+
+# The mux drives a root beside it, the root one buffer for each region of the partition, and
+# each of those a long wire to its region's node
+set mux [$block findInst [dict get $muxes core_clk]]
+$mux swapMaster [$db findMaster $::env(CORE_MUX_CELL)]
+lassign [$mux getLocation] x y
+set x [expr {$x + [[$mux getMaster] getWidth]}]
+set root [odb::dbInst_create $block $tree_master clkbuf_core_root]
+set root_net [odb::dbNet_create $block clknet_core_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $core_root
+[$root findITerm Y] connect $root_net
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+
+set loads [with_locations [concat $leaf_drivers $free_leaves]]
+set size [expr {([llength $loads] + $::env(CORE_REGIONS) - 1) / $::env(CORE_REGIONS)}]
+set regions 0
+set core_regions {}
+set core_taps {}
+foreach region [split_by_location $loads $size inf] {
+  set driver [odb::dbInst_create $block $tree_master clkbuf_core_region_$regions]
+  set net [odb::dbNet_create $block clknet_core_region_$regions]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $root_net
+  [$driver findITerm Y] connect $net
+  [tree_node $region] connect $net
+  $driver setLocation [expr {$x + (1 + $regions % 2) * [$tree_master getWidth]}] [expr {$y - $regions / 2 * $row_height}]
+  $driver setPlacementStatus PLACED
+  lappend core_regions $driver
+  incr regions
+}
+puts "cts: core clock tree of $regions regions and $tree_nodes buffers below them"
+detailed_placement
+
+# Balance
+# The regions far from the pin come late by their long wires, and gate copies are slower than
+# leaf buffers. Each region driver, and then each tap, whose registers' mean arrival lies a
+# delay step or more ahead of the latest region's or tap's gets a delay buffer at its input,
+# one a pass.
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    if {[dict exists $::tree_drivers [$inst getName]]} {
+      set pins [concat $pins [registers_below [[$inst findITerm $output] getNet]]]
+    } else {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc delay_ahead_of {driver} {
+  global block
+  set name clkbuf_core_delay_$::delay_buffers
+  incr ::delay_buffers
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CORE_DELAY_BUFFER)] $name]
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  set input [$driver findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  lassign [$driver getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+}
+
+proc balance {drivers} {
+  set registers {}
+  foreach driver $drivers {
+    dict set registers $driver [registers_below [[$driver findITerm Y] getNet]]
+  }
+  for {set pass 0} {$pass < $::env(CORE_BALANCE_PASSES)} {incr pass} {
+    estimate_parasitics -placement
+    set means {}
+    foreach driver $drivers {
+      set times [lmap pin [dict get $registers $driver] {get_property $pin arrival_max_rise}]
+      dict set means $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set delayed 0
+    foreach driver $drivers {
+      if {$latest - [dict get $means $driver] >= $::env(CORE_DELAY_STEP_PS)} {
+        delay_ahead_of $driver
+        incr delayed
+      }
+    }
+    puts [format "cts: balance pass %d, means %.1f to %.1f ps, %d of %d drivers delayed" $pass \
+      [tcl::mathfunc::min {*}[dict values $means]] $latest $delayed [llength $drivers]]
+    if {$delayed == 0} break
+  }
+}
+
+set tree_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_core_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    dict set tree_drivers [$inst getName] 1
+  }
+}
+
+# Every register and SRAM that the core clock reached before reaches it now
+set reached 0
+foreach driver $core_regions {
+  incr reached [llength [registers_below [[$driver findITerm Y] getNet]]]
+}
+if {$reached != $core_sinks} {
+  error "cts: the core clock tree reaches $reached of its $core_sinks registers and SRAMs"
+}
+
+set delay_buffers 0
+set_propagated_clock [all_clocks]
+balance $core_regions
+balance $core_taps
+detailed_placement
+
+# Tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# Port budgets follow the tree: the SDC again, against the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New buffers join the supplies
+global_connect
+
+estimate_parasitics -placement
+save_checkpoint 7_cts
+write_stage_report 7_cts placement
