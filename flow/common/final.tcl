@@ -5,7 +5,14 @@ read_db $out_dir/9_eco.odb
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-write_verilog $out_dir/final.v
+# Netlist without the fillers, which have no signal pins and are millions at the top
+set fillers {}
+foreach filler $::env(FILL_CELLS) {
+  foreach vt $::env(SYNTH_VT) {
+    lappend fillers [regsub {_R$} $filler _[string map {VT ""} $vt]]
+  }
+}
+write_verilog -remove_cells $fillers $out_dir/final.v
 
 # The kit has one set of extraction rules, so one SPEF serves SS, TT and FF
 define_process_corner -ext_model_index 0 X
