@@ -61,11 +61,32 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "haddr[7]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
+reason = "the register block decodes a 4 KB window that hsel selects, 32 words in each 256-byte block, and answers every access alike whatever its burst, protection or sequential flag"
+
 # Crossings
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["p*_phy_hibern8_ack", "p*_phy_rx_lane_up"]
-reason = "PHY status pins, asynchronous to every clock"
+reason = "PHY status pins, asynchronous to every clock, wired straight to the partition's pins; their synchronizers are inside the partition and pass its own crossings check"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request", "u_ahb_regs.acknowledge"]
+reason = "four-phase handshake between hclk and core_clk, each signal through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_write", "u_ahb_regs.held_wdata", "u_ahb_regs.held_block", "u_ahb_regs.held_index"]
+reason = "AHB-Lite request fields, held while the request is up; core_clk reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.answer_rdata"]
+reason = "read data, held until the request falls; hclk copies it into hrdata only when the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "reset"
