@@ -154,3 +154,26 @@ passed 24 of 24 items (12 runs on each netlist from three random starts and
 from all ones), and a copy of the register block that holds ``reg_ack`` high
 in reset still fails the checker from the second edge. The gatesim row left
 signoff/pending.
+
+Whole run after the ECO stage
+-----------------------------
+
+The partition was rebuilt through the ECO stage (runs/ulm_port_eco.rst,
+commit ecd55a0) and signed off again with ``signoff run
+signoff/ulm_port.toml --record``, which wrote the run's figures to
+runs/signoff.csv:
+
+.. code-block:: text
+
+   OPEN  slack        44 of 45 items passed, 431 s
+           fail output_hold/shift/FF: -0.00158 ns (at least 0), rmmi_tx1_data[30]$_SDFF_PN0_/QN to rmmi_tx1_data[30]; 3 of 189 endpoints miss, by 0.002871 ns in all
+   SIGNOFF OPEN ulm_port (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, electrical, crossings, structure, gatesim, DRC,
+LVS, IR and mutants among them. Setup slack is +0.4 ps and functional hold
+at FF +3.2 ps. The one open item is shift-mode output hold at FF on three TX
+outputs, listed in signoff/pending. The Gray-bus script, changed to take its
+buses from the SDC's bounded multi-bit synchronizers, passes on this layout:
+four buses, worst delay 391.2 ps, worst skew 34.2 ps (``make gray_bus``).
+The top's run of the same pass used the partition's views from before the
+ECO stage (runs/ulm_top_route_2.rst).

@@ -1,0 +1,150 @@
+ulm_top routed on the partition's routed views
+==============================================
+
+This run takes the top from synthesis to a routed, filled and streamed layout
+on the views of the routed partition (``build/views``: LEF abstract and SS,
+TT and FF Liberty written from ``build/ulm_port/final.odb`` with its
+extracted parasitics, each corner in a session of its own). The RTL is the
+frozen one (bca65fc). The flow scripts are those of commits 311db6d
+(pass-through nets kept from repair, a ``test_mode`` tree, tap balancing)
+and 4d5021a (six router passes). It ran in a checkout of its own with
+8 threads:
+
+.. code-block:: text
+
+   make stitch LEVEL=ulm_top
+   make final gds LEVEL=ulm_top            # stopped in 9_route after 13 passes, see below
+   make -o build/ulm_top/8_grt.odb final gds LEVEL=ulm_top
+
+Synthesis to the stitched netlist took 11 minutes, the clock tree stage
+21 minutes and global route with its repair 5 minutes.
+
+Placement
+---------
+
+With the routed views the placed top has one failing setup endpoint at
+-1.3 ps and 22 hold misses (worst -6.7 ps) on ideal clocks, as with the
+placed views (-0.8 ps). The die is 1511.136 x 180.630 um and placement
+holds 40,106 cells and 16 SRAMs.
+
+Pass-through nets
+-----------------
+
+``flow/ulm_top/pass_through.tcl`` marks the 1,208 nets from a ``pN_`` pin
+straight into a partition pin as dont_touch before each repair, and stops the
+stage if such a pin reaches anything else. Global route of the repaired top
+then had no overflow, against 47,931 in the integration run:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3818105        692034           18.13%             0 /  0 /  0
+   M3             4714143        278788            5.91%             0 /  0 /  0
+   M4             3532650        398547           11.28%             0 /  0 /  0
+   M6             2543410        187625            7.38%             0 /  0 /  0
+   Total         20620711       1636971            7.94%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1041952 um
+
+Clock trees
+-----------
+
+``test_mode`` now gets the same tile tree as ``scan_en`` (10 leaf and
+6 branch buffers). The top's registers are balanced to the middle of the
+partition's latency range from its view (270.7 to 365.6 ps at SS, so
+318.2 ps), and a balancing ``BUFx2`` is counted as 20 ps, the delay measured
+in the chains of the previous run, where 14 ps had overshot every tap by
+about 40%.
+
+.. code-block:: text
+
+   cts: taps from 537.0 to 776.2 ps, 489 delay buffers added
+   cts: taps from 710.7 to 771.4 ps, 112 delay buffers added
+   cts: mean core_clk arrival at SS, top registers 768.6 ps, partition registers 712.4 ps (318.2 inside)
+   cts: 604 BUFx2_ASAP7_75t_L added for balance
+   clock: core_clk SS top registers 9898, 747.4 to 821.7 ps; partition pins 452.1 to 454.7 ps (+270.7 to 365.6 inside); skew 98.9 ps, insertion 821.7 ps
+
+Without balancing delay the trunk reaches the partition pins at 394 ps, and
+the tap trees end between 490 and 615 ps. One late tap at 776 ps set every
+other tap's delay. The tap trees themselves were measured on ``7_cts.odb``
+(arrival at each tap's input and the mean of its registers): slice taps of
+120 sinks have 88 to 104 ps below the tap, taps of 200 to 480 sinks 183 to
+200 ps, and the clock gates with taps of their own 155 to 215 ps. The late
+tap is late ahead of its input. At global route the first buffer of a
+balancing chain on ``core_clk_tap_18``, which drives 38 loads and 138.7 fF
+across one partition's width, reads 223 ps including its wire:
+
+.. code-block:: text
+
+    38  138.7   77.4   98.6  407.2 ^ core_clk_tap_18/Y (BUFx16f_ASAP7_75t_L)
+     1    0.7   26.4  223.1  630.3 ^ core_clk_delay_8/Y (BUFx2_ASAP7_75t_L)
+
+So the slice feed nets, one buffer at each trunk end driving every tap,
+gate tap and chain head of that slice, are the next thing to split. The
+partition's own latency (up to 365.6 ps against its 205 ps share) then
+keeps the chip's insertion near 700 ps even with the top balanced to it.
+
+Timing after the tree and at global route
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - 7_cts (placement parasitics)
+     - -113.7
+     - -5,737
+     - -49.1
+     - 48,943
+   * - 8_grt (global-route parasitics)
+     - -151.2
+     - -42,878
+     - -77.0
+     - 51,829
+
+Hold repair stopped at its cap in the tree stage (2,974 buffers,
+RSZ-0060) and added 2,888 more at global route. The worst setup paths end
+at partition inputs (``u_port2/reg_addr[0]``, -151.2 ps: launched at
+870 ps by a top register, with about 530 ps of repeated wire to the
+partition, captured at a partition pin clocked at 403 ps) and at the
+crossbar's credit and data stages. The worst hold misses at FF are the
+crossbar registers that capture partition outputs
+(``u_crossbar.gen_port[4].rx_data[22]``, -77.0 ps); 400 endpoints were
+listed.
+
+Detailed route
+--------------
+
+The first route, capped at 24 passes, levelled off: 1,464 violations after
+the first optimisation pass, 475 after the fourth, 343 after the tenth, and
+320 after the thirteenth, whose pass took 18 minutes. It was stopped
+there, two hours in. The route stage now stops after six passes and leaves
+the rest to the DRC report.
+
+With six passes the route ended at 416 violations (1,464 after the first
+pass, 445 after the fifth):
+
+.. code-block:: text
+
+   181 Short, 151 Metal Spacing, 48 Lef58EolKeepOut, 33 Lef58CutSpacingTable, 3 Lef58SpacingEndOfLine
+   210 on M6, 170 on M5, 33 on V5, 3 on M4
+
+All but one lie in the 10 um channels between the two SRAMs of a frame store
+bank, whose pin edges face each other there (x near 91 and 101, 279 and 289,
+467 and 477, 656 and 666, 844 and 854, 1032 and 1043, 1221 and 1231, 1409 and
+1419 um, y from 100 to 140 um), for example:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:u_frame_store.gen_bank\[6\].u_bank.gen_sram\[0\].u_sram.rdata\[22\] net:u_frame_store.gen_bank\[6\].u_bank.gen_sram\[0\].u_sram.rdata\[24\]
+   	bbox = (1221.3600, 104.9490) - (1221.3840, 105.0370) on Layer M5
+
+Both SRAMs of a bank bring their pins to that channel, and their
+escapes meet there on M5 and M6. The partition's two SRAMs face each other
+across the same 10 um and route clean; why the banks do not was not
+examined. The bank channel is the next floorplan change (wider, or the pair
+turned back to back); it has not been tried.

@@ -12,10 +12,14 @@ AHB-Lite register block).
 
 ![ulm_port routed (run ulm_port_route, section "Routed run on the frozen RTL", reduced from final.png with ImageMagick convert -resize 900x -colors 64): the RX path in the west half, the two replay SRAMs facing each other in the east half](runs/ulm_port_final.png)
 
-The design is **not signed off**. The partition is routed, streamed and
-through a whole sign-off run, which failed on six checks, three of them since mended (runs/ulm_port_signoff.rst).
-The top has clock trees but its global route stopped on congestion, so it
-has no routed database and has had no whole sign-off run.
+The design is **not signed off**. The partition is routed, through its ECO
+stage, streamed, and its whole sign-off run ends SIGNOFF OPEN with one item
+left: 1.6 ps of shift-mode output hold at FF on three TX outputs
+(runs/ulm_port_signoff.rst). The top is routed on the partition's routed
+views and streamed with the eight partitions, with 416 router violations
+left in the channels between the frame store's SRAM pairs, and has had its
+first whole sign-off run (runs/ulm_top_route_2.rst). CORE_CLK insertion misses
+by far at both levels.
 
 The RTL is frozen at commit bca65fc. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -28,25 +32,25 @@ the RTL they were made from.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `ulm_port` cells | about 22,000 | 25,914 synthesized; 27,000 placed before the tree, 41,399 after the tree and hold repair | runs/ulm_port_signoff.rst, bca65fc |
-| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | -20.2 ps (14 endpoints from `core_rx_ready`) | runs/ulm_port_route.rst, bca65fc |
-| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | -3.2 ps func FF; -30.4 ps shift SS | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_port` cells | about 22,000 | 25,914 synthesized; 27,000 placed before the tree, 42,113 after the tree, hold repair and the ECO stage (sign-off's placed_cells) | runs/ulm_port_eco.rst, bca65fc |
+| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +0.4 ps (sign-off, after the ECO stage) | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | +3.2 ps func FF; shift-mode output hold -1.6 ps at FF on three TX outputs | runs/ulm_port_signoff.rst, bca65fc |
 | `ulm_port` symbol clocks setup, routed | 1371.7 ps, slack >= 0 | +68.4 (tx), +176.9 (rx) ps | runs/ulm_port_route.rst, bca65fc |
 | symbol clock insertion and skew | at most 350 ps, 80 ps | tx 101.5 to 108.7 ps, skew 7.2; rx 184.6 to 211.9 ps, skew 19.7 | runs/ulm_port_route.rst, bca65fc |
 | TX port flop insertion | at most 250 ps | 106.6 ps | runs/ulm_port_route.rst, bca65fc |
-| core_clk insertion in the partition | 205 ps (share of 595 ps) | 313.6 to 389.5 ps, skew 76.0 ps | runs/ulm_port_route.rst, bca65fc |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | 883 ps to the top's registers, 646 ps to the partition pins (placement parasitics) | runs/ulm_top_route.rst, 87f32fa |
-| Gray buses | delay 600 ps, skew 120 ps | 365.2 ps, 42.0 ps (`make gray_bus`) | runs/ulm_port_signoff.rst, bca65fc |
+| core_clk insertion in the partition | 205 ps (share of 595 ps) | 313.6 to 389.5 ps, skew 76.0 ps (routed); 199.0 to 253.8 ps at global route with the flow's own tree (`CORE_TREE=own`, not yet routed) | runs/ulm_port_route.rst, runs/ulm_port_clock.rst, bca65fc |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | 697.6 to 907.4 ps over every register of both levels, skew 209.8 ps (`make clock_tree`, routed and extracted) | runs/ulm_top_route_2.rst, bca65fc |
+| Gray buses | delay 600 ps, skew 120 ps | 391.2 ps, 34.2 ps over four buses (`make gray_bus`, after the ECO stage) | runs/ulm_port_signoff.rst, bca65fc |
 | `ulm_port` static IR drop | at most 1% | 0.50% VDD, 0.48% VSS (sign-off) | runs/ulm_port_signoff.rst, bca65fc |
 | `ulm_port` DRC and LVS | clean | pass (sign-off; SRAM as a black box) | runs/ulm_port_signoff.rst, bca65fc |
-| `ulm_top` own cells | about 16,000 | 29,770 synthesized, 40,151 placed | runs/ulm_top_route.rst, 87f32fa |
+| `ulm_top` own cells | about 16,000 | 29,770 synthesized, 40,106 placed, 51,926 routed | runs/ulm_top_route_2.rst, bca65fc |
 | `ulm_top` core_clk setup, placed (ideal clocks) | within 5% of the period | -0.8 ps (1 endpoint) | runs/ulm_top_place_3.rst, 87f32fa |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | port bench, workload run, bca65fc |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
 | NAC to first replayed symbol | at most 32 core cycles | 17.4 (worst over the nac run) | port bench, nac run, bca65fc |
 | partition starting utilization | 54% | 54.08% (frozen netlist over the routed core) | `make utilization`, runs/ulm_port_signoff.rst, bca65fc |
 | channels between partitions | at most 12 um | 4.428 um | `make utilization` on the top after its tree, 87f32fa |
-| SLVT share | at most 35% | 0.2% partition (routed), 2.7% top (after its tree), 0.5% flat | `make slvt`, bca65fc and 87f32fa |
+| SLVT share | at most 35% | 0.2% partition, 4.1% top, 0.7% flat (routed, `make slvt`) | runs/ulm_top_route_2.rst, bca65fc |
 | mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 30 of 30, 19 of 20; `ulm_top` 27 of 30, 16 of 20 | doc/verification.rst, doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains on the routed netlist; `ulm_top` 72 chains on the placed netlist | runs/ulm_port_signoff.rst |
@@ -60,27 +64,31 @@ die 1511.136 x 180.900 um (core 1508.976 x 178.740 um).
 
 signoff/pending lists each miss with its figure. In short:
 
-- `ulm_top` has no routed database, GDS or whole sign-off run. Its
-  integration run stopped at global route on congestion inside the
-  partitions' outlines: repair put buffers on the pass-through RMMI and PHY
-  nets between the top's pins and the partition pins, whose wires must then
-  cross the partitions (runs/ulm_top_route.rst). Those nets are to be kept
-  from repair at the top.
-- CORE_CLK insertion misses by far: about 640 ps from the root to the
-  partition pins and up to 390 ps inside the partition, against 360 and 205.
-  The top's trunk is balanced to its own deeper tree, and the partition's
-  tree builder delays the free registers to match the 175 clock gates.
-- `ulm_port` sign-off misses: setup -20.2 ps from `core_rx_ready`, shift-mode
-  hold on the synchronizers' first stages, 12 slew pins and 13 unbuffered
-  input ports, and no record row yet. Crossings, structure and gatesim pass
-  since the configuration was written from the netlist's names and the
-  benches stopped judging power-up values before reset.
-- Own scripts not yet run, for want of the top's final files: flat timing,
-  the clock tree figures over both levels, clock-pin slew (no SDC limits
-  clock slew, so it binds nothing yet) and the IR-drop sum. Utilization,
-  channels and SLVT ran on the routed partition and the top after its tree. The
-  four-state simulation of the netlists fails on X pessimism in the
-  synchronous reset logic (`make fourstate_netlist`), and is listed as a miss.
+- CORE_CLK insertion: 697.6 to 907.4 ps from the top root over the
+  registers of both levels, skew 209.8 ps, against 595 and 100 ps. The
+  partition's tree builder puts 314 to 390 ps inside the partition against
+  205; the flow's own tree by location (`make CORE_TREE=own`) reaches 199 to
+  254 ps at global route but has not been routed yet. At the top, the trunk
+  itself reaches the partition pins at about 394 ps, and a slice feed net of
+  38 loads across a partition's width sets the balancing delay of all taps (runs/ulm_top_route_2.rst, runs/ulm_port_clock.rst).
+- `ulm_top` timing: flat timing at SS shows core_clk setup -127.4 ps on
+  1,229 endpoints and hold -54.6 ps on 203, from the late top registers
+  against the partitions' pins, the long wires of the register port and
+  crossbar stages, and the crossbar registers that capture partition outputs.
+- `ulm_top` routing: 416 router violations, all but one in the 10 um channels
+  between the two SRAMs of each frame store bank; the bank floorplan is the
+  next change.
+- `ulm_top` whole sign-off: the first run failed structure (29 AHB-Lite
+  inputs that the register block does not decode) and crossings (the
+  hclk and core_clk handshake unlisted, the PHY status pins' synchronizers
+  inside the partition); both are now listed in signoff/ulm_top.toml with
+  their reasons. The rest of the run is in runs/ulm_top_route_2.rst.
+- `ulm_port`: shift-mode output hold -1.6 ps at FF on three TX outputs,
+  with about 0 ps of hold margin left where flat timing wants 4 to 6.
+- The four-state simulation of the netlists fails on X pessimism in the
+  synchronous reset logic (`make fourstate_netlist`), and is listed as a
+  miss; the RTL runs pass. Clock-pin slew binds nothing, since no SDC limits
+  clock slew, and was not run on the final layouts this pass.
 - Sizes: the partition places about 27,000 cells before the tree against its
   22,000 estimate, and the top's own logic about 40,000 against 16,000. The
   specification's *Sizing* corrects the plan.
@@ -88,9 +96,8 @@ signoff/pending lists each miss with its figure. In short:
   entry the port replays some frames twice before its restore AFC, which the
   specification allows but wastes the link; the TX link layer keeps the TX
   FIFO short by a line-rate estimate, not by the FIFO's level; the port's
-  initialisation count has no reset, by design; most of the 13,600 clock and
-  hold buffers of the partition sit on scan links between neighbours on
-  different clock leaves.
+  initialisation count has no reset, by design; the top was built on the
+  partition's views from before its ECO stage.
 
 ## Using it
 
