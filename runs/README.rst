@@ -170,3 +170,19 @@ between the two runs below, so each run names its synthesized cell count.
      - 0 (changed nets only)
      - 0 after five iterations; sign-off DRC and LVS pass
      - 716 cells added, 13 resized; 42,115 placed cells, 67.6% used
+   * - :doc:`ulm_port_clock` own core clock tree (scratch, 3 threads)
+     - global route
+     - +7.7 (global-route parasitics)
+     - 0
+     - +6.0
+     - 0 (34.65% of resources used)
+     - not routed
+     - core_clk 199.0 to 253.8 ps inside the partition (was 328.7 to 402.5); 34,624 placed cells
+   * - :doc:`ulm_top_route_2` on the partition's routed views (311db6d, 4d5021a)
+     - final, stream; whole sign-off
+     - -127.4 (flat, extracted, SS)
+     - see record
+     - -54.6 (flat, SS)
+     - 0
+     - 416 after six passes, in the SRAM pair channels
+     - insertion 697.6 to 907.4 ps, skew 209.8 ps; 51,926 cells at the top

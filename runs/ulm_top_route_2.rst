@@ -148,3 +148,52 @@ escapes meet there on M5 and M6. The partition's two SRAMs face each other
 across the same 10 um and route clean; why the banks do not was not
 examined. The bank channel is the next floorplan change (wider, or the pair
 turned back to back); it has not been tried.
+
+Final views
+-----------
+
+The first ``final`` read its own SPEF back with more than 1,000 warnings of
+this kind, and put every partition clock pin at 179.9 ps:
+
+.. code-block:: text
+
+   [WARNING STA-1652] build/ulm_top/final_SS.spef line 4630552, pin scan_en_leaf_21:546 not found.
+
+The tree stage names each buffer's output net after the buffer, so an inner
+node of the net (``scan_en_leaf_21:546``) reads as a pin of the instance,
+and the net loses its parasitics. ``final.tcl`` now gives such nets a suffix
+(786 nets). After that the extracted top reads 445.9 to 508.4 ps at the
+partition pins and 697.6 to 866.1 ps at the top's registers (SS), with
+core_clk setup at -127.4 ps. The netlist is now written without fillers:
+with 4.3 million of them it was 183 MB, and flat timing had not finished one
+corner in 20 minutes. Both changes were run on this database (the netlist by
+the same ``write_verilog`` in a session of its own, since sign-off was
+already reading ``final.odb``).
+
+Own scripts
+-----------
+
+``make clock_tree`` over both levels, routed and extracted, at SS with the
+late derate:
+
+.. code-block:: text
+
+   core_clk                 100082    697.6    907.4    209.8      595      100  u_port4/u_dl_rx.u_queue.g_entry[72].stored[14]$_DFF_P_/CLK
+   p0_tx_symclk                 84    101.3    108.5      7.2      350       80  u_port0/u_tx_fifo.rd_pos[3]$_SDFF_PN0_/CLK
+   p0_rx_symclk0               337    205.2    211.6      6.4      350       80  u_port0/u_rx0_reset.meta$_DFF_PN0_/CLK
+   p0_rx_symclk1               337    184.1    203.8     19.7      350       80  u_port0/u_rx1_buffer.g_entry[5].value[11]$_DFF_P_/CLK
+   p0_tx_symclk TX port flops     66    101.3    106.3      5.1      250        -  u_port0/rmmi_tx1_data[29]$_SDFF_PN0_/CLK
+
+The symbol clocks of all eight ports meet their limits; core_clk misses both
+insertion and skew. ``make flat_timing`` (both netlists, each partition's
+SPEF by instance):
+
+.. code-block:: text
+
+   flat_timing: FAIL func SS: FAIL setup -127.4 ps, 1229 failing, hold -54.6 ps, 203 failing;
+     func FF: FAIL hold -74.6 ps, 1809 failing; shift SS: FAIL setup 5701.2 ps, 0 failing,
+     hold -598.3 ps, 2467 failing; shift FF: FAIL hold -453.6 ps, 2735 failing
+
+The partition has a shift-mode hold stage (``7_shift``) and the top has none
+yet, which the shift-mode hold misses show. Utilization, channels and SLVT
+pass (54.08%, 4.428 um, 4.1% SLVT at the top and 0.7% flat).
