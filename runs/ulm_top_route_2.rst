@@ -197,3 +197,7 @@ SPEF by instance):
 The partition has a shift-mode hold stage (``7_shift``) and the top has none
 yet, which the shift-mode hold misses show. Utilization, channels and SLVT
 pass (54.08%, 4.428 um, 4.1% SLVT at the top and 0.7% flat).
+
+The scan shift simulation through the routed netlists of both levels
+(``scripts/scan/scan_sim.sh`` on ``final.odb``) passes:
+``scan_sim: PASS 72 chains, 2319 shift cycles, longest chain 2255``.
