@@ -201,3 +201,62 @@ pass (54.08%, 4.428 um, 4.1% SLVT at the top and 0.7% flat).
 The scan shift simulation through the routed netlists of both levels
 (``scripts/scan/scan_sim.sh`` on ``final.odb``) passes:
 ``scan_sim: PASS 72 chains, 2319 shift cycles, longest chain 2255``.
+
+Sign-off
+--------
+
+``signoff run signoff/ulm_top.toml`` on this layout (patience 3), as it
+stood at commit 95d76e9 of the configuration. Failing items by class, with
+the tool's lines:
+
+Structure (mended in the configuration since):
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 180 s
+           fail unread_input: 29 unread inputs not listed under [[allow]] what = "unread_input": haddr[12], haddr[13], haddr[14], haddr[15], haddr[16] and 24 more
+
+The register block decodes ``haddr[11:8]`` and ``haddr[6:2]`` of a 4 KB
+window and ignores ``htrans[0]``, ``hburst`` and ``hprot``. These 29 inputs
+are now listed under ``[[allow]]`` with that reason.
+
+Crossings (mended in the configuration since):
+
+.. code-block:: text
+
+   FAIL  crossings    3 of 5 items passed, 1464 s
+           fail unlisted/func: 522 crossings with no [[crossing]] entry: u_ahb_regs.acknowledge (core_clk) to u_ahb_regs.u_acknowledge_sync.stage[0][0] (hclk), ...
+           fail synchroniser/p*_phy_hibern8_ack: p0_phy_hibern8_ack reaches u_port0.phy_hibern8_ack, which is no flip-flop, ...
+
+The AHB-Lite handshake (request and acknowledge synchronizers, the held
+request fields and the held read data) is now listed, and the PHY status
+pins are listed as ``other``, since their synchronizers sit inside the
+partition and pass its own crossings check. ``signoff run --only
+structure,crossings`` with the new configuration on the same files:
+``PASS structure 7 of 7``, ``PASS crossings 8 of 8``.
+
+DRC, on 578 of the die's 2,888 windows, all at the SRAM pair channels that
+the router left dirty:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 7 items passed, 6883 s
+           fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (467.96, 103.85) in ulm_top, ...
+           fail rule/M6.AUX.3: 70 of 'M6 may not bend' at (854.68, 99.03) in ulm_top, ...
+           fail rule/M6.S.1: 74 of 'Min. vertical spacing between M6 : 32nm' at (656.33, 98.94) in ulm_top, ...
+           fail rule/V5.S.1-2-3: 18 of 'Min. spacing between V5 : 33nm' at (656.32, 103.41) in ulm_top, ...
+
+LVS:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 7679 s
+           fail shorts: 102 shorts: p0_rmmi_tx0_ctrl[1] to p0_rmmi_tx0_ctrl[2] to p0_rmmi_tx0_ctrl[3], p0_rmmi_tx1_ctrl[0] to p0_rmmi_tx1_ctrl[1] to p0_rmmi_tx1_ctrl[2] to p0_rmmi_tx1_ctrl[3], ...
+
+Synthesis merged the equal control flag registers of the TX lanes, so the
+partition's netlist drives ``rmmi_tx0_ctrl[3:1]`` from one net and
+``rmmi_tx1_ctrl[3:0]`` from another (``assign rmmi_tx0_ctrl[2] =
+rmmi_tx0_ctrl[1];``). Inside the partition that passes, but at the top each
+port is a net of its own, and the partition joins them. Each output port of
+the partition needs a driver of its own, for example a buffer per port in
+the partition's ECO stage; that has not been done.
