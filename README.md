@@ -78,11 +78,13 @@ signoff/pending lists each miss with its figure. In short:
 - `ulm_top` routing: 416 router violations, all but one in the 10 um channels
   between the two SRAMs of each frame store bank; the bank floorplan is the
   next change.
-- `ulm_top` whole sign-off: the first run failed structure (29 AHB-Lite
-  inputs that the register block does not decode) and crossings (the
-  hclk and core_clk handshake unlisted, the PHY status pins' synchronizers
-  inside the partition); both are now listed in signoff/ulm_top.toml with
-  their reasons. The rest of the run is in runs/ulm_top_route_2.rst.
+- `ulm_top` whole sign-off (runs/ulm_top_route_2.rst): slack, electrical
+  (slew on balancing delay buffers and scan enable pins, and 1,236 ports
+  without a buffer), parasitics (the pass-through nets, which abut and need
+  no wire), DRC (the SRAM pair channels) and LVS (102 shorts, because the
+  partition drives several TX control outputs from one merged register) fail.
+  Structure and crossings failed too and now pass with the unread AHB-Lite
+  inputs and the hclk and core_clk handshake listed in signoff/ulm_top.toml.
 - `ulm_port`: shift-mode output hold -1.6 ps at FF on three TX outputs,
   with about 0 ps of hold margin left where flat timing wants 4 to 6.
 - The four-state simulation of the netlists fails on X pessimism in the
@@ -103,7 +105,7 @@ signoff/pending lists each miss with its figure. In short:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 12 minutes in the last clean run on this machine (commit fdc5ee1: 12 passed, 0 failed) |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 13 minutes in the last clean run on this machine (commit 555a5b2: 12 passed, 0 failed) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan and scan chain check, in four lanes side by side |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make final gds views` | partition through clock trees, routing, fill, extraction, stream and the top's views of it (`LEVEL=ulm_top`: the top through `final gds`) |
