@@ -260,3 +260,35 @@ rmmi_tx0_ctrl[1];``). Inside the partition that passes, but at the top each
 port is a net of its own, and the partition joins them. Each output port of
 the partition needs a driver of its own, for example a buffer per port in
 the partition's ECO stage; that has not been done.
+
+Timing, electrical and parasitics:
+
+.. code-block:: text
+
+   FAIL  slack        32 of 45 items passed, 8114 s
+           fail setup/func/SS: -0.12739 ns (at least 0), u_host_if.pointer[4]$_SDFFE_PN0P_/QN to u_crossbar.gen_port[7].u_rx_queue.gen_spare[2].u_gate.u_icg/ENA; 778 of 22825 endpoints miss
+           fail hold/func/FF: -0.074629 ns (at least 0), u_crossbar.gen_port[4].u_rx_queue.gen_spare[1].entry[22]$_DFF_P_/QN to u_crossbar.gen_port[4].u_rx_queue.main_data[24]$_DFF_P_/SI; 1739 of 22801 endpoints miss
+           fail removal/shift/SS: -0.13839 ns (at least 0), hresetn to u_handshake_reset_sync.meta$_DFF_PN0_/RESETN; 4 of 6 endpoints miss
+           fail hold/shift/SS: -0.59834 ns (at least 0), u_ahb_regs.held_wdata[1]$_DFFE_PP_/QN to u_ahb_regs.irq_enable[1]$_SDFFE_PN0P_/D; 494 of 20866 endpoints miss
+           fail output_hold/shift/SS: -0.51771 ns (at least 0), hrdata[20]$_DFFE_PP_/QN to hrdata[20]; 35 of 409 endpoints miss
+   FAIL  electrical   6 of 13 items passed, 8108 s
+           fail slew/func/SS: 378 pins over; worst core_clk_delay_0/A 0.4663 ns (at most 0.32), core_clk_delay_8/A 0.4575 ns (at most 0.32)
+           fail slew/func/FF: 227 pins over; worst u_crossbar.gen_port[4].u_rx_queue.gen_spare[2].entry[1]$_DFF_P_/SE 0.4801 ns (at most 0.32)
+           fail port_buffers: 1236 ports meet logic with no buffer or pad between: core_rst_n, haddr[0], haddr[10], haddr[1], haddr[8] and 1231 more
+   FAIL  parasitics   0 of 3 items passed, 8112 s
+           fail SS: 1232 of 54710 loaded nets have no or partial parasitics (unrouted or open?): p0_phy_gear[0], p0_phy_gear[1], p0_phy_gear[2], p0_phy_hibern8_ack, p0_phy_hibern8_req and 1227 more
+
+Sign-off's setup and functional hold agree with flat timing to the
+picosecond at SS (-127.4 and -54.6 ps). Shift-mode hold is unrepaired at the
+top, and ``hresetn`` reaches the handshake's reset synchronizer in shift mode
+without a budget that the tree meets. The slew misses sit on the first
+balancing buffers behind the slice feed nets and on the scan enable leaves
+of one crossbar port. The nets without parasitics are the pass-through
+nets: the partition abuts the die edge, its pin lies under the top's pin,
+and the router draws no wire. Grid, power, placement, corners, design,
+bench, coverage, gatesim, equiv, rtl and mutants pass.
+
+Next for the top, in order: a buffer per output port of the partition
+(LVS), a shift-mode hold stage and port buffers at the top, split slice feed
+nets for the taps, the partition's own core tree (``CORE_TREE=own``) and new
+views, and a wider channel between the SRAMs of a bank.
