@@ -12,7 +12,7 @@ The command is ``make eco`` (``make final gds views`` runs it on the way).
 Stage
 -----
 
-OpenROAD times one mode at a time, and the sign-off SDC helper refuses a
+OpenROAD times one mode at a time, and the sign-off command's SDC procedures refuse a
 second set of port budgets in one session, so the stage runs four sessions
 one after another:
 
