@@ -58,7 +58,7 @@ the RTL they were made from.
 
 The outlines at 54% starting utilization from the frozen netlist are: the
 partition's die 183.924 x 77.760 um (core 181.764 x 75.600 um), and the top's
-die 1511.136 x 180.900 um (core 1508.976 x 178.740 um).
+die 1511.136 x 180.630 um (core 1508.976 x 178.470 um), as floorplanned on the routed partition's views in runs/ulm_top_route_2.rst.
 
 ## What is open
 
