@@ -292,3 +292,9 @@ Next for the top, in order: a buffer per output port of the partition
 (LVS), a shift-mode hold stage and port buffers at the top, split slice feed
 nets for the taps, the partition's own core tree (``CORE_TREE=own``) and new
 views, and a wider channel between the SRAMs of a bank.
+
+``make clock_slew`` on the final layouts of both levels, six sessions (func
+and shift at SS, TT and FF), passes because no SDC limits clock slew; it
+reports the worst of 165,848 tree pins at 466.3 ps (SS), 456.4 ps (TT) and
+454.3 ps (FF), each at ``core_clk_delay_0/A``, the first balancing buffer
+behind a slice feed net.

@@ -90,7 +90,8 @@ signoff/pending lists each miss with its figure. In short:
 - The four-state simulation of the netlists fails on X pessimism in the
   synchronous reset logic (`make fourstate_netlist`), and is listed as a
   miss; the RTL runs pass. Clock-pin slew binds nothing, since no SDC limits
-  clock slew, and was not run on the final layouts this pass.
+  clock slew; on the final layouts the worst of 165,848 tree pins is 466.3 ps
+  at SS (`make clock_slew`), above the kit's 320 ps data limit.
 - Sizes: the partition places about 27,000 cells before the tree against its
   22,000 estimate, and the top's own logic about 40,000 against 16,000. The
   specification's *Sizing* corrects the plan.
