@@ -298,3 +298,15 @@ and shift at SS, TT and FF), passes because no SDC limits clock slew; it
 reports the worst of 165,848 tree pins at 466.3 ps (SS), 456.4 ps (TT) and
 454.3 ps (FF), each at ``core_clk_delay_0/A``, the first balancing buffer
 behind a slice feed net.
+
+Not finished
+------------
+
+The whole run started at 11:10 and was still in its timing audits three and
+a half hours later. By then lock, size, design, structure, equiv, bench,
+coverage, gatesim, rtl, crossings, mutants, placement, drc, lvs,
+electrical, parasitics, slack, corners, grid and power had reported; routing,
+IR, clocks, sdc, constrained, exceptions, goals and record had not, and there
+is no report.json. The IR sum over both levels (``make ir_sum``) needs that
+report and has not run. DRC took most of the first two hours, on 578 of the
+die's 2,888 windows.

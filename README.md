@@ -85,6 +85,9 @@ signoff/pending lists each miss with its figure. In short:
   partition drives several TX control outputs from one merged register) fail.
   Structure and crossings failed too and now pass with the unread AHB-Lite
   inputs and the hclk and core_clk handshake listed in signoff/ulm_top.toml.
+  The run had not ended after three and a half hours: routing, IR, clocks,
+  sdc, constrained, exceptions and goals had not yet reported, so the top's
+  IR drop and the IR sum over both levels (`make ir_sum`) are still unmeasured.
 - `ulm_port`: shift-mode output hold -1.6 ps at FF on three TX outputs,
   with about 0 ps of hold margin left where flat timing wants 4 to 6.
 - The four-state simulation of the netlists fails on X pessimism in the
