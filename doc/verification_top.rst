@@ -97,8 +97,12 @@ Runs
        Then every device holds its acknowledgements for 700 cycles with
        ``REPLAY_TIMEOUT`` at 300 on every port, and each port must count a
        replay and resend no frame that an earlier AFC acknowledged.
+       Last, each device refuses one four-word frame from its port as if
+       it were corrupted and answers with a NAC. ``NACS`` must hold the
+       number of NACs that the device has sent, ``IRQ_STATUS.nac_received``
+       must be set, and the replayed frame must reach the device.
      - design review: a full port stalls the crossbar, replay timer of
-       every port
+       every port, NAC from the device
      - pass
    * - ``+test=close``
      - Port 2 leaves hibernate while the engine, acting on ``host_space``
@@ -113,8 +117,11 @@ Runs
        and sets ``HOST_ERROR.no_space``. A beat with three words for port 4
        keeps the first in lane order, drops the others, sets
        ``HOST_ERROR.same_port`` and takes one word of ``host_space``. Checks
-       the interrupt and the write-one-to-clear.
-     - ingress lane rules
+       the interrupt and the write-one-to-clear. Port 0 then parks twelve
+       maximum-size frames and leaves hibernate. A word for it sent at least
+       24 cycles after its ``host_space`` closed, while ``BANK_STATUS`` still
+       shows it parked, must be dropped and set ``HOST_ERROR.no_space``.
+     - ingress lane rules, a word after the close period
      - pass
    * - ``+test=shortframes``
      - 100 two-word frames for hibernated port 2. ``host_space`` must show
@@ -124,7 +131,11 @@ Runs
        and every device corrupts two of its frames, which ``CRC_ERRORS``
        must count and the replay must deliver intact, and cuts one with a
        bad word, which must set ``IRQ_STATUS.bad_word``, leave
-       ``CRC_ERRORS`` alone and also be replayed. Then all eight ports
+       ``CRC_ERRORS`` alone and also be replayed. Each device then ends one
+       frame with a trailer whose byte 1 also carries a control flag. Every
+       port must take it as a bad word, not as the trailer, so it must set
+       ``IRQ_STATUS.bad_word`` again, send a NAC and receive the frame once
+       more. Then all eight ports
        are parked at once: ``BANK_STATUS`` must show eight banks allocated,
        and each bank's frame table fills with 32 two-word frames while every
        port's ``host_space`` is checked in every cycle as above. The ports
@@ -135,7 +146,8 @@ Runs
        every port must count a ``deskew_fault`` and lock again on the next
        single ALIGN pair, with no ALIGN burst.
      - frame table of a bank, frame credits, every bank in use, CRC check
-       of every port, lock on one ALIGN pair with either lane ahead
+       of every port, a trailer with a stray flag, lock on one ALIGN pair
+       with either lane ahead
      - pass
    * - ``+test=ahb``
      - Every top register, the reset values and access rules of every port
@@ -187,41 +199,61 @@ Runs
      - pass
 
 The last results are from
-``signoff run signoff/ulm_top.toml --only design,bench --out build/tbegress/so_bench``,
-run on 25 December 2026 at 04:48 UTC against the RTL of commit faf1cc7.
-Design passed with 14 of 14 items and bench with 39 of 39, and every run
-ended with ``BENCH PASS``. In the egress run ports 3 and 6 each held 128
-words and each delivered 200 words in the 200 cycles of its window. The ten
-runs took 24.7 s together, within the 40 s budget, on a machine with a load
-average of about 9 on 15 cores. The egress run took 0.5 s of it. A run of
-the same bench four minutes earlier, with a second sign-off run of the
-bench going on beside it, took 37.3 s of wall time (21.9 s of CPU time).
+``signoff run signoff/ulm_top.toml --only design,bench --out build/bench1``,
+run on 25 December 2026 at 16:07 UTC against the frozen RTL of commit
+bca65fc, with the checks that were added for the survivors of the mutant
+check (see *Mutants*). Design passed with 14 of 14 items and bench with 39
+of 39, and every run ended with ``BENCH PASS``. The workload figure was
+4.000, and in the egress run ports 3 and 6 each held 128 words and each
+delivered 200 words in the 200 cycles of its window. The ten runs took
+26.8 s together, within the 40 s budget, at a load average of about 9 on 15
+cores. The earlier column is the run
+``signoff run signoff/ulm_top.toml --only design,bench --out build/tbegress/so_bench``
+of 04:48 UTC on the RTL of commit faf1cc7, which took 24.7 s at the same
+load. A run of that bench four minutes earlier, with a second sign-off run
+of the bench going on beside it, took 37.3 s of wall time (21.9 s of CPU
+time).
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - seconds
+     - seconds, 04:48 UTC
+     - seconds, 16:07 UTC
    * - workload
      - 1.0
+     - 1.2
    * - park
      - 8.3
+     - 7.9
    * - full
      - 2.2
+     - 2.6
    * - close
      - 0.6
+     - 0.5
    * - sameport
      - 0.8
+     - 1.4
    * - shortframes
      - 2.7
+     - 3.6
    * - ahb
      - 3.4
+     - 4.2
    * - resets
      - 3.2
+     - 3.0
    * - testmode
      - 1.9
+     - 1.7
    * - egress
      - 0.5
+     - 0.5
+
+The three runs that gained checks grew by 0.4 s (full), 0.6 s (sameport)
+and 0.9 s (shortframes) between the two columns. The unchanged runs moved
+by up to 0.8 s with the load of the machine, so these are rough figures.
 
 The nine runs before the egress run took 26.0 s together at a load average
 of about 7, in the sign-off run of 03:12 UTC.
@@ -237,12 +269,91 @@ second window, which only prints rates, from 1,000 to 300 cycles.
 Mutants
 ~~~~~~~
 
+``signoff run signoff/ulm_top.toml --only mutants --out build/mut1``, run
+on 25 December 2026 at 16:12 UTC against the frozen RTL of commit bca65fc
+with the bench of ``build/bench1``, caught 28 of 30 mutants (93%) over all
+modules (bar 85%) and 19 of 20 (95%) in control logic (bar 70%), in 22
+minutes on three cores. The whole sign-off run of the top before it had left six survivors.
+Two of them, ``ulm_port.sv:165`` and ``bank_frames`` in ``ulm_ingress.sv``,
+are argued in the table of survivors further down. The four others were
+new, all in control logic. Three of them are now caught by checks added to
+the full, sameport and shortframes runs, and the fourth is equivalent in
+the modes that the specification allows. Each new check was seen to fail on
+its mutant, with the error line shown below, first in a scratch build of
+the bench on the mutated netlist that sign-off writes for this RTL and then
+in ``build/mut1``, where each of the three mutants was caught by the run
+named, with the same line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+   * - ``ulm_dl_rx.sv:71``, ``flags_clean`` stuck at 1 in port 5's trailer
+       decode
+     - caught by shortframes. Port 5 takes a trailer whose byte 1 carries a
+       control flag as a trailer and commits the frame, so
+       ``IRQ_STATUS.bad_word`` stays clear. The run stops with ``port 5
+       IRQ_STATUS.bad_word after a trailer with a flag on byte 1 reads
+       00000001, expected 00000040 under mask 00000040``.
+   * - ``ulm_ingress.sv:303``, ``state_next == PARKED`` stuck at 1 in port
+       0's ``source_bank``
+     - caught by sameport. While port 0's bank is flushed and drained, the
+       ingress keeps the bank's space open behind a ``host_space`` of 0, so
+       a word sent then is taken without a flag. The run stops with
+       ``HOST_ERROR reads 00000000, expected 00000002 under mask
+       00000003``.
+   * - ``ulm_port_regs.sv:59``, bit 11 of ``count + 1'b1`` inverted in port
+       6's count of NACs received
+     - caught by full. Each NAC received toggles bit 11 of the count, so
+       after the one NAC from its device port 6 reads 0x0801, and the run
+       stops with ``port 6 NACS against the NACs of its device reads
+       00000801, expected 00000001 under mask 0000ffff``. No run had a
+       device send a NAC before.
+   * - ``ulm_row_pipe.sv:19``, reset lost in the return stage of bank 7
+       (``u_return_control``)
+     - equivalent in function and shift mode, argued below
+
+The NAC count is checked after a single NAC on purpose. The mutant restores
+the right count at every second NAC, and a first version of the check, in
+which the device repeated its NAC once its AFC timer ran out, passed on it.
+The device now refuses a frame instead of sending a NAC on an idle link,
+and the replayed frame clears the NAC before the timer can repeat it.
+
+The return stage of a bank registers the read flags ``read_done``,
+``read_sof`` and ``read_eof``, which are cleared by the same pair reset
+(``pair_rst_n[3]`` for bank 7). Without its own reset the stage takes these
+flags at every edge. At the first edge of a reset it takes their values from
+before the reset, so a bank that was draining can show one more return word
+in the cycle after that edge. At the second edge it takes the cleared flags,
+and from then on it holds what the reset would have put there. The extra
+word reaches only registers that are cleared or ignored at that second edge.
+Its valid, start and end go to the last crossbar stage of port 7
+(``u_tx_control``) and to the bank's count of reads in flight, and both are
+on the same pair reset. Its data goes to the stage's data register, which
+has no reset and is read only with a valid beside it. So the two designs
+agree from the second edge of every pair reset on, provided that the reset
+lasts two edges.
+
+It always does in function mode. ``core_rst_n`` clears the top's reset
+synchronizer at once and is released through its two flops, so the
+synchronized reset is low at two rising edges at least, however short the
+input pulse is, and ``pair_rst_n[3]`` follows it two flops later with the
+same length. In test mode the synchronized resets are held released in both
+designs. A reset of one edge at pair 3 would need ``test_mode`` to fall for
+a single edge while ``core_rst_n`` is low and bank 7 drains, which is
+neither of the two modes and shorter than the 16-cycle minimum of
+``core_rst_n``, so no check at the ports can ask for a result there. All
+ten runs pass on this mutant in the scratch build, as the argument expects,
+and sign-off keeps it as a survivor.
+
+Earlier,
 ``signoff run signoff/ulm_top.toml --only mutants --out build/tbtop/mut2``,
 run on 25 December 2026 at 02:45 UTC against the working RTL of that time,
 caught 27 of 30 mutants (90%) over all modules (bar 85%) and 16 of 20 (80%) in control logic (bar
-70%), in 15 minutes on four cores. The run before the additions of this
+70%), in 15 minutes on four cores. The run before the additions of that
 version caught 25 of 30 (83%) on the RTL committed at 23:01 UTC, in 28
-minutes. The three survivors that the additions were written for are now
+minutes. The three survivors that those additions were written for are
 caught:
 
 .. list-table::

@@ -60,6 +60,7 @@ module ulm_device #(
   int drop_nacs = 0;
   int bad_words = 0;
   int bad_words_in_frame = 0;
+  int flagged_trailers = 0;
   int duplicate_frames = 0;
   int out_of_order_frames = 0;
   int lose_port_frames = 0;
@@ -579,6 +580,11 @@ module ulm_device #(
       frame_words[1][0] = ~frame_words[1][0];
     end
     frame_words.push_back(make_trailer(crc));
+    // A trailer with the flag of byte 1 set keeps its code and CRC, and is a bad word to the receiver
+    if (!bogus && flagged_trailers > 0) begin
+      flagged_trailers--;
+      frame_words[frame_words.size() - 1][65] = 1'b1;
+    end
     in_frame = 1'b1;
   endfunction
 

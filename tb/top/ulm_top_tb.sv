@@ -770,6 +770,10 @@ module ulm_top_tb;
   int device_corrupt [PORTS];
   int device_align_faults [PORTS];
   int device_bad_in_frame [PORTS];
+  int device_flagged_trailers [PORTS];
+  int device_flagged_left [PORTS];
+  int device_refuse [PORTS];
+  int unsigned device_nacs_sent [PORTS];
   bit device_nacs_ok [PORTS];
   bit device_tolerant [PORTS];
   bit device_lanes_down [PORTS];
@@ -798,6 +802,10 @@ module ulm_top_tb;
       device_corrupt[port] = 0;
       device_align_faults[port] = 0;
       device_bad_in_frame[port] = 0;
+      device_flagged_trailers[port] = 0;
+      device_flagged_left[port] = 0;
+      device_refuse[port] = 0;
+      device_nacs_sent[port] = 0;
       device_nacs_ok[port] = 1'b0;
       device_tolerant[port] = 1'b0;
       device_lanes_down[port] = 1'b0;
@@ -896,11 +904,21 @@ module ulm_top_tb;
         u_device.bad_words_in_frame += device_bad_in_frame[n];
         device_bad_in_frame[n] = 0;
       end
+      if (device_flagged_trailers[n] > 0) begin
+        u_device.flagged_trailers += device_flagged_trailers[n];
+        device_flagged_trailers[n] = 0;
+      end
+      if (device_refuse[n] > 0) begin
+        u_device.corrupt_port_frames += device_refuse[n];
+        device_refuse[n] = 0;
+      end
       if (device_align_faults[n] > 0) begin
         u_device.align_faults += device_align_faults[n];
         device_align_faults[n] = 0;
       end
       device_crc_errors[n] = u_device.crc_errors_injected;
+      device_flagged_left[n] = u_device.flagged_trailers;
+      device_nacs_sent[n] = u_device.nacs_sent;
       device_quiet[n] <= u_device.quiet();
       device_link_up[n] <= u_device.link_up;
       device_lost[n] = u_device.lost_to_core + u_device.lost_to_device;
@@ -1308,9 +1326,42 @@ module ulm_top_tb;
 
     stop_engine();
     drain(4000);
+    nac_from_every_device();
     check_host_error(32'h0);
     check_port_faults();
     check_nothing_lost();
+  endtask
+
+  // Every device refuses one frame from the port as if corrupted and answers with a NAC, which the port
+  // counts in NACS and IRQ_STATUS.nac_received before it replays the frame. One frame goes to each port, so
+  // that no later frame arrives out of order, and the replay clears the NAC before the device would repeat it.
+  task automatic nac_from_every_device();
+    int unsigned sent_before [PORTS];
+    longint start;
+    for (int port = 0; port < PORTS; port++) begin
+      ahb_write(port_address(port, IRQ_STATUS), 32'h02);
+      sent_before[port] = device_nacs_sent[port];
+      device_refuse[port] = 1;
+    end
+    wait_cycles(2);
+    for (int port = 0; port < PORTS; port++) begin
+      frame_length[port] = 4;
+      frames_left[port] = 1;
+      stop_at_boundary[port] = 1'b0;
+      offer[port] = 1'b1;
+    end
+    start = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      while (device_nacs_sent[port] == sent_before[port]) begin
+        if (cycle - start > 1000) fail($sformatf("device %0d never refused a frame with a NAC", port));
+        @(posedge core_clk);
+      end
+    end
+    drain(2000);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_read(port_address(port, NACS), 32'hFFFF, device_nacs_sent[port], $sformatf("port %0d NACS against the NACs of its device", port));
+      expect_read(port_address(port, IRQ_STATUS), 32'h02, 32'h02, $sformatf("port %0d IRQ_STATUS.nac_received", port));
+    end
   endtask
 
   // Egress from a backlog: with host_out_ready held low, an inner and an outer port fill their RX queues with
@@ -1451,6 +1502,49 @@ module ulm_top_tb;
     while (!beat_taken) @(posedge core_clk);
   endtask
 
+  // A word for a port whose bank is still being flushed or drained, after its close period, is dropped and
+  // flags no_space. Twelve parked frames keep the drain going for well over 400 cycles.
+  task automatic word_after_close(input int port);
+    logic [255:0] data;
+    logic [31:0] status;
+    longint start;
+    bit was_open;
+
+    ahb_write(port_address(port, CTRL), 32'h0000_000B);
+    wait_port_state(port, 3, 4000);
+    frame_length[port] = MAX_PAYLOAD;
+    frames_left[port] = 12;
+    start_cycle[port] = 0;
+    stop_at_boundary[port] = 1'b0;
+    offer[port] = 1'b1;
+    start = cycle;
+    while (frames_left[port] != 0 || current_position[port] != 0) begin
+      if (cycle - start > 2000) fail($sformatf("parked port %0d never took its frames", port));
+      @(posedge core_clk);
+    end
+    offer[port] = 1'b0;
+
+    ahb_write(port_address(port, CTRL), 32'h0000_000A);
+    was_open = 1'b0;
+    start = cycle;
+    forever begin
+      @(negedge core_clk);
+      if (space_of(port) != 0) was_open = 1'b1;
+      if (was_open && space_of(port) == 0) break;
+      if (cycle - start > 4000) fail($sformatf("host_space of parked port %0d never closed", port));
+    end
+    wait_cycles(CLOSE_CYCLES + 8);
+    data = '0;
+    data[63:0] = word_data(port, 64'hFF_0009);
+    force_beat(4'b0001, 12'(port), 4'b0001, 4'b0001, data, 4'b0001);
+    ahb_read(top_address(BANK_STATUS), status);
+    if (!status[port]) fail($sformatf("port %0d left its bank before the word after its close period", port));
+    check_host_error(32'h2);
+    ahb_write(top_address(HOST_ERROR), 32'h2);
+    wait_port_state(port, 0, 4000);
+    wait_banks_free(2000);
+  endtask
+
   task automatic run_sameport();
     logic [255:0] data;
     int space_before;
@@ -1516,11 +1610,44 @@ module ulm_top_tb;
     check_host_error(32'h1);
     ahb_write(top_address(HOST_ERROR), 32'h1);
     ahb_write(top_address(TOP_IRQ_ENABLE), 32'h0);
+    word_after_close(0);
 
     drain(3000);
     check_host_error(32'h0);
     check_port_faults();
     check_nothing_lost();
+  endtask
+
+  // Each device ends one frame with a trailer whose byte 1 flag is set. The port must take it as a bad word,
+  // not as the trailer, and drop the frame, which the device then replays.
+  task automatic flagged_trailer_on_every_port();
+    logic [31:0] nacs_before [PORTS];
+    longint start;
+    for (int port = 0; port < PORTS; port++) begin
+      ahb_write(port_address(port, IRQ_STATUS), 32'h40);
+      ahb_read(port_address(port, NACS), nacs_before[port]);
+      device_flagged_trailers[port] = 1;
+      device_stream(port, 0);
+    end
+    wait_cycles(2);
+    start = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      while (device_flagged_left[port] != 0) begin
+        if (cycle - start > 2000) fail($sformatf("device %0d never sent its flagged trailer", port));
+        @(posedge core_clk);
+      end
+    end
+    wait_cycles(300);
+    drain(4000);
+    for (int port = 0; port < PORTS; port++) begin
+      logic [31:0] nacs;
+      expect_read(port_address(port, IRQ_STATUS), 32'h40, 32'h40,
+                  $sformatf("port %0d IRQ_STATUS.bad_word after a trailer with a flag on byte 1", port));
+      ahb_read(port_address(port, NACS), nacs);
+      if (nacs[31:16] == nacs_before[port][31:16]) begin
+        fail($sformatf("port %0d sent no NAC for a frame ended by a trailer with a flag on byte 1", port));
+      end
+    end
   endtask
 
   task automatic run_shortframes();
@@ -1579,6 +1706,7 @@ module ulm_top_tb;
       expect_read(port_address(other, CRC_ERRORS), 32'hFFFF, device_crc_errors[other], "CRC_ERRORS against corrupted frames");
       expect_read(port_address(other, IRQ_STATUS), 32'h40, 32'h40, "IRQ_STATUS.bad_word after a bad word in a frame");
     end
+    flagged_trailer_on_every_port();
 
     // Every port parked at once: each takes a bank, and every bank fills its frame table with 2-word frames
     for (int other = 0; other < PORTS; other++) ahb_write(port_address(other, CTRL), 32'h0000_000B);
