@@ -79,7 +79,13 @@ set_clock_uncertainty -setup $::env(ECO_TIGHT_UNCERTAINTY) $tight_pins
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 unset_clock_uncertainty -setup $tight_pins
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 5
+# The resizer can stop with RSZ-3009 (a buffer with no loads) on the wider margin; the repair
+# then runs again with the ECO's own margin
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_FUNC_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent 5} message]} {
+  puts "eco: hold repair at $::env(ECO_FUNC_HOLD_MARGIN) ps stopped: $message"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 5
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1

@@ -20,6 +20,35 @@ close $record
 
 remove_fillers
 
+# A buffer of its own for each output port that shares its net with other ports
+# Synthesis merges equal flag registers, so that one net reaches several RMMI control pins.
+# At the top those pins lie on different nets, which LVS then reads as shorts.
+set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+set shared_ports 0
+foreach net [$block getNets] {
+  set outputs [lmap bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set bterm
+  }]
+  if {[llength [$net getBTerms]] < 2} continue
+  foreach bterm $outputs {
+    set label [regsub -all {\W} [$bterm getName] _]
+    set inst [odb::dbInst_create $block $buffer_master port_buffer_$label]
+    set port_net [odb::dbNet_create $block port_net_$label]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set pin [$bterm getBBox]
+    $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr shared_ports
+    puts "eco: own buffer at [$bterm getName]"
+  }
+}
+global_connect
+puts "eco: $shared_ports output ports on shared nets"
+
 set_wire_models
 estimate_parasitics -placement
 read_spef -corner ss $out_dir/9_eco_start.spef
@@ -64,6 +93,12 @@ set_false_path -from [get_ports scan_en]
 
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5
+report_worst_slack -min -digits 1
+
+# Output ports again with more margin, the registers' hold checks set aside for the rest of
+# the session
+set_false_path -hold -to [all_registers -data_pins]
+repair_timing -hold -hold_margin $::env(ECO_PORT_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 1
 report_worst_slack -min -digits 1
 
 # The new cells are legalized with those of the functional session

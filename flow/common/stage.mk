@@ -96,7 +96,7 @@ $(OUT)/floorplan_check.txt: $(OUT)/4_scan.odb $(OUT)/6_place.odb $(OUT)/6_stitch
 # in a file of their own, which the earlier stages do not read.
 ECO_CONFIG := flow/$(LEVEL)/eco.mk
 include $(ECO_CONFIG)
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_BUFFER ECO_TIGHT_REGISTERS ECO_TIGHT_UNCERTAINTY
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FUNC_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_PORT_BUFFER ECO_TIGHT_REGISTERS ECO_TIGHT_UNCERTAINTY
 ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco_shift.tcl flow/common/eco.tcl flow/common/eco_route.tcl
 
 $(OUT)/9_eco.key: $(OUT)/9_route.odb FORCE
@@ -107,7 +107,7 @@ $(OUT)/9_eco.odb: $(OUT)/9_eco.key
 	$(OPENROAD) -log $(OUT)/9_eco_shift.log flow/common/eco_shift.tcl >/dev/null
 	$(OPENROAD) -log $(OUT)/9_eco.log flow/common/eco.tcl >/dev/null
 	rm -f $(OUT)/9_eco_route_*.log
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  $(OPENROAD) -log $(OUT)/9_eco_route_$$attempt.log flow/common/eco_route.tcl >/dev/null && exit 0; \
 	done; exit 1
 

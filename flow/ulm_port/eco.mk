@@ -5,6 +5,13 @@
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 6
 
+# Functional hold with 6 ps more, since flat timing at the top reads hold inside the
+# partition 4 to 6 ps worse than the partition alone
+ECO_FUNC_HOLD_MARGIN := 12
+
+# Output ports in scan shift: routing the new port buffers took 7.6 ps off their hold
+ECO_PORT_HOLD_MARGIN := 12
+
 # Buffer at each port whose net meets logic
 ECO_PORT_BUFFER := BUFx4_ASAP7_75t_L
 

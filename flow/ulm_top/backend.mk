@@ -6,7 +6,6 @@ TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
 TRUNK_NODE_BUFFER := BUFx24_ASAP7_75t_L
 TRUNK_SPAN := 190
 TRUNK_Y := 84.0
-TOP_TRUNK_Y := 92.0
 TAP_SINKS := 240
 GATE_TAP_SINKS := 64
 CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
@@ -21,6 +20,9 @@ SETUP_MARGIN := 5
 HOLD_MARGIN := 6
 SETUP_REPAIR_TNS := 5
 HOLD_BUFFER_PERCENT := 5
+# Scan shift holds the host and AHB-Lite inputs against the mean scan clock arrival, and at
+# 5% the repair stopped at its cap (3,237 buffers) 9 ps short
+SHIFT_HOLD_BUFFER_PERCENT := 10
 
 # Routing and fill
 ROUTING_ADJUSTMENT := 0.3

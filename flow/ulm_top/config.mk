@@ -23,7 +23,12 @@ CROSSBAR_BAND := 20.0
 NORTH_BAND := 40.5
 CORE_MARGIN := 1.08
 MACRO_HALO := 2.0
-MACRO_CHANNEL := 10.0
+# Across a 10 um channel between a bank's two SRAMs, the router left 415 shorts and spacing
+# violations at the SRAMs' pin edges after six passes
+MACRO_CHANNEL := 16.0
+# Clock taps of each slice on the top's trunk, in a free area above the partition's core_clk pin (um)
+TOP_TRUNK_Y := 92.0
+TAP_AREA := 30.0 6.0
 PIN_LAYER := M5
 PIN_PITCH := 0.192
 

@@ -234,6 +234,24 @@ foreach iterm [$mux_net getITerms] {
   }
 }
 set top_y $::env(TOP_TRUNK_Y)
+
+# The floorplan's room for the taps, lifted now that they go in
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach x $ends {
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $top_y]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      odb::dbBlockage_destroy $blockage
+      incr lifted
+      break
+    }
+  }
+}
+if {$lifted != 8} {
+  error "cts: found $lifted of the eight tap areas"
+}
 set mux_x [ord::dbu_to_microns [lindex [[dict get $muxes core_clk] getLocation] 0]]
 set top_root_index [llength $trunk_buffers]
 set feeds {}

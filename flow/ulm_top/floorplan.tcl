@@ -246,4 +246,19 @@ set tap_cell TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 3.0
 
+# Room for each slice's clock taps above its partition's core_clk pin
+# The taps and their delay lines, about 200 cells a slice, go in after placement. In the full
+# crossbar band the legalizer had moved them up to 170 um from their feed, whose wires then
+# spread the taps' arrivals by over 100 ps. The blockages are soft, so that the well taps
+# stay, and the clock tree stage lifts them.
+lassign $::env(TAP_AREA) tap_width tap_height
+foreach inst $partitions {
+  set box [[$inst findITerm core_clk] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$x - $tap_width / 2}]] [ord::microns_to_dbu [expr {$::env(TOP_TRUNK_Y) - $tap_height / 2}]] \
+    [ord::microns_to_dbu [expr {$x + $tap_width / 2}]] [ord::microns_to_dbu [expr {$::env(TOP_TRUNK_Y) + $tap_height / 2}]]]
+  $blockage setSoft
+}
+
 save_checkpoint 2_floorplan

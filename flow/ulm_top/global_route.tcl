@@ -1,6 +1,6 @@
 # Bounded repair at SS and FF, then global route
 source flow/ulm_top/corners.tcl
-load_checkpoint 7_cts
+load_checkpoint 7_shift
 source flow/ulm_top/clock.tcl
 source flow/ulm_top/pass_through.tcl
 set ::clock_tree_built 1
@@ -24,7 +24,9 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -skip_last_gasp
+
+# Setup repair leaves the shift stage's hold buffers in place
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -skip_last_gasp -skip_buffer_removal
 
 # Hold repair ends with RSZ-0060 when it reaches its buffer cap; the stage goes on with the
 # misses left, which the reports below list

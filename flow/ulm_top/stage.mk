@@ -10,7 +10,7 @@ OUT_DIR := $(OUT)
 export FLOW_HOME LEVEL TOP OUT_DIR BLOCKS THREADS SYNTH_VT DONT_USE MACROS CORE_PERIOD_PS SDC_FUNC SDC_SHIFT
 export PARTITION VIEWS PARTITION_CHANNEL CROSSBAR_BAND NORTH_BAND CORE_MARGIN MACRO_HALO MACRO_CHANNEL
 export PIN_LAYER PIN_PITCH MIN_LAYER MAX_LAYER PDN_TOP FEED_PITCH PLACE_DENSITY
-export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_BALANCE_PS TRUNK_BUFFER TRUNK_NODE_BUFFER TRUNK_SPAN TRUNK_Y TOP_TRUNK_Y PARTITION_CLOCK_LATENCY GATE_TAP_SINKS CLOCK_DELAY_STEP_PS TAP_SINKS
+export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_BALANCE_PS TRUNK_BUFFER TRUNK_NODE_BUFFER TRUNK_SPAN TRUNK_Y TOP_TRUNK_Y TAP_AREA PARTITION_CLOCK_LATENCY GATE_TAP_SINKS CLOCK_DELAY_STEP_PS TAP_SINKS
 export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
 
 SETTINGS = TOP=$(TOP) SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(DONT_USE)" MACROS="$(MACROS)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
@@ -55,11 +55,12 @@ $(OUT)/6_report.txt: $(OUT)/6_report.key
 # settings of these stages stand in a file of their own, so a change there leaves placement as it is.
 BACK_END_CONFIG := flow/$(LEVEL)/backend.mk
 include $(BACK_END_CONFIG)
-export SETUP_REPAIR_TNS HOLD_BUFFER_PERCENT ROUTE_ITERATIONS
+export SETUP_REPAIR_TNS HOLD_BUFFER_PERCENT SHIFT_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS
 CORNER_VIEWS := flow/ulm_top/corners.tcl $(VIEWS)/$(PARTITION)_FF.lib $(BACK_END_CONFIG)
 $(eval $(call stage,6_stitch,flow/common/stitch.tcl,$(OUT)/6_place.odb,scripts/scan/domains.tcl))
 $(eval $(call stage,7_cts,flow/ulm_top/cts.tcl,$(OUT)/6_stitch.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
-$(eval $(call stage,8_grt,flow/ulm_top/global_route.tcl,$(OUT)/7_cts.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
+$(eval $(call stage,7_shift,flow/ulm_top/shift_hold.tcl,$(OUT)/7_cts.odb,$(CORNER_VIEWS) $(SDC_SHIFT) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
+$(eval $(call stage,8_grt,flow/ulm_top/global_route.tcl,$(OUT)/7_shift.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
 $(eval $(call stage,9_route,flow/ulm_top/route.tcl,$(OUT)/8_grt.odb,$(CORNER_VIEWS)))
 
 # Hand-off database, DEF, netlist and extracted parasitics
