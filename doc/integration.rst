@@ -73,6 +73,14 @@ top's own. The reset synchronizers' flops are not on any chain, because they
 are the only registers with an asynchronous reset and ASAP7 has no scan flop
 with one.
 
+In shift mode ``scan_clk`` reaches the core clock's registers through the
+core trunk and its balancing delay, about 850 ps at SS, and the hclk
+registers through a delay line of about 35 buffers on the scan input of the
+hclk mux, so that both domains shift together. The scan inputs and outputs
+and every other pin are timed in shift against the mean ``scan_clk``
+arrival over the block's registers, so the tester's strobe must allow for
+that latency.
+
 Hand-off views
 --------------
 

@@ -335,10 +335,33 @@ puts "cts: [llength $trunk_buffers] buffers in the two trunks and taps, [llength
 # The tree builder starts at the clock's source pins: for this step core_clk is defined on
 # the taps, so that the trunks above them are left as they are.
 set core_period [get_property [get_clocks core_clk] period]
-create_clock -name core_clk -period $core_period [lmap net [concat $taps $gate_taps] {get_pins [[[$net getFirstOutput] getInst] getName]/Y}]
+set tap_homes {}
+foreach net [concat $taps $gate_taps] {
+  set inst [[$net getFirstOutput] getInst]
+  dict set tap_homes $inst [$inst getLocation]
+}
+create_clock -name core_clk -period $core_period [lmap inst [dict keys $tap_homes] {get_pins [$inst getName]/Y}]
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 read_sdc $::env(SDC_FUNC)
+
+# Taps back beside their feed
+# The tree builder moves each tap, its root, to the middle of its registers, up to 170 um
+# from the trunk. The feed net of a slice then spread the taps' arrivals by over 100 ps
+# once routed. Back at the trunk, each tap drives one wire to its tree instead.
+set moved 0
+set farthest 0
+dict for {inst home} $tap_homes {
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - [lindex $home 0]) + abs($y - [lindex $home 1])}]
+  if {$distance > 0} {
+    incr moved
+    set farthest [expr {max($farthest, $distance)}]
+    $inst setLocation {*}$home
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "cts: [dict size $tap_homes] taps, $moved moved back to the trunk, the farthest from [ord::dbu_to_microns $farthest] um"
 
 # Symbol clock pins back on their wires
 foreach {iterm net} $symbol_pins {
