@@ -2,6 +2,18 @@
 source flow/common/corners.tcl
 source flow/common/tree_report.tcl
 read_db $out_dir/9_eco.odb
+set block [ord::get_db_block]
+
+# Internal nets named like a port
+# The ECO gives each output port on a shared net a buffer of its own, and the shared net keeps
+# the name of the port that it carried. The netlist writer would merge it with that port.
+foreach net [$block getNets] {
+  set term [$block findBTerm [$net getName]]
+  if {$term eq "NULL" || [$term getNet] eq $net} continue
+  set old [$net getName]
+  $net rename shared_[regsub -all {\W} $old _]
+  puts "final: net $old renamed [$net getName]"
+}
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
