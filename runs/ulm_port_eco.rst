@@ -211,3 +211,109 @@ Open
   ``core_rx_ready`` select nets, built before the route, would leave margin.
 - The detailed route reroutes the whole partition in its first iteration,
   so an ECO costs about as much routing time as the route stage.
+
+Second round: shared outputs and hold margin
+--------------------------------------------
+
+The top's whole sign-off run failed LVS with 102 shorts between TX control
+pass-through nets (runs/ulm_top_route_2.rst). Synthesis had merged the equal
+flag registers, so one net drove ``rmmi_tx0_ctrl[3:1]`` and another
+``rmmi_tx1_ctrl[3:0]``; at the top those pins are different nets. The
+partition also had almost no hold margin left for flat timing, which reads
+hold inside a partition 4 to 6 ps worse than the partition alone. The stage
+changed in three ways (commit 3f77035):
+
+- The shift session gives each output port on a shared net a BUFx4 of its
+  own, placed at the pin, before any repair (7 ports).
+- After the shift session's hold repair at 6 ps, the output ports get a second
+  pass at 12 ps (``ECO_PORT_HOLD_MARGIN``) with the registers' hold checks set
+  aside, because routing the new port buffers had taken 7.6 ps off their hold
+  in the first round.
+- The functional hold repair runs at 12 ps (``ECO_FUNC_HOLD_MARGIN``). It
+  stopped with RSZ-3009 (``insertBufferBeforeLoads: no loads specified`` on
+  ``u_deskew.word_data[31]``) after about 920 buffers, and the stage then
+  repairs again at the ECO's own 6 ps, as it now does whenever the wider pass
+  stops.
+
+The shift session first failed at 12 ps for every endpoint (2,174 buffers,
+then RSZ-0060 at its cap), which is why the wider margin is for the output
+ports only. The stage ran once in ``build/ulm_port`` at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - shift
+     - 7 own port buffers, 13 port buffers as before; hold -30.4 ps, 542
+       endpoints, 698 buffers, then +6.0 ps; output ports 28 endpoints,
+       28 buffers, +12.3 ps
+   * - functional
+     - setup -46.3 ps to +19.7 ps (2 buffers, 1 clone, 12 resized); hold
+       2,874 endpoints at 12 ps, stopped with RSZ-3009; +8.7 ps after the
+       pass at 6 ps; 1,669 cells added in all
+   * - route
+     - 12,584 nets routed again (3,327 with changed or moved pins, the rest
+       of 7,101 neighbouring cells), twice the first round; the first two
+       attempts stopped with DRT-1231 on ``u_tx_fifo`` flops
+       (``g_entry[1].value[21]/SI``, ``g_entry[7].value[25]/D``), the third
+       ran through to 0 violations. The stage now allows five attempts.
+
+The stage took 83 minutes on a shared machine, 75 of them in the three route attempts.
+
+The first netlist written from it had a loop through each shared TX control
+net: the shared net kept the name of the port that it used to carry
+(``rmmi_tx0_ctrl[1]``, ``rmmi_tx1_ctrl[0]``), and ``write_verilog`` then
+joined it to that port. Sign-off's structure check reported two combinational
+loops and two nets with fighting drivers, and equivalence seven differing
+outputs. The hand-off stage now renames such nets
+(``shared_rmmi_tx0_ctrl_1_``), which changes no geometry: the LEF and the
+three Liberty views came out byte for byte the same.
+
+``signoff run signoff/ulm_port.toml --record --out build/signoff/ulm_port_2``
+on the renamed hand-off ended ``SIGNOFF FAIL ulm_port (not signed off): 26
+passed; failed: electrical; open: slack``. Against the first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first round
+     - second round
+   * - setup, func, SS
+     - +0.4 ps
+     - +12.3 ps (``core_rx_ready`` to the RX queue's head select)
+   * - output setup, func, SS
+     - +14.0 ps
+     - +20.1 ps (``rmmi_tx1_data[19]``)
+   * - hold, func, SS / TT / FF
+     - +20.2 / +12.9 / +3.2 ps
+     - +18.9 / +12.5 / +5.4 ps (FF at the replay SRAM's ``wd_in[61]``)
+   * - hold, shift, SS / TT / FF
+     - +0.0 / +0.1 / -1.6 ps
+     - -0.2 / +0.4 / +0.8 ps (SS: ``core_rst_n`` to ``u_replay.hold_valid``)
+   * - output hold, shift, FF
+     - -1.6 ps, 3 endpoints (``rmmi_tx1_data``)
+     - -6.4 ps, 4 endpoints (the shared TX control outputs,
+       ``rmmi_tx1_ctrl[0]`` worst)
+   * - slew, both modes
+     - none over
+     - 39 pins at SS, worst 0.368 ns against 0.32, all on net ``_13565_``
+       (an INVx8 driving 91 loads)
+   * - structure, equivalence, LVS, DRC, routing, IR (0.50% VDD)
+     - pass
+     - pass
+   * - placed cells
+     - 42,113
+     - 43,066
+
+The shared outputs now have a net each, which is what the top's LVS needed,
+and functional timing has the margin that flat timing asks for. Two things
+went the wrong way. The new port buffers on the TX control outputs read
++12.3 ps of shift-mode output hold on placement estimates and -6.4 ps once
+routed, so 18 ps went in routing, twice the first round's loss on the data
+outputs. And the route of twice as many nets left ``_13565_``, which the ECO
+never touched but whose neighbours it moved, on longer wires, with no repair
+after the route to see it. Both need a repair on the routed parasitics after
+the ECO's route, which the stage does not have yet; they are listed in
+signoff/pending.
