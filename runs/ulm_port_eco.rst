@@ -317,3 +317,9 @@ never touched but whose neighbours it moved, on longer wires, with no repair
 after the route to see it. Both need a repair on the routed parasitics after
 the ECO's route, which the stage does not have yet; they are listed in
 signoff/pending.
+
+``make gray_bus`` on the second round's layout passes: four buses, worst
+delay 398.5 ps (``u_tx_fifo.u_sync_rd_pos``) and worst skew 33.4 ps at SS,
+against 391.2 and 34.2 ps after the first round.
+``make scan_sim LEVEL=ulm_port SCAN_DB=build/ulm_port/final.odb`` passes on
+the new netlist: 8 chains, 2,319 shift cycles, longest chain 2,255.

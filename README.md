@@ -12,10 +12,11 @@ AHB-Lite register block).
 
 ![ulm_port routed (run ulm_port_route, section "Routed run on the frozen RTL", reduced from final.png with ImageMagick convert -resize 900x -colors 64): the RX path in the west half, the two replay SRAMs facing each other in the east half](runs/ulm_port_final.png)
 
-The design is **not signed off**. The partition is routed, through its ECO
-stage, streamed, and its whole sign-off run ends SIGNOFF OPEN with one item
-left: 1.6 ps of shift-mode output hold at FF on three TX outputs
-(runs/ulm_port_signoff.rst). The top is routed on the partition's routed
+The design is **not signed off**. The partition is routed, through two
+rounds of its ECO stage, streamed, and its whole sign-off run ends SIGNOFF
+FAIL on two items: slew on one net that the second round rerouted (0.368 ns
+against 0.32), and 6.4 ps of shift-mode output hold at FF on four TX control
+outputs (runs/ulm_port_eco.rst). The top is routed on the partition's routed
 views and streamed with the eight partitions, with 416 router violations
 left in the channels between the frame store's SRAM pairs, and has had its
 first whole sign-off run (runs/ulm_top_route_2.rst). CORE_CLK insertion misses
@@ -32,17 +33,17 @@ the RTL they were made from.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `ulm_port` cells | about 22,000 | 25,914 synthesized; 27,000 placed before the tree, 42,113 after the tree, hold repair and the ECO stage (sign-off's placed_cells) | runs/ulm_port_eco.rst, bca65fc |
-| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +0.4 ps (sign-off, after the ECO stage) | runs/ulm_port_signoff.rst, bca65fc |
-| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | +3.2 ps func FF; shift-mode output hold -1.6 ps at FF on three TX outputs | runs/ulm_port_signoff.rst, bca65fc |
+| `ulm_port` cells | about 22,000 | 25,914 synthesized; 27,000 placed before the tree, 43,066 after the tree, hold repair and two ECO rounds (sign-off's placed_cells) | runs/ulm_port_eco.rst, bca65fc |
+| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +12.3 ps (sign-off, after the second ECO round) | runs/ulm_port_eco.rst, bca65fc |
+| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | +5.4 ps func FF; shift-mode hold -0.2 ps at SS, output hold -6.4 ps at FF on four TX control outputs | runs/ulm_port_eco.rst, bca65fc |
 | `ulm_port` symbol clocks setup, routed | 1371.7 ps, slack >= 0 | +68.4 (tx), +176.9 (rx) ps | runs/ulm_port_route.rst, bca65fc |
 | symbol clock insertion and skew | at most 350 ps, 80 ps | tx 101.5 to 108.7 ps, skew 7.2; rx 184.6 to 211.9 ps, skew 19.7 | runs/ulm_port_route.rst, bca65fc |
 | TX port flop insertion | at most 250 ps | 106.6 ps | runs/ulm_port_route.rst, bca65fc |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 313.6 to 389.5 ps, skew 76.0 ps (routed); 199.0 to 253.8 ps at global route with the flow's own tree (`CORE_TREE=own`, not yet routed) | runs/ulm_port_route.rst, runs/ulm_port_clock.rst, bca65fc |
 | core_clk insertion from the top root | at most 595 ps, skew 100 ps | 697.6 to 907.4 ps over every register of both levels, skew 209.8 ps (`make clock_tree`, routed and extracted) | runs/ulm_top_route_2.rst, bca65fc |
-| Gray buses | delay 600 ps, skew 120 ps | 391.2 ps, 34.2 ps over four buses (`make gray_bus`, after the ECO stage) | runs/ulm_port_signoff.rst, bca65fc |
-| `ulm_port` static IR drop | at most 1% | 0.50% VDD, 0.48% VSS (sign-off) | runs/ulm_port_signoff.rst, bca65fc |
-| `ulm_port` DRC and LVS | clean | pass (sign-off; SRAM as a black box) | runs/ulm_port_signoff.rst, bca65fc |
+| Gray buses | delay 600 ps, skew 120 ps | 398.5 ps, 33.4 ps over four buses (`make gray_bus`, after the second ECO round) | runs/ulm_port_eco.rst, bca65fc |
+| `ulm_port` static IR drop | at most 1% | 0.50% VDD, 0.48% VSS (sign-off) | runs/ulm_port_eco.rst, bca65fc |
+| `ulm_port` DRC and LVS | clean | pass (sign-off; SRAM as a black box) | runs/ulm_port_eco.rst, bca65fc |
 | `ulm_top` own cells | about 16,000 | 29,770 synthesized, 40,106 placed, 51,926 routed | runs/ulm_top_route_2.rst, bca65fc |
 | `ulm_top` core_clk setup, placed (ideal clocks) | within 5% of the period | -0.8 ps (1 endpoint) | runs/ulm_top_place_3.rst, 87f32fa |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | port bench, workload run, bca65fc |
@@ -51,7 +52,7 @@ the RTL they were made from.
 | partition starting utilization | 54% | 54.08% (frozen netlist over the routed core) | `make utilization`, runs/ulm_port_signoff.rst, bca65fc |
 | channels between partitions | at most 12 um | 4.428 um | `make utilization` on the top after its tree, 87f32fa |
 | SLVT share | at most 35% | 0.2% partition, 4.1% top, 0.7% flat (routed, `make slvt`) | runs/ulm_top_route_2.rst, bca65fc |
-| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 30 of 30, 19 of 20; `ulm_top` 27 of 30, 16 of 20 | doc/verification.rst, doc/verification_top.rst |
+| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 30 of 30, 19 of 20; `ulm_top` 28 of 30, 19 of 20 | doc/verification.rst, doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains on the routed netlist; `ulm_top` 72 chains (2,319 shift cycles, longest chain 2,255) on the routed netlists of both levels | runs/ulm_port_signoff.rst, runs/ulm_top_route_2.rst |
 | four-state simulation | no control output unknown after reset | pass on the RTL of both levels | runs/ulm_port_signoff.rst |
@@ -109,7 +110,7 @@ signoff/pending lists each miss with its figure. In short:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 13 minutes in the last clean run on this machine (commit 555a5b2: 12 passed, 0 failed) |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 17 minutes in the last clean run on this machine, with a route beside it (commit b392beb: 12 passed, 0 failed) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan and scan chain check, in four lanes side by side |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make final gds views` | partition through clock trees, routing, fill, extraction, stream and the top's views of it (`LEVEL=ulm_top`: the top through `final gds`) |
