@@ -16,11 +16,13 @@ The design is **not signed off**. The partition is routed, through two
 rounds of its ECO stage, streamed, and its whole sign-off run ends SIGNOFF
 FAIL on two items: slew on one net that the second round rerouted (0.368 ns
 against 0.32), and 6.4 ps of shift-mode output hold at FF on four TX control
-outputs (runs/ulm_port_eco.rst). The top is routed on the partition's routed
-views and streamed with the eight partitions, with 416 router violations
-left in the channels between the frame store's SRAM pairs, and has had its
-first whole sign-off run (runs/ulm_top_route_2.rst). CORE_CLK insertion misses
-by far at both levels.
+outputs (runs/ulm_port_eco.rst). The top is rebuilt on those views with a
+shift-mode stage and its clock taps back at the trunk, routed with 451 router
+violations left at the pin edges of the frame store's SRAMs, and streamed
+with the eight partitions (runs/ulm_top_route_3.rst). Its whole sign-off run
+on this layout had not ended when these figures were written; the checks that
+had reported are in the same record. CORE_CLK insertion misses by far at
+both levels.
 
 The RTL is frozen at commit bca65fc. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -40,7 +42,7 @@ the RTL they were made from.
 | symbol clock insertion and skew | at most 350 ps, 80 ps | tx 101.5 to 108.7 ps, skew 7.2; rx 184.6 to 211.9 ps, skew 19.7 | runs/ulm_port_route.rst, bca65fc |
 | TX port flop insertion | at most 250 ps | 106.6 ps | runs/ulm_port_route.rst, bca65fc |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 313.6 to 389.5 ps, skew 76.0 ps (routed); 199.0 to 253.8 ps at global route with the flow's own tree (`CORE_TREE=own`, not yet routed) | runs/ulm_port_route.rst, runs/ulm_port_clock.rst, bca65fc |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | 697.6 to 907.4 ps over every register of both levels, skew 209.8 ps (`make clock_tree`, routed and extracted) | runs/ulm_top_route_2.rst, bca65fc |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | 612.7 to 834.5 ps over every register of both levels, skew 221.8 ps (`make clock_tree`, routed and extracted) | runs/ulm_top_route_3.rst, bca65fc |
 | Gray buses | delay 600 ps, skew 120 ps | 398.5 ps, 33.4 ps over four buses (`make gray_bus`, after the second ECO round) | runs/ulm_port_eco.rst, bca65fc |
 | `ulm_port` static IR drop | at most 1% | 0.50% VDD, 0.48% VSS (sign-off) | runs/ulm_port_eco.rst, bca65fc |
 | `ulm_port` DRC and LVS | clean | pass (sign-off; SRAM as a black box) | runs/ulm_port_eco.rst, bca65fc |
@@ -65,37 +67,38 @@ die 1511.136 x 180.630 um (core 1508.976 x 178.470 um), as floorplanned on the r
 
 signoff/pending lists each miss with its figure. In short:
 
-- CORE_CLK insertion: 697.6 to 907.4 ps from the top root over the
-  registers of both levels, skew 209.8 ps, against 595 and 100 ps. The
-  partition's tree builder puts 314 to 390 ps inside the partition against
+- CORE_CLK insertion: 612.7 to 834.5 ps from the top root over the
+  registers of both levels, skew 221.8 ps, against 595 and 100 ps. The
+  partition's tree builder puts 272 to 364 ps inside the partition against
   205; the flow's own tree by location (`make CORE_TREE=own`) reaches 199 to
-  254 ps at global route but has not been routed yet. At the top, the trunk
-  itself reaches the partition pins at about 394 ps, and a slice feed net of
-  38 loads across a partition's width sets the balancing delay of all taps (runs/ulm_top_route_2.rst, runs/ulm_port_clock.rst).
-- `ulm_top` timing: flat timing at SS shows core_clk setup -127.4 ps on
-  1,229 endpoints and hold -54.6 ps on 203, from the late top registers
-  against the partitions' pins, the long wires of the register port and
-  crossbar stages, and the crossbar registers that capture partition outputs.
-- `ulm_top` routing: 416 router violations, all but one in the 10 um channels
-  between the two SRAMs of each frame store bank; the bank floorplan is the
-  next change.
-- `ulm_top` whole sign-off (runs/ulm_top_route_2.rst): slack, electrical
-  (slew on balancing delay buffers and scan enable pins, and 1,236 ports
-  without a buffer), parasitics (the pass-through nets, which abut and need
-  no wire), DRC (the SRAM pair channels) and LVS (102 shorts, because the
-  partition drives several TX control outputs from one merged register) fail.
-  Structure and crossings failed too and now pass with the unread AHB-Lite
-  inputs and the hclk and core_clk handshake listed in signoff/ulm_top.toml.
-  The run had not ended after three and a half hours: routing, IR, clocks,
-  sdc, constrained, exceptions and goals had not yet reported, so the top's
-  IR drop and the IR sum over both levels (`make ir_sum`) are still unmeasured.
-- `ulm_port`: shift-mode output hold -1.6 ps at FF on three TX outputs,
-  with about 0 ps of hold margin left where flat timing wants 4 to 6.
+  254 ps at global route but has not been routed yet. At the top, the routed
+  trunk reaches the partition pins between 331.8 and 439.8 ps, a spread that
+  the tree stage's estimate did not have (runs/ulm_top_route_3.rst,
+  runs/ulm_port_clock.rst).
+- `ulm_top` timing: flat timing shows core_clk setup -147.6 ps at SS on 1,333
+  endpoints, hold -37.7 ps at SS and -73.9 ps at FF, and shift-mode hold
+  -353.8 ps. The top's shift stage meets hold on the top's own paths, but it
+  times the partitions through views without `scan_clk` arcs, so the paths
+  between the two levels in shift are still open.
+- `ulm_top` routing: 451 router violations, at the pin edges of each bank's
+  two SRAMs. Widening the channel between them from 10 to 16 um did not
+  change that, so the cause lies in the pin escapes, not the channel.
+- `ulm_top` whole sign-off on this layout: the LVS shorts between TX control
+  nets are gone with the partition's own port buffers; LVS still finds 92
+  shorts, those of the router in the SRAM channels. The run had not ended
+  when these figures were written (runs/ulm_top_route_3.rst has the checks
+  that had reported), so the top's IR drop and the IR sum over both levels
+  (`make ir_sum`) are still unmeasured on it. The pass-through pins have no
+  buffer at the top and no wire, since each partition abuts the die edge:
+  the electrical and parasitics checks failed on them in the previous run.
+- `ulm_port`: slew of 0.368 ns on one 91-load net that the second ECO round
+  rerouted, and shift-mode output hold -6.4 ps at FF on four TX control
+  outputs. The ECO stage needs a repair on the routed parasitics after its
+  route.
 - The four-state simulation of the netlists fails on X pessimism in the
   synchronous reset logic (`make fourstate_netlist`), and is listed as a
   miss; the RTL runs pass. Clock-pin slew binds nothing, since no SDC limits
-  clock slew; on the final layouts the worst of 165,848 tree pins is 466.3 ps
-  at SS (`make clock_slew`), above the kit's 320 ps data limit.
+  clock slew (`make clock_slew`).
 - Sizes: the partition places about 27,000 cells before the tree against its
   22,000 estimate, and the top's own logic about 40,000 against 16,000. The
   specification's *Sizing* corrects the plan.
@@ -103,8 +106,7 @@ signoff/pending lists each miss with its figure. In short:
   entry the port replays some frames twice before its restore AFC, which the
   specification allows but wastes the link; the TX link layer keeps the TX
   FIFO short by a line-rate estimate, not by the FIFO's level; the port's
-  initialisation count has no reset, by design; the top was built on the
-  partition's views from before its ECO stage.
+  initialisation count has no reset, by design.
 
 ## Using it
 
