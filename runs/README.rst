@@ -186,3 +186,19 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 416 after six passes, in the SRAM pair channels
      - insertion 697.6 to 907.4 ps, skew 209.8 ps; 51,926 cells at the top
+   * - :doc:`ulm_port_eco` second round (own buffers on shared outputs, hold margins)
+     - ECO on the routed database, final, stream, views; whole sign-off
+     - +12.3 (core_clk, sign-off)
+     - 0
+     - -6.4 (shift output hold, FF, 4 TX control outputs); -0.2 (shift, SS); +5.4 (func, FF)
+     - 0 (changed nets only)
+     - 0 after the third attempt; sign-off DRC and LVS pass
+     - 1,669 cells added; 43,066 placed cells; slew 0.368 ns on one rerouted net
+   * - :doc:`ulm_top_route_3` shift stage, taps at the trunk, 16 um bank channels (3f77035, fca0a02)
+     - final, stream; whole sign-off started
+     - -147.6 (flat, extracted, SS)
+     - -43,300 (OpenROAD, extracted)
+     - -37.7 (flat, SS); -73.9 (flat, FF); -353.8 (flat shift, SS)
+     - 0
+     - 451 after six passes, at the SRAM pin edges
+     - insertion 612.7 to 834.5 ps, skew 221.8 ps
