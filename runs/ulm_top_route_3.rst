@@ -222,3 +222,10 @@ top's registers (about 816 ps of scan clock at SS) and the partitions'
 our reading of the counts; the failing paths have not yet been listed one by
 one. The fix would be shift-mode views of the partition for the shift stage,
 or delay on the partitions' ``scan_clk`` pins up to the top's shift arrival.
+
+``make clock_slew`` passes, as no SDC limits clock slew: the worst of
+165,304 tree pins in the functional mode is 254.2 ps at SS
+(``core_clk_tap_12/A``), and of 165,420 in shift 284.9 ps, against 466.3 ps
+on the previous layout. ``make utilization slvt`` passes: 54.08% starting
+utilization of the partition, channels of 4.428 um between partitions, SLVT
+0.2% of the partition's cells, 3.9% of the top's own 49,983 and 0.7% flat.

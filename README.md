@@ -46,14 +46,14 @@ the RTL they were made from.
 | Gray buses | delay 600 ps, skew 120 ps | 398.5 ps, 33.4 ps over four buses (`make gray_bus`, after the second ECO round) | runs/ulm_port_eco.rst, bca65fc |
 | `ulm_port` static IR drop | at most 1% | 0.50% VDD, 0.48% VSS (sign-off) | runs/ulm_port_eco.rst, bca65fc |
 | `ulm_port` DRC and LVS | clean | pass (sign-off; SRAM as a black box) | runs/ulm_port_eco.rst, bca65fc |
-| `ulm_top` own cells | about 16,000 | 29,770 synthesized, 40,106 placed, 51,926 routed | runs/ulm_top_route_2.rst, bca65fc |
+| `ulm_top` own cells | about 16,000 | 29,770 synthesized, 40,106 placed, 49,983 routed (with the shift stage's 3,548 hold buffers) | runs/ulm_top_route_3.rst, bca65fc |
 | `ulm_top` core_clk setup, placed (ideal clocks) | within 5% of the period | -0.8 ps (1 endpoint) | runs/ulm_top_place_3.rst, 87f32fa |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | port bench, workload run, bca65fc |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
 | NAC to first replayed symbol | at most 32 core cycles | 17.4 (worst over the nac run) | port bench, nac run, bca65fc |
 | partition starting utilization | 54% | 54.08% (frozen netlist over the routed core) | `make utilization`, runs/ulm_port_signoff.rst, bca65fc |
-| channels between partitions | at most 12 um | 4.428 um | `make utilization` on the top after its tree, 87f32fa |
-| SLVT share | at most 35% | 0.2% partition, 4.1% top, 0.7% flat (routed, `make slvt`) | runs/ulm_top_route_2.rst, bca65fc |
+| channels between partitions | at most 12 um | 4.428 um | `make utilization` on the routed top, runs/ulm_top_route_3.rst, bca65fc |
+| SLVT share | at most 35% | 0.2% partition, 3.9% top, 0.7% flat (routed, `make slvt`) | runs/ulm_top_route_3.rst, bca65fc |
 | mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 30 of 30, 19 of 20; `ulm_top` 28 of 30, 19 of 20 | doc/verification.rst, doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains on the routed netlist; `ulm_top` 72 chains (2,319 shift cycles, longest chain 2,255) on the routed netlists of both levels | runs/ulm_port_signoff.rst, runs/ulm_top_route_2.rst |
@@ -98,7 +98,8 @@ signoff/pending lists each miss with its figure. In short:
 - The four-state simulation of the netlists fails on X pessimism in the
   synchronous reset logic (`make fourstate_netlist`), and is listed as a
   miss; the RTL runs pass. Clock-pin slew binds nothing, since no SDC limits
-  clock slew (`make clock_slew`).
+  clock slew; on the final layouts the worst of 165,420 tree pins is 284.9 ps
+  at SS in shift (`make clock_slew`).
 - Sizes: the partition places about 27,000 cells before the tree against its
   22,000 estimate, and the top's own logic about 40,000 against 16,000. The
   specification's *Sizing* corrects the plan.
