@@ -229,3 +229,15 @@ or delay on the partitions' ``scan_clk`` pins up to the top's shift arrival.
 on the previous layout. ``make utilization slvt`` passes: 54.08% starting
 utilization of the partition, channels of 4.428 um between partitions, SLVT
 0.2% of the partition's cells, 3.9% of the top's own 49,983 and 0.7% flat.
+
+``make scan_sim LEVEL=ulm_top`` on the final netlists of both levels passes:
+72 chains, 2,319 shift cycles, longest chain 2,255. Its first attempt was
+stopped by the kernel (Verilator, signal 9) while the whole sign-off run
+held most of the memory, and passed when run again.
+
+``make fourstate_netlist`` first failed to compile, because the hand-off
+netlists now keep the well taps, for which the script had no model; it now
+takes the kit's empty models as well. On the partition's netlist it then
+reads 14,496 unknown samples of 25,867 (first ``core_tx_credit``), as before.
+The top's netlist was stopped in compilation (7 GB) to leave memory to the
+sign-off run, so it was not run on this layout.

@@ -45,8 +45,9 @@ EOF
     sources+=("$out/ulm_top_rtl.v")
   fi
 else
-  # The kit ships RVT models only; the LVT and SLVT twins differ in name alone
-  for file in "$cells"/asap7sc7p5t_*.v; do
+  # The kit ships RVT models only; the LVT and SLVT twins differ in name alone. Its empty
+  # models stand for the well taps, which the hand-off netlists keep.
+  for file in "$cells"/asap7sc7p5t_*.v "$cells/empty.v"; do
     base=$(basename "$file" .v)
     cp "$file" "$out/${base}_R.v"
     for flavour in L SL; do
@@ -54,7 +55,7 @@ else
     done
   done
   [[ -r $port_netlist ]] || finish "FAIL error: cannot read $port_netlist"
-  sources+=("$port_netlist" "$out"/asap7sc7p5t_*.v)
+  sources+=("$port_netlist" "$out"/asap7sc7p5t_*.v "$out"/empty_*.v)
   if [[ $level == ulm_top ]]; then
     [[ -r $top_netlist ]] || finish "FAIL error: cannot read $top_netlist"
     sources+=("$top_netlist")

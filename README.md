@@ -56,7 +56,7 @@ the RTL they were made from.
 | SLVT share | at most 35% | 0.2% partition, 3.9% top, 0.7% flat (routed, `make slvt`) | runs/ulm_top_route_3.rst, bca65fc |
 | mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 30 of 30, 19 of 20; `ulm_top` 28 of 30, 19 of 20 | doc/verification.rst, doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
-| scan shift simulation | every chain shifts | `ulm_port` 8 chains on the routed netlist; `ulm_top` 72 chains (2,319 shift cycles, longest chain 2,255) on the routed netlists of both levels | runs/ulm_port_signoff.rst, runs/ulm_top_route_2.rst |
+| scan shift simulation | every chain shifts | `ulm_port` 8 chains on the routed netlist; `ulm_top` 72 chains (2,319 shift cycles, longest chain 2,255) on the routed netlists of both levels | runs/ulm_port_eco.rst, runs/ulm_top_route_3.rst |
 | four-state simulation | no control output unknown after reset | pass on the RTL of both levels | runs/ulm_port_signoff.rst |
 
 The outlines at 54% starting utilization from the frozen netlist are: the
