@@ -241,3 +241,43 @@ takes the kit's empty models as well. On the partition's netlist it then
 reads 14,496 unknown samples of 25,867 (first ``core_tx_credit``), as before.
 The top's netlist was stopped in compilation (7 GB) to leave memory to the
 sign-off run, so it was not run on this layout.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/ulm_top.toml --record -j 14 --out build/signoff/ulm_top``
+started at 19:03 UTC on this layout. The session's first whole run (on the
+previous layout, ``-j 4``) had been stopped by the kernel's OOM killer after
+50 minutes, with the sign-off process at 36.7 GB beside the partition's
+route; the second was stopped by hand, because at ``-j 4`` its DRC windows
+(578, about 2 to 4 minutes each) would have taken some six hours. With
+``-j 14`` the DRC took 80 minutes. The checks that had reported when this
+record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equiv, bench (39), coverage, gatesim,
+       rtl, mutants, placement, crossings, grid, macros, power, corners
+     - pass
+   * - lvs
+     - 92 shorts, all the router's at the SRAM pin edges (bank 7's
+       ``rdata`` bits among them, and nets shorted to VDD and VSS); the 102
+       TX control shorts of the previous layout are gone
+   * - drc
+     - 127 markers: M6.AUX.3 50, M6.S.1 60, V5.S.1-2-3 17 (164 before, with
+       M5.S.2), 216,149 markers in the 16 rules that stock blocks break too
+   * - slack
+     - setup -118.3 ps at SS (792 endpoints, ``u_host_if`` pointer to the
+       egress spare data); output setup -3.7 ps at ``host_space[17]``; func
+       hold -37.7 / -61.3 / -73.9 ps at SS / TT / FF (scan links from the
+       host egress into the crossbar); shift hold -45.6 ps at SS (171
+       endpoints, ``scan_in[65]`` into the host ingress) and -73.9 ps at FF,
+       against -598.3 ps before the shift stage
+   * - electrical
+     - slew over 320 ps on 168 pins at SS (worst 428.5 ps at a repair wire
+       buffer) and 73 at FF; 1,227 ports with no buffer at the port
+   * - parasitics
+     - 1,232 pass-through nets with no wire, as before
