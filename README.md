@@ -83,14 +83,18 @@ signoff/pending lists each miss with its figure. In short:
 - `ulm_top` routing: 451 router violations, at the pin edges of each bank's
   two SRAMs. Widening the channel between them from 10 to 16 um did not
   change that, so the cause lies in the pin escapes, not the channel.
-- `ulm_top` whole sign-off on this layout: the LVS shorts between TX control
-  nets are gone with the partition's own port buffers; LVS still finds 92
-  shorts, those of the router in the SRAM channels. The run had not ended
-  when these figures were written (runs/ulm_top_route_3.rst has the checks
-  that had reported), so the top's IR drop and the IR sum over both levels
-  (`make ir_sum`) are still unmeasured on it. The pass-through pins have no
-  buffer at the top and no wire, since each partition abuts the die edge:
-  the electrical and parasitics checks failed on them in the previous run.
+- `ulm_top` whole sign-off on this layout (runs/ulm_top_route_3.rst): slack
+  (setup -118.3 ps, func hold -73.9 ps at FF, shift hold -45.6 ps at SS
+  where it was -598.3), electrical (168 slew pins, 1,227 ports without a
+  buffer), parasitics (1,232 pass-through nets with no wire), DRC (127
+  markers at the SRAM pin edges) and LVS (92 router shorts there) are open;
+  the TX control shorts are gone with the partition's own port buffers. The
+  run had not ended when these figures were written: IR, routing, clocks,
+  sdc, constrained and exceptions had not reported, so the top's IR drop and
+  the IR sum over both levels (`make ir_sum`) are still unmeasured. The
+  pass-through pins have no buffer at the top and no wire, since each
+  partition abuts the die edge; a strip for port buffers south of the
+  partitions needs the partition's RMMI budgets to leave room for them.
 - `ulm_port`: slew of 0.368 ns on one 91-load net that the second ECO round
   rerouted, and shift-mode output hold -6.4 ps at FF on four TX control
   outputs. The ECO stage needs a repair on the routed parasitics after its
