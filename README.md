@@ -89,9 +89,12 @@ signoff/pending lists each miss with its figure. In short:
   buffer), parasitics (1,232 pass-through nets with no wire), DRC (127
   markers at the SRAM pin edges) and LVS (92 router shorts there) are open;
   the TX control shorts are gone with the partition's own port buffers. The
-  run had not ended when these figures were written: IR, routing, clocks,
-  sdc, constrained and exceptions had not reported, so the top's IR drop and
-  the IR sum over both levels (`make ir_sum`) are still unmeasured. The
+  run had not ended when these figures were written: routing, clocks, sdc,
+  constrained, exceptions and the IR check had not reported. Its IR step had
+  read 8.00% of drop on VDD (56 mV, at the partitions' supply pins) against
+  the top's 2% share, so the grid between the feed points and the partitions
+  is the next power work; the IR sum over both levels (`make ir_sum`) has not
+  run on this layout. The
   pass-through pins have no buffer at the top and no wire, since each
   partition abuts the die edge; a strip for port buffers south of the
   partitions needs the partition's RMMI budgets to leave room for them.
