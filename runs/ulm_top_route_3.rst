@@ -281,3 +281,20 @@ record was written:
        buffer) and 73 at FF; 1,227 ports with no buffer at the port
    * - parasitics
      - 1,232 pass-through nets with no wire, as before
+
+The IR step had written its VDD analysis (``ir/VDD.log``) when this record
+was written, before the check's verdict:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 3.10e-01 W
+   Worstcase voltage: 6.44e-01 V
+   Worstcase IR drop: 5.60e-02 V
+   Percentage drop  : 8.00 %
+
+The worst nodes are the partitions' supply pins (0.644 V at ``u_port5``,
+``u_port0`` and ``u_port3``), and the worst of the top's own cells is at
+4.9% (0.666 V, in the bank row at x 656 um). The top's share is 2%. The
+previous layout's whole run never reached this step, so this is the first
+measure of the top's grid.
