@@ -293,7 +293,10 @@ was written, before the check's verdict:
    Worstcase IR drop: 5.60e-02 V
    Percentage drop  : 8.00 %
 
-The worst nodes are the partitions' supply pins (0.644 V at ``u_port5``,
+The step then analysed VDD a second time (22:09 to 22:21 UTC), which read
+5.85% (0.659 V worst, 41 mV); which of the two the check judges had not been
+reported. In the first, the worst nodes are the partitions' supply pins
+(0.644 V at ``u_port5``,
 ``u_port0`` and ``u_port3``), and the worst of the top's own cells is at
 4.9% (0.666 V, in the bank row at x 656 um). The top's share is 2%. The
 previous layout's whole run never reached this step, so this is the first

@@ -91,9 +91,9 @@ signoff/pending lists each miss with its figure. In short:
   the TX control shorts are gone with the partition's own port buffers. The
   run had not ended when these figures were written: routing, clocks, sdc,
   constrained, exceptions and the IR check had not reported. Its IR step had
-  read 8.00% of drop on VDD (56 mV, at the partitions' supply pins) against
-  the top's 2% share, so the grid between the feed points and the partitions
-  is the next power work; the IR sum over both levels (`make ir_sum`) has not
+  written two VDD analyses, of 8.00% (56 mV, at the partitions' supply pins)
+  and 5.85% of drop, against the top's 2% share, so the grid between the feed
+  points and the partitions is the next power work; the IR sum over both levels (`make ir_sum`) has not
   run on this layout. The
   pass-through pins have no buffer at the top and no wire, since each
   partition abuts the die edge; a strip for port buffers south of the
