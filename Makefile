@@ -21,6 +21,7 @@ eco: $(OUT)/$(ECO_LAST).odb
 final: $(OUT)/final.odb $(OUT)/final_func.sdc $(OUT)/final_shift.sdc
 gds: $(OUT)/final.gds
 checks: $(OUT)/check_func.txt $(OUT)/check_shift.txt $(OUT)/floorplan_check.txt
+chain_check: $(OUT)/chain_check.txt
 
 model:
 	$(MAKE) -C model

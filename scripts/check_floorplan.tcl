@@ -196,7 +196,9 @@ foreach term [$block getBTerms] {
 }
 verdict layers [lsort -unique $problems]
 
-# Chains of the stitched partition, traced from each scan_in through SI and QN
+# Chains of the stitched partition, traced from each scan_in through SI and QN.
+# STITCHED_DB may name the database after the clock tree (7_cts or later), on
+# which the chains run in their order by clock leaf.
 source scripts/scan/domains.tcl
 set stitched_path [expr {[info exists ::env(STITCHED_DB)] ? $::env(STITCHED_DB) : "$out_dir/6_stitch.odb"}]
 set problems {}
@@ -207,40 +209,14 @@ if {![file exists $stitched_path]} {
 set stitched_db [odb::dbDatabase_create]
 odb::read_db $stitched_db $stitched_path
 set stitched [[$stitched_db getChip] getBlock]
-set expected {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 rx_symclk0 6 rx_symclk1 7 tx_symclk}
+set expected {}
+foreach {domain numbers} [chain_plan] {
+  foreach number $numbers {
+    lappend expected $number $domain
+  }
+}
 set clocks [lsort -unique [dict values $expected]]
 set reset_syncs [reset_synchronizers $stitched]
-
-# Next stage of a chain: the one SI or scan_out reached from a net through
-# buffers and inverters, with the inversions on the way
-proc next_stage {net} {
-  set found {}
-  set front [list [list $net 0]]
-  while {[llength $front]} {
-    set front [lassign $front item]
-    lassign $item net inversions
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list [$bterm getName] $inversions]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list $inst $inversions]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend front [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
 
 set records {}
 set record_path [file join [file dirname $stitched_path] scan_chains.txt]
@@ -290,7 +266,12 @@ foreach {number domain} $expected {
     incr inversions
     set net [[$stage findITerm QN] getNet]
   }
-  if {$end eq ""} continue
+  if {$end eq ""} {
+    if {$net eq "NULL"} {
+      lappend problems "chain $number breaks after [llength $flops] flops"
+    }
+    continue
+  }
   if {$end ne "scan_out\[$number\]"} {
     lappend problems "chain $number ends on $end"
   }
@@ -314,7 +295,11 @@ foreach {number domain} $expected {
   } elseif {[dict get $records $number] ne [list $domain [llength $flops] $inversions]} {
     lappend problems "chain $number has [llength $flops] flops and $inversions inversions on $domain, recorded [dict get $records $number]"
   }
-  puts "floorplan_check: chain $number on $domain, [llength $flops] flops, $inversions inversions"
+  set crossings 0
+  foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    incr crossings [expr {[[$flop findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]}]
+  }
+  puts "floorplan_check: chain $number on $domain, [llength $flops] flops, $inversions inversions, $crossings changes of clock net"
   dict lappend lengths $domain [llength $flops]
 }
 

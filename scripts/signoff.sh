@@ -32,6 +32,7 @@ step top_signoff signoff run signoff/ulm_top.toml
 
 # Own scripts on the delivered files
 step port_scan_sim make scan_sim LEVEL=ulm_port SCAN_DB=build/ulm_port/final.odb
+step port_chain_check make chain_check LEVEL=ulm_port
 step top_scan_sim make scan_sim LEVEL=ulm_top SCAN_DB=build/ulm_top/final.odb SCAN_PARTITION_DB=build/ulm_port/final.odb
 step own_timing make own_timing
 step own_checks make own_checks

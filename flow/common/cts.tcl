@@ -95,6 +95,8 @@ foreach {iterm root} $sram_clocks {
   puts "cts: [[$iterm getInst] getName]/clk on [$best getName], [ord::dbu_to_microns $distance] um from its driver"
 }
 
+source flow/common/restitch.tcl
+
 # Tree as built
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -110,6 +112,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+report_buffer_counts cts
 
 detailed_placement
 optimize_mirroring

@@ -20,9 +20,13 @@ set_placement_padding -global -left 1 -right 1
 # on one net; it gets its buffer tree here, where it switches
 repair_design
 
+# Hold buffers by cause, before and after
+source scripts/scan/domains.tcl
+report_buffer_counts "shift, before hold repair"
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 report_worst_slack -min -digits 1
+report_buffer_counts shift
 
 detailed_placement
 check_placement -verbose

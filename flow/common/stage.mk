@@ -59,8 +59,8 @@ CTS_CONFIG := $(if $(filter own,$(CORE_TREE)),flow/$(LEVEL)/core_tree.mk)
 ifneq ($(CTS_CONFIG),)
 include $(CTS_CONFIG)
 endif
-$(eval $(call stage,7_cts,$(CTS_SCRIPT),$(OUT)/6_stitch.odb,$(BACK_END) $(CTS_CONFIG)))
-$(eval $(call stage,7_shift,flow/common/shift_hold.tcl,$(OUT)/7_cts.odb,$(BACK_END) $(SDC_SHIFT)))
+$(eval $(call stage,7_cts,$(CTS_SCRIPT),$(OUT)/6_stitch.odb,$(BACK_END) $(CTS_CONFIG) flow/common/restitch.tcl scripts/scan/domains.tcl))
+$(eval $(call stage,7_shift,flow/common/shift_hold.tcl,$(OUT)/7_cts.odb,$(BACK_END) $(SDC_SHIFT) scripts/scan/domains.tcl))
 $(eval $(call stage,8_grt,flow/common/grt.tcl,$(OUT)/7_shift.odb,$(BACK_END)))
 $(eval $(call stage,9_route,flow/common/route.tcl,$(OUT)/8_grt.odb,$(BACK_END)))
 
@@ -87,8 +87,13 @@ $(eval $(call check,shift,$(SDC_SHIFT)))
 
 # Floorplan and scan targets
 $(OUT)/floorplan_check.txt: $(OUT)/4_scan.odb $(OUT)/6_place.odb $(OUT)/6_stitch.odb scripts/check_floorplan.tcl scripts/scan/domains.tcl FORCE
-	$(OPENROAD) -log $(OUT)/floorplan_check.log scripts/check_floorplan.tcl >/dev/null || { grep -h 'floorplan_check' $(OUT)/floorplan_check.log; exit 1; }
+	$(OPENROAD) -log $(OUT)/floorplan_check.log scripts/check_floorplan.tcl >/dev/null || { grep -h -A20 'floorplan_check' $(OUT)/floorplan_check.log; exit 1; }
 	grep -h '^floorplan_check' $(OUT)/floorplan_check.log | tee $@
+
+# The same targets with the chains as re-ordered after the clock tree, on the final database
+$(OUT)/chain_check.txt: $(OUT)/4_scan.odb $(OUT)/6_place.odb $(OUT)/final.odb scripts/check_floorplan.tcl scripts/scan/domains.tcl FORCE
+	STITCHED_DB=$(OUT)/final.odb $(OPENROAD) -log $(OUT)/chain_check.log scripts/check_floorplan.tcl >/dev/null || { grep -h -A20 'floorplan_check' $(OUT)/chain_check.log; exit 1; }
+	grep -h '^floorplan_check' $(OUT)/chain_check.log | tee $@
 
 # Timing and electrical ECO on the routed database: extraction, shift-mode hold, the functional
 # repairs, and the detailed route of the changed nets, which is tried again when the router

@@ -7,9 +7,9 @@ CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 SETUP_MARGIN := 5
 HOLD_MARGIN := 6
 
-# Each scan link joins two neighbours that may hang on different leaves of the tree, so about
-# half of the 12,000 links need a hold buffer; the resizer's default stops at 20% of the cells
-HOLD_BUFFER_PCT := 50
+# Chains are re-ordered by clock leaf after the tree, so the largest hold repair is about
+# 1,600 buffers (5% of the cells) and the resizer's default cap of 20% serves
+HOLD_BUFFER_PCT := 20
 
 # Routing
 ROUTE_ADJUSTMENT := 0.25
