@@ -1,94 +1,418 @@
 Thiers-ULM integration notes
 ============================
 
-These notes are for the chip team that places ``ulm_top``. The block is a
-hard macro with its own power grid up to M7, so the chip keeps M8 and M9 for
-its own straps and the feeds into the block's M7 straps.
+``ulm_top`` is a hard macro of 1511.136 x 180.630 um in ASAP7. It holds the
+eight port partitions ``u_port0`` to ``u_port7`` in a row along its south
+edge, west to east, and above them the crossbar, the frame store of sixteen
+256x64 SRAMs and the host and AHB-Lite logic. The block's own power grid ends
+on M7, so the chip keeps M8 and above for its straps and for the feeds into
+the block. These notes give what the chip must provide at each pin. The
+figures are those of the layout named in the first line of each generated
+table, and signoff/pending lists what is still open.
 
-Placement
----------
+Outline and pins
+----------------
 
-The block is placed with its south edge on the die edge, facing the eight
-M-PHYs. Its RMMI pins are on the south edge in port order (``p0_`` to ``p7_``
-west to east). Within each port the order is RX lane 0, RX lane 1, TX lanes 0
-and 1, then ``phy_*``, with each lane's clock at the centre of its group. The
-host stream, AHB-Lite, reset, interrupt and scan pins are on the north edge,
-with the host stream and AHB-Lite at the centre, and ``core_clk`` enters at
-the centre of the north edge.
+The die is 1511.136 x 180.630 um and the core 1508.976 x 178.470 um. The
+partition's die is 183.924 x 77.760 um, and the partitions stand 188.352 um
+apart with channels of 4.428 um, so port N's pins repeat every 188.352 um
+from port 0's. Every signal pin is on M5, 0.192 um apart within a group. The
+block is placed with its south edge on the die edge, facing the eight M-PHYs.
+
+On the south edge each port's pins follow its partition's pins, which lie
+right below them: RX lane 0, RX lane 1, TX lane 0, TX lane 1, then the
+``phy_*`` pins. Each RX lane's clock sits in the middle of its data bits and
+the TX clock between the two TX lanes. For port 0 the pins
+span x 6.3 to 186.3 um, with ``p0_rx_symclk0`` at 27.084, ``p0_rx_symclk1`` at
+70.908 and ``p0_tx_symclk`` at 135.516 um. On the north edge the host stream
+sits in the middle (x 649.6 to 829.3 um), with ``core_clk`` at x 755.580 um
+between its ingress and egress halves, then ``hclk``, the AHB-Lite slave,
+``core_rst_n``, ``irq`` and the scan controls (x 829.5 to 864.1 um), among
+them the top's own scan pins 64 to 71. Port N's eight ``scan_in`` and
+``scan_out`` pins lie on the north edge above the east end of its partition
+(x 174.0 to 185.5 um for port 0).
+
+Budgets are those of ``constraints/ulm_top_func.sdc`` and
+``constraints/ulm_top_shift.sdc``. A budget against a symbol clock counts from
+the clock's edge at the block's pin. A budget against ``core_clk`` or
+``hclk`` counts from the mean clock arrival over the block's registers, so the
+chip must treat the block as if its registers were clocked at that mean.
+
+.. list-table:: Pins by interface (ps)
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - reference
+     - outside the block (max / min)
+   * - RMMI receive
+     - ``pN_rmmi_rx0_data``, ``pN_rmmi_rx0_ctrl``, ``pN_rmmi_rx1_data``,
+       ``pN_rmmi_rx1_ctrl`` (576 inputs)
+     - south
+     - ``pN_rx_symclk0`` or ``pN_rx_symclk1`` at its pin
+     - input delay 892 / 0
+   * - RMMI transmit
+     - ``pN_rmmi_tx0_*``, ``pN_rmmi_tx1_*`` (576 outputs)
+     - south
+     - ``pN_tx_symclk`` at its pin
+     - output delay 892 / 0
+   * - PHY control
+     - ``pN_phy_hibern8_req``, ``pN_phy_gear`` (32 outputs)
+     - south
+     - ``core_clk``, mean arrival
+     - output delay 311 / 0
+   * - PHY status
+     - ``pN_phy_hibern8_ack``, ``pN_phy_rx_lane_up`` (24 inputs)
+     - south
+     - asynchronous
+     - at most 600 from the pin to the partition's synchronizer
+   * - host stream
+     - ``host_in_*``, ``host_out_*``, ``host_space`` (282 inputs, 366 outputs)
+     - north
+     - ``core_clk``, mean arrival
+     - 400 / 0 each way
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready`` in; ``hreadyout``, ``hrdata``,
+       ``hresp`` out
+     - north
+     - ``hclk``, mean arrival
+     - 2000 / 0 each way
+   * - interrupt
+     - ``irq``
+     - north
+     - ``core_clk``, mean arrival
+     - output delay 311 / 0
+   * - resets
+     - ``core_rst_n``, ``hresetn``
+     - north
+     - asynchronous
+     - at most 600 from the pin to the reset synchronizer
+   * - scan
+     - ``scan_in``, ``scan_out`` (72 each)
+     - north
+     - in ``func`` the clock of the chain, in ``shift`` ``scan_clk``, mean
+       arrival
+     - 311 / 0 in ``func``, 3000 / 0 in ``shift``
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - north
+     - static
+     - held at 0 in ``func`` and 1 in ``shift``
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+with a 4 fF load. The symbol clocks run at 1371.7 ps, so of each symbol
+period 1371.7 - 892 - 41.2 = 438.5 ps remain for the block's side of an RMMI
+path after the setup uncertainty.
+
+RMMI budgets and the south strip
+--------------------------------
+
+The partition has the same RMMI budgets at its own pins as the top has at
+its pins: 892 ps and 0 against the symbol clock at the pin, in
+``constraints/ulm_port_func.sdc``. Each partition abuts the die's south edge
+and each top pin lies on its partition's pin, so today the top adds no wire
+and no buffer between them. Those pass-through nets have no routed wire at
+the top (1,232 nets without parasitics), the pass-through pins are among the
+1,227 ports without a port buffer, and both are listed as misses below.
+
+A strip along the top's south edge is planned, with one buffer for each
+``pN_`` pin: ``BUFx4_ASAP7_75t_L`` for data and control, and
+``BUFx6f_ASAP7_75t_L`` for the 24 symbol clocks. The partition is to carry the
+strip in its budgets, so its RMMI budgets will then be tighter than the
+top's by the strip's buffer and wire. Note that this is not yet built. At this
+commit neither the top's floorplan nor either level's SDC has the strip, the
+partition row still sits on the die edge, and the figures in these notes are
+those of the layout without it, as are the outline and the south pins
+above.
 
 Clocks
 ------
+
+Every clock is asynchronous to every other, including the two RX lanes of one
+port.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - period
+     - period (ps)
+     - root pin
      - what the chip provides
+     - insertion and skew, the specification's limits
    * - ``core_clk``
-     - 888.8 ps
-     - one root from the SoC PLL at the centre of the north edge; insertion
-       inside the block is at most 595 ps and skew at most 100 ps
+     - 888.8
+     - north edge, x 755.580 um
+     - one root from the SoC PLL
+     - 595 ps from the pin to every register of both levels, 100 ps skew
    * - ``pN_tx_symclk``
-     - 1371.7 ps
-     - from port N's PHY, at the south edge
+     - 1371.7
+     - south edge, port N
+     - port N's PHY, never stops
+     - 350 ps, 80 ps skew; 250 ps to the TX port flops
    * - ``pN_rx_symclk0``, ``pN_rx_symclk1``
-     - 1371.7 ps
+     - 1371.7
+     - south edge, port N
      - recovered by each lane, stopped in hibernate
+     - 350 ps, 80 ps skew
    * - ``hclk``
-     - 4.0 ns
+     - 4000
+     - north edge, x 829.5 um
      - fabric clock
+     - none
    * - ``scan_clk``
-     - 10 ns
-     - tester clock, shift mode only
+     - 10000
+     - north edge, x 858.684 um
+     - tester clock, shift only
+     - none
 
-All clocks are asynchronous to each other. The block's timing views are given
-for each corner (SS, TT, FF) and each mode (``func``, ``shift``).
+The core clock runs from its pin into two trunks of ``BUFx16f_ASAP7_75t_L``
+and ``BUFx24_ASAP7_75t_L`` along the crossbar band (y 84 um), one for each
+half of the row. A tap above each partition (y 92 um) drives that partition's
+``core_clk`` pin (x 108.1 um from the partition's west edge, on its north
+edge) and the tree builder's trees of the top's own registers. The partition's
+share of the 595 ps is 205 ps, so the trunk must reach each partition pin by
+390 ps at SS. The routed trunk reaches the partition pins between 327.2 and
+454.1 ps, and the partition's own tree takes 270 to 364 ps, which is why
+``core_clk`` misses its limits at both levels.
+
+The symbol clocks go straight from their top pins to the partition's pins
+below them, so their insertion is the partition's own tree plus the short
+pass-through. ``scan_clk`` reaches each partition through the partition's
+own ``scan_clk`` pin, about 860 ps at SS on average. The top's core registers
+get it through the core trunk and a short delay line on the scan input of the
+core clock mux, and the hclk registers through about 35 buffers on the scan
+input of the hclk mux, so that the mean arrivals of the three groups meet.
+Over every register the arrival still spreads from 463.7 ps (a partition's
+TX port flops, on the ``tx_symclk`` domain's mux) to 1261.9 ps (core registers
+of a partition's RX queue) at SS, as the table below shows.
+
+The table below is measured flat, with both levels' netlists and SPEF, from
+each clock's root pin to every register and SRAM clock pin that it reaches.
+Insertion is the late arrival of the rising edge with the SDC's late derate,
+at SS and at FF, and skew is the spread of those arrivals.
+
+.. include:: figures/clock_table.rst
 
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` may be asserted asynchronously. The block
-releases each through its own synchronizer. Minimum lengths are 16 core cycles
-for ``core_rst_n`` and 4 hclk cycles for ``hresetn``. After ``core_rst_n`` the
-block runs link initialisation with every device, so the host engine sees
-``host_space`` at 0 for each port until its link is up and the port has
-granted credit.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``core_rst_n``
+     - every core-clock register of the top and the ports, and through each
+       port's reset synchronizers every symbol domain, after which the links
+       initialise again
+     - 16 ``core_clk`` cycles
+   * - ``hresetn``
+     - the AHB-Lite slave and the hclk half of the register handshake
+     - 4 ``hclk`` cycles
+   * - ``CTRL.tx_reset``, ``CTRL.rx_reset[L]`` (port registers)
+     - the port's TX or RX lane L symbol domain and its FIFO's core-side half
+     - written 1 then 0; the domain stays in reset at least 2 of its clocks
+   * - ``pN_phy_rx_lane_up[L]`` at 0
+     - as ``CTRL.rx_reset[L]``
+     - none, held until the lane's clock has run 2 cycles after the lane is up
+
+Both reset pins may be asserted asynchronously. Each is released through its
+own synchronizer, so the clock of each must run while its reset is held.
+Registers reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset, and only the synchronizers' flops are asynchronous. The
+two resets are independent. ``hresetn`` leaves the port and top core-clock
+registers as they are, and the core half of the handshake is reset by its
+synchronized copy of ``hresetn``.
+
+After ``core_rst_n`` is released, the synchronized reset reaches each
+partition through one flop at the inner pair of partitions of its half of the
+row and one more at the outer pair. Each partition leaves reset one or two
+cycles after the centre, together with the top's stages and bank beside it,
+and the core half of the register handshake leaves with the outer pairs, so
+no register access reaches a partition in reset. Each port then initialises
+its link, and ``host_space`` stays 0 for a port until its link is up and the
+port has granted credit. ``host_in_ready``, ``hreadyout`` and the ports'
+credits are low throughout reset. In ``test_mode`` the synchronized resets are
+held released, so that shift is never cut.
 
 Power
 -----
 
-The block's grid is an M6 and M7 mesh, fed from the chip's M8. The chip's M8
-straps must run east to west in rows 43.2 um apart, aligned with the block's
-rows (the first at y 3.915 um from the die's south edge), and land a via stack
-on every M7 strap of their net that they cross. Sign-off takes those crossings
-as the block's power sources. Static IR drop is at most 2% in the top's grid and 1% in
-each partition's, with 3.0 mW assumed for each SRAM, leaving the chip the rest
-of its budget.
+The grid has M1 and M2 rails, M5 straps 5.4 um apart, and an M6 and M7 mesh.
+The M7 straps are vertical, 0.544 um wide, one pair of VDD and VSS every
+10.752 um across the whole die, and they cross the partitions, whose supply
+pins are their M6 straps. The chip's M8 straps must run east to west in rows
+43.2 um apart, the first at y 3.915 um from the block's south edge (then
+47.115, 90.315, 133.515 and 176.715 um), and land a via stack on every M7
+strap of their net that they cross. Sign-off takes those crossings as the
+block's power sources (700 points on VDD, 705 on VSS).
+
+The specification allows 3% of static IR drop on each rail, 2% in the top's
+grid and 1% in each partition's. With 310.08 mW in all (22.08 mW for each
+partition and 3.0 mW assumed for each SRAM), the partition reads 0.50% on
+VDD and the top 2.43% on VDD on these feeds. The top is then over its share,
+although the sum of 2.93% is within 3%. VSS has not yet been analysed on
+these feeds.
 
 Test
 ----
 
-Scan is full, with 72 chains. In shift mode ``test_mode`` and ``scan_en``
-are 1 and every register is clocked by ``scan_clk``. Chains 8N to 8N+7 are
-port N's (five on ``core_clk``, one on each symbol clock) and 64 to 71 are the
-top's own. The reset synchronizers' flops are not on any chain, because they
-are the only registers with an asynchronous reset and ASAP7 has no scan flop
-with one.
+Scan is full, with 72 chains. Chains 8N to 8N+7 run through port N, which
+has eight of its own: 0 to 4 on ``core_clk``, 5 on ``rx_symclk0``, 6 on
+``rx_symclk1`` and 7 on ``tx_symclk``. Chains 64 to 70 are the top's
+``core_clk`` chains and 71 its ``hclk`` chain. The longest chain has 2,255
+flops, so a full load takes 2,255 shift cycles. The reset synchronizers'
+flops are on no chain.
 
-In shift mode ``scan_clk`` reaches each partition's registers through the
-partition's own ``scan_clk`` pin, about 860 ps at SS on average. The top's
-core clock registers get it through the core trunk, its balancing delay and
-a short delay line on the scan input of the core clock mux, up to that mean,
-and the hclk registers through a delay line of about 35 buffers on the scan
-input of the hclk mux, so that all of them shift together. The scan inputs and outputs
-and every other pin are timed in shift against the mean ``scan_clk``
-arrival over the block's registers, so the tester's strobe must allow for
-that latency.
+To shift, hold ``test_mode`` and ``scan_en`` at 1, hold ``core_clk`` and the
+symbol clocks low, and clock ``scan_clk`` at 10 ns or slower. Every domain
+root then selects ``scan_clk`` and every clock gate is open. The scan inputs
+and outputs and every other pin are timed in shift against the mean
+``scan_clk`` arrival over the block's registers (about 860 ps at SS), with
+3000 ps on each side, so the tester's strobe must allow for that latency. The
+shift simulation on the final netlists of both levels passes on every chain.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - settings
+     - what its SDC covers
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` at 0
+     - HS-G5, which covers the lower gears, with every clock but
+       ``scan_clk``, the budgets above, the bounded crossings, and the scan
+       pins against their chains' clocks
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` at 1, functional clocks low
+     - ``scan_clk`` alone, with every pin against its mean arrival
+
+Both modes use 5% on-chip variation, twice that on the SRAM, a setup
+uncertainty of 3% of each period and a hold uncertainty of 8 ps. Setup is
+closed at SS and hold at SS and FF. The hand-off SDC of each mode is the one that the flow writes
+from the final layout, in which every budget against a mean arrival is bound
+to the register nearest that mean. No SDC covers a capture cycle
+(``test_mode`` at 1 and ``scan_en`` at 0).
+
+Every Gray pointer bus is bounded in the SDC with ``set_max_delay
+-ignore_clock_latency`` and measured by our own script. Each partition has
+four, and the table comes from the partition's own layout, which all eight
+instances repeat. Delay runs from the launch flop's clock pin to the capture
+flop's D, and skew is the spread over the bits of launch clock arrival plus
+delay, late against late.
+
+.. include:: figures/gray_table.rst
+
+SRAM models
+-----------
+
+Every SRAM is ``fakeram_256x64``, two in each partition and sixteen at the
+top. The kit has only a typical Liberty view and a LEF of it, and no layout,
+so its cell is empty in both streams. Its view is read at every corner, with
+a derate of 0.90 and 1.10 in place of the cells' 0.95 and 1.05. Every figure
+that rests on it is an estimate: the timing of paths into and out of the
+SRAMs at SS and FF, their clock pin insertion in the clock table, the 3.0 mW
+each in the power and IR figures, and DRC and LVS, which see the SRAM as a
+black box. The chip's SRAM must be checked against those figures when it
+replaces the model.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty for each corner, the
-netlist, SPEF for each corner and the SDC of each mode under build/ulm_top/
-and build/ulm_port/.
+``make handoff`` writes one folder for each level under ``build/handoff``
+from that level's final files, which ``make final gds`` must have built
+first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - stream, with the kit's cells and, at the top, the partition's stream
+   * - ``LEVEL.lef``
+     - abstract, with every layer that the level uses blocked, so the chip
+       crosses the top on M8 and above
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models in ``func``, written one corner a session without
+       ``set_driving_cell``
+   * - ``ulm_port_shift_SS.lib``, ``ulm_port_shift_FF.lib``
+     - the partition in ``shift``, timed from its ``scan_clk`` pin
+   * - ``LEVEL.v``
+     - netlist without fillers
+   * - ``LEVEL.spef``
+     - parasitics, one file for SS, TT and FF, since the kit has one set of
+       extraction rules
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as timed on the final layout
+   * - ``contents.txt``
+     - source database, commit and a checksum of every file
+
+The partition's views are those that the top is built on. The top's models
+are written flat, from both levels' netlists and SPEF with the top's SDC and
+the partitions' exceptions, as the flat timing checks read them. One corner
+takes 16 to 19 minutes and 6 GB in one sta session, of which about 10
+minutes go to the search for the registers' mean clock arrival that the
+budgets count from.
+
+A model written from the top's database, with each partition as a block
+timed by its own model, took 3 minutes and 4 GB. Its arcs at the pins came
+within 17 ps of the flat ones, but its clock tree paths leave out the
+partitions' registers (``core_clk`` at most 451 ps against 833 ps flat, and 0
+for the symbol clocks), so the chip's clock tree would be balanced to the
+wrong insertion. Note that at a pin with arcs to several clocks, such as
+``pN_phy_rx_lane_up``, the order of the arcs in the top's models changes from
+run to run, so a rebuilt model can differ in its bytes and checksum while
+its arcs are the same.
+
+Open items
+----------
+
+Each miss of signoff/pending, with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - ``core_clk`` insertion
+     - 619.2 to 848.2 ps from the top pin over every register of both levels
+       at SS, skew 229.0 ps, against 595 and 100 ps; 270 to 364 ps of it inside
+       the partition against its 205 ps share
+   * - flat timing
+     - ``func`` setup -195.7 ps at SS on 2,309 endpoints, hold -39.1 ps at SS
+       and -74.0 ps at FF; ``shift`` hold -304.1 ps at SS on 999 endpoints and
+       -201.6 ps at FF, mostly at partition inputs driven straight from top pins
+   * - top slack (sign-off)
+     - setup -141.5 ps at SS on 883 endpoints, output setup -19.2 ps at
+       ``host_space[61]``; ``func`` hold -74.0 ps at FF; ``shift`` hold -50.6 ps
+       at SS and -6.4 ps output hold at FF (``scan_out[71]``)
+   * - top electrical
+     - slew over 320 ps on 215 pins at SS (worst 402.5 ps); 1,227 ports with no
+       buffer
+   * - top parasitics
+     - 1,232 pass-through nets with no wire
+   * - top DRC
+     - 144 markers at the pin edges of the frame store's SRAM pairs
+   * - top LVS
+     - 90 router shorts at the same pin edges
+   * - top routing
+     - 454 router markers and 164 shorts at the same pin edges
+   * - top clocks (sign-off)
+     - ``core_clk`` skew 62.2 ps at the port registers at SS against 44.4 ps;
+       clock-pin slew 97.7 ps at TT against 60 ps on 47 pins
+   * - top IR
+     - VDD 2.43% on the current feeds against the top's 2% (VSS not yet
+       analysed on them); 5.85% and 5.86% on the previous feeds
+   * - IR over both levels
+     - VDD 6.355% and VSS 6.333% against 3%, with the top on the previous
+       feeds
+   * - four-state netlist simulation
+     - 14,496 unknown samples of 25,867 on the partition's final netlist, from
+       X pessimism in the synchronous reset logic; the RTL runs pass

@@ -38,11 +38,11 @@ endef
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 
-.PHONY: own_timing flat_timing clock_tree gray_bus clock_slew
+.PHONY: own_timing flat_timing clock_tree gray_bus clock_slew clock_table gray_table
 
-# Each check runs to its end, then fails the make if any of them failed
+# Each check and figure runs to its end, then fails the make if any of them failed
 own_timing:
-	@status=0; for check in flat_timing clock_tree gray_bus clock_slew; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in flat_timing clock_tree gray_bus clock_slew clock_table gray_table; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Setup at SS and hold at SS and FF, in both modes, one corner a session
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -77,3 +77,34 @@ clock_slew:
 	@rm -f $(TIMING_TOP_OUT)/clock_slew*
 	$(foreach session,$(SLEW_SESSIONS),$(call timing_session,clock_slew,$(TIMING_TOP_OUT)/clock_slew_$(session).rpt,$(call corner_of,$(session)),$(call mode_of,$(session)),CLOCK_SLEW_MAX_PS=$(CLOCK_SLEW_MAX_PS)))
 	@scripts/timing/verdict.sh clock_slew $(TIMING_TOP_OUT)/clock_slew.txt $(foreach session,$(SLEW_SESSIONS),$(TIMING_TOP_OUT)/clock_slew_$(session).rpt)
+
+# Figures of the integration notes, as reStructuredText tables. The first line of each names the
+# commit, marked when files other than the figures differ from it, and the databases measured.
+FIGURES := doc/figures
+TIMING_TOP_ODB ?= build/ulm_top/final.odb
+TIMING_PORT_ODB ?= build/ulm_port/final.odb
+database_of = $(1) (sha256 $$(sha256sum <$(1) | cut -c1-12))
+FIGURE_COMMIT = commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!$(FIGURES)' || echo ' with uncommitted changes')
+FIGURE_LIMITS = CORE_MAX_PS=$(CORE_MAX_PS) CORE_SKEW_PS=$(CORE_SKEW_PS) SYMBOL_MAX_PS=$(SYMBOL_MAX_PS) SYMBOL_SKEW_PS=$(SYMBOL_SKEW_PS)
+
+# Insertion and skew of every clock of each mode at SS and FF, flat, one session each
+CLOCK_TABLE_SESSIONS := func_SS func_FF shift_SS shift_FF
+clock_table:
+	@mkdir -p $(TIMING_TOP_OUT) $(FIGURES)
+	@rm -f $(TIMING_TOP_OUT)/clock_insertion*
+	$(foreach session,$(CLOCK_TABLE_SESSIONS),$(call timing_session,clock_insertion,$(TIMING_TOP_OUT)/clock_insertion_$(session).rpt,$(call corner_of,$(session)),$(call mode_of,$(session))))
+	@ls $(TIMING_TOP_ODB) $(TIMING_PORT_ODB) >/dev/null
+	REPORTS="$(foreach session,$(CLOCK_TABLE_SESSIONS),$(call mode_of,$(session)) $(call corner_of,$(session)) $(TIMING_TOP_OUT)/clock_insertion_$(session).rpt)" \
+	  RUN="$(FIGURE_COMMIT), from $(call database_of,$(TIMING_TOP_ODB)) and $(call database_of,$(TIMING_PORT_ODB)) with their final netlists and SPEF" \
+	  TABLE=$(FIGURES)/clock_table.rst $(FIGURE_LIMITS) tclsh scripts/timing/clock_table.tcl
+
+# The partition's four Gray buses at SS and FF, measured by gray_bus.tcl without a verdict
+GRAY_BUSES := u_rx0_buffer.u_sync_pos u_rx1_buffer.u_sync_pos u_tx_fifo.u_sync_wr_pos u_tx_fifo.u_sync_rd_pos
+gray_table:
+	@mkdir -p $(TIMING_PORT_OUT) $(FIGURES)
+	@rm -f $(TIMING_PORT_OUT)/gray_table*
+	$(foreach corner,SS FF,$(call timing_session,gray_bus,$(TIMING_PORT_OUT)/gray_table_$(corner).rpt,$(corner),func,$(GRAY_ENV) JUDGE=0))
+	@ls $(TIMING_PORT_ODB) >/dev/null
+	REPORTS="$(foreach corner,SS FF,$(corner) $(TIMING_PORT_OUT)/gray_table_$(corner).rpt)" GRAY_BUSES="$(GRAY_BUSES)" \
+	  RUN="$(FIGURE_COMMIT), from $(call database_of,$(TIMING_PORT_ODB)) with its final netlist and SPEF" \
+	  TABLE=$(FIGURES)/gray_table.rst $(GRAY_ENV) tclsh scripts/timing/gray_table.tcl
