@@ -40,6 +40,31 @@ set_input_delay -clock rx_symclk1 -min 0 [get_ports {rmmi_rx1_data* rmmi_rx1_ctr
 set_output_delay -clock tx_symclk -max 892 [get_ports {rmmi_tx0_* rmmi_tx1_*}]
 set_output_delay -clock tx_symclk -min 0 [get_ports {rmmi_tx0_* rmmi_tx1_*}]
 
+# South strip of the top
+# One buffer between each top pin and ours: BUFx6f on a symbol clock, BUFx4 on RMMI data. Its clock
+# buffer is the symbol clocks' source latency. OpenSTA adds that latency to the port delays on the
+# clock too (late on setup, early on hold), so the -max values count from our clock pin and take the
+# clock buffer out again. The -min values stay at the specification's 0, which gives up a few ps of hold.
+
+# Clock early, clock late, RX data late, TX data late, in ps: the kit's LVT buffers with 5% derates,
+# the top's pin driver and load, our extracted pin loads and 1 to 2 plus 3 to 6 um of M5, with 2 ps
+# of margin. A session of one sign-off corner takes that corner's set, one of several SS late and FF early.
+set strip_delays {
+  SS {14 27 39 40}
+  TT {9 19 27 28}
+  FF {6 15 21 21}
+  SS_FF {6 27 39 40}
+}
+set strip_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS_FF"}]
+lassign [dict get $strip_delays $strip_corner] strip_clock_early strip_clock_late strip_rx_late strip_tx_late
+
+set_clock_latency -source -early $strip_clock_early [get_clocks {tx_symclk rx_symclk0 rx_symclk1}]
+set_clock_latency -source -late $strip_clock_late [get_clocks {tx_symclk rx_symclk0 rx_symclk1}]
+
+set_input_delay -clock rx_symclk0 -max [expr {892 + $strip_rx_late - $strip_clock_late}] [get_ports {rmmi_rx0_data* rmmi_rx0_ctrl*}]
+set_input_delay -clock rx_symclk1 -max [expr {892 + $strip_rx_late - $strip_clock_late}] [get_ports {rmmi_rx1_data* rmmi_rx1_ctrl*}]
+set_output_delay -clock tx_symclk -max [expr {892 + $strip_tx_late + $strip_clock_early}] [get_ports {rmmi_tx0_* rmmi_tx1_*}]
+
 # North edge and PHY controls, against the mean core clock arrival
 # We give the top 35% of the core period (311 ps) on each side of the edge, which
 # leaves the crossbar's register stage a wire and a buffer to the partition pins.

@@ -33,3 +33,13 @@ set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# RMMI pins
+# In shift the RX and TX port flops load their scan input, so the RMMI pins carry no shift path.
+# The RX inputs reach only the RX port flops' D pins, which the scan mux leaves unused, and the TX
+# outputs carry the port flops' chain bits out through the top's strip, where no register on the
+# chip captures them. We cut their paths in shift alone, setup as well as hold, because a port that
+# is timed for setup must keep its hold check. The scan shift simulation drives every RMMI input
+# with new random values on each shift cycle and checks that every chain still shifts exactly.
+set_false_path -from [get_ports {rmmi_rx0_data* rmmi_rx0_ctrl* rmmi_rx1_data* rmmi_rx1_ctrl*}]
+set_false_path -to [get_ports {rmmi_tx0_data* rmmi_tx0_ctrl* rmmi_tx1_data* rmmi_tx1_ctrl*}]

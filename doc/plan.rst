@@ -605,6 +605,109 @@ behind it is in reset: ``host_in_ready``, ``core_rx_valid``, ``core_tx_credit``
 and ``hreadyout`` are low through reset, and a port that is in reset or whose
 link is down returns no credit.
 
+RMMI budgets at the south edge
+------------------------------
+
+The specification gives the RMMI lanes 892 ps of input and output delay at
+the top's ``pN_`` pins, measured against the PHY's clock pin, with a minimum
+of 0 ps both ways. The partition's own pins lie a few rows further north,
+across the top's south strip. There every top pin has one buffer
+(BUFx6f_ASAP7_75t_L on a symbol clock, BUFx4_ASAP7_75t_L on RMMI data), with
+1 to 2 um of M5 from the top pin to the buffer and 3 to 6 um from the buffer
+to the partition pin. The partition SDC carries the strip in its RMMI
+budgets, so that a partition that closes on its own also closes at the top.
+The strip's clock buffer becomes the symbol clocks' source latency, and its
+data buffers go into the port delays.
+
+The strip delays were measured in OpenSTA with the kit's LVT Liberty and the
+5% derates. Each buffer is driven by the top's pin driver (BUFx4_ASAP7_75t_R
+for the clock and RX pins, the partition's own port buffer for TX) and loads
+the partition pin's extracted net (0.4 to 1.6 fF) or the top's 4 fF output
+load. The wires use the platform's M5 model (19 ohm and 0.17 fF per um). Late
+figures take the longest wires and the heaviest loads, early figures the
+shortest and the lightest. The SDC adds 2 ps of margin to each, late
+figures up and early ones down. That also covers the partition's own driver
+model at its pins, which repeats up to 1.5 ps of an early strip delay. All
+figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip delay
+     - SS
+     - TT
+     - FF
+   * - clock, early / late
+     - 16.1 / 24.7
+     - 11.5 / 16.7
+     - 8.8 / 12.4
+   * - RX data, early / late
+     - 24.3 / 36.4
+     - 17.8 / 24.6
+     - 13.8 / 18.2
+   * - TX data, early / late
+     - 28.9 / 37.2
+     - 20.9 / 25.2
+     - 16.1 / 18.7
+   * - SDC: clock early, clock late, RX data late, TX data late
+     - 14, 27, 39, 40
+     - 9, 19, 27, 28
+     - 6, 15, 21, 21
+
+OpenSTA adds a clock's source latency on both sides of a port path. It goes
+into the launch of an input delay (the late latency for setup, the early one
+for hold, shown as clock network delay in a full_clock_expanded report) and
+into the capture of an output delay, as well as into the registers' clocks.
+``-source_latency_included`` takes it off the port side alone, and
+``-network_latency_included`` changes nothing with propagated clocks. Both
+flags belong to the port's delay rather than to its -max or -min value, so
+the last set_input_delay on a port sets them for both. We leave the flags off
+and write every RMMI port delay from the partition's clock pin. With the
+clock's early and late latencies Ce and Cl, the RX data's late delay Rl and
+early delay Re, and the TX data's Tl and Te:
+
+- RX setup: OpenSTA launches at Cl plus the input delay, while the data
+  really arrive 892 + Rl after the PHY's edge, so the input delay -max is
+  892 + Rl - Cl. The capture clock carries Ce.
+- RX hold: OpenSTA launches at Ce plus the input delay, while the data
+  arrive no earlier than Re, so the exact -min would be Re - Ce. That is
+  positive (5 ps at FF, 8 ps at SS), and the specification allows no
+  positive minimum, so -min stays 0 and the hold check forgoes those few ps.
+- TX setup: the data must reach the top's pin by 892 ps ahead of the PHY's
+  edge, so they must leave the partition pin Tl earlier. OpenSTA's required
+  time is the period plus Ce less the output delay, so -max is 892 + Tl + Ce.
+  The launch clock carries Cl.
+- TX hold: the exact -min would be Cl + Te; it stays at 0, so the hold
+  check forgoes both buffers. The TX outputs have over 140 ps of hold slack.
+
+An input delay of 892 + Rl would count the clock buffer a second time on
+the data side, because OpenSTA launches the input at Cl. With the values
+above, every strip delay is counted once in each setup check and at most
+once in each hold check, as the reports on the routed partition show for
+``rmmi_rx0_data[23]`` and ``rmmi_tx0_ctrl[1]``.
+
+One set of figures for every corner (late from SS, early from FF) does not
+serve. At FF it puts SS's late clock buffer on the RX capture clock, 12 ps
+more than FF's own, and RX hold at FF has only about 11 ps of slack before
+the strip. The SDC therefore takes the figures of the corner that a sign-off
+session names in ``SIGNOFF_CORNER``. A session with several corners, such as
+the flow's, takes SS late and FF early (6, 27, 39 and 40 ps), which is safe
+at both corners and costs the flow about 12 ps of extra hold repair on the RX
+inputs at FF.
+
+The partition's timing views leave the strip out, because the top times its
+own strip buffers. The view script drops the clock latency and every command
+that uses the strip figures, so the views keep the specification's 892 ps
+budgets and their arcs are unchanged.
+
+In shift the RX and TX port flops load their scan input, so the RMMI pins
+carry no shift path, and the shift SDC cuts their paths. Every RMMI input
+reaches only the D pin of one RX port flop, and no register on the chip
+captures an RMMI output. The cut takes setup as well as hold, because
+sign-off keeps the hold check of any port that is timed for setup. The scan
+shift simulation drives every RMMI input with new random values on each
+shift cycle and checks that every chain still shifts its pattern exactly.
+
 Crossings
 ---------
 

@@ -19,7 +19,8 @@ foreach macro $::env(PARTITION_MACROS) {
 read_db $::env(PARTITION_ODB)
 
 # The partition's constraints without set_driving_cell, which write_timing_model would add
-# into every arc; the top's own drivers are timed at the top
+# into every arc, and without the south strip's terms (its clock latency and the strip_ figures
+# in the RMMI port delays). The top times its own drivers and strip buffers.
 set source [open $::env(VIEW_SDC)]
 set lines [split [string trimright [read $source] "\n"] "\n"]
 close $source
@@ -29,7 +30,7 @@ set command ""
 foreach line $lines {
   append command $line "\n"
   if {![info complete $command]} continue
-  if {![regexp {^\s*set_driving_cell\M} $command]} {
+  if {![regexp {^\s*(set_driving_cell|set_clock_latency)\M|\mstrip_} $command]} {
     puts -nonewline $kept $command
   }
   set command ""
