@@ -149,7 +149,7 @@ foreach gate $core_gates {
   }
   incr core_sinks [llength $registers]
   set copies 0
-  foreach group [split_by_location [with_locations $registers] $::env(CORE_GATE_SINKS) $::env(CORE_LEAF_SPAN)] {
+  foreach group [split_by_location [with_locations $registers] $::env(CORE_GATE_SINKS) $::env(CORE_GATE_SPAN)] {
     if {$copies == 0} {
       set copy $gate
       $copy swapMaster $gate_master
@@ -206,7 +206,15 @@ proc tree_node {loads} {
     lappend ::core_taps $inst
     return [$inst findITerm A]
   }
-  if {[llength $groups] > $::env(CORE_TREE_FANOUT)} {
+  # A node whose loads lie far apart is split by location as well, since the far taps of a
+  # long node net saw more than the clock slew limit
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > $::env(CORE_NODE_SPAN)} {
+    set groups [split_by_location $loads [llength $loads] $::env(CORE_NODE_SPAN)]
+  } elseif {[llength $groups] > $::env(CORE_TREE_FANOUT)} {
     set size [expr {([llength $loads] + $::env(CORE_TREE_FANOUT) - 1) / $::env(CORE_TREE_FANOUT)}]
     set groups [split_by_location $loads $size inf]
   }
@@ -233,20 +241,67 @@ $root_net setSigType CLOCK
 $root setLocation $x $y
 $root setPlacementStatus PLACED
 
+# Regions of equal weight, split at the weighted median of the longer side. A load weighs more
+# the farther it lies from the root, so that the far regions, which start late by their long
+# wires, get fewer taps and a lighter node.
+proc split_regions {loads parts} {
+  if {$parts == 1 || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set weights [lmap load $sorted {expr {1.0 + $::env(CORE_REGION_WEIGHT) * \
+    (abs([lindex $load 0] - $::root_x) + abs([lindex $load 1] - $::root_y)) / $::root_reach}}]
+  set half [expr {$parts / 2}]
+  set target [expr {[tcl::mathop::+ {*}$weights] * $half / $parts}]
+  set sum 0.0
+  set left 0
+  foreach weight $weights {
+    set sum [expr {$sum + $weight}]
+    incr left
+    if {$sum >= $target} break
+  }
+  set left [expr {min(max($left, 1), [llength $sorted] - 1)}]
+  concat [split_regions [lrange $sorted 0 $left-1] $half] \
+    [split_regions [lrange $sorted $left end] [expr {$parts - $half}]]
+}
+
 set loads [with_locations [concat $leaf_drivers $free_leaves]]
-set size [expr {([llength $loads] + $::env(CORE_REGIONS) - 1) / $::env(CORE_REGIONS)}]
+set root_x $x
+set root_y $y
+set root_reach [expr {[$core dx] + [$core dy]}]
 set regions 0
 set core_regions {}
 set core_taps {}
-foreach region [split_by_location $loads $size inf] {
+foreach region [split_regions $loads $::env(CORE_REGIONS)] {
   set driver [odb::dbInst_create $block $tree_master clkbuf_core_region_$regions]
   set net [odb::dbNet_create $block clknet_core_region_$regions]
   $net setSigType CLOCK
   [$driver findITerm A] connect $root_net
   [$driver findITerm Y] connect $net
-  [tree_node $region] connect $net
   $driver setLocation [expr {$x + (1 + $regions % 2) * [$tree_master getWidth]}] [expr {$y - $regions / 2 * $row_height}]
   $driver setPlacementStatus PLACED
+  set node [tree_node $region]
+
+  # A long wire to a far region gives its node a slow edge (110 ps at TT over 145 um, against
+  # the clock slew limit of 60 ps). A repeater halfway costs about what it saves at the node.
+  lassign [pin_location $node] node_x node_y
+  lassign [$driver getLocation] driver_x driver_y
+  if {[ord::dbu_to_microns [expr {abs($node_x - $driver_x) + abs($node_y - $driver_y)}]] > $::env(CORE_REPEATER_REACH)} {
+    set repeater [odb::dbInst_create $block $tree_master clkbuf_core_repeater_$regions]
+    set repeated [odb::dbNet_create $block clknet_core_repeater_$regions]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    $node connect $repeated
+    $repeater setLocation [expr {($node_x + $driver_x) / 2}] [expr {($node_y + $driver_y) / 2}]
+    $repeater setPlacementStatus PLACED
+  } else {
+    $node connect $net
+  }
   lappend core_regions $driver
   incr regions
 }
@@ -255,9 +310,9 @@ detailed_placement
 
 # Balance
 # The regions far from the pin come late by their long wires, and gate copies are slower than
-# leaf buffers. Each region driver, and then each tap, whose registers' mean arrival lies a
-# delay step or more ahead of the latest region's or tap's gets a delay buffer at its input,
-# one a pass.
+# leaf buffers. Each region driver, and then each tap, whose latest register lies a delay step
+# or more ahead of the latest of all gets a delay buffer at its input, one a pass. Balancing
+# on the latest register rather than the mean keeps a delayed branch from becoming the latest.
 proc registers_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -291,29 +346,68 @@ proc delay_ahead_of {driver} {
   $delay setPlacementStatus PLACED
 }
 
+# A delay buffer behind a slow edge can add more than a step, and the branch it delays then
+# becomes the latest. Such a buffer is taken out again in the next pass, and its branch is
+# left as it was.
+proc remove_delay {driver} {
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set delay [$iterm getInst]
+    }
+  }
+  set feed [[$delay findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  $input connect $feed
+}
+
+proc latest_below {registers} {
+  set latest {}
+  dict for {driver pins} $registers {
+    dict set latest $driver [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  }
+  return $latest
+}
+
 proc balance {drivers} {
   set registers {}
   foreach driver $drivers {
     dict set registers $driver [registers_below [[$driver findITerm Y] getNet]]
   }
-  for {set pass 0} {$pass < $::env(CORE_BALANCE_PASSES)} {incr pass} {
+  set settled {}
+  set delayed {}
+  set target 0
+  for {set pass 0} {$pass <= $::env(CORE_BALANCE_PASSES)} {incr pass} {
     estimate_parasitics -placement
-    set means {}
-    foreach driver $drivers {
-      set times [lmap pin [dict get $registers $driver] {get_property $pin arrival_max_rise}]
-      dict set means $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set delayed 0
-    foreach driver $drivers {
-      if {$latest - [dict get $means $driver] >= $::env(CORE_DELAY_STEP_PS)} {
-        delay_ahead_of $driver
-        incr delayed
+    set latest [latest_below $registers]
+    set removed 0
+    foreach driver $delayed {
+      if {[dict get $latest $driver] > $target + $::env(CORE_DELAY_OVERSHOOT_PS)} {
+        remove_delay $driver
+        dict set settled $driver 1
+        incr removed
       }
     }
-    puts [format "cts: balance pass %d, means %.1f to %.1f ps, %d of %d drivers delayed" $pass \
-      [tcl::mathfunc::min {*}[dict values $means]] $latest $delayed [llength $drivers]]
-    if {$delayed == 0} break
+    if {$removed} {
+      estimate_parasitics -placement
+      set latest [latest_below $registers]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    puts [format "cts: balance pass %d, latest registers %.1f to %.1f ps, %d delays taken out" $pass \
+      [tcl::mathfunc::min {*}[dict values $latest]] $target $removed]
+    if {$pass == $::env(CORE_BALANCE_PASSES)} break
+    set delayed {}
+    foreach driver $drivers {
+      if {![dict exists $settled $driver] && $target - [dict get $latest $driver] >= $::env(CORE_DELAY_STEP_PS)} {
+        delay_ahead_of $driver
+        lappend delayed $driver
+      }
+    }
+    puts "cts: balance pass $pass, [llength $delayed] of [llength $drivers] drivers delayed"
+    if {![llength $delayed]} break
   }
 }
 
@@ -338,6 +432,8 @@ set_propagated_clock [all_clocks]
 balance $core_regions
 balance $core_taps
 detailed_placement
+
+source flow/common/restitch.tcl
 
 # Tree as built
 set_propagated_clock [all_clocks]

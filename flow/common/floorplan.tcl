@@ -22,13 +22,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# Core from the starting utilization, or the outline frozen with the RTL
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
 set row_height 0.270
 set site_width 0.054
 set core_width [expr {$site_width * round(sqrt($core_area * $::env(ASPECT)) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
-puts "floorplan: cells $cell_area um2 after scan, macros $macro_area um2, core $core_width x $core_height um"
+puts [format "floorplan: cells %.1f um2 after scan, macros %.1f um2, core %s x %s um, utilization %.4f" \
+  $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

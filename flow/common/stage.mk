@@ -9,7 +9,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OUT_DIR := $(OUT)
 export FLOW_HOME LEVEL TOP OUT_DIR BLOCKS THREADS SYNTH_VT DONT_USE MACROS CORE_PERIOD_PS SDC_FUNC SDC_SHIFT
 export ASYNC_INPUTS CLOCK_PORTS CORE_UTIL ASPECT CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_LAYER MIN_LAYER MAX_LAYER PDN_TOP PLACE_DENSITY SLVT_MAX_PCT
-export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PCT ROUTE_ADJUSTMENT FILL_CELLS
+export CORE_SIZE CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PCT ROUTE_ADJUSTMENT FILL_CELLS
 
 SETTINGS = TOP=$(TOP) SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(DONT_USE)" MACROS="$(MACROS)" BLOCKS="$(BLOCKS)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
   THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON)
@@ -51,9 +51,10 @@ $(eval $(call stage,6_stitch,flow/common/stitch.tcl,$(OUT)/6_place.odb,scripts/s
 BACK_END_CONFIG := flow/$(LEVEL)/backend.mk
 include $(BACK_END_CONFIG)
 BACK_END := flow/common/corners.tcl flow/common/tree_report.tcl $(BACK_END_CONFIG)
-# The core clock tree comes from the tree builder, or with CORE_TREE=own from the flow's own tree
-# by location (runs/ulm_port_clock.rst), which has not yet been routed in detail
-CORE_TREE ?= builder
+# The core clock tree is the flow's own tree by location (runs/ulm_port_clock.rst), or with
+# CORE_TREE=builder the tree builder's. Routed, the own tree reaches its latest register in 250 ps
+# at SS, about 140 ps sooner than the tree builder's, though still over the partition's 205 ps.
+CORE_TREE ?= own
 CTS_SCRIPT := $(if $(filter own,$(CORE_TREE)),flow/common/cts_core_tree.tcl,flow/common/cts.tcl)
 CTS_CONFIG := $(if $(filter own,$(CORE_TREE)),flow/$(LEVEL)/core_tree.mk)
 ifneq ($(CTS_CONFIG),)

@@ -54,6 +54,55 @@ set dont_use {}
 foreach cell $::env(DONT_USE) {
   lappend dont_use -dont_use $cell
 }
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01 \
+  -cell {$_DFFE_P?_} 01 -cell {$_SDFF_P??_} 01 -cell {$_SDFFE_P???_} 01
+
+# Synchronous reset as one AND or OR gate in front of D
+# Left to ABC, the reset is folded into the data cone, and a counter bit can end up with
+# D built from QN and its inverse, which a four-state simulation leaves unknown however
+# long the reset is held. The reset gates are mapped apart from the rest of the logic, so
+# that a reset always sets D. An enable that gates a reset has been folded into that
+# reset by dfflegalize.
+set reset_map [open $out_dir/sync_reset_map.v w]
+puts $reset_map {
+(* techmap_celltype = "$_SDFF_PN0_ $_SDFF_PN1_ $_SDFF_PP0_ $_SDFF_PP1_" *)
+module sync_reset_flop (input C, R, D, output Q);
+  parameter _TECHMAP_CELLTYPE_ = "";
+  localparam ACTIVE_HIGH = _TECHMAP_CELLTYPE_[23:16] == "P";
+  localparam VALUE = _TECHMAP_CELLTYPE_[15:8] == "1";
+  wire reset, next;
+  \$_DFF_P_ _TECHMAP_REPLACE_ (.C(C), .D(next), .Q(Q));
+  generate
+    if (ACTIVE_HIGH == VALUE) assign reset = R;
+    else \$_NOT_ polarity (.A(R), .Y(reset));
+    if (VALUE) (* sync_reset *) \$_OR_ gate (.A(D), .B(reset), .Y(next));
+    else (* sync_reset *) \$_AND_ gate (.A(D), .B(reset), .Y(next));
+  endgenerate
+endmodule
+
+(* techmap_celltype = "$_SDFFE_PN0P_ $_SDFFE_PN1P_ $_SDFFE_PP0P_ $_SDFFE_PP1P_ $_SDFFE_PN0N_ $_SDFFE_PN1N_ $_SDFFE_PP0N_ $_SDFFE_PP1N_" *)
+module sync_reset_enable_flop (input C, R, E, D, output Q);
+  parameter _TECHMAP_CELLTYPE_ = "";
+  localparam ACTIVE_HIGH = _TECHMAP_CELLTYPE_[31:24] == "P";
+  localparam VALUE = _TECHMAP_CELLTYPE_[23:16] == "1";
+  localparam ENABLE_HIGH = _TECHMAP_CELLTYPE_[15:8] == "P";
+  wire data, reset, next;
+  \$_DFF_P_ _TECHMAP_REPLACE_ (.C(C), .D(next), .Q(Q));
+  \$_MUX_ hold (.A(ENABLE_HIGH ? Q : D), .B(ENABLE_HIGH ? D : Q), .S(E), .Y(data));
+  generate
+    if (ACTIVE_HIGH == VALUE) assign reset = R;
+    else \$_NOT_ polarity (.A(R), .Y(reset));
+    if (VALUE) (* sync_reset *) \$_OR_ gate (.A(data), .B(reset), .Y(next));
+    else (* sync_reset *) \$_AND_ gate (.A(data), .B(reset), .Y(next));
+  endgenerate
+endmodule
+}
+close $reset_map
+techmap -map $out_dir/sync_reset_map.v
+select -assert-none {t:$_SDFF*}
+opt_merge {t:$_NOT_}
+
+# Other enables as a hold multiplexer
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
 dfflibmap -liberty $seq_lib {*}$dont_use
 opt_clean
@@ -63,7 +112,10 @@ set abc_libs {}
 foreach lib $cell_libs {
   lappend abc_libs -liberty $lib
 }
-abc -D $period_ps {*}$abc_libs {*}$dont_use
+abc -D $period_ps {*}$abc_libs {*}$dont_use * a:sync_reset %d
+
+# Reset gates on their own
+abc -D $period_ps {*}$abc_libs {*}$dont_use a:sync_reset
 opt_clean -purge
 
 set tag [string map {VT ""} [lindex $::env(SYNTH_VT) 0]]

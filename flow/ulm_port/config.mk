@@ -14,6 +14,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* SDF* ICG
 # Floorplan
 CORE_UTIL := 0.54
 ASPECT := 2.4
+# Core of the outline frozen with the RTL (die 183.924 x 77.760 um). The reset gates that
+# synthesis now puts at each reset flop's D added 1% of cell area, which would have grown the
+# outline past its goal; at this core the starting utilization is 54.4%.
+CORE_SIZE := 181.764 75.600
 CORE_MARGIN := 1.08
 MACRO_HALO := 2.0
 MACRO_CHANNEL := 10.0

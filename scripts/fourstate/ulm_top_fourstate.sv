@@ -171,17 +171,41 @@ module ulm_top_fourstate;
     end
   end
 
+  task automatic finish_run;
+    $display("fourstate: %0d samples, %0d unknown, %0d core cycles after reset, %0d AHB reads, %0d INIT_REQ words masked",
+             samples, unknown, cycles, reads, init_words);
+    $finish;
+  endtask
+
+  // A bus that gives no hreadyout would hold the run until the time-out, so a wait longer
+  // than READY_LIMIT clocks counts as an unknown and ends the run
+  localparam int READY_LIMIT = 200;
+
+  task automatic wait_ready;
+    int waited = 0;
+    while (hreadyout !== 1'b1) begin
+      if (waited == READY_LIMIT) begin
+        unknown++;
+        $display("fourstate: unknown hreadyout = %b at %0.3f ns, after %0d clocks without it", hreadyout, $realtime,
+                 READY_LIMIT);
+        finish_run();
+      end
+      @(posedge hclk);
+      waited++;
+    end
+  endtask
+
   // One single transfer: address phase, then a data phase held until hreadyout
   task automatic transfer(input logic write, input logic [31:0] address, input logic [31:0] data);
     @(posedge hclk);
-    while (hreadyout !== 1'b1) @(posedge hclk);
+    wait_ready();
     #0.2;
     hsel = 1'b1;
     htrans = 2'b10;
     hwrite = write;
     haddr = address;
     @(posedge hclk);
-    while (hreadyout !== 1'b1) @(posedge hclk);
+    wait_ready();
     #0.2;
     hsel = 1'b0;
     htrans = 2'b00;
@@ -190,7 +214,7 @@ module ulm_top_fourstate;
     read_phase = !write;
     status_read = !write && address[11:8] != 4'd0 && address[6:2] == 5'd1;
     @(posedge hclk);
-    while (hreadyout !== 1'b1) @(posedge hclk);
+    wait_ready();
     #0.2;
     read_phase = 1'b0;
   endtask
@@ -225,9 +249,7 @@ module ulm_top_fourstate;
     transfer(1'b0, 32'h0000_0F00, '0);
 
     repeat (cycles) @(posedge core_clk);
-    $display("fourstate: %0d samples, %0d unknown, %0d core cycles after reset, %0d AHB reads, %0d INIT_REQ words masked",
-             samples, unknown, cycles, reads, init_words);
-    $finish;
+    finish_run();
   end
 
 endmodule
