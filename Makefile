@@ -20,8 +20,16 @@ route: $(OUT)/9_route.odb
 eco: $(OUT)/$(ECO_LAST).odb
 final: $(OUT)/final.odb $(OUT)/final_func.sdc $(OUT)/final_shift.sdc
 gds: $(OUT)/final.gds
-checks: $(OUT)/check_func.txt $(OUT)/check_shift.txt $(OUT)/floorplan_check.txt
+checks: $(OUT)/check_func.txt $(OUT)/check_shift.txt $(OUT)/floorplan_check.txt macro_grid
 chain_check: $(OUT)/chain_check.txt
+
+# Macro pins on the routing grid, on a level's floorplan unless MACRO_GRID_DB names another database
+MACRO_GRID_DB ?= $(OUT)/2_floorplan.odb
+MACRO_GRID_OUT ?= $(OUT)/macro_grid.txt
+macro_grid:
+	MACRO_GRID_DB=$(MACRO_GRID_DB) openroad -no_init -no_splash -exit -threads 1 scripts/check_macro_grid.tcl >$(MACRO_GRID_OUT).log 2>&1; \
+	  status=$$?; grep -h '^macro_grid' $(MACRO_GRID_OUT).log | tee $(MACRO_GRID_OUT); \
+	  [ $$status -eq 0 ] && grep -q '^macro_grid: PASS$$' $(MACRO_GRID_OUT)
 
 model:
 	$(MAKE) -C model

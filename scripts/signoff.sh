@@ -25,9 +25,10 @@ step() {
 }
 
 # Partition, then the top on the partition's routed views
-step port_layout make final gds views LEVEL=ulm_port
+step port_layout make final gds handoff_port LEVEL=ulm_port
 step port_signoff signoff run signoff/ulm_port.toml
 step top_layout make final gds LEVEL=ulm_top
+step handoff make handoff
 step top_signoff signoff run signoff/ulm_top.toml
 
 # Own scripts on the delivered files

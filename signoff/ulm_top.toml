@@ -23,9 +23,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "ulm_port"
-lef = "build/views/ulm_port.lef"
-gds = "build/ulm_port/final.gds"
-lib = { slow = "build/views/ulm_port_SS.lib", typical = "build/views/ulm_port_TT.lib", fast = "build/views/ulm_port_FF.lib" }
+lef = "build/handoff/ulm_port/ulm_port.lef"
+gds = "build/handoff/ulm_port/ulm_port.gds"
+lib = { slow = "build/handoff/ulm_port/ulm_port_SS.lib", typical = "build/handoff/ulm_port/ulm_port_TT.lib", fast = "build/handoff/ulm_port/ulm_port_FF.lib" }
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -9,8 +9,8 @@ MACROS := fakeram_256x64
 # Hardened partition and its views
 PARTITION := ulm_port
 BLOCKS := $(PARTITION)
-PARTITION_ODB := build/$(PARTITION)/6_place.odb
-VIEWS := build/views
+# The partition's hand-off views (make handoff_port)
+VIEWS := build/handoff/$(PARTITION)
 
 # Synthesis
 CORE_PERIOD_PS := 888.8
@@ -18,6 +18,15 @@ SYNTH_VT := RVT LVT SLVT
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* SDF* ICG* DHL* DLL*
 
 # Floorplan: the die follows from the partition row
+# The partitions stand on a strip of port buffers; 4.32 um keeps their origins on the rows and
+# on the M4 tracks, and leaves the die within its area goal once the bank row is on the tracks
+PORT_STRIP := 4.32
+PORT_STRIP_ROWS := 4
+PORT_NORTH_ROWS := 3
+PARTITION_SOUTH_HALO := 0.54
+# The partition's budgets at its RMMI and symbol clock pins are derived for these two cells
+PORT_BUFFER := BUFx4_ASAP7_75t_L
+PORT_CLOCK_BUFFER := BUFx6f_ASAP7_75t_L
 PARTITION_CHANNEL := 4.32
 CROSSBAR_BAND := 20.0
 NORTH_BAND := 40.5
@@ -27,7 +36,7 @@ MACRO_HALO := 2.0
 # violations at the SRAMs' pin edges after six passes
 MACRO_CHANNEL := 16.0
 # Clock taps of each slice on the top's trunk, in a free area above the partition's core_clk pin (um)
-TOP_TRUNK_Y := 92.0
+TOP_TRUNK_Y := 96.32
 TAP_AREA := 30.0 6.0
 PIN_LAYER := M5
 PIN_PITCH := 0.192

@@ -6,6 +6,16 @@ source flow/ulm_top/pass_through.tcl
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+
+# Buffers of the top's own scan chain ports, which the floorplan left unconnected at their pins
+set hooked 0
+foreach term [$block getBTerms] {
+  set inst [$block findInst [port_buffer_name [$term getName]]]
+  if {$inst eq "NULL" || [[$inst findITerm A] getNet] ne "NULL"} continue
+  buffer_port $term $inst
+  incr hooked
+}
+puts "cts: $hooked scan chain ports joined to their buffers"
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # Scan enable tree
@@ -74,12 +84,16 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Symbol clocks are wires from the south pins into the partitions
+# Symbol clocks are one strip buffer each, from the south pin into the partition
 foreach term [$block getBTerms] {
   if {![regexp {^p\d+_(tx_symclk|rx_symclk[01])$} [$term getName]]} continue
-  set loads [[$term getNet] getITerms]
+  set buffer [port_buffer [$term getName]]
+  if {$buffer eq ""} {
+    error "cts: [$term getName] has no strip buffer"
+  }
+  set loads [lmap iterm [[inner_net [$term getName]] getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}}]
   if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [partition_master]} {
-    error "cts: [$term getName] reaches [llength $loads] pins, expected its partition's pin alone"
+    error "cts: [$term getName] reaches [llength $loads] pins behind its buffer, expected its partition's pin alone"
   }
 }
 
@@ -114,7 +128,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set muxes {}
 foreach port {core_clk hclk} {
   set term [$block findBTerm $port]
-  set loads [[$term getNet] getITerms]
+  set buffer [port_buffer $port]
+  set loads [lmap iterm [[inner_net $port] getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}}]
   if {[llength $loads] != 1} {
     error "cts: $port has [llength $loads] loads, expected its clock mux alone"
   }

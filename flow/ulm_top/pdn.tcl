@@ -5,7 +5,19 @@ load_checkpoint 2_floorplan
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# The strip buffers are kept from repair, and global_connect passes over kept cells, so their
+# mark is lifted while they join the supplies
+set block [ord::get_db_block]
+set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "pdn: [llength $kept] kept cells joined to the supplies"
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -42,7 +54,6 @@ pdngen
 # M7 strap is fed where an M8 row crosses it; with every fourth strap fed, a partition's current
 # ran sideways through its own 0.288 um M6 pins to reach a fed strap, and two fed straps fell in
 # channels with no partition pin below.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_height [ord::dbu_to_microns [$die dy]]
 set feed_pitch $::env(FEED_PITCH)

@@ -48,10 +48,11 @@ proc clock_sinks {net} {
   return $pins
 }
 
-# The clock mux on a clock port; core_clk also drives the partitions' trunk
+# The clock mux on a clock port, behind the port's buffer if it has one; core_clk also drives
+# the partitions' trunk
 proc clock_mux {port} {
   set muxes {}
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+  foreach iterm [[inner_net $port] getITerms] {
     if {[string match AO21* [[[$iterm getInst] getMaster] getName]]} {
       lappend muxes [$iterm getInst]
     }
@@ -62,8 +63,8 @@ proc clock_mux {port} {
   lindex $muxes 0
 }
 
-# A mux's input on the scan side: the one whose driver reads scan_clk
-set scan_net [[$block findBTerm scan_clk] getNet]
+# A mux's input on the scan side: the one whose driver reads scan_clk behind its port buffer
+set scan_net [inner_net scan_clk]
 proc scan_input {mux} {
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -157,8 +158,12 @@ global_connect
 
 # Slew and hold in shift, the partitions' pass-through nets left alone
 # scan_en is a constant in the functional SDC, so the later stages' repair passes over its
-# tree; it is repaired here, where it switches.
+# tree; it is repaired here, where it switches. Hold at the partitions' RMMI data pins is not
+# padded: their port flops load the scan input in shift, and the partition's shift constraints
+# cut those checks, so the misses that the present views still show there stay unrepaired on
+# the kept nets.
 keep_pass_through_nets
+
 estimate_parasitics -placement
 repair_design
 report_worst_slack -min -digits 1

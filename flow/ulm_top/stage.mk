@@ -8,6 +8,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 OUT_DIR := $(OUT)
 export FLOW_HOME LEVEL TOP OUT_DIR BLOCKS THREADS SYNTH_VT DONT_USE MACROS CORE_PERIOD_PS SDC_FUNC SDC_SHIFT
+export PORT_STRIP PORT_STRIP_ROWS PORT_NORTH_ROWS PARTITION_SOUTH_HALO PORT_BUFFER PORT_CLOCK_BUFFER
 export PARTITION VIEWS PARTITION_CHANNEL CROSSBAR_BAND NORTH_BAND CORE_MARGIN MACRO_HALO MACRO_CHANNEL
 export PIN_LAYER PIN_PITCH MIN_LAYER MAX_LAYER PDN_TOP FEED_PITCH PLACE_DENSITY
 export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_BALANCE_PS TRUNK_BUFFER TRUNK_NODE_BUFFER TRUNK_SPAN TRUNK_Y TOP_TRUNK_Y TAP_AREA PARTITION_CLOCK_LATENCY GATE_TAP_SINKS CLOCK_DELAY_STEP_PS TAP_SINKS
@@ -18,7 +19,6 @@ SETTINGS = TOP=$(TOP) SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(DONT_USE)" MACROS="$(MA
 STAMP := flow/common/stamp.sh
 FORCE:
 
-include flow/views/views.mk
 PARTITION_VIEWS := $(VIEWS)/$(PARTITION).lef $(VIEWS)/$(PARTITION)_SS.lib
 
 # Synthesis, the partition as a black box
@@ -38,7 +38,7 @@ $(OUT)/$(1).odb: $(OUT)/$(1).key
 	$(OPENROAD) -log $(OUT)/$(1).log $(2) >/dev/null
 endef
 
-$(eval $(call stage,2_floorplan,flow/ulm_top/floorplan.tcl,$(OUT)/1_synth.v))
+$(eval $(call stage,2_floorplan,flow/ulm_top/floorplan.tcl,$(OUT)/1_synth.v,flow/ulm_top/pass_through.tcl))
 $(eval $(call stage,3_pdn,flow/ulm_top/pdn.tcl,$(OUT)/2_floorplan.odb))
 $(eval $(call stage,4_scan,flow/common/scan.tcl,$(OUT)/3_pdn.odb))
 $(eval $(call stage,5_gpl,flow/common/global_place.tcl,$(OUT)/4_scan.odb))
@@ -84,7 +84,7 @@ $(eval $(call final_sdc,shift,$(SDC_SHIFT)))
 # Stream: the kit's cells and the partition's own stream merged into the routed DEF. The
 # technology file names its LEFs relative to the DEF's folder, so it is written beside it.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-PARTITION_GDS := build/$(PARTITION)/final.gds
+PARTITION_GDS := $(VIEWS)/$(PARTITION).gds
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEWS)/$(PARTITION).lef
