@@ -316,14 +316,46 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Taps and end caps; rows are cut at the macros' sides by the halo and the slivers left in the
-# partition channels are dropped, since they would hold little but taps. Rows are cut at the
-# macros' top and bottom edges alone, so that the strip under the partitions keeps its rows;
-# the keep-outs above hold cells off the rows within the halo. Their taps stay, because filler
-# fills those rows too and its wells need a tap.
+# Rows are cut out of every keep-out, the partitions' shallow south ones included, so that
+# the strip keeps its rows and no row is left in a keep-out, where filler would make wells
+# without a tap. Pieces shorter than 3 um, such as those in the partition channels, are dropped.
+proc cut_rows_in {box min_width} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] >= [$box yMax] || [$bounds yMax] <= [$box yMin]} continue
+    if {[$bounds xMin] >= [$box xMax] || [$bounds xMax] <= [$box xMin]} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x0 [$bounds xMin]
+    set x1 [$bounds xMax]
+    set y [$bounds yMin]
+    odb::dbRow_destroy $row
+    set west [expr {([$box xMin] - $x0) / $step}]
+    if {$west * $step >= $min_width} {
+      odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $west $step
+    }
+    set start [expr {$x0 + $step * (([$box xMax] - $x0 + $step - 1) / $step)}]
+    set east [expr {($x1 - $start) / $step}]
+    if {$east * $step >= $min_width} {
+      odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $east $step
+    }
+  }
+}
+
+set min_row [ord::microns_to_dbu 3.0]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    cut_rows_in [$blockage getBBox] $min_row
+  }
+}
+
+# Taps and end caps
 set tap_cell TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $::env(MACRO_HALO) -halo_width_y 0 -row_min_width 3.0
+  -halo_width_x 0 -halo_width_y 0 -row_min_width 3.0
 
 # Port buffers in rows, each as near the x of its pin as the cells already in the row allow,
 # two sites apart, since placement pads every cell by one on each side
