@@ -29,6 +29,7 @@ step port_layout make final gds handoff_port LEVEL=ulm_port
 step port_signoff signoff run signoff/ulm_port.toml
 step top_layout make final gds LEVEL=ulm_top
 step handoff make handoff
+step top_sources make power_sources LEVEL=ulm_top
 step top_signoff signoff run signoff/ulm_top.toml
 
 # Own scripts on the delivered files

@@ -103,3 +103,11 @@ $(OUT)/final.gds: $(OUT)/final.def $(OUT)/klayout.lyt $(wildcard $(PARTITION_GDS
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >$(OUT)/final_gds.log 2>&1 || { grep -h ERROR $(OUT)/final_gds.log; exit 1; }
 	grep -h 'WARNING\|ERROR' $(OUT)/final_gds.log || true
+
+# The sign-off configuration must carry the feed points that the grid stage wrote
+.PHONY: power_sources
+power_sources: $(OUT)/3_pdn.odb
+	grep -h '^sources\.' $(OUT)/power_sources.toml >$(OUT)/power_sources.expected
+	grep -h '^sources\.' signoff/ulm_top.toml | diff -q - $(OUT)/power_sources.expected >/dev/null || \
+	  { echo "power_sources: signoff/ulm_top.toml differs from $(OUT)/power_sources.toml"; exit 1; }
+	@echo "power_sources: signoff/ulm_top.toml matches the grid's feed points"
