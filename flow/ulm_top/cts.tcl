@@ -529,6 +529,9 @@ puts "cts: [llength $delays] $::env(CLOCK_DELAY_BUFFER) added for balance"
 report_clocks_at_registers
 save_checkpoint 7_tree
 
+# Chains again, by clock leaf
+source flow/common/restitch.tcl
+
 # Port budgets follow the tree: the SDC again, against the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -544,6 +547,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "cts: hold repair stopped: $message"
 }
+report_buffer_counts cts
 
 detailed_placement
 optimize_mirroring
