@@ -71,6 +71,42 @@ foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
   }
 }
 
+# scan_clk reaches the domain muxes through an AND with test_mode, which in shift is a clock
+# net, so repair_design passes over it. Placement may leave the AND by the north pins while
+# the symbol domains' muxes stand at the south edge, over 200 um of wire with 0.46 ns of slew
+# at SS: the muxes more than 40 um from it get a buffer of their own at their centre.
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {![string match AND2* [[$gate getMaster] getName]]} continue
+  set gate_box [$gate getBBox]
+  set far {}
+  foreach load [[[$gate findITerm Y] getNet] getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    set box [[$load getInst] getBBox]
+    if {abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin]) > [ord::microns_to_dbu 40]} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_clk_far_buffer]
+  set far_net [odb::dbNet_create $block scan_clk_far]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set box [[$load getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+    $load disconnect
+    $load connect $far_net
+  }
+  [$buffer findITerm A] connect [[$gate findITerm Y] getNet]
+  [$buffer findITerm Y] connect $far_net
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: [llength $far] clock muxes on scan_clk behind a buffer of their own"
+}
+global_connect
+
 # The registers behind the RX queue's ready input are met with more margin, through a larger
 # clock uncertainty at their clock pins in this session only. The high-fanout nets on their
 # paths read about 35 ps faster in placement estimates than routed once a driver is resized.
