@@ -71,6 +71,12 @@ proc keep_pass_through_nets {} {
     if {$buffer eq ""} {
       error "pass_through: $name has no strip buffer"
     }
+    $buffer setDoNotTouch 1
+    incr kept
+    if {![regexp {symclk} $name]} {
+      [$term getNet] setDoNotTouch 1
+    }
+    if {![regexp {_rmmi_|symclk} $name]} continue
     set inner [inner_net $name]
     set loads {}
     foreach iterm [$inner getITerms] {
@@ -81,13 +87,9 @@ proc keep_pass_through_nets {} {
     if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [[ord::get_db] findMaster $::env(PARTITION)]} {
       error "pass_through: $name reaches [llength $loads] pins behind its buffer, expected one partition pin"
     }
-    $buffer setDoNotTouch 1
-    if {[regexp {symclk} $name]} continue
-    [$term getNet] setDoNotTouch 1
     if {[regexp {_rmmi_} $name]} {
       $inner setDoNotTouch 1
     }
-    incr kept
   }
   puts "pass_through: $kept port nets kept from repair, with the nets behind the RMMI strip buffers"
 }
