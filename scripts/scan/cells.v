@@ -38,6 +38,19 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 
+// The core tree's copies of each clock gate
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
 // No chain passes through an SRAM, so its read data stays unknown
 module fakeram_256x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output [63:0] rd_out;
