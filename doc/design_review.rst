@@ -198,3 +198,113 @@ and the fix column gives the proposed change.
        then requires one word a cycle from each port until its backlog ends
      - ``top:egress`` (not yet written); ``top:workload`` and
        ``top:shortframes`` do not cover it
+
+Review after the first full pass
+--------------------------------
+
+The first full pass signed off the partition and left the top failing in
+routing, clocks, IR, DRC, LVS, parasitics, slack and electrical. The changes
+that followed move the top's floorplan and the clock plan, so the revised
+plan was read once more against the requirements and the measured figures,
+by arithmetic only. Where the last column names a check that has not run yet
+on the revised layout, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The top's frame-bank SRAMs sit at y = 98.010 um. The SRAM's M4 pins
+       start 0.060 um above its origin at a 0.288 um pitch and M4 tracks lie
+       at 0.012 + 0.048k um, so every pin is 6 nm off its track. All of the
+       top's 451 router violations, 144 DRC markers and 90 LVS shorts are
+       at these pin edges; the partition's pair at y = 34.560 um is on track
+       and routes clean.
+     - serious
+     - Macro origins on the row grid and the M4 track grid (steps of
+       2.16 um in y), and x chosen so that an M5 track crosses every pin;
+       ``make macro_grid`` checks it on each level's floorplan
+     - ``make macro_grid`` (fails on the old top floorplan); top detailed
+       route with no violation; sign-off routing, DRC and LVS at the top
+   * - 23
+     - The partitions abut the die edge and the top's ``pN_`` pins sit on
+       their pins: 1,227 ports have no buffer, 1,232 nets have no wire, and
+       shift hold at partition inputs fed straight from top ports misses by
+       up to 345 ps where the top's repair cannot reach
+     - serious
+     - A strip along the south edge with one buffer under each ``pN_`` pin,
+       clocks included; host and AHB-Lite ports buffered at the north edge
+     - Sign-off electrical and parasitics at the top; flat timing
+   * - 24
+     - Stitching by location before the tree puts chain neighbours on
+       different clock leaves: about 13,600 clock and hold buffers in each
+       partition (45,095 placed cells against 27,000 before the tree), the
+       top's hold repair at its cap, and -74 ps of FF hold on 1,216 top
+       scan links
+     - serious
+     - Chains re-ordered after the tree, by leaf and then by location within
+       the leaf, keeping one domain a chain and no chain ending on a
+       synchronizer's first stage
+     - Hold buffers by cause in the run record; sign-off hold at both
+       levels; the chain check and the scan shift simulation
+   * - 25
+     - The tree stage balanced the core clock trunk at 393 to 396 ps from
+       placement estimates; routed after the signals it reached the
+       partition pins at 327 to 454 ps, so CORE_CLK spans 619 to 848 ps with
+       229 ps of skew
+     - serious
+     - Trunk on M6 and M7 at double width and spacing, routed ahead of the
+       signal nets, taps trimmed from the routed figures by a scripted ECO
+     - ``make clock_tree`` at SS and FF; sign-off clocks check
+   * - 26
+     - A matched trunk gives every partition the farthest leg: 396 ps of
+       trunk and 254 ps inside the partition are 650 ps, 682 ps derated,
+       against 595 ps. Even with 205 ps inside, the trunk may take only
+       313 ps.
+     - serious
+     - A faster trunk (fewer, stronger buffers on M7), accepted only when
+       trunk and partition tree sum within 595 ps at SS with the late
+       derate and room for skew
+     - ``make clock_tree`` at SS with the late derate
+   * - 27
+     - Clearing -345 ps of shift hold on ``rmmi_rx*`` needs about 363 ps of
+       padding, which costs about 381 ps of functional setup on inputs with
+       177 ps of slack: -204 ps on each of 576 inputs
+     - serious
+     - The RMMI data pins are not shift paths, since the port flops load
+       their scan input; their shift hold checks are cut with a written
+       reason and the top's repair never pads an RMMI net
+     - Top flat timing in both modes; the scan shift simulation, which
+       toggles the RMMI inputs on every shift cycle
+   * - 28
+     - The strip's clock buffer falls in no budget. The TX path keeps
+       438.5 ps at the top pin for the strip's clock buffer, the tree,
+       clock-to-Q, the port buffer, the wire and the strip's data buffer;
+       a partition that closes with less than about 31 ps of TX slack alone
+       fails at the top, and FF hold at the RX port flops loses the clock
+       buffer too
+     - serious
+     - The strip's clock buffer is source latency on each partition symbol
+       clock, and the RX and TX budgets at the partition pins carry the
+       strip's data buffers (*Thiers-ULM specification*, RMMI budgets)
+     - Partition sign-off on the new budgets; top flat timing at SS and FF
+   * - 29
+     - Ordering by location can end the ``tx_symclk`` chain on its
+       write-pointer synchronizer, whose first stage is pulled north
+       towards its core-side source and the scan ports
+     - minor
+     - The re-ordering keeps the chain-end rule, and the chain check fails
+       on a chain that breaks it
+     - The chain check in the floorplan check (CI)
+   * - 30
+     - An 8-row strip with channels near 12 um makes the top
+       1562.4 x 182.8 um, over the 282,511 um2 outline goal
+     - minor
+     - Strip and channels sized together within the goal; at 4.32 um
+       channels a strip up to about 6 um fits
+     - Sign-off goal on ``die_area_um2``

@@ -1,7 +1,7 @@
 Thiers-ULM integration notes
 ============================
 
-``ulm_top`` is a hard macro of 1511.136 x 180.630 um in ASAP7. It holds the
+``ulm_top`` is a hard macro of 1511.136 x 186.300 um in ASAP7. It holds the
 eight port partitions ``u_port0`` to ``u_port7`` in a row along its south
 edge, west to east, and above them the crossbar, the frame store of sixteen
 256x64 SRAMs and the host and AHB-Lite logic. The block's own power grid ends
@@ -13,14 +13,14 @@ table, and signoff/pending lists what is still open.
 Outline and pins
 ----------------
 
-The die is 1511.136 x 180.630 um and the core 1508.976 x 178.470 um. The
+The die is 1511.136 x 186.300 um and the core 1508.976 x 184.140 um. The
 partition's die is 183.924 x 77.760 um, and the partitions stand 188.352 um
-apart with channels of 4.428 um, so port N's pins repeat every 188.352 um
-from port 0's. Every signal pin is on M5, 0.192 um apart within a group. The
+apart with channels of 4.428 um, 4.32 um north of the die edge above the
+port strip, so port N's pins repeat every 188.352 um from port 0's. Every signal pin is on M5, 0.192 um apart within a group. The
 block is placed with its south edge on the die edge, facing the eight M-PHYs.
 
-On the south edge each port's pins follow its partition's pins, which lie
-right below them: RX lane 0, RX lane 1, TX lane 0, TX lane 1, then the
+On the south edge each port's pins lie straight below its partition's
+pins, each behind one strip buffer: RX lane 0, RX lane 1, TX lane 0, TX lane 1, then the
 ``phy_*`` pins. Each RX lane's clock sits in the middle of its data bits and
 the TX clock between the two TX lanes. For port 0 the pins
 span x 6.3 to 186.3 um, with ``p0_rx_symclk0`` at 27.084, ``p0_rx_symclk1`` at
@@ -109,23 +109,22 @@ path after the setup uncertainty.
 RMMI budgets and the south strip
 --------------------------------
 
-The partition has the same RMMI budgets at its own pins as the top has at
-its pins: 892 ps and 0 against the symbol clock at the pin, in
-``constraints/ulm_port_func.sdc``. Each partition abuts the die's south edge
-and each top pin lies on its partition's pin, so today the top adds no wire
-and no buffer between them. Those pass-through nets have no routed wire at
-the top (1,232 nets without parasitics), the pass-through pins are among the
-1,227 ports without a port buffer, and both are listed as misses below.
+The top keeps the specification's RMMI budgets at its own pins: 892 ps and
+0 against the symbol clock at the pin. Between each ``pN_`` pin and its
+partition pin a strip along the top's south edge holds one buffer,
+``BUFx4_ASAP7_75t_L`` for data and control and ``BUFx6f_ASAP7_75t_L`` for
+the 24 symbol clocks, with the partition row 4.32 um north of the die edge.
+The partition carries the strip in its own budgets (*Thiers-ULM
+specification*, RMMI budgets at the south edge): the strip's clock buffer
+is the symbol clocks' source latency, and the data buffers narrow the
+partition's input and output delays, so a partition that closes alone also
+closes at the top. Repair at the top never touches an RMMI net or its strip
+buffer. The PHY control pins (``pN_phy_*``) are asynchronous, and their nets
+behind the strip buffer may carry hold buffers.
 
-A strip along the top's south edge is planned, with one buffer for each
-``pN_`` pin: ``BUFx4_ASAP7_75t_L`` for data and control, and
-``BUFx6f_ASAP7_75t_L`` for the 24 symbol clocks. The partition is to carry the
-strip in its budgets, so its RMMI budgets will then be tighter than the
-top's by the strip's buffer and wire. Note that this is not yet built. At this
-commit neither the top's floorplan nor either level's SDC has the strip, the
-partition row still sits on the die edge, and the figures in these notes are
-those of the layout without it, as are the outline and the south pins
-above.
+In ``shift`` the RMMI pins carry no path, because the port flops load their
+scan input; the partition's shift SDC cuts them, and the scan shift
+simulation drives every RMMI input with random values on each shift cycle.
 
 Clocks
 ------

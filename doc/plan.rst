@@ -748,7 +748,11 @@ Scan and clock gating
 ---------------------
 
 Full scan. Flops are swapped to SDFH scan flops in the flow and stitched by
-location after placement. A partition has eight chains: 0 to 4 on
+location after placement. Once the clock tree is built, every chain is taken
+apart and linked again by clock leaf, then by location within the leaf, so
+that neighbours on a chain share a leaf and a scan link needs no hold buffer.
+The re-ordering keeps each chain's domain, scan ports and length, and no
+chain ends on a synchronizer's first stage. A partition has eight chains: 0 to 4 on
 ``core_clk``, 5 on ``rx_symclk0``, 6 on ``rx_symclk1`` and 7 on
 ``tx_symclk``. The top has 72 scan inputs and outputs: bits 8N to 8N+7 are
 port N's chains, 64 to 70 the top's ``core_clk`` chains and 71 its ``hclk``
@@ -773,3 +777,68 @@ cells. The top's own logic places about 40,000 cells against its estimate of
 crossbar's register stages along the row, the egress queues at the centre
 (40 words in all) and the registered egress. The chip total is then about
 8 x 27,000 + 40,000 = 256,000 cells and 32 SRAMs.
+
+Floorplan
+---------
+
+The partition's die is 183.924 x 77.760 um (core 181.764 x 75.600 um, with
+a margin of 1.08 um), the outline frozen with the RTL. Its starting
+utilization, scan flops and SRAMs over the core, is 54.4%. The RMMI pins are
+on the south edge on M5, facing the PHYs: RX lane 0, RX lane 1, then the TX
+lanes with ``tx_symclk`` between them, then ``phy_*``. The core, register,
+reset and scan pins are on the north edge. The RX path fills the west half
+and the TX path the east half. The two replay SRAMs stand against the north
+edge in the east half, the west one mirrored so that their pin edges face
+each other across a 10 um channel with the replay controller in it. Their
+origins sit at y = 34.560 um, on the M4 track grid, so that every SRAM pin
+lies on an M4 track. Signals route on M2 to M6.
+
+The top's die is 1511.136 x 186.300 um (281,525 um2). The eight partitions
+stand in a row at y = 4.32 um, 188.352 um apart, with channels of 4.428 um.
+Below them a strip of 4.32 um holds one buffer for each ``pN_`` pin, straight
+under the partition pin that it serves (BUFx4_ASAP7_75t_L on data,
+BUFx6f_ASAP7_75t_L on the symbol clocks; 1,232 buffers in four rows), and the
+top's pin lies on the die edge below it. The crossbar band runs above the
+row. Frame bank N stands above partition N at y = 103.680 um, two SRAMs with
+their pin edges facing each other across 16.058 um. That y puts every SRAM
+pin on an M4 track, and each SRAM's x puts an M5 track across each pin; ``make
+macro_grid`` checks both at each level. The host interface and the AHB-Lite
+block sit at the centre of the north band, where their pins are, and every
+north pin has its own buffer beside it (910 buffers). Rows are cut out of
+every keep-out before the taps go in. Signals route on M2 to M7.
+
+Clock trees
+-----------
+
+In the partition, ``core_clk`` enters through the clock mux at the north
+pin and runs through the flow's own tree by location: a root, one driver
+for each of 16 regions, a node in each region, taps, then a copy of each
+clock gate for each group of its registers that lie together, and leaf
+buffers for the registers behind no gate. Delay buffers balance the
+branches on their latest register. The symbol clocks are built by
+OpenROAD's tree builder from their PHY pins, and the TX port flops hang on a
+short first branch of ``tx_symclk``. The SRAM clock pins are hung on the
+register tree after it is built, so that the SRAMs are not clocked ahead of
+the registers around them.
+
+At the top, ``core_clk`` runs along the crossbar band in two trunks of LVT
+buffers: one from the pin to each partition's ``core_clk`` pin, the other
+behind the top's clock mux to taps above each partition, below which the tree
+builder clocks that slice of the top's registers. ``hclk`` gets a tree of
+its own. Each symbol clock is one strip buffer from its pin to its
+partition's pin. The insertion and skew that were reached are in the
+integration notes; ``core_clk`` misses its 595 ps and 100 ps at the top.
+
+Power grid
+----------
+
+The partition has rails on M1 and M2, straps on M5 and M6 at a pitch of
+5.4 um, and its supply pins on the M6 straps. The SRAMs' supply bars on M4 are
+joined from M5 straps at a pitch of 2.7 um that cross them. The top has the
+same rails and straps, and an M6 and M7 mesh whose M7 straps (0.544 um wide,
+10.752 um pitch) cross the partitions and join their M6 pins through V6
+cuts at a pitch of 0.078 um. The chip's M8 feeds the top's M7 straps in rows
+43.2 um apart, on every strap of each net that a row crosses; the sign-off
+configuration takes those crossings as its power sources. The static IR
+drop of 3% per rail is shared as 1% in the partition and 2% at the top.
+
