@@ -74,10 +74,10 @@ foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
 # scan_clk reaches the domain muxes through an AND with test_mode, which in shift is a clock
 # net, so repair_design passes over it. Placement may leave the AND by the north pins while
 # the symbol domains' muxes stand at the south edge, over 200 um of wire with 0.46 ns of slew
-# at SS: the muxes more than 40 um from it get a buffer of their own at their centre.
+# at SS: the muxes more than 40 um from it get a buffer of their own at their centre, once.
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
   set gate [$iterm getInst]
-  if {![string match AND2* [[$gate getMaster] getName]]} continue
+  if {![string match AND2* [[$gate getMaster] getName]] || [$block findInst scan_clk_far_buffer] ne "NULL"} continue
   set gate_box [$gate getBBox]
   set far {}
   foreach load [[[$gate findITerm Y] getNet] getITerms] {
