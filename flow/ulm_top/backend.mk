@@ -26,7 +26,8 @@ SHIFT_HOLD_BUFFER_PERCENT := 10
 
 # Routing and fill
 ROUTING_ADJUSTMENT := 0.3
-# The router's violations levelled off near 320 after ten passes, and each pass past the
-# twelfth took 18 minutes, so the route stops after six and its DRC report lists the rest
-ROUTE_ITERATIONS := 6
+# With the SRAM pins on track the violations fall to a handful by the fifth pass (13,622,
+# 1,468, 745, 14, 2, 2), and the later passes each take a minute or less; six passes left
+# two, so the route may now take twelve
+ROUTE_ITERATIONS := 12
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
