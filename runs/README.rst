@@ -218,3 +218,27 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 451 after six passes, at the SRAM pin edges
      - insertion 619.2 to 848.2 ps, skew 229.0 ps; 52,649 cells at the top
+   * - :doc:`ulm_port_closure_1` build A (70ae96e): chains by clock leaf, strip budgets
+     - ECO twice, final, stream; sign-off stopped after its timing checks
+     - -76.5 (core_clk, final report; +19.2 before the last route)
+     - -4,343
+     - +5.7
+     - 0
+     - 0 after the route
+     - 33,615 placed cells; electrical, slack and clocks failed
+   * - :doc:`ulm_port_closure_1` build B (a797573): own core tree, reset gates, frozen outline
+     - ECO twice, final, stream, hand-off views; whole sign-off, SIGNOFF FAIL (26 passed)
+     - +15.7 (core_clk, sign-off)
+     - 0
+     - +8.8 (shift, FF); +9.5 (func, FF)
+     - 0
+     - 0; sign-off DRC and LVS pass
+     - 33,470 placed cells, 65.2% used; IR 1.107% and slew at three clock mux pins failed
+   * - :doc:`ulm_top_route_5` banks on the track grid, port strip (4b7afcf, 6bd0876)
+     - final, stream
+     - -142.3 (core_clk, final report)
+     - -7,797
+     - -9.2 (SS); -68.3 (FF)
+     - 0
+     - 2 after six passes, none at the SRAMs
+     - die 1511.136 x 186.300 um; insertion 780.3 ps, skew 165.5 ps
