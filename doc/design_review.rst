@@ -291,7 +291,7 @@ on the revised layout, it says so.
      - serious
      - The strip's clock buffer is source latency on each partition symbol
        clock, and the RX and TX budgets at the partition pins carry the
-       strip's data buffers (*Thiers-ULM specification*, RMMI budgets)
+       strip's data buffers (*Thiers-ULM specification*, RMMI budgets at the south edge)
      - Partition sign-off on the new budgets; top flat timing at SS and FF
    * - 29
      - Ordering by location can end the ``tx_symclk`` chain on its

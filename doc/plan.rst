@@ -776,7 +776,10 @@ cells. The top's own logic places about 40,000 cells against its estimate of
 16,000; most of it is the frame store's any-port-to-any-bank switch, the
 crossbar's register stages along the row, the egress queues at the centre
 (40 words in all) and the registered egress. The chip total is then about
-8 x 27,000 + 40,000 = 256,000 cells and 32 SRAMs.
+8 x 27,000 + 40,000 = 256,000 cells and 32 SRAMs before the clock trees.
+With the trees, the hold buffers and the ECO rounds the partition places
+33,470 cells, of which about 1,550 are hold buffers once the chains follow
+the clock leaves.
 
 Floorplan
 ---------
