@@ -41,10 +41,34 @@ if {[string match *shift* $::env(SDC)]} {
   set_input_delay -clock scan_clk 0 [get_ports scan_en]
 }
 
+# In shift the RX port flops load their scan input, and the shift SDC cuts the RMMI inputs, so
+# the D pins that only those inputs feed are left without a constraint there
+set cut_inputs [expr {[string match *shift* $::env(SDC)] ? {rmmi_rx*} : {}}]
+proc fed_only_by {pin patterns} {
+  set starts [get_full_name [get_fanin -to [get_pins $pin] -startpoints_only -flat]]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    set matched 0
+    foreach pattern $patterns {
+      set matched [expr {$matched || [string match $pattern $start]}]
+    }
+    if {!$matched} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set problems {}
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set message [lindex $error 0]
   set objects [lrange $error 1 end]
+  if {[string match "*unconstrained endpoints*" $message] && [llength $cut_inputs]} {
+    set objects [lmap pin $objects {expr {[fed_only_by $pin $cut_inputs] ? [continue] : $pin}}]
+    if {![llength $objects]} continue
+  }
   if {[string match "*missing set_input_delay*" $message]} {
     set objects [lmap port $objects {
       set listed 0
