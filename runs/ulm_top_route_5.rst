@@ -126,3 +126,26 @@ Not run on this layout when this was written: the whole sign-off run, flat
 timing, ``make clock_tree``, the scan shift simulation and the four-state
 simulation of the top's netlist. The core clock trunk is the previous one,
 so the core_clk misses stand.
+
+Checks run afterwards
+---------------------
+
+The four-state simulation of both final netlists (``scripts/fourstate/run.sh``,
+as ``make fourstate_netlist`` runs it) passes:
+
+.. code-block:: text
+
+   fourstate_netlist: PASS netlist, 254971 samples, 0 unknown, 2000 core cycles after reset, 109 AHB reads, 200 INIT_REQ words masked
+
+The sign-off LVS check alone (``signoff run signoff/ulm_top.toml --only
+lvs``) finds no short and no well without a tap, where the previous layout
+had 90 shorts and a trial on the previous views 18 untapped wells. Five nets
+are open, all at one SRAM pin edge:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 1369 s
+           fail opens: 5 of 52968 nets open: net16692 (u_frame_store.gen_bank[3].u_bank.gen_sram[0].u_sram.u_ram/wd_in[22] on M4 at 653.098 129.132 um does not reach place16692/Y), ...
+
+Bank 3's mirrored SRAM is the only one affected, although every bank has the
+same offsets from the grids; the cause has not been traced.

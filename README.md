@@ -19,7 +19,7 @@ hand-off views at commits 4b7afcf and 6bd0876 (runs/ulm_top_route_5.rst). The
 partition's whole sign-off run on that layout ends SIGNOFF FAIL with 26
 checks passed and two failed: static IR drop (1.107% against its 1% share)
 and electrical (0.46 ns of slew at the symbol clock muxes' scan input, which
-an ECO change now buffers). The top routes with 2 router violations left
+an ECO change now buffers, though that ECO left another net over the limit). The top routes with 2 router violations left
 after six passes, down from 451 at the SRAM pin edges; its timing misses are
 those of the core clock, whose insertion and skew are still far over their
 limits at the top. signoff/pending lists every miss with its figure.
@@ -59,7 +59,7 @@ commit of the flow that made it.
 | mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 100% and 95% (sign-off); `ulm_top` 28 of 30, 19 of 20 | partition sign-off; doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains on its final netlist, with every RMMI input random on each shift cycle | runs/ulm_port_closure_1.rst, a797573 |
-| four-state simulation | no control output unknown after reset | pass on the RTL of both levels and on the partition's final netlist (0 of 25,867 samples unknown) | runs/ulm_port_closure_1.rst, a797573 |
+| four-state simulation | no control output unknown after reset | pass on the RTL of both levels and on both final netlists (partition 0 of 25,867 samples unknown, top 0 of 254,971) | runs/ulm_top_route_5.rst, a797573 and 6bd0876 |
 
 ## What is open
 
@@ -81,8 +81,13 @@ signoff/pending lists each miss with its figure. In short:
   not been signed off when this was written.
 - The top has not had a whole sign-off run on this layout, so its rows in
   signoff/pending keep the figures of the previous layout where no new
-  figure exists. The top's IR on the taller die, its LVS after the
-  rows were cut out of the keep-outs, and its flat timing are still to run.
+  figure exists. Its LVS check alone now finds no short and no untapped
+  well, and 5 open nets at bank 3's mirrored SRAM pin edge, whose cause is
+  not yet traced. Its IR on the taller die and its flat timing are still to
+  run.
+- The ECO rounds can leave a net with a long rerouted wire that only the
+  final extraction shows (0.71 ns of slew in build A, 0.44 ns on another net
+  when build B's ECO was run again with the scan clock buffer).
 - Sizes: the partition places about 27,000 cells before the tree against
   its 22,000 estimate, and the top's own logic about 40,000 against 16,000;
   the specification's *Sizing* corrects the plan.
