@@ -140,3 +140,24 @@ Not done: the partition's core tree stays over its 205 ps share (268.4 ps in
 the final report), and the hold buffers at the ports (1,290) come from the
 north-edge budgets, which give a minimum delay of 0 against the mean clock
 arrival.
+
+ECO rerun with the scan clock buffer
+------------------------------------
+
+The ECO stage of commits 4263be9 and 5f7a6cc buffers the clock muxes far
+from the scan clock's AND gate. It was run again on build B's routed
+database, in a build folder of its own (``make -o build/ulm_port/9_eco.odb``
+for the second round, after the first round's fix). The first round put the
+four muxes behind ``scan_clk_far_buffer``. Sign-off's electrical check on
+the result (``--only electrical,slack,ir``) no longer lists the muxes, but
+finds another net over the limit:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 55 pins over; worst _34057_/B2 0.4391 ns (at most 0.32), _34161_/A1 0.4391 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed
+
+That net (``net3928``, a BUFx5 with 20 loads) was within the limit in build B
+and was routed again by the ECO as a neighbour of changed cells. Build A's
+second round left a net the same way. Build B stays the partition's layout;
+the cause of the long rerouted wires is open.
