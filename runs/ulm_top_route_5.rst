@@ -149,3 +149,18 @@ are open, all at one SRAM pin edge:
 
 Bank 3's mirrored SRAM is the only one affected, although every bank has the
 same offsets from the grids; the cause has not been traced.
+
+The sign-off parasitics and electrical checks alone (``--only
+parasitics,electrical``) found the pass-through nets wired and every port
+buffered but three, and slew over the limit on the crossbar's scan-enable
+pins:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 300 pins over; worst u_crossbar.gen_port[5].rx_valid[0]$_SDFF_PN0_/SE 0.3953 ns (at most 0.32)
+                      port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[69], scan_out[70], scan_out[71]
+   OPEN  parasitics   SS: 5 of 52934 loaded nets have no or partial parasitics: net16692, net16680, net16679, net16670, net24614
+
+The three ``scan_out`` ports lost their buffers when the top's chains were
+linked again after the tree. The IR step (``--only power,ir``) ended without
+a verdict, killed when memory ran short beside the other runs.
