@@ -83,8 +83,11 @@ signoff/pending lists each miss with its figure. In short:
   signoff/pending keep the figures of the previous layout where no new
   figure exists. Its LVS check alone now finds no short and no untapped
   well, and 5 open nets at bank 3's mirrored SRAM pin edge, whose cause is
-  not yet traced. Its IR on the taller die and its flat timing are still to
-  run.
+  not yet traced. Its parasitics and electrical checks alone find the
+  pass-through nets wired and every port buffered except scan_out[69] to
+  [71], whose buffers the re-ordered chains bypass, and slew over the limit
+  on 300 crossbar scan-enable pins. Its IR on the taller die (that run ran
+  out of memory) and its flat timing are still to run.
 - The ECO rounds can leave a net with a long rerouted wire that only the
   final extraction shows (0.71 ns of slew in build A, 0.44 ns on another net
   when build B's ECO was run again with the scan clock buffer).
