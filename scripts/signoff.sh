@@ -7,27 +7,26 @@ results=build/flow/signoff
 rm -rf "$results"
 mkdir -p "$results"
 
-passed=0
-failed=0
-failures=()
-
 step() {
   local name=$1
   shift
-  echo "signoff: $name"
+  echo "signoff: $name started $(date -u +%FT%TZ)"
   if "$@" >"$results/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass >"$results/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail >"$results/$name.status"
     tail -15 "$results/$name.log"
   fi
+  echo "signoff: $name $(cat "$results/$name.status")ed $(date -u +%FT%TZ)"
 }
 
-# Partition, then the top on the partition's routed views
+# Partition, then the top on the partition's routed views. The partition's sign-off reads only
+# its own files, so it runs beside the top's layout.
 step port_layout make final gds handoff_port LEVEL=ulm_port
-step port_signoff signoff run signoff/ulm_port.toml
+step port_signoff signoff run signoff/ulm_port.toml &
+port_signoff=$!
 step top_layout make final gds LEVEL=ulm_top
+wait $port_signoff
 step handoff make handoff
 step top_sources make power_sources LEVEL=ulm_top
 step top_signoff signoff run signoff/ulm_top.toml
@@ -39,8 +38,13 @@ step top_scan_sim make scan_sim LEVEL=ulm_top SCAN_DB=build/ulm_top/final.odb SC
 step own_timing make own_timing
 step own_checks make own_checks
 
-for name in "${failures[@]}"; do
-  echo "signoff: failed $name"
+passed=$(grep -lx pass "$results"/*.status | wc -l)
+failed=0
+for status in "$results"/*.status; do
+  if [[ $(cat "$status") != pass ]]; then
+    echo "signoff: failed $(basename "$status" .status)"
+    failed=$((failed + 1))
+  fi
 done
 echo "$passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+[[ $failed -eq 0 && $passed -eq 11 ]]
