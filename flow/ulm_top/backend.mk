@@ -1,9 +1,10 @@
 # Top settings from the clock tree on
 
 # Clock trees: two trunks along the crossbar band, the tree builder below the top's taps
+# At SS a BUFx16f in SLVT drives a 190 um span in 61 ps against 69 ps in LVT; a BUFx24 is
+# slower on these loads, since its input stage is no larger and its own delay is longer
 CLOCK_LAYERS := M6-M7
-TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
-TRUNK_NODE_BUFFER := BUFx24_ASAP7_75t_L
+TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 TRUNK_SPAN := 190
 TRUNK_Y := 88.32
 TAP_SINKS := 240
@@ -12,7 +13,8 @@ CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 CLOCK_DELAY_STEP_PS := 20
-CLOCK_BALANCE_PS := 10
+CLOCK_TRIM_BUFFER := BUFx12f_ASAP7_75t_L
+CLOCK_TRIM_PASSES := 6
 PARTITION_CLOCK_LATENCY := 205
 
 # Timing repair from the tree on
@@ -37,3 +39,8 @@ ROUTE_ITERATIONS := 12
 # route passed by (3.9 um at bank 3)
 PIN_REPAIR_REACH := 5
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# ECO on the routed database
+ECO_FAR_BUFFER := BUFx4_ASAP7_75t_L
+ECO_HOLD_MARGIN := 6
+ECO_HOLD_BUFFER_PERCENT := 2

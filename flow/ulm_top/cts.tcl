@@ -155,12 +155,11 @@ foreach port {core_clk hclk} {
 }
 
 # Two trunks along the crossbar band
-# Each is a binary tree of LVT buffers: the centre of the row, of each half, of each pair,
-# then one end above each partition's clock pin, so that the eight paths are alike. The
-# nodes at the centre of the row and of each half drive two long branches and are larger. One
-# reaches the partitions' pins from the core_clk pin. The other starts behind the top's
-# clock mux and ends above each partition, where taps take that slice of the top's registers
-# and the tree builder clocks them.
+# Each is a binary tree of BUFx16f: the centre of the row, of each half, of each pair, then one
+# end above each partition's clock pin, so that the eight paths are alike. One reaches the
+# partitions' pins from the core_clk pin. The other starts behind the top's clock mux and ends
+# above each partition, where taps take that slice of the top's registers and the tree builder
+# clocks them. Both are routed ahead of the signals further down.
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 set trunk_span $::env(TRUNK_SPAN)
 set trunk_buffers {}
@@ -169,14 +168,12 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set row_um [ord::dbu_to_microns $row_height]
 
-proc trunk_buffer {prefix x y input {master ""}} {
+proc trunk_buffer {prefix x y input} {
   global block trunk_master trunk_buffers site_width core_x core_y row_um
-  if {$master eq ""} {
-    set master $trunk_master
-  }
+  set master $trunk_master
   set name ${prefix}_[llength $trunk_buffers]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -211,13 +208,11 @@ proc trunk {prefix net x y band_y ends} {
   set pitch [expr {[lindex $ends 1] - [lindex $ends 0]}]
   set centre [expr {([lindex $ends 0] + [lindex $ends 7]) / 2}]
   set root [trunk_buffer $prefix $x $y $net]
-  set node_master [[ord::get_db] findMaster $::env(TRUNK_NODE_BUFFER)]
-  set row_node [trunk_buffer $prefix $centre $band_y [trunk_wire $prefix $root $x $y $centre $band_y] $node_master]
+  set row_node [trunk_buffer $prefix $centre $band_y [trunk_wire $prefix $root $x $y $centre $band_y]]
   set nodes {}
   foreach half {0 1} {
     set half_x [expr {[lindex $ends [expr {4 * $half}]] + 1.5 * $pitch}]
-    set half_node [trunk_buffer $prefix $half_x $band_y [trunk_wire $prefix $row_node $centre $band_y $half_x $band_y] \
-      $node_master]
+    set half_node [trunk_buffer $prefix $half_x $band_y [trunk_wire $prefix $row_node $centre $band_y $half_x $band_y]]
     foreach pair {0 1} {
       set pair_x [expr {[lindex $ends [expr {4 * $half + 2 * $pair}]] + 0.5 * $pitch}]
       set pair_node [trunk_buffer $prefix $pair_x $band_y [trunk_wire $prefix $half_node $half_x $band_y $pair_x $band_y]]
@@ -245,12 +240,12 @@ set box [$port getBBox]
 set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 set partition_y $::env(TRUNK_Y)
 set nodes [trunk core_clk_trunk [$port getNet] [expr {$port_x - 2.0}] $north_y $partition_y $ends]
-set partition_root [lindex $trunk_buffers 0]
 foreach pin $pins node $nodes {
   lassign $pin x y iterm
   lassign $node net node_x
   $iterm connect [trunk_wire core_clk_trunk $net $node_x $partition_y $x $y]
 }
+set partition_root [lindex $trunk_buffers 0]
 
 # Top trunk: the registers of each slice move from the mux's net onto the slice's taps
 set mux_net [[[dict get $muxes core_clk] findITerm Y] getNet]
@@ -280,7 +275,6 @@ if {$lifted != 8} {
   error "cts: found $lifted of the eight tap areas"
 }
 set mux_x [ord::dbu_to_microns [lindex [[dict get $muxes core_clk] getLocation] 0]]
-set top_root_index [llength $trunk_buffers]
 set feeds {}
 set pair_nodes {}
 foreach node [trunk core_clk_tap $mux_net [expr {$mux_x + 4.0}] $north_y $top_y $ends] x $ends {
@@ -288,7 +282,6 @@ foreach node [trunk core_clk_tap $mux_net [expr {$mux_x + 4.0}] $north_y $top_y 
   lappend pair_nodes $node
   lappend feeds [trunk_wire core_clk_tap $net $node_x $top_y $x $top_y]
 }
-set top_root [lindex $trunk_buffers $top_root_index]
 
 proc location {iterm} {
   lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}
@@ -320,10 +313,18 @@ proc split_sinks {sinks limit} {
   concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]
 }
 
-# Sinks by slice; clock gates of large groups apart
-# A large gate gets a tap of its own on its slice's pair node, one trunk level up, so that
-# its tree, which starts behind the gate, ends level with the registers on the slice's taps.
+# Sinks by slice; clock gates apart from the registers
+# A large gate gets a tap of its own on its slice's feed, beside the slice's taps. One trunk
+# level up, the 42 such taps loaded the half nodes' nets so much that the latest tap came about
+# 90 ps later on placement estimates.
+# Small gates share taps of their own, beside the pair node and ahead of it, since a gate
+# and its registers take a tree level more than the registers of a slice's taps. On a tap
+# that also took registers, the tree builder put the registers behind a chain of delay
+# buffers to match the gates' trees, which made those taps up to 60 ps later than the
+# others and beyond the reach of the trims; on the slice's feed, a tap of gates alone was
+# as late (535 ps at SS against 472 ps).
 set slices {}
+set gated_slices {}
 set gates {}
 foreach iterm $sinks {
   $iterm disconnect
@@ -331,6 +332,8 @@ foreach iterm $sinks {
   set gated [expr {[string match ICG* [[$inst getMaster] getName]] ? [[$inst findITerm GCLK] getNet] : "NULL"}]
   if {$gated ne "NULL" && [llength [$gated getITerms]] > $::env(GATE_TAP_SINKS)} {
     lappend gates $iterm
+  } elseif {$gated ne "NULL"} {
+    dict lappend gated_slices [nearest_end $iterm] $iterm
   } else {
     dict lappend slices [nearest_end $iterm] $iterm
   }
@@ -348,6 +351,17 @@ dict for {end members} $slices {
     dict lappend slice_taps $end $tap
   }
 }
+dict for {end members} $gated_slices {
+  lassign [lindex $pair_nodes $end] net node_x
+  set above [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  foreach group [split_sinks $members $::env(TAP_SINKS)] {
+    set tap [trunk_buffer core_clk_tap $node_x $top_y $above]
+    foreach iterm $group {
+      $iterm connect $tap
+    }
+    lappend taps $tap
+  }
+}
 set gate_taps {}
 foreach iterm $gates {
   lassign [lindex $pair_nodes [nearest_end $iterm]] net node_x
@@ -360,7 +374,8 @@ puts "cts: [llength $trunk_buffers] buffers in the two trunks and taps, [llength
 
 # Trees below the taps, and hclk's
 # The tree builder starts at the clock's source pins: for this step core_clk is defined on
-# the taps, so that the trunks above them are left as they are.
+# the taps, so that the trunks above them are left as they are. Its trees are not levelled
+# across the gates, since that put two BUFx16f behind every small gate for its seven registers.
 set core_period [get_property [get_clocks core_clk] period]
 set tap_homes {}
 foreach net [concat $taps $gate_taps] {
@@ -369,7 +384,7 @@ foreach net [concat $taps $gate_taps] {
 }
 create_clock -name core_clk -period $core_period [lmap inst [dict keys $tap_homes] {get_pins [$inst getName]/Y}]
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 read_sdc $::env(SDC_FUNC)
 
 # Taps back beside their feed
@@ -405,7 +420,7 @@ proc tree_leaves {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    if {![string match BUFx* [[$inst getMaster] getName]] || [string match core_clk_sram_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     incr buffers
@@ -449,110 +464,167 @@ foreach iterm $sram_pins {
   puts "cts: [[$iterm getInst] getName]/clk on $name beside [$leaf getName], [ord::dbu_to_microns $distance] um from it"
 }
 
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst [concat $trunk_buffers [dict values $muxes]] {
-  $inst setPlacementStatus FIRM
-}
-
-# Every tap's tree to the latest one
-# The tree builder balances each tap's tree on its own. Delay ahead of a tap brings its
-# registers' mean arrival at SS up to the latest tap's, one buffer for each step. New
-# buffers stand on the cell that they drive until the legalizer moves them apart.
-proc tree_sinks {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUFx* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        set names [concat $names [tree_sinks $output]]
-      }
-    } elseif {[string match ICG* $master]} {
-      set names [concat $names [tree_sinks [[$inst findITerm GCLK] getNet]]]
-    } else {
-      lappend names [string map {\\ ""} [$inst getName]]
-    }
-  }
-  return $names
-}
-
-# The tree builder's dummy loads are no registers and have no arrival of their own
-proc tap_mean {tap arrivals} {
-  set total 0.0
-  set count 0
-  foreach name [tree_sinks $tap] {
-    if {![dict exists $arrivals $name]} continue
-    set total [expr {$total + [dict get $arrivals $name]}]
-    incr count
-  }
-  expr {$total / $count}
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Partitions level with the latest tap
+# Below taps of one load (225 registers) the tree builder builds three levels on some and four
+# on others, so that the registers of some taps come 50 ps after the rest. The trims after the
+# route only add delay, so the partition trunk starts with as much delay as brings the
+# partitions' registers level with the latest tap, on placement estimates; the trims then bring
+# the earlier taps up to the partitions on the routed trunk.
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set delays {}
 
 proc delay_ahead_of {iterm} {
   global block delay_master delays
   set name core_clk_delay_[llength $delays]
-  set inst [odb::dbInst_create $block $delay_master $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   set before [$iterm getNet]
   $iterm disconnect
-  [$inst findITerm A] connect $before
-  [$inst findITerm Y] connect $net
+  [$buffer findITerm A] connect $before
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [[$iterm getInst] getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend delays $inst
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend delays $buffer
+  return $buffer
 }
 
-foreach pass {1 2} {
-  estimate_parasitics -placement
-  set arrivals [register_arrivals core_clk SS]
-  set means {}
-  foreach tap [concat $taps $gate_taps] {
-    dict set means $tap [tap_mean $tap $arrivals]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set added 0
-  dict for {tap mean} $means {
-    set count [expr {int(round(($latest - $mean) / $::env(CLOCK_DELAY_STEP_PS)))}]
-    set input [[[$tap getFirstOutput] getInst] findITerm A]
-    for {set i 0} {$i < $count} {incr i} {
-      delay_ahead_of $input
-    }
-    incr added $count
-  }
-  puts [format "cts: taps from %.1f to %.1f ps, %d delay buffers added" \
-    [tcl::mathfunc::min {*}[dict values $means]] $latest $added]
-}
-
-# Top registers balanced to the partitions' registers
-# Delay goes ahead of the top's trunk while the top's mean register arrival at SS is early
-# against the partitions' (pin arrival plus the latency inside), and ahead of the partition
-# trunk while it is late. The view gives the earliest and latest latency inside, and the top's
-# registers are brought to the middle of that range, which keeps the skew over both levels least.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set internal [expr {([partition_latency min] + [partition_latency max]) / 2.0}]
-set direction ""
-while 1 {
-  estimate_parasitics -placement
-  set partitions [expr {[mean_arrival [partition_clock_pins] SS] + $internal}]
-  set top [mean_arrival [top_register_clock_pins core_clk] SS]
-  puts [format "cts: mean core_clk arrival at SS, top registers %.1f ps, partition registers %.1f ps (%.1f inside)" \
-    $top $partitions $internal]
-  set early [expr {$top < $partitions}]
-  if {abs($top - $partitions) <= $::env(CLOCK_BALANCE_PS) || ($direction ne "" && $early != $direction)} break
-  set direction $early
-  delay_ahead_of [expr {$early ? [$top_root findITerm A] : [$partition_root findITerm A]}]
+set arrivals [register_arrivals core_clk SS]
+set latest [tcl::mathfunc::max {*}[lmap tap [concat $taps $gate_taps] {tap_mean $tap $arrivals}]]
+set partitions [expr {[mean_arrival [partition_clock_pins] SS] + $internal}]
+set count [expr {max(0, int(round(($latest - $partitions) / $::env(CLOCK_DELAY_STEP_PS))))}]
+for {set i 0} {$i < $count} {incr i} {
+  lappend trunk_buffers [delay_ahead_of [$partition_root findITerm A]]
 }
-puts "cts: [llength $delays] $::env(CLOCK_DELAY_BUFFER) added for balance"
+puts [format "cts: latest tap %.1f ps, partition registers %.1f ps (%.1f inside) on estimates; %d %s ahead of the partition trunk" \
+  $latest $partitions $internal $count $::env(CLOCK_DELAY_BUFFER)]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst [concat $trunk_buffers [dict values $muxes]] {
+  $inst setPlacementStatus FIRM
+}
+
+# Trunk routed ahead of the signals
+# The nets from the core_clk pin to the partitions' pins and to the taps' inputs get twice the
+# spacing on M6 and M7 and are routed alone, so that the trims below and every later step see
+# their routed delay. A double width is no legal M6 or M7 width (0.032, 0.16, 0.288 um), and the
+# router left non-rectangular joints on it and broke one such net in its last pass (DRT-0206).
+set tap_drivers {}
+foreach net [concat $taps $gate_taps] {
+  dict set tap_drivers $net [[$net getFirstOutput] getInst]
+}
+# The mux's output net takes a plain name, since the router's and the SPEF writer's lookups by
+# name miss one with escaped brackets (gen_reset\[0\].u_inner.clk)
+$mux_net rename core_clk_mux_out
+set trunk_nets [list [[$block findBTerm core_clk] getNet] $mux_net]
+foreach inst $trunk_buffers {
+  set net [[$inst findITerm Y] getNet]
+  if {$inst ni [dict values $tap_drivers] && [llength [$net getITerms]] > 1} {
+    lappend trunk_nets $net
+  }
+}
+set trunk_names [lmap net $trunk_nets {$net getName}]
+create_ndr -name trunk_2s -spacing {M6 *2 M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr trunk_2s -net [$net getName]
+  $net setDoNotTouch 1
+}
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_nets_to_route $trunk_names
+global_route -congestion_iterations 20 -allow_congestion
+detailed_route -droute_end_iter 20 -verbose 0
+set unrouted [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 || [llength $unrouted] > 0} {
+  error "cts: trunk routed with $violations violations, [llength $unrouted] nets without wires: $unrouted"
+}
+puts "cts: [llength $trunk_nets] trunk nets routed alone, no violations"
+
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef -nets $trunk_names $::env(OUT_DIR)/7_trunk.spef
+set_propagated_clock [all_clocks]
+estimate_with_trunk
+
+# Stage delays of the partition trunk at SS, routed, from the clock's edge at the core_clk pin
+sta::worst_slack_cmd max
+set pin [lindex [partition_clock_pins] 0]
+set segment_net [get_nets -of_objects $pin]
+set stages {}
+while 1 {
+  set driver [lindex [get_pins -of_objects $segment_net -filter "direction == output"] 0]
+  if {$driver eq ""} break
+  lappend stages $driver
+  set segment_net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
+}
+set previous 0.0
+foreach driver [concat [lreverse $stages] [list $pin]] {
+  set arrival [late_arrival $driver SS]
+  puts [format "cts: trunk %s at %.1f ps, %.1f ps after the stage before" [get_full_name $driver] $arrival \
+    [expr {$arrival - $previous}]]
+  set previous $arrival
+}
+
+# Taps trimmed to the partitions' registers
+# Each tap's registers are brought to the partitions' mean pin arrival plus the middle of the
+# latency that the partition's view gives inside, on the routed trunk. Trim buffers go right
+# after the tap, so that the routed feed stays as it is: on every tap still early by more than
+# half a step, as many a pass as whole steps are missing, since a trim gives about 17 ps, a
+# little under the step. A trim is a strong buffer, because it takes over the tap's wire and
+# tree: a BUFx2 there took 46 to 75 ps where a step of 20 was counted on, and late taps rose
+# from 48 to 58. New buffers stand on the tap until the legalizer moves them apart.
+set trim_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)]
+set internal [expr {([partition_latency min] + [partition_latency max]) / 2.0}]
+for {set pass 1} {$pass <= $::env(CLOCK_TRIM_PASSES)} {incr pass} {
+  estimate_with_trunk
+  set target [expr {[mean_arrival [partition_clock_pins] SS] + $internal}]
+  set arrivals [register_arrivals core_clk SS]
+  set means [dict map {tap driver} $tap_drivers {tap_mean $tap $arrivals}]
+  set added 0
+  set late 0
+  dict for {tap mean} $means {
+    if {$mean < $target - $::env(CLOCK_DELAY_STEP_PS) / 2.0} {
+      set count [expr {max(1, int(($target - $mean) / $::env(CLOCK_DELAY_STEP_PS)))}]
+      for {set i 0} {$i < $count} {incr i} {
+        delay_after [dict get $tap_drivers $tap] $trim_master
+      }
+      incr added $count
+    }
+    incr late [expr {$mean > $target + $::env(CLOCK_DELAY_STEP_PS) / 2.0}]
+  }
+  puts [format "cts: trim pass %d, taps from %.1f to %.1f ps against %.1f ps (%.1f inside), %d trims added, %d taps late" \
+    $pass [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target $internal \
+    $added $late]
+  if {$added == 0} break
+}
+
+# The routed trunk stays as it is from here on: its wires are fixed, so that the signal route
+# leaves them, and every cell on it is kept from moving and resizing. An earlier trial without
+# this ended its signal route on a broken trunk net (DRT-0206).
+# global_connect passes over dont_touch cells (ODB-0383), so the trunk joins the supplies first
+global_connect
+set kept 0
+foreach net $trunk_nets {
+  $net setWireType FIXED
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+    incr kept
+  }
+}
+puts "cts: $kept trunk cell pins kept in place and size"
+
+estimate_with_trunk
+set trims [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] core_clk_trim_*]]
+puts [format "cts: mean core_clk arrival at SS, top registers %.1f ps, partition registers %.1f ps; %d %s in the taps' trims" \
+  [mean_arrival [top_register_clock_pins core_clk] SS] [expr {[mean_arrival [partition_clock_pins] SS] + $internal}] \
+  $trims $::env(CLOCK_TRIM_BUFFER)]
 report_clocks_at_registers
 save_checkpoint 7_tree
 
@@ -563,7 +635,7 @@ source flow/common/restitch.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_with_trunk
 
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -skip_last_gasp
@@ -583,7 +655,7 @@ check_placement -verbose
 # New buffers join the supplies
 global_connect
 
-estimate_parasitics -placement
+estimate_with_trunk
 report_clocks_at_registers
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(R
 # router once stopped with an edge's usage underflowed (GRT-0229, usage=65535). So the top
 # is repaired on placement parasitics, setup only on its worst endpoints, and routed once.
 keep_pass_through_nets
-estimate_parasitics -placement
+estimate_with_trunk
 report_clocks_at_registers
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -43,7 +43,7 @@ global_connect
 
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/8_congestion.rpt -verbose
 
-estimate_parasitics -global_routing
+estimate_with_trunk -global_routing
 report_clocks_at_registers
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -114,7 +114,7 @@ proc delay_line {mux sinks target prefix} {
   lassign [$mux getLocation] mux_x mux_y
   set line {}
   foreach pass {1 2} {
-    estimate_parasitics -placement
+    estimate_with_trunk
     set mean [mean_shift_arrival $sinks]
     set goal [eval $target]
     set step [expr {[llength $line] ? max(5.0, ($mean - $first_mean) / [llength $line]) : $::env(CLOCK_DELAY_STEP_PS)}]
@@ -129,17 +129,21 @@ proc delay_line {mux sinks target prefix} {
       set inst [odb::dbInst_create [ord::get_db_block] $::delay_master $name]
       set net [odb::dbNet_create [ord::get_db_block] $name]
       $net setSigType CLOCK
+      # The core mux drives the routed trunk and is dont_touch, which odb holds to as well
+      set kept [$mux isDoNotTouch]
+      $mux setDoNotTouch 0
       set before [$input getNet]
       $input disconnect
       [$inst findITerm A] connect $before
       [$inst findITerm Y] connect $net
       $input connect $net
+      $mux setDoNotTouch $kept
       $inst setLocation $mux_x $mux_y
       $inst setPlacementStatus PLACED
       lappend line $inst
     }
   }
-  estimate_parasitics -placement
+  estimate_with_trunk
   puts [format "shift: %d buffers on the scan input of %s; its registers %.1f ps, target %.1f ps" \
     [llength $line] [$mux getName] [mean_shift_arrival $sinks] [eval $target]]
 }
@@ -164,7 +168,7 @@ global_connect
 # the kept nets.
 keep_pass_through_nets
 
-estimate_parasitics -placement
+estimate_with_trunk
 repair_design
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
@@ -196,7 +200,7 @@ foreach inst [$block getInsts] {
       $buffer setPlacementStatus PLACED
       lappend line $buffer
       incr added
-      estimate_parasitics -placement
+      estimate_with_trunk
     }
     if {$added} {
       puts [format "shift: %d delay buffers ahead of %s, removal slack %.1f ps" $added [get_full_name $pin] \

@@ -11,7 +11,7 @@ export FLOW_HOME LEVEL TOP OUT_DIR BLOCKS THREADS SYNTH_VT DONT_USE MACROS CORE_
 export PORT_STRIP PORT_STRIP_ROWS PORT_NORTH_ROWS PARTITION_SOUTH_HALO PORT_BUFFER PORT_CLOCK_BUFFER
 export PARTITION VIEWS PARTITION_CHANNEL CROSSBAR_BAND NORTH_BAND CORE_MARGIN MACRO_HALO MACRO_CHANNEL
 export PIN_LAYER PIN_PITCH MIN_LAYER MAX_LAYER PDN_TOP FEED_PITCH PLACE_DENSITY
-export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_BALANCE_PS TRUNK_BUFFER TRUNK_NODE_BUFFER TRUNK_SPAN TRUNK_Y TOP_TRUNK_Y TAP_AREA PARTITION_CLOCK_LATENCY GATE_TAP_SINKS CLOCK_DELAY_STEP_PS TAP_SINKS
+export CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_DELAY_BUFFER TRUNK_BUFFER TRUNK_SPAN TRUNK_Y TOP_TRUNK_Y TAP_AREA PARTITION_CLOCK_LATENCY GATE_TAP_SINKS CLOCK_DELAY_STEP_PS CLOCK_TRIM_BUFFER CLOCK_TRIM_PASSES TAP_SINKS
 export SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
 
 SETTINGS = TOP=$(TOP) SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(DONT_USE)" MACROS="$(MACROS)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
@@ -56,6 +56,7 @@ $(OUT)/6_report.txt: $(OUT)/6_report.key
 BACK_END_CONFIG := flow/$(LEVEL)/backend.mk
 include $(BACK_END_CONFIG)
 export SETUP_REPAIR_TNS HOLD_BUFFER_PERCENT SHIFT_HOLD_BUFFER_PERCENT ROUTE_ITERATIONS REPAIR_SLEW_MARGIN PIN_REPAIR_REACH
+export ECO_FAR_BUFFER ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT
 CORNER_VIEWS := flow/ulm_top/corners.tcl $(VIEWS)/$(PARTITION)_FF.lib $(BACK_END_CONFIG)
 $(eval $(call stage,6_stitch,flow/common/stitch.tcl,$(OUT)/6_place.odb,scripts/scan/domains.tcl))
 $(eval $(call stage,7_cts,flow/ulm_top/cts.tcl,$(OUT)/6_stitch.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl flow/common/restitch.tcl scripts/scan/domains.tcl))
@@ -63,8 +64,22 @@ $(eval $(call stage,7_shift,flow/ulm_top/shift_hold.tcl,$(OUT)/7_cts.odb,$(CORNE
 $(eval $(call stage,8_grt,flow/ulm_top/global_route.tcl,$(OUT)/7_shift.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
 $(eval $(call stage,9_route,flow/ulm_top/route.tcl,$(OUT)/8_grt.odb,$(CORNER_VIEWS) flow/ulm_top/pin_repair.tcl))
 
+# ECO on the routed database: slew and hold on the extracted wires, then the detailed route of
+# the changed nets, tried again when the router stops at a pin without access point (DRT-1231)
+ECO_SCRIPTS := flow/ulm_top/eco.tcl flow/ulm_top/eco_route.tcl flow/common/eco_neighbours.tcl flow/ulm_top/pin_repair.tcl
+$(OUT)/9_eco.key: $(OUT)/9_route.odb FORCE
+	@$(STAMP) $@ $< $(ECO_SCRIPTS) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(PARTITION_VIEWS) $(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $(SETTINGS)
+
+$(OUT)/9_eco.odb: $(OUT)/9_eco.key
+	$(OPENROAD) -log $(OUT)/9_eco.log flow/ulm_top/eco.tcl >/dev/null
+	rm -f $(OUT)/9_eco_route_*.log
+	for attempt in 1 2 3; do \
+	  $(OPENROAD) -log $(OUT)/9_eco_route_$$attempt.log flow/ulm_top/eco_route.tcl >/dev/null && exit 0; \
+	done; exit 1
+ECO_LAST := 9_eco
+
 # Hand-off database, DEF, netlist and extracted parasitics
-$(OUT)/final.key: $(OUT)/9_route.odb FORCE
+$(OUT)/final.key: $(OUT)/9_eco.odb FORCE
 	@$(STAMP) $@ $< flow/ulm_top/final.tcl flow/ulm_top/clock.tcl $(CORNER_VIEWS) $(PARTITION_VIEWS) $(CONFIG) $(SDC_FUNC) $(SETTINGS)
 
 $(OUT)/final.odb: $(OUT)/final.key

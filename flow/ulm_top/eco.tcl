@@ -1,0 +1,225 @@
+# ECO on the routed top: slew and hold on the extracted wires, then the changed nets routed again
+source flow/ulm_top/corners.tcl
+load_checkpoint 9_route
+source flow/ulm_top/clock.tcl
+source flow/ulm_top/pass_through.tcl
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# Cells and connections of the routed database
+set start_insts {}
+set start_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} continue
+  dict set start_insts [$inst getName] [list $master {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] [net_pins $net]
+}
+remove_fillers
+
+# Parasitics of the routed wires
+# Via resistances in ohms are the kit's figures from its setRC.tcl; the technology LEF gives
+# none, and sign-off counts them. Nets that this stage changes get placement estimates.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/9_eco_start.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/9_eco_start.spef
+}
+keep_pass_through_nets
+set_dont_use $dont_use_cells
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Taps trimmed again on the routed wires
+# The tree stage trimmed the taps on the routed trunk but on placement estimates below it. The
+# routed tap wires and trees, and the signal wires beside the trunk, move each tap's registers,
+# so every tap still early by more than half a step gets trims again, as at the tree stage.
+set trim_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)]
+set tap_drivers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^core_clk_(tap|gate)_\d+$} [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[$input getWireType] ne "FIXED" || [$output getWireType] eq "FIXED"} continue
+  dict set tap_drivers $output $inst
+}
+if {[dict size $tap_drivers] == 0} {
+  error "eco: no taps found on the routed trunk"
+}
+set internal [expr {([partition_latency min] + [partition_latency max]) / 2.0}]
+set trims 0
+for {set pass 1} {$pass <= $::env(CLOCK_TRIM_PASSES)} {incr pass} {
+  set target [expr {[mean_arrival [partition_clock_pins] SS] + $internal}]
+  set arrivals [register_arrivals core_clk SS]
+  set means [dict map {tap driver} $tap_drivers {tap_mean $tap $arrivals}]
+  set added 0
+  set late 0
+  dict for {tap mean} $means {
+    if {$mean < $target - $::env(CLOCK_DELAY_STEP_PS) / 2.0} {
+      set count [expr {max(1, int(($target - $mean) / $::env(CLOCK_DELAY_STEP_PS)))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set link [delay_after [dict get $tap_drivers $tap] $trim_master]
+        est::estimate_parasitic_net [sta::find_net [$link getName]]
+      }
+      est::estimate_parasitic_net [sta::find_net [$tap getName]]
+      incr added $count
+    }
+    incr late [expr {$mean > $target + $::env(CLOCK_DELAY_STEP_PS) / 2.0}]
+  }
+  puts [format "eco: trim pass %d, %d taps from %.1f to %.1f ps against %.1f ps, %d trims added, %d taps late" \
+    $pass [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+    $target $added $late]
+  incr trims $added
+  if {$added == 0} break
+}
+report_clocks_at_registers
+
+# Routed nets over the slew limit
+# The repair before the route judged every net by its placement estimate with a margin, and
+# some routed wires still come out slower (seven pins at 322 to 345 ps at SS in build 5, on
+# long crossbar wires). The loads of such a net that are over the limit get a buffer of their
+# own at their centre, driven from the net.
+set slew_report $out_dir/9_eco_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set far_loads {}
+set report [open $slew_report]
+foreach line [split [read $report] \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] in {CLOCK POWER GROUND} || [$net getFirstOutput] eq "NULL" || [$net isDoNotTouch]} continue
+  dict lappend far_loads [$net getName] $iterm
+}
+close $report
+set far_master [[ord::get_db] findMaster $::env(ECO_FAR_BUFFER)]
+set far_buffers 0
+dict for {name loads} $far_loads {
+  set buffer [odb::dbInst_create $block $far_master far_buffer_$far_buffers]
+  set far_net [odb::dbNet_create $block far_net_$far_buffers]
+  incr far_buffers
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+    $load disconnect
+    $load connect $far_net
+  }
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $far_net
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  est::estimate_parasitic_net [sta::find_net $name]
+  est::estimate_parasitic_net [sta::find_net [$far_net getName]]
+}
+puts "eco: [dict size $far_loads] routed nets over the slew limit, their far loads behind a buffer"
+global_connect
+repair_design
+
+# Hold on the routed wires
+# The repair before the route met hold on placement estimates; the routed clock and data wires
+# move it by tens of ps at FF. The repair stops at its cap with RSZ-0060, and the stage goes on
+# with what is left, which the reports below list.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# Unchanged cells locked while the new and resized ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} continue
+  if {[lindex [dict get $start_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  lappend locked $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    incr added
+  } elseif {[lindex [dict get $start_insts $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $resized resized"
+
+# Wires off every net whose pins changed or moved, and off the data nets of the cells beside a
+# new, moved or resized one, whose pins the router may otherwise fail to reach (DRT-1231)
+set changed {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name] && [dict get $start_insts $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  lappend moved $inst
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+source flow/common/eco_neighbours.tcl
+set neighbours [neighbour_cells $block $moved]
+set changed [dict merge $changed [data_nets $neighbours]]
+set kept 0
+foreach {name net} $changed {
+  if {[$net getWireType] eq "FIXED"} {
+    dict unset changed $name
+    incr kept
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets routed again, with those of [llength $neighbours] neighbouring cells; $kept fixed trunk nets kept"
+if {$kept} {
+  error "eco: $kept nets of the routed trunk changed pins"
+}
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach net [dict values $changed] {
+  grt::add_net_to_route $net
+}
+global_route -congestion_iterations 50 -verbose
+
+write_db $out_dir/9_eco_grt.odb
+puts "eco: [expr {([clock seconds] - $start_time) / 60}] minutes in this session"
