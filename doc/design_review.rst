@@ -308,3 +308,91 @@ on the revised layout, it says so.
      - Strip and channels sized together within the goal; at 4.32 um
        channels a strip up to about 6 um fits
      - Sign-off goal on ``die_area_um2``
+
+Review of the routed trunk
+--------------------------
+
+The trunk as built departs from the revised plan: its buffers are SLVT, its
+non-default rule doubles the spacing only (a double width is no legal M6 or
+M7 width), and the partition's own tree stays over its 205 ps share. It was
+read once more against the specification, by arithmetic on the tree stage's
+own figures (the trial with the partition's build B views), with these
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - Every tap's registers come after the partitions' (mean 494.7 against
+       470.3 ps at SS, 58 of 70 taps late). Trims only add delay, so the
+       skew over both levels stays at 109.7 ps, over 100 ps.
+     - serious
+     - The partition trunk starts with delay buffers that bring the
+       partitions' registers level with the latest tap on placement
+       estimates; the trims then bring every earlier tap up to the
+       partitions on the routed trunk
+     - ``make clock_tree`` at SS; sign-off clocks check
+   * - 32
+     - The large clock gates' taps hang on the slice's feed beside the
+       slice taps, not one trunk level up as the flow's comment said, so
+       their ICG stage is not made up for
+     - serious
+     - Tried one level up: the 42 taps loaded the half nodes' nets so much
+       that the latest tap came about 90 ps later. They stay on the feed;
+       the partition delay of row 31 and the trims level them
+     - Tree stage report (latest tap, trims)
+   * - 33
+     - A trim BUFx2 put after a tap drives the tap's whole wire and tree:
+       46 to 75 ps where a 20 ps step was counted on, so late taps rose
+       from 48 to 58 between the passes
+     - serious
+     - Trims are BUFx12f, one a pass on each tap still early by more than
+       half a step, until no tap is
+     - Tree stage report, trim passes
+   * - 34
+     - The partition's views are written without the SDC's derates, while
+       the top's arrivals carry the late one: the latency inside is read
+       12.5 ps short at SS, and hold at the partition pins is read up to
+       8.7 ps optimistic at FF, beyond the top's 6 ps hold margin
+     - serious
+     - The flow scales the views' latency by the SDC's late derate for the
+       trims and the clock reports. Hold across the boundary is judged by
+       flat timing of both netlists
+     - Flat timing at SS and FF (``make own_timing``)
+   * - 35
+     - The clock report added the SS view's latency at FF too: the FF skew
+       read 138.9 ps where the FF view gives about 67 ps
+     - minor
+     - Each corner's report reads that corner's view
+     - Tree stage and final reports
+   * - 36
+     - The router drops the spacing rule (GRT-0273) on the four legs into
+       the partition pins and on the half node's net for ports 4 to 7, but
+       not on its mirror, so once the signals fill the next tracks ports 4
+       to 7 may see about 24 ps more than ports 0 to 3
+     - serious (estimate)
+     - Not fixed in the trunk. The ECO stage trims the top's taps again on
+       the extracted wires; a spread between the partition pins stays and
+       is measured
+     - Partition pin spread in the final stage report and the clock table
+   * - 37
+     - The trims at the tree stage rest on placement estimates below the
+       taps (tap wires up to 131.55 um)
+     - minor
+     - The ECO stage trims the taps again on the extracted wires
+     - ECO stage report (trim passes)
+   * - 38
+     - The plan's words did not match what is built: an LVT trunk, taps of
+       240 registers (small-gate taps take up to 240 gates), a 44.4 ps
+       port-register skew for the AHB-Lite registers (on ``hclk``, whose
+       5% is 200 ps)
+     - minor
+     - *Thiers-ULM specification* (clock trees) describes the trunk as
+       built
+     - Reading

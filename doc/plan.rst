@@ -825,20 +825,40 @@ register tree after it is built, so that the SRAMs are not clocked ahead of
 the registers around them.
 
 The 16 region drivers are BUFx16f cells, and each drives a wire of up to
-105 um to its region. They stand in an array of four columns one M5 strap
-pitch (5.4 um) apart and four rows two rows apart, near the root, with the
-westmost regions' drivers in the west column. The array keeps a pitch clear
-of the end of its row segment. When the drivers stood side by side at the
-root, at the end of a row beside an SRAM, they caused the partition's worst
-static IR drop (7.75 mV on VSS, against 7 mV for its 1% share).
+105 um to its region. They stand in an array of four columns and four rows,
+one M5 strap pitch (5.4 um) apart each way, starting a pitch south of the
+root, with the westmost regions' drivers in the west column. The array keeps
+a pitch clear of the end of its row segment. When the drivers stood side by
+side at the root, at the end of a row beside an SRAM, they caused the
+partition's worst static IR drop (7.75 mV on VSS, against 7 mV for its 1%
+share). In rows two apart they still read 7.7 mV, because the top rows are
+fed from one side only.
 
-At the top, ``core_clk`` runs along the crossbar band in two trunks of LVT
-buffers: one from the pin to each partition's ``core_clk`` pin, the other
-behind the top's clock mux to taps above each partition, below which the tree
-builder clocks that slice of the top's registers. ``hclk`` gets a tree of
-its own. Each symbol clock is one strip buffer from its pin to its
-partition's pin. The insertion and skew that were reached are in the
-integration notes; ``core_clk`` misses its 595 ps and 100 ps at the top.
+At the top, ``core_clk`` runs along the crossbar band in two trunks of
+BUFx16f_ASAP7_75t_SL. Each is a binary tree with a repeater every 190 um,
+through the centre of the row, of each half and of each pair, so that the
+eight legs are alike. The partition trunk runs from the pin to each
+partition's ``core_clk`` pin in five stages. The top trunk starts behind the
+top's clock mux and ends above each partition, where taps take that slice of
+the top's registers (up to 240 on a tap, a large clock gate on a tap of its
+own, the small gates on shared taps), and the tree builder clocks each tap.
+The trunk nets get double spacing on M6 and M7 and are routed alone in the
+tree stage, ahead of every signal, so the later steps see their routed
+delay. Their wires are then fixed, and every cell on them is kept in place
+and size.
+
+The tree builder gives some taps a level more than others with the same
+load, so the latest tap's registers come about 50 ps after the earliest.
+Delay can only be added, so the partition trunk starts with delay buffers
+that bring the partitions' registers level with the latest tap, and every
+earlier tap is then trimmed up to them, one BUFx12f after the tap a pass.
+The target is the partitions' mean pin arrival plus the middle of the
+latency inside that the partition's view gives, taken with the SDC's late
+derate, since the views are written without it. The trims are made once on
+the routed trunk at the tree stage and again in the ECO stage on the
+extracted wires. ``hclk`` gets a tree of its own. Each symbol clock is one
+strip buffer from its pin to its partition's pin. The insertion and skew
+that were reached are in the integration notes.
 
 Power grid
 ----------
