@@ -76,6 +76,13 @@ proc keep_pass_through_nets {} {
     if {![regexp {symclk} $name]} {
       [$term getNet] setDoNotTouch 1
     }
+
+    # A partition output whose only load is its kept strip buffer leaves hold repair no load to
+    # buffer, and the repair then stops altogether (RSZ-3009 at u_port4/phy_hibern8_req, which
+    # left every shift hold miss of build 5 unrepaired), so that net is kept too
+    if {[$term getIoType] eq "OUTPUT" && ![regexp {_rmmi_} $name]} {
+      [inner_net $name] setDoNotTouch 1
+    }
     if {![regexp {_rmmi_|symclk} $name]} continue
     set inner [inner_net $name]
     set loads {}
@@ -91,5 +98,5 @@ proc keep_pass_through_nets {} {
       $inner setDoNotTouch 1
     }
   }
-  puts "pass_through: $kept port nets kept from repair, with the nets behind the RMMI strip buffers"
+  puts "pass_through: $kept port nets kept from repair, with the nets behind the RMMI strip buffers and the partition outputs' nets"
 }
