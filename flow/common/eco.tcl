@@ -149,6 +149,18 @@ dict for {name loads} $far_loads {
 puts "eco: [dict size $far_loads] routed nets over the slew limit, their far loads behind a buffer"
 global_connect
 
+# Router loaded from the stored guides
+# When every net carries wires (a round whose shift session added no cell), repair_timing
+# estimates the nets it changes from incremental global routes and hooks the router to the
+# database. The router must know every net by then, or the first resize crashes it.
+if {[design_is_routed]} {
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+  if {![grt::have_routes]} {
+    error "eco: every net is routed but the database holds no route guides"
+  }
+}
+
 # The registers behind the RX queue's ready input are met with more margin, through a larger
 # clock uncertainty at their clock pins in this session only. The high-fanout nets on their
 # paths read about 35 ps faster in placement estimates than routed once a driver is resized.
