@@ -130,6 +130,18 @@ dict for {name loads} $far_loads {
 }
 puts "eco: [dict size $far_loads] routed nets over the slew limit, their far loads behind a buffer"
 global_connect
+
+# Router loaded from the stored guides
+# With every net wired (no trim and no far buffer above), repair_timing times the nets it
+# changes from incremental global routes and hooks the router to the database; the router must
+# know every net by then, or the first change crashes it (seen in the partition's ECO).
+if {[design_is_routed]} {
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTING_ADJUSTMENT)
+  if {![grt::have_routes]} {
+    error "eco: every net is routed but the database holds no route guides"
+  }
+}
 repair_design
 
 # Hold on the routed wires
