@@ -258,6 +258,14 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 0 pins over the slew limit (own STA)
      - 14,302 um2 die
+   * - :doc:`ulm_port_closure_3` build 8: region drivers a strap pitch south, from an empty folder (b2788af; final from the third ECO round, the fourth crashed)
+     - final, stream, whole sign-off (28 passed, IR failed only on its listed row)
+     - +15.4 (core_clk, sign-off)
+     - 0
+     - +1.0 (shift, FF)
+     - 0
+     - 0; sign-off DRC and LVS pass
+     - 14,302 um2 die; IR 0.923% VDD, 0.782% VSS
    * - :doc:`ulm_top_route_6` build 5: scan port buffers, scan-enable leaves, on build B's views (99cd26c)
      - final, stream, whole sign-off
      - -156.8 (core_clk, sign-off)
