@@ -1,5 +1,5 @@
-ulm_port: build 8, the region drivers a strap pitch south
-=========================================================
+ulm_port: build 8, the region drivers a strap pitch south, signed off
+====================================================================
 
 Build 8 is the partition built by ``make final gds handoff_port`` from an
 empty build folder, with the flow of commit b2788af. It is the first build
@@ -39,16 +39,23 @@ guides cleared it failed with the new message, as it should. The fourth
 round's detailed route and a sign-off of that result have not been run.
 
 Build 8 was taken to its final stage from the third round, with
-``ECO_LAST=9_eco3`` on make's command line, so it does not come from the
-committed settings alone. The third round's routed database already had no
-pin over the slew limit (the fourth round's start found none).
+``ECO_LAST=9_eco3`` on make's command line. The third round's routed
+database already had no pin over the slew limit (the fourth round's start
+found none), and sign-off passed on it, so the flow now takes the hand-off
+database from the third round (commit 72f018c). The rounds themselves ran
+with the ECO script of b2788af; the guard of 0beb4d8 acts only on a database
+whose every net is wired, which none of the first three rounds started from.
 
 Sign-off
 --------
 
 ``signoff run signoff/ulm_port.toml`` on build 8 passed every check but the
 IR step, which failed only because the pending row for it was still listed.
-The row is removed (commit d2da87d).
+With the row removed (commit d2da87d), the same command ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS ulm_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -85,5 +92,7 @@ The partition's core clock still misses its 205 ps share of the 595 ps by
 60 ps at its latest register. The top's figure over both levels is what the
 specification limits, and it is judged in the top's record.
 
-Not run: the fourth ECO round's routing with the fix, and a build from the
-committed settings alone. The next build from an empty folder does both.
+Not run: the fourth ECO round's routing with the fix, and the first three
+rounds again with the guard in place. The next build from an empty folder
+runs the rounds again; the flow's runs repeat exactly at a fixed thread
+count, so it should give the same database.
