@@ -30,6 +30,14 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# A net named like an instance reads in SPEF as that instance's pin and loses its parasitics
+# (STA-1652), so it takes a suffix before the file is written
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 write_spef $out_dir/9_eco_start.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
