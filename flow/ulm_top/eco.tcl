@@ -6,6 +6,14 @@ source flow/ulm_top/pass_through.tcl
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
+# A net named like an instance reads in SPEF as that instance's pin and loses its parasitics
+# (STA-1652), so it takes a suffix before the parasitics are written and read back below
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # Cells and connections of the routed database
 set start_insts {}
 set start_nets {}
@@ -31,13 +39,6 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# A net named like an instance reads in SPEF as that instance's pin and loses its parasitics
-# (STA-1652), so it takes a suffix before the file is written
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
 write_spef $out_dir/9_eco_start.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
