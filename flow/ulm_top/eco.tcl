@@ -38,7 +38,6 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
 write_spef $out_dir/9_eco_start.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
