@@ -166,15 +166,18 @@ port.
      - tester clock, shift only
      - none
 
-The core clock runs from its pin into two trunks of ``BUFx16f_ASAP7_75t_L``
-and ``BUFx24_ASAP7_75t_L`` along the crossbar band (y 84 um), one for each
-half of the row. A tap above each partition (y 92 um) drives that partition's
-``core_clk`` pin (x 108.1 um from the partition's west edge, on its north
-edge) and the tree builder's trees of the top's own registers. The partition's
-share of the 595 ps is 205 ps, so the trunk must reach each partition pin by
-390 ps at SS. The routed trunk reaches the partition pins between 327.2 and
-454.1 ps, and the partition's own tree takes 270 to 364 ps, which is why
-``core_clk`` misses its limits at both levels.
+The core clock runs from its pin into two trunks of ``BUFx16f_ASAP7_75t_SL``
+along the crossbar band, each a binary tree with a repeater every 190 um.
+The partition trunk starts with two delay buffers and reaches each
+partition's ``core_clk`` pin (x 108.1 um from the partition's west edge, on
+its north edge) in five stages, at about 297 ps at SS. The top trunk starts
+behind the top's clock mux and ends in taps above each partition, below
+which the tree builder clocks that slice of the top's registers. Both trunks
+are routed before any signal net, on M6 and M7 with double spacing, and are
+then fixed. The taps are trimmed so that the top's registers arrive with the
+partitions' registers, whose latency inside the partition is 175 to 247 ps
+at SS in its view (184 to 260 ps with the late derate). Insertion counts
+from the block's ``core_clk`` pin, where the chip's tree must end.
 
 The symbol clocks go straight from their top pins to the partition's pins
 below them, so their insertion is the partition's own tree plus the short

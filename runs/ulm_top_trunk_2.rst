@@ -1,0 +1,112 @@
+ulm_top: the routed trunk in the flow (build 10)
+================================================
+
+The trial of runs/ulm_top_trunk.rst routed the core clock trunk ahead of the
+signals and reached 543.9 ps of insertion at global route, but its detailed
+route stopped on a broken trunk net (DRT-0206), and its skew stayed at
+116.2 ps. The trunk is now in the flow (commit 86a8467 and the fixes after
+it), and build 10 is the top built on it from an empty folder, on partition
+build 8's hand-off views (runs/ulm_port_closure_3.rst).
+
+Changes from the trial
+----------------------
+
+- The rule doubles the spacing only. A double width (0.064 um) is no legal
+  M6 or M7 width, and the router left non-rectangular joints on it ("Rect
+  Only" markers on M4 to M7) before it broke one trunk net in its last pass.
+- Once the trims are in, the trunk's wires are set FIXED and every cell on a
+  trunk net is dont_touch and FIRM, so that no later repair or legalization
+  moves or resizes a cell under a routed wire. ``global_connect`` passes over
+  dont_touch cells (ODB-0383), so the trunk joins the supplies just before.
+- The top's taps all came after the partitions' registers (mean 494.7 ps
+  against 470.3 ps), and trims only add delay. The partition trunk now starts
+  with delay buffers that bring the partitions level with the latest tap on
+  placement estimates (two BUFx2, 49.7 ps), and every earlier tap is trimmed
+  up to the partitions on the routed trunk.
+- The trims are BUFx12f, as many on a tap in each pass as whole 20 ps steps
+  are missing. A BUFx2 after a tap drove the tap's whole wire and tree and
+  took 46 to 75 ps where 20 were counted, so late taps rose from 48 to 58
+  between the trial's passes.
+- The partition's views are written without the SDC's derates, so the
+  latency inside that they give is taken with the SDC's late derate (5%), and
+  each corner's report reads that corner's view. The trial's FF skew of
+  138.9 ps had used the SS view; with the FF view it reads about 70 ps.
+- A net named like an instance (a port buffer's inner net) lost its
+  parasitics in the SPEF round trip that merges the routed trunk into the
+  estimates (STA-1652); such nets take a suffix first.
+- A top ECO stage (9_eco) trims the taps again on the extracted wires,
+  buffers the far loads of routed nets over the slew limit and repairs hold.
+- The shift stage's hold repair had stopped at its first step in build 5
+  (RSZ-3009 at ``u_port4/phy_hibern8_req``, whose only load is the kept
+  strip buffer) and left every shift hold miss unrepaired. Those nets are
+  now kept from repair, and the repair ran: 4,068 buffers, shift hold at
+  the stage from -197.3 to -136.1 ps (placement estimates).
+
+A trial that put the large clock gates' taps one trunk level up loaded the
+half nodes' nets so much that the latest tap came about 90 ps later on
+estimates; the taps stay on the slice feed.
+
+Tree stage and global route
+---------------------------
+
+SS with the late derate, at the tree stage of build 10. The trunk's stages
+to ``u_port0`` were 25.5 and 24.2 ps of delay, then 20.9, 39.1, 56.0, 64.4
+and 57.2 ps, and 9.8 ps of wire: 297.1 ps at the pin.
+
+.. code-block:: text
+
+   cts: trim pass 1, taps from 401.0 to 521.3 ps against 517.6 ps (221.8 inside), 114 trims added, 0 taps late
+   cts: trim pass 4, taps from 507.8 to 525.3 ps against 517.6 ps (221.8 inside), 0 trims added, 0 taps late
+   clock: core_clk SS top registers 9898, 488.8 to 542.3 ps; partition pins 291.4 to 303.1 ps (+184.0 to 259.5 inside); skew 87.2 ps, insertion 562.7 ps
+   clock: core_clk FF top registers 9898, 328.4 to 374.5 ps; partition pins 206.4 to 217.9 ps (+124.5 to 181.6 inside); skew 71.1 ps, insertion 399.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - insertion
+     - skew
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - build 5, global route
+     - 855.3 ps
+     - 181.8 ps
+     - -190.5 ps
+     - -11,476 ps
+     - -45.3 ps
+   * - trial, global route
+     - 543.9 ps
+     - 116.2 ps
+     - -92.5 ps
+     - -2,365 ps
+     - -47.4 ps
+   * - build 10, global route
+     - 562.7 ps
+     - 87.2 ps
+     - -131.0 ps
+     - -2,763 ps
+     - -13.5 ps
+
+The skew that is left is mostly the partition's own: its view gives 184.0 to
+259.5 ps inside (derated), 75 ps of spread, against 11.7 ps between the
+partition pins.
+
+Detailed route
+--------------
+
+The detailed route of build 10 stopped like the trial's, after its third
+pass, with violations falling as usual (13,715, 1,797, then 130 during the
+third pass):
+
+.. code-block:: text
+
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+
+The stage's standard output, which names the broken net, was not kept.
+Fixing the trunk's wires and keeping its cells in place and size was not
+enough, so the router itself breaks a net in its passes. Two reruns of the
+stage on build 10's global route are under way: one as it is, keeping the
+router's output, and one with the spacing rule taken off the fixed trunk
+nets before the route.

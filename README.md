@@ -12,20 +12,23 @@ AHB-Lite register block).
 
 ![ulm_top routed, build 5 of run ulm_top_route_6 (reduced from final.png with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre](runs/ulm_top_route_6.png)
 
-The design is **not signed off**. The latest whole sign-off runs are these.
-The partition's build B (commit a797573, runs/ulm_port_closure_1.rst) ends
-SIGNOFF FAIL with 26 checks passed, failing static IR drop and electrical.
-Build 4 and its variant build 6 (runs/ulm_port_closure_2.rst) redo its tree
-and ECO rounds: build 6 passes every sign-off check but static IR drop, still
-over the partition's 1% share at the core tree's region drivers (1.10% on
-VDD), which commit 6e15c0e moves south, not yet routed. The top's build 5 (commit
-99cd26c, on build B's hand-off views, runs/ulm_top_route_6.rst) passes
-sign-off's DRC, port, power, crossing and bench checks. Its IR figure
-(1.71% VDD) is no pass, since its folder gave sign-off no partition power
-but the Liberty views'. It fails slack, because the core clock's insertion and skew are
-still far over their limits, LVS and parasitics at five nets that the route
-left open at bank 3 (the route stage now closes them, and LVS passes on that
-layout), and slew on 7 pins. signoff/pending lists every miss with its figure.
+The design is **not signed off**: the partition is, the top is not yet.
+
+- The partition's build 8 (runs/ulm_port_closure_3.rst), built from an empty
+  folder with the flow of commit b2788af and its hand-off database taken from
+  the third ECO round (as the flow now does, 72f018c), ends
+  `SIGNOFF PASS ulm_port: 29 passed`. Moving the core tree's region drivers a
+  strap pitch south took its IR drop from 1.10% to 0.92% on VDD.
+- The top's last whole sign-off is still build 5's (commit 99cd26c, on build
+  B's views, runs/ulm_top_route_6.rst), which fails slack, clocks, slew on 7
+  pins, and its levels and record checks. Since then the core clock trunk is
+  routed ahead of the signals and trimmed (runs/ulm_top_trunk_2.rst): build
+  10, on build 8's views, reaches 562.7 ps of insertion and 87.2 ps of skew
+  at global route, within 595 and 100 ps, against 855.3 and 181.8 ps for
+  build 5. Its detailed route stopped with a broken net (DRT-0206), so the
+  top has no routed layout on the new trunk yet.
+
+signoff/pending lists every miss with its figure.
 
 The RTL is frozen at commit bca65fc. Synthesis has changed since: it maps
 every synchronous reset as one gate at the register's D, which the
@@ -39,22 +42,22 @@ commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `ulm_port` cells | about 22,000 | 26,441 synthesized; 33,470 placed after the tree, hold repair and the ECO rounds (sign-off's placed_cells) | runs/ulm_port_closure_1.rst, a797573 |
-| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +15.7 ps (sign-off) | runs/ulm_port_closure_1.rst, a797573 |
-| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | func +38.9 ps SS, +9.5 ps FF; shift +30.2 ps SS, +8.8 ps FF (sign-off) | runs/ulm_port_closure_1.rst, a797573 |
+| `ulm_port` cells | about 22,000 | 26,439 synthesized; 33,982 placed after the tree, hold repair and the ECO rounds (sign-off's placed_cells) | runs/ulm_port_closure_3.rst, build 8, b2788af |
+| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +15.4 ps (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
+| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | func +38.7 ps SS, +11.7 ps FF; shift +38.7 ps SS, +1.0 ps FF (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | RMMI at the top pins, routed (through the port strip) | 892 ps budgets, slack >= 0 | setup: TX +14.8 ps, RX +115.4 ps; hold: TX +24.8 ps FF, RX +30.5 ps FF (the top's final report) | runs/ulm_top_route_6.rst, 99cd26c |
-| symbol clock insertion and skew | at most 350 ps, 80 ps | tx 128.8 to 137.9 ps, rx 218.5 to 251.9 ps, skew at most 17.6 ps, from the partition pin with the strip's 27 ps as source latency (stage report) | runs/ulm_port_closure_1.rst, a797573 |
-| TX port flop insertion | at most 250 ps | 137.9 ps | runs/ulm_port_closure_1.rst, a797573 |
-| core_clk insertion in the partition | 205 ps (share of 595 ps) | 204.5 to 268.4 ps, skew 63.9 ps (own tree, final stage report) | runs/ulm_port_closure_1.rst, a797573 |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | 613.1 to 723.4 ps at the top's registers, the partition pins at 464.0 to 535.8 ps (plus 173.8 to 250.8 inside); 786.6 ps insertion, 173.5 ps skew at SS (the top's final stage). A trial trunk routed ahead of the signals, not in the flow, read 543.9 ps and 116.2 ps at global route | runs/ulm_top_route_6.rst, 99cd26c; runs/ulm_top_trunk.rst |
+| symbol clock insertion and skew | at most 350 ps, 80 ps | tx 125.8 to 135.2 ps, rx 216.3 to 248.2 ps, skew at most 16.9 ps, from the partition pin with the strip's 27 ps as source latency (final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
+| TX port flop insertion | at most 250 ps | 135.2 ps | runs/ulm_port_closure_3.rst, build 8, b2788af |
+| core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.8 to 264.5 ps, skew 61.7 ps (own tree, final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 10 at global route: the top's registers 492.0 to 551.9 ps, the partition pins 291.4 to 303.1 ps plus 184.0 to 259.5 ps inside (derated), so 562.7 ps of insertion and 87.2 ps of skew; not yet on a routed layout. Build 5's final stage read 786.6 ps and 173.5 ps | runs/ulm_top_trunk_2.rst, build 10, 95a4dcb; runs/ulm_top_route_6.rst |
 | Gray buses | delay 600 ps, skew 120 ps | 176.6 ps, 19.5 ps over four buses (`make gray_bus`) | runs/ulm_port_closure_1.rst, a797573 |
-| `ulm_port` static IR drop | at most 1% | 1.1004% VDD, 0.930% VSS (sign-off's IR step on build 4) | runs/ulm_port_closure_2.rst, 4277758 |
-| hold buffers | under 5% of cells | partition 1,547 (4.6%, build B); top 2,561 at its tree stage (178 on scan links) | runs/ulm_port_closure_1.rst, a797573; runs/ulm_top_route_6.rst, 99cd26c |
+| `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
+| hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb |
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 578 windows) | runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` static IR drop | at most 2% (the top's share) | 1.050% VDD and 1.028% VSS with each partition's 29.73 mW spread along its pins (`make ir_spread`, the layout before); sign-off read 1.71% and 1.57% on build 5 with the partitions' power undercounted | runs/ulm_top_ir.rst; runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` slack, routed and extracted | slack >= 0 | setup -156.8 ps; hold -27.7 ps SS, -66.3 ps FF in func, -101.5 ps SS in shift (sign-off) | runs/ulm_top_route_6.rst, 99cd26c |
-| slew | at most 320 ps | partition: electrical passes (sign-off, build 6); top: 7 pins, 344.8 ps (sign-off) | runs/ulm_port_closure_2.rst, e81c585; runs/ulm_top_route_6.rst |
+| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 7 pins, 344.8 ps (sign-off, build 5) | runs/ulm_port_closure_3.rst; runs/ulm_top_route_6.rst |
 | `ulm_top` own cells | about 16,000 | 30,781 synthesized | runs/ulm_top_route_5.rst, 6bd0876 |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off, bench check, a797573 |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
@@ -72,31 +75,31 @@ commit of the flow that made it.
 
 signoff/pending lists each miss with its figure. In short:
 
-- CORE_CLK insertion and skew at the top (786.6 ps and 173.5 ps against 595
-  and 100 ps), and with them the top's setup (-156.8 ps) and hold (-66.3 ps
-  at FF). The committed trunk is still balanced on placement estimates and
-  routed with the signals. A trial of the trunk on M6 and M7 with a wide
-  rule, routed ahead of the signals and trimmed from its routed delay,
-  reached 543.9 ps and 116.2 ps at global route, but its detailed route
-  stopped on a trunk wire that a later step had broken (runs/ulm_top_trunk.rst);
-  it is not in the flow. The partition's own tree reaches 268.7 ps inside
-  against its 205 ps share.
-- Partition IR drop: 1.10% on VDD at the core tree's region drivers in the
-  top rows, which the grid feeds from one side. The drivers now start a strap
-  pitch further south (commit 6e15c0e), judged at the tree stage only.
-- The top's five open pins at bank 3 are closed by the route stage, and
-  sign-off LVS passes on that layout (build 7); its parasitics check has not
-  run.
-- The top has no ECO stage, so the 7 pins over the slew limit on its routed
-  wires stay. Clock-pin slew at TT is over 60 ps on the 39 registers that
-  share a leaf with an SRAM clock pin; each SRAM now gets its own leaf copy,
-  run through the tree stage only.
-- The top's IR drop has no sign-off verdict with the partitions' real power:
-  build 5 was judged in a folder without the partition's report. Our own
-  analysis reads 1.05%.
+- The top's detailed route on the new trunk. Build 10 (runs/ulm_top_trunk_2.rst)
+  ended its route with a broken net (DRT-0206) after the third pass, as the
+  trial did before the trunk's wires were fixed and its cells kept. Its
+  global route met 595 ps and 100 ps for the core clock and had setup at
+  -131.0 ps (TNS -2,763 ps) and hold at -13.5 ps. The top ECO stage (9_eco:
+  tap trims, far-load buffers and hold on the extracted wires) has not run
+  yet.
+- The top's sign-off figures are still build 5's: setup -156.8 ps, hold
+  -66.3 ps at FF, slew over the limit on 7 pins, clock-pin slew at TT on 39
+  pins, and its IR, levels and record checks, which a whole run in one
+  folder with the partition's report settles.
+- The partition's own core tree is 202.8 to 264.5 ps against its 205 ps
+  share; three layouts of the tree (the tree builder, the own tree by
+  location with its drivers at the root, and the driver array) missed it,
+  and the limit that the specification sets, 595 ps over both levels, is
+  met at global route.
+- Shift mode at the top: its hold repair ran for the first time in build
+  10 (4,068 buffers) and left -136.1 ps at the RMMI TX pins on placement
+  estimates. Hold buffers are about 12% of the top's own cells, against 5%.
 - Flat timing across both levels and the IR sum were not run on one pair of
   delivered layouts. The clock and Gray-bus tables in doc/figures still come
-  from an earlier layout. The release run has not been made.
+  from an earlier layout. The release run has not been made: one
+  `make signoff` from an empty folder takes about eight hours on this
+  machine, longer than a working session, and was started but stopped at the
+  partition's fourth ECO round (fixed, runs/ulm_port_closure_3.rst).
 - The partition's starting utilization is 54.44% on the outline frozen with
   the RTL, outside the own check's 0.1-point band.
 - Sizes: the partition places about 27,000 cells before the tree against
@@ -108,7 +111,11 @@ signoff/pending lists each miss with its figure. In short:
   FIFO short by a line-rate estimate, not by the FIFO's level; the port's
   initialisation count has no reset, by design. Chains now change clock
   leaf about once a leaf, and their scan wiring grew from about 16 mm to
-  115 mm in the partition.
+  115 mm in the partition. The partition's views are written without the
+  SDC's derates, so the top's view-based hold at the partition pins can be
+  up to about 9 ps optimistic at FF; only flat timing judges it. The router
+  drops the trunk's spacing rule on some legs (GRT-0273), unevenly between
+  the row's halves.
 
 ## Using it
 
