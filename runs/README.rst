@@ -282,3 +282,11 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - not routed
      - insertion 543.9 ps, skew 116.2 ps
+   * - :doc:`ulm_top_trunk_2` build 10: trunk routed ahead and trimmed, on build 8's views (95a4dcb)
+     - global route; detailed route stopped (DRT-0206)
+     - -131.0 (global route)
+     - -2,763
+     - -13.5
+     - 0
+     - not routed
+     - insertion 562.7 ps, skew 87.2 ps
