@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^core_clk_(tap|gate)_\d+$} [$inst getName]]} continue
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  if {[$input getWireType] ne "FIXED" || [$output getWireType] eq "FIXED"} continue
+  if {![$input isDoNotTouch] || [$output isDoNotTouch]} continue
   dict set tap_drivers $output $inst
 }
 if {[dict size $tap_drivers] == 0} {
@@ -218,20 +218,18 @@ foreach inst $moved {
 source flow/common/eco_neighbours.tcl
 set neighbours [neighbour_cells $block $moved]
 set changed [dict merge $changed [data_nets $neighbours]]
-set kept 0
+set trunk 0
 foreach {name net} $changed {
-  if {[$net getWireType] eq "FIXED"} {
-    dict unset changed $name
-    incr kept
-    continue
+  if {[$net isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
+    incr trunk
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $changed] nets routed again, with those of [llength $neighbours] neighbouring cells; $kept fixed trunk nets kept"
-if {$kept} {
-  error "eco: $kept nets of the routed trunk changed pins"
+puts "eco: [dict size $changed] nets routed again, with those of [llength $neighbours] neighbouring cells"
+if {$trunk} {
+  error "eco: $trunk nets of the routed trunk changed pins"
 }
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
