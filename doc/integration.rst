@@ -173,8 +173,8 @@ partition's ``core_clk`` pin (x 108.1 um from the partition's west edge, on
 its north edge) in five stages, at about 297 ps at SS. The top trunk starts
 behind the top's clock mux and ends in taps above each partition, below
 which the tree builder clocks that slice of the top's registers. Both trunks
-are routed before any signal net, on M6 and M7 with double spacing, and are
-then fixed. The taps are trimmed so that the top's registers arrive with the
+are routed before any signal net, on M6 and M7 with double spacing, and laid
+again along the same routes in the detailed route. The taps are trimmed so that the top's registers arrive with the
 partitions' registers, whose latency inside the partition is 175 to 247 ps
 at SS in its view (184 to 260 ps with the late derate). Insertion counts
 from the block's ``core_clk`` pin, where the chip's tree must end.

@@ -843,9 +843,10 @@ top's clock mux and ends above each partition, where taps take that slice of
 the top's registers (up to 240 on a tap, a large clock gate on a tap of its
 own, the small gates on shared taps), and the tree builder clocks each tap.
 The trunk nets get double spacing on M6 and M7 and are routed alone in the
-tree stage, ahead of every signal, so the later steps see their routed
-delay. Their wires are then fixed, and every cell on them is kept in place
-and size.
+tree stage, ahead of every signal, so the trims and the repairs up to global
+route see their routed delay. Every cell on them is then kept in place and
+size. The detailed router lays the trunk's wires again with the signals,
+along its global routes, because it broke a fixed trunk net in its passes.
 
 The tree builder gives some taps a level more than others with the same
 load, so the latest tap's registers come about 50 ps after the earliest.

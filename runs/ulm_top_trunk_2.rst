@@ -14,9 +14,10 @@ Changes from the trial
 - The rule doubles the spacing only. A double width (0.064 um) is no legal
   M6 or M7 width, and the router left non-rectangular joints on it ("Rect
   Only" markers on M4 to M7) before it broke one trunk net in its last pass.
-- Once the trims are in, the trunk's wires are set FIXED and every cell on a
-  trunk net is dont_touch and FIRM, so that no later repair or legalization
-  moves or resizes a cell under a routed wire. ``global_connect`` passes over
+- Once the trims are in, every cell on a trunk net is dont_touch and FIRM,
+  so that no later repair or legalization moves or resizes a cell under a
+  routed wire, and the wires are set FIXED up to global route (the detailed
+  route lays them again, see below). ``global_connect`` passes over
   dont_touch cells (ODB-0383), so the trunk joins the supplies just before.
 - The top's taps all came after the partitions' registers (mean 494.7 ps
   against 470.3 ps), and trims only add delay. The partition trunk now starts
@@ -104,9 +105,21 @@ third pass):
    [INFO DRT-0180] Post processing.
    [ERROR DRT-0206] checkConnectivity error.
 
-The stage's standard output, which names the broken net, was not kept.
-Fixing the trunk's wires and keeping its cells in place and size was not
-enough, so the router itself breaks a net in its passes. Two reruns of the
-stage on build 10's global route are under way: one as it is, keeping the
-router's output, and one with the spacing rule taken off the fixed trunk
-nets before the route.
+Two reruns of the stage on build 10's global route, one as it was with the
+router's output kept and one with the spacing rule taken off the trunk nets
+first, stopped at the same place on the same net:
+
+.. code-block:: text
+
+   INSTTERM: (INST/CELL/TERM/NET) core_clk_tap_19 BUFx16f_ASAP7_75t_SL Y core_clk_tap_19_out
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+
+``core_clk_tap_19_out`` is the top trunk's east end, which feeds three taps
+of small clock gates. None of its four cells moved, turned or changed from
+the tree stage to global route, and its wire was still fixed, so the router
+itself broke it: it repairs a pre-routed net's wires like any other's, fixed
+or not. Since commit 12e71f5 the route stage takes the trunk's wires off and
+lets the router lay them again along their global routes, with the spacing
+rule and the signals; the ECO stage then trims the taps on the extracted
+result.
