@@ -376,6 +376,7 @@ its arcs are the same.
 Open items
 ----------
 
+The partition is signed off (build 8, ``SIGNOFF PASS``); the top is not.
 Each miss of signoff/pending, with its figure:
 
 .. list-table::
@@ -383,38 +384,25 @@ Each miss of signoff/pending, with its figure:
 
    * - item
      - figure
-   * - ``core_clk`` insertion
-     - 619.2 to 848.2 ps from the top pin over every register of both levels
-       at SS, skew 229.0 ps, against 595 and 100 ps; 270 to 364 ps of it inside
-       the partition against its 205 ps share
-   * - flat timing
-     - ``func`` setup -195.7 ps at SS on 2,309 endpoints, hold -39.1 ps at SS
-       and -74.0 ps at FF; ``shift`` hold -304.1 ps at SS on 999 endpoints and
-       -201.6 ps at FF, mostly at partition inputs driven straight from top pins
-   * - top slack (sign-off)
-     - setup -141.5 ps at SS on 883 endpoints, output setup -19.2 ps at
-       ``host_space[61]``; ``func`` hold -74.0 ps at FF; ``shift`` hold -50.6 ps
-       at SS and -6.4 ps output hold at FF (``scan_out[71]``)
-   * - top electrical
-     - slew over 320 ps on 215 pins at SS (worst 402.5 ps); 1,227 ports with no
-       buffer
-   * - top parasitics
-     - 1,232 pass-through nets with no wire
-   * - top DRC
-     - 144 markers at the pin edges of the frame store's SRAM pairs
-   * - top LVS
-     - 90 router shorts at the same pin edges
-   * - top routing
-     - 454 router markers and 164 shorts at the same pin edges
-   * - top clocks (sign-off)
-     - ``core_clk`` skew 62.2 ps at the port registers at SS against 44.4 ps;
-       clock-pin slew 97.7 ps at TT against 60 ps on 47 pins
+   * - ``core_clk`` insertion and skew
+     - 562.7 ps and 87.2 ps at SS with the late derate at the top's global
+       route (build 10), within 595 and 100 ps, not yet measured on a routed
+       layout; 202.8 to 264.5 ps inside the partition against its 205 ps share
+   * - top slack (sign-off, build 5)
+     - setup -156.8 ps at SS; ``func`` hold -66.3 ps at FF; ``shift`` hold
+       -101.5 ps at SS; removal -6.8 ps at FF
+   * - top electrical (sign-off, build 5)
+     - slew over 320 ps on 7 pins at SS (worst 344.8 ps)
+   * - top clocks (sign-off, build 5)
+     - port-register skew 49.1 ps at SS against 44.4 ps; clock-pin slew
+       206.4 ps at TT against 60 ps on 39 pins
+   * - top routing and parasitics (sign-off, build 5)
+     - five open nets at bank 3, closed by the route stage since (LVS passes
+       on that layout)
    * - top IR
-     - VDD 2.43% on the current feeds against the top's 2% (VSS not yet
-       analysed on them); 5.85% and 5.86% on the previous feeds
-   * - IR over both levels
-     - VDD 6.355% and VSS 6.333% against 3%, with the top on the previous
-       feeds
-   * - four-state netlist simulation
-     - 14,496 unknown samples of 25,867 on the partition's final netlist, from
-       X pessimism in the synchronous reset logic; the RTL runs pass
+     - no verdict with the partitions' real power; the project's own
+       analysis reads 1.050% VDD and 1.028% VSS against the top's 2%
+   * - IR over both levels, flat timing
+     - not yet run on one pair of delivered layouts
+   * - partition starting utilization
+     - 54.44% against 54% on the outline frozen with the RTL
