@@ -253,11 +253,12 @@ strap of their net that they cross. Sign-off takes those crossings as the
 block's power sources (700 points on VDD, 705 on VSS).
 
 The specification allows 3% of static IR drop on each rail, 2% in the top's
-grid and 1% in each partition's. With 310.08 mW in all (22.08 mW for each
-partition and 3.0 mW assumed for each SRAM), the partition reads 0.50% on
-VDD and the top 2.43% on VDD on these feeds. The top is then over its share,
-although the sum of 2.93% is within 3%. VSS has not yet been analysed on
-these feeds.
+grid and 1% in each partition's, with 3.0 mW assumed for each SRAM. The
+partition reads 0.923% on VDD and 0.782% on VSS in sign-off (build 8, with
+29.60 mW from the bench's workload). The top has no sign-off figure yet with
+the partitions' real power; the project's own analysis, with each
+partition's 29.73 mW spread along its supply pins, reads 1.050% on VDD and
+1.028% on VSS on build 5's layout (``make ir_spread``).
 
 Test
 ----
