@@ -123,3 +123,8 @@ or not. Since commit 12e71f5 the route stage takes the trunk's wires off and
 lets the router lay them again along their global routes, with the spacing
 rule and the signals; the ECO stage then trims the taps on the extracted
 result.
+
+With the trunk laid again, build 10's detailed route ran through with no
+violation after its fourth pass (13,303, 1,232, 579, 11, then 0), and the
+route stage's pin repair carried two wires at bank 3 on to their SRAM pins
+(0.263 and 0.443 um along their tracks).
