@@ -128,3 +128,33 @@ With the trunk laid again, build 10's detailed route ran through with no
 violation after its fourth pass (13,303, 1,232, 579, 11, then 0), and the
 route stage's pin repair carried two wires at bank 3 on to their SRAM pins
 (0.263 and 0.443 um along their tracks).
+
+ECO stage
+---------
+
+The ECO stage extracted build 10's routed layout with the vias' resistances
+and timed it before any change: setup -89.6 ps (TNS -3,605.7 ps) and hold
+-17.3 ps, against -156.8 ps of setup in build 5's sign-off. The trunk came
+out slower than at the tree stage: the partition pins at 341.3 to 374.8 ps
+against 291.4 to 303.1 ps. The tree stage extracted the trunk alone and
+without the vias' resistance (which the technology LEF leaves out and
+sign-off counts); the routed layout adds both, and the spread between the
+pins (33.5 ps) follows the legs on which the router dropped the spacing rule
+(review row 36). The taps' trims then brought the top's registers up to the
+late partitions:
+
+.. code-block:: text
+
+   eco: trim pass 1, 70 taps from 510.0 to 567.0 ps against 580.0 ps, 121 trims added, 0 taps late
+   eco: trim pass 3, 70 taps from 570.1 to 588.9 ps against 580.0 ps, 0 trims added, 0 taps late
+   clock: core_clk SS top registers 9898, 546.9 to 598.4 ps; partition pins 341.3 to 374.8 ps (+184.0 to 259.5 inside); skew 109.0 ps, insertion 634.3 ps
+
+So on the routed layout the core clock misses 595 ps by about 39 ps and
+100 ps of skew by 9 ps. The stage then stopped in ``repair_design`` with
+``EST-0104 inconsistent parasitics state``, after its new nets had been
+estimated one by one; repair_design now runs first, before the trims and the
+far-load buffers. Build 10 has no final stage yet.
+
+Next: the tree stage must extract the trunk with the vias' resistance, as
+the ECO does, so that the partition delay and the trims see it, and the
+spread between the partition legs must be closed at the trunk.

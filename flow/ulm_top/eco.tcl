@@ -52,6 +52,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Slew and capacitance first, while every net still has its extracted or estimated parasitics:
+# after the trims and far buffers below, whose new nets are estimated one by one, repair_design
+# stopped with EST-0104 (inconsistent parasitics state) in build 10
+repair_design
+
 # Taps trimmed again on the routed wires
 # The tree stage trimmed the taps on the routed trunk but on placement estimates below it. The
 # routed tap wires and trees, and the signal wires beside the trunk, move each tap's registers,
@@ -150,7 +155,6 @@ if {[design_is_routed]} {
     error "eco: every net is routed but the database holds no route guides"
   }
 }
-repair_design
 
 # Hold on the routed wires
 # The repair before the route met hold on placement estimates; the routed clock and data wires
