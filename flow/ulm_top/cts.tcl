@@ -545,6 +545,12 @@ if {$violations > 0 || [llength $unrouted] > 0} {
 }
 puts "cts: [llength $trunk_nets] trunk nets routed alone, no violations"
 
+# Via resistances in ohms, the kit's figures from its setRC.tcl, which the technology LEF leaves
+# out and sign-off counts. Without them the routed trunk read 44 to 72 ps fast at the partition
+# pins against the extracted final layout (build 10).
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef -nets $trunk_names $::env(OUT_DIR)/7_trunk.spef
 set_propagated_clock [all_clocks]
