@@ -25,8 +25,9 @@ The design is **not signed off**: the partition is, the top is not yet.
   routed ahead of the signals and trimmed (runs/ulm_top_trunk_2.rst): build
   10, on build 8's views, reaches 562.7 ps of insertion and 87.2 ps of skew
   at global route, within 595 and 100 ps, against 855.3 and 181.8 ps for
-  build 5. Its detailed route stopped with a broken net (DRT-0206), so the
-  top has no routed layout on the new trunk yet.
+  build 5. Routed and extracted, its trunk came out slower (634.3 ps and
+  109.0 ps after the ECO's trims, setup -89.6 ps), and its ECO stage has
+  not yet run through.
 
 signoff/pending lists every miss with its figure.
 
@@ -75,13 +76,16 @@ commit of the flow that made it.
 
 signoff/pending lists each miss with its figure. In short:
 
-- The top's detailed route on the new trunk. Build 10 (runs/ulm_top_trunk_2.rst)
-  ended its route with a broken net (DRT-0206) after the third pass, as the
-  trial did before the trunk's wires were fixed and its cells kept. Its
-  global route met 595 ps and 100 ps for the core clock and had setup at
-  -131.0 ps (TNS -2,763 ps) and hold at -13.5 ps. The top ECO stage (9_eco:
-  tap trims, far-load buffers and hold on the extracted wires) has not run
-  yet.
+- The core clock on a routed top. Build 10 (runs/ulm_top_trunk_2.rst) met
+  595 ps and 100 ps at global route (562.7 ps, 87.2 ps). Its detailed route
+  first broke a fixed trunk net (DRT-0206); with the trunk laid again along
+  its global routes it ended with no violation. Extracted with the vias'
+  resistance, the trunk reached the partition pins 44 to 72 ps later than
+  the tree stage had measured, so the ECO stage's trims read 634.3 ps of
+  insertion and 109.0 ps of skew, and setup was -89.6 ps before any ECO
+  change. The tree stage now extracts the trunk with the vias (not yet
+  rebuilt). The ECO stage then stopped with EST-0104 in repair_design; the
+  reordered stage is being tried, and build 10 has no final stage.
 - The top's sign-off figures are still build 5's: setup -156.8 ps, hold
   -66.3 ps at FF, slew over the limit on 7 pins, clock-pin slew at TT on 39
   pins, and its IR, levels and record checks, which a whole run in one
