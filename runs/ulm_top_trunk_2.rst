@@ -153,7 +153,15 @@ So on the routed layout the core clock misses 595 ps by about 39 ps and
 100 ps of skew by 9 ps. The stage then stopped in ``repair_design`` with
 ``EST-0104 inconsistent parasitics state``, after its new nets had been
 estimated one by one; repair_design now runs first, before the trims and the
-far-load buffers. Build 10 has no final stage yet.
+far-load buffers. Run again that way on build 10's routed database, the
+stage's first session ran through in 6 minutes: repair_design inserted one
+buffer, 175 trims went in over three passes, two nets got far-load buffers,
+and hold repair inserted 246 buffers (564 endpoints), which left on the
+session's own timing (extracted wires, the changed nets estimated) setup at
+-46.0 ps (TNS -849.5 ps) and hold at +6.0 ps. 3,253 nets were routed again
+globally with no overflow. Its detailed route and the final stage were
+started in build 10's folder, with the stages before the ECO kept as they
+were (``make -o``), and had not ended when this record was written.
 
 Next: the tree stage must extract the trunk with the vias' resistance, as
 the ECO does, so that the partition delay and the trims see it, and the
