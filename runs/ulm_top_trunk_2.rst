@@ -159,9 +159,21 @@ buffer, 175 trims went in over three passes, two nets got far-load buffers,
 and hold repair inserted 246 buffers (564 endpoints), which left on the
 session's own timing (extracted wires, the changed nets estimated) setup at
 -46.0 ps (TNS -849.5 ps) and hold at +6.0 ps. 3,253 nets were routed again
-globally with no overflow. Its detailed route and the final stage were
-started in build 10's folder, with the stages before the ECO kept as they
-were (``make -o``), and had not ended when this record was written.
+globally with no overflow. In build 10's folder, with the stages before the ECO kept as they were
+(``make -o``), the stage's detailed route then stopped in its first pass:
+
+.. code-block:: text
+
+   INSTTERM: (INST/CELL/TERM/NET) _44622_ AND2x2_ASAP7_75t_L A gen_reset\[1\].u_outer.q
+   INSTTERM: (INST/CELL/TERM/NET) wire21096 BUFx16f_ASAP7_75t_R A gen_reset\[1\].u_outer.q
+   Error: checkConnectivity break, net haddr[13]
+   Segmentation fault
+
+``haddr[13]`` is an input that the register block does not read, and the
+other broken net has escaped brackets in its name, which the router's
+lookups by name have missed before (the tree stage renames the clock mux's
+net for that reason). The cause has not been found, so build 10 has no
+final stage. The stage's retry covers only DRT-1231.
 
 Next: the tree stage must extract the trunk with the vias' resistance, as
 the ECO does, so that the partition delay and the trims see it, and the

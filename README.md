@@ -26,8 +26,8 @@ The design is **not signed off**: the partition is, the top is not yet.
   10, on build 8's views, reaches 562.7 ps of insertion and 87.2 ps of skew
   at global route, within 595 and 100 ps, against 855.3 and 181.8 ps for
   build 5. Routed and extracted, its trunk came out slower (634.3 ps and
-  109.0 ps after the ECO's trims, setup -89.6 ps), and its ECO stage has
-  not yet run through.
+  109.0 ps after the ECO's trims, setup -89.6 ps), and its ECO stage's
+  detailed route crashed, so it has no final stage.
 
 signoff/pending lists every miss with its figure.
 
@@ -84,8 +84,10 @@ signoff/pending lists each miss with its figure. In short:
   the tree stage had measured, so the ECO stage's trims read 634.3 ps of
   insertion and 109.0 ps of skew, and setup was -89.6 ps before any ECO
   change. The tree stage now extracts the trunk with the vias (not yet
-  rebuilt). The ECO stage then stopped with EST-0104 in repair_design; the
-  reordered stage is being tried, and build 10 has no final stage.
+  rebuilt). The ECO stage stopped with EST-0104 in repair_design; reordered,
+  its first session ran through (hold +6.0 ps, setup -46.0 ps on its own
+  timing), but its detailed route then crashed on a broken net
+  (``haddr[13]``, an unread input), so build 10 has no final stage.
 - The top's sign-off figures are still build 5's: setup -156.8 ps, hold
   -66.3 ps at FF, slew over the limit on 7 pins, clock-pin slew at TT on 39
   pins, and its IR, levels and record checks, which a whole run in one
