@@ -172,7 +172,11 @@ globally with no overflow. In build 10's folder, with the stages before the ECO 
 ``haddr[13]`` is an input that the register block does not read, and the
 other broken net has escaped brackets in its name, which the router's
 lookups by name have missed before (the tree stage renames the clock mux's
-net for that reason). The cause has not been found, so build 10 has no
+net for that reason). The stage's second attempt broke the same way on
+``gen_reset\[0\].u_inner.q``, ``gen_reset\[1\].u_outer.q`` and ``haddr[13]``.
+Every broken net has brackets in its name, and the ECO's global route is the
+first to lay such nets outside the full route, so a lookup of their routes
+by name is the suspect. The cause has not been confirmed, so build 10 has no
 final stage. The stage's retry covers only DRT-1231.
 
 Next: the tree stage must extract the trunk with the vias' resistance, as
