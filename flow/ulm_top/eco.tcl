@@ -6,13 +6,9 @@ source flow/ulm_top/pass_through.tcl
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
-# A net named like an instance reads in SPEF as that instance's pin and loses its parasitics
-# (STA-1652), so it takes a suffix before the parasitics are written and read back below
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
+# Nets named like instances take the suffix that the extraction session gave them
+source flow/ulm_top/net_names.tcl
+puts "eco: [suffix_instance_named_nets $block] nets renamed after instances"
 
 # Cells and connections of the routed database
 set start_insts {}
@@ -30,15 +26,8 @@ foreach net [$block getNets] {
 }
 remove_fillers
 
-# Parasitics of the routed wires
-# Via resistances in ohms are the kit's figures from its setRC.tcl; the technology LEF gives
-# none, and sign-off counts them. Nets that this stage changes get placement estimates.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/9_eco_start.spef
+# Parasitics of the routed wires, from the extraction session (eco_extract.tcl), whose database
+# is not kept: extraction rewrites the wires. Nets that this stage changes get placement estimates.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

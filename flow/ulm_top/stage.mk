@@ -64,13 +64,15 @@ $(eval $(call stage,7_shift,flow/ulm_top/shift_hold.tcl,$(OUT)/7_cts.odb,$(CORNE
 $(eval $(call stage,8_grt,flow/ulm_top/global_route.tcl,$(OUT)/7_shift.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
 $(eval $(call stage,9_route,flow/ulm_top/route.tcl,$(OUT)/8_grt.odb,$(CORNER_VIEWS) flow/ulm_top/pin_repair.tcl))
 
-# ECO on the routed database: slew and hold on the extracted wires, then the detailed route of
-# the changed nets, tried again when the router stops at a pin without access point (DRT-1231)
-ECO_SCRIPTS := flow/ulm_top/eco.tcl flow/ulm_top/eco_route.tcl flow/common/eco_neighbours.tcl flow/ulm_top/pin_repair.tcl
+# ECO on the routed database: the wires extracted in a session of their own, slew and hold on
+# them, then the detailed route of the changed nets, tried again when the router stops at a pin
+# without access point (DRT-1231)
+ECO_SCRIPTS := flow/ulm_top/eco_extract.tcl flow/ulm_top/net_names.tcl flow/ulm_top/eco.tcl flow/ulm_top/eco_route.tcl flow/common/eco_neighbours.tcl flow/ulm_top/pin_repair.tcl
 $(OUT)/9_eco.key: $(OUT)/9_route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_SCRIPTS) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(PARTITION_VIEWS) $(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $(SETTINGS)
 
 $(OUT)/9_eco.odb: $(OUT)/9_eco.key
+	$(OPENROAD) -log $(OUT)/9_eco_extract.log flow/ulm_top/eco_extract.tcl >/dev/null
 	$(OPENROAD) -log $(OUT)/9_eco.log flow/ulm_top/eco.tcl >/dev/null
 	rm -f $(OUT)/9_eco_route_*.log
 	for attempt in 1 2 3; do \
