@@ -169,16 +169,48 @@ globally with no overflow. In build 10's folder, with the stages before the ECO 
    Error: checkConnectivity break, net haddr[13]
    Segmentation fault
 
-``haddr[13]`` is an input that the register block does not read, and the
-other broken net has escaped brackets in its name, which the router's
-lookups by name have missed before (the tree stage renames the clock mux's
-net for that reason). The stage's second attempt broke the same way on
-``gen_reset\[0\].u_inner.q``, ``gen_reset\[1\].u_outer.q`` and ``haddr[13]``.
-Every broken net has brackets in its name, and the ECO's global route is the
-first to lay such nets outside the full route, so a lookup of their routes
-by name is the suspect. The cause has not been confirmed, so build 10 has no
-final stage. The stage's retry covers only DRT-1231.
+``haddr[13]`` is an input that the register block does not read. The
+stage's second attempt broke the same way on ``gen_reset\[0\].u_inner.q``,
+``gen_reset\[1\].u_outer.q`` and ``haddr[13]``; the first record of this run
+named the brackets in these names as the suspect.
 
-Next: the tree stage must extract the trunk with the vias' resistance, as
-the ECO does, so that the partition delay and the trims see it, and the
-spread between the partition legs must be closed at the trunk.
+Cause, found on the saved databases: the stage extracted the routed wires in
+its repair session and then saved that database for the detailed route.
+``extract_parasitics`` rewrites each routed wire in its own order and drops
+the router's patch shapes. Decoded with OpenDB's wire decoder, the first
+3,000 routed nets carry 3,948 patches in ``9_route.odb`` and none in
+``9_eco_grt.odb``, and ``haddr[13]``'s wire, unchanged by the ECO, comes back
+as one path with its vias in another order. The detailed route of that
+database counted 44,592 violations at a tenth of its first pass and
+1,485,070 at eight tenths (the full route's first pass ended with 13,303),
+and its connectivity check then broke on nets that the ECO had not touched.
+The partition's ECO never had this fault: it extracts in a session of its
+own and does not save that session's database. The top's ECO now does the
+same (``flow/ulm_top/eco_extract.tcl``, commit 0b5769f); the repair session
+reads the SPEF. Run that way on build 10's routed database (a debug folder
+beside the build), the repair session gave the same figures as before, and
+the detailed route's first pass ended with 4,824 violations.
+
+The tree stage also extracts the routed trunk in the session that saves
+its database (``7_cts.odb``), so the trunk's wires lost their patches there
+as well; the route stage lays the trunk again with the signals, which
+removes them, and that is a likely part of the DRT-0206 break of the fixed
+trunk net above. It was not tested.
+
+Vias' resistance at the tree stage
+----------------------------------
+
+The tree stage now sets the kit's via resistances before it extracts the
+trunk (a3e66b7). Rebuilt that way (top build 11, same partition views), the
+trunk's SPEF has the same resistance on every net as build 10's, to the last
+digit, and the tree stage reports the same partition pins (291.4 to
+303.1 ps). OpenRCX with these rules takes no resistance from the cut layers,
+so neither the tree stage nor the ECO's extraction counts the vias, and the
+44 to 72 ps between the tree stage and the routed layout comes from the
+routed trunk itself (laid again with the signals, and coupled to them where
+the router dropped the spacing rule), not from the vias. The comment in
+``cts.tcl`` that names the vias as the cause is wrong on this point.
+
+Next: the spread between the partition legs must be closed at the trunk on
+the routed layout (the spacing rule kept on every leg), and the trunk made
+faster, or the insertion target stays missed.

@@ -11,7 +11,8 @@ source flow/ulm_top/net_names.tcl
 puts "eco: [suffix_instance_named_nets [ord::get_db_block]] nets renamed after instances"
 
 # Via resistances in ohms are the kit's figures from its setRC.tcl; the technology LEF gives
-# none, and sign-off counts them.
+# none, and sign-off counts them. OpenRCX with these rules was seen to take none of them: the
+# tree stage's trunk SPEF came out the same, net by net, with and without (top build 11).
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
