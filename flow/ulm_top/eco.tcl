@@ -145,6 +145,14 @@ if {[design_is_routed]} {
   }
 }
 
+# Setup on the routed wires
+# Without it, build 10's ECO session ended at -46.0 ps of setup (TNS -849.5 ps). With it, run
+# on that database in a debug session, 61 endpoints were repaired to -17.4 ps (TNS -18.1 ps),
+# and the session ended at -17.4 ps (TNS -19.5 ps) after the hold repair below.
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
 # Hold on the routed wires
 # The repair before the route met hold on placement estimates; the routed clock and data wires
 # move it by tens of ps at FF. The repair stops at its cap with RSZ-0060, and the stage goes on
