@@ -29,13 +29,17 @@ step top_layout make final gds LEVEL=ulm_top
 wait $port_signoff
 step handoff make handoff
 step top_sources make power_sources LEVEL=ulm_top
-step top_signoff signoff run signoff/ulm_top.toml
+# The top's sign-off runs beside the own scripts that read only the delivered files; the own
+# checks, whose IR sum reads both levels' sign-off reports, follow it
+step top_signoff signoff run signoff/ulm_top.toml &
+top_signoff=$!
 
 # Own scripts on the delivered files
 step port_scan_sim make scan_sim LEVEL=ulm_port SCAN_DB=build/ulm_port/final.odb
 step port_chain_check make chain_check LEVEL=ulm_port
 step top_scan_sim make scan_sim LEVEL=ulm_top SCAN_DB=build/ulm_top/final.odb SCAN_PARTITION_DB=build/ulm_port/final.odb
 step own_timing make own_timing
+wait $top_signoff
 step own_checks make own_checks
 
 passed=$(grep -lx pass "$results"/*.status | wc -l)
