@@ -188,8 +188,15 @@ The partition's ECO never had this fault: it extracts in a session of its
 own and does not save that session's database. The top's ECO now does the
 same (``flow/ulm_top/eco_extract.tcl``, commit 0b5769f); the repair session
 reads the SPEF. Run that way on build 10's routed database (a debug folder
-beside the build), the repair session gave the same figures as before, and
-the detailed route's first pass ended with 4,824 violations.
+beside the build, 6 threads), the repair session gave the same figures as
+before, and the detailed route's first pass ended with 4,824 violations and
+its second with 234. Its third pass stopped at a pin without access point
+(DRT-1231, ``u_ingress.gen_port\[3\].bank_frames_word\[1\]$_SDFF_PN0_/SI``);
+the stage's second attempt routed that pin's net and its neighbours' nine
+nets again and ended with 0 violations after four passes (4,889, 221, 79,
+0) in 28 minutes, one macro pin carried on by the pin repair, and the
+stage's database saved. So build 10 now has a complete ECO stage; the
+figures of a final stage are those of build 11 below.
 
 The tree stage also extracts the routed trunk in the session that saves
 its database (``7_cts.odb``), so the trunk's wires lost their patches there
