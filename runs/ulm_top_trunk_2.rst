@@ -221,3 +221,54 @@ the router dropped the spacing rule), not from the vias. The comment in
 Next: the spread between the partition legs must be closed at the trunk on
 the routed layout (the spacing rule kept on every leg), and the trunk made
 faster, or the insertion target stays missed.
+
+Build 11: the top to its final stage
+------------------------------------
+
+Build 11 is the top's flow of commit 0b55174 on build 8's partition views
+(the partition rebuilt in the release folder gave the same third ECO round,
+byte for byte, so its views are build 8's). Its stages up to the stitch were
+taken from build 10's folder, whose inputs had not changed; the tree stage
+onward ran again, in a folder of its own, at 8 threads, and the results were
+then moved into the release folder, where ``make final gds LEVEL=ulm_top``
+only streamed the GDS.
+
+The tree, shift, global-route and route stages gave build 10's figures
+again (tree stage: 562.7 ps of insertion, 87.2 ps of skew; route: 0
+violations). The ECO stage, with the extraction in its own session and the
+new setup repair:
+
+.. code-block:: text
+
+   worst slack max -89.6          (routed and extracted, before any change)
+   eco: trim pass 3, 70 taps from 570.1 to 588.9 ps against 580.0 ps, 0 trims added, 0 taps late
+   [INFO RSZ-0094] Found 61 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 9 buffers.
+   [INFO RSZ-0051] Resized 82 instances: 14 up, 0 up match, 0 down, 68 VT
+   worst slack max -17.4
+   [INFO RSZ-0032] Inserted 246 hold buffers.
+   eco: 707 cells added, 75 resized
+   eco: 3606 nets routed again, with those of 2225 neighbouring cells
+
+Its detailed route stopped at the same pin as build 10's (DRT-1231), and
+the second attempt ended with 0 violations (8,539, 302, 113, 4, 0), one SRAM
+pin carried on by 0.263 um. The final stage, extracted:
+
+.. code-block:: text
+
+   clock: core_clk SS top registers 9898, 549.3 to 599.5 ps; partition pins 341.7 to 375.2 ps (+184.0 to 259.5 inside); skew 109.0 ps, insertion 634.7 ps
+   clock: core_clk FF top registers 9898, 384.8 to 428.8 ps; partition pins 255.2 to 285.2 ps (+124.5 to 181.6 inside); skew 87.2 ps, insertion 466.8 ps
+   setup SS: core_clk -15.7 ps (TNS -108.3 ps), path delay +28.6 ps, symbol clocks +22.5 ps and more
+   hold SS: core_clk +10.5 ps, hclk +51.8 ps; hold FF: core_clk -10.2 ps, hclk +19.1 ps, symbol clocks +27.4 ps and more
+
+So against build 5's sign-off (setup -156.8 ps, hold -66.3 ps at FF), the
+top's own final timing now misses by 15.7 ps of setup and 10.2 ps of hold at
+FF, in the core clock only. Insertion and skew stay 634.7 and 109.0 ps
+against 595 and 100 ps. The hold miss at FF follows the ECO's own hold
+figure (+6.0 ps on estimates for the nets it changed) once those nets are
+routed; the ECO repairs hold with a 6 ps margin.
+
+.. figure:: ulm_top_build11.png
+
+   Build 11's final layout (the final stage's picture, reduced with
+   ImageMagick ``convert -resize 1400x -colors 64``).
