@@ -10,7 +10,7 @@ eight times, and the top `ulm_top` (a frame store of sixteen 256x64 SRAMs in
 eight banks, the port-to-bank crossbar, a 256-bit host stream each way and an
 AHB-Lite register block).
 
-![ulm_top routed, build 5 of run ulm_top_route_6 (reduced from final.png with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre](runs/ulm_top_route_6.png)
+![ulm_top routed, build 11 of run ulm_top_trunk_2 (the final stage's picture, reduced with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre; not signed off](runs/ulm_top_build11.png)
 
 The design is **not signed off**: the partition is, the top is not yet.
 
@@ -22,12 +22,14 @@ The design is **not signed off**: the partition is, the top is not yet.
 - The top's last whole sign-off is still build 5's (commit 99cd26c, on build
   B's views, runs/ulm_top_route_6.rst), which fails slack, clocks, slew on 7
   pins, and its levels and record checks. Since then the core clock trunk is
-  routed ahead of the signals and trimmed (runs/ulm_top_trunk_2.rst): build
-  10, on build 8's views, reaches 562.7 ps of insertion and 87.2 ps of skew
-  at global route, within 595 and 100 ps, against 855.3 and 181.8 ps for
-  build 5. Routed and extracted, its trunk came out slower (634.3 ps and
-  109.0 ps after the ECO's trims, setup -89.6 ps), and its ECO stage's
-  detailed route crashed, so it has no final stage.
+  routed ahead of the signals and trimmed, and the top's ECO stage runs
+  through (runs/ulm_top_trunk_2.rst). Build 11 (flow of commit 0b55174, on
+  build 8's views) reaches its final stage with 0 router violations; its own
+  extracted timing misses by 15.7 ps of setup at SS and 10.2 ps of hold at
+  FF, in the core clock only (build 5's sign-off: -156.8 and -66.3 ps), and
+  the core clock's insertion and skew are 634.7 and 109.0 ps against 595 and
+  100 ps (562.7 and 87.2 ps at global route). Its sign-off was started in the
+  release folder; its result is not in this commit.
 
 signoff/pending lists every miss with its figure.
 
@@ -50,14 +52,14 @@ commit of the flow that made it.
 | symbol clock insertion and skew | at most 350 ps, 80 ps | tx 125.8 to 135.2 ps, rx 216.3 to 248.2 ps, skew at most 16.9 ps, from the partition pin with the strip's 27 ps as source latency (final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | TX port flop insertion | at most 250 ps | 135.2 ps | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.8 to 264.5 ps, skew 61.7 ps (own tree, final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 10 at global route: the top's registers 492.0 to 551.9 ps, the partition pins 291.4 to 303.1 ps plus 184.0 to 259.5 ps inside (derated), so 562.7 ps of insertion and 87.2 ps of skew; not yet on a routed layout. Build 5's final stage read 786.6 ps and 173.5 ps | runs/ulm_top_trunk_2.rst, build 10, 95a4dcb; runs/ulm_top_route_6.rst |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 11, routed and extracted (final stage): the top's registers 549.3 to 599.5 ps, the partition pins 341.7 to 375.2 ps plus 184.0 to 259.5 ps inside (derated), so 634.7 ps of insertion and 109.0 ps of skew, a miss; at global route 562.7 and 87.2 ps. Build 5's final stage read 786.6 ps and 173.5 ps | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst |
 | Gray buses | delay 600 ps, skew 120 ps | 176.6 ps, 19.5 ps over four buses (`make gray_bus`) | runs/ulm_port_closure_1.rst, a797573 |
 | `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb |
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 578 windows) | runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` static IR drop | at most 2% (the top's share) | 1.050% VDD and 1.028% VSS with each partition's 29.73 mW spread along its pins (`make ir_spread`, the layout before); sign-off read 1.71% and 1.57% on build 5 with the partitions' power undercounted | runs/ulm_top_ir.rst; runs/ulm_top_route_6.rst, 99cd26c |
-| `ulm_top` slack, routed and extracted | slack >= 0 | setup -156.8 ps; hold -27.7 ps SS, -66.3 ps FF in func, -101.5 ps SS in shift (sign-off) | runs/ulm_top_route_6.rst, 99cd26c |
+| `ulm_top` slack, routed and extracted | slack >= 0 | build 11's final stage (own timing, func): setup -15.7 ps at SS (TNS -108.3 ps), hold +10.5 ps SS and -10.2 ps FF, all in core_clk; last sign-off (build 5): setup -156.8 ps; hold -27.7 ps SS, -66.3 ps FF in func, -101.5 ps SS in shift | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
 | slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 7 pins, 344.8 ps (sign-off, build 5) | runs/ulm_port_closure_3.rst; runs/ulm_top_route_6.rst |
 | `ulm_top` own cells | about 16,000 | 30,781 synthesized | runs/ulm_top_route_5.rst, 6bd0876 |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off, bench check, a797573 |
@@ -76,19 +78,18 @@ commit of the flow that made it.
 
 signoff/pending lists each miss with its figure. In short:
 
-- The core clock on a routed top. Build 10 (runs/ulm_top_trunk_2.rst) met
-  595 ps and 100 ps at global route (562.7 ps, 87.2 ps). Its detailed route
-  first broke a fixed trunk net (DRT-0206); with the trunk laid again along
-  its global routes it ended with no violation. Extracted with the vias'
-  resistance, the trunk reached the partition pins 44 to 72 ps later than
-  the tree stage had measured, so the ECO stage's trims read 634.3 ps of
-  insertion and 109.0 ps of skew, and setup was -89.6 ps before any ECO
-  change. The tree stage now extracts the trunk with the vias (not yet
-  rebuilt). The ECO stage stopped with EST-0104 in repair_design; reordered,
-  its first session ran through (hold +6.0 ps, setup -46.0 ps on its own
-  timing), but its detailed route then crashed on a broken net
-  (``haddr[13]``, an unread input), so build 10 has no final stage.
-- The top's sign-off figures are still build 5's: setup -156.8 ps, hold
+- The core clock on a routed top: build 11's final stage reads 634.7 ps of
+  insertion and 109.0 ps of skew (595 and 100 ps). The trunk reaches the
+  partition pins 44 to 72 ps later routed than at the tree stage, where it
+  is routed alone; the vias' resistance is not the cause (OpenRCX takes
+  none of it here, runs/ulm_top_trunk_2.rst); the routed trunk itself,
+  laid again with the signals and coupled to them where the router dropped
+  its spacing rule, is the likely cause, not yet measured apart. The top's ECO stage, whose detailed route had crashed in build 10
+  because the stage saved a database that extraction had rewritten, now
+  extracts in a session of its own and runs through; it leaves setup at
+  -15.7 ps and hold at FF at -10.2 ps on the final stage's timing.
+- The top's sign-off figures are still build 5's (build 11's sign-off was
+  started in the release folder; its result is not in this commit): setup -156.8 ps, hold
   -66.3 ps at FF, slew over the limit on 7 pins, clock-pin slew at TT on 39
   pins, and its IR, levels and record checks, which a whole run in one
   folder with the partition's report settles.
@@ -96,7 +97,7 @@ signoff/pending lists each miss with its figure. In short:
   share; three layouts of the tree (the tree builder, the own tree by
   location with its drivers at the root, and the driver array) missed it,
   and the limit that the specification sets, 595 ps over both levels, is
-  met at global route.
+  met at the top's global route but not on its routed layout (634.7 ps).
 - Shift mode at the top: its hold repair ran for the first time in build
   10 (4,068 buffers) and left -136.1 ps at the RMMI TX pins on placement
   estimates. Hold buffers are about 12% of the top's own cells, against 5%.
