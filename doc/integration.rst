@@ -386,9 +386,13 @@ Each miss of signoff/pending, with its figure:
    * - item
      - figure
    * - ``core_clk`` insertion and skew
-     - 562.7 ps and 87.2 ps at SS with the late derate at the top's global
-       route (build 10), within 595 and 100 ps, not yet measured on a routed
-       layout; 202.8 to 264.5 ps inside the partition against its 205 ps share
+     - 634.7 ps and 109.0 ps at SS with the late derate on the top's final
+       layout (build 11), against 595 and 100 ps; 562.7 and 87.2 ps at its
+       global route; 202.8 to 264.5 ps inside the partition against its
+       205 ps share
+   * - top slack (build 11's final stage, own timing)
+     - ``func`` setup -15.7 ps at SS, hold -10.2 ps at FF, both in
+       ``core_clk``
    * - top slack (sign-off, build 5)
      - setup -156.8 ps at SS; ``func`` hold -66.3 ps at FF; ``shift`` hold
        -101.5 ps at SS; removal -6.8 ps at FF
