@@ -1,6 +1,6 @@
 # ECO on the routed top: slew and hold on the extracted wires, then the changed nets routed again
 source flow/ulm_top/corners.tcl
-load_checkpoint 9_route
+load_checkpoint $::env(ECO_SOURCE)
 source flow/ulm_top/clock.tcl
 source flow/ulm_top/pass_through.tcl
 set block [ord::get_db_block]
@@ -33,7 +33,7 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/9_eco_start.spef
+  read_spef -corner $corner $out_dir/$::env(ECO_STAGE)_start.spef
 }
 keep_pass_through_nets
 set_dont_use $dont_use_cells
@@ -95,7 +95,7 @@ report_clocks_at_registers
 # some routed wires still come out slower (seven pins at 322 to 345 ps at SS in build 5, on
 # long crossbar wires). The loads of such a net that are over the limit get a buffer of their
 # own at their centre, driven from the net.
-set slew_report $out_dir/9_eco_slew.rpt
+set slew_report $out_dir/$::env(ECO_STAGE)_slew.rpt
 report_check_types -max_slew -violators > $slew_report
 set far_loads {}
 set report [open $slew_report]
@@ -240,5 +240,5 @@ foreach net [dict values $changed] {
 }
 global_route -congestion_iterations 50 -verbose
 
-write_db $out_dir/9_eco_grt.odb
+write_db $out_dir/$::env(ECO_STAGE)_grt.odb
 puts "eco: [expr {([clock seconds] - $start_time) / 60}] minutes in this session"

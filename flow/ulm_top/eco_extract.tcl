@@ -6,7 +6,7 @@
 # in the first 3,000 nets, met 1.4 million violations in its first pass and stopped on broken
 # nets (haddr[13] among them, a net that the ECO had not changed).
 source flow/ulm_top/corners.tcl
-load_checkpoint 9_route
+load_checkpoint $::env(ECO_SOURCE)
 source flow/ulm_top/net_names.tcl
 puts "eco: [suffix_instance_named_nets [ord::get_db_block]] nets renamed after instances"
 
@@ -18,4 +18,4 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/9_eco_start.spef
+write_spef $out_dir/$::env(ECO_STAGE)_start.spef

@@ -1,6 +1,6 @@
 # ECO, last session: detailed route of the changed nets, macro pins, and filler cells again
 source flow/ulm_top/corners.tcl
-load_checkpoint 9_eco_grt
+load_checkpoint $::env(ECO_STAGE)_grt
 set block [ord::get_db_block]
 
 # Nets of the pins at which an earlier attempt stopped with DRT-1231, and of the cells beside them
@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 source flow/common/eco_neighbours.tcl
 set stopped {}
 set stopped_cells {}
-foreach file [glob -nocomplain $out_dir/9_eco_route_*.log] {
+foreach file [glob -nocomplain $out_dir/$::env(ECO_STAGE)_route_*.log] {
   set log [open $file]
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} [read $log]] {
     set iterm [$block findITerm $pin]
@@ -35,7 +35,7 @@ if {[dict size $stopped]} {
 }
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
-detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out_dir/9_eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out_dir/$::env(ECO_STAGE)_drc.rpt -save_guide_updates -verbose 1
 
 source flow/ulm_top/pin_repair.tcl
 repair_macro_pins $::env(PIN_REPAIR_REACH)
@@ -50,4 +50,4 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-save_checkpoint 9_eco
+save_checkpoint $::env(ECO_STAGE)

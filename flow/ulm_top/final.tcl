@@ -1,6 +1,6 @@
 # Hand-off views of the routed top: database, DEF, netlist, SPEF at each corner, timing and a picture
 source flow/ulm_top/corners.tcl
-load_checkpoint 9_eco
+load_checkpoint $::env(ECO_LAST)
 source flow/ulm_top/clock.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

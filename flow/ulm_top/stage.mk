@@ -68,24 +68,32 @@ $(eval $(call stage,9_route,flow/ulm_top/route.tcl,$(OUT)/8_grt.odb,$(CORNER_VIE
 # them, then the detailed route of the changed nets, tried again when the router stops at a pin
 # without access point (DRT-1231)
 ECO_SCRIPTS := flow/ulm_top/eco_extract.tcl flow/ulm_top/net_names.tcl flow/ulm_top/eco.tcl flow/ulm_top/eco_route.tcl flow/common/eco_neighbours.tcl flow/ulm_top/pin_repair.tcl
-$(OUT)/9_eco.key: $(OUT)/9_route.odb FORCE
-	@$(STAMP) $@ $< $(ECO_SCRIPTS) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(PARTITION_VIEWS) $(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $(SETTINGS)
+# Rounds: name, database before the round. A second round starts from the first's routed wires:
+# in build 11 the first round left setup at -15.7 ps and hold at FF at -10.2 ps once its changed
+# nets were routed (its own figures on their estimates: -17.4 and +6.0 ps). A second round run
+# on that database in a debug folder ended at -5.3 ps and -2.6 ps on the final stage's timing.
+define top_eco_round
+$(OUT)/$(1).key: $(OUT)/$(2).odb FORCE
+	@$$(STAMP) $$@ $(OUT)/$(2).odb $(ECO_SCRIPTS) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(PARTITION_VIEWS) $(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $$(SETTINGS) ECO_SOURCE=$(2)
 
-$(OUT)/9_eco.odb: $(OUT)/9_eco.key
-	$(OPENROAD) -log $(OUT)/9_eco_extract.log flow/ulm_top/eco_extract.tcl >/dev/null
-	$(OPENROAD) -log $(OUT)/9_eco.log flow/ulm_top/eco.tcl >/dev/null
-	rm -f $(OUT)/9_eco_route_*.log
+$(OUT)/$(1).odb: $(OUT)/$(1).key
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_extract.log flow/ulm_top/eco_extract.tcl >/dev/null
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1).log flow/ulm_top/eco.tcl >/dev/null
+	rm -f $(OUT)/$(1)_route_*.log
 	for attempt in 1 2 3; do \
-	  $(OPENROAD) -log $(OUT)/9_eco_route_$$attempt.log flow/ulm_top/eco_route.tcl >/dev/null && exit 0; \
+	  ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_route_$$$$attempt.log flow/ulm_top/eco_route.tcl >/dev/null && exit 0; \
 	done; exit 1
-ECO_LAST := 9_eco
+endef
+$(eval $(call top_eco_round,9_eco,9_route))
+$(eval $(call top_eco_round,9_eco2,9_eco))
+ECO_LAST := 9_eco2
 
 # Hand-off database, DEF, netlist and extracted parasitics
-$(OUT)/final.key: $(OUT)/9_eco.odb FORCE
-	@$(STAMP) $@ $< flow/ulm_top/final.tcl flow/ulm_top/clock.tcl $(CORNER_VIEWS) $(PARTITION_VIEWS) $(CONFIG) $(SDC_FUNC) $(SETTINGS)
+$(OUT)/final.key: $(OUT)/$(ECO_LAST).odb FORCE
+	@$(STAMP) $@ $< flow/ulm_top/final.tcl flow/ulm_top/clock.tcl $(CORNER_VIEWS) $(PARTITION_VIEWS) $(CONFIG) $(SDC_FUNC) $(SETTINGS) ECO_LAST=$(ECO_LAST)
 
 $(OUT)/final.odb: $(OUT)/final.key
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/final.log flow/ulm_top/final.tcl >/dev/null
+	ECO_LAST=$(ECO_LAST) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/final.log flow/ulm_top/final.tcl >/dev/null
 
 $(OUT)/final.def $(OUT)/final.v $(OUT)/final_SS.spef $(OUT)/final_FF.spef: $(OUT)/final.odb
 
