@@ -268,6 +268,40 @@ against 595 and 100 ps. The hold miss at FF follows the ECO's own hold
 figure (+6.0 ps on estimates for the nets it changed) once those nets are
 routed; the ECO repairs hold with a 6 ps margin.
 
+A second ECO round
+------------------
+
+The top's ECO took one round, against the partition's three. A second
+round on build 11's first-round database (the scripts taking their source
+and stage from the environment, commit 8d872cb; run in a debug folder at 6
+threads, not in the release folder) found the first round's wires at -15.7
+ps of setup and -10.2 ps of hold, as the final stage had:
+
+.. code-block:: text
+
+   eco: trim pass 1, 70 taps from 568.0 to 591.4 ps against 580.4 ps, 2 trims added, 1 taps late
+   [INFO RSZ-0094] Found 18 endpoints with setup violations.
+   worst slack max -13.3
+   [INFO RSZ-0046] Found 130 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 44 hold buffers.
+   eco: 121 cells added, 20 resized
+   eco: 907 nets routed again, with those of 463 neighbouring cells
+
+Its detailed route ended with 0 violations in its first attempt (2,454,
+128, 58, 2, 2, 0), and its final stage read:
+
+.. code-block:: text
+
+   clock: core_clk SS top registers 9898, 549.2 to 599.4 ps; partition pins 341.1 to 374.5 ps (+184.0 to 259.5 inside); skew 108.9 ps, insertion 634.0 ps
+   setup SS: core_clk -5.3 ps (TNS -17.4 ps); hold SS: core_clk +24.7 ps; hold FF: core_clk -2.6 ps, hclk +19.1 ps
+
+The flow now takes the second round (ECO_LAST := 9_eco2). The worst setup
+path of the first round's final stage runs from ``u_port7/reg_rdata[9]``
+(452.1 ps inside the partition from its ``core_clk`` pin at 341.7 ps)
+through seven buffers along the row to the crossbar's
+``gen_half[1].u_outer_answer.q[9]``, captured at 491.3 ps: the early top
+register against a late partition, so the core clock's skew is its cause.
+
 .. figure:: ulm_top_build11.png
 
    Build 11's final layout (the final stage's picture, reduced with

@@ -28,8 +28,11 @@ The design is **not signed off**: the partition is, the top is not yet.
   extracted timing misses by 15.7 ps of setup at SS and 10.2 ps of hold at
   FF, in the core clock only (build 5's sign-off: -156.8 and -66.3 ps), and
   the core clock's insertion and skew are 634.7 and 109.0 ps against 595 and
-  100 ps (562.7 and 87.2 ps at global route). Its sign-off was started in the
-  release folder; its result is not in this commit.
+  100 ps (562.7 and 87.2 ps at global route). A second ECO round, now in the
+  flow (8d872cb) and run on build 11 in a debug folder, took its final
+  timing to -5.3 ps of setup and -2.6 ps of hold at FF. Build 11's sign-off
+  (one ECO round) was started in the release folder; its result is not in
+  this commit.
 
 signoff/pending lists every miss with its figure.
 
@@ -86,8 +89,10 @@ signoff/pending lists each miss with its figure. In short:
   laid again with the signals and coupled to them where the router dropped
   its spacing rule, is the likely cause, not yet measured apart. The top's ECO stage, whose detailed route had crashed in build 10
   because the stage saved a database that extraction had rewritten, now
-  extracts in a session of its own and runs through; it leaves setup at
-  -15.7 ps and hold at FF at -10.2 ps on the final stage's timing.
+  extracts in a session of its own and runs through; one round leaves
+  setup at -15.7 ps and hold at FF at -10.2 ps on the final stage's timing,
+  two rounds -5.3 and -2.6 ps (a debug run of the second round on build
+  11).
 - The top's sign-off figures are still build 5's (build 11's sign-off was
   started in the release folder; its result is not in this commit): setup -156.8 ps, hold
   -66.3 ps at FF, slew over the limit on 7 pins, clock-pin slew at TT on 39
