@@ -231,7 +231,15 @@ byte for byte, so its views are build 8's). Its stages up to the stitch were
 taken from build 10's folder, whose inputs had not changed; the tree stage
 onward ran again, in a folder of its own, at 8 threads, and the results were
 then moved into the release folder, where ``make final gds LEVEL=ulm_top``
-only streamed the GDS.
+only streamed the GDS. Two files that stages write beside their databases
+are not results that make sees: the stitch stage's ``scan_chains.txt``,
+which the tree stage reads and rewrites, and the power grid stage's
+``power_sources.toml``, which sign-off reads. The folder put together for
+build 11 first lacked both: its tree stage stopped on the missing chain
+record, and the first start of its sign-off (``make power_sources`` failed)
+was stopped by hand. Both were copied from build 10's folder, whose stages
+before the tree are the same; a build from an empty folder writes them
+itself.
 
 The tree, shift, global-route and route stages gave build 10's figures
 again (tree stage: 562.7 ps of insertion, 87.2 ps of skew; route: 0
