@@ -290,3 +290,19 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - not routed
      - insertion 562.7 ps, skew 87.2 ps
+   * - :doc:`ulm_top_trunk_2` build 11: build 10's flow with the ECO's extraction in its own session and its setup repair (0b55174)
+     - final stage (one ECO round); sign-off started, not recorded here
+     - -15.7 (final stage)
+     - -108.3
+     - +10.5 (SS); -10.2 (FF)
+     - 0
+     - 0 after the ECO's second attempt
+     - insertion 634.7 ps, skew 109.0 ps
+   * - :doc:`ulm_top_trunk_2` second ECO round on build 11, debug folder (8d872cb)
+     - final stage
+     - -5.3 (final stage)
+     - -17.4
+     - +24.7 (SS); -2.6 (FF)
+     - 0
+     - 0
+     - insertion 634.0 ps, skew 108.9 ps
