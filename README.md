@@ -18,7 +18,10 @@ The design is **not signed off**: the partition is, the top is not yet.
   folder with the flow of commit b2788af and its hand-off database taken from
   the third ECO round (as the flow now does, 72f018c), ends
   `SIGNOFF PASS ulm_port: 29 passed`. Moving the core tree's region drivers a
-  strap pitch south took its IR drop from 1.10% to 0.92% on VDD.
+  strap pitch south took its IR drop from 1.10% to 0.92% on VDD. Rebuilt in
+  the release folder with the flow of 8efa7e2, its third ECO round came out
+  byte for byte the same, and `signoff run` there ended
+  `SIGNOFF PASS ulm_port: 29 passed` again.
 - The top's last whole sign-off is still build 5's (commit 99cd26c, on build
   B's views, runs/ulm_top_route_6.rst), which fails slack, clocks, slew on 7
   pins, and its levels and record checks. Since then the core clock trunk is
