@@ -19,7 +19,7 @@ The design is **not signed off**: the partition is, the top is not yet.
   the third ECO round (as the flow now does, 72f018c), ends
   `SIGNOFF PASS ulm_port: 29 passed`. Moving the core tree's region drivers a
   strap pitch south took its IR drop from 1.10% to 0.92% on VDD. Rebuilt in
-  the release folder with the flow of 8efa7e2, its third ECO round came out
+  the release folder with the flow of 5ed44f4, its third ECO round came out
   byte for byte the same, and `signoff run` there ended
   `SIGNOFF PASS ulm_port: 29 passed` again.
 - The top's last whole sign-off is still build 5's (commit 99cd26c, on build
