@@ -314,3 +314,27 @@ register against a late partition, so the core clock's skew is its cause.
 
    Build 11's final layout (the final stage's picture, reduced with
    ImageMagick ``convert -resize 1400x -colors 64``).
+
+Sign-off of build 11
+--------------------
+
+Build 11's sign-off was started in the release folder (signoff 1.6d, with
+the partition's passing sign-off of the same databases in the same folder).
+Its slack check, read from the run's log while the later checks were still
+running:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 45 items passed, 5436 s
+   fail setup/func/SS: -0.015711 ns, u_port7/reg_rdata[9] to u_crossbar.gen_half[1].u_outer_answer.q[9]$_SDFF_PN0_/D; 19 of 22825 endpoints miss
+   fail hold/func/TT: -0.00222 ns, u_crossbar.gen_port[4].rx_data[30]$_DFF_P_/QN to u_crossbar.gen_port[4].u_rx_queue.gen_spare[1].entry[30]$_DFF_P_/D; 5 of 22801 endpoints miss
+   fail hold/func/FF: -0.010181 ns, same path; 37 of 22801 endpoints miss
+   fail hold/shift/TT: -0.002925 ns, host_out_ready to u_host_if.u_out.spare_valid$_SDFF_PN0_/D; 6 of 20866 endpoints miss
+   fail removal/shift/FF: -0.003626 ns, core_rst_n to u_core_reset_sync.release_n$_DFF_PN0_/RESETN; 2 of 6 endpoints miss
+   fail hold/shift/FF: -0.047252 ns, u_ahb_regs.held_wdata[3]$_DFFE_PP_/QN to reg_wdata_centre[3]$_DFFE_PP_/D; 354 of 20866 endpoints miss
+   fail output_hold/shift/FF: -0.01636 ns, hrdata[3]$_DFFE_PP_/QN to hrdata[3]; 34 of 409 endpoints miss
+
+Against build 5's sign-off (setup -156.8 ps, func hold -66.3 ps at FF,
+shift hold -101.5 ps at SS) every class is smaller. The top's ECO repairs
+only the functional mode; the shift misses at FF are left to the shift
+stage before the route, and the second ECO round does not reach them.

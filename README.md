@@ -65,7 +65,7 @@ commit of the flow that made it.
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 578 windows) | runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` static IR drop | at most 2% (the top's share) | 1.050% VDD and 1.028% VSS with each partition's 29.73 mW spread along its pins (`make ir_spread`, the layout before); sign-off read 1.71% and 1.57% on build 5 with the partitions' power undercounted | runs/ulm_top_ir.rst; runs/ulm_top_route_6.rst, 99cd26c |
-| `ulm_top` slack, routed and extracted | slack >= 0 | build 11's final stage (own timing, func): setup -15.7 ps at SS (TNS -108.3 ps), hold +10.5 ps SS and -10.2 ps FF, all in core_clk; with a second ECO round (debug run, 8d872cb) -5.3 ps, +24.7 ps and -2.6 ps; last sign-off (build 5): setup -156.8 ps; hold -27.7 ps SS, -66.3 ps FF in func, -101.5 ps SS in shift | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
+| `ulm_top` slack, routed and extracted | slack >= 0 | build 11 (one ECO round), sign-off: func setup -15.7 ps at SS (19 endpoints), func hold -10.2 ps FF and -2.2 ps TT; shift hold -47.3 ps FF (354 endpoints, AHB-Lite write data), shift output hold -16.4 ps FF, shift removal -3.6 ps FF. A second ECO round (debug run, 8d872cb, own timing): setup -5.3 ps, func hold -2.6 ps FF. Build 5's sign-off: setup -156.8 ps, hold -66.3 ps FF | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
 | slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 7 pins, 344.8 ps (sign-off, build 5) | runs/ulm_port_closure_3.rst; runs/ulm_top_route_6.rst |
 | `ulm_top` own cells | about 16,000 | 30,781 synthesized | runs/ulm_top_route_5.rst, 6bd0876 |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off, bench check, a797573 |
