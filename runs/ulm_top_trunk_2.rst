@@ -338,3 +338,8 @@ Against build 5's sign-off (setup -156.8 ps, func hold -66.3 ps at FF,
 shift hold -101.5 ps at SS) every class is smaller. The top's ECO repairs
 only the functional mode; the shift misses at FF are left to the shift
 stage before the route, and the second ECO round does not reach them.
+
+Later checks of the same run: DRC passes (3 of 3, 7,370 s). Electrical and
+parasitics fail only on their pending rows ("nothing fails under the pending
+row ... remove the row"): no pin over the slew limit and every loaded net
+with full parasitics, so both rows are removed.
