@@ -63,10 +63,10 @@ commit of the flow that made it.
 | `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb |
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
-| `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 578 windows) | runs/ulm_top_route_6.rst, 99cd26c |
+| `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, build 11, 3 of 3; build 5 too) | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` static IR drop | at most 2% (the top's share) | 1.050% VDD and 1.028% VSS with each partition's 29.73 mW spread along its pins (`make ir_spread`, the layout before); sign-off read 1.71% and 1.57% on build 5 with the partitions' power undercounted | runs/ulm_top_ir.rst; runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` slack, routed and extracted | slack >= 0 | build 11 (one ECO round), sign-off: func setup -15.7 ps at SS (19 endpoints), func hold -10.2 ps FF and -2.2 ps TT; shift hold -47.3 ps FF (354 endpoints, AHB-Lite write data), shift output hold -16.4 ps FF, shift removal -3.6 ps FF. A second ECO round (debug run, 8d872cb, own timing): setup -5.3 ps, func hold -2.6 ps FF. Build 5's sign-off: setup -156.8 ps, hold -66.3 ps FF | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
-| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 7 pins, 344.8 ps (sign-off, build 5) | runs/ulm_port_closure_3.rst; runs/ulm_top_route_6.rst |
+| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 0 pins over (sign-off's electrical check, build 11; build 5 had 7 pins, 344.8 ps) | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, build 11, 0b55174 |
 | `ulm_top` own cells | about 16,000 | 30,781 synthesized | runs/ulm_top_route_5.rst, 6bd0876 |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off, bench check, a797573 |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
@@ -96,8 +96,9 @@ signoff/pending lists each miss with its figure. In short:
   setup at -15.7 ps and hold at FF at -10.2 ps on the final stage's timing,
   two rounds -5.3 and -2.6 ps (a debug run of the second round on build
   11).
-- The top's sign-off figures are still build 5's (build 11's sign-off was
-  started in the release folder; its result is not in this commit): setup -156.8 ps, hold
+- Build 11's sign-off (in the release folder) passes DRC, electrical and
+  parasitics and misses slack (see the targets table); its other checks had
+  not ended at this commit. Build 5's other sign-off figures: setup -156.8 ps, hold
   -66.3 ps at FF, slew over the limit on 7 pins, clock-pin slew at TT on 39
   pins, and its IR, levels and record checks, which a whole run in one
   folder with the partition's report settles.
