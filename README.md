@@ -98,9 +98,8 @@ signoff/pending lists each miss with its figure. In short:
   11).
 - Build 11's sign-off (in the release folder) passes DRC, electrical and
   parasitics and misses slack (see the targets table); its other checks had
-  not ended at this commit. Build 5's other sign-off figures: setup -156.8 ps, hold
-  -66.3 ps at FF, slew over the limit on 7 pins, clock-pin slew at TT on 39
-  pins, and its IR, levels and record checks, which a whole run in one
+  not ended at this commit. Build 5's sign-off failed clock-pin slew at TT
+  on 39 pins and its IR, levels and record checks, which a whole run in one
   folder with the partition's report settles.
 - The partition's own core tree is 202.8 to 264.5 ps against its 205 ps
   share; three layouts of the tree (the tree builder, the own tree by
