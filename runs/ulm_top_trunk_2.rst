@@ -343,3 +343,13 @@ Later checks of the same run: DRC passes (3 of 3, 7,370 s). Electrical and
 parasitics fail only on their pending rows ("nothing fails under the pending
 row ... remove the row"): no pin over the slew limit and every loaded net
 with full parasitics, so both rows are removed.
+
+LVS passes (7 of 7). The project's flat timing of build 11 over build 8's
+partitions (``make flat_timing``, run beside the sign-off):
+
+.. code-block:: text
+
+   flat_timing: FAIL func SS: FAIL setup -68.9 ps, 197 failing, hold 10.5 ps, 0 failing; func FF: FAIL hold -10.2 ps, 37 failing; shift SS: FAIL setup 5806.1 ps, 0 failing, hold -200.6 ps, 382 failing; shift FF: FAIL hold -168.9 ps, 825 failing
+
+Flat setup (-68.9 ps) is worse than the view-based -15.7 ps; the paths
+have not been read yet.
