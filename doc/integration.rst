@@ -186,9 +186,10 @@ own ``scan_clk`` pin, about 860 ps at SS on average. The top's core registers
 get it through the core trunk and a short delay line on the scan input of the
 core clock mux, and the hclk registers through about 35 buffers on the scan
 input of the hclk mux, so that the mean arrivals of the three groups meet.
-Over every register the arrival still spreads from 463.7 ps (a partition's
-TX port flops, on the ``tx_symclk`` domain's mux) to 1261.9 ps (core registers
-of a partition's RX queue) at SS, as the table below shows.
+Over every register the arrival still spreads from 472.5 ps to 1093.9 ps at
+SS on build 11 over build 8 (463.7 to 1261.9 ps on an earlier layout, from a
+partition's TX port flops on the ``tx_symclk`` domain's mux to core registers
+of a partition's RX queue), as the table below shows.
 
 The table below is measured flat, with both levels' netlists and SPEF, from
 each clock's root pin to every register and SRAM clock pin that it reaches.
