@@ -353,3 +353,24 @@ partitions (``make flat_timing``, run beside the sign-off):
 
 Flat setup (-68.9 ps) is worse than the view-based -15.7 ps; the paths
 have not been read yet.
+
+Sign-off's clocks check: 11 of 13 items pass (the port-register skew among
+them); the clock-pin slew at TT is 61.292 ps against 60 ps on 2 of 9,968
+pins (``u_crossbar.gen_port[1].gen_stage[0].u_tx_data.q[27]$_DFF_P_/CLK``
+the worst), in both modes. The project's own timing scripts on the same
+layouts (``make own_timing``, which fails on flat timing and the clock
+tree):
+
+.. code-block:: text
+
+   clock_tree: FAIL SS: FAIL core_clk insertion 648.7 ps (limit 595), skew 99.3 ps (limit 100); 24 symbol clocks, worst insertion 239.2 ps (limit 350), worst skew 16.9 ps (limit 80); TX port flops 126.1 ps (limit 250)
+   gray_bus: PASS SS: PASS 4 buses at SS, worst delay 302.8 ps (limit 600), worst skew 24.5 ps (limit 120)
+   clock_slew: PASS (worst of 159902 tree pins 140.2 ps at SS, 134.9 ps at TT, at core_clk_tap_16/A)
+
+Measured flat over the registers of both levels, the core clock's skew is
+99.3 ps, within 100 ps, while the view-based figure of the final stage is
+109.0 ps: the views give each partition's least and most internal delay,
+and the flat measure takes the real registers. The insertion, 648.7 ps,
+misses 595 ps by 53.7 ps. The clock and Gray-bus tables in doc/figures were
+written from these layouts. The scan shift simulations of both levels'
+final netlists pass.

@@ -58,8 +58,8 @@ commit of the flow that made it.
 | symbol clock insertion and skew | at most 350 ps, 80 ps | tx 125.8 to 135.2 ps, rx 216.3 to 248.2 ps, skew at most 16.9 ps, from the partition pin with the strip's 27 ps as source latency (final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | TX port flop insertion | at most 250 ps | 135.2 ps | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.8 to 264.5 ps, skew 61.7 ps (own tree, final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 11, routed and extracted (final stage): the top's registers 549.3 to 599.5 ps, the partition pins 341.7 to 375.2 ps plus 184.0 to 259.5 ps inside (derated), so 634.7 ps of insertion and 109.0 ps of skew, a miss; at global route 562.7 and 87.2 ps. Build 5's final stage read 786.6 ps and 173.5 ps | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst |
-| Gray buses | delay 600 ps, skew 120 ps | 176.6 ps, 19.5 ps over four buses (`make gray_bus`) | runs/ulm_port_closure_1.rst, a797573 |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 11, routed and extracted (final stage): the top's registers 549.3 to 599.5 ps, the partition pins 341.7 to 375.2 ps plus 184.0 to 259.5 ps inside (derated), so 634.7 ps of insertion and 109.0 ps of skew, a miss (flat over both levels, `make clock_tree`: 549.3 to 648.7 ps, skew 99.3 ps); at global route 562.7 and 87.2 ps. Build 5's final stage read 786.6 ps and 173.5 ps | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst |
+| Gray buses | delay 600 ps, skew 120 ps | 302.8 ps, 24.5 ps worst over four buses at SS (`make gray_bus` on build 8's final layout; doc/figures/gray_table.rst) | runs/ulm_top_trunk_2.rst, build 8 in the release folder, f86cf08 |
 | `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb |
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
