@@ -374,3 +374,17 @@ and the flat measure takes the real registers. The insertion, 648.7 ps,
 misses 595 ps by 53.7 ps. The clock and Gray-bus tables in doc/figures were
 written from these layouts. The scan shift simulations of both levels'
 final netlists pass.
+
+Sign-off's IR check, the first with the partition's own report in the same
+folder, so that each partition draws its signed-off power:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 11521 s
+   fail drop/VDD: 3.1449 % (at most 2), 22 mV at u_port1 (284.634, 41.397)
+   fail drop/VSS: 3.2067 % (at most 2), 22.4 mV at u_port0 (96.282, 41.013)
+
+Both worst points lie inside partitions, where PDNSim draws each
+partition's current. The project's own analysis with that current spread
+along the partition's pins (``make ir_spread``) runs after the sign-off and
+had not run when this was written.
