@@ -388,3 +388,16 @@ Both worst points lie inside partitions, where PDNSim draws each
 partition's current. The project's own analysis with that current spread
 along the partition's pins (``make ir_spread``) runs after the sign-off and
 had not run when this was written.
+
+The run's verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ulm_top (not signed off): 22 passed; failed: routing, parasitics, electrical, levels; open: ir, slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Routing, parasitics, electrical and levels fail only on their pending rows
+("nothing fails under the pending row ... remove the row"): each passes on
+build 11, and the four rows are removed. The levels check judged the
+partition's sign-off run in the same folder. What stays open: IR (3.14% and
+3.21%), slack, clock-pin slew on 2 pins, and the record, whose eight moved
+figures are written again only from a layout that passes.

@@ -34,8 +34,8 @@ The design is **not signed off**: the partition is, the top is not yet.
   100 ps (562.7 and 87.2 ps at global route). A second ECO round, now in the
   flow (8d872cb) and run on build 11 in a debug folder, took its final
   timing to -5.3 ps of setup and -2.6 ps of hold at FF. Build 11's sign-off
-  (one ECO round) was started in the release folder; its result is not in
-  this commit.
+  (one ECO round, in the release folder) ends `SIGNOFF FAIL ulm_top: 22
+  passed`, open on IR, slack, clock-pin slew and the record.
 
 signoff/pending lists every miss with its figure.
 
@@ -96,9 +96,12 @@ signoff/pending lists each miss with its figure. In short:
   setup at -15.7 ps and hold at FF at -10.2 ps on the final stage's timing,
   two rounds -5.3 and -2.6 ps (a debug run of the second round on build
   11).
-- Build 11's sign-off (in the release folder) passes DRC, electrical and
-  parasitics and misses slack (see the targets table); its other checks had
-  not ended at this commit. Build 5's sign-off failed clock-pin slew at TT
+- Build 11's sign-off (in the release folder) ends `SIGNOFF FAIL ulm_top:
+  22 passed`; routing, DRC, LVS, parasitics, electrical and levels pass (the
+  first four failed only on pending rows that had nothing left to hold, now
+  removed), and IR (3.14% VDD, 3.21% VSS at partition nodes against 2%),
+  slack, clock-pin slew (2 pins at 61.3 ps against 60 ps at TT) and the
+  record stay open. Build 5's sign-off failed clock-pin slew at TT
   on 39 pins and its IR, levels and record checks, which a whole run in one
   folder with the partition's report settles.
 - The partition's own core tree is 202.8 to 264.5 ps against its 205 ps
