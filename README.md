@@ -97,9 +97,9 @@ signoff/pending lists each miss with its figure. In short:
   two rounds -5.3 and -2.6 ps (a debug run of the second round on build
   11).
 - Build 11's sign-off (in the release folder) ends `SIGNOFF FAIL ulm_top:
-  22 passed`; routing, DRC, LVS, parasitics, electrical and levels pass (the
-  first four failed only on pending rows that had nothing left to hold, now
-  removed), and IR (3.14% VDD, 3.21% VSS at partition nodes against 2%),
+  22 passed`; DRC and LVS pass, and routing, parasitics, electrical and
+  levels failed only on pending rows that had nothing left to hold (now
+  removed); IR (3.14% VDD, 3.21% VSS at partition nodes against 2%),
   slack, clock-pin slew (2 pins at 61.3 ps against 60 ps at TT) and the
   record stay open. Build 5's sign-off failed clock-pin slew at TT
   on 39 pins and its IR, levels and record checks, which a whole run in one
