@@ -401,3 +401,17 @@ build 11, and the four rows are removed. The levels check judged the
 partition's sign-off run in the same folder. What stays open: IR (3.14% and
 3.21%), slack, clock-pin slew on 2 pins, and the record, whose eight moved
 figures are written again only from a layout that passes.
+
+The own checks after the sign-off (``make own_checks``): four-state and
+SLVT pass, utilization fails as listed, and
+
+.. code-block:: text
+
+   ir_spread: PASS VDD 0.949%, VSS 0.945% (at most 2.0%), partitions 29.60 mW each, top cells 44.58 mW
+   ir_sum: FAIL VDD 4.067% (0.923 partition + 3.145 top); VSS 3.989% (0.782 partition + 3.207 top), limit 3% a rail
+
+With each partition's power spread along its pins, the top's grid drops
+0.949% and 0.945%, its worst top cell 0.914%; sign-off's 3.14% and 3.21%
+sit at the nodes where its IR step draws each partition's whole current.
+The top's IR row is therefore a ``tool:`` row beside the project's own
+figure, and the IR sum, which adds sign-off's figures, fails.

@@ -64,7 +64,7 @@ commit of the flow that made it.
 | hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb |
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, build 11, 3 of 3; build 5 too) | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
-| `ulm_top` static IR drop | at most 2% (the top's share) | 1.050% VDD and 1.028% VSS with each partition's 29.73 mW spread along its pins (`make ir_spread`, the layout before); sign-off read 1.71% and 1.57% on build 5 with the partitions' power undercounted | runs/ulm_top_ir.rst; runs/ulm_top_route_6.rst, 99cd26c |
+| `ulm_top` static IR drop | at most 2% (the top's share) | build 11: 0.949% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`); sign-off 3.14% and 3.21% at partition nodes, where it draws each partition's current at one node (a `tool:` row) | runs/ulm_top_trunk_2.rst, build 11, 0b55174 |
 | `ulm_top` slack, routed and extracted | slack >= 0 | build 11 (one ECO round), sign-off: func setup -15.7 ps at SS (19 endpoints), func hold -10.2 ps FF and -2.2 ps TT; shift hold -47.3 ps FF (354 endpoints, AHB-Lite write data), shift output hold -16.4 ps FF, shift removal -3.6 ps FF. A second ECO round (debug run, 8d872cb, own timing): setup -5.3 ps, func hold -2.6 ps FF. Build 5's sign-off: setup -156.8 ps, hold -66.3 ps FF | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
 | slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 0 pins over (sign-off's electrical check, build 11; build 5 had 7 pins, 344.8 ps) | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, build 11, 0b55174 |
 | `ulm_top` own cells | about 16,000 | 30,781 synthesized | runs/ulm_top_route_5.rst, 6bd0876 |
@@ -101,7 +101,12 @@ signoff/pending lists each miss with its figure. In short:
   levels failed only on pending rows that had nothing left to hold (now
   removed); IR (3.14% VDD, 3.21% VSS at partition nodes against 2%),
   slack, clock-pin slew (2 pins at 61.3 ps against 60 ps at TT) and the
-  record stay open. Build 5's sign-off failed clock-pin slew at TT
+  record stay open. The IR item is a `tool:` row: sign-off draws each
+  partition's current at one node, and the project's own analysis of the
+  same layout with that current spread along the partition's pins
+  (`make ir_spread`) reads 0.949% VDD and 0.945% VSS, within the 2% share;
+  the IR sum over both levels (`make ir_sum`), which adds sign-off's
+  figures, fails at 4.07% against 3%. Build 5's sign-off failed clock-pin slew at TT
   on 39 pins and its IR, levels and record checks, which a whole run in one
   folder with the partition's report settles.
 - The partition's own core tree is 202.8 to 264.5 ps against its 205 ps
