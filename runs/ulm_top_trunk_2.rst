@@ -415,3 +415,12 @@ With each partition's power spread along its pins, the top's grid drops
 sit at the nodes where its IR step draws each partition's whole current.
 The top's IR row is therefore a ``tool:`` row beside the project's own
 figure, and the IR sum, which adds sign-off's figures, fails.
+
+The own utilization target also runs the channel check, which fails on
+this layout: ``channels: FAIL widest channel 4.428 um, narrowest 4.428 um
+(limit 12.0 um), 8 partitions on the south edge; u_port0 stands 4.320 um
+above the south edge`` and so on for all eight. The channels are within
+their limit; the check still expects the partitions on the die's south
+edge, while the floorplan now puts the port strip (4.320 um) below them.
+The check's rule is out of date with the floorplan; it is not yet changed,
+so the failure stands.
