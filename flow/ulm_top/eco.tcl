@@ -1,30 +1,27 @@
-# ECO on the routed top: slew and hold on the extracted wires, then the changed nets routed again
+# ECO on the routed top, functional session: slew, setup and hold on the extracted wires, then
+# the changed nets routed again
 source flow/ulm_top/corners.tcl
-load_checkpoint $::env(ECO_SOURCE)
+load_checkpoint $::env(ECO_STAGE)_shift
 source flow/ulm_top/clock.tcl
 source flow/ulm_top/pass_through.tcl
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
-# Nets named like instances take the suffix that the extraction session gave them
-source flow/ulm_top/net_names.tcl
-puts "eco: [suffix_instance_named_nets $block] nets renamed after instances"
-
-# Cells and connections of the routed database
+# Cells and connections of the routed database, as the shift session recorded them
 set start_insts {}
 set start_nets {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master]} continue
-  dict set start_insts [$inst getName] [list $master {*}[$inst getLocation]]
+set record [open $out_dir/$::env(ECO_STAGE)_start.txt]
+while {[gets $record line] >= 0} {
+  if {[lindex $line 0] eq "inst"} {
+    dict set start_insts [lindex $line 1] [lrange $line 2 end]
+  } else {
+    dict set start_nets [lindex $line 1] [lindex $line 2]
+  }
 }
+close $record
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {$iterm getName}]
 }
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] [net_pins $net]
-}
-remove_fillers
 
 # Parasitics of the routed wires, from the extraction session (eco_extract.tcl), whose database
 # is not kept: extraction rewrites the wires. Nets that this stage changes get placement estimates.
@@ -34,6 +31,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/$::env(ECO_STAGE)_start.spef
+}
+
+# Nets that the shift session changed are estimated, since their extracted wires no longer fit.
+# Its hold cells stay as they are.
+set shift_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    lappend shift_cells [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} continue
+  est::estimate_parasitic_net [sta::find_net $name]
+}
+puts "eco: [llength $shift_cells] cells from the shift session"
+if {[llength $shift_cells]} {
+  set_dont_touch [get_cells $shift_cells]
 }
 keep_pass_through_nets
 set_dont_use $dont_use_cells

@@ -154,7 +154,6 @@ proc delay_line {mux sinks target prefix} {
 # hold by up to 350 ps in the flat netlist.
 delay_line $core_mux $core_sinks partition_shift_arrival shift_core_delay
 delay_line $hclk_mux $hclk_sinks [list mean_shift_arrival $core_sinks] shift_hclk_delay
-set line {}
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -179,35 +178,11 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 report_worst_slack -min -digits 1
 
 # Removal at the reset synchronizers, which hold repair leaves
-# The reset ports count from the mean scan clock arrival, and the core clock reaches the
-# synchronizers well after it. Delay ahead of each asynchronous pin delays only the assertion
-# of an asynchronous reset, which nothing times against.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {RESETN SETN} || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
-    set added 0
-    while {[string is double -strict [set slack [get_property $pin slack_min]]] && $slack < $::env(HOLD_MARGIN) && $added < 20} {
-      set name shift_reset_delay_[llength $line]
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      set net [odb::dbNet_create $block $name]
-      set before [$iterm getNet]
-      $iterm disconnect
-      [$buffer findITerm A] connect $before
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
-      lappend line $buffer
-      incr added
-      estimate_with_trunk
-    }
-    if {$added} {
-      puts [format "shift: %d delay buffers ahead of %s, removal slack %.1f ps" $added [get_full_name $pin] \
-        [get_property $pin slack_min]]
-    }
-  }
+source flow/ulm_top/reset_delay.tcl
+proc estimate_all {args} {
+  estimate_with_trunk
 }
+delay_reset_pins $delay_master shift_reset_delay estimate_all
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 

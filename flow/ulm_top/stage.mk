@@ -60,24 +60,28 @@ export ECO_FAR_BUFFER ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT
 CORNER_VIEWS := flow/ulm_top/corners.tcl $(VIEWS)/$(PARTITION)_FF.lib $(BACK_END_CONFIG)
 $(eval $(call stage,6_stitch,flow/common/stitch.tcl,$(OUT)/6_place.odb,scripts/scan/domains.tcl))
 $(eval $(call stage,7_cts,flow/ulm_top/cts.tcl,$(OUT)/6_stitch.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl flow/common/restitch.tcl scripts/scan/domains.tcl))
-$(eval $(call stage,7_shift,flow/ulm_top/shift_hold.tcl,$(OUT)/7_cts.odb,$(CORNER_VIEWS) $(VIEWS)/$(PARTITION)_shift_SS.lib $(VIEWS)/$(PARTITION)_shift_FF.lib $(SDC_SHIFT) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
+$(eval $(call stage,7_shift,flow/ulm_top/shift_hold.tcl,$(OUT)/7_cts.odb,$(CORNER_VIEWS) $(VIEWS)/$(PARTITION)_shift_SS.lib $(VIEWS)/$(PARTITION)_shift_FF.lib $(SDC_SHIFT) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl flow/ulm_top/reset_delay.tcl))
 $(eval $(call stage,8_grt,flow/ulm_top/global_route.tcl,$(OUT)/7_shift.odb,$(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl))
 $(eval $(call stage,9_route,flow/ulm_top/route.tcl,$(OUT)/8_grt.odb,$(CORNER_VIEWS) flow/ulm_top/pin_repair.tcl))
 
-# ECO on the routed database: the wires extracted in a session of their own, slew and hold on
-# them, then the detailed route of the changed nets, tried again when the router stops at a pin
-# without access point (DRT-1231)
-ECO_SCRIPTS := flow/ulm_top/eco_extract.tcl flow/ulm_top/net_names.tcl flow/ulm_top/eco.tcl flow/ulm_top/eco_route.tcl flow/common/eco_neighbours.tcl flow/ulm_top/pin_repair.tcl
+# ECO on the routed database: the wires extracted in a session of their own, hold in scan shift
+# on them, then slew, setup and hold in the functional mode, then the detailed route of the
+# changed nets, tried again when the router stops at a pin without access point (DRT-1231)
+ECO_CONFIG := flow/$(LEVEL)/eco.mk
+include $(ECO_CONFIG)
+export ECO_SHIFT_HOLD_BUFFER_PERCENT
+ECO_SCRIPTS := flow/ulm_top/eco_extract.tcl flow/ulm_top/net_names.tcl flow/ulm_top/eco_shift.tcl flow/ulm_top/reset_delay.tcl flow/ulm_top/eco.tcl flow/ulm_top/eco_route.tcl flow/common/eco_neighbours.tcl flow/ulm_top/pin_repair.tcl $(ECO_CONFIG)
 # Rounds: name, database before the round. A second round starts from the first's routed wires:
 # in build 11 the first round left setup at -15.7 ps and hold at FF at -10.2 ps once its changed
 # nets were routed (its own figures on their estimates: -17.4 and +6.0 ps). A second round run
 # on that database in a debug folder ended at -5.3 ps and -2.6 ps on the final stage's timing.
 define top_eco_round
 $(OUT)/$(1).key: $(OUT)/$(2).odb FORCE
-	@$$(STAMP) $$@ $(OUT)/$(2).odb $(ECO_SCRIPTS) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(PARTITION_VIEWS) $(CORNER_VIEWS) flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $$(SETTINGS) ECO_SOURCE=$(2)
+	@$$(STAMP) $$@ $(OUT)/$(2).odb $(ECO_SCRIPTS) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(SDC_SHIFT) $(PARTITION_VIEWS) $(CORNER_VIEWS) $(VIEWS)/$(PARTITION)_shift_SS.lib $(VIEWS)/$(PARTITION)_shift_FF.lib flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $$(SETTINGS) ECO_SOURCE=$(2)
 
 $(OUT)/$(1).odb: $(OUT)/$(1).key
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_extract.log flow/ulm_top/eco_extract.tcl >/dev/null
+	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_shift.log flow/ulm_top/eco_shift.tcl >/dev/null
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1).log flow/ulm_top/eco.tcl >/dev/null
 	rm -f $(OUT)/$(1)_route_*.log
 	for attempt in 1 2 3; do \

@@ -1,0 +1,69 @@
+# ECO, scan shift session: hold and removal in shift on the routed wires' parasitics
+# The shift stage before the route balanced the top's scan branches at SS on placement
+# estimates. Its hclk delay line is a chain of small buffers, which speed up more from SS to FF
+# than the core clock's trunk of long wires: in build 11 the hclk registers took scan_clk 25 ps
+# before the core registers at SS and 97 ps before them at FF, and the held AHB-Lite fields into
+# the core registers missed shift hold by 47.3 ps at FF. The functional session's repair, which
+# reads the functional constraints alone, never saw these paths.
+set partition_view _shift
+source flow/ulm_top/corners.tcl
+read_db $out_dir/$::env(ECO_SOURCE).odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layers {M6 M7}
+source flow/ulm_top/clock.tcl
+source flow/ulm_top/pass_through.tcl
+source flow/ulm_top/reset_delay.tcl
+set block [ord::get_db_block]
+
+# Nets named like instances take the suffix that the extraction session gave them
+source flow/ulm_top/net_names.tcl
+puts "eco: [suffix_instance_named_nets $block] nets renamed after instances"
+
+# Cells and connections of the routed database
+# The functional session compares against this record: unchanged cells stay where they are,
+# and only nets whose pins changed or moved lose their wires.
+set record [open $out_dir/$::env(ECO_STAGE)_start.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} continue
+  puts $record [list inst [$inst getName] $master {*}[$inst getLocation]]
+}
+foreach net [$block getNets] {
+  puts $record [list net [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]]
+}
+close $record
+remove_fillers
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/$::env(ECO_STAGE)_start.spef
+}
+keep_pass_through_nets
+set_dont_use $dont_use_cells
+
+# An ICG whose SE is held at 1 passes no edge in OpenSTA, so scan_en is left free, as in the
+# shift stage, and both the shift and the capture paths are held
+unset_case_analysis [get_ports scan_en]
+
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+  -max_buffer_percent $::env(ECO_SHIFT_HOLD_BUFFER_PERCENT)} message]} {
+  puts "eco: shift hold repair stopped: $message"
+}
+report_worst_slack -min -digits 1
+
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+proc estimate_nets {before after} {
+  est::estimate_parasitic_net [sta::find_net [$before getName]]
+  est::estimate_parasitic_net [sta::find_net [$after getName]]
+}
+puts "eco: [delay_reset_pins $delay_master $::env(ECO_STAGE)_reset_delay estimate_nets] delay buffers ahead of reset pins"
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+
+# The new cells are legalized with those of the functional session
+write_db $out_dir/$::env(ECO_STAGE)_shift.odb
