@@ -3,3 +3,8 @@
 # Shift hold on the routed wires: in build 11, 354 endpoints at FF, most of them host stream
 # inputs and the held AHB-Lite fields, which take one to five buffers each
 ECO_SHIFT_HOLD_BUFFER_PERCENT := 4
+
+# Clock slew at a register pin, at SS, above which its leaf buffer moves to its loads. Sign-off
+# allows 60 ps at TT, and the far pins of build 11's worst leaf read 64.4 ps at SS for 61.3 ps
+# at TT.
+ECO_CLOCK_SLEW_PS := 52

@@ -106,6 +106,55 @@ for {set pass 1} {$pass <= $::env(CLOCK_TRIM_PASSES)} {incr pass} {
 }
 report_clocks_at_registers
 
+# Clock buffers far from their registers
+# Legalization can leave a leaf buffer tens of um from the registers that it drives. In build
+# 11, clkbuf_4_0__f_core_clk_tap_40_out stood about 50 um east of its nine crossbar registers,
+# beside the tree's dummy load, and the far clock pins read 61.3 ps of slew at TT against
+# sign-off's 60 ps. A buffer whose register clock pins read more than ECO_CLOCK_SLEW_PS at SS
+# moves to the centre of its registers and gates, and its dummy loads move with it.
+set moved_clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} continue
+  set worst 0.0
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
+    set box [$load getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+    if {![$iterm isClocked]} continue
+    set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$loads == 0 || $worst <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  set box [$buffer getBBox]
+  set x [expr {$sum_x / $loads - [$box getDX] / 2}]
+  set y [expr {$sum_y / $loads - [$box getDY] / 2}]
+  puts [format "eco: %s moves %.1f um to its %d loads, %.1f ps of clock slew at SS" [$buffer getName] \
+    [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]] $loads $worst]
+  $buffer setLocation $x $y
+  foreach load $dummies {
+    $load setLocation $x $y
+  }
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+  est::estimate_parasitic_net [sta::find_net [[[$buffer findITerm A] getNet] getName]]
+  incr moved_clock_buffers
+}
+puts "eco: $moved_clock_buffers clock buffers moved to their loads"
+
 # Routed nets over the slew limit
 # The repair before the route judged every net by its placement estimate with a margin, and
 # some routed wires still come out slower (seven pins at 322 to 345 ps at SS in build 5, on

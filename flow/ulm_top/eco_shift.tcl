@@ -65,5 +65,9 @@ puts "eco: [delay_reset_pins $delay_master $::env(ECO_STAGE)_reset_delay estimat
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
+# The RMMI ports' kept nets stay unrepaired and lead the report above, so the registers' own
+# worst paths follow
+report_checks -path_delay min -to [all_registers -data_pins] -group_path_count 5 -digits 1
+
 # The new cells are legalized with those of the functional session
 write_db $out_dir/$::env(ECO_STAGE)_shift.odb
