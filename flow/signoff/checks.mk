@@ -8,6 +8,8 @@ OWN_TOP_NETLIST ?= build/ulm_top/final.v
 OWN_PORT_SYNTH ?= build/ulm_port/1_synth.v
 OWN_PORT_IR ?= build/signoff/ulm_port/report.json
 OWN_TOP_IR ?= build/signoff/ulm_top/report.json
+# Height of the top's port strip below the partition row, as its floorplan sets it
+OWN_PORT_STRIP := $(shell sed -n 's/^PORT_STRIP := //p' flow/ulm_top/config.mk)
 
 OWN_CHECKS := fourstate utilization slvt ir_sum ir_spread
 
@@ -40,7 +42,7 @@ utilization:
 	@failed=0; \
 	NETLIST=$(OWN_PORT_SYNTH) ODB=$(OWN_PORT_ODB) scripts/checks/run_tcl.sh utilization \
 	  build/ulm_port/utilization.txt build/ulm_port/utilization.log scripts/checks/utilization.tcl || failed=1; \
-	ODB=$(OWN_TOP_ODB) scripts/checks/run_tcl.sh channels \
+	ODB=$(OWN_TOP_ODB) PORT_STRIP=$(OWN_PORT_STRIP) scripts/checks/run_tcl.sh channels \
 	  build/ulm_top/channels.txt build/ulm_top/channels.log scripts/checks/channels.tcl || failed=1; \
 	exit $$failed
 

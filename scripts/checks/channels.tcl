@@ -1,4 +1,4 @@
-# Partition row of the top: eight partitions west to east on the die's south edge, channels at most 12 um
+# Partition row of the top: eight partitions west to east on the port strip along the south edge, channels at most 12 um
 set limit 12.0
 
 proc verdict {status figure} {
@@ -20,6 +20,10 @@ if {[catch {
     error "$::env(ODB) holds [$block getName], not ulm_top"
   }
   set die [$block getDieArea]
+  if {![string is double -strict $::env(PORT_STRIP)]} {
+    error "no port strip height given"
+  }
+  set strip [ord::microns_to_dbu $::env(PORT_STRIP)]
 
   set partitions {}
   foreach inst [$block getInsts] {
@@ -31,7 +35,7 @@ if {[catch {
     error "[llength $partitions] ulm_port instances, not 8"
   }
 
-  # Row order, orientation and south edge
+  # Row order, orientation, and the south edges on the port strip
   set problems {}
   set index 0
   set previous {}
@@ -49,8 +53,9 @@ if {[catch {
     if {![$inst isPlaced]} {
       lappend problems "$name is not placed"
     }
-    if {[$box yMin] != [$die yMin]} {
-      lappend problems [format "%s stands %.3f um above the south edge" $name [ord::dbu_to_microns [expr {[$box yMin] - [$die yMin]}]]]
+    if {[$box yMin] != [$die yMin] + $strip} {
+      lappend problems [format "%s stands %.3f um above the south edge, not on the %.3f um port strip" $name \
+        [ord::dbu_to_microns [expr {[$box yMin] - [$die yMin]}]] $::env(PORT_STRIP)]
     }
     if {$previous ne {}} {
       set channel [ord::dbu_to_microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
@@ -62,8 +67,8 @@ if {[catch {
     set previous $inst
     incr index
   }
-  set figure [format "widest channel %.3f um, narrowest %.3f um (limit %.1f um), 8 partitions on the south edge" \
-    [tcl::mathfunc::max {*}$channels] [tcl::mathfunc::min {*}$channels] $limit]
+  set figure [format "widest channel %.3f um, narrowest %.3f um (limit %.1f um), 8 partitions on the %.3f um port strip" \
+    [tcl::mathfunc::max {*}$channels] [tcl::mathfunc::min {*}$channels] $limit $::env(PORT_STRIP)]
 } message]} {
   verdict FAIL "error: $message"
 }
