@@ -49,7 +49,7 @@ FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 flat_timing:
 	@mkdir -p $(TIMING_TOP_OUT)
 	@rm -f $(TIMING_TOP_OUT)/flat_timing*
-	$(foreach session,$(FLAT_SESSIONS),$(call timing_session,flat_timing,$(TIMING_TOP_OUT)/flat_timing_$(session).rpt,$(call corner_of,$(session)),$(call mode_of,$(session))))
+	$(foreach session,$(FLAT_SESSIONS),$(call timing_session,flat_timing,$(TIMING_TOP_OUT)/flat_timing_$(session).rpt,$(call corner_of,$(session)),$(call mode_of,$(session)),FLAT_PATHS=20))
 	@scripts/timing/verdict.sh flat_timing $(TIMING_TOP_OUT)/flat_timing.txt $(foreach session,$(FLAT_SESSIONS),$(TIMING_TOP_OUT)/flat_timing_$(session).rpt)
 
 # Insertion and skew of every clock at SS in the functional mode

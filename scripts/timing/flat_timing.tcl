@@ -16,6 +16,7 @@ if {$corner eq "SS"} {
 
 set figures {}
 set pass 1
+set misses {}
 foreach {side check} $checks {
   set worst {}
   set failing {}
@@ -34,6 +35,7 @@ foreach {side check} $checks {
       if {$slack < 0 && ![dict exists $seen $pin]} {
         dict set seen $pin 1
         dict incr failing $clock
+        lappend misses [list $slack $check $pin [get_full_name [get_property $end startpoint]]]
       }
     }
   }
@@ -50,6 +52,16 @@ foreach {side check} $checks {
   lappend figures [format "%s %.1f ps, %d failing" $check $lowest $total]
   if {$total} {
     set pass 0
+  }
+}
+
+# The worst failing ends, with their start points
+if {[llength $misses]} {
+  puts $report ""
+  puts $report [format "%-6s %10s  %-60s %s" check slack endpoint startpoint]
+  foreach miss [lrange [lsort -real -index 0 $misses] 0 $::env(FLAT_PATHS)-1] {
+    lassign $miss slack check pin start
+    puts $report [format "%-6s %10.1f  %-60s %s" $check $slack $pin $start]
   }
 }
 close $report
