@@ -111,7 +111,8 @@ report_clocks_at_registers
 # 11, clkbuf_4_0__f_core_clk_tap_40_out stood about 50 um east of its nine crossbar registers,
 # beside the tree's dummy load, and the far clock pins read 61.3 ps of slew at TT against
 # sign-off's 60 ps. A buffer whose register clock pins read more than ECO_CLOCK_SLEW_PS at SS
-# moves to the centre of its registers and gates, and its dummy loads move with it.
+# moves to the centre of its registers and gates, and its dummy loads move with it. Clock gates'
+# pins, which sign-off's clock-pin slew leaves out, are not judged.
 set moved_clock_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
@@ -135,7 +136,7 @@ foreach net [$block getNets] {
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     incr loads
-    if {![$iterm isClocked]} continue
+    if {![$iterm isClocked] || [string match ICG* [[$load getMaster] getName]]} continue
     set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
