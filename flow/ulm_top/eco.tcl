@@ -25,9 +25,6 @@ proc net_pins {net} {
 
 # Parasitics of the routed wires, from the extraction session (eco_extract.tcl), whose database
 # is not kept: extraction rewrites the wires. Nets that this stage changes get placement estimates.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/$::env(ECO_STAGE)_start.spef
@@ -51,6 +48,12 @@ puts "eco: [llength $shift_cells] cells from the shift session"
 if {[llength $shift_cells]} {
   set_dont_touch [get_cells $shift_cells]
 }
+
+# The constraints after the parasitics: the port budgets stand against the register whose clock
+# arrival is nearest the mean, which the SDC chooses when it is read, as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 keep_pass_through_nets
 set_dont_use $dont_use_cells
 report_worst_slack -max -digits 1

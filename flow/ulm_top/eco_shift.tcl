@@ -34,13 +34,15 @@ foreach net [$block getNets] {
 close $record
 remove_fillers
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_SHIFT)
-set_propagated_clock [all_clocks]
+# The constraints after the parasitics: the port budgets stand against the register whose clock
+# arrival is nearest the mean, which the SDC chooses when it is read, as sign-off does
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/$::env(ECO_STAGE)_start.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
 keep_pass_through_nets
 set_dont_use $dont_use_cells
 

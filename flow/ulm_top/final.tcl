@@ -2,9 +2,6 @@
 source flow/ulm_top/corners.tcl
 load_checkpoint $::env(ECO_LAST)
 source flow/ulm_top/clock.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 
 # Nets named like an instance
 # The tree stage names each buffer's output net after the buffer. In SPEF a net's inner node
@@ -41,6 +38,12 @@ foreach corner {SS FF} {
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/final_$corner.spef
 }
+
+# The constraints after the parasitics: the port budgets stand against the register whose clock
+# arrival is nearest the mean, which the SDC chooses when it is read, as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 
 # Timing on the extracted parasitics
 report_checks -path_delay max -corner SS -format slack_only -digits 1 > $out_dir/final_report.txt
