@@ -2,8 +2,9 @@
 # The reset ports count from the mean scan clock arrival, and the core clock reaches the
 # synchronizers well after it. Delay ahead of each asynchronous pin delays only the assertion
 # of an asynchronous reset, which nothing times against. Each buffer is named prefix_N and
-# followed by the update command, which brings the parasitics up to date.
-proc delay_reset_pins {master prefix update} {
+# followed by the update command, which brings the parasitics up to date. Buffers go in until
+# the removal slack reaches the margin (ps).
+proc delay_reset_pins {master prefix update margin} {
   set block [ord::get_db_block]
   set count 0
   foreach inst [$block getInsts] {
@@ -11,7 +12,7 @@ proc delay_reset_pins {master prefix update} {
       if {[[$iterm getMTerm] getName] ni {RESETN SETN} || [$iterm getNet] eq "NULL"} continue
       set pin [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
       set added 0
-      while {[string is double -strict [set slack [get_property $pin slack_min]]] && $slack < $::env(HOLD_MARGIN) && $added < 20} {
+      while {[string is double -strict [set slack [get_property $pin slack_min]]] && $slack < $margin && $added < 20} {
         set name ${prefix}_$count
         set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block $name]

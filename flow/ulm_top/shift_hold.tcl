@@ -182,7 +182,7 @@ source flow/ulm_top/reset_delay.tcl
 proc estimate_all {args} {
   estimate_with_trunk
 }
-delay_reset_pins $delay_master shift_reset_delay estimate_all
+delay_reset_pins $delay_master shift_reset_delay estimate_all $::env(HOLD_MARGIN)
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 

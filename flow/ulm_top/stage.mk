@@ -69,7 +69,7 @@ $(eval $(call stage,9_route,flow/ulm_top/route.tcl,$(OUT)/8_grt.odb,$(CORNER_VIE
 # changed nets, tried again when the router stops at a pin without access point (DRT-1231)
 ECO_CONFIG := flow/$(LEVEL)/eco.mk
 include $(ECO_CONFIG)
-export ECO_SHIFT_HOLD_BUFFER_PERCENT ECO_CLOCK_SLEW_PS
+export ECO_SHIFT_HOLD_BUFFER_PERCENT ECO_CLOCK_SLEW_PS ECO_REMOVAL_MARGIN
 ECO_SCRIPTS := flow/ulm_top/eco_extract.tcl flow/ulm_top/net_names.tcl flow/ulm_top/eco_shift.tcl flow/ulm_top/reset_delay.tcl flow/ulm_top/eco.tcl flow/ulm_top/eco_route.tcl flow/common/eco_neighbours.tcl flow/ulm_top/pin_repair.tcl $(ECO_CONFIG)
 # Rounds: name, database before the round. A second round starts from the first's routed wires:
 # in build 11 the first round left setup at -15.7 ps and hold at FF at -10.2 ps once its changed
