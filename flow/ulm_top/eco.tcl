@@ -31,7 +31,8 @@ foreach corner {SS FF} {
 }
 
 # Nets that the shift session changed are estimated, since their extracted wires no longer fit.
-# Its hold cells stay as they are.
+# Its hold cells are not held dont_touch: the hold repair below then stopped with RSZ-3009 at a
+# driver whose loads were all such cells, and the legalizer left one of them on a port buffer.
 set shift_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]]} {
@@ -45,9 +46,6 @@ foreach net [$block getNets] {
   est::estimate_parasitic_net [sta::find_net $name]
 }
 puts "eco: [llength $shift_cells] cells from the shift session"
-if {[llength $shift_cells]} {
-  set_dont_touch [get_cells $shift_cells]
-}
 
 # The constraints after the parasitics: the port budgets stand against the register whose clock
 # arrival is nearest the mean, which the SDC chooses when it is read, as sign-off does
@@ -113,16 +111,17 @@ report_clocks_at_registers
 # Legalization can leave a leaf buffer tens of um from the registers that it drives. In build
 # 11, clkbuf_4_0__f_core_clk_tap_40_out stood about 50 um east of its nine crossbar registers,
 # beside the tree's dummy load, and the far clock pins read 61.3 ps of slew at TT against
-# sign-off's 60 ps. A buffer whose register clock pins read more than ECO_CLOCK_SLEW_PS at SS
-# moves to the centre of its registers and gates, and its dummy loads move with it. Clock gates'
-# pins, which sign-off's clock-pin slew leaves out, are not judged.
+# sign-off's 60 ps. A tree buffer whose register clock pins read more than ECO_CLOCK_SLEW_PS at
+# SS moves to the centre of its registers and gates, and its dummy loads move with it. Clock
+# gates' pins, which sign-off's clock-pin slew leaves out, are not judged. Repair buffers on
+# long clock wires (wire*) stay: moving one to its load only moves the long wire to its input.
 set moved_clock_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} continue
+  if {![string match clkbuf_* [$buffer getName]] || [$buffer isDoNotTouch]} continue
   set worst 0.0
   set sum_x 0
   set sum_y 0
@@ -235,12 +234,12 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
-# Unchanged cells locked while the new and resized ones are legalized
+# Unchanged cells locked while the new, moved and resized ones are legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_insts $name]} continue
-  if {[lindex [dict get $start_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $start_insts $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   lappend locked $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
