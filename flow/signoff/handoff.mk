@@ -59,8 +59,10 @@ endef
 
 $(foreach level,ulm_port ulm_top,$(eval $(call handoff_lef,$(level))))
 
-# Partition models with the views' own script, one session a corner: model, corner, mode
-HANDOFF_PORT_SETTINGS = PARTITION_VT="$(HANDOFF_PORT_VT)" PARTITION_MACROS="$(HANDOFF_PORT_MACROS)"
+# Partition models with the views' own script, one session a corner: model, corner, mode. Their
+# setup and hold checks are tables over these input slews (ps), up to the 320 ps slew limit.
+VIEW_INPUT_SLEWS := 0 25 50 100 200 400
+HANDOFF_PORT_SETTINGS = PARTITION_VT="$(HANDOFF_PORT_VT)" PARTITION_MACROS="$(HANDOFF_PORT_MACROS)" VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)"
 HANDOFF_PORT_ENV = PARTITION=ulm_port PARTITION_ODB=build/ulm_port/final.odb PARTITION_SPEF=$(HANDOFF_PORT_SPEF) \
   PARTITION_CLOCKS=propagated $(HANDOFF_PORT_SETTINGS) VIEWS=$(HANDOFF_WORK)/ulm_port THREADS=$(HANDOFF_THREADS)
 

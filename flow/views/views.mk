@@ -10,7 +10,7 @@ VIEW_CORNERS := SS TT FF
 # routed database with propagated clocks and the parasitics extracted beside it
 PARTITION_CLOCKS := $(if $(findstring 6_place,$(PARTITION_ODB)),ideal,propagated)
 PARTITION_SPEF := $(if $(filter propagated,$(PARTITION_CLOCKS)),$(dir $(PARTITION_ODB))final.spef)
-VIEW_SETTINGS = PARTITION=$(PARTITION) PARTITION_CLOCKS=$(PARTITION_CLOCKS) PARTITION_VT="$(PARTITION_VT)" PARTITION_MACROS="$(PARTITION_MACROS)" THREADS=$(THREADS)
+VIEW_SETTINGS = PARTITION=$(PARTITION) PARTITION_CLOCKS=$(PARTITION_CLOCKS) PARTITION_VT="$(PARTITION_VT)" PARTITION_MACROS="$(PARTITION_MACROS)" THREADS=$(THREADS) VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)"
 export PARTITION_ODB PARTITION_VT PARTITION_MACROS PARTITION_CLOCKS PARTITION_SPEF
 
 SHIFT_VIEW_CORNERS := SS FF
@@ -33,7 +33,7 @@ $(VIEWS)/$(1).key: $(PARTITION_ODB) $(PARTITION_SPEF) FORCE
 	@$$(STAMP) $$@ $(PARTITION_ODB) $(PARTITION_SPEF) flow/views/timing.tcl $(4) $$(VIEW_SETTINGS) CORNER=$(2)
 
 $(VIEWS)/$(1).lib: $(VIEWS)/$(1).key
-	CORNER=$(2) VIEW=$(1) VIEW_MODE=$(3) VIEW_SDC=$(4) $$(OPENROAD) -log $(VIEWS)/$(1).log flow/views/timing.tcl >/dev/null
+	CORNER=$(2) VIEW=$(1) VIEW_MODE=$(3) VIEW_SDC=$(4) VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" $$(OPENROAD) -log $(VIEWS)/$(1).log flow/views/timing.tcl >/dev/null
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(PARTITION)_$(corner),$(corner),func,$(PARTITION_SDC))))
