@@ -546,8 +546,10 @@ if {$violations > 0 || [llength $unrouted] > 0} {
 puts "cts: [llength $trunk_nets] trunk nets routed alone, no violations"
 
 # Via resistances in ohms, the kit's figures from its setRC.tcl, which the technology LEF leaves
-# out and sign-off counts. Without them, and alone, the routed trunk read 44 to 72 ps fast at
-# the partition pins against the extracted routed layout (build 10).
+# out and sign-off counts. OpenRCX with these rules takes none of them: the trunk's SPEF came out
+# the same, net by net, with and without (build 11). They are kept for an extractor that reads
+# them; the routed trunk alone still reads 44 to 72 ps fast at the partition pins against the
+# extracted routed layout.
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
