@@ -148,6 +148,49 @@ proc delay_line {mux sinks target prefix} {
     [llength $line] [$mux getName] [mean_shift_arrival $sinks] [eval $target]]
 }
 
+# The partitions' scan_clk pins delayed up to the latest
+# scan_clk reaches each partition's pin on a buffered data net from the north centre, so the
+# central partitions take it first: build 11 read 174 ps at u_port4 and 614 ps at u_port0 at
+# SS, and flat timing in shift then missed hold by up to 74 ps at FF from u_port3 and u_port4
+# into the crossbar. Each pin more than half a step early gets a delay line ahead of it, by the
+# partition's edge, in two passes.
+set pin_delays 0
+foreach pass {1 2} {
+  estimate_with_trunk
+  sta::worst_slack_cmd max
+  set arrivals [lmap pin $partition_scan_pins {late_arrival $pin SS}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts [format "shift: pass %d, partition scan_clk pins from %.1f to %.1f ps at SS" $pass \
+    [tcl::mathfunc::min {*}$arrivals] $latest]
+  foreach pin $partition_scan_pins arrival $arrivals {
+    set count [expr {int(round(($latest - $arrival) / $::env(CLOCK_DELAY_STEP_PS)))}]
+    if {$count == 0} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm scan_clk]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$inst getBBox] yMax] + [$delay_master getHeight]}]
+    for {set i 0} {$i < $count} {incr i} {
+      set name shift_pin_delay_$pin_delays
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set before [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $before
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr pin_delays
+    }
+  }
+}
+estimate_with_trunk
+set arrivals [lmap pin $partition_scan_pins {late_arrival $pin SS}]
+puts [format "shift: %d delay buffers ahead of the partitions' scan_clk pins, now %.1f to %.1f ps at SS" \
+  $pin_delays [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 # The top's core_clk registers up to the partitions' registers, then hclk's up to the core's.
 # In shift the partitions take scan_clk at their own pins, whose net crosses the row as data
 # and arrives about 500 ps after the top's root mux; paths between the levels then missed
