@@ -187,6 +187,7 @@ foreach pass {1 2} {
   }
 }
 estimate_with_trunk
+sta::worst_slack_cmd max
 set arrivals [lmap pin $partition_scan_pins {late_arrival $pin SS}]
 puts [format "shift: %d delay buffers ahead of the partitions' scan_clk pins, now %.1f to %.1f ps at SS" \
   $pin_delays [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
