@@ -123,8 +123,9 @@ buffer. The PHY control pins (``pN_phy_*``) are asynchronous, and their nets
 behind the strip buffer may carry hold buffers.
 
 In ``shift`` the RMMI pins carry no path, because the port flops load their
-scan input; the partition's shift SDC cuts them, and the scan shift
-simulation drives every RMMI input with random values on each shift cycle.
+scan input. The shift SDCs of both levels cut them (the top's ``pN_rmmi_*``
+ports as well as the partition's pins), and the scan shift simulation of
+each level drives every RMMI input with random values on each shift cycle.
 
 Clocks
 ------
@@ -345,7 +346,8 @@ first:
        crosses the top on M8 and above
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - timing models in ``func``, written one corner a session without
-       ``set_driving_cell``
+       ``set_driving_cell``; the partition's setup and hold checks at its
+       input pins are tables over the input slew (0 to 400 ps)
    * - ``ulm_port_shift_SS.lib``, ``ulm_port_shift_FF.lib``
      - the partition in ``shift``, timed from its ``scan_clk`` pin
    * - ``LEVEL.v``
@@ -358,7 +360,14 @@ first:
    * - ``contents.txt``
      - source database, commit and a checksum of every file
 
-The partition's views are those that the top is built on. The top's models
+The partition's views are those that the top is built on. OpenSTA's
+``write_timing_model`` takes each check with an ideal edge at the pin and
+leaves out the SDC's derates, so the views are written once for each input
+slew of the index and their checks merged into tables. The derates stay out
+of the checks, so a path behind an input pin is about 5% faster in the model
+than in flat timing, which reads both levels' netlists. On build 11's layout
+the path into ``u_port7/reg_addr[2]`` read -13.9 ps on the scalar model,
+-46.7 ps on the tables and -68.9 ps flat. The top's models
 are written flat, from both levels' netlists and SPEF with the top's SDC and
 the partitions' exceptions, as the flat timing checks read them. One corner
 takes 16 to 19 minutes and 6 GB in one sta session, of which about 10
