@@ -861,6 +861,16 @@ extracted wires. ``hclk`` gets a tree of its own. Each symbol clock is one
 strip buffer from its pin to its partition's pin. The insertion and skew
 that were reached are in the integration notes.
 
+In ``shift``, ``scan_clk`` reaches each partition's own ``scan_clk`` pin on
+a buffered net from the north centre, so the central partitions would take it
+about 440 ps before the end ones at SS. The shift stage puts a delay line of
+BUFx2 cells ahead of each partition pin that is more than half a 20 ps step
+early, up to the latest pin. It then delays the scan input of the top's
+``core_clk`` mux up to the partitions' mean register arrival, and that of the
+``hclk`` mux up to the top's core registers. The ECO repairs shift hold again
+on the extracted wires, since the ``hclk`` line speeds up more from SS to FF
+than the core clock's trunk.
+
 Power grid
 ----------
 
