@@ -50,11 +50,15 @@ set_dont_use $dont_use_cells
 # shift stage, and both the shift and the capture paths are held
 unset_case_analysis [get_ports scan_en]
 
-# Hold at the partitions' pins is left to the shift stage before the route. In build 12 this
-# session padded the paths into the partitions' scan_in pins, which the functional mode times
-# as chain ends with 311 ps of input delay, and the functional session then read -76.5 ps of
-# setup at u_port0/scan_in[0] that its repair could not recover.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION)"]]
+# Hold on the paths to and from the partitions' pins is left to the shift stage before the
+# route, which balances the partitions' scan_clk pins first. In build 12, whose shift stage did
+# not, this session padded the paths into the partitions' scan_in pins, which the functional
+# mode times as chain ends with 311 ps of input delay (-76.5 ps of setup at u_port0/scan_in[0]
+# after the functional repair), and in its second round put 850 cells on paths from the
+# partitions into the crossbar, which took the functional setup from -17.4 to -195.5 ps.
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION)"]]
+set_false_path -hold -to $partition_pins
+set_false_path -hold -from $partition_pins
 
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
