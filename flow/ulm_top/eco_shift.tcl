@@ -73,7 +73,7 @@ proc estimate_nets {before after} {
   est::estimate_parasitic_net [sta::find_net [$before getName]]
   est::estimate_parasitic_net [sta::find_net [$after getName]]
 }
-puts "eco: [delay_reset_pins $delay_master $::env(ECO_STAGE)_reset_delay estimate_nets $::env(ECO_REMOVAL_MARGIN)] delay buffers ahead of reset pins"
+puts "eco: [delay_reset_pins $delay_master eco_reset_delay_$::env(ECO_STAGE) estimate_nets $::env(ECO_REMOVAL_MARGIN)] delay buffers ahead of reset pins"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
