@@ -387,8 +387,9 @@ its arcs are the same.
 Open items
 ----------
 
-The partition is signed off (build 8, ``SIGNOFF PASS``); the top is not.
-Each miss of signoff/pending, with its figure:
+The partition is signed off (build 8, ``SIGNOFF PASS``, rebuilt byte for
+byte from an empty folder in the release run); the top is not. Each miss of
+signoff/pending, with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -396,28 +397,25 @@ Each miss of signoff/pending, with its figure:
    * - item
      - figure
    * - ``core_clk`` insertion and skew
-     - 634.7 ps and 109.0 ps at SS with the late derate on the top's final
-       layout (build 11), against 595 and 100 ps; 562.7 and 87.2 ps at its
+     - 632.8 ps and 107.2 ps at SS with the late derate on the top's final
+       layout (build 12), against 595 and 100 ps; 562.7 and 87.2 ps at its
        global route; 202.8 to 264.5 ps inside the partition against its
        205 ps share
-   * - top slack (build 11's final stage, own timing)
-     - ``func`` setup -15.7 ps at SS, hold -10.2 ps at FF, both in
-       ``core_clk``
-   * - top slack (sign-off, build 5)
-     - setup -156.8 ps at SS; ``func`` hold -66.3 ps at FF; ``shift`` hold
-       -101.5 ps at SS; removal -6.8 ps at FF
-   * - top electrical (sign-off, build 5)
-     - slew over 320 ps on 7 pins at SS (worst 344.8 ps)
-   * - top clocks (sign-off, build 5)
-     - port-register skew 49.1 ps at SS against 44.4 ps; clock-pin slew
-       206.4 ps at TT against 60 ps on 39 pins
-   * - top routing and parasitics (sign-off, build 5)
-     - five open nets at bank 3, closed by the route stage since (LVS passes
-       on that layout)
-   * - top IR
-     - no verdict with the partitions' real power; the project's own
-       analysis reads 1.050% VDD and 1.028% VSS against the top's 2%
-   * - IR over both levels, flat timing
-     - not yet run on one pair of delivered layouts
+   * - top slack (sign-off on build 12, timing groups only)
+     - ``func`` setup -27.6 ps at SS, at ``u_port7/reg_addr[2]``; ``shift``
+       hold -10.5 ps at FF on 8 endpoints; ``func`` hold, shift output hold
+       and removal met
+   * - flat timing (build 12)
+     - ``func`` setup -85.1 ps at SS inside ``u_port7`` behind its register
+       port; ``shift`` hold led by the RMMI TX outputs, which the top's shift
+       SDC now cuts
+   * - top clocks (sign-off on build 11)
+     - clock-pin slew 61.3 ps at TT against 60 ps on 2 pins
+   * - top IR (sign-off on build 11)
+     - 3.14% VDD and 3.21% VSS at the partitions' current nodes against the
+       top's 2%, a ``tool:`` item; the project's own analysis with each
+       partition's current spread along its pins reads 0.949% and 0.945%
+   * - IR over both levels (build 11 on build 8)
+     - 4.07% VDD and 3.99% VSS, the sum of sign-off's figures, against 3%
    * - partition starting utilization
      - 54.44% against 54% on the outline frozen with the RTL

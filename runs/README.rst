@@ -306,3 +306,19 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 0
      - insertion 634.0 ps, skew 108.9 ps
+   * - :doc:`ulm_top_shift_eco` build 12: build 11's routed database through two ECO rounds with the shift session (c7c88f1)
+     - final stage; sign-off with the timing groups only
+     - -27.6 (sign-off)
+     - -109.8 (final stage)
+     - func met (SS, FF); shift -10.5 (FF, sign-off)
+     - 0
+     - 0 after each round
+     - insertion 632.8 ps, skew 107.2 ps
+   * - release run: both levels from an empty folder (f36d30b on, in progress)
+     - partition sign-off passed (28 passed, also with ``--release``); top in its ECO rounds
+     - partition +15.4 (sign-off)
+     - partition 0
+     - partition +1.0 (FF)
+     - 0
+     - 0
+     - partition byte for byte build 8

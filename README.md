@@ -17,25 +17,30 @@ The design is **not signed off**: the partition is, the top is not yet.
 - The partition's build 8 (runs/ulm_port_closure_3.rst), built from an empty
   folder with the flow of commit b2788af and its hand-off database taken from
   the third ECO round (as the flow now does, 72f018c), ends
-  `SIGNOFF PASS ulm_port: 29 passed`. Moving the core tree's region drivers a
-  strap pitch south took its IR drop from 1.10% to 0.92% on VDD. Rebuilt in
-  the release folder with the flow of 5ed44f4, its third ECO round came out
-  byte for byte the same, and `signoff run` there ended
-  `SIGNOFF PASS ulm_port: 29 passed` again.
-- The top's last whole sign-off is still build 5's (commit 99cd26c, on build
-  B's views, runs/ulm_top_route_6.rst), which fails slack, clocks, slew on 7
-  pins, and its levels and record checks. Since then the core clock trunk is
-  routed ahead of the signals and trimmed, and the top's ECO stage runs
-  through (runs/ulm_top_trunk_2.rst). Build 11 (flow of commit 0b55174, on
-  build 8's views) reaches its final stage with 0 router violations; its own
-  extracted timing misses by 15.7 ps of setup at SS and 10.2 ps of hold at
-  FF, in the core clock only (build 5's sign-off: -156.8 and -66.3 ps), and
-  the core clock's insertion and skew are 634.7 and 109.0 ps against 595 and
-  100 ps (562.7 and 87.2 ps at global route). A second ECO round, now in the
-  flow (8d872cb) and run on build 11 in a debug folder, took its final
-  timing to -5.3 ps of setup and -2.6 ps of hold at FF. Build 11's sign-off
-  (one ECO round, in the release folder) ends `SIGNOFF FAIL ulm_top: 22
-  passed`, open on IR, slack, clock-pin slew and the record.
+  `SIGNOFF PASS ulm_port: 29 passed`. The release run below rebuilt it from
+  an empty folder with the flow of f36d30b byte for byte (the third ECO
+  round's database has the same checksum), and there `signoff run` ended
+  `SIGNOFF PASS ulm_port: 28 passed` and `signoff run --release` the same
+  (the lock check has no specification folder beside that clone and reads
+  N/A; CI runs it).
+- The top's last whole sign-off is build 11's (flow of 0b55174, one ECO
+  round, runs/ulm_top_trunk_2.rst): `SIGNOFF FAIL ulm_top: 22 passed`, open on
+  IR (a `tool:` row), slack, clock-pin slew and the record. Build 12
+  (runs/ulm_top_shift_eco.rst) is build 11's routed database taken through
+  the changed ECO: a scan shift session ahead of the functional one, the
+  constraints read after the parasitics, and clock leaf buffers moved to
+  their registers. Its sign-off with `--only` the timing groups (no verdict)
+  clears functional hold, shift output hold and removal, takes shift hold at
+  FF from -47.3 ps on 354 endpoints to -10.5 ps on 8, and passes electrical,
+  parasitics and corners, but setup reads -27.6 ps at SS (build 11: -15.7
+  ps), into `u_port7/reg_addr[2]`, whose pin sees 146 ps of slew.
+- The release run (`scripts/signoff.sh` in a fresh clone, build folder
+  empty) started at 09:11 UTC on 2026-12-27 and was restarted at 09:49 at
+  f36d30b, when the partition's views gained slew tables; later commits
+  touched only the top's flow, its shift constraints and documents, and were
+  taken in before the top's stages began. At the time of this commit the
+  partition has passed and the top is in its ECO rounds; the top's sign-off
+  takes about 3.5 hours after that and is not done.
 
 signoff/pending lists every miss with its figure.
 
@@ -58,22 +63,22 @@ commit of the flow that made it.
 | symbol clock insertion and skew | at most 350 ps, 80 ps | tx 125.8 to 135.2 ps, rx 216.3 to 248.2 ps, skew at most 16.9 ps, from the partition pin with the strip's 27 ps as source latency (final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | TX port flop insertion | at most 250 ps | 135.2 ps | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.8 to 264.5 ps, skew 61.7 ps (own tree, final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 11, routed and extracted (final stage): the top's registers 549.3 to 599.5 ps, the partition pins 341.7 to 375.2 ps plus 184.0 to 259.5 ps inside (derated), so 634.7 ps of insertion and 109.0 ps of skew, a miss (flat over both levels, `make clock_tree`: 549.3 to 648.7 ps, skew 99.3 ps); at global route 562.7 and 87.2 ps. Build 5's final stage read 786.6 ps and 173.5 ps | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 12, routed and extracted (final stage): the top's registers 549.8 to 600.9 ps, the partition pins 341.5 to 373.3 ps plus 184.0 to 259.5 ps inside (derated), so 632.8 ps of insertion and 107.2 ps of skew, a miss (flat over both levels, `make clock_tree`: 646.5 ps, skew 96.6 ps); at global route 562.7 and 87.2 ps (build 11 and the release run) | runs/ulm_top_shift_eco.rst, build 12, c7c88f1; runs/ulm_top_trunk_2.rst |
 | Gray buses | delay 600 ps, skew 120 ps | 302.8 ps, 24.5 ps worst over four buses at SS (`make gray_bus` on build 8's final layout; doc/figures/gray_table.rst) | runs/ulm_top_trunk_2.rst, build 8 in the release folder, f86cf08 |
 | `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
 | hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb |
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, build 11, 3 of 3; build 5 too) | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` static IR drop | at most 2% (the top's share) | build 11: 0.949% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`); sign-off 3.14% and 3.21% at partition nodes, where it draws each partition's current at one node (a `tool:` row) | runs/ulm_top_trunk_2.rst, build 11, 0b55174 |
-| `ulm_top` slack, routed and extracted | slack >= 0 | build 11 (one ECO round), sign-off: func setup -15.7 ps at SS (19 endpoints), func hold -10.2 ps FF and -2.2 ps TT; shift hold -47.3 ps FF (354 endpoints, AHB-Lite write data), shift output hold -16.4 ps FF, shift removal -3.6 ps FF. A second ECO round (debug run, 8d872cb, own timing): setup -5.3 ps, func hold -2.6 ps FF. Build 5's sign-off: setup -156.8 ps, hold -66.3 ps FF | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
-| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 0 pins over (sign-off's electrical check, build 11; build 5 had 7 pins, 344.8 ps) | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, build 11, 0b55174 |
+| `ulm_top` slack, routed and extracted | slack >= 0 | build 12 (two ECO rounds with the shift session), sign-off with `--only` the timing groups: func setup -27.6 ps at SS (16 endpoints, `u_port7/reg_addr[2]`), func hold met at FF and TT, shift hold -10.5 ps FF (8 endpoints), shift output hold and removal met. Build 11 (one round): setup -15.7 ps, func hold -10.2 ps FF, shift hold -47.3 ps FF on 354 endpoints | runs/ulm_top_shift_eco.rst, build 12, c7c88f1; runs/ulm_top_trunk_2.rst, build 11, 0b55174 |
+| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 0 pins over (sign-off's electrical check, builds 11 and 12) | runs/ulm_port_closure_3.rst; runs/ulm_top_shift_eco.rst, build 12, c7c88f1 |
 | `ulm_top` own cells | about 16,000 | 30,781 synthesized | runs/ulm_top_route_5.rst, 6bd0876 |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off, bench check, a797573 |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
 | NAC to first replayed symbol | at most 32 core cycles | 17.4 (worst over the nac run) | partition sign-off, bench check, a797573 |
 | partition starting utilization | 54% | 54.44% on the outline frozen with the RTL; the own check's band of 0.1 points fails | `make utilization`, runs/ulm_port_closure_1.rst, a797573 |
 | outlines | partition at most 14,302 um2, top at most 282,511 um2 | 14,301.9 um2 (183.924 x 77.760 um); 281,525 um2 (1511.136 x 186.300 um) | sign-off goals; runs/ulm_top_route_5.rst |
-| channels between partitions | at most 12 um | 4.428 um | runs/ulm_top_route_5.rst |
+| channels between partitions | at most 12 um | 4.428 um, on the 4.320 um port strip (own channel check, build 11's final database) | runs/ulm_top_shift_eco.rst, bf82113 |
 | SLVT share | at most 35% | 8.3% partition (`make slvt`) | runs/ulm_port_closure_1.rst, a797573 |
 | mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 100% and 95% (sign-off); `ulm_top` 28 of 30, 19 of 20 | partition sign-off; doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
@@ -84,45 +89,43 @@ commit of the flow that made it.
 
 signoff/pending lists each miss with its figure. In short:
 
-- The core clock on a routed top: build 11's final stage reads 634.7 ps of
-  insertion and 109.0 ps of skew (595 and 100 ps). The trunk reaches the
-  partition pins 44 to 72 ps later routed than at the tree stage, where it
-  is routed alone; the vias' resistance is not the cause (OpenRCX takes
-  none of it here, runs/ulm_top_trunk_2.rst); the routed trunk itself,
-  laid again with the signals and coupled to them where the router dropped
-  its spacing rule, is the likely cause, not yet measured apart. The top's ECO stage, whose detailed route had crashed in build 10
-  because the stage saved a database that extraction had rewritten, now
-  extracts in a session of its own and runs through; one round leaves
-  setup at -15.7 ps and hold at FF at -10.2 ps on the final stage's timing,
-  two rounds -5.3 and -2.6 ps (a debug run of the second round on build
-  11).
-- Build 11's sign-off (in the release folder) ends `SIGNOFF FAIL ulm_top:
-  22 passed`; DRC and LVS pass, and routing, parasitics, electrical and
-  levels failed only on pending rows that had nothing left to hold (now
-  removed); IR (3.14% VDD, 3.21% VSS at partition nodes against 2%),
-  slack, clock-pin slew (2 pins at 61.3 ps against 60 ps at TT) and the
-  record stay open. The IR item is a `tool:` row: sign-off draws each
-  partition's current at one node, and the project's own analysis of the
-  same layout with that current spread along the partition's pins
-  (`make ir_spread`) reads 0.949% VDD and 0.945% VSS, within the 2% share;
-  the IR sum over both levels (`make ir_sum`), which adds sign-off's
-  figures, fails at 4.07% against 3%. Build 5's sign-off failed clock-pin slew at TT
-  on 39 pins and its IR, levels and record checks, which a whole run in one
-  folder with the partition's report settles.
-- The partition's own core tree is 202.8 to 264.5 ps against its 205 ps
-  share; three layouts of the tree (the tree builder, the own tree by
-  location with its drivers at the root, and the driver array) missed it,
-  and the limit that the specification sets, 595 ps over both levels, is
-  met at the top's global route but not on its routed layout (634.7 ps).
-- Shift mode at the top: its hold repair ran for the first time in build
-  10 (4,068 buffers) and left -136.1 ps at the RMMI TX pins on placement
-  estimates. Hold buffers are about 12% of the top's own cells, against 5%.
-- Flat timing across both levels and the IR sum were not run on one pair of
-  delivered layouts. The clock and Gray-bus tables in doc/figures still come
-  from an earlier layout. The release run has not been made: one
-  `make signoff` from an empty folder takes about eight hours on this
-  machine, longer than a working session, and was started but stopped at the
-  partition's fourth ECO round (fixed, runs/ulm_port_closure_3.rst).
+- The core clock on a routed top: build 12's final stage reads 632.8 ps of
+  insertion and 107.2 ps of skew (595 and 100 ps; flat, `make clock_tree`:
+  646.5 and 96.6 ps). The trunk reaches the partition pins 44 to 72 ps later
+  routed than at the tree stage, where it is routed alone; the vias'
+  resistance is not the cause (OpenRCX takes none of it here); the routed
+  trunk laid again with the signals, coupled to them where the router
+  dropped its spacing rule, is the likely cause, not yet measured apart. The
+  partition's own core tree is 202.8 to 264.5 ps against its 205 ps share,
+  missed by three layouts of the tree.
+- Top setup: -27.6 ps at SS in build 12's sign-off, at the partitions'
+  north-edge pins that long crossbar wires reach with 130 to 200 ps of slew,
+  and on the held AHB-Lite fields (-11.9 ps against their 600 ps limit)
+  that the shift session padded. Flat timing reads -85.1 ps at the same
+  pins of `u_port7`: the partition models gave each check for an ideal
+  edge, and write_timing_model leaves out the derates. The models now carry
+  slew tables (the release run is built on them); the derates are still
+  missing from their checks.
+- Top shift hold: -10.5 ps at FF on 8 endpoints in build 12 (the held AHB-Lite
+  fields into the core registers), because the `hclk` delay line speeds up
+  more from SS to FF than the core clock's trunk. Flat shift hold in build
+  12 was led by the RMMI TX outputs, which the top's shift SDC now cuts as
+  the partition's does, and by the paths between the partitions and the
+  crossbar, whose `scan_clk` pins are balanced from the release run on.
+- The top's IR item is a `tool:` row: build 11's sign-off drew each
+  partition's current at one node and read 3.14% VDD and 3.21% VSS against
+  the top's 2%, while the project's own analysis of that layout with the
+  current spread along each partition's pins (`make ir_spread`) reads 0.949%
+  and 0.945%; the IR sum over both levels, which adds sign-off's figures,
+  fails at 4.07% against 3%. Sign-off has not yet been run again on a newer
+  top.
+- Clock-pin slew (2 pins at 61.3 ps against 60 ps at TT in build 11): the ECO
+  now moves the leaf buffers concerned to their registers; build 12's
+  sign-off of the clocks had not ended at this commit.
+- Hold buffers were about 12% of the top's own cells in build 11, against
+  5%; the release run's shift stage put in 2,201 against build 11's 4,068.
+- The release run is not finished (see above), and sign-off's record is to
+  be written again (`signoff run --record`) from its layout.
 - The partition's starting utilization is 54.44% on the outline frozen with
   the RTL, outside the own check's 0.1-point band.
 - Sizes: the partition places about 27,000 cells before the tree against
@@ -144,7 +147,7 @@ signoff/pending lists each miss with its figure. In short:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 20 minutes in the last clean clone on this machine, beside a top route (commit 34e761b: 12 passed, 0 failed) |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 14 minutes in the last clean clone on this machine with an empty HOME, beside two OpenROAD runs (commit f52a492: 12 passed, 0 failed) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan and scan chain check, in four lanes side by side |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make final gds handoff_port` | partition through clock trees, routing, ECO, fill, extraction, stream and its hand-off views, which the top is built on (`LEVEL=ulm_top`: the top through `final gds`) |
