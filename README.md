@@ -66,7 +66,7 @@ commit of the flow that made it.
 | core_clk insertion from the top root | at most 595 ps, skew 100 ps | build 12, routed and extracted (final stage): the top's registers 549.8 to 600.9 ps, the partition pins 341.5 to 373.3 ps plus 184.0 to 259.5 ps inside (derated), so 632.8 ps of insertion and 107.2 ps of skew, a miss (flat over both levels, `make clock_tree`: 646.5 ps, skew 96.6 ps); at global route 562.7 and 87.2 ps (build 11 and the release run) | runs/ulm_top_shift_eco.rst, build 12, c7c88f1; runs/ulm_top_trunk_2.rst |
 | Gray buses | delay 600 ps, skew 120 ps | 302.8 ps, 24.5 ps worst over four buses at SS (`make gray_bus` on build 8's final layout; doc/figures/gray_table.rst) | runs/ulm_top_trunk_2.rst, build 8 in the release folder, f86cf08 |
 | `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af |
-| hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb |
+| hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top build 10: 2,087 at the tree stage (143 on scan links, 920 on functional paths, 1,024 at ports) and 4,068 in the shift stage, whose repair had stopped at its first step in build 5, about 12% of the top's own cells; the release run's shift stage, with the partitions' `scan_clk` pins balanced, 2,201 | runs/ulm_port_closure_3.rst; runs/ulm_top_trunk_2.rst, 95a4dcb; runs/ulm_top_shift_eco.rst, c78aefe |
 | `ulm_top` routing | no violation | 0 after twelve passes; 5 nets at bank 3 open, which the router does not report, closed by the route stage's pin repair: sign-off LVS passes (build 7) | runs/ulm_top_route_6.rst, 99cd26c and b646511 |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, build 11, 3 of 3; build 5 too) | runs/ulm_top_trunk_2.rst, build 11, 0b55174; runs/ulm_top_route_6.rst, 99cd26c |
 | `ulm_top` static IR drop | at most 2% (the top's share) | build 11: 0.949% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`); sign-off 3.14% and 3.21% at partition nodes, where it draws each partition's current at one node (a `tool:` row) | runs/ulm_top_trunk_2.rst, build 11, 0b55174 |
