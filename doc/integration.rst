@@ -409,8 +409,6 @@ signoff/pending, with its figure:
      - ``func`` setup -85.1 ps at SS inside ``u_port7`` behind its register
        port; ``shift`` hold led by the RMMI TX outputs, which the top's shift
        SDC now cuts
-   * - top clocks (sign-off on build 11)
-     - clock-pin slew 61.3 ps at TT against 60 ps on 2 pins
    * - top IR (sign-off on build 11)
      - 3.14% VDD and 3.21% VSS at the partitions' current nodes against the
        top's 2%, a ``tool:`` item; the project's own analysis with each

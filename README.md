@@ -32,8 +32,10 @@ The design is **not signed off**: the partition is, the top is not yet.
   their registers. Its sign-off with `--only` the timing groups (no verdict)
   clears functional hold, shift output hold and removal, takes shift hold at
   FF from -47.3 ps on 354 endpoints to -10.5 ps on 8, and passes electrical,
-  parasitics and corners, but setup reads -27.6 ps at SS (build 11: -15.7
-  ps), into `u_port7/reg_addr[2]`, whose pin sees 146 ps of slew.
+  parasitics, corners and clocks (build 11 had 2 clock pins at 61.3 ps
+  against 60 ps at TT, which the leaf moves cleared), but setup reads -27.6
+  ps at SS (build 11: -15.7 ps), into `u_port7/reg_addr[2]`, whose pin sees
+  146 ps of slew.
 - The release run (`scripts/signoff.sh` in a fresh clone, build folder
   empty) started at 09:11 UTC on 2026-12-27 and was restarted at 09:49 at
   f36d30b, when the partition's views gained slew tables; later commits
@@ -119,9 +121,6 @@ signoff/pending lists each miss with its figure. In short:
   and 0.945%; the IR sum over both levels, which adds sign-off's figures,
   fails at 4.07% against 3%. Sign-off has not yet been run again on a newer
   top.
-- Clock-pin slew (2 pins at 61.3 ps against 60 ps at TT in build 11): the ECO
-  now moves the leaf buffers concerned to their registers; build 12's
-  sign-off of the clocks had not ended at this commit.
 - Hold buffers were about 12% of the top's own cells in build 11, against
   5%; the release run's shift stage put in 2,201 against build 11's 4,068.
 - The release run is not finished (see above), and sign-off's record is to
