@@ -235,17 +235,31 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 # Unchanged cells locked while the new, moved and resized ones are legalized
+# A resized FIRM cell is set PLACED for the legalization, since the legalizer moves no FIRM cell:
+# in the release run's second round the setup repair widened two north port buffers, which then
+# overlapped the shift session's hold buffers beside them (DPL-0033).
 set locked {}
+set firm {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_insts $name]} continue
-  if {[dict get $start_insts $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict get $start_insts $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      lappend firm $inst
+      $inst setPlacementStatus PLACED
+    }
+    continue
+  }
   lappend locked $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
+puts "eco: [llength $firm] resized FIRM cells legalized with the new ones"
 detailed_placement
 foreach {inst status} $locked {
   $inst setPlacementStatus $status
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
