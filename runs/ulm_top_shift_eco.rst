@@ -204,3 +204,28 @@ against their 600 ps datapath limit), which the shift session padded for
 shift hold. The shift hold that is left, and that padding, come from the
 ``hclk`` delay line speeding up more than the core trunk from SS to FF; a
 line of buffers cannot track a trunk of long wires at both corners.
+
+Release run, first pass of the top
+----------------------------------
+
+The release run's top (on the views with slew tables) went through its
+shift stage as the debug run had (+6.0 ps, 2,201 hold buffers) and through
+its first ECO round. Its second round's functional session stopped at the
+legalization check:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (2).
+    port_buffer_host_in_eof_1 (BUFx6f_ASAP7_75t_SL) overlaps hold28619 (BUFx2_ASAP7_75t_R)
+    port_buffer_host_in_port_3 (BUFx6f_ASAP7_75t_SL) overlaps hold28274 (BUFx2_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The two port buffers stand FIRM at their pins; the shift session's hold
+buffers sat two sites beside them, and the functional session's setup repair
+widened the port buffers from BUFx4 to BUFx6f in place. The legalizer moves
+no FIRM cell, so the overlap stayed. A resized FIRM cell is now PLACED for
+the legalization and FIRM again after it (d68d2fb). Before the stop, the
+functional sessions read -33.6 ps (first round) and -47.5 ps (second round)
+of setup after repair, where build 12 had read -17.4 and -18.7 ps: the views'
+slew tables now show the top the cost of the slow edges at the partitions'
+north-edge pins, which its repair did not recover.

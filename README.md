@@ -38,11 +38,18 @@ The design is **not signed off**: the partition is, the top is not yet.
   146 ps of slew.
 - The release run (`scripts/signoff.sh` in a fresh clone, build folder
   empty) started at 09:11 UTC on 2026-12-27 and was restarted at 09:49 at
-  f36d30b, when the partition's views gained slew tables; later commits
-  touched only the top's flow, its shift constraints and documents, and were
-  taken in before the top's stages began. At the time of this commit the
-  partition has passed and the top is in its ECO rounds; the top's sign-off
-  takes about 3.5 hours after that and is not done.
+  f36d30b, when the partition's views gained slew tables. Later commits
+  touched only the top's flow scripts, its shift constraints and documents,
+  and each was taken into the clone before the stage that reads it began.
+  Its top shift stage balanced the partitions' `scan_clk` pins and ended at
+  +6.0 ps of shift hold with 2,201 hold buffers (build 11: -136.1 ps with
+  4,068). Its second ECO round then stopped at the legalization check
+  (DPL-0033): the setup repair had widened two FIRM north port buffers,
+  which the legalizer does not move, onto hold buffers beside them. With
+  that fixed (d68d2fb) the run was started again at 13:34 in the same
+  folder, where make redoes only the ECO rounds and what follows. At the
+  time of this commit the top is in its ECO rounds; its sign-off, about 3.5
+  hours after them, has not run.
 
 signoff/pending lists every miss with its figure.
 
