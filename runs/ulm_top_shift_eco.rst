@@ -229,3 +229,20 @@ functional sessions read -33.6 ps (first round) and -47.5 ps (second round)
 of setup after repair, where build 12 had read -17.4 and -18.7 ps: the views'
 slew tables now show the top the cost of the slow edges at the partitions'
 north-edge pins, which its repair did not recover.
+
+Started again with the fix, the run redid the two ECO rounds (each routed
+with 0 violations on its first attempt; the resized FIRM cells legalized
+with the new ones were 9 and 7) and the final stage. The final stage's own
+timing, on the extracted wires:
+
+.. code-block:: text
+
+   path delay   4.0     core_clk  -51.1   (setup, SS)
+   core_clk    24.7     (hold, SS)        core_clk   5.9   (hold, FF)
+   clock: core_clk SS top registers 9898, 549.1 to 603.3 ps; partition pins 333.5 to 367.0 ps (+184.0 to 259.5 inside); skew 109.0 ps, insertion 626.5 ps
+
+The worst setup paths all end at ``u_port7``'s register port, the first at
+``reg_addr[0]`` with 111 ps of slew at the pin and 271.3 ps of setup from
+the view's table. The top's repair keeps the long wire and its buffers and
+does not reach that slew; a limit on the slew at the partition's input pins
+would make repair_design buffer the wire near the pin.

@@ -47,9 +47,14 @@ The design is **not signed off**: the partition is, the top is not yet.
   (DPL-0033): the setup repair had widened two FIRM north port buffers,
   which the legalizer does not move, onto hold buffers beside them. With
   that fixed (d68d2fb) the run was started again at 13:34 in the same
-  folder, where make redoes only the ECO rounds and what follows. At the
-  time of this commit the top is in its ECO rounds; its sign-off, about 3.5
-  hours after them, has not run.
+  folder, where make redoes only the ECO rounds and what follows. The top's
+  layout then passed at 14:56 with 0 router violations after each ECO
+  round. Its final stage's own timing reads setup -51.1 ps at SS (into
+  `u_port7/reg_addr[0]`, 111 ps of slew at the pin, now costed by the views'
+  slew tables), the AHB-Lite datapath limits met (+4.0 ps), hold +24.7 ps at
+  SS and +5.9 ps at FF, and 626.5 ps of core clock insertion with 109.0 ps
+  of skew. At the time of this commit the hand-off views are being written;
+  the top's sign-off, about 3.5 hours after them, has not run.
 
 signoff/pending lists every miss with its figure.
 
