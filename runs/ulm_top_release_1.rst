@@ -112,7 +112,9 @@ off above). On the top it was started at 16:25 beside the top's sign-off
 and ended at 16:36, killed by the kernel's out-of-memory handler (its
 process held 14.6 GB, the regular sign-off's up to 20 GB, of the machine's
 47 GB). It was started again at 18:48:56, after the regular sign-off had
-ended; it was still running when this record was committed.
+ended. It was still running when this record was first committed, and it
+gave no verdict: the machine was replaced before the run ended, and its
+build folder went with it, so the release bars on the top remain unrun.
 
 Top sign-off
 ------------

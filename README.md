@@ -37,7 +37,7 @@ signoff/pending.
   build 11. `signoff run --release` on the top, started beside its regular
   sign-off, was killed by the kernel's out-of-memory handler after 11
   minutes; started again at 18:49, after the regular sign-off had ended, it
-  was still running at this commit.
+  gave no verdict, because the machine was replaced before it ended.
 - The own scripts: scan shift of both levels and the chain check pass;
   flat timing fails (setup -72.1 ps at SS, hold -5.6 ps at FF, shift hold
   -53.5 ps at FF); the flat core clock is 640.4 ps with 98.4 ps of skew
