@@ -37,6 +37,16 @@ set_load 4 [all_outputs]
 # through each instance's pins. The scan shift simulation of the top drives every RMMI input with
 # new random values on each shift cycle and checks that every chain still shifts exactly.
 
+# Host stream and AHB-Lite inputs
+# In shift every flop that these inputs reach loads its scan input, so they carry no shift path
+# either. Timed, their hold checks against the scan clock tree gave the host ingress a dozen shift
+# hold buffers a path, which cost that many buffer delays of functional setup against the host's
+# 400 ps budget (worst setup at global route in builds 13 and 14, runs/ulm_top_pair_stages.rst).
+# The scan shift simulation drives them, like the RMMI inputs, with new random values on each
+# shift cycle.
+set_false_path -from [get_ports {host_in_valid host_in_lane_valid* host_in_port* host_in_sof* host_in_eof* host_in_data* host_out_ready
+  hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+
 # Scan chains and every other pin, against the mean scan clock arrival
 set data_inputs [get_ports {scan_in* p*_rmmi_rx* p*_phy_hibern8_ack p*_phy_rx_lane_up* core_rst_n hresetn host_in_valid host_in_lane_valid* host_in_port* host_in_sof* host_in_eof* host_in_data* host_out_ready
   hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]

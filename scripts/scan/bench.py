@@ -87,10 +87,16 @@ def main():
     if sorted(table) != list(range(widths["scan_in"])):
         sys.exit(f"scan_sim: FAIL chains {sorted(table)} do not cover scan_in[{widths['scan_in'] - 1}:0]")
 
-    # RMMI receive inputs change on every shift cycle: no chain may depend on them
-    toggled = [(name, width) for direction, name, width in ports if direction == "input" and re.search(r"(^|_)rmmi_rx", name)]
-    if not toggled:
+    # The inputs whose shift timing is cut change on every shift cycle: no chain may depend on them.
+    # These are the RMMI receive inputs and, at the top, the host stream and AHB-Lite inputs.
+    cut = r"(^|_)rmmi_rx|^host_in_|^host_out_ready$|^h(sel|addr|trans|write|size|burst|prot|wdata|ready)$"
+    toggled = [(name, width) for direction, name, width in ports if direction == "input" and re.search(cut, name)]
+    if not any(re.search(r"(^|_)rmmi_rx", name) for name, _ in toggled):
         sys.exit(f"scan_sim: FAIL no RMMI input in module {arguments.top}")
+    if "host_in_valid" in widths and not all(name in widths for name in ("hsel", "hwdata", "host_out_ready")):
+        sys.exit(f"scan_sim: FAIL module {arguments.top} has a host stream but not every AHB-Lite input")
+    toggled_bits = sum(max(width, 1) for _, width in toggled)
+    rmmi_bits = sum(max(width, 1) for name, width in toggled if re.search(r"(^|_)rmmi_rx", name))
 
     cycles = max(length for length, _ in table.values()) + arguments.margin
     generator = random.Random(7)
@@ -128,7 +134,7 @@ def main():
     lines.append(f"""  integer cycle, chain, errors, failed;
   reg [{count - 1}:0] wrong;
 
-  // Each cycle: new scan_in bits and random RMMI inputs while scan_clk is low,
+  // Each cycle: new scan_in bits and random cut inputs while scan_clk is low,
   // scan_out checked just before the rising edge once the chain is full
   initial begin
     errors = 0;
@@ -156,7 +162,7 @@ def main():
     if (errors)
       $display("scan_sim: FAIL %0d of {count} chains wrong, %0d mismatches in {cycles} shift cycles", failed, errors);
     else
-      $display("scan_sim: PASS {count} chains, {cycles} shift cycles, longest chain {cycles - arguments.margin}, {sum(max(width, 1) for _, width in toggled)} RMMI input bits random on every cycle");
+      $display("scan_sim: PASS {count} chains, {cycles} shift cycles, longest chain {cycles - arguments.margin}, {toggled_bits} input bits random on every cycle ({rmmi_bits} RMMI, {toggled_bits - rmmi_bits} host and AHB-Lite)");
     $finish;
   end
 
