@@ -38,9 +38,10 @@ set_load 4 [all_outputs]
 # new random values on each shift cycle and checks that every chain still shifts exactly.
 
 # Host stream and AHB-Lite inputs
-# In shift every flop that these inputs reach loads its scan input, so they carry no shift path
-# either. Timed, their hold checks against the scan clock tree gave the host ingress a dozen shift
-# hold buffers a path, which cost that many buffer delays of functional setup against the host's
+# In shift every flop that these inputs reach loads its scan input, and the two clock gates whose
+# enables host_out_ready reaches are held open by scan_en, so they carry no shift path either.
+# Timed, their hold checks against the scan clock tree gave the host ingress a dozen shift hold
+# buffers a path, which cost that many buffer delays of functional setup against the host's
 # 400 ps budget (worst setup at global route in builds 13 and 14, runs/ulm_top_pair_stages.rst).
 # The scan shift simulation drives them, like the RMMI inputs, with new random values on each
 # shift cycle.

@@ -130,6 +130,16 @@ instance's RMMI pins, as the project's flat timing does. The scan shift
 simulation of each level drives every RMMI input with random values on each
 shift cycle.
 
+The top's host stream and AHB-Lite inputs (``host_in_*``, ``host_out_ready``
+and the ``h*`` inputs) carry no shift path for the same reason: every
+register that they reach loads its scan input in shift, and the two clock
+gates whose enables ``host_out_ready`` reaches are held open by scan enable.
+The top's shift SDC
+cuts them, so that hold repair in shift never pads a host input, where each
+buffer would cost functional setup against the host's 400 ps budget, and
+the top's scan shift simulation drives them with random values on each shift
+cycle too.
+
 Clocks
 ------
 

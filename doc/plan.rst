@@ -708,6 +708,16 @@ sign-off keeps the hold check of any port that is timed for setup. The scan
 shift simulation drives every RMMI input with new random values on each
 shift cycle and checks that every chain still shifts its pattern exactly.
 
+The top's host stream and AHB-Lite inputs are cut in shift on the same
+ground: they reach only the D pins of the host interface's and the register
+block's scan flops, which load their scan input in shift, and
+``host_out_ready`` also reaches the enables of the host egress's two clock
+gates, which scan enable holds open in shift. Timed, their hold
+checks against the scan clock tree gave the host ingress a dozen shift hold
+buffers a path, and each one cost functional setup against the host's
+462 ps. The top's scan shift simulation drives them with new random values
+on each shift cycle.
+
 Crossings
 ---------
 
