@@ -40,9 +40,9 @@ set_load 4 [all_outputs]
 # Host stream and AHB-Lite inputs
 # In shift every flop that these inputs reach loads its scan input, and the two clock gates whose
 # enables host_out_ready reaches are held open by scan_en, so they carry no shift path either.
-# Timed, their hold checks against the scan clock tree gave the host ingress a dozen shift hold
-# buffers a path, which cost that many buffer delays of functional setup against the host's
-# 400 ps budget (worst setup at global route in builds 13 and 14, runs/ulm_top_pair_stages.rst).
+# Timed, their hold checks against the scan clock tree drew shift hold buffers onto the host
+# ingress, each a buffer delay of functional setup against the host's 400 ps budget, and the
+# release run's sign-off failed shift hold at host_in_sof[1] (runs/ulm_top_host_cut.rst).
 # The scan shift simulation drives them, like the RMMI inputs, with new random values on each
 # shift cycle.
 set_false_path -from [get_ports {host_in_valid host_in_lane_valid* host_in_port* host_in_sof* host_in_eof* host_in_data* host_out_ready
