@@ -39,7 +39,8 @@ ROUTING_ADJUSTMENT := 0.3
 # two, so the route may now take twelve
 ROUTE_ITERATIONS := 12
 # Longest wire (um) that carries a routed net on along its track onto a macro pin that the
-# route passed by (3.9 um at bank 3)
+# route passed by (3.9 um at bank 3). Longer ones, up to the channel between a bank's SRAMs,
+# need a free track (11.35 um at bank 3 in builds 13 and 15).
 PIN_REPAIR_REACH := 5
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 

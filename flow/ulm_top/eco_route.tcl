@@ -38,7 +38,7 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLO
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out_dir/$::env(ECO_STAGE)_drc.rpt -save_guide_updates -verbose 1
 
 source flow/ulm_top/pin_repair.tcl
-repair_macro_pins $::env(PIN_REPAIR_REACH)
+repair_macro_pins $::env(PIN_REPAIR_REACH) $::env(MACRO_CHANNEL)
 
 set fillers {}
 foreach filler $::env(FILL_CELLS) {

@@ -5,7 +5,10 @@
 # own track from the R0 copy's pin to 0.15 to 3.9 um short of the mirrored copy's pin, with
 # nothing else on that track. Its connectivity check counts only the pins that a wire end lands
 # on, so no later pass returns to them, and routing such a net again with others in the same
-# area left most of them open again. The wire is carried on along its track onto the pin.
+# area left most of them open again. The wire is carried on along its track onto the pin. In
+# builds 13 and 15 one net ran only from its driver in the channel to the R0 copy, 11.35 um from
+# the mirrored copy's pin, and routed again alone it came out the same; a wire that long is laid
+# only on a free track.
 
 # Shapes of a net's routed wire as {layer x1 y1 x2 y2}; the router's patches are left out,
 # since the Tcl decoder cannot read them
@@ -91,10 +94,78 @@ proc unreached_macro_pins {} {
   return $found
 }
 
+# True when no wire of another net, no supply shape and no macro but the pin's own comes within
+# the layer's spacing of the box x1 y1 x2 y2 on the layer. Other nets are read where their global route
+# crosses the box; supply vias count with their whole outline on each of their layers.
+proc track_free {net macro layer x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set spacing [$layer getSpacing]
+  set half [expr {[$layer getWidth] / 2}]
+  set x1 [expr {$x1 - $spacing}]
+  set y1 [expr {$y1 - $spacing}]
+  set x2 [expr {$x2 + $spacing}]
+  set y2 [expr {$y2 + $spacing}]
+  set name [$layer getName]
+  foreach other [$block getNets] {
+    if {$other eq $net} continue
+    if {[$other isSpecial] || [$other getSigType] in {POWER GROUND}} {
+      foreach swire [$other getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set layers [list [[$box getTechLayer] getName]]
+          }
+          if {$name ni $layers} continue
+          if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            return 0
+          }
+        }
+      }
+      continue
+    }
+    set crossed 0
+    foreach guide [$other getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] eq $name && [$box xMin] <= $x2 && [$box xMax] >= $x1 \
+        && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed} continue
+    foreach box [wire_boxes $other] {
+      lassign $box box_layer bx1 by1 bx2 by2
+      if {[$box_layer getName] ne $name} continue
+      # Vias come as points; their enclosure is about a wire wide
+      if {$bx1 == $bx2} {
+        set bx1 [expr {$bx1 - $half}]
+        set by1 [expr {$by1 - $half}]
+        set bx2 [expr {$bx2 + $half}]
+        set by2 [expr {$by2 + $half}]
+      }
+      if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
+        return 0
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {$inst eq $macro || ![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A wire of the net on the pin's layer and track carried on to the pin; returns the length
-# added in um, or nothing where no such wire lies within reach
-proc extend_to_pin {iterm net reach_um} {
+# added in um, or nothing where no such wire lies within reach. Beyond the first reach the track
+# between must be free, up to the second.
+proc extend_to_pin {iterm net reach_um free_reach_um} {
   set reach [ord::microns_to_dbu $reach_um]
+  set free_reach [ord::microns_to_dbu $free_reach_um]
   foreach shape [$iterm getGeometries] {
     lassign $shape pin_layer pin_box
     if {[$pin_layer getDirection] ne "HORIZONTAL"} continue
@@ -111,7 +182,17 @@ proc extend_to_pin {iterm net reach_um} {
         set best $near
       }
     }
-    if {$best eq "" || $gap > $reach} continue
+    if {$best eq "" || $gap > $free_reach} continue
+    if {$gap > $reach} {
+      set half [expr {[$pin_layer getWidth] / 2}]
+      set pin_edge [expr {$best > $x ? [$pin_box xMax] : [$pin_box xMin]}]
+      set free [track_free $net [$iterm getInst] $pin_layer [expr {min($pin_edge, $best)}] [expr {$y - $half}] \
+        [expr {max($pin_edge, $best)}] [expr {$y + $half}]]
+      if {!$free} {
+        puts "route: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has a wire [ord::dbu_to_microns $gap] um along its track, and the track is not free"
+        continue
+      }
+    }
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
     $encoder newPath $pin_layer ROUTED
@@ -123,14 +204,14 @@ proc extend_to_pin {iterm net reach_um} {
   return {}
 }
 
-proc repair_macro_pins {reach_um} {
+proc repair_macro_pins {reach_um free_reach_um} {
   set unreached [unreached_macro_pins]
   foreach item $unreached {
     lassign $item iterm net
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set added [extend_to_pin $iterm $net $reach_um]
+    set added [extend_to_pin $iterm $net $reach_um $free_reach_um]
     if {$added eq ""} {
-      puts "route: $name of [$net getName] has no wire on its track within $reach_um um"
+      puts "route: $name of [$net getName] has no wire on its track within $free_reach_um um, or none on a free track"
     } else {
       puts [format "route: %s of %s reached by %.3f um of wire on its track" $name [$net getName] $added]
     }

@@ -27,7 +27,7 @@ detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out_dir/9_
 
 # Macro pins that the route passed by, reached along their own track
 source flow/ulm_top/pin_repair.tcl
-repair_macro_pins $::env(PIN_REPAIR_REACH)
+repair_macro_pins $::env(PIN_REPAIR_REACH) $::env(MACRO_CHANNEL)
 
 # ASAP7's LEFs carry no antenna rules, so there is nothing to check or repair
 
