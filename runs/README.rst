@@ -330,3 +330,19 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 0 after each round; 1 SRAM pin without a wire
      - insertion 619.5 ps, skew 95.1 ps
+   * - :doc:`ulm_top_host_cut` build 16: build 15 with the core-pin registers and the outer ports' first row stage moved (trial, not committed)
+     - global route; stopped
+     - -247.5 (global route)
+     - -26,131.8
+     - -85.3 (SS)
+     - 0
+     - not routed
+     - insertion 649.1 ps, skew 170.4 ps (global route)
+   * - :doc:`ulm_top_host_cut` build 17: build 15 with the core-pin registers moved (build 14's flow with the cut; trial)
+     - global route; stopped
+     - -157.1 (global route)
+     - -8,256.9
+     - -22.8 (SS)
+     - 0
+     - not routed
+     - insertion 563.3 ps, skew 84.3 ps (global route)

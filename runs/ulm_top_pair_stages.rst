@@ -294,3 +294,8 @@ registers is worse than build 13 without it (269 endpoints failing before
 the stage's repair against 107, -157.1 against -90.2 ps after it), so the
 placement stage no longer calls it (the procedure stays in the script with
 this reason); build 14's route, which still has it, is left to run.
+
+Builds 15 and 17 (runs/ulm_top_host_cut.rst) repeat builds 13 and 14 with the
+host inputs cut in shift and read the same setup slack at global route, so
+the host ingress's shift hold buffers did not cause build 14's shortfall; its
+moved registers did, by taking the long wires onto the paths before them.

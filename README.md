@@ -57,6 +57,19 @@ signoff/pending.
   moved the crossbar's registers beside the partitions' core pins (build
   14) looked well at placement but worse at global route (setup -157.1
   against -90.2 ps), and the flow does not use it.
+- Builds 15 to 17 (runs/ulm_top_host_cut.rst, on a replaced machine from an
+  empty build folder at commit 77901c3) add the shift cut of the host and
+  AHB-Lite inputs, whose release sign-off missed shift hold at
+  `host_in_sof[1]`. Build 15 is build 13's flow with the cut and reads
+  build 13's figures at global route to the tenth (setup -90.2 ps); build
+  17 repeats build 14 with the cut and reads build 14's (-157.1 ps), so the
+  cut was not what held build 14 back: a register moved beside its
+  partition's pin takes the long wire onto the path before it. A third
+  trial that also placed the outer ports' first row stage mid-row (build
+  16) read -247.5 ps. Build 15 was routed; its route left the same SRAM
+  pin open as build 13's, so it too is a debug build. The pin repair now
+  reaches that pin along a free track (tried on build 15's route), from the
+  next build on.
 
 signoff/pending lists every miss with its figure.
 
@@ -155,9 +168,10 @@ signoff/pending lists each miss with its figure. In short:
   leaf about once a leaf, and their scan wiring grew from about 16 mm to
   115 mm in the partition. The partition's views are written without the
   SDC's derates, so the top's view-based hold at the partition pins can be
-  up to about 9 ps optimistic at FF; only flat timing judges it. Build 13's
-  route left one SRAM pin without a wire, which the route's pin repair did
-  not reach.
+  up to about 9 ps optimistic at FF; only flat timing judges it. The routes
+  of builds 13 and 15 left bank 3's `wd_in[58]` without a wire, 11.35 um
+  from its net's wire; the repair that now reaches it has run on build
+  15's route database only, not in a whole build.
 
 ## Using it
 
