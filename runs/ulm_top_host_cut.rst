@@ -168,3 +168,56 @@ a wire of the same net laid on purpose over ``net16670``'s M4 wire nearby
 it finds 19 (shorts between the two nets), and the free-track test returns
 false there. The change reaches the next build's route stage; build 15's
 layout does not have it.
+
+Build 15 at the final stage
+---------------------------
+
+Both ECO rounds ended their routes with 0 violations and the same pin open.
+The final stage's own report (routed and extracted, SS with OCV, the
+partition's views), against build 13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build 13
+     - build 15
+   * - core_clk setup, worst (ps)
+     - -47.3
+     - -53.5 (TNS -70.8, 5 paths in the report)
+   * - hold at SS, worst group (ps)
+     - +17.2
+     - +18.7 (core_clk)
+   * - hold at FF, worst group (ps)
+     - +5.4
+     - +4.7 (core_clk)
+   * - core clock insertion, skew (ps)
+     - 619.5, 95.1
+     - 618.3, 94.3 (partition pins 340.0 to 358.8 ps)
+   * - TX symbol clock setup, worst (ps)
+     - not recorded
+     - +22.5
+
+The worst path is build 13's: port 0's egress word register, which global
+placement left far east of its partition, behind nine wire buffers, one of
+them 136.0 ps on a 35.0 fF net:
+
+.. code-block:: text
+
+   Startpoint: u_port0 (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_crossbar.gen_port[0].gen_stage[0].gen_rx.u_rx_data.d[43]$_DFF_P_
+     1    9.7  132.3  540.7  889.1 v u_port0/core_rx_data[43] (ulm_port)
+     1   35.0   16.3   48.6 1095.1 v wire7302/Y (BUFx16f_ASAP7_75t_SL)
+     1   12.7   30.0  136.0 1231.1 v wire7301/Y (BUFx16f_ASAP7_75t_SL)
+                35.6   10.6 1368.8 v u_crossbar.gen_port[0].gen_stage[0].gen_rx.u_rx_data.d[43]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                      481.0 1369.8   clock network delay (propagated)
+                             -53.5   slack (VIOLATED)
+
+The stages' repair estimates wires with the kit's average signal wire
+(0.0323 kohm/um in its setRC.tcl), nearly three times M6's 0.0119 kohm/um.
+Whether the crossbar's long nets are buffered for slower wires than the
+ones they are routed on, and where the word registers belong if not at the
+pins, are the next things to read; neither is changed yet.
+
+.. image:: ulm_top_build15.png
+   :width: 100%
