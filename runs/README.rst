@@ -330,6 +330,14 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 0 after each round; 1 SRAM pin without a wire
      - insertion 619.5 ps, skew 95.1 ps
+   * - :doc:`ulm_top_host_cut` build 15: an empty build folder at 77901c3 on a replaced machine (build 13's flow with the host inputs cut in shift)
+     - final stage; not signed off (one SRAM pin left open by the route)
+     - -53.5 (final stage)
+     - -70.8 (final stage)
+     - +18.7 (SS); +4.7 (FF)
+     - 0
+     - 0 after the route and each ECO round; 1 SRAM pin without a wire
+     - insertion 618.3 ps, skew 94.3 ps
    * - :doc:`ulm_top_host_cut` build 16: build 15 with the core-pin registers and the outer ports' first row stage moved (trial, not committed)
      - global route; stopped
      - -247.5 (global route)
