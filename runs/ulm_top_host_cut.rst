@@ -219,5 +219,67 @@ Whether the crossbar's long nets are buffered for slower wires than the
 ones they are routed on, and where the word registers belong if not at the
 pins, are the next things to read; neither is changed yet.
 
+Sign-off's timing groups and flat timing on build 15
+----------------------------------------------------
+
+``signoff run signoff/ulm_top.toml --only timing`` on build 15's final
+layout, in its own output folder (the whole run was not made: the open pin
+fails routing and parasitics, and the session had no time for it). The
+groups that had ended when this record was written:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 6 pins over; worst scan_en_leaf_36/A 0.3298 ns (at most 0.32), scan_en_leaf_150/A 0.3296 ns (at most 0.32)
+           fail slew/shift/FF: 6 pins over; worst scan_en_leaf_36/A 0.3298 ns (at most 0.32), scan_en_leaf_150/A 0.3296 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 1 of 55535 loaded nets have no or partial parasitics (unrouted or open?): net16728
+   OPEN  slack        43 of 45 items passed
+           fail setup/func/SS: -0.053526 ns (at least 0), u_port0/core_rx_data[43] to u_crossbar.gen_port[0].gen_stage[0].gen_rx.u_rx_data.d[43]$_DFF_P_/D; 7 of 22825 endpoints miss, by 0.07081 ns in all
+           fail hold/shift/FF: -0.008363 ns (at least 0), u_ahb_regs.held_block[0]$_DFFE_PP_/QN to reg_valid_centre[5]$_SDFF_PN0_/D; 5 of 20582 endpoints miss, by 0.02436 ns in all
+   PASS  corners      11 of 11 items passed
+
+The shift hold miss at ``host_in_sof[1]`` is gone with the cut. A new one
+of 8.4 ps at FF runs from the register block's ``held_block[0]`` to the
+register bus's valid stage, inside the top, and is not a host input. The
+scan enable tree's leaves at FF are 9.8 ps over the 320 ps slew limit at six
+pins (the release run passed electrical), and ``net16728`` is the open SRAM
+pin's net.
+
+Flat over both levels (``make flat_timing``, from the final netlists and
+SPEF of both levels, in build 15's folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - release run
+     - build 13
+     - build 15
+   * - func SS, setup
+     - -72.1 (162)
+     - -46.2 (60)
+     - -18.2 (36), into ``u_port2`` from the crossbar's inner stage
+   * - func FF, hold
+     - -5.6 (6)
+     - -10.3 (8)
+     - -12.0 (8), ``u_port4/core_rx_data`` into ``gen_port[4].rx_data``
+   * - shift SS, hold
+     - -24.4 (18)
+     - -24.8 (16)
+     - -19.7 (16), the same paths
+   * - shift FF, hold
+     - -53.5 (97)
+     - -57.0 (326)
+     - -54.4 (448), the same paths
+
+Each session lists its 20 worst paths. No host input is among them. The
+hold misses start at ``u_port4``'s RX data, into the crossbar register
+beside it, which the top's view-based timing reads as met: every listed one
+at func FF and shift SS, and 17 of 20 at shift FF, where the other three
+start at the crossbar's TX data stage and at ``u_port3/irq``. The listed
+setup misses start at the crossbar's inner register stage (16), at
+``gen_port[2].rx_ready`` (3) and at ``u_port0/core_rx_data`` (1).
+
 .. image:: ulm_top_build15.png
    :width: 100%

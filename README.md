@@ -69,7 +69,13 @@ signoff/pending.
   16) read -247.5 ps. Build 15 was routed; its route left the same SRAM
   pin open as build 13's, so it too is a debug build. The pin repair now
   reaches that pin along a free track (tried on build 15's route), from the
-  next build on.
+  next build on. Build 15's final stage reads setup -53.5 ps and 618.3 ps
+  of core clock insertion with 94.3 ps of skew. Sign-off's timing groups
+  alone on it (`--only timing`): slack open at -53.5 ps setup (7
+  endpoints, port 0's egress word register) and -8.4 ps shift hold at FF
+  (5 endpoints inside the top; the `host_in_sof[1]` miss is gone), slew
+  9.8 ps over the limit at six scan enable leaves at FF, and the open pin's
+  net without parasitics. Flat: setup -18.2 ps, hold -12.0 ps at FF.
 
 signoff/pending lists every miss with its figure.
 
@@ -99,8 +105,8 @@ commit of the flow that made it.
 | `ulm_top` routing | no violation | 0 router violations after the route and each ECO round; sign-off routing and LVS pass | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 3 of 3) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` static IR drop | at most 2% (the top's share) | 0.938% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`); sign-off 3.14% and 3.21% at partition nodes, where it draws each partition's current at one node (a `tool:` row, tried again on this run) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| `ulm_top` slack, routed and extracted | slack >= 0 | sign-off: func setup -51.1 ps at SS (14 endpoints, `u_port7/reg_addr[0]`), shift hold -7.1 ps at FF (14 endpoints, `host_in_sof[1]`), every other mode and corner met. Build 13's final stage: setup -47.3 ps (the register ports met) | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13 |
-| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 0 pins over (sign-off's electrical check) | runs/ulm_port_closure_3.rst; runs/ulm_top_release_1.rst, release run, ae97f5e |
+| `ulm_top` slack, routed and extracted | slack >= 0 | sign-off: func setup -51.1 ps at SS (14 endpoints, `u_port7/reg_addr[0]`), shift hold -7.1 ps at FF (14 endpoints, `host_in_sof[1]`), every other mode and corner met. Build 13's final stage: setup -47.3 ps (the register ports met). Build 15, sign-off's timing groups alone: setup -53.5 ps at SS (7 endpoints), shift hold -8.4 ps at FF (5 endpoints) | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
+| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 0 pins over (sign-off's electrical check, release run); build 15: 6 pins over at FF, worst 329.8 ps at a scan enable leaf | runs/ulm_port_closure_3.rst; runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
 | `ulm_top` own cells | about 16,000 | 30,757 synthesized, 53,004 placed (sign-off) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off, bench check, a797573 |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
@@ -136,7 +142,9 @@ signoff/pending lists each miss with its figure. In short:
   of port 0, left near the centre in the same way. The partition's views
   still leave the derates out of their checks.
 - Top shift hold: -7.1 ps at FF on 14 endpoints (`host_in_sof[1]` into
-  `lane_sof[1]`) in the release run's sign-off. Flat, functional hold at FF
+  `lane_sof[1]`) in the release run's sign-off; the host inputs are now cut
+  in shift, and build 15's sign-off timing reads -8.4 ps at FF on 5
+  endpoints from `u_ahb_regs.held_block[0]` instead. Flat, functional hold at FF
   (-5.6 ps) and shift hold (-24.4 ps SS, -53.5 ps FF) fail from
   `u_port4/core_rx_data` into the crossbar's register beside it, which the
   top's timing on the partition's views reads as met.
@@ -177,7 +185,7 @@ signoff/pending lists each miss with its figure. In short:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 9 minutes in the last clean clone on this machine with an empty HOME, beside a sign-off run (commit 1a995b4: 12 passed, 0 failed) |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; 13 minutes in the last clean clone with an empty HOME, beside a sign-off run and flat timing (commit 0f18118: 12 passed, 0 failed) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan and scan chain check, in four lanes side by side |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make final gds handoff_port` | partition through clock trees, routing, ECO, fill, extraction, stream and its hand-off views, which the top is built on (`LEVEL=ulm_top`: the top through `final gds`) |
