@@ -273,7 +273,12 @@ SPEF of both levels, in build 15's folder):
      - -57.0 (326)
      - -54.4 (448), the same paths
 
-Each session lists its 20 worst paths. No host input is among them. The
+Flat over both levels, ``make clock_tree`` reads 620.9 ps of core clock
+insertion with 80.8 ps of skew (build 13: 622.0 and 83.3 ps), against 595
+and 100 ps; the symbol clocks and the TX port flops meet their limits as
+before (239.2 ps, 16.9 ps of skew, 126.1 ps).
+
+Each session of flat timing lists its 20 worst paths. No host input is among them. The
 hold misses start at ``u_port4``'s RX data, into the crossbar register
 beside it, which the top's view-based timing reads as met: every listed one
 at func FF and shift SS, and 17 of 20 at shift FF, where the other three
