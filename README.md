@@ -98,7 +98,7 @@ commit of the flow that made it.
 | symbol clock insertion and skew | at most 350 ps, 80 ps | flat over both levels (`make clock_tree`): worst insertion 239.2 ps, worst skew 16.9 ps; in the partition, from its pin with the strip's 27 ps as source latency: tx 125.8 to 135.2 ps, rx 216.3 to 248.2 ps | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_closure_3.rst, build 8 |
 | TX port flop insertion | at most 250 ps | 126.1 ps flat (`make clock_tree`); 135.2 ps in the partition's final stage report | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_closure_3.rst, build 8 |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.8 to 264.5 ps, skew 61.7 ps (own tree, final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af; the release run rebuilt it byte for byte |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | release run, routed and extracted (final stage): the top's registers 549.1 to 603.3 ps, the partition pins 333.5 to 367.0 ps plus 184.0 to 259.5 ps inside (derated), so 626.5 ps of insertion and 109.0 ps of skew, a miss; flat over both levels (`make clock_tree`): 541.9 to 640.4 ps, skew 98.4 ps. Build 13 (trunk on M6 with end buffers): 619.5 ps and 95.1 ps at its final stage | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13, e1bdaf7 |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | release run, routed and extracted (final stage): the top's registers 549.1 to 603.3 ps, the partition pins 333.5 to 367.0 ps plus 184.0 to 259.5 ps inside (derated), so 626.5 ps of insertion and 109.0 ps of skew, a miss; flat over both levels (`make clock_tree`): 541.9 to 640.4 ps, skew 98.4 ps. Build 13 (trunk on M6 with end buffers): 619.5 ps and 95.1 ps at its final stage. Build 15: 618.3 ps and 94.3 ps at its final stage, flat 620.9 ps and 80.8 ps | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13, e1bdaf7; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
 | Gray buses | delay 600 ps, skew 120 ps | 302.8 ps, 24.5 ps worst over four buses at SS (`make gray_bus`; doc/figures/gray_table.rst) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af; the release run rebuilt it byte for byte |
 | hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top, release run: 2,081 at the tree stage (140 on scan links, 907 on functional paths, 1,034 at ports), 2,201 in the shift stage and 354 in the ECO rounds, 4,636 of the top's 53,004 placed cells (8.7%) | runs/ulm_port_closure_3.rst; runs/ulm_top_release_1.rst, release run, ae97f5e |
