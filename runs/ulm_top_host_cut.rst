@@ -225,7 +225,9 @@ Sign-off's timing groups and flat timing on build 15
 ``signoff run signoff/ulm_top.toml --only timing`` on build 15's final
 layout, in its own output folder (the whole run was not made: the open pin
 fails routing and parasitics, and the session had no time for it). The
-groups that had ended when this record was written:
+groups that had ended after 100 minutes, when this record was written
+(clocks, sdc, constrained and exceptions had not, so the new cut's match
+under the exceptions check is not yet judged):
 
 .. code-block:: text
 
