@@ -59,7 +59,8 @@ set_output_delay {*}$outside -min 0 [get_ports {p*_phy_hibern8_req p*_phy_gear* 
 
 # AHB-Lite slave, against the mean hclk arrival
 set bus [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+# hresetn is released on an hclk edge, as AHB-Lite asks, and is the slave's synchronous reset
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
 set_input_delay {*}$bus -max 2000 $ahb_inputs
 set_input_delay {*}$bus -min 0 $ahb_inputs
@@ -84,9 +85,9 @@ set_false_path -hold -from [get_cells u_ahb_regs.answer_*] -to [get_clocks hclk]
 # Core reset pin into the core clock's synchronizer
 set_max_delay 600 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.*]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.*] ;# asynchronous assertion
-# Bus reset pin into the synchronizers of both clocks
-set_max_delay 600 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells {u_hreset_sync.* u_handshake_reset_sync.*}]
-set_false_path -hold -from [get_ports hresetn] -to [get_cells {u_hreset_sync.* u_handshake_reset_sync.*}] ;# asynchronous assertion
+# Bus reset pin into the core clock's synchronizer of the handshake's core half
+set_max_delay 600 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_handshake_reset_sync.*]
+set_false_path -hold -from [get_ports hresetn] -to [get_cells u_handshake_reset_sync.*] ;# asynchronous assertion
 
 # PHY status pins go straight into the partitions, which synchronize them
 set_max_delay 600 -ignore_clock_latency -from [get_ports {p*_phy_hibern8_ack p*_phy_rx_lane_up*}] -to [get_pins {u_port*/phy_hibern8_ack u_port*/phy_rx_lane_up*}]

@@ -91,6 +91,12 @@ gated_by = ["lane_core_rst_n", "tx_domain_run"]
 reason = "writer and reader out of reset, levels; a symbol domain's reset also clears the core-side synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["tx_quiet_req", "u_tx_fifo.quiet"]
+gated_by = ["tx_domain_run"]
+reason = "the hibernate manager's quiet request into the TX clock and its acknowledge back, levels that each side holds until the other has answered; a TX domain reset also clears the core-side synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_rx0_buffer.g_entry*", "u_rx1_buffer.g_entry*", "u_tx_fifo.g_entry*"]
 reason = "FIFO words, read only after the synchronized Gray position shows them written"

@@ -92,7 +92,7 @@ reason = "read data, held until the request falls; hclk copies it into hrdata on
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is released through the synchronizer of its clock"
+reason = "core_rst_n is released through the core clock's synchronizer; hresetn is released on an hclk edge (AHB-Lite) and reaches the core half of the register handshake through that clock's synchronizer"
 
 [[crossing]]
 scheme = "other"

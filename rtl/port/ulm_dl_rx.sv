@@ -23,6 +23,7 @@ module ulm_dl_rx (
 
   output logic [4:0]  ack_seq,
   output logic [15:0] credit_limit,
+  output logic [15:0] credit_sent,
   output logic        afc_due,
   output logic        nac_due,
   input  logic        ctrl_sent,
@@ -294,7 +295,6 @@ module ulm_dl_rx (
   end
 
   // Credits
-  logic [15:0] credit_sent;
   logic [15:0] credit_freed;
 
   assign credit_freed = credit_limit - credit_sent;

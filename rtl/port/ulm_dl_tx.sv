@@ -4,7 +4,7 @@
 // read from ulm_replay, trailer), the words go through the SRAM stage and the
 // build stage, where the CRC is added, into a short frame word queue. The
 // output register takes ALIGN, INIT_REQ, AFC or NAC words ahead of frame
-// words, and writes are paced to the line rate so that the TX FIFO stays short.
+// words and writes whenever the TX FIFO has room.
 // The frame to issue is chosen a cycle ahead. A decoded NAC chooses its
 // replay while its CRC is checked, and the replay issues once the check passes.
 module ulm_dl_tx (
@@ -49,10 +49,8 @@ module ulm_dl_tx (
   output logic [63:0] wr_data,
   output logic [7:0]  wr_flags,
   input  logic        wr_ready,
-  input  logic        fifo_empty,
 
   input  logic [15:0] replay_timeout,
-  input  logic [2:0]  gear,
   input  logic        lane_start,
   input  logic        tx_hold,
   input  logic        replay_req,
@@ -69,7 +67,6 @@ module ulm_dl_tx (
   localparam logic [1:0] KIND_INIT_ACK = 2'd3;
   localparam int WINDOW = 13;
   localparam int QUEUE_DEPTH = 4;
-  localparam int FIFO_LIMIT = 2;
 
   typedef enum logic [1:0] {
     BOUNDARY,
@@ -213,7 +210,6 @@ module ulm_dl_tx (
   end
 
   assign ev_nac_received = check_good && link_up && check_kind == KIND_NAC;
-  assign ev_replay_start = nac_started || pend_event;
   assign ev_replay_timeout = timer_expired;
 
   // frame choice
@@ -296,6 +292,9 @@ module ulm_dl_tx (
   assign read_addr = read_pointer;
   assign issue_payload = read_req && read_grant;
   assign issue_trailer = state == TRAILER && room;
+
+  // One count per rewound header, however many requests it merged
+  assign ev_replay_start = issue_header && (cand_nac || cand_pend);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -496,47 +495,8 @@ module ulm_dl_tx (
     assign queue[e] = entry;
   end
 
-  // line-rate estimate: 164/256 of a word a core cycle at HS-G5, halved per gear below
-  logic [7:0] drain_rate;
-  logic [7:0] drain_acc;
-  logic       drain_tick;
-  logic [2:0] fifo_level;
-  logic       fifo_write;
-
-  always_comb begin
-    case (gear)
-      3'd1: drain_rate = 8'd10;
-      3'd2: drain_rate = 8'd20;
-      3'd3: drain_rate = 8'd41;
-      3'd4: drain_rate = 8'd82;
-      default: drain_rate = 8'd164;
-    endcase
-  end
-
-  assign fifo_write = wr_valid && wr_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_acc <= '0;
-      drain_tick <= 1'b0;
-    end else begin
-      {drain_tick, drain_acc} <= {1'b0, drain_acc} + {1'b0, drain_rate};
-    end
-  end
-
-  // The estimate is cleared whenever the FIFO is seen empty, so its error
-  // against the real level never builds up.
-  always_ff @(posedge clk) begin
-    if (!rst_n || fifo_empty) begin
-      fifo_level <= {2'd0, fifo_write};
-    end else begin
-      fifo_level <= fifo_level + {2'd0, fifo_write} - {2'd0, drain_tick && fifo_level != 3'd0};
-    end
-  end
-
   // output word selection
   logic [3:0]  align_left;
-  logic [7:0]  align_gap;
   logic [7:0]  init_timer;
   logic        init_due;
   logic        afc_local;
@@ -546,18 +506,16 @@ module ulm_dl_tx (
   logic        send_init;
   logic        send_ctrl;
   logic        send_frame;
-  logic        send_gap_align;
   logic [47:0] ctrl_body;
   logic [7:0]  ctrl_code;
   logic [15:0] ctrl_crc;
 
   assign out_free = !wr_valid || wr_ready;
-  assign load = out_free && fifo_level < 3'(FIFO_LIMIT) && !tx_hold;
+  assign load = out_free && !tx_hold;
   assign send_align = load && align_left != 4'd0;
   assign send_init = load && !send_align && !link_up && init_due;
   assign send_ctrl = load && !send_align && link_up && (afc_local || afc_due || nac_due);
   assign send_frame = load && !send_align && !send_init && !send_ctrl && queue_count != 3'd0;
-  assign send_gap_align = load && !send_align && !send_init && !send_ctrl && !send_frame && align_gap[7];
   assign queue_pop = send_frame;
   assign ctrl_sent = send_ctrl;
   assign ev_nac_sent = send_ctrl && nac_due;
@@ -584,12 +542,12 @@ module ulm_dl_tx (
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else if (out_free) begin
-      wr_valid <= send_align || send_init || send_ctrl || send_frame || send_gap_align;
+      wr_valid <= send_align || send_init || send_ctrl || send_frame;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_align || send_gap_align) begin
+    if (send_align) begin
       wr_data <= {8{8'hF7}};
       wr_flags <= 8'hFF;
     end else if (send_init || send_ctrl) begin
@@ -605,14 +563,6 @@ module ulm_dl_tx (
       align_left <= 4'd8;
     end else if (send_align) begin
       align_left <= align_left - 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || send_align || send_gap_align) begin
-      align_gap <= '0;
-    end else if (drain_tick && !align_gap[7]) begin
-      align_gap <= align_gap + 8'd1;
     end
   end
 

@@ -21,6 +21,8 @@ module ulm_hibernate (
   input  logic       rx_ready,
   input  logic       tx_drained,
   input  logic       fifo_empty,
+  output logic       quiet_req,
+  input  logic       quiet_ack,
   input  logic       replay_active,
   input  logic       ctrl_sent,
 
@@ -87,7 +89,7 @@ module ulm_hibernate (
           if (eod_q) begin
             eod_seen <= 1'b1;
           end
-          if (eod_seen && tx_drained && fifo_empty) begin
+          if (eod_seen && tx_drained && fifo_empty && quiet_req && quiet_ack) begin
             current <= ENTER;
           end
         end
@@ -131,6 +133,18 @@ module ulm_hibernate (
   end
 
   // outputs
+  // The TX side stops its idle ALIGN words before ENTER, so that nothing leaves
+  // after the hibernate request. The request rises while the TX FIFO drains its
+  // last words and is a flop, as it crosses clocks.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_req <= 1'b0;
+    end else begin
+      quiet_req <= (current == PARK && (quiet_req || (eod_seen && tx_drained))) || current == ENTER
+                   || current == HIBERNATED || current == EXIT;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_req <= 1'b0;

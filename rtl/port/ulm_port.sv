@@ -241,6 +241,7 @@ module ulm_port #(
   logic        ctrl_crc_ok;
   logic [4:0]  ack_seq;
   logic [15:0] credit_limit;
+  logic [15:0] credit_sent;
   logic        afc_due;
   logic        nac_due;
   logic        ctrl_sent;
@@ -268,6 +269,7 @@ module ulm_port #(
     .ctrl_crc_ok  (ctrl_crc_ok),
     .ack_seq      (ack_seq),
     .credit_limit (credit_limit),
+    .credit_sent  (credit_sent),
     .afc_due      (afc_due),
     .nac_due      (nac_due),
     .ctrl_sent    (ctrl_sent),
@@ -336,6 +338,8 @@ module ulm_port #(
   logic [7:0]  tx_wr_flags;
   logic        tx_wr_ready;
   logic        tx_empty;
+  logic        tx_quiet_req;
+  logic        tx_quiet_ack;
   logic [7:0]  init_count;
   logic [15:0] tx_credit_limit;
   logic        replay_active;
@@ -399,9 +403,7 @@ module ulm_port #(
     .wr_data          (tx_wr_data),
     .wr_flags         (tx_wr_flags),
     .wr_ready         (tx_wr_ready),
-    .fifo_empty       (tx_empty),
     .replay_timeout   (replay_timeout),
-    .gear             (phy_gear),
     .lane_start       (lane_start),
     .tx_hold          (tx_hold),
     .replay_req       (restore),
@@ -425,6 +427,8 @@ module ulm_port #(
     .wr_flags     (tx_wr_flags),
     .wr_ready     (tx_wr_ready),
     .empty        (tx_empty),
+    .quiet_req    (tx_quiet_req),
+    .quiet_ack    (tx_quiet_ack),
     .tx_clk       (tx_clk),
     .tx_rst_n     (tx_rst_n),
     .rmmi_tx0_data(rmmi_tx0_data),
@@ -456,6 +460,8 @@ module ulm_port #(
     .rx_ready         (rx_ready),
     .tx_drained       (tx_drained && write_idle),
     .fifo_empty       (tx_empty),
+    .quiet_req        (tx_quiet_req),
+    .quiet_ack        (tx_quiet_ack),
     .replay_active    (replay_active),
     .ctrl_sent        (ctrl_sent),
     .rx_hold          (rx_hold),
@@ -493,7 +499,7 @@ module ulm_port #(
     .tx_acked_seq     (acked_seq),
     .rx_expected_seq  (expected_seq),
     .tx_credit_limit  (tx_credit_limit),
-    .rx_credit_limit  (credit_limit),
+    .rx_credit_sent   (credit_sent),
     .ev_crc_error     (ev_crc_error),
     .ev_nac_received  (ev_nac_received),
     .ev_nac_sent      (ev_nac_sent),

@@ -28,7 +28,7 @@ module ulm_port_regs (
   input  logic [4:0]  tx_acked_seq,
   input  logic [4:0]  rx_expected_seq,
   input  logic [15:0] tx_credit_limit,
-  input  logic [15:0] rx_credit_limit,
+  input  logic [15:0] rx_credit_sent,
   input  logic        ev_crc_error,
   input  logic        ev_nac_received,
   input  logic        ev_nac_sent,
@@ -187,7 +187,7 @@ module ulm_port_regs (
       ADDR_REPLAYS:        read_value = {16'd0, replays};
       ADDR_REPLAY_TIMEOUT: read_value = {16'd0, replay_timeout};
       ADDR_AFC_TIMEOUT:    read_value = {16'd0, afc_timeout};
-      ADDR_CREDITS:        read_value = {rx_credit_limit, tx_credit_limit};
+      ADDR_CREDITS:        read_value = {rx_credit_sent, tx_credit_limit};
       ADDR_FRAMES:         read_value = {tx_frames, rx_frames};
       default:             read_value = 32'd0;
     endcase

@@ -1,8 +1,9 @@
 // TX FIFO of eight link words from the core clock into the TX symbol clock.
 // Each word is stored as its two lane halves. The write and read positions cross
-// as Gray codes through two-flop synchronizers, and the read side sends IDLE on
-// both lanes whenever it sees no stored word. The core side takes words only once
-// it has seen the TX side out of reset with its read position at 0.
+// as Gray codes through two-flop synchronizers. With no stored word the read side
+// sends IDLE on both lanes, or an ALIGN once 128 words have left since the last
+// one, unless the core side holds the link quiet. The core side takes words only
+// once it has seen the TX side pass through reset to read position 0.
 module ulm_tx_fifo (
   input  logic        clk,
   input  logic        scan_en,
@@ -12,6 +13,8 @@ module ulm_tx_fifo (
   input  logic [7:0]  wr_flags,
   output logic        wr_ready,
   output logic        empty,
+  input  logic        quiet_req,
+  output logic        quiet_ack,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
   output logic [31:0] rmmi_tx0_data,
@@ -23,16 +26,23 @@ module ulm_tx_fifo (
   localparam int DEPTH = 8;
   localparam logic [35:0] IDLE_LANE0 = {4'b0001, 32'h0000_00BC};
   localparam logic [35:0] IDLE_LANE1 = {4'b0000, 32'h0000_0000};
+  localparam logic [35:0] ALIGN_LANE = {4'b1111, 32'hF7F7_F7F7};
 
   // Read side status into the core clock
+  // The active flag's synchronizer resets to 1, so that the core side arms only
+  // on a 0 that really came from the TX side. Without a TX edge inside the core
+  // half's reset, the synchronizers would otherwise show the stale position.
   logic       tx_active;
   logic       tx_active_sync;
+  logic       tx_reset_seen;
   logic [3:0] rd_gray;
   logic [3:0] rd_gray_sync;
   logic [3:0] rd_pos_sync;
+  logic       quiet;
 
   ulm_sync #(
-    .WIDTH(1)
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
   ) u_sync_active (
     .clk  (clk),
     .rst_n(rst_n),
@@ -47,6 +57,17 @@ module ulm_tx_fifo (
     .rst_n(rst_n),
     .d    (rd_gray),
     .q    (rd_gray_sync)
+  );
+
+  // A TX side in reset sends IDLE only, so the acknowledge resets to 1 too
+  ulm_sync #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
+  ) u_sync_quiet_ack (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (quiet),
+    .q    (quiet_ack)
   );
 
   assign rd_pos_sync = {rd_gray_sync[3],
@@ -68,9 +89,17 @@ module ulm_tx_fifo (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tx_reset_seen <= 1'b0;
+    end else if (!tx_active_sync) begin
+      tx_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       armed <= 1'b0;
     end else begin
-      armed <= tx_active_sync && (armed || rd_gray_sync == 4'd0);
+      armed <= tx_active_sync && tx_reset_seen && (armed || rd_gray_sync == 4'd0);
     end
   end
 
@@ -127,13 +156,40 @@ module ulm_tx_fifo (
                         ^wr_gray_sync[3:1],
                         ^wr_gray_sync[3:0]};
 
+  // Quiet request into the TX clock
+  // The synchronizer holds the request in reset, so a TX side in reset reads as
+  // quiet. Its output is the acknowledge that goes back.
+  ulm_sync #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b1)
+  ) u_sync_quiet (
+    .clk  (tx_clk),
+    .rst_n(tx_rst_n),
+    .d    (quiet_req),
+    .q    (quiet)
+  );
+
   // Read side and RMMI port flops
   logic       available;
+  logic       stored_align;
+  logic       send_align;
   logic [3:0] rd_pos;
   logic [3:0] rd_pos_next;
+  logic [7:0] since_align;
 
   assign available = tx_active && wr_pos_sync != rd_pos;
   assign rd_pos_next = rd_pos + 4'(available);
+  assign stored_align = available && entry[rd_pos[2:0]][35:32] == 4'b1111;
+  assign send_align = tx_active && !available && since_align[7] && !quiet;
+
+  // Words sent since the last ALIGN, held at 128
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n || stored_align || send_align) begin
+      since_align <= '0;
+    end else if (!since_align[7]) begin
+      since_align <= since_align + 8'd1;
+    end
+  end
 
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n) begin
@@ -148,6 +204,9 @@ module ulm_tx_fifo (
       rd_gray <= rd_pos_next ^ (rd_pos_next >> 1);
       if (available) begin
         {rmmi_tx1_ctrl, rmmi_tx1_data, rmmi_tx0_ctrl, rmmi_tx0_data} <= entry[rd_pos[2:0]];
+      end else if (send_align) begin
+        {rmmi_tx1_ctrl, rmmi_tx1_data} <= ALIGN_LANE;
+        {rmmi_tx0_ctrl, rmmi_tx0_data} <= ALIGN_LANE;
       end else begin
         {rmmi_tx1_ctrl, rmmi_tx1_data} <= IDLE_LANE1;
         {rmmi_tx0_ctrl, rmmi_tx0_data} <= IDLE_LANE0;

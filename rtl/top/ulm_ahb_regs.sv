@@ -67,7 +67,7 @@ module ulm_ahb_regs (
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       bus_state <= IDLE;
-      hreadyout <= 1'b0;
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
       request <= 1'b0;
     end else begin

@@ -209,12 +209,10 @@ module ulm_top (
     .rst_n      (top_rst_n)
   );
 
-  ulm_reset_sync u_hreset_sync (
-    .clk        (top_hclk),
-    .rst_n_async(hresetn),
-    .test_mode  (test_mode),
-    .rst_n      (top_hrst_n)
-  );
+  // AHB-Lite releases hresetn on an hclk edge, so the slave's hclk registers
+  // take it as their synchronous reset with no synchronizer. A transfer in the
+  // first cycle after reset is then served.
+  assign top_hrst_n = hresetn | test_mode;
 
   // The core half of the register handshake also clears on hresetn
   ulm_reset_sync u_handshake_reset_sync (
