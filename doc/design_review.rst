@@ -95,9 +95,12 @@ First review
        from the first placement
      - runs/ cell counts; ``port:nac`` at the chosen depth
    * - 12
-     - ``EB_DEPTH`` 6 holds 6.03 entries at full skew
+     - An estimate of 6.03 entries at full skew put ``EB_DEPTH`` 6 at the
+       edge of overflow
      - minor
-     - The specification derives occupancy at the chosen depth (8)
+     - The specification derives the level that the overflow rule sees at
+       full skew, at most ``EB_DEPTH/2 + 1`` against ``EB_DEPTH - 2``, so
+       depth 6 has no entry to spare and the chosen depth (8) has one
      - ``port:deskew``
    * - 13
      - Both partition SRAMs face west, leaving no room for hold buffers

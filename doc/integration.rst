@@ -73,9 +73,9 @@ chip must treat the block as if its registers were clocked at that mean.
      - ``core_clk``, mean arrival
      - 400 / 0 each way
    * - AHB-Lite
-     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
-       ``hprot``, ``hwdata``, ``hready`` in; ``hreadyout``, ``hrdata``,
-       ``hresp`` out
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hburst``, ``hprot``, ``hwdata``, ``hready`` in; ``hreadyout``,
+       ``hrdata``, ``hresp`` out
      - north
      - ``hclk``, mean arrival
      - 2000 / 0 each way
@@ -88,7 +88,7 @@ chip must treat the block as if its registers were clocked at that mean.
      - ``core_rst_n``, ``hresetn``
      - north
      - asynchronous
-     - at most 600 from the pin to the reset synchronizer
+     - at most 600 from the pin to the core clock's reset synchronizer
    * - scan
      - ``scan_in``, ``scan_out`` (72 each)
      - north
@@ -236,13 +236,17 @@ Resets
      - as ``CTRL.rx_reset[L]``
      - none, held until the lane's clock has run 2 cycles after the lane is up
 
-Both reset pins may be asserted asynchronously. Each is released through its
-own synchronizer, so the clock of each must run while its reset is held.
-Registers reset synchronously, because ASAP7 has no scan flop with an
-asynchronous reset, and only the synchronizers' flops are asynchronous. The
-two resets are independent. ``hresetn`` leaves the port and top core-clock
-registers as they are, and the core half of the handshake is reset by its
-synchronized copy of ``hresetn``.
+Both reset pins may be asserted asynchronously. ``core_rst_n`` is released
+through the core clock's synchronizer. ``hresetn`` must be released on an
+``hclk`` edge, as AHB-Lite requires, within the AHB-Lite input budget,
+because the slave's hclk registers take it directly as their synchronous
+reset. The core half of the register handshake is reset through its own
+synchronizer of ``hresetn`` in ``core_clk``. ``core_clk`` must run while
+either reset is held, and ``hclk`` while ``hresetn`` is held. Registers
+reset synchronously, because ASAP7 has no scan flop with an asynchronous
+reset, and only the synchronizers' flops are asynchronous. The two resets
+are independent, and ``hresetn`` leaves the port and top core-clock
+registers as they are.
 
 After ``core_rst_n`` is released, the synchronized reset reaches each
 partition through one flop at the inner pair of partitions of its half of the
@@ -251,9 +255,11 @@ cycles after the centre, together with the top's stages and bank beside it,
 and the core half of the register handshake leaves with the outer pairs, so
 no register access reaches a partition in reset. Each port then initialises
 its link, and ``host_space`` stays 0 for a port until its link is up and the
-port has granted credit. ``host_in_ready``, ``hreadyout`` and the ports'
-credits are low throughout reset. In ``test_mode`` the synchronized resets are
-held released, so that shift is never cut.
+port has granted credit. ``host_in_ready`` and the ports' credits are low
+throughout reset. ``hreadyout`` is 1 during ``hresetn``, and a register
+access made during ``core_rst_n`` waits with ``hreadyout`` low until the core
+side is out of reset. In ``test_mode`` both resets are held released inside
+the block, so that shift is never cut.
 
 Power
 -----

@@ -193,15 +193,15 @@ Port registers
    * - 0
      - ``CTRL``
      - RW
-     - [0] ``hibernate``, [3:1] ``gear`` (reset 5), [4] ``tx_reset``, [5] ``rx_reset[0]``, [6] ``rx_reset[1]``
+     - [0] ``hibernate``, [3:1] ``gear``, 1 to 5, other values forbidden (reset 5), [4] ``tx_reset``, [5] ``rx_reset[0]``, [6] ``rx_reset[1]``
    * - 1
      - ``STATUS``
      - RO
-     - [0] ``link_up``, [3:1] hibernate state (0 ``ACTIVE``, 1 ``PARK``, 2 ``ENTER``, 3 ``HIBERNATED``, 4 ``EXIT``, 5 ``RESTORE``, 6 ``UNPARK``), [4] ``deskew_locked``, [6:5] ``lane_up``, [7] ``replay_active``, [15:8] ``init_count``, [20:16] next TX sequence number, [25:21] last acknowledged TX sequence number, [30:26] expected RX sequence number
+     - [0] ``link_up``, [3:1] hibernate state (0 ``ACTIVE``, 1 ``PARK``, 2 ``ENTER``, 3 ``HIBERNATED``, 4 ``EXIT``, 5 ``RESTORE``, 6 ``UNPARK``), [4] ``deskew_locked``, [6:5] ``lane_up`` (``phy_rx_lane_up`` through a two-flop synchronizer, 0 in reset), [7] ``replay_active``, [15:8] ``init_count``, [20:16] number of the next new frame to be sent on the link, [25:21] last acknowledged TX sequence number, [30:26] expected RX sequence number
    * - 2
      - ``IRQ_STATUS``
      - W1C
-     - [0] ``crc_error``, [1] ``nac_received``, [2] ``replay_timeout``, [3] ``eb_overflow``, [4] ``deskew_fault``, [5] ``tx_protocol``, [6] ``bad_word``, [7] ``hibernate_done`` (entry or exit finished)
+     - [0] ``crc_error``, [1] ``nac_received``, [2] ``replay_timeout``, [3] ``eb_overflow``, [4] ``deskew_fault``, [5] ``tx_protocol``, [6] ``bad_word``, [7] ``hibernate_done`` (set when ``ENTER`` ends with the PHY's acknowledgement and when ``RESTORE`` ends)
    * - 3
      - ``IRQ_ENABLE``
      - RW
@@ -217,7 +217,7 @@ Port registers
    * - 6
      - ``REPLAYS``
      - RO
-     - [15:0] replays started, saturating
+     - [15:0] replays started (one count per replay start or restart, however many NACs and expiries it merges), saturating
    * - 7
      - ``REPLAY_TIMEOUT``
      - RW
@@ -229,7 +229,7 @@ Port registers
    * - 9
      - ``CREDITS``
      - RO
-     - [15:0] TX credit limit last received, [31:16] RX credit limit last sent
+     - [15:0] TX credit limit last received, [31:16] RX credit limit last sent in an AFC, NAC or INIT_REQ
    * - 10
      - ``FRAMES``
      - RO
@@ -238,9 +238,9 @@ Port registers
 ``STATUS.init_count`` is the one field that ``core_rst_n`` does not clear: it
 steps by one at the start of every reset, so its value after power-up is
 undefined until the first reset and then counts the port's initialisations.
-An index without a register reads 0 and ignores writes. ``IRQ_STATUS`` bits
-are set by their event and cleared by writing 1; an event in the same cycle as
-the clearing write wins.
+An index without a register reads 0 and ignores writes, and so do bits
+outside the fields. ``IRQ_STATUS`` bits are set by their event and cleared by
+writing 1; an event in the same cycle as the clearing write wins.
 
 Top ulm_top
 -----------
@@ -309,7 +309,7 @@ North edge
    * - ``hclk``, ``hresetn``
      - in
      - 1
-     - AHB-Lite clock and reset
+     - AHB-Lite clock; reset, released on an ``hclk`` edge
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready``
      - in
      - 1, 32, 2, 1, 3, 3, 4, 32, 1
@@ -343,10 +343,13 @@ names a different port, and words of one port leave in order.
 AHB-Lite address map
 ~~~~~~~~~~~~~~~~~~~~
 
-Only single 32-bit transfers are served (``hsize`` = 2, ``haddr[1:0]`` = 0). A
+Only single 32-bit transfers are served (``hsize`` = 2, ``haddr[1:0]`` = 0).
+``hburst`` is ignored, and every beat is served as a single transfer. A
 transfer of any other size, or to an address outside the map, gets a two-cycle
 ERROR response. ``haddr[11:8]`` selects the block: 0 for the top, N+1 for
-port N. ``haddr[6:2]`` is the register index. Bits 31:12 and 7 are ignored.
+port N, so only blocks 9 to 15 are outside the map. ``haddr[6:2]`` is the
+register index, and an index without a register reads 0 and ignores writes
+in every block. Bits 31:12 and 7 are ignored.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -376,6 +379,8 @@ port N. ``haddr[6:2]`` is the register index. Bits 31:12 and 7 are ignored.
      - RO
      - [7:0] port N parked, [15:8] bank N allocated, [23:16] bank N draining
 
-A port register read waits for the handshake into ``core_clk`` and back, a
-few hclk cycles with ``hreadyout`` low. Writes to one register from AHB and
-from the port's own events follow the port's rules.
+``hreadyout`` is 1 during ``hresetn``. Every register access waits for the
+handshake into ``core_clk`` and back, a few hclk cycles with ``hreadyout``
+low, and an access made during ``core_rst_n`` waits until the core side is
+out of reset. Writes to one register from AHB and from the port's own events
+follow the port's rules.

@@ -75,9 +75,10 @@ which ``core_rx_*`` delivers them to the top.
 
 Transmit: the top sends payload words on ``core_tx_*``. The TX link layer
 stores them in the replay buffer, builds frames (header, payload read from the
-replay buffer, trailer with the CRC), inserts AFC, NAC and alignment words, and
-writes link words into the TX FIFO, which crosses them into ``tx_symclk`` and
-drives both TX lanes from the south edge.
+replay buffer, trailer with the CRC), inserts AFC and NAC words and the ALIGN
+run of a lane start, and writes link words into the TX FIFO whenever it has
+room. The TX FIFO crosses them into ``tx_symclk``, inserts the idle ALIGN
+words and drives both TX lanes from the south edge.
 
 Link words
 ----------
@@ -110,19 +111,19 @@ time and ``rmmi_rxL_ctrl[0]`` its flag.
    * - AFC
      - 0x01
      - 0x5C
-     - [12:8] acknowledged sequence number, [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+     - [12:8] acknowledged sequence number, [31:16] credit limit, [63:48] CRC of bytes 0 to 5, other bits 0
    * - NAC
      - 0x01
      - 0x9C
-     - as AFC; also asks for a replay of every frame after the acknowledged one
+     - as AFC, other bits 0; also asks for a replay of every frame after the acknowledged one
    * - INIT_REQ
      - 0x01
      - 0x3C
-     - [12:8] initialisation number, [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+     - [12:8] initialisation number, [31:16] credit limit, [63:48] CRC of bytes 0 to 5, other bits 0
    * - INIT_ACK
      - 0x01
      - 0x7C
-     - [12:8] the initialisation number of the INIT_REQ it answers, [31:16] credit limit, [63:48] CRC of bytes 0 to 5
+     - [12:8] the initialisation number of the INIT_REQ it answers, [31:16] credit limit, [63:48] CRC of bytes 0 to 5, other bits 0
    * - IDLE
      - 0x01
      - 0xBC
@@ -132,11 +133,12 @@ time and ``rmmi_rxL_ctrl[0]`` its flag.
      - 0xF7
      - every byte 0xF7; sent on both lanes in the same symbol clock
 
-A lane word with ``ctrl`` = 4'b1111 and data 32'hF7F7F7F7 is a lane ALIGN. The
-receiver treats any other word with flag 0 set and an unknown byte 0, a
-control word whose other flags are not 0, and a control word with a bad CRC as
-a *bad word*: it is dropped and counted, and if it falls inside a frame the
-frame is bad.
+Bits given as 0 are sent as 0, and a receiver ignores them (a CRC still
+covers them). A lane word with ``ctrl`` = 4'b1111 and data 32'hF7F7F7F7 is a
+lane ALIGN. The receiver treats any other word with flag 0 set and an unknown
+byte 0, a control word whose other flags are not 0, and a control word with a
+bad CRC as a *bad word*: it is dropped and counted, and if it falls inside a
+frame the frame is bad.
 
 A word whose flag 0 is clear while another flag is set is also a bad word.
 A header whose length field is 0 or above 36 starts a bad frame. A header
@@ -195,9 +197,10 @@ Sender rules
   outstanding frame. A replay sends every outstanding frame again, in order,
   with its original number, then goes on with new frames. A NAC that arrives
   during a replay restarts it from the oldest outstanding frame, after the
-  frame being sent is finished. The replay timer restarts on every
-  acknowledgement that frees at least one frame, and on expiry with frames
-  outstanding it starts a replay in the same way.
+  frame being sent is finished. The replay timer runs while frames are
+  outstanding, outside ``ENTER``, ``HIBERNATED`` and ``EXIT``, and restarts
+  at 0 on each acknowledgement that frees a frame and on each expiry. An
+  expiry starts a replay in the same way as a NAC.
 
 Credits
   Credits count payload words. A receiver's credit limit is the number of
@@ -269,22 +272,30 @@ one lane and not on the other is a deskew fault: lock is lost and the fault is
 counted. ALIGN words are consumed by deskew and never reach the link layer.
 
 The core side flags an overflow when the synchronized write pointer runs more
-than ``EB_DEPTH - 2`` entries ahead of the read pointer, which allows for the
-synchronizer's lag. An overflow drops lock and resets both lanes' core-side
-halves.
+than ``EB_DEPTH - 2`` entries ahead of the read pointer, which counts the
+entries moved into the lane's head register. An overflow drops lock and
+resets both lanes' core-side halves.
 
-Occupancy at full skew: with the later lane ``EB_DEPTH/2`` symbols behind,
-the early lane holds an entry for ``EB_DEPTH/2`` symbols of skew plus the
-write, the Gray pointer and the two-flop synchronizer (at most about 3
-symbols together at the worst phase). At ``EB_DEPTH`` = 8 that is 7 entries
-against an overflow threshold of more than 6 ahead of the read pointer as
-seen through the synchronizer, whose lag takes two of the eight entries. The
-bench runs at full skew with the lanes' phases varied and checks that no
-overflow is flagged.
+We take the later lane's words to arrive s after the early lane's, with a
+symbol clock T of 1371.7 ps and a core cycle Tc of 888.8 ps. The early lane
+holds word k at its head until the later lane's word k has crossed that
+lane's synchronizer, within 2 Tc of its write, and has been loaded into its
+head in the next cycle. Both are then popped, at most s + 3 Tc after the
+early word k was written. The early lane's word k + n counts in the level
+only once it has crossed, more than nT + Tc after word k, so the level
+reaches n only if nT < s + 2 Tc. As 2 Tc is 1.30 T, full skew
+(``EB_DEPTH/2`` symbols) gives at most ``EB_DEPTH/2 + 1`` entries against
+the threshold of ``EB_DEPTH - 2``. Depth 6 reaches 4 at the worst phase, the
+threshold itself, and a fifth entry would need 2T < 2 Tc (2,743 ps against
+1,778 ps), which takes more than 3.70 symbols of skew. Depth 8 reaches 5
+against 6. The bench runs at full skew with the lanes' phases varied and
+checks that no overflow is flagged.
 
-Transmitters send eight ALIGN words in a row after each lane start (reset
-release or hibernate exit), and one ALIGN whenever they are idle and 128 words
-have passed since the last.
+Transmitters send eight ALIGN words in consecutive symbol clocks after each
+lane start (reset release or hibernate exit), and an ALIGN in place of IDLE
+whenever they are idle and 128 words have left since the last ALIGN, so an
+idle link carries 128 words between two ALIGN words at every gear. The port
+sends no word but IDLE in ``ENTER``, ``HIBERNATED`` and ``EXIT``.
 
 Port units
 ----------
@@ -315,7 +326,7 @@ Port units
    * - TX link layer
      - ``ulm_dl_tx``
      - ``core_clk``
-     - frame build, CRC, AFC and NAC insertion, replay control, ALIGN insertion
+     - frame build, CRC, AFC and NAC insertion, replay control, ALIGN run after a lane start
    * - replay buffer
      - ``ulm_replay``
      - ``core_clk``
@@ -323,7 +334,7 @@ Port units
    * - TX FIFO
      - ``ulm_tx_fifo``
      - ``core_clk`` to ``tx_symclk``
-     - asynchronous FIFO of link words, split into lanes at the write side, port flops
+     - asynchronous FIFO of link words, split into lanes at the write side, idle ALIGN insertion, port flops
    * - hibernate manager
      - ``ulm_hibernate``
      - ``core_clk``
@@ -355,9 +366,12 @@ The depth comes from the credit loop. Because a frame is held until its
 trailer, the credit window must cover a whole frame on the wire (36 payload
 words, 59 core cycles at HS-G5), a committed frame still draining toward the
 host, and the words sent during the credit return (about 30 cycles through
-the AFC, the TX FIFO and the device, 18 words). That is about 90 words. With
-64 words the top bench's workload delivered 0.37 words a cycle per port and
-2.98 host words a cycle; with 128 it delivered the full 4.0.
+the AFC, the TX FIFO and the device, 18 words). That is about 90 words. When
+frames also stream toward the device, up to 8 frame words wait ahead of the
+AFC in the TX FIFO, which adds up to 12 cycles and brings the sum to about
+100 words. With 64 words the top bench's workload delivered 0.37 words a
+cycle per port and 2.98 host words a cycle; with 128 it delivered the full
+4.0.
 
 ``core_rx_error`` is set on the last word of a frame whose header had the
 error flag set by the device. The port passes it on unchanged.
@@ -405,8 +419,8 @@ pointer, a register that drives the SRAM's address pins directly, so the
 rewind reaches the SRAM through a one-cycle path from a register.
 
 The time from the NAC's last symbol arriving on the RMMI, on the later lane,
-to the first replayed symbol leaving is at most 32 core cycles with the TX idle
-or at a frame boundary. The planned sum is:
+to the first replayed symbol leaving is at most 32 core cycles with the TX
+idle. The planned sum is:
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +458,24 @@ TX FIFO
 The TX FIFO holds 8 link words, each split at the write side into its two lane
 halves (32 data bits and 4 flags). Its Gray write pointer crosses into
 ``tx_symclk`` and its Gray read pointer back into ``core_clk``, both through
-two-flop synchronizers. When it is empty the read side sends IDLE on both
-lanes. The TX link layer keeps it short, so that a replay is not held behind
-old words.
+two-flop synchronizers. The TX link layer writes a word whenever the FIFO has
+room as seen through the read-pointer synchronizer. Eight words cover the
+pointer round trip at HS-G5, so words written back to back leave in
+consecutive symbol clocks. While frames stream the FIFO holds up to 8 words,
+so a replay that starts then waits behind them.
+
+When the FIFO holds no word, the read side sends IDLE on both lanes, or an
+ALIGN once 128 words have left since the last ALIGN, stored or inserted. It
+counts the words in ``tx_symclk``, so the interval does not depend on the
+gear. The hibernate manager can hold the link quiet, which stops the
+inserted ALIGN words. Its request crosses into ``tx_symclk`` through a
+two-flop synchronizer, and the read side's acknowledge comes back the same
+way.
+
+After ``core_rst_n`` or ``CTRL.tx_reset``, the core half takes words only
+once its synchronizers have shown the TX side in reset and then out of it at
+read position 0. Every word written after the reset therefore leaves,
+starting with the eight-ALIGN run.
 
 Hibernate and gear change
 -------------------------
@@ -464,8 +493,8 @@ Hibernate is requested by writing ``CTRL.hibernate`` = 1 and ended by writing
      - normal traffic
      - ``CTRL.hibernate`` = 1 and ``park_busy`` = 0
    * - ``PARK``
-     - ``park_req`` = 1; takes every ``core_tx`` word ahead of ``park_eod``
-     - ``park_eod`` seen, every queued frame sent once, TX FIFO empty
+     - ``park_req`` = 1; takes every ``core_tx`` word ahead of ``park_eod``, then asks the TX FIFO to hold the link quiet
+     - ``park_eod`` seen, the link up, every queued frame sent once, TX FIFO empty, and the quiet request acknowledged by the TX side
    * - ``ENTER``
      - ``phy_hibern8_req`` = 1
      - synchronized ``phy_hibern8_ack`` = 1
@@ -477,7 +506,7 @@ Hibernate is requested by writing ``CTRL.hibernate`` = 1 and ended by writing
      - ``phy_hibern8_ack`` = 0, both lanes up, out of reset and deskew locked
    * - ``RESTORE``
      - eight ALIGN words, replay of every outstanding frame in order, an AFC with the current credit limit
-     - the replay has sent every outstanding frame
+     - the replay has sent every outstanding frame, the AFC has been sent and the TX FIFO is empty
    * - ``UNPARK``
      - ``park_req`` = 0; the top drains the parked words into the port, then reopens the direct path
      - at once, back to ``ACTIVE``
@@ -548,7 +577,7 @@ queue at the centre, and each word that leaves the queue sends its credit back
 along the row. A credit returns 4 cycles after it is spent for ports 2 to 5 and
 6 cycles for the outer ports, so their queues hold 4 and 6 words.
 
-Registers: the AHB-Lite slave runs on ``hclk``. A port register access crosses
+Registers: the AHB-Lite slave runs on ``hclk``. Every register access crosses
 into ``core_clk`` by a four-phase handshake and is answered with wait states.
 The address map and the registers are in the interface document.
 
@@ -566,17 +595,21 @@ Resets
        initialisation count, which steps by one at the start of every reset
        so that each initialisation has a new number; through each port's
        symbol-domain reset synchronizers every symbol domain; the link then
-       initialises again
+       initialises again. ``phy_gear`` and ``CTRL.gear`` return to 5, and
+       ``phy_gear`` acts only at the next hibernate exit, so the link keeps
+       the PHY's gear until then. Nothing in the port depends on the link's
+       gear.
      - 16 core cycles
    * - ``hresetn``
-     - the AHB-Lite slave and the hclk half of the register handshake; the
-       core half of the handshake is reset by its synchronized copy; port and
-       top core-clock registers keep their values
+     - the AHB-Lite slave and the hclk half of the register handshake, which
+       take ``hresetn`` directly as their synchronous reset, because AHB-Lite
+       releases it on an ``hclk`` edge. The core half of the handshake is
+       reset through its own synchronizer of ``hresetn`` in ``core_clk``.
+       Port and top core-clock registers keep their values.
      - 4 hclk cycles
    * - port soft reset ``CTRL.tx_reset``
-     - the ``tx_symclk`` domain and the core-side half of the TX FIFO; the
-       TX link layer holds off writes until the synchronized status shows the
-       symbol side out of reset at pointer 0
+     - the ``tx_symclk`` domain and the core-side half of the TX FIFO, which
+       then waits for the TX side as given under *TX FIFO*
      - the bit is written 1 and then 0; the domain stays in reset at least 2
        of its clocks after the 0
    * - port soft reset ``CTRL.rx_reset[L]``
@@ -588,7 +621,7 @@ Resets
        after the lane is up again
      - none
    * - reset inputs in ``test_mode``
-     - the synchronized resets are held released, so that shift is not cut
+     - every reset is held released, so that shift is not cut
      -
 
 The synchronized core reset reaches each partition through a flop at the
@@ -601,9 +634,14 @@ register access reaches a partition in reset.
 Registers have synchronous resets, because ASAP7 has no scan flop with an
 asynchronous reset. Only the reset synchronizers' flops are asynchronous, and
 they stay off the scan chains. No interface accepts a transfer while the logic
-behind it is in reset: ``host_in_ready``, ``core_rx_valid``, ``core_tx_credit``
-and ``hreadyout`` are low through reset, and a port that is in reset or whose
-link is down returns no credit.
+behind it is in reset: ``host_in_ready``, ``core_rx_valid`` and
+``core_tx_credit`` are low through reset, and a port that is in reset or whose
+link is down returns no credit. During ``hresetn`` the slave takes no
+transfer and holds ``hreadyout`` at 1, as AHB-Lite requires. From the first
+``hclk`` edge at which ``hresetn`` is sampled high every transfer is served,
+with wait states while the core half of the handshake is still in reset. A
+register access made during ``core_rst_n`` waits with ``hreadyout`` low
+until the core side is out of reset.
 
 RMMI budgets at the south edge
 ------------------------------
@@ -739,6 +777,12 @@ Crossings
    * - symbol-domain reset status (pointer at 0, out of reset)
      - ``core_clk``
      - two-flop synchronizer
+   * - hibernate manager's quiet request to the TX FIFO
+     - ``tx_symclk``
+     - two-flop synchronizer
+   * - TX FIFO's acknowledge of the quiet request
+     - ``core_clk``
+     - two-flop synchronizer
    * - ``phy_hibern8_ack``, ``phy_rx_lane_up``
      - ``core_clk`` (and the lane's clock for the lane reset)
      - two-flop synchronizer
@@ -746,8 +790,15 @@ Crossings
      - ``hclk`` and ``core_clk``
      - four-phase handshake, request and acknowledge through two-flop
        synchronizers, data held stable
-   * - ``core_rst_n``, ``hresetn``
-     - their clocks
+   * - ``core_rst_n``
+     - ``core_clk``
+     - reset synchronizer
+   * - ``hresetn``
+     - ``hclk``
+     - used directly as the slave's synchronous reset, since AHB-Lite
+       releases it on an ``hclk`` edge
+   * - ``hresetn``
+     - ``core_clk`` (core half of the register handshake)
      - reset synchronizer
 
 Every Gray bus has bit-to-bit skew of at most 120 ps and delay of at most 600
@@ -779,13 +830,14 @@ credit loop then set the RX queue at 128 words (see *RX queue*), which added
 about 7,000 cells: the partition now places 27,179 cells at ``EB_DEPTH`` = 8
 (25,873 after synthesis). Each step of two entries moves the count by about
 400 cells, so no depth from 6 to 16 comes within the estimate of 22,000.
-Depth 6 would come nearest, but at full skew it flags overflow at some lane
-phases (the occupancy derived under *Elastic buffers and deskew*), so the
-depth stays at 8 and the planned partition size is corrected to about 27,000
-cells. The top's own logic places about 40,000 cells against its estimate of
-16,000; most of it is the frame store's any-port-to-any-bank switch, the
-crossbar's register stages along the row, the egress queues at the centre
-(40 words in all) and the registered egress. The chip total is then about
+Depth 6 would come nearest, at about 26,800 cells, but at full skew it
+reaches the overflow threshold with no entry to spare, where depth 8 keeps
+one (see *Elastic buffers and deskew*). So the depth stays at 8 and the
+planned partition size is corrected to about 27,000 cells. The top's own
+logic places about 40,000 cells against its estimate of 16,000; most of it
+is the frame store's any-port-to-any-bank switch, the crossbar's register
+stages along the row, the egress queues at the centre (40 words in all) and
+the registered egress. The chip total is then about
 8 x 27,000 + 40,000 = 256,000 cells and 32 SRAMs before the clock trees.
 With the trees, the hold buffers and the ECO rounds the partition places
 33,470 cells, of which about 1,550 are hold buffers once the chains follow
