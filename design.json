@@ -199,6 +199,7 @@
       "+test=sameport",
       "+test=shortframes",
       "+test=ahb",
+      "+test=ahbreset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=testmode",
       "+test=egress"

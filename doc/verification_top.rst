@@ -37,8 +37,9 @@ check that a port never sends again a frame that an AFC or NAC sent at least
 200 symbols earlier has acknowledged. Every frame that a device sends is checked where it leaves
 ``host_out``, with its frame bounds and error flag. The bench also checks that
 no egress beat names a port twice, that a beat held by ``host_out_ready`` = 0
-does not change, that ``host_in_ready``, ``host_out_valid`` and ``hreadyout``
-are low in reset, that ``BANK_STATUS`` never shows a bank draining that is
+does not change, that ``host_in_ready`` and ``host_out_valid`` are low in
+reset, that ``hreadyout`` is 1 from the second hclk edge of ``hresetn`` on,
+that every IDLE or BUSY transfer gets a zero-wait OKAY, that ``BANK_STATUS`` never shows a bank draining that is
 not allocated, and at the end of each run that every device is quiet, no
 port reports an elastic-buffer overflow or a TX protocol error, no port
 reports a CRC error or a bad word unless the run injected one, and
@@ -158,6 +159,21 @@ Runs
        read in the first hclk cycle after each reset completes.
      - AHB-Lite map, ``hresetn``
      - pass
+   * - ``+test=ahbreset``
+     - ``hresetn`` alone for 4 hclk cycles, long after ``core_rst_n``, then
+       one transfer whose address phase is sampled at the second hclk edge
+       after ``hresetn`` rises, the first that a master leaving the same
+       reset can present. Writes of port 2's ``AFC_TIMEOUT`` (600) and of
+       ``TOP_IRQ_ENABLE`` must land, and reads of ``TOP_ID`` and of that
+       ``AFC_TIMEOUT`` must return their values, each with OKAY after its
+       wait states. Then ``hresetn`` for 6 hclk cycles with IDLE transfers
+       presented through it, BUSY and IDLE transfers at the edges after it,
+       and IDLE and BUSY behind a port register write. ``hreadyout`` must
+       be 1 and ``hresp`` 0 at each of the six edges after the release, and
+       the IDLE and BUSY writes to port 2 must leave its registers alone.
+     - AHB-Lite reset release, ``hreadyout`` in reset, IDLE and BUSY
+       responses
+     - pass (run by hand)
    * - ``+test=resets``
      - Both resets at their minimum lengths together from a random start
        state, ``core_rst_n`` alone in mid-traffic with the devices running,

@@ -587,11 +587,17 @@ module ulm_top_tb;
   bit ahb_reset_expected = 1'b0;
   longint hclk_cycle = 0;
   int hreset_edges = 0;
+  bit idle_data_phase = 1'b0;
 
+  // AHB-Lite rules: hreadyout high during reset, and a zero-wait OKAY for every IDLE or BUSY transfer
   always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
     hreset_edges <= hresetn ? 0 : hreset_edges + 1;
-    if (hreset_edges >= 2 && !hresetn && !test_mode && hreadyout !== 1'b0) fail("hreadyout high in hresetn");
+    if (hreset_edges >= 1 && !hresetn && !test_mode && hreadyout !== 1'b1) fail("hreadyout low in hresetn");
+    if (idle_data_phase && hresetn && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail($sformatf("IDLE or BUSY transfer answered with hreadyout %b and hresp %b", hreadyout, hresp));
+    end
+    idle_data_phase <= hresetn && hsel && hreadyout === 1'b1 && !htrans[1];
   end
 
   function automatic bit ahb_aborted();
@@ -1866,6 +1872,129 @@ module ulm_top_tb;
     check_nothing_lost();
   endtask
 
+  // hresetn alone over the given number of hclk edges, released just after the last of them (edge 0)
+  task automatic pulse_hresetn(input int edges);
+    @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    hresetn = 1'b0;
+    repeat (edges) @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    hresetn = 1'b1;
+  endtask
+
+  // A single transfer whose address phase is sampled at edge 2, the first edge at which a master that leaves
+  // the same reset at edge 1 can present one. HREADY is high after reset, so the master does not look at it
+  // in that address phase; wait states in the data phase are allowed.
+  task automatic access_after_hresetn(input bit write, input logic [31:0] address, input logic [31:0] write_data,
+                                      output logic [31:0] read_data);
+    int waits;
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1'b1;
+    pulse_hresetn(4);
+
+    @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+
+    @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = write ? write_data : 32'hDEAD_BEEF;
+
+    waits = 0;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) begin
+      waits++;
+      if (waits > 64) fail($sformatf("transfer to %h at edge 2 after hresetn never completed", address));
+      @(posedge hclk);
+    end
+    if (hresp !== 1'b0) fail($sformatf("transfer to %h at edge 2 after hresetn answered hresp %b", address, hresp));
+    read_data = hrdata;
+    $display("%0s of %h at edge 2 after hresetn: %0d wait states, hrdata %h", write ? "write" : "read", address,
+             waits, read_data);
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic run_ahbreset();
+    logic [31:0] data;
+
+    watchdog_cycles = 4000;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(20);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait_cycles(100);
+    expect_read(port_address(2, AFC_TIMEOUT), 32'hFFFF, 32'd256, "AFC_TIMEOUT of port 2 at reset");
+
+    // Writes and reads in the first cycle after hresetn alone
+    access_after_hresetn(1'b1, port_address(2, AFC_TIMEOUT), 32'd600, data);
+    expect_read(port_address(2, AFC_TIMEOUT), 32'hFFFF, 32'd600, "AFC_TIMEOUT of port 2 written at edge 2 after hresetn");
+    access_after_hresetn(1'b1, top_address(TOP_IRQ_ENABLE), 32'h1A5, data);
+    expect_read(top_address(TOP_IRQ_ENABLE), 32'hFFFF_FFFF, 32'h1A5, "TOP_IRQ_ENABLE written at edge 2 after hresetn");
+    access_after_hresetn(1'b0, top_address(TOP_ID), 32'd0, data);
+    if (data !== TOP_ID_VALUE) fail($sformatf("TOP_ID read at edge 2 after hresetn returns %h", data));
+    access_after_hresetn(1'b0, port_address(2, AFC_TIMEOUT), 32'd0, data);
+    if (data !== 32'd600) fail($sformatf("AFC_TIMEOUT of port 2 read at edge 2 after hresetn returns %h", data));
+    ahb_write(top_address(TOP_IRQ_ENABLE), 32'h0);
+
+    // IDLE in reset and at edge 1, BUSY at edges 2 and 3, IDLE at edges 4 and 5, each a write to port 2 that
+    // must not act; hreadyout is watched in reset by the AHB-Lite monitor
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1'b1;
+    @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    hsel = 1'b1;
+    htrans = 2'b00;
+    haddr = port_address(2, AFC_TIMEOUT);
+    hwrite = 1'b1;
+    hwdata = 32'h0BAD;
+    pulse_hresetn(6);
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      @(posedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail($sformatf("hreadyout %b and hresp %b at edge %0d after hresetn, IDLE and BUSY transfers only",
+                       hreadyout, hresp, edge_index));
+      end
+      #(hclk_period_ns * 0.1);
+      htrans = edge_index == 1 || edge_index == 2 ? 2'b01 : 2'b00;
+      hsel = edge_index < 5;
+    end
+    ahb_busy = 1'b0;
+    expect_read(port_address(2, AFC_TIMEOUT), 32'hFFFF, 32'd600, "AFC_TIMEOUT of port 2 after IDLE and BUSY writes");
+
+    // IDLE and BUSY right behind a port register write, in the address phase that its wait states hold
+    ahb_busy = 1'b1;
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = port_address(2, REPLAY_TIMEOUT);
+    hwrite = 1'b1;
+    @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    htrans = 2'b01;
+    haddr = port_address(2, AFC_TIMEOUT);
+    hwdata = 32'd700;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1) @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    htrans = 2'b00;
+    hwdata = 32'h0BAD;
+    repeat (2) @(posedge hclk);
+    #(hclk_period_ns * 0.1);
+    hsel = 1'b0;
+    @(posedge hclk);
+    ahb_busy = 1'b0;
+    expect_read(port_address(2, REPLAY_TIMEOUT), 32'hFFFF, 32'd700, "REPLAY_TIMEOUT of port 2 ahead of IDLE and BUSY");
+    expect_read(port_address(2, AFC_TIMEOUT), 32'hFFFF, 32'd600, "AFC_TIMEOUT of port 2 after IDLE and BUSY writes");
+    check_host_error(32'h0);
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     logic [7:0] init_counts [PORTS];
@@ -2025,6 +2154,7 @@ module ulm_top_tb;
       "sameport": run_sameport();
       "shortframes": run_shortframes();
       "ahb": run_ahb();
+      "ahbreset": run_ahbreset();
       "resets": run_resets();
       "testmode": run_testmode();
       "egress": run_egress();
