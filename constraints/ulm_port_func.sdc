@@ -121,6 +121,11 @@ set_false_path -hold -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_syn
 # TX side out of reset, a level
 set_max_delay 600 -ignore_clock_latency -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_active.stage*]
 set_false_path -hold -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_active.stage*] ;# no hold relation between unrelated clocks
+# Quiet request from the hibernate manager into the TX clock, and its acknowledge back, levels
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_tx_fifo.u_sync_quiet.stage*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_tx_fifo.u_sync_quiet.stage*] ;# no hold relation between unrelated clocks
+set_max_delay 600 -ignore_clock_latency -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_quiet_ack.stage*]
+set_false_path -hold -from [get_clocks tx_symclk] -to [get_cells u_tx_fifo.u_sync_quiet_ack.stage*] ;# no hold relation between unrelated clocks
 # Entries are read only after the synchronized position shows them written
 set_max_delay 600 -ignore_clock_latency -from [get_cells u_tx_fifo.g_entry*] -to [get_clocks tx_symclk]
 set_false_path -hold -from [get_cells u_tx_fifo.g_entry*] -to [get_clocks tx_symclk] ;# no hold relation between unrelated clocks
