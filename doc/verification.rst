@@ -98,7 +98,9 @@ malformed fails.
 Runs
 ----
 
-Each run is selected by ``+test=NAME`` and stops after eight failed checks or
+Sign-off allows twelve runs, so five runs have a second part, which follows
+the first in the same simulation and starts with a reset of its own. Each run
+is selected by ``+test=NAME`` and stops after eight failed checks or
 when its watchdog (``+watchdog_us``, 200 us of simulated time by default and
 400 us in the regs run) expires. Its last line is ``BENCH PASS``, or
 ``BENCH FAIL`` with the count of failed checks, printed from a final block
@@ -287,6 +289,63 @@ runs named in the table.
        read back, each access answered one ``scan_clk`` cycle later.
      - clock mux at each domain root
      - pass
+   * - ``init``, second part
+     - The TX lanes watched word by word after twelve lane starts: power-up
+       at HS-G5, ``core_rst_n`` for 16 cycles started at core cycle 0, 1 and
+       2 after a ``tx_symclk`` edge on an idle link and once while frames
+       cross, ``CTRL.tx_reset`` written 1 and then 0 at the same three
+       offsets and once while frames cross, and hibernate exits to HS-G4,
+       HS-G2 and HS-G5. Words left on the lanes from before the start are
+       skipped up to the first word other than ALIGN. The first ALIGN after
+       that must be followed by at least seven more in consecutive symbol
+       clocks.
+     - eight ALIGN words in a row after each lane start
+     - pass, every run exactly eight words
+   * - ``rst_core``, second part
+     - The link at HS-G1 after a hibernate exit, idle, reset just after the
+       ``tx_symclk`` edge at which the TX FIFO's read position reaches a
+       multiple of 16 (counted on the lanes as the words other than IDLE
+       since the TX side left reset, with IDLE launched at that edge). Twice
+       ``core_rst_n`` for 16 cycles, then twice ``CTRL.tx_reset`` written 1
+       and 0 with the writes 21 cycles (18.7 ns) apart. No ``tx_symclk`` edge
+       may fall inside the reset, or the run fails. After each reset the full
+       eight-ALIGN run must appear, the link must come up again and four
+       short frames each way must pass with the link state checked at rest.
+       Back to HS-G5 at the end.
+     - TX link layer holds off writes until the TX side is seen out of reset
+       at pointer 0, eight ALIGN words in a row after each lane start
+     - pass
+   * - ``hib``, second part
+     - Idle ALIGN spacing with ``AFC_TIMEOUT`` at 65,535, so that the idle
+       link carries only IDLE and ALIGN words. Three spacings at HS-G5 without
+       a reset, then two at each of HS-G3, HS-G2 and HS-G1 after a hibernate
+       exit to that gear and ``core_rst_n`` for 40, 28 and 16 cycles. Exactly
+       128 words must lie between two idle ALIGN words. An ALIGN right after
+       another is taken as part of a run, and a stretch with any other word
+       in it is skipped and reported. Short frames each way at each gear, and
+       back to HS-G5 at the end.
+     - one ALIGN whenever the link is idle and 128 words have left since the
+       last, at every gear
+     - pass, no stretch skipped
+   * - ``rxerr``, second part
+     - ``AFC_TIMEOUT`` at 20,000 and ``core_rx_ready`` low. The device sends a
+       7-word frame, which the port must acknowledge with an AFC carrying a
+       credit limit of 128, and ``CREDITS[31:16]`` must read 128. Once the 7
+       words are delivered, fewer than 16 freed, no AFC may follow and
+       ``CREDITS[31:16]`` must still read 128. With ``AFC_TIMEOUT`` at 64 the
+       next AFC must carry 135 and ``CREDITS[31:16]`` must follow it.
+     - ``CREDITS`` [31:16] is the RX credit limit last sent
+     - pass
+   * - ``nac``, second part
+     - Three 4-word frames outstanding with the device's acknowledgements
+       held, ``REPLAY_TIMEOUT`` at 1 for 2,000 cycles and then at 8 for 2,000
+       cycles, each followed by 300 cycles at 65,535 to let the replay in
+       progress end. In each window ``REPLAYS`` must rise by at least one
+       third and at most all of the frame copies that the device received.
+       Then ``REPLAY_TIMEOUT`` at 1,024, the acknowledgements released, and
+       two NACs, each of which must raise ``REPLAYS`` by exactly one.
+     - ``REPLAYS`` counts replays started, one per start or restart
+     - pass, up by 217 and 216 for 219 copies each
 
 Running
 -------

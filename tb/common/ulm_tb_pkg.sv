@@ -123,6 +123,24 @@ package ulm_tb_pkg;
     return {8'hFF, {8{KIND_ALIGN}}};
   endfunction
 
+  function automatic bit is_align(link_word_t word);
+    return word === make_align();
+  endfunction
+
+  function automatic bit is_idle(link_word_t word);
+    return word === make_idle();
+  endfunction
+
+  function automatic string word_name(link_word_t word);
+    if (is_align(word)) begin
+      return "ALIGN";
+    end
+    if (is_idle(word)) begin
+      return "IDLE";
+    end
+    return $sformatf("%02h_%016h", word[71:64], word[63:0]);
+  endfunction
+
   function automatic logic control_crc_good(logic [63:0] data);
     return data[63:48] == crc_bytes(16'hFFFF, data, 6);
   endfunction

@@ -173,6 +173,7 @@ module ulm_port_tb;
   localparam real EDGE_GUARD_NS = 0.003;
   real core_edges [$];
   real tx_launches [$];
+  bit  tx_launch_align [$];
   real tx_prev_edge = 0.0;
 
   always @(posedge core_clk) begin
@@ -185,8 +186,10 @@ module ulm_port_tb;
   always @(posedge tx_symclk) begin
     if (!(rmmi_tx0_ctrl == 4'h1 && rmmi_tx0_data == 32'(KIND_IDLE) && rmmi_tx1_ctrl == 4'h0 && rmmi_tx1_data == 32'h0)) begin
       tx_launches.push_back(tx_prev_edge);
+      tx_launch_align.push_back(rmmi_tx0_ctrl == 4'hF && rmmi_tx0_data == 32'hF7F7F7F7);
       if (tx_launches.size() > 64) begin
         void'(tx_launches.pop_front());
+        void'(tx_launch_align.pop_front());
       end
     end
     tx_prev_edge = $realtime;
@@ -211,6 +214,153 @@ module ulm_port_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // TX lane words, one a symbol clock
+  link_word_t tx_word;
+  longint     tx_edges = 0;
+
+  assign tx_word = {rmmi_tx1_ctrl, rmmi_tx0_ctrl, rmmi_tx1_data, rmmi_tx0_data};
+
+  always @(posedge tx_symclk) begin
+    tx_edges++;
+  end
+
+  // ALIGN run after a lane start. A TX side that restarts sends IDLE first, so ALIGN words seen
+  // before the first other word are left from before the start and are not part of the run.
+  localparam int ALIGN_RUN = 8;
+  localparam int ALIGN_RUN_WAIT = 400;
+
+  string run_what = "";
+  bit    run_armed = 1'b0;
+  bit    run_cleared = 1'b0;
+  int    run_length = 0;
+  int    run_waited = 0;
+  int    runs_checked = 0;
+  int    run_lengths [$];
+
+  always @(posedge tx_symclk) begin
+    if (run_armed) begin
+      run_waited++;
+      if (is_align(tx_word)) begin
+        if (run_cleared) begin
+          run_length++;
+        end
+      end else if (run_length > 0) begin
+        if (run_length < ALIGN_RUN) begin
+          fail($sformatf("%s: run of %0d ALIGN words, then %s", run_what, run_length, word_name(tx_word)));
+        end
+        run_armed = 1'b0;
+        runs_checked++;
+        run_lengths.push_back(run_length);
+      end else begin
+        run_cleared = 1'b1;
+        if (run_waited > ALIGN_RUN_WAIT) begin
+          fail($sformatf("%s: no ALIGN word within %0d symbols", run_what, ALIGN_RUN_WAIT));
+          run_armed = 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic void arm_align_run(string what);
+    run_what = what;
+    run_cleared = 1'b0;
+    run_length = 0;
+    run_waited = 0;
+    run_armed = 1'b1;
+  endfunction
+
+  task automatic wait_align_run();
+    wait (!run_armed);
+  endtask
+
+  // Spacing of idle ALIGN words. An ALIGN that follows another is in a run and only moves the mark.
+  // A stretch with a word other than IDLE in it is not idle and is skipped.
+  localparam int ALIGN_SPACING = 129;
+
+  string  gap_what = "";
+  bit     gap_armed = 1'b0;
+  longint gap_index = 0;
+  longint gap_last = -1;
+  bit     gap_busy = 1'b0;
+  bit     gap_prev_align = 1'b0;
+  int     gaps_checked = 0;
+  int     gaps_skipped = 0;
+
+  always @(posedge tx_symclk) begin
+    gap_index++;
+    if (gap_armed) begin
+      if (is_align(tx_word)) begin
+        if (!gap_prev_align && gap_last >= 0) begin
+          if (gap_busy) begin
+            gaps_skipped++;
+          end else begin
+            gaps_checked++;
+            if (gap_index - gap_last != ALIGN_SPACING) begin
+              fail($sformatf("%s: %0d words between two idle ALIGN words, expected %0d",
+                             gap_what, gap_index - gap_last - 1, ALIGN_SPACING - 1));
+            end
+          end
+        end
+        gap_last = gap_index;
+        gap_busy = 1'b0;
+      end else if (!is_idle(tx_word)) begin
+        gap_busy = 1'b1;
+      end
+    end
+    gap_prev_align = is_align(tx_word);
+  end
+
+  function automatic void arm_align_gaps(string what);
+    gap_what = what;
+    gap_last = -1;
+    gap_busy = 1'b0;
+    gaps_checked = 0;
+    gaps_skipped = 0;
+    gap_armed = 1'b1;
+  endfunction
+
+  // Idle stretches at the symbol period of a gear, each about 130 words
+  task automatic check_align_gaps(input int gear, input int count, input string what);
+    int limit;
+    limit = int'(real'(count + 2) * 140.0 * gear_period(gear) / core_period);
+    arm_align_gaps(what);
+    for (int waited = 0; waited < limit && gaps_checked < count; waited += 10) begin
+      wait_cycles(10);
+    end
+    gap_armed = 1'b0;
+    info($sformatf("%s: %0d idle ALIGN spacings checked, %0d stretches with other words skipped",
+                   what, gaps_checked, gaps_skipped));
+    if (gaps_checked < count) begin
+      fail($sformatf("%s: %0d idle ALIGN spacings seen in %0d cycles, %0d needed", what, gaps_checked, limit, count));
+    end
+  endtask
+
+  // Words that the TX FIFO has sent since its TX side left reset, as the lanes show them: every word
+  // other than IDLE. A TX side in reset sends IDLE, so the count starts at the first IDLE after a reset.
+  int  fifo_words = 0;
+  bit  fifo_count_on = 1'b0;
+  bit  fifo_count_wait = 1'b0;
+  bit  fifo_wrapped = 1'b0;
+
+  always @(posedge tx_symclk) begin
+    fifo_wrapped = 1'b0;
+    if (fifo_count_wait) begin
+      if (is_idle(tx_word)) begin
+        fifo_count_wait = 1'b0;
+        fifo_count_on = 1'b1;
+        fifo_words = 0;
+      end
+    end else if (fifo_count_on && !is_idle(tx_word)) begin
+      fifo_words++;
+      fifo_wrapped = fifo_words % 16 == 0;
+    end
+  end
+
+  function automatic void restart_fifo_count();
+    fifo_count_on = 1'b0;
+    fifo_count_wait = 1'b1;
   endfunction
 
   // Reference model vectors
@@ -584,22 +734,36 @@ module ulm_port_tb;
 
   // PARK ends on the TX FIFO seen empty: the read pointer's two-flop synchronizer, the FIFO's empty flag,
   // the hibernate state and the phy_hibern8_req flop give five core edges after the last word's launch.
+  // Where the last word is an idle ALIGN from the FIFO's read side, PARK ends on the quiet acknowledge
+  // instead: the TX side's quiet synchronizer rose at that launch or up to three TX edges later, then
+  // two core edges of the acknowledge, the state and the request flop, so 4 to 9 core edges at HS-G5.
   // Counted only where park_eod came early enough not to decide the exit.
   localparam int HIB_REQ_EDGES = 5;
+  localparam int HIB_REQ_AFTER_ALIGN_MIN = 4;
+  localparam int HIB_REQ_AFTER_ALIGN_MAX = 9;
   int hib_exact_entries = 0;
 
   always @(posedge phy_hibern8_req) begin
     real rise;
     real last;
+    bit  last_align;
     rise = $realtime;
     repeat (2) @(posedge tx_symclk);
     last = 0.0;
+    last_align = 1'b0;
     foreach (tx_launches[i]) begin
       if (tx_launches[i] < rise) begin
         last = tx_launches[i];
+        last_align = tx_launch_align[i];
       end
     end
-    if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= 2) begin
+    if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= 2
+        && last_align) begin
+      if (core_edges_between(last, rise) < HIB_REQ_AFTER_ALIGN_MIN || core_edges_between(last, rise) > HIB_REQ_AFTER_ALIGN_MAX) begin
+        fail($sformatf("phy_hibern8_req rose %0d core edges after an idle ALIGN, the last TX word, expected %0d to %0d",
+                       core_edges_between(last, rise), HIB_REQ_AFTER_ALIGN_MIN, HIB_REQ_AFTER_ALIGN_MAX));
+      end
+    end else if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= 2) begin
       hib_exact_entries++;
       if (core_edges_between(last, rise) != HIB_REQ_EDGES) begin
         fail($sformatf("phy_hibern8_req rose %0d core edges after the last TX word, expected %0d",
@@ -2173,6 +2337,366 @@ module ulm_port_tb;
     check_link_state("stale AFC with credit");
   endtask
 
+  // Hibernate entry and exit at a gear on an idle link, with the ALIGN run after the exit watched if asked
+  task automatic hibernate_exit_at(input int gear, input bit watch_run, input string what);
+    bit reached;
+    reg_write_word(REG_CTRL, ctrl_value(gear, 1'b1));
+    poll_state(HIB_HIBERNATED, 6000, {what, ": entry"}, reached);
+    if (watch_run) begin
+      arm_align_run(what);
+    end
+    reg_write_word(REG_CTRL, ctrl_value(gear, 1'b0));
+    wait (!dev.hibernated);
+    if (dev.gear != gear) begin
+      fail($sformatf("%s: exit at gear %0d, CTRL.gear is %0d", what, dev.gear, gear));
+    end
+    poll_state(HIB_ACTIVE, 20000, {what, ": exit"}, reached);
+    if (watch_run) begin
+      wait_align_run();
+    end
+  endtask
+
+  // Resets start with no AFC on the lanes. A word launched just before a reset reaches the device after
+  // the reset has begun, and the device would take it for an AFC sent ahead of INIT_REQ.
+  task automatic hold_afcs();
+    reg_write_word(REG_AFC_TIMEOUT, 32'hFFFF);
+    wait_cycles(300);
+  endtask
+
+  task automatic tx_reset_pulse(input int apart, input string what);
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0) | 32'h10);
+    arm_align_run(what);
+    if (apart > 1) begin
+      wait_cycles(apart - 1);
+    end
+    reg_write_word(REG_CTRL, ctrl_value(5, 1'b0));
+  endtask
+
+  // align: the eight-ALIGN run after each kind of lane start
+  task automatic run_align();
+    flush_tx();
+    apply_reset(20);
+    arm_align_run("power-up at HS-G5");
+    wait_align_run();
+    wait_link(6000, "link initialisation");
+
+    // core_rst_n on an idle link, started at each core cycle of a symbol period
+    for (int offset = 0; offset < 3; offset++) begin
+      hold_afcs();
+      flush_tx();
+      @(posedge tx_symclk);
+      wait_cycles(offset);
+      apply_reset(16);
+      arm_align_run($sformatf("core_rst_n at core cycle %0d of a symbol", offset));
+      wait_align_run();
+      wait_link(6000, "core_rst_n on an idle link");
+    end
+
+    // core_rst_n with frames crossing
+    rx_ready_mode = 2;
+    dev.expect_clean = 1'b0;
+    dev.tolerant = 1'b1;
+    traffic(20, 20);
+    wait (dev.in_frame);
+    flush_tx();
+    apply_reset(16);
+    arm_align_run("core_rst_n with frames crossing");
+    wait_align_run();
+    wait_link(6000, "core_rst_n with frames crossing");
+    wait_quiet(30000, "core_rst_n with frames crossing");
+    dev.tolerant = 1'b0;
+    dev.expect_clean = 1'b1;
+
+    // CTRL.tx_reset written 1 and then 0, idle and with frames crossing
+    for (int offset = 0; offset < 3; offset++) begin
+      dev.expect_clean = 1'b0;
+      dev.tolerant = 1'b1;
+      @(posedge tx_symclk);
+      wait_cycles(offset);
+      tx_reset_pulse(1, $sformatf("CTRL.tx_reset at core cycle %0d of a symbol", offset));
+      wait_align_run();
+      wait_quiet(20000, "CTRL.tx_reset on an idle link");
+      dev.tolerant = 1'b0;
+      dev.expect_clean = 1'b1;
+    end
+    dev.expect_clean = 1'b0;
+    dev.tolerant = 1'b1;
+    traffic(20, 20);
+    wait (dev.in_frame);
+    tx_reset_pulse(1, "CTRL.tx_reset with frames crossing");
+    wait_align_run();
+    wait_quiet(30000, "CTRL.tx_reset with frames crossing");
+    dev.tolerant = 1'b0;
+    dev.expect_clean = 1'b1;
+
+    // Hibernate exits
+    hibernate_exit_at(4, 1'b1, "hibernate exit to HS-G4");
+    hibernate_exit_at(2, 1'b1, "hibernate exit to HS-G2");
+    hibernate_exit_at(5, 1'b1, "hibernate exit to HS-G5");
+    begin
+      string lengths;
+      lengths = "";
+      foreach (run_lengths[i]) begin
+        lengths = {lengths, $sformatf(" %0d", run_lengths[i])};
+      end
+      info($sformatf("%0d ALIGN runs checked, of%s words", runs_checked, lengths));
+    end
+    traffic(10, 20);
+    wait_quiet(30000, "after the lane starts");
+    check_link_state("align");
+  endtask
+
+  // Reset of the TX path just after a tx_symclk edge at which the TX FIFO's read position reached a
+  // multiple of 16, so that its synchronized position reads 0 before and after the reset. Just after the
+  // edge the lanes already show the word launched at it, which must be IDLE.
+  task automatic wait_fifo_wrap();
+    do begin
+      @(posedge tx_symclk);
+      #0.01;
+    end while (!(fifo_wrapped && is_idle(tx_word)));
+  endtask
+
+  task automatic check_no_tx_edge(input longint edges, input string what);
+    if (tx_edges != edges) begin
+      fail($sformatf("%s: %0d tx_symclk edges inside the reset, none intended", what, tx_edges - edges));
+    end
+  endtask
+
+  task automatic core_reset_at_wrap(input int length, input string what);
+    longint edges;
+    flush_tx();
+    wait_fifo_wrap();
+    @(negedge core_clk);
+    edges = tx_edges;
+    dev.port_was_reset();
+    core_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    restart_fifo_count();
+    arm_align_run(what);
+    repeat (2) @(posedge core_clk);
+    check_no_tx_edge(edges, what);
+  endtask
+
+  // CTRL.tx_reset written 1 and then 0, the writes taken apart cycles apart
+  task automatic tx_reset_at_wrap(input int apart, input string what);
+    longint edges;
+    wait_fifo_wrap();
+    edges = tx_edges;
+    tx_reset_pulse(apart, what);
+    restart_fifo_count();
+    @(posedge core_clk);
+    check_no_tx_edge(edges, what);
+  endtask
+
+  // Short frames each way at a low gear. A 36-word frame at HS-G1 outlasts the replay timer's reset value.
+  task automatic slow_traffic(input int frames_each_way);
+    for (int i = 0; i < frames_each_way; i++) begin
+      queue_tx_exact(1 + $urandom_range(7));
+      dev.add_frame(1 + $urandom_range(7), $urandom_range(7) == 0);
+    end
+  endtask
+
+  // rst_gear: core_rst_n and CTRL.tx_reset at HS-G1 with no tx_symclk edge inside them
+  localparam int G1_RESET_CYCLES = 16;
+  localparam int G1_TX_RESET_APART = 21;
+
+  task automatic run_rst_gear();
+    string what;
+    flush_tx();
+    apply_reset(20);
+    restart_fifo_count();
+    wait_link(6000, "link initialisation");
+    rx_ready_mode = 2;
+    traffic(4, 8);
+    wait_quiet(20000, "frames at HS-G5");
+    hibernate_exit_at(1, 1'b0, "hibernate exit to HS-G1");
+    slow_traffic(2);
+    wait_quiet(20000, "frames at HS-G1");
+
+    for (int round = 0; round < 2; round++) begin
+      what = $sformatf("core_rst_n of %0d cycles at HS-G1, round %0d", G1_RESET_CYCLES, round);
+      core_reset_at_wrap(G1_RESET_CYCLES, what);
+      wait_align_run();
+      wait_link(6000, what);
+      slow_traffic(4);
+      wait_quiet(20000, what);
+      check_link_state(what);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      what = $sformatf("CTRL.tx_reset written 1 and 0 %0d cycles apart at HS-G1, round %0d", G1_TX_RESET_APART, round);
+      dev.expect_clean = 1'b0;
+      dev.tolerant = 1'b1;
+      tx_reset_at_wrap(G1_TX_RESET_APART, what);
+      wait_align_run();
+      wait_quiet(20000, what);
+      dev.tolerant = 1'b0;
+      dev.expect_clean = 1'b1;
+      slow_traffic(4);
+      wait_quiet(20000, what);
+      check_link_state(what);
+    end
+
+    hibernate_exit_at(5, 1'b0, "hibernate exit to HS-G5");
+    traffic(10, 20);
+    wait_quiet(20000, "frames at HS-G5 again");
+    check_link_state("rst_gear");
+  endtask
+
+  // align_gap: idle ALIGN spacing at HS-G5, and after core_rst_n at HS-G3, HS-G2 and HS-G1
+  task automatic run_align_gap();
+    start_link(20);
+    reg_write_word(REG_AFC_TIMEOUT, 32'hFFFF);
+    wait_cycles(400);
+    check_align_gaps(5, 3, "idle at HS-G5");
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+
+    for (int gear = 3; gear >= 1; gear--) begin
+      int length;
+      length = 16 + 12 * (gear - 1);
+      hibernate_exit_at(gear, 1'b0, $sformatf("hibernate exit to HS-G%0d", gear));
+      hold_afcs();
+      flush_tx();
+      apply_reset(length);
+      wait_link(6000, $sformatf("core_rst_n of %0d cycles at HS-G%0d", length, gear));
+      reg_write_word(REG_AFC_TIMEOUT, 32'hFFFF);
+      wait_cycles(400);
+      check_align_gaps(gear, 2, $sformatf("idle at HS-G%0d after core_rst_n of %0d cycles", gear, length));
+      reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+      slow_traffic(3);
+      wait_quiet(20000, $sformatf("frames at HS-G%0d after core_rst_n", gear));
+      check_link_state($sformatf("HS-G%0d after core_rst_n", gear));
+    end
+
+    hibernate_exit_at(5, 1'b0, "hibernate exit to HS-G5");
+    traffic(6, 20);
+    wait_quiet(20000, "frames at HS-G5 again");
+    check_link_state("align_gap");
+  endtask
+
+  // credits: CREDITS[31:16] holds the RX credit limit last sent
+  task automatic run_credits();
+    logic [4:0] seq;
+    int afcs;
+    longint delivered;
+    start_link(20);
+    reg_write_word(REG_AFC_TIMEOUT, 32'd20000);
+    wait_cycles(300);
+
+    // A 7-word frame committed with core_rx_ready low, and its AFC
+    rx_ready_mode = 0;
+    delivered = rx_words;
+    seq = dev.tx_next_seq;
+    dev.add_frame(7, 1'b0);
+    for (int waited = 0; waited < 2000 && dev.tx_acked != seq; waited += 10) begin
+      wait_cycles(10);
+    end
+    if (dev.tx_acked != seq) begin
+      fail($sformatf("frame %0d not acknowledged within 2000 cycles", seq));
+    end
+    if (dev.last_credit_received != 16'(RXQ_DEPTH)) begin
+      fail($sformatf("AFC for frame %0d carries credit limit %0d, expected %0d with nothing delivered",
+                     seq, dev.last_credit_received, RXQ_DEPTH));
+    end
+    wait_cycles(20);
+    expect_reg(REG_CREDITS, 32'hFFFF_0000, {16'(RXQ_DEPTH), 16'h0}, "CREDITS with the frame held in the RX queue");
+
+    // Seven words delivered free fewer than 16, so no AFC is due
+    afcs = dev.afcs_received;
+    rx_ready_mode = 1;
+    wait (rx_words == delivered + 7);
+    wait_cycles(40);
+    if (dev.afcs_received != afcs) begin
+      fail($sformatf("%0d AFCs sent for 7 words delivered with AFC_TIMEOUT 20000", dev.afcs_received - afcs));
+    end
+    expect_reg(REG_CREDITS, 32'hFFFF_0000, {dev.last_credit_received, 16'h0},
+               "CREDITS[31:16] after 7 words delivered and no AFC sent");
+
+    // The next AFC carries the new limit
+    reg_write_word(REG_AFC_TIMEOUT, 32'd64);
+    for (int waited = 0; waited < 400 && dev.afcs_received == afcs; waited += 2) begin
+      wait_cycles(2);
+    end
+    if (dev.afcs_received == afcs) begin
+      fail("no AFC within 400 cycles with AFC_TIMEOUT 64");
+    end
+    wait_cycles(20);
+    if (dev.last_credit_received != 16'(RXQ_DEPTH + 7)) begin
+      fail($sformatf("AFC after 7 words delivered carries credit limit %0d, expected %0d",
+                     dev.last_credit_received, RXQ_DEPTH + 7));
+    end
+    expect_reg(REG_CREDITS, 32'hFFFF_0000, {dev.last_credit_received, 16'h0}, "CREDITS[31:16] after the next AFC");
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+
+    rx_ready_mode = 2;
+    traffic(10, 20);
+    wait_quiet(20000, "frames after the credit checks");
+    check_link_state("credits");
+  endtask
+
+  // replays: REPLAYS against the frame copies sent, with the replay timer at 1 and 8
+  task automatic replay_storm(input int timeout);
+    logic [31:0] start;
+    logic [31:0] finish;
+    int copies;
+    int counted;
+    copies = dev.port_replays_seen;
+    reg_read(REG_REPLAYS, start);
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'(timeout));
+    wait_cycles(2000);
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'hFFFF);
+    wait_cycles(300);
+    reg_read(REG_REPLAYS, finish);
+    copies = dev.port_replays_seen - copies;
+    counted = int'(finish[15:0]) - int'(start[15:0]);
+    info($sformatf("REPLAY_TIMEOUT %0d for 2000 cycles: REPLAYS up by %0d, %0d frame copies sent", timeout, counted, copies));
+    if (copies == 0) begin
+      fail($sformatf("no frame copy sent in 2000 cycles with REPLAY_TIMEOUT %0d", timeout));
+    end
+    if (counted > copies) begin
+      fail($sformatf("REPLAYS up by %0d with REPLAY_TIMEOUT %0d, while %0d frame copies were sent",
+                     counted, timeout, copies));
+    end
+    if (counted * 3 < copies) begin
+      fail($sformatf("REPLAYS up by %0d with REPLAY_TIMEOUT %0d, while %0d copies of 3 outstanding frames were sent",
+                     counted, timeout, copies));
+    end
+  endtask
+
+  task automatic run_replays();
+    logic [31:0] value;
+    int headers;
+    start_link(20);
+    wait_cycles(600);
+    dev.expect_clean = 1'b0;
+
+    // Three 4-word frames outstanding, their acknowledgements withheld
+    dev.hold_acks = 1'b1;
+    headers = dev.port_headers;
+    for (int i = 0; i < 3; i++) begin
+      queue_tx_exact(4);
+    end
+    wait (dev.port_headers >= headers + 3);
+    wait_cycles(100);
+    replay_storm(1);
+    replay_storm(8);
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'd1024);
+    dev.hold_acks = 1'b0;
+    wait_quiet(8000, "acknowledgements released");
+
+    // One NAC, one replay
+    for (int round = 0; round < 2; round++) begin
+      reg_read(REG_REPLAYS, value);
+      nac_round(2);
+      dev.nac_now = 1'b1;
+      wait_quiet(4000, "NAC after the replay storms");
+      expect_reg(REG_REPLAYS, 32'hFFFF, value + 1, "REPLAYS after one NAC");
+    end
+    dev.expect_clean = 1'b1;
+    check_link_state("replays");
+  endtask
+
   // scan: test_mode with scan_clk on every domain, a register write and read through the port
   task automatic scan_access(input bit write, input logic [4:0] address, input logic [31:0] data,
                              output logic [31:0] result);
@@ -2285,17 +2809,33 @@ module ulm_port_tb;
 
     load_model();
     case (test)
+      // Sign-off allows twelve runs, so the later checks follow an earlier run in the same simulation
       "workload": run_workload();
-      "nac": run_nac();
-      "rxerr": run_rxerr();
+      "nac": begin
+        run_nac();
+        run_replays();
+      end
+      "rxerr": begin
+        run_rxerr();
+        run_credits();
+      end
       "short": run_short();
-      "hib": run_hib();
+      "hib": begin
+        run_hib();
+        run_align_gap();
+      end
       "deskew": run_deskew();
-      "rst_core": run_rst_core();
+      "rst_core": begin
+        run_rst_core();
+        run_rst_gear();
+      end
       "rst_soft": run_rst_soft();
       "rst_all": run_rst_all();
       "regs": run_regs();
-      "init": run_init();
+      "init": begin
+        run_init();
+        run_align();
+      end
       "scan": run_scan();
       default: fail($sformatf("unknown test %s", test));
     endcase
