@@ -77,11 +77,13 @@ proc buffer_by_tile {net tile_um master prefix {limit inf}} {
 
 # test_mode is held the same way and gets the same tree. A leaf takes at most 40 loads of a
 # 25 um tile: on 50 um tiles the crossbar's leaves had up to 119 loads and, routed, 0.395 ns
-# of slew at their far pins, and a 25 um tile of the frame store still held 118.
+# of slew at their far pins, and a 25 um tile of the frame store still held 118. A branch
+# covers 150 um tiles: on 300 um tiles one branch net reached up to 84 leaves, and routed its
+# far leaf inputs had 0.330 ns of slew at FF.
 foreach port {scan_en test_mode} {
   set net [[$block findBTerm $port] getNet]
   set leaf_buffers [buffer_by_tile $net 25 [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] ${port}_leaf 40]
-  set branch_buffers [buffer_by_tile $net 300 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${port}_branch]
+  set branch_buffers [buffer_by_tile $net 150 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${port}_branch]
   buffer_by_tile $net 100000 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${port}_root
   set port_box [[$block findBTerm $port] getBBox]
   set root [$block findInst ${port}_root_0]
