@@ -266,7 +266,11 @@ words, a lane that came up late can lock a word or two into the run. So just
 after lock the unit settles: while one lane still shows ALIGN and the other
 does not, it pops the ALIGN lane alone, up to ``EB_DEPTH/2`` entries, and the
 lanes line up on the end of the run. A lane that waits more than ``EB_DEPTH/2`` entries for
-the other lane's ALIGN starts the search again. Locked, it pops one entry of
+the other lane's ALIGN starts the search again. Note that a lane whose
+writer starts about 2.5 to 4.5 symbols into its run, after the other lane's
+run has been dropped, finds no partner for its remaining ALIGN words: deskew
+then flags faults and an overflow until it locks on the next idle ALIGN,
+about 130 words later. Locked, it pops one entry of
 each lane when both have one, and merges them into a link word. An ALIGN on
 one lane and not on the other is a deskew fault: lock is lost and the fault is
 counted. ALIGN words are consumed by deskew and never reach the link layer.

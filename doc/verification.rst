@@ -286,8 +286,11 @@ runs named in the table.
      - ``test_mode`` = 1 and ``scan_en`` = 0 with ``scan_clk`` at 10 ns on
        every domain: ``core_rst_n`` for 16 ``scan_clk`` cycles, ``CTRL`` at
        its reset value, and ``REPLAY_TIMEOUT`` and ``IRQ_ENABLE`` written and
-       read back, each access answered one ``scan_clk`` cycle later.
-     - clock mux at each domain root
+       read back, each access answered one ``scan_clk`` cycle later. Then
+       ``CTRL.tx_reset`` set: the TX side, whose reset test mode holds
+       released, must send at least two idle ALIGN words in 300 ``scan_clk``
+       cycles.
+     - clock mux at each domain root, resets held released in test mode
      - pass
    * - ``init``, second part
      - The TX lanes watched word by word after twelve lane starts: power-up
@@ -480,8 +483,14 @@ caught as follows.
      - rst_soft: with lane 1 down, deskew holds lane 0 on its idle ALIGN and
        lane 0's buffer overflows
 
-The control survivor, which no check that the specification supports can
-catch:
+On the RTL with the TX pacing, idle ALIGN and TX FIFO reset order of commit
+6153252, sign-off's draw (``--only bench,coverage,mutants``) caught 29 of 30
+and 19 of 20, with 99.1% of lines and 99.4% of branches. One of its control
+mutants, ``ulm_reset_sync.sv:23`` with ``test_mode`` stuck at 0 in the TX
+domain's reset, first survived and is now caught by the scan run's idle ALIGN
+check (seen to fail with the ``test_mode`` term removed from the
+synchronizer). The survivors, which no check that the specification supports
+can catch:
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +503,12 @@ catch:
        The reset synchronizer holds the writer in reset for at least two
        edges of its clock however short the reset input is, and two edges
        clear the address
+   * - ``ulm_sync.sv:18``, reset value of the TX FIFO's quiet request
+       synchronizer stuck at 0
+     - the value shows only while the TX side is in reset and the FIFO's
+       core half is not, for the two TX edges after ``CTRL.tx_reset`` falls.
+       The eight-ALIGN run that follows keeps ``PARK`` from ending then, so
+       the acknowledge that it feeds is not yet read
 
 Coverage
 ~~~~~~~~

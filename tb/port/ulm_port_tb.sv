@@ -2750,6 +2750,25 @@ module ulm_port_tb;
     if (value != 32'h0000_00A5) begin
       fail($sformatf("test mode: IRQ_ENABLE reads %08h after a write of 000000A5", value));
     end
+
+    // Test mode holds the symbol domains' resets released, so the TX side keeps running through a TX
+    // soft reset: with its FIFO's core half in reset it has nothing stored and sends idle ALIGN words
+    begin
+      int aligns;
+      aligns = 0;
+      scan_access(1'b1, REG_CTRL, ctrl_value(5, 1'b0) | 32'h10, value);
+      repeat (8) @(negedge scan_clk);
+      repeat (300) begin
+        @(negedge scan_clk);
+        if (rmmi_tx0_ctrl == 4'hF && rmmi_tx0_data == 32'hF7F7F7F7 && rmmi_tx1_ctrl == 4'hF && rmmi_tx1_data == 32'hF7F7F7F7) begin
+          aligns++;
+        end
+      end
+      if (aligns < 2) begin
+        fail($sformatf("test mode: %0d idle ALIGN words in 300 scan clocks with CTRL.tx_reset set, the TX side held in reset", aligns));
+      end
+      scan_access(1'b1, REG_CTRL, ctrl_value(5, 1'b0), value);
+    end
   endtask
 
   final begin
