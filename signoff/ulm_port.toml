@@ -92,7 +92,7 @@ reason = "writer and reader out of reset, levels; a symbol domain's reset also c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tx_quiet_req", "u_tx_fifo.quiet"]
+from = ["tx_quiet_req", "u_tx_fifo.u_sync_quiet.stage[0][1]"]
 gated_by = ["tx_domain_run"]
 reason = "the hibernate manager's quiet request into the TX clock and its acknowledge back, levels that each side holds until the other has answered; a TX domain reset also clears the core-side synchronizer"
 
