@@ -266,6 +266,14 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 0; sign-off DRC and LVS pass
      - 14,302 um2 die; IR 0.923% VDD, 0.782% VSS
+   * - :doc:`ulm_port_mends` build 9: the mended RTL (6153252), from an empty folder (SDC ff61b48)
+     - final, stream, whole sign-off with --record: SIGNOFF PASS (28 passed)
+     - +15.9 (core_clk, sign-off)
+     - 0
+     - +2.1 (sign-off, worst of modes and corners)
+     - 0
+     - 0; sign-off DRC and LVS pass
+     - 14,302 um2 die; IR 0.801% VDD, 0.833% VSS
    * - :doc:`ulm_top_route_6` build 5: scan port buffers, scan-enable leaves, on build B's views (99cd26c)
      - final, stream, whole sign-off
      - -156.8 (core_clk, sign-off)
