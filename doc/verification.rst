@@ -376,10 +376,11 @@ receives with ``+device_verbose``.
 Results
 -------
 
-The runs below passed under sign-off on 25 December 2026 at 03:47 UTC,
-against the RTL of the working tree with ``ulm_dl_rx`` fixed for words outside
-a frame (see Findings). They simulate 360 to 215,371 core cycles each and take
-14.3 s of simulation together, most of it the NAC storm of the regs run.
+The runs below passed under sign-off on 28 December 2026, in the whole
+sign-off of partition build 9 against the RTL of commit 6153252. They
+simulate 3,893 to 208,571 core cycles each and take 10.7 s of simulation
+together, most of it the NAC storm of the regs run. The cycle counts include
+each run's second part.
 
 .. list-table::
    :header-rows: 1
@@ -388,66 +389,58 @@ a frame (see Findings). They simulate 360 to 215,371 core cycles each and take
      - core cycles
      - notes from the last pass
    * - ``workload``
-     - 6,902
+     - 6,854
      - TX burst and RX drain both 1.000 words per cycle
    * - ``nac``
-     - 5,971
-     - NAC to replay 15.8 to 17.4 core cycles over eight phases; six rounds
+     - 12,573
+     - NAC to replay 15.8 to 17.9 core cycles over eight phases; six rounds
        compared with the clock edges, each on the edge that nine core stages
        give; 26 cycles from a bad frame to its replay after a NAC naming the
        last acknowledged frame
    * - ``rxerr``
-     - 5,526
+     - 7,140
      - device held to exactly the queue's credit with egress stalled; NAC
        15.3 core cycles after a payload word and 13.8 after a trailer outside
        a frame, each repeated 64.8 to 66.4 cycles later
    * - ``short``
-     - 6,916
+     - 6,908
      - both kinds of credit ran out
    * - ``hib``
-     - 17,532
+     - 49,340
      - up to 12 frames outstanding after exit, all replayed before the
        restore AFC. In the odd rounds, where a NAC reached the port in
        ``ENTER``, the port replays some frames twice before that AFC (14
        replays for 9 outstanding frames in round 1). ``phy_hibern8_req``
-       timed against the last TX word at 8 of the 13 entries
+       timed against the last TX word at 7 of the 13 entries
    * - ``deskew``
-     - 13,538
+     - 13,498
      - no overflow, fault or NAC at four symbols of skew either way; one
        overflow at nine symbols
    * - ``rst_core``
-     - 8,175
+     - 30,414
      -
    * - ``rst_soft``
-     - 11,750
+     - 11,928
      - one replayed frame fewer than with the ``ulm_dl_rx`` of the last
        commit (11,800 cycles)
    * - ``rst_all``
-     - 16,203
+     - 16,099
      -
    * - ``regs``
-     - 215,371
+     - 208,571
      - 65,606 NACs sent in the storm, at about 1.9 per one-word frame
    * - ``init``
-     - 6,639
+     - 12,134
      - two INIT_REQs and two INIT_ACKs with the first INIT_ACK held, the
        waiting frame sent 26 cycles after the device delivered its queue
    * - ``scan``
-     - 360
-     - 36 ``scan_clk`` cycles
+     - 3,893
+     - about 346 ``scan_clk`` cycles, with the TX soft reset in test mode
 
-``signoff run signoff/ulm_port.toml --only design,bench`` was run on 25
-December 2026 with the RTL that treats words outside a frame as bad words.
-Design passed with 14 of 14 items and bench with 19 of 19: every one of the
-twelve runs ended with ``BENCH PASS`` (14.3 s of simulation together against
-the budget of 40 s, and 17.7 s in an earlier run of the same bench while
-other builds loaded the machine), and each clock ran at its period,
-``scan_clk`` at 10 ns in the scan run. The figures were
-``bench_port_words_per_cycle`` = 1 and ``bench_nac_replay_cycles`` = 17.4.
-The checks of words outside a frame add 2,243 cycles and about 0.13 s of CPU
-time to the rxerr run. With the earlier ``ulm_dl_rx``, which set no bad word
-for a payload word outside a frame and sent no NAC for it, the same command
-fails the bench in the rxerr run alone (see Checks seen to fail).
+In that run design passed with 14 of 14 items and bench with 19 of 19, and
+each clock ran at its period, ``scan_clk`` at 10 ns in the scan run. The
+figures were ``bench_port_words_per_cycle`` = 1 and
+``bench_nac_replay_cycles`` = 17.9.
 
 Mutants
 ~~~~~~~
@@ -640,6 +633,22 @@ and the other three faults were put into copies of the fixed RTL.
      - rxerr
      - the port acknowledged a frame that the device never sent, and sent no
        NAC within 400 cycles
+   * - the RTL of commit cf6c803 (TX pacing by a level estimate)
+     - init, hib
+     - run of 3 ALIGN words after power-up, then IDLE; 129 words between
+       two idle ALIGN words at HS-G5, 31 at HS-G3 after ``core_rst_n``
+   * - the same (TX FIFO arming on stale status)
+     - rst_core
+     - ``core_rst_n`` of 16 cycles at HS-G1: run of 3 ALIGN words, then
+       INIT_REQ
+   * - the same (``CREDITS`` from the live limit, ``REPLAYS`` per request)
+     - rxerr, nac
+     - ``CREDITS`` reads 0x0087 with no AFC sent; ``REPLAYS`` up by 1,001
+       while 215 frame copies were sent
+   * - ``test_mode`` removed from the reset synchronizer
+     - scan
+     - 0 idle ALIGN words in 300 ``scan_clk`` cycles with ``CTRL.tx_reset``
+       set
 
 Limits
 ------
