@@ -85,10 +85,9 @@ set_false_path -hold -from [get_cells u_ahb_regs.answer_*] -to [get_clocks hclk]
 # Core reset pin into the core clock's synchronizer
 set_max_delay 600 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.*]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.*] ;# asynchronous assertion
-# Bus reset pin into the core clock's synchronizer of the handshake's core half. The bound
-# starts from the pin's AHB-Lite input delay of 2000 ps, so it allows 600 ps of wire after it.
-set_max_delay 2600 -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_handshake_reset_sync.*]
-set_false_path -hold -from [get_ports hresetn] -to [get_cells u_handshake_reset_sync.*] ;# asynchronous assertion
+# Registered bus reset into the core clock's synchronizer of the handshake's core half
+set_max_delay 600 -ignore_clock_latency -from [get_clocks hclk] -to [get_cells u_handshake_reset_sync.*]
+set_false_path -hold -from [get_clocks hclk] -to [get_cells u_handshake_reset_sync.*] ;# asynchronous assertion
 
 # PHY status pins go straight into the partitions, which synchronize them
 set_max_delay 600 -ignore_clock_latency -from [get_ports {p*_phy_hibern8_ack p*_phy_rx_lane_up*}] -to [get_pins {u_port*/phy_hibern8_ack u_port*/phy_rx_lane_up*}]

@@ -40,6 +40,12 @@ modes = ["func"]
 output_ns = [0.0, 0.311]
 
 # Scan chain ends
+# AHB-Lite releases hresetn on an hclk edge, and the slave takes it as its synchronous reset
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "scan_in*"
 input_ns = [0.0, 0.311]
@@ -90,13 +96,13 @@ reason = "read data, held until the request falls; hclk copies it into hrdata on
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn"]
+from = ["core_rst_n", "bus_reset_n"]
 modes = ["func"]
-reason = "core_rst_n is released through the core clock's synchronizer; hresetn is released on an hclk edge (AHB-Lite) and reaches the core half of the register handshake through that clock's synchronizer"
+reason = "core_rst_n is released through the core clock's synchronizer; hresetn is registered in hclk (AHB-Lite releases it on an hclk edge) and reaches the core half of the register handshake through the core clock's synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "hresetn"]
+from = ["core_rst_n", "bus_reset_n"]
 modes = ["shift"]
 reason = "in test_mode the synchronized resets are held released, so shift is not cut"
 

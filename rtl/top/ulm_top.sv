@@ -214,10 +214,18 @@ module ulm_top (
   // first cycle after reset is then served.
   assign top_hrst_n = hresetn | test_mode;
 
-  // The core half of the register handshake also clears on hresetn
+  // The core half of the register handshake clears on a registered copy of
+  // hresetn, so that the pin is timed as an AHB-Lite input alone and the copy
+  // crosses into the core clock from an hclk register.
+  logic bus_reset_n;
+
+  always_ff @(posedge top_hclk) begin
+    bus_reset_n <= hresetn;
+  end
+
   ulm_reset_sync u_handshake_reset_sync (
     .clk        (top_clk),
-    .rst_n_async(hresetn),
+    .rst_n_async(bus_reset_n),
     .test_mode  (test_mode),
     .rst_n      (handshake_hrst_n)
   );
