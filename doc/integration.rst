@@ -85,7 +85,7 @@ chip must treat the block as if its registers were clocked at that mean.
      - ``core_clk``, mean arrival
      - output delay 311 / 0
    * - resets
-     - ``core_rst_n``, ``hresetn``
+     - ``core_rst_n``
      - north
      - asynchronous
      - at most 600 from the pin to the core clock's reset synchronizer
@@ -240,8 +240,9 @@ Both reset pins may be asserted asynchronously. ``core_rst_n`` is released
 through the core clock's synchronizer. ``hresetn`` must be released on an
 ``hclk`` edge, as AHB-Lite requires, within the AHB-Lite input budget,
 because the slave's hclk registers take it directly as their synchronous
-reset. The core half of the register handshake is reset through its own
-synchronizer of ``hresetn`` in ``core_clk``. ``core_clk`` must run while
+reset. The core half of the register handshake is reset through a
+synchronizer in ``core_clk`` of ``hresetn`` as registered in ``hclk``, so it
+enters reset one ``hclk`` edge after ``hresetn`` falls. ``core_clk`` must run while
 either reset is held, and ``hclk`` while ``hresetn`` is held. Registers
 reset synchronously, because ASAP7 has no scan flop with an asynchronous
 reset, and only the synchronizers' flops are asynchronous. The two resets

@@ -608,7 +608,8 @@ Resets
      - the AHB-Lite slave and the hclk half of the register handshake, which
        take ``hresetn`` directly as their synchronous reset, because AHB-Lite
        releases it on an ``hclk`` edge. The core half of the handshake is
-       reset through its own synchronizer of ``hresetn`` in ``core_clk``.
+       reset through a synchronizer in ``core_clk`` of ``hresetn`` as
+       registered in ``hclk``.
        Port and top core-clock registers keep their values.
      - 4 hclk cycles
    * - port soft reset ``CTRL.tx_reset``
@@ -801,7 +802,7 @@ Crossings
      - ``hclk``
      - used directly as the slave's synchronous reset, since AHB-Lite
        releases it on an ``hclk`` edge
-   * - ``hresetn``
+   * - ``hresetn``, registered in ``hclk``
      - ``core_clk`` (core half of the register handshake)
      - reset synchronizer
 
