@@ -286,17 +286,31 @@ Mutants
 ~~~~~~~
 
 ``signoff run signoff/ulm_top.toml --only coverage,mutants``, run on 28
-December 2026 against the RTL of commit 6153252 (the AHB-Lite reset release
-and the port's TX mends) with the bench that has the ahbreset run, caught 27
-of 30 mutants (90%, bar 85%) and 19 of 20 in control logic (95%, bar 70%),
-and reached 98.6% of lines and 98.7% of branches. Its survivors are the two
-argued below (``bank_frames`` of ``ulm_ingress.sv`` and ``lane_up[0]`` of
-``ulm_port.sv:165``) and a control mutant new to the draw,
-``ulm_row_pipe.sv:19`` with the reset of a crossbar status stage stuck
-inactive (the net also resets bank 7's ``u_return_control``). Each stage on
-that net takes its input from registers that the same core reset clears, so
-every reset of at least two cycles flushes it, and the specification asks
-for 16. No run shows it, and it was not proved.
+December 2026 against the RTL of commit 87c704d (the AHB-Lite reset release,
+the registered bus reset into the core clock and the port's TX mends) with
+the bench that has the ahbreset run, caught 27 of 30 mutants (90%, bar 85%)
+and 19 of 20 in control logic (95%, bar 70%), and reached 98.6% of lines and
+98.7% of branches. Its survivors are the two argued below (``bank_frames`` of
+``ulm_ingress.sv`` and ``lane_up[0]`` of ``ulm_port.sv:165``) and two new to
+the draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - ``ulm_ahb_regs.sv:86``, ``acknowledge_sync`` stuck at 0 where
+       ``WAIT`` raises ``hreadyout``
+     - the slave still leaves ``WAIT`` and loads ``hrdata`` on the
+       acknowledge, and raises ``hreadyout`` in the next cycle from
+       ``IDLE``, so every access takes one more wait state. The interface
+       gives no count of wait states, so no check that it supports can tell
+   * - ``ulm_row_pipe.sv:19``, the reset of a crossbar status stage stuck
+       inactive (control; the net also resets bank 7's
+       ``u_return_control``)
+     - each stage on that net takes its input from registers that the same
+       core reset clears, so every reset of at least two cycles flushes it,
+       and the specification asks for 16. Not proved
 
 ``signoff run signoff/ulm_top.toml --only mutants --out build/mut1``, run
 on 25 December 2026 at 16:12 UTC against the frozen RTL of commit bca65fc
