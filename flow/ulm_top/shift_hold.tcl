@@ -63,15 +63,29 @@ proc clock_mux {port} {
   lindex $muxes 0
 }
 
-# A mux's input on the scan side: the one whose driver reads scan_clk behind its port buffer
+# A mux's input on the scan side: the one whose driver reads scan_clk behind its port buffer.
+# The tree stage's repair may put buffers on the scan_clk net ahead of that driver, where
+# synthesis shares it between the hclk and core_clk muxes, so buffers are followed back.
 set scan_net [inner_net scan_clk]
+proc from_scan_net {net depth} {
+  if {$net eq $::scan_net} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$depth == 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver getInst] findITerm A]
+  expr {[$input getNet] ne "NULL" && [from_scan_net [$input getNet] [expr {$depth - 1}]]}
+}
+
 proc scan_input {mux} {
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     foreach input [[$driver getInst] getITerms] {
-      if {[$input getNet] eq $::scan_net} {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [from_scan_net [$input getNet] 4]} {
         return $iterm
       }
     }
