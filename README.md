@@ -14,74 +14,45 @@ AHB-Lite register block).
 
 The design is **not signed off**: the partition is, the top is not.
 
-The release run (runs/ulm_top_release_1.rst) is `make signoff` in a fresh
-clone with an empty build folder, started at 09:11 UTC on 2026-12-27 and
-ended at 18:37, its last commit ae97f5e (restarted twice in the same folder
-for flow changes, and resumed once after a stop; the record says
-which stage each commit reached). Its figures below carry its name.
-Release 1.0 is this run's layout at commit ae97f5e, the best routed top so
-far; it is not signed off, and its misses are listed below and in
-signoff/pending.
+The RTL was last changed at commit 6153252, which mends seven faults: the
+AHB-Lite slave now takes `hresetn` as its synchronous reset (a transfer in
+the first cycle after reset was lost, and `hreadyout` was low in reset); the
+TX link layer writes whenever the TX FIFO has room instead of pacing by a
+level estimate, and the idle ALIGN comes from the FIFO's read side every 128
+link words (the eight-ALIGN run was broken by an IDLE, and after a core reset
+at a lower gear ALIGNs came every 6 to 31 words); the TX FIFO's core half arms
+only after it has seen the TX side in reset; `CREDITS[31:16]` shows the limit
+last sent and `REPLAYS` counts replay starts. Each fault has a check in the
+benches that fails on the RTL before (commit cf6c803) and passes now.
+Synthesis maps every synchronous reset as one gate at the register's D,
+which the four-state simulation of the netlists needs.
 
-- The partition: `SIGNOFF PASS ulm_port: 28 passed` (lock N/A in that
-  clone, which has no specification folder beside it; CI runs it), and the
-  same with `signoff run --release`. It came out byte for byte build 8.
-- The top: `SIGNOFF FAIL ulm_top (not signed off): 25 passed; failed:
-  exceptions; open: ir, slack, record`. Routing (0 router violations), DRC,
-  LVS, clocks, parasitics and electrical pass for the first time in one run.
-  Setup misses by 51.1 ps at SS into `u_port7/reg_addr[0]` and shift hold by
-  7.1 ps at FF (14 endpoints each); IR is the `tool:` row (3.21% at the
-  partitions' current nodes, 0.945% with their current spread along their
-  pins); two shift cuts of the top's SDC matched no path on the partition's
-  views and failed the exceptions check (removed since); the record is from
-  build 11. `signoff run --release` on the top, started beside its regular
-  sign-off, was killed by the kernel's out-of-memory handler after 11
-  minutes; started again at 18:49, after the regular sign-off had ended, it
-  gave no verdict, because the machine was replaced before it ended.
-- The own scripts: scan shift of both levels and the chain check pass;
-  flat timing fails (setup -72.1 ps at SS, hold -5.6 ps at FF, shift hold
-  -53.5 ps at FF); the flat core clock is 640.4 ps with 98.4 ps of skew
-  against 595 and 100 ps; Gray buses, clock slew, four-state, channels,
-  SLVT and the spread IR analysis pass; utilization and the IR sum fail.
-- Build 13 (runs/ulm_top_pair_stages.rst, a debug build from the release
-  run's global placement, commit e1bdaf7 and after) moves the crossbar's
-  register stages to their pairs of partitions, where global placement had
-  left the east outer stage 375 um from port 7, and lays every level of the
-  partition trunk on M6, where four legs had run on M4 with 30 fF of
-  coupling. Its final stage reads setup -47.3 ps (the register ports met,
-  the worst path now port 0's egress word register, which global placement
-  had left 530 um from its pin), and 619.5 ps of core clock insertion with
-  95.1 ps of skew (release run: 626.5 and 109.0 ps); flat, 622.0 ps with
-  83.3 ps of skew and setup -46.2 ps. One SRAM pin is left open by its
-  route, so it is a debug build; it was not signed off. A trial that also
-  moved the crossbar's registers beside the partitions' core pins (build
-  14) looked well at placement but worse at global route (setup -157.1
-  against -90.2 ps), and the flow does not use it.
-- Builds 15 to 17 (runs/ulm_top_host_cut.rst, on a replaced machine from an
-  empty build folder at commit 77901c3) add the shift cut of the host and
-  AHB-Lite inputs, whose release sign-off missed shift hold at
-  `host_in_sof[1]`. Build 15 is build 13's flow with the cut and reads
-  build 13's figures at global route to the tenth (setup -90.2 ps); build
-  17 repeats build 14 with the cut and reads build 14's (-157.1 ps), so the
-  cut was not what held build 14 back: a register moved beside its
-  partition's pin takes the long wire onto the path before it. A third
-  trial that also placed the outer ports' first row stage mid-row (build
-  16) read -247.5 ps. Build 15 was routed; its route left the same SRAM
-  pin open as build 13's, so it too is a debug build. The pin repair now
-  reaches that pin along a free track (tried on build 15's route), from the
-  next build on. Build 15's final stage reads setup -53.5 ps and 618.3 ps
-  of core clock insertion with 94.3 ps of skew. Sign-off's timing groups
-  alone on it (`--only timing`): slack open at -53.5 ps setup (7
-  endpoints, port 0's egress word register) and -8.4 ps shift hold at FF
-  (5 endpoints inside the top; the `host_in_sof[1]` miss is gone), slew
-  9.8 ps over the limit at six scan enable leaves at FF, and the open pin's
-  net without parasitics. Flat: setup -18.2 ps, hold -12.0 ps at FF.
-
-signoff/pending lists every miss with its figure.
-
-The RTL is frozen at commit bca65fc. Synthesis has changed since: it maps
-every synchronous reset as one gate at the register's D, which the
-four-state simulation of the netlists needs.
+- The partition, build 9 on that RTL (runs/ulm_port_mends.rst, commit
+  9efe16b): `SIGNOFF PASS ulm_port: 28 passed` in a whole run with
+  `--record`, setup +15.9 ps, hold +2.1 ps, IR 0.801% VDD and 0.833% VSS.
+  Port throughput 1.000 words a cycle and 17.9 core cycles from NAC to
+  replay; mutants 29 of 30 and 19 of 20.
+- The top, build 18 on that RTL and partition build 9's views
+  (runs/ulm_top_mends.rst, flow of commit 04baec6): global route with no
+  overflow and, read on the trunk's estimate, only port 0's egress word
+  register failing setup (-18.8 ps, 3 endpoints); routed and ECO figures
+  follow in the record as the build goes on. No sign-off has run on it.
+- The top's last sign-off is the release run's (runs/ulm_top_release_1.rst,
+  `make signoff` from a fresh clone, last commit ae97f5e, on the RTL before
+  the mends): `SIGNOFF FAIL ulm_top (not signed off): 25 passed; failed:
+  exceptions; open: ir, slack, record`, with setup -51.1 ps at SS into
+  `u_port7/reg_addr[0]` and shift hold -7.1 ps at FF. Release 1.0 is that
+  layout, not signed off. Builds 13 to 17 (runs/ulm_top_pair_stages.rst,
+  runs/ulm_top_host_cut.rst) moved the crossbar's register stages to their
+  pairs of partitions, laid the partition trunk on M6 and cut the host and
+  AHB-Lite inputs in shift. Build 15, their last routed build, read setup
+  -53.5 ps (port 0's egress word register, far from its pin) and 618.3 ps of
+  core clock insertion with 94.3 ps of skew; sign-off's timing groups alone
+  on it read slack and electrical open (six scan enable leaves at 329.8 ps
+  slew at FF) and one SRAM pin without a wire.
+- The top bench on the mended RTL: all eleven runs pass under sign-off
+  (`--only design,bench`), host throughput 4.000 words a cycle; mutants 27
+  of 30 and 19 of 20.
 
 ## Targets and results
 
@@ -91,32 +62,32 @@ commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `ulm_port` cells | about 22,000 | 26,439 synthesized; 33,982 placed after the tree, hold repair and the ECO rounds (sign-off's placed_cells) | runs/ulm_port_closure_3.rst, build 8, b2788af; the release run rebuilt it byte for byte |
-| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +15.4 ps (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af; the release run rebuilt it byte for byte |
-| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | func +38.7 ps SS, +11.7 ps FF; shift +38.7 ps SS, +1.0 ps FF (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af; the release run rebuilt it byte for byte |
+| `ulm_port` cells | about 22,000 | 26,339 synthesized; 33,741 placed after the tree, hold repair and the ECO rounds (final stage report) | runs/ulm_port_mends.rst, build 9, 9efe16b |
+| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +15.9 ps (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
+| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | func +39.4 ps SS, +11.8 ps FF; shift +39.4 ps SS, +5.3 ps FF (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
 | RMMI at the top pins, routed (through the port strip) | 892 ps budgets, slack >= 0 | setup: TX +22.5 ps, RX +107.6 ps worst over the ports (the final stage report on the views); functional hold met at every corner (sign-off) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| symbol clock insertion and skew | at most 350 ps, 80 ps | flat over both levels (`make clock_tree`): worst insertion 239.2 ps, worst skew 16.9 ps; in the partition, from its pin with the strip's 27 ps as source latency: tx 125.8 to 135.2 ps, rx 216.3 to 248.2 ps | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_closure_3.rst, build 8 |
-| TX port flop insertion | at most 250 ps | 126.1 ps flat (`make clock_tree`); 135.2 ps in the partition's final stage report | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_closure_3.rst, build 8 |
-| core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.8 to 264.5 ps, skew 61.7 ps (own tree, final stage report) | runs/ulm_port_closure_3.rst, build 8, b2788af; the release run rebuilt it byte for byte |
+| symbol clock insertion and skew | at most 350 ps, 80 ps | flat over both levels (`make clock_tree`): worst insertion 239.2 ps, worst skew 16.9 ps; in the partition, from its pin with the strip's 27 ps as source latency: tx 129.3 to 134.6 ps, rx 216.7 to 259.2 ps (build 9's final stage report) | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_mends.rst, build 9, 9efe16b |
+| TX port flop insertion | at most 250 ps | 126.1 ps flat (`make clock_tree`, release run); 134.6 ps in build 9's final stage report | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_mends.rst, build 9, 9efe16b |
+| core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.6 to 270.4 ps, skew 67.9 ps (own tree, final stage report), a miss | runs/ulm_port_mends.rst, build 9, 9efe16b |
 | core_clk insertion from the top root | at most 595 ps, skew 100 ps | release run, routed and extracted (final stage): the top's registers 549.1 to 603.3 ps, the partition pins 333.5 to 367.0 ps plus 184.0 to 259.5 ps inside (derated), so 626.5 ps of insertion and 109.0 ps of skew, a miss; flat over both levels (`make clock_tree`): 541.9 to 640.4 ps, skew 98.4 ps. Build 13 (trunk on M6 with end buffers): 619.5 ps and 95.1 ps at its final stage. Build 15: 618.3 ps and 94.3 ps at its final stage, flat 620.9 ps and 80.8 ps | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13, e1bdaf7; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
 | Gray buses | delay 600 ps, skew 120 ps | 302.8 ps, 24.5 ps worst over four buses at SS (`make gray_bus`; doc/figures/gray_table.rst) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| `ulm_port` static IR drop | at most 1% | 0.923% VDD, 0.782% VSS (sign-off) | runs/ulm_port_closure_3.rst, build 8, b2788af; the release run rebuilt it byte for byte |
-| hold buffers | under 5% of cells | partition 1,393 at the tree stage of build 8 (4.1% of its placed cells); top, release run: 2,081 at the tree stage (140 on scan links, 907 on functional paths, 1,034 at ports), 2,201 in the shift stage and 354 in the ECO rounds, 4,636 of the top's 53,004 placed cells (8.7%) | runs/ulm_port_closure_3.rst; runs/ulm_top_release_1.rst, release run, ae97f5e |
+| `ulm_port` static IR drop | at most 1% | 0.801% VDD, 0.833% VSS (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
+| hold buffers | under 5% of cells | partition 1,382 at the tree stage of build 9 (4.3% of its 32,339 placed cells); top, release run: 2,081 at the tree stage (140 on scan links, 907 on functional paths, 1,034 at ports), 2,201 in the shift stage and 354 in the ECO rounds, 4,636 of the top's 53,004 placed cells (8.7%) | runs/ulm_port_mends.rst; runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` routing | no violation | 0 router violations after the route and each ECO round; sign-off routing and LVS pass | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 3 of 3) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` static IR drop | at most 2% (the top's share) | 0.938% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`); sign-off 3.14% and 3.21% at partition nodes, where it draws each partition's current at one node (a `tool:` row, tried again on this run) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` slack, routed and extracted | slack >= 0 | sign-off: func setup -51.1 ps at SS (14 endpoints, `u_port7/reg_addr[0]`), shift hold -7.1 ps at FF (14 endpoints, `host_in_sof[1]`), every other mode and corner met. Build 13's final stage: setup -47.3 ps (the register ports met). Build 15, sign-off's timing groups alone: setup -53.5 ps at SS (7 endpoints), shift hold -8.4 ps at FF (5 endpoints) | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
-| slew | at most 320 ps | partition: 0 pins over, worst 296.7 ps (sign-off, build 8); top: 0 pins over (sign-off's electrical check, release run); build 15: 6 pins over at FF, worst 329.8 ps at a scan enable leaf | runs/ulm_port_closure_3.rst; runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
+| slew | at most 320 ps | partition: 0 pins over, worst 303.0 ps (sign-off, build 9); top: 0 pins over (sign-off's electrical check, release run); build 15: 6 pins over at FF, worst 329.8 ps at a scan enable leaf | runs/ulm_port_mends.rst; runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
 | `ulm_top` own cells | about 16,000 | 30,757 synthesized, 53,004 placed (sign-off) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off, bench check, a797573 |
-| host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench, workload run, 87f32fa |
-| NAC to first replayed symbol | at most 32 core cycles | 17.4 (worst over the nac run) | partition sign-off, bench check, a797573 |
+| port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off of build 9, bench check, 9efe16b |
+| host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench under sign-off (`--only design,bench`), workload run, 7e910dc |
+| NAC to first replayed symbol | at most 32 core cycles | 17.9 (worst over the nac run) | partition sign-off of build 9, bench check, 9efe16b |
 | partition starting utilization | 54% | 54.44% on the outline frozen with the RTL; the own check's band of 0.1 points fails | `make utilization`, runs/ulm_port_closure_1.rst, a797573 |
 | outlines | partition at most 14,302 um2, top at most 282,511 um2 | 14,301.9 um2 (183.924 x 77.760 um); 281,524.6 um2 (1511.136 x 186.300 um), sign-off's goals pass | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | channels between partitions | at most 12 um | 4.428 um, on the 4.320 um port strip (own channel check) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | SLVT share | at most 35% | 8.3% partition, 3.8% of the top's own cells, 7.5% flat (`make slvt`) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 100% and 95% (sign-off); `ulm_top` 28 of 30, 19 of 20 | partition sign-off; doc/verification_top.rst |
-| coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.3% and 98.2% | doc/verification.rst, doc/verification_top.rst |
+| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 29 of 30 and 19 of 20 (sign-off of build 9); `ulm_top` 27 of 30, 19 of 20 (`--only coverage,mutants`) | partition sign-off; doc/verification_top.rst |
+| coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.6% and 98.7% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains and `ulm_top` 72 chains on their final netlists, 2,319 shift cycles, with every RMMI input random on each shift cycle | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | four-state simulation | no control output unknown after reset | pass on the RTL of both levels and on both final netlists (partition 0 of 25,867 samples unknown, top 0 of 254,971) | runs/ulm_top_route_5.rst, a797573 and 6bd0876 |
 
@@ -170,9 +141,15 @@ signoff/pending lists each miss with its figure. In short:
   the specification's *Sizing* corrects the plan.
 - Weaknesses seen and not yet acted on: with a NAC arriving during hibernate
   entry the port replays some frames twice before its restore AFC, which the
-  specification allows but wastes the link; the TX link layer keeps the TX
-  FIFO short by a line-rate estimate, not by the FIFO's level; the port's
-  initialisation count has no reset, by design. Chains now change clock
+  specification allows but wastes the link; the TX link layer now fills
+  the TX FIFO while frames stream, so a replay that starts then waits behind
+  up to 8 words (the 32-cycle NAC figure is for the TX idle); the port's
+  initialisation count has no reset, by design. A lane whose writer starts
+  2.5 to 4.5 symbols into its ALIGN run finds no partner for the rest of
+  the run, and deskew flags faults and an overflow until the next idle
+  ALIGN, at any depth (seen in a module-level simulation of the elastic
+  buffers and deskew outside the repository, 25 of 480 runs with random
+  lane starts; the port bench does not start a lane that late). Chains now change clock
   leaf about once a leaf, and their scan wiring grew from about 16 mm to
   115 mm in the partition. The partition's views are written without the
   SDC's derates, so the top's view-based hold at the partition pins can be
