@@ -62,3 +62,14 @@ fails:
    u_crossbar.gen_port[0].gen_stage[0].gen_rx.u_rx_data.d[11]$_DFF_P_/D 1263.6 1281.8 -18.2 (VIOLATED)
    u_crossbar.gen_port[0].gen_stage[0].gen_rx.u_rx_data.d[34]$_DFF_P_/D 1263.8 1267.5  -3.7 (VIOLATED)
    u_port2/reg_addr[2] (ulm_port)                                        877.0  870.8    6.2 (MET)
+
+Route: 0 violations, and the route's macro pin repair reported ``0 macro
+pins without a wire, 0 left``, so bank 3's ``wd_in[58]``, left open by builds
+13 and 15, has its wire. Extracted at the first ECO round's start: setup
+-67.6 ps and hold -17.9 ps; that round's repair (43 setup endpoints, 93 hold
+buffers) ended at 0.0 and +6.0 ps on its estimates, and its route at 0
+violations after three passes (176, 3, 0). The second round started at
+-182.9 ps of setup and +4.4 ps of hold on its extraction, with 5 of the 71
+trunk taps late after trimming, and its repair ended at -15.6 ps; this
+record was written while its route ran (02:50 UTC on 29 December), and the
+later stages are not in it.
