@@ -362,3 +362,11 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - not routed
      - insertion 563.3 ps, skew 84.3 ps (global route)
+   * - :doc:`ulm_top_mends` build 18: the mended RTL (87c704d) on partition build 9's views, from an empty folder (flow 04baec6)
+     - final, stream; not signed off
+     - -13.5 (final stage; -9.1 on a maximum-delay bound)
+     - not read
+     - +18.4 (SS); +3.9 (FF)
+     - 0
+     - 0 after the route and both ECO rounds; no SRAM pin open
+     - insertion 623.4 ps, skew 97.1 ps

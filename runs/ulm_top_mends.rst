@@ -70,6 +70,46 @@ pins without a wire, 0 left``, so bank 3's ``wd_in[58]``, left open by builds
 buffers) ended at 0.0 and +6.0 ps on its estimates, and its route at 0
 violations after three passes (176, 3, 0). The second round started at
 -182.9 ps of setup and +4.4 ps of hold on its extraction, with 5 of the 71
-trunk taps late after trimming, and its repair ended at -15.6 ps; this
-record was written while its route ran (02:50 UTC on 29 December), and the
-later stages are not in it.
+trunk taps late after trimming, and its repair ended at -15.6 ps; its route
+ended at 0 violations after four passes (4,898, 248, 80, 0). The second round
+is the top's last (``ECO_LAST``).
+
+Final stage (extracted, SS with the late derate for setup, SS and FF for
+hold; ``build/ulm_top/final_report.txt`` and ``final.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build 15
+     - build 18
+   * - setup, core_clk
+     - -53.5 ps (port 0's egress word register)
+     - -13.5 ps
+   * - maximum-delay group
+     - met
+     - -9.1 ps, ``u_ahb_regs.held_block[0]`` into ``answer_rdata[0]`` (the
+       600 ps bound on the held request fields into the core clock), and
+       -2.2 ps and less into ``irq_enable``
+   * - hold, SS and FF
+     - +18.7 and +4.7 ps
+     - +18.4 and +3.9 ps (core_clk), +19.1 and +6.1 ps (hclk)
+   * - TX symbol clock setup at the pins
+     - +22.5 ps
+     - +73.4 ps worst over the ports
+   * - core clock insertion and skew, SS
+     - 618.3 ps, 94.3 ps
+     - 623.4 ps, 97.1 ps (the top's registers 540.1 to 596.3 ps, the
+       partition pins 343.1 to 358.0 ps plus 183.1 to 265.4 ps inside)
+   * - SRAM pins without a wire
+     - 1 (bank 3's ``wd_in[58]``)
+     - 0
+
+.. image:: ulm_top_build18.png
+   :alt: ulm_top build 18 after the final stage
+
+The build reached the final stage and its stream at 03:00 UTC on 29 December.
+Sign-off has not run on it, nor flat timing, the clock tree script or the
+other own checks: the whole top sign-off takes over two hours and did not fit
+in the session. The held-field bound is new at this stage; in build 15 the
+same path met, and it was not traced further.

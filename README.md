@@ -34,12 +34,11 @@ which the four-state simulation of the netlists needs.
   replay; mutants 29 of 30 and 19 of 20.
 - The top, build 18 on that RTL and partition build 9's views
   (runs/ulm_top_mends.rst, flow of commit 04baec6): global route with no
-  overflow and, read on the trunk's estimate, only port 0's egress word
-  register failing setup (-18.8 ps, 3 endpoints); routed with 0 violations
-  and no SRAM pin left open; extracted at the first ECO round setup -67.6
-  ps and hold -17.9 ps, and -182.9 ps of setup at the second round's start.
-  The build was in its second ECO round when this was written; no sign-off
-  has run on it.
+  overflow; routed with 0 violations and no SRAM pin left open. Its final
+  stage reads setup -13.5 ps at SS (build 15: -53.5 ps), -9.1 ps on the
+  600 ps bound from the AHB-Lite slave's held request fields into the core
+  clock, hold +3.9 ps at FF, and 623.4 ps of core clock insertion with 97.1
+  ps of skew. No sign-off, flat timing or own check has run on it yet.
 - The top's last sign-off is the release run's (runs/ulm_top_release_1.rst,
   `make signoff` from a fresh clone, last commit ae97f5e, on the RTL before
   the mends): `SIGNOFF FAIL ulm_top (not signed off): 25 passed; failed:
