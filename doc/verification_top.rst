@@ -108,7 +108,10 @@ Runs
    * - ``+test=close``
      - Port 2 leaves hibernate while the engine, acting on ``host_space``
        eight cycles old, is in mid-frame and sends beats with words for port 2
-       and three other ports. Words sent after ``host_space`` closes must
+       and three other ports. The engine pauses port 2 at a frame boundary
+       for the exit write and begins a maximum-size frame as the write
+       completes, so the close falls mid-frame whatever the random frame
+       lengths before it. Words sent after ``host_space`` closes must
        arrive behind the parked words, and the other ports keep their space
        and ``host_in_ready`` through the close period.
      - close period of 16 cycles

@@ -1465,7 +1465,16 @@ module ulm_top_tb;
     ahb_write(port_address(port, CTRL), 32'h0000_000B);
     wait_port_state(port, 3, 4000);
     wait_cycles(100);
+
+    // Exit with a maximum-size frame under way
+    // After an end of frame the engine waits for a host_space seen since, so a close in that gap finds no word
+    // in flight. We start a 71-cycle frame as the write completes, and the close follows the write by about
+    // 43 cycles, so it falls mid-frame whatever the lengths of the random frames before.
+    frame_length[port] = MAX_PAYLOAD;
+    stop_at_boundary[port] = 1'b1;
+    while (current_position[port] != 0) @(posedge core_clk);
     ahb_write(port_address(port, CTRL), 32'h0000_000A);
+    stop_at_boundary[port] = 1'b0;
 
     drop_cycle = -1;
     was_open = 1'b0;
