@@ -102,7 +102,7 @@ reason = "core_rst_n is released through the core clock's synchronizer; hresetn 
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "bus_reset_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
 reason = "in test_mode the synchronized resets are held released, so shift is not cut"
 
