@@ -75,13 +75,16 @@ ECO_SCRIPTS := flow/ulm_top/eco_extract.tcl flow/ulm_top/net_names.tcl flow/ulm_
 # in build 11 the first round left setup at -15.7 ps and hold at FF at -10.2 ps once its changed
 # nets were routed (its own figures on their estimates: -17.4 and +6.0 ps). A second round run
 # on that database in a debug folder ended at -5.3 ps and -2.6 ps on the final stage's timing.
+# A third argument lists sessions run between the shift and functional ones, with the settings in
+# the fourth.
 define top_eco_round
 $(OUT)/$(1).key: $(OUT)/$(2).odb FORCE
-	@$$(STAMP) $$@ $(OUT)/$(2).odb $(ECO_SCRIPTS) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(SDC_SHIFT) $(PARTITION_VIEWS) $(CORNER_VIEWS) $(VIEWS)/$(PARTITION)_shift_SS.lib $(VIEWS)/$(PARTITION)_shift_FF.lib flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $$(SETTINGS) ECO_SOURCE=$(2)
+	@$$(STAMP) $$@ $(OUT)/$(2).odb $(ECO_SCRIPTS) $(3) flow/common/load.tcl flow/ulm_top/partition.tcl $(CONFIG) $(SDC_FUNC) $(SDC_SHIFT) $(PARTITION_VIEWS) $(CORNER_VIEWS) $(VIEWS)/$(PARTITION)_shift_SS.lib $(VIEWS)/$(PARTITION)_shift_FF.lib flow/ulm_top/clock.tcl flow/ulm_top/pass_through.tcl $$(SETTINGS) ECO_SOURCE=$(2) $(4)
 
 $(OUT)/$(1).odb: $(OUT)/$(1).key
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_extract.log flow/ulm_top/eco_extract.tcl >/dev/null
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_shift.log flow/ulm_top/eco_shift.tcl >/dev/null
+	$(foreach script,$(3),$(4) ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_$(subst eco_,,$(basename $(notdir $(script)))).log $(script) >/dev/null &&) true
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1).log flow/ulm_top/eco.tcl >/dev/null
 	rm -f $(OUT)/$(1)_route_*.log
 	for attempt in 1 2 3; do \
@@ -90,7 +93,15 @@ $(OUT)/$(1).odb: $(OUT)/$(1).key
 endef
 $(eval $(call top_eco_round,9_eco,9_route))
 $(eval $(call top_eco_round,9_eco2,9_eco))
-ECO_LAST := 9_eco2
+
+# Third round: the hclk registers' scan clock from a core clock leaf (eco_scan_tap.tcl), then
+# registers late at D and early at QN moved to the middle of their input's buffer chain and setup
+# repaired with a margin (eco_pull.tcl). Build 18's second round left the held AHB-Lite fields
+# missing hold in shift at FF and the 600 ps bound at SS, and port 7's egress word register at
+# -13.5 ps, 450 um from its partition pin.
+ECO_PULL_SETTINGS := ECO_PULL_SLACK_PS=15 ECO_PULL_OUTPUT_SLACK_PS=300 ECO_PULL_SETUP_MARGIN_PS=10
+$(eval $(call top_eco_round,9_eco3,9_eco2,flow/ulm_top/eco_scan_tap.tcl flow/ulm_top/eco_pull.tcl,$(ECO_PULL_SETTINGS)))
+ECO_LAST := 9_eco3
 
 # Hand-off database, DEF, netlist and extracted parasitics
 $(OUT)/final.key: $(OUT)/$(ECO_LAST).odb FORCE
