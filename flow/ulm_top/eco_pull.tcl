@@ -179,11 +179,42 @@ puts "eco pull: $pulled registers pulled toward their inputs"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# Slew on the moved registers' long nets first: in the first attempt of build 18's third round,
+# their scan inputs read up to 1,265.7 ps after the functional session, which had kept the
+# extracted wires of every net whose pins had not changed
+repair_design
+
 # Setup with a margin against the functional session's route
 repair_timing -setup -setup_margin $::env(ECO_PULL_SETUP_MARGIN_PS) -skip_buffer_removal
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# The functional session estimates only nets whose pins differ from the record, so the nets of
+# the moved registers are marked there as changed
+set moved_nets {}
+foreach candidate $candidates {
+  foreach iterm [[[lindex $candidate 0] getInst] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set moved_nets [$net getName] 1
+  }
+}
+set record_name $out_dir/$::env(ECO_STAGE)_start.txt
+set record [open $record_name]
+set marked [open $record_name.new w]
+set marks 0
+while {[gets $record line] >= 0} {
+  if {[lindex $line 0] eq "net" && [dict exists $moved_nets [lindex $line 1]]} {
+    set line [list net [lindex $line 1] moved]
+    incr marks
+  }
+  puts $marked $line
+}
+close $record
+close $marked
+file rename -force $record_name.new $record_name
+puts "eco pull: $marks nets of moved registers marked as changed"
 
 # The functional session reads the shift session's database
 write_db $out_dir/$::env(ECO_STAGE)_shift.odb
