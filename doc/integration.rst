@@ -198,8 +198,9 @@ below them, so their insertion is the partition's own tree plus the short
 pass-through. ``scan_clk`` reaches each partition through the partition's
 own ``scan_clk`` pin, about 860 ps at SS on average. The top's core registers
 get it through the core trunk and a short delay line on the scan input of the
-core clock mux, and the hclk registers through about 35 buffers on the scan
-input of the hclk mux, so that the mean arrivals of the three groups meet.
+core clock mux. The hclk registers get it from a leaf of the core trunk,
+gated with ``test_mode`` onto the scan input of the hclk mux, so that they
+follow the core registers at every corner.
 Over every register the arrival still spreads from 472.5 ps to 1093.9 ps at
 SS on build 11 over build 8 (463.7 to 1261.9 ps on an earlier layout, from a
 partition's TX port flops on the ``tx_symclk`` domain's mux to core registers

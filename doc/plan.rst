@@ -948,10 +948,14 @@ a buffered net from the north centre, so the central partitions would take it
 about 440 ps before the end ones at SS. The shift stage puts a delay line of
 BUFx2 cells ahead of each partition pin that is more than half a 20 ps step
 early, up to the latest pin. It then delays the scan input of the top's
-``core_clk`` mux up to the partitions' mean register arrival, and that of the
-``hclk`` mux up to the top's core registers. The ECO repairs shift hold again
-on the extracted wires, since the ``hclk`` line speeds up more from SS to FF
-than the core clock's trunk.
+``core_clk`` mux up to the partitions' mean register arrival. The ``hclk``
+mux takes its scan input from a leaf of the core trunk, gated with
+``test_mode``, which the last ECO round connects on the routed top. A delay
+line of cells there would speed up more from SS to FF than the trunk, whose
+delay is mostly wire: with one, the hclk registers clocked 174 ps before the
+core registers at FF, and the held request fields then needed hold buffers in
+shift that broke their 600 ps bound at SS. The ECO repairs shift hold again
+on the extracted wires.
 
 Power grid
 ----------

@@ -108,8 +108,109 @@ hold; ``build/ulm_top/final_report.txt`` and ``final.log``):
 .. image:: ulm_top_build18.png
    :alt: ulm_top build 18 after the final stage
 
-The build reached the final stage and its stream at 03:00 UTC on 29 December.
-Sign-off has not run on it, nor flat timing, the clock tree script or the
-other own checks: the whole top sign-off takes over two hours and did not fit
-in the session. The held-field bound is new at this stage; in build 15 the
-same path met, and it was not traced further.
+The second round's final stage and stream were written at 03:00 UTC on 29
+December. Build 18 as the rest of this record describes it adds a third ECO
+round (``9_eco3``, commits db364ed and 7dccd3e) on that database.
+
+Sign-off on the second round
+----------------------------
+
+A whole sign-off on the second round's stream (``signoff run
+signoff/ulm_top.toml``, sign-off 1.6d) ended ``SIGNOFF FAIL ulm_top (not
+signed off): 22 passed; failed: gatesim, crossings, parasitics, electrical,
+exceptions; open: ir, slack, record``. Three of the fails were rows of
+signoff/pending that nothing failed under any more (bank 3's open SRAM pin,
+the scan enable leaves' slew and the removed RMMI shift cuts), so the rows
+went. The ``close`` run of the top bench failed from seed 3 at RTL as well as
+on both netlists: a random frame for port 2 ended two cycles before its
+``host_space`` closed, so no word was in flight, and the run now starts a
+maximum-size frame with the exit write (commit dd788cc). The shift-mode
+crossing entry named ``bus_reset_n``, which crosses nothing in shift; with
+``core_rst_n`` alone, ``--only crossings`` passed 8 of 8. DRC, LVS, grid,
+power and clocks passed. The timing read:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.013494 ns, u_port7/core_rx_data[22] to u_crossbar.gen_port[7].gen_stage[0].gen_rx.u_rx_data.d[22]$_DFF_P_/D; 24 of 22826 endpoints miss
+   fail hold/shift/FF: -0.023176 ns, u_ahb_regs.held_index[2]$_DFFE_PP_/QN to reg_addr_centre[2]$_DFFE_PP_/D; 12 of 20583 endpoints miss
+
+Two causes
+----------
+
+The held AHB-Lite fields (``u_ahb_regs.held_*``) go from ``hclk`` registers
+into core clock registers under a 600 ps bound in the functional mode. In
+shift both groups take ``scan_clk``, the core registers through the core
+trunk and the hclk registers through a line of 39 BUFx2 cells on the hclk
+mux's scan input, which the shift stage balanced against the trunk at SS. The
+trunk's delay is mostly wire and hardly changes from SS to FF, the line's is
+all cells: at FF the hclk registers took ``scan_clk`` at 481.9 ps and
+``reg_addr_centre[2]`` at 656.0 ps. Every shift session of the ECO put hold
+buffers on the held fields for that 174 ps, and every functional session
+then missed the 600 ps bound at SS on the same paths (-9.1 ps after the
+second round, -67.0 ps once the third round's shift session had added two
+more). Sizing could not serve both corners. A trial that lengthened the line
+instead failed core-to-hclk hold at SS after three buffers (-16.1 ps at
+``u_ahb_regs.u_acknowledge_sync.stage[0][0]``), since its 20 ps at FF are 55
+ps at SS.
+
+Port 7's egress word register (``d[22]``, the register beside the partition
+in the RTL) sat 450 um west of its partition pin behind eight repair buffers,
+with 709.6 ps to spare at its output. Global placement had pulled it and its
+neighbours to the centre, where their outputs go.
+
+The third round
+---------------
+
+Two sessions run between the round's shift and functional sessions:
+
+* ``eco_scan_tap.tcl`` gates the hclk mux's scan input from the nearest core
+  clock leaf (``clknet_leaf_12_core_clk_tap_31_out``, 9.2 um away) with
+  ``test_mode`` in a new AND2, removes the delay line, repairs shift hold on
+  the new arrivals (-71.9 ps at ``bus_reset_n``, the hrdata scan inputs and
+  data pins, to +6.0 ps) and then removes each hold buffer after the held
+  registers whose paths keep the hold margin without it: 538 of 539.
+* ``eco_pull.tcl`` moves each register that is within 15 ps of setup at D,
+  has at least 300 ps at QN and sits behind three or more single-load
+  buffers, to the middle of that chain, with the clock and scan enable of the
+  nearest register on an ungated core leaf. It moved 13 registers (ports 0, 1
+  and 7's egress words) 161 to 364 um, repaired slew on their new nets, and
+  repaired setup with a 10 ps margin: -338.0 ps after the moves (their
+  outputs unbuffered), +10.2 ps after. The nets of the moved registers are
+  marked as changed in the round's record, so that the functional session
+  estimates them: a first attempt without that read 1,265.7 ps of slew at the
+  moved registers' scan inputs and -49.5 ps of setup after the functional
+  session, and was stopped in its route.
+
+The functional session then read +4.2 ps of setup and +6.0 ps of hold and
+added 271 cells and resized 36. The route stopped twice at a pin without
+access point (DRT-1231) and passed the third time, with 6,022, 196, 92, 1, 1
+and 0 violations; no macro pin was left without a wire.
+
+Final stage on the third round (extracted; ``final_report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second round
+     - third round
+   * - setup, core_clk (SS)
+     - -13.5 ps
+     - +2.1 ps
+   * - maximum-delay group (SS)
+     - -9.1 ps
+     - +110.2 ps
+   * - hold, core_clk, SS and FF
+     - +18.4 and +3.9 ps
+     - +17.4 and +4.5 ps
+   * - hold, hclk, SS and FF
+     - +19.1 and +6.1 ps
+     - +19.4 and +6.0 ps
+   * - TNS (SS)
+     - -83.0 ps
+     - 0.0 ps
+
+The final stage's clock line for ``core_clk`` now counts the hclk registers
+too (OpenSTA's ``all_registers -clock`` follows the new gate whatever the
+case analysis on ``test_mode``), so its insertion and skew figures are not
+read here.
