@@ -49,9 +49,24 @@ proc measure {label clock pins max_limit skew_limit} {
   return [list $pass $high $skew $latest]
 }
 
+# all_registers -clock follows the core clock through the test_mode gate onto the hclk mux's
+# scan input whatever the case analysis, so registers of another clock are left out
+set other_pins {}
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq $core_clock} continue
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set other_pins [get_full_name $pin] 1
+  }
+}
+set core_pins {}
+foreach pin [all_registers -clock [get_clocks $core_clock] -clock_pins] {
+  if {![dict exists $other_pins [get_full_name $pin]]} {
+    lappend core_pins $pin
+  }
+}
+
 set pass 1
-lassign [measure $core_clock $core_clock [all_registers -clock [get_clocks $core_clock] -clock_pins] \
-  $::env(CORE_MAX_PS) $::env(CORE_SKEW_PS)] ok core_high core_skew
+lassign [measure $core_clock $core_clock $core_pins $::env(CORE_MAX_PS) $::env(CORE_SKEW_PS)] ok core_high core_skew
 set pass [expr {$pass && $ok}]
 
 set symbol_high 0.0
