@@ -362,11 +362,19 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - not routed
      - insertion 563.3 ps, skew 84.3 ps (global route)
-   * - :doc:`ulm_top_mends` build 18: the mended RTL (87c704d) on partition build 9's views, from an empty folder (flow 04baec6)
-     - final, stream; not signed off
+   * - :doc:`ulm_top_mends` build 18: the mended RTL (87c704d) on partition build 9's views, from an empty folder (flow 04baec6), two ECO rounds
+     - final, stream; sign-off failed (slack -13.5 ps, shift hold -23.2 ps)
      - -13.5 (final stage; -9.1 on a maximum-delay bound)
-     - not read
+     - -83.0 (final stage)
      - +18.4 (SS); +3.9 (FF)
      - 0
      - 0 after the route and both ECO rounds; no SRAM pin open
      - insertion 623.4 ps, skew 97.1 ps
+   * - :doc:`ulm_top_mends` build 18, third ECO round: the hclk scan clock from a core leaf, 13 registers pulled (7dccd3e)
+     - final, stream; ``SIGNOFF OPEN`` (28 passed; ir open, a ``tool:`` row)
+     - +2.1 (sign-off)
+     - 0.0 (final stage)
+     - +17.4 (SS); +4.5 (FF, sign-off)
+     - 0
+     - 0 after the third round's route; sign-off DRC and LVS pass
+     - flat 627.8 ps, skew 87.7 ps

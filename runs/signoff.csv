@@ -17,16 +17,16 @@ ulm_port,wire_length_um,448236
 ulm_top,bench_host_words_per_cycle,4
 ulm_top,bench_workload_end_ns,1659.2
 ulm_top,bench_workload_start_ns,771.2
-ulm_top,cell_area_um2,8693.7
-ulm_top,core_area_um2,269307
-ulm_top,die_area_um2,272956
-ulm_top,excepted_endpoints,310
-ulm_top,exceptions,19
-ulm_top,hold_slack_ns,-0.074041
+ulm_top,cell_area_um2,8931.53
+ulm_top,core_area_um2,277863
+ulm_top,die_area_um2,281525
+ulm_top,excepted_endpoints,683
+ulm_top,exceptions,20
+ulm_top,hold_slack_ns,0.00449
 ulm_top,max_delays_ns,0.6
 ulm_top,period_ns,0.8888
-ulm_top,power_mw,310.083
-ulm_top,setup_slack_ns,-0.141528
-ulm_top,synth_cells,29746
-ulm_top,timed_endpoints,45193
-ulm_top,wire_length_um,944540
+ulm_top,power_mw,372.102
+ulm_top,setup_slack_ns,0.002081
+ulm_top,synth_cells,30829
+ulm_top,timed_endpoints,44907
+ulm_top,wire_length_um,1.03889e+06

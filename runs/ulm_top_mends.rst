@@ -214,3 +214,48 @@ The final stage's clock line for ``core_clk`` now counts the hclk registers
 too (OpenSTA's ``all_registers -clock`` follows the new gate whatever the
 case analysis on ``test_mode``), so its insertion and skew figures are not
 read here.
+
+Sign-off on the third round
+---------------------------
+
+A whole sign-off with ``--record`` on the third round's stream ended:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 3671 s
+   OPEN  ir           0 of 2 items passed, 6627 s
+           fail drop/VDD: 3.1327 % (at most 2), 21.9 mV at u_port1 (284.634, 41.397)
+           fail drop/VSS: 3.1927 % (at most 2), 22.3 mV at u_port0 (96.282, 41.013)
+   SIGNOFF OPEN ulm_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +2.1 ps and hold +4.5 ps over 44,907 timed endpoints; gatesim (22
+of 22), crossings, electrical, parasitics, exceptions, DRC and LVS pass. The
+IR item is the ``tool:`` row of signoff/pending, with the same figures as
+on the second round. runs/signoff.csv holds the run's 16 recorded figures.
+
+The project's own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan_sim`` (final databases of both levels)
+     - pass, 72 chains, 2,315 shift cycles
+   * - ``make fourstate_netlist``
+     - pass, 0 of 25,867 and 0 of 254,971 samples unknown
+   * - ``make clock_tree``
+     - fail, core clock 627.8 ps of insertion (595), skew 87.7 ps; symbol
+       clocks 250.1 ps and 18.1 ps, TX port flops 125.4 ps
+   * - ``make flat_timing``
+     - fail, func setup -15.4 ps at SS (20 endpoints into ``u_port2``),
+       shift hold -62.1 ps at FF (111 endpoints from ``u_port4/core_rx_data``)
+   * - ``make ir_sum``
+     - fail, 3.934% VDD and 4.025% VSS against 3%
+   * - ``make gray_bus``
+     - pass, 311.4 ps and 42.6 ps
+
+``make clock_tree`` first read 508.2 ps of skew, since ``all_registers
+-clock`` counts the hclk registers as core clock sinks through the new gate;
+the script now leaves out registers of another clock (commit 77e0c17). The clock table's script has the same fault and was not rerun.
+``make ir_spread``, utilization and SLVT were not run on this layout.

@@ -10,9 +10,9 @@ eight times, and the top `ulm_top` (a frame store of sixteen 256x64 SRAMs in
 eight banks, the port-to-bank crossbar, a 256-bit host stream each way and an
 AHB-Lite register block).
 
-![ulm_top as the release run left it (runs/ulm_top_release_1.rst, commit ae97f5e; the final stage's picture, reduced with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre; not signed off](runs/ulm_top_release_1.png)
+![ulm_top build 18 after its third ECO round (runs/ulm_top_mends.rst, commit 7dccd3e; the final stage's picture, reduced with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre](runs/ulm_top_build18.png)
 
-The design is **not signed off**: the partition is, the top is not.
+The design is **not signed off**: the partition is; the top passes every sign-off check but IR drop, which stays open on a fault of the sign-off command's IR step (a `tool:` row), and misses the core clock insertion and flat timing in the project's own checks.
 
 The RTL was last changed at commit 6153252, which mends seven faults: the
 AHB-Lite slave now takes `hresetn` as its synchronous reset (a transfer in
@@ -33,25 +33,22 @@ which the four-state simulation of the netlists needs.
   Port throughput 1.000 words a cycle and 17.9 core cycles from NAC to
   replay; mutants 29 of 30 and 19 of 20.
 - The top, build 18 on that RTL and partition build 9's views
-  (runs/ulm_top_mends.rst, flow of commit 04baec6): global route with no
-  overflow; routed with 0 violations and no SRAM pin left open. Its final
-  stage reads setup -13.5 ps at SS (build 15: -53.5 ps), -9.1 ps on the
-  600 ps bound from the AHB-Lite slave's held request fields into the core
-  clock, hold +3.9 ps at FF, and 623.4 ps of core clock insertion with 97.1
-  ps of skew. No sign-off, flat timing or own check has run on it yet.
-- The top's last sign-off is the release run's (runs/ulm_top_release_1.rst,
-  `make signoff` from a fresh clone, last commit ae97f5e, on the RTL before
-  the mends): `SIGNOFF FAIL ulm_top (not signed off): 25 passed; failed:
-  exceptions; open: ir, slack, record`, with setup -51.1 ps at SS into
-  `u_port7/reg_addr[0]` and shift hold -7.1 ps at FF. Release 1.0 is that
-  layout, not signed off. Builds 13 to 17 (runs/ulm_top_pair_stages.rst,
-  runs/ulm_top_host_cut.rst) moved the crossbar's register stages to their
-  pairs of partitions, laid the partition trunk on M6 and cut the host and
-  AHB-Lite inputs in shift. Build 15, their last routed build, read setup
-  -53.5 ps (port 0's egress word register, far from its pin) and 618.3 ps of
-  core clock insertion with 94.3 ps of skew; sign-off's timing groups alone
-  on it read slack and electrical open (six scan enable leaves at 329.8 ps
-  slew at FF) and one SRAM pin without a wire.
+  (runs/ulm_top_mends.rst, flow of commit 7dccd3e): routed with 0
+  violations and no SRAM pin open, then three ECO rounds. The third gates
+  the hclk registers' scan clock from a core clock leaf, which removes a
+  174 ps skew at FF between the hclk and core registers in shift, and pulls
+  13 egress word registers back toward their partition pins. Its final
+  stage reads setup +2.1 ps at SS, +110.2 ps on the 600 ps held-field
+  bound, hold +4.5 ps at FF. A whole sign-off with `--record` on it reads
+  `SIGNOFF OPEN ulm_top (not signed off): 28 passed; open: ir`, with setup
+  +2.1 ps and hold +4.5 ps over 44,907 timed endpoints in both modes and
+  corners; runs/signoff.csv holds its figures.
+- Before the third round, a whole sign-off of build 18 read setup -13.5 ps
+  at SS and shift hold -23.2 ps at FF, and failed the `close` run of the
+  top bench from seed 3 (a fault of the bench, mended in commit dd788cc) and
+  a crossing entry that named `bus_reset_n` in shift (mended in 7d8b49e).
+  The release run (runs/ulm_top_release_1.rst, commit ae97f5e, on the RTL
+  before the mends) is release 1.0, not signed off.
 - The top bench on the mended RTL: all eleven runs pass under sign-off
   (`--only design,bench`), host throughput 4.000 words a cycle; mutants 27
   of 30 and 19 of 20.
@@ -67,20 +64,20 @@ commit of the flow that made it.
 | `ulm_port` cells | about 22,000 | 26,339 synthesized; 33,741 placed after the tree, hold repair and the ECO rounds (final stage report) | runs/ulm_port_mends.rst, build 9, 9efe16b |
 | `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +15.9 ps (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
 | `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | func +39.4 ps SS, +11.8 ps FF; shift +39.4 ps SS, +5.3 ps FF (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
-| RMMI at the top pins, routed (through the port strip) | 892 ps budgets, slack >= 0 | setup: TX +22.5 ps, RX +107.6 ps worst over the ports (the final stage report on the views); functional hold met at every corner (sign-off) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| symbol clock insertion and skew | at most 350 ps, 80 ps | flat over both levels (`make clock_tree`): worst insertion 239.2 ps, worst skew 16.9 ps; in the partition, from its pin with the strip's 27 ps as source latency: tx 129.3 to 134.6 ps, rx 216.7 to 259.2 ps (build 9's final stage report) | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_mends.rst, build 9, 9efe16b |
-| TX port flop insertion | at most 250 ps | 126.1 ps flat (`make clock_tree`, release run); 134.6 ps in build 9's final stage report | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_port_mends.rst, build 9, 9efe16b |
+| RMMI at the top pins, routed (through the port strip) | 892 ps budgets, slack >= 0 | setup: TX +73.4 ps, RX +148.7 ps worst over the ports (the final stage report on the views); met in every mode and corner (sign-off) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| symbol clock insertion and skew | at most 350 ps, 80 ps | flat over both levels (`make clock_tree`, build 18): worst insertion 250.1 ps, worst skew 18.1 ps; in the partition, from its pin with the strip's 27 ps as source latency: tx 129.3 to 134.6 ps, rx 216.7 to 259.2 ps (build 9's final stage report) | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_port_mends.rst, build 9, 9efe16b |
+| TX port flop insertion | at most 250 ps | 125.4 ps flat (`make clock_tree`, build 18); 134.6 ps in build 9's final stage report | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_port_mends.rst, build 9, 9efe16b |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.6 to 270.4 ps, skew 67.9 ps (own tree, final stage report), a miss | runs/ulm_port_mends.rst, build 9, 9efe16b |
-| core_clk insertion from the top root | at most 595 ps, skew 100 ps | release run, routed and extracted (final stage): the top's registers 549.1 to 603.3 ps, the partition pins 333.5 to 367.0 ps plus 184.0 to 259.5 ps inside (derated), so 626.5 ps of insertion and 109.0 ps of skew, a miss; flat over both levels (`make clock_tree`): 541.9 to 640.4 ps, skew 98.4 ps. Build 13 (trunk on M6 with end buffers): 619.5 ps and 95.1 ps at its final stage. Build 15: 618.3 ps and 94.3 ps at its final stage, flat 620.9 ps and 80.8 ps | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13, e1bdaf7; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
-| Gray buses | delay 600 ps, skew 120 ps | 302.8 ps, 24.5 ps worst over four buses at SS (`make gray_bus`; doc/figures/gray_table.rst) | runs/ulm_top_release_1.rst, release run, ae97f5e |
+| core_clk insertion from the top root | at most 595 ps, skew 100 ps | flat over both levels (`make clock_tree`, build 18): 540.1 to 627.8 ps over 99,954 sinks, skew 87.7 ps, an insertion miss; the release run read 640.4 and 98.4 ps flat | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_top_release_1.rst, release run, ae97f5e |
+| Gray buses | delay 600 ps, skew 120 ps | 311.4 ps, 42.6 ps worst over four buses at SS (`make gray_bus` on partition build 9; doc/figures/gray_table.rst) | runs/ulm_port_mends.rst, build 9, 9efe16b |
 | `ulm_port` static IR drop | at most 1% | 0.801% VDD, 0.833% VSS (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
 | hold buffers | under 5% of cells | partition 1,382 at the tree stage of build 9 (4.3% of its 32,339 placed cells); top, release run: 2,081 at the tree stage (140 on scan links, 907 on functional paths, 1,034 at ports), 2,201 in the shift stage and 354 in the ECO rounds, 4,636 of the top's 53,004 placed cells (8.7%) | runs/ulm_port_mends.rst; runs/ulm_top_release_1.rst, release run, ae97f5e |
-| `ulm_top` routing | no violation | 0 router violations after the route and each ECO round; sign-off routing and LVS pass | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 3 of 3) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| `ulm_top` static IR drop | at most 2% (the top's share) | 0.938% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`); sign-off 3.14% and 3.21% at partition nodes, where it draws each partition's current at one node (a `tool:` row, tried again on this run) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| `ulm_top` slack, routed and extracted | slack >= 0 | sign-off: func setup -51.1 ps at SS (14 endpoints, `u_port7/reg_addr[0]`), shift hold -7.1 ps at FF (14 endpoints, `host_in_sof[1]`), every other mode and corner met. Build 13's final stage: setup -47.3 ps (the register ports met). Build 15, sign-off's timing groups alone: setup -53.5 ps at SS (7 endpoints), shift hold -8.4 ps at FF (5 endpoints) | runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_pair_stages.rst, build 13; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
-| slew | at most 320 ps | partition: 0 pins over, worst 303.0 ps (sign-off, build 9); top: 0 pins over (sign-off's electrical check, release run); build 15: 6 pins over at FF, worst 329.8 ps at a scan enable leaf | runs/ulm_port_mends.rst; runs/ulm_top_release_1.rst, release run, ae97f5e; runs/ulm_top_host_cut.rst, build 15, 77901c3 |
-| `ulm_top` own cells | about 16,000 | 30,757 synthesized, 53,004 placed (sign-off) | runs/ulm_top_release_1.rst, release run, ae97f5e |
+| `ulm_top` routing | no violation | 0 router violations after the route and each ECO round; sign-off routing, DRC and LVS pass | runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 3 of 3) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| `ulm_top` static IR drop | at most 2% (the top's share) | sign-off 3.13% VDD and 3.19% VSS at partition nodes on build 18, where it draws each partition's current at one node (a `tool:` row, tried again); 0.938% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`, release run, not rerun on build 18) | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_top_release_1.rst, release run, ae97f5e |
+| `ulm_top` slack, routed and extracted | slack >= 0 | sign-off: setup +2.1 ps, hold +4.5 ps, every mode and corner met (45 of 45); flat over both levels (`make flat_timing`): func setup -15.4 ps at SS into `u_port2`, shift hold -62.1 ps at FF from `u_port4/core_rx_data`, a miss | runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| slew | at most 320 ps | partition: 0 pins over, worst 303.0 ps (sign-off, build 9); top: 0 pins over (sign-off's electrical check, build 18) | runs/ulm_port_mends.rst; runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| `ulm_top` own cells | about 16,000 | 30,829 synthesized, 52,675 placed (sign-off) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off of build 9, bench check, 9efe16b |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench under sign-off (`--only design,bench`), workload run, 7e910dc |
 | NAC to first replayed symbol | at most 32 core cycles | 17.9 (worst over the nac run) | partition sign-off of build 9, bench check, 9efe16b |
@@ -88,54 +85,34 @@ commit of the flow that made it.
 | outlines | partition at most 14,302 um2, top at most 282,511 um2 | 14,301.9 um2 (183.924 x 77.760 um); 281,524.6 um2 (1511.136 x 186.300 um), sign-off's goals pass | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | channels between partitions | at most 12 um | 4.428 um, on the 4.320 um port strip (own channel check) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | SLVT share | at most 35% | 8.3% partition, 3.8% of the top's own cells, 7.5% flat (`make slvt`) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 29 of 30 and 19 of 20 (sign-off of build 9); `ulm_top` 27 of 30, 19 of 20 (`--only coverage,mutants`) | partition sign-off; doc/verification_top.rst |
+| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 29 of 30 and 19 of 20 (sign-off of build 9); `ulm_top` 27 of 30, 19 of 20 (sign-off of build 18) | partition and top sign-off; doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.6% and 98.7% | doc/verification.rst, doc/verification_top.rst |
-| scan shift simulation | every chain shifts | `ulm_port` 8 chains and `ulm_top` 72 chains on their final netlists, 2,319 shift cycles, with every RMMI input random on each shift cycle | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| four-state simulation | no control output unknown after reset | pass on the RTL of both levels and on both final netlists (partition 0 of 25,867 samples unknown, top 0 of 254,971) | runs/ulm_top_route_5.rst, a797573 and 6bd0876 |
+| scan shift simulation | every chain shifts | `ulm_port` 8 chains and `ulm_top` 72 chains on their final netlists, 2,315 shift cycles, with every RMMI, host and AHB-Lite input random on each shift cycle (`make scan_sim` on build 18 over build 9) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| four-state simulation | no control output unknown after reset | pass on the RTL of both levels and on both final netlists (partition 0 of 25,867 samples unknown, top 0 of 254,971; `make fourstate_netlist` on build 18 over build 9) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 
 ## What is open
 
 signoff/pending lists each miss with its figure. In short:
 
-- The core clock: the release run's final stage reads 626.5 ps of
-  insertion and 109.0 ps of skew (595 and 100 ps; flat, `make clock_tree`:
-  640.4 and 98.4 ps). The trunk reached the partition pins 44 to 72 ps later
-  routed than at the tree stage: four of its legs ran 188 um on M4, where
-  the router had dropped their spacing rule, with 30 fF of coupling to the
-  crossbar's wires. Build 13 lays every level on M6 and reads 619.5 and 95.1
-  ps, but its trunk nets still gain 5 to 19 fF of coupling once the signals
-  are routed (partition pins 295.8 ps at the tree stage, 340 to 360 ps
-  routed). The partition's own core tree is 202.8 to 264.5 ps against its
-  205 ps share, missed by three layouts of the tree.
-- Top setup: -51.1 ps at SS in the release run's sign-off, from the
-  crossbar's east outer register stage, which global placement had put 375
-  um from port 7's register pins; flat timing reads -72.1 ps on the same
-  paths. Build 13 moves the register stages to their pairs and meets the
-  register ports; its worst path (-47.3 ps) is the crossbar's RX data stage
-  of port 0, left near the centre in the same way. The partition's views
-  still leave the derates out of their checks.
-- Top shift hold: -7.1 ps at FF on 14 endpoints (`host_in_sof[1]` into
-  `lane_sof[1]`) in the release run's sign-off; the host inputs are now cut
-  in shift, and build 15's sign-off timing reads -8.4 ps at FF on 5
-  endpoints from `u_ahb_regs.held_block[0]` instead. Flat, functional hold at FF
-  (-5.6 ps) and shift hold (-24.4 ps SS, -53.5 ps FF) fail from
-  `u_port4/core_rx_data` into the crossbar's register beside it, which the
-  top's timing on the partition's views reads as met.
-- The top's exceptions check failed on two shift cuts of the top's SDC
-  that match no path on the partition's views; they are removed, and flat
-  timing takes the partition's cuts at its pins instead; no sign-off has
-  run on the change.
-- The top's IR item is a `tool:` row: tried again on the release run,
-  sign-off drew each partition's current at one node and read 3.14% VDD and
-  3.21% VSS against the top's 2%, while the project's own analysis of the
-  same layout with the current spread along each partition's pins (`make
-  ir_spread`) reads 0.938% and 0.945%; the IR sum over both levels, which
-  adds sign-off's figures, fails at 4.07% against 3%.
-- Hold buffers are 8.7% of the top's placed cells in the release run
-  (4,636 of 53,004), against 5%.
-- Sign-off's record of the top is build 11's; it is written in a run of its
-  own (`signoff run --record`, which sign-off refuses beside `--release`),
-  not yet run on the release layout.
+- The core clock: flat over both levels (`make clock_tree`) build 18 reads
+  627.8 ps of insertion against 595 ps, with 87.7 ps of skew. The trunk
+  reaches the partition pins 44 to 72 ps later routed than at the tree stage,
+  since its nets gain coupling once the signals are routed, and the
+  partition's own core tree is 183 to 265 ps against its 205 ps share,
+  missed by three layouts of that tree.
+- Flat timing across both levels (`make flat_timing`) on build 18: func
+  setup -15.4 ps at SS from the crossbar's port 2 registers into `u_port2`,
+  and shift hold -62.1 ps at FF from `u_port4/core_rx_data` into the
+  crossbar's register beside it. Sign-off, which times the partitions by
+  their views, reads both as met.
+- The top's IR item is a `tool:` row: sign-off draws each partition's
+  current at one node and reads 3.13% VDD and 3.19% VSS on build 18 against
+  the top's 2%, while the project's own analysis with the current spread
+  along each partition's pins (`make ir_spread`) read 0.938% and 0.945% on
+  the release layout; the IR sum over both levels, which adds sign-off's
+  figures, reads 3.93% VDD and 4.03% VSS against 3%.
+- Hold buffers were 8.7% of the top's placed cells in the release run
+  (4,636 of 53,004), against 5%; build 18's count has not been taken.
 - The partition's starting utilization is 54.44% on the outline frozen with
   the RTL, outside the own check's 0.1-point band.
 - Sizes: the partition places about 27,000 cells before the tree against
@@ -155,10 +132,14 @@ signoff/pending lists each miss with its figure. In short:
   leaf about once a leaf, and their scan wiring grew from about 16 mm to
   115 mm in the partition. The partition's views are written without the
   SDC's derates, so the top's view-based hold at the partition pins can be
-  up to about 9 ps optimistic at FF; only flat timing judges it. The routes
-  of builds 13 and 15 left bank 3's `wd_in[58]` without a wire, 11.35 um
-  from its net's wire; the repair that now reaches it has run on build
-  15's route database only, not in a whole build.
+  up to about 9 ps optimistic at FF; only flat timing judges it. The
+  hclk registers' scan clock and the pulled egress registers exist only as
+  the third ECO round's edits on the routed top: the tree and shift stages
+  before the route still build the hclk delay line that the round removes.
+  OpenSTA's `all_registers -clock` counts the hclk registers as core clock
+  sinks through the new gate, so the final stage's core clock line does too
+  (the clock tree check leaves them out, the clock table's script does not
+  yet, so doc/figures/clock_table.rst still shows the release run).
 
 ## Using it
 
