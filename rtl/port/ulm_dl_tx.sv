@@ -3,8 +3,8 @@
 // The issue stage walks the frame table one link word a cycle (header, payload
 // read from ulm_replay, trailer), the words go through the SRAM stage and the
 // build stage, where the CRC is added, into a short frame word queue. The
-// output register takes ALIGN, INIT_REQ, AFC or NAC words ahead of frame
-// words and writes whenever the TX FIFO has room.
+// output register takes INIT_REQ, AFC or NAC words ahead of frame words and
+// writes whenever the TX FIFO has room, behind the ALIGN run of a lane start.
 // The frame to issue is chosen a cycle ahead. A decoded NAC chooses its
 // replay while its CRC is checked, and the replay issues once the check passes.
 module ulm_dl_tx (
@@ -30,6 +30,7 @@ module ulm_dl_tx (
   output logic [4:0]  acked_seq,
   output logic [15:0] tx_credit_limit,
   output logic        replay_active,
+  output logic        frames_drained,
   output logic        tx_drained,
 
   input  logic [4:0]  tail_seq,
@@ -53,6 +54,7 @@ module ulm_dl_tx (
   input  logic [15:0] replay_timeout,
   input  logic        lane_start,
   input  logic        tx_hold,
+  input  logic        ctrl_hold,
   input  logic        replay_req,
 
   output logic        ev_nac_received,
@@ -496,13 +498,20 @@ module ulm_dl_tx (
   end
 
   // output word selection
+  // The ALIGN run of a lane start is put in front of the output register, so
+  // a word that waits in the register, or is loaded in the cycle of the lane
+  // start, leaves after the run.
   logic [3:0]  align_left;
   logic [7:0]  init_timer;
   logic        init_due;
   logic        afc_local;
+  logic        run_align;
+  logic        out_valid;
+  logic        out_frame;
+  logic [63:0] out_data;
+  logic [7:0]  out_flags;
   logic        out_free;
   logic        load;
-  logic        send_align;
   logic        send_init;
   logic        send_ctrl;
   logic        send_frame;
@@ -510,12 +519,16 @@ module ulm_dl_tx (
   logic [7:0]  ctrl_code;
   logic [15:0] ctrl_crc;
 
-  assign out_free = !wr_valid || wr_ready;
+  assign run_align = align_left != 4'd0;
+  assign wr_valid = run_align || out_valid;
+  assign wr_data = run_align ? {8{8'hF7}} : out_data;
+  assign wr_flags = run_align ? 8'hFF : out_flags;
+
+  assign out_free = !out_valid || (wr_ready && !run_align);
   assign load = out_free && !tx_hold;
-  assign send_align = load && align_left != 4'd0;
-  assign send_init = load && !send_align && !link_up && init_due;
-  assign send_ctrl = load && !send_align && link_up && (afc_local || afc_due || nac_due);
-  assign send_frame = load && !send_align && !send_init && !send_ctrl && queue_count != 3'd0;
+  assign send_init = load && !link_up && init_due;
+  assign send_ctrl = load && link_up && !ctrl_hold && (afc_local || afc_due || nac_due);
+  assign send_frame = load && !send_init && !send_ctrl && queue_count != 3'd0;
   assign queue_pop = send_frame;
   assign ctrl_sent = send_ctrl;
   assign ev_nac_sent = send_ctrl && nac_due;
@@ -540,28 +553,27 @@ module ulm_dl_tx (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
+      out_valid <= 1'b0;
+      out_frame <= 1'b0;
     end else if (out_free) begin
-      wr_valid <= send_align || send_init || send_ctrl || send_frame;
+      out_valid <= send_init || send_ctrl || send_frame;
+      out_frame <= send_frame;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_align) begin
-      wr_data <= {8{8'hF7}};
-      wr_flags <= 8'hFF;
-    end else if (send_init || send_ctrl) begin
-      wr_data <= {ctrl_crc, ctrl_body};
-      wr_flags <= 8'h01;
+    if (send_init || send_ctrl) begin
+      out_data <= {ctrl_crc, ctrl_body};
+      out_flags <= 8'h01;
     end else if (send_frame) begin
-      {wr_flags, wr_data} <= queue[queue_head];
+      {out_flags, out_data} <= queue[queue_head];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || lane_start) begin
       align_left <= 4'd8;
-    end else if (send_align) begin
+    end else if (run_align && wr_ready) begin
       align_left <= align_left - 4'd1;
     end
   end
@@ -597,7 +609,8 @@ module ulm_dl_tx (
   assign acked_seq = acked;
   assign tx_credit_limit = peer_limit;
   assign replay_active = link_up && (pend || (state == BOUNDARY ? cand_replay : frame_is_replay));
-  assign tx_drained = state == BOUNDARY && cand_fresh && !cand_replay && tail_seq == next_seq
-                      && !s1_valid && !s2_valid && queue_count == 3'd0 && !wr_valid;
+  assign frames_drained = state == BOUNDARY && cand_fresh && !cand_replay && tail_seq == next_seq
+                          && !s1_valid && !s2_valid && queue_count == 3'd0 && !run_align && !out_frame;
+  assign tx_drained = frames_drained && !out_valid;
 
 endmodule

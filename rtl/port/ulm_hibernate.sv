@@ -19,6 +19,7 @@ module ulm_hibernate (
   output logic [2:0] phy_gear,
 
   input  logic       rx_ready,
+  input  logic       frames_drained,
   input  logic       tx_drained,
   input  logic       fifo_empty,
   output logic       quiet_req,
@@ -28,6 +29,7 @@ module ulm_hibernate (
 
   output logic       rx_hold,
   output logic       tx_hold,
+  output logic       ctrl_hold,
   output logic       restore,
   output logic       force_afc,
   output logic [2:0] state,
@@ -134,13 +136,13 @@ module ulm_hibernate (
 
   // outputs
   // The TX side stops its idle ALIGN words before ENTER, so that nothing leaves
-  // after the hibernate request. The request rises while the TX FIFO drains its
-  // last words and is a flop, as it crosses clocks.
+  // after the hibernate request. The request rises once every frame word has
+  // left the TX link layer, and is a flop, as it crosses clocks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_req <= 1'b0;
     end else begin
-      quiet_req <= (current == PARK && (quiet_req || (eod_seen && tx_drained))) || current == ENTER
+      quiet_req <= (current == PARK && (quiet_req || (eod_seen && frames_drained))) || current == ENTER
                    || current == HIBERNATED || current == EXIT;
     end
   end
@@ -162,6 +164,9 @@ module ulm_hibernate (
 
   assign rx_hold = current == HIBERNATED;
   assign tx_hold = current == ENTER || current == HIBERNATED || current == EXIT;
+  // AFC and NAC words wait at the end of PARK and RESTORE, so that the TX FIFO
+  // empties however short CTRL.afc_timeout is.
+  assign ctrl_hold = (current == PARK && quiet_req) || (current == RESTORE && afc_sent);
   assign restore = current == RESTORE && !restore_started;
   assign force_afc = current == RESTORE && restore_started && !afc_forced && !replay_active;
   assign state = current;

@@ -343,8 +343,10 @@ module ulm_port #(
   logic [7:0]  init_count;
   logic [15:0] tx_credit_limit;
   logic        replay_active;
+  logic        frames_drained;
   logic        tx_drained;
   logic        tx_hold;
+  logic        ctrl_hold;
   logic        restore;
   logic        lane_start;
   logic        tx_reset_q;
@@ -386,6 +388,7 @@ module ulm_port #(
     .acked_seq        (acked_seq),
     .tx_credit_limit  (tx_credit_limit),
     .replay_active    (replay_active),
+    .frames_drained   (frames_drained),
     .tx_drained       (tx_drained),
     .tail_seq         (tail_seq),
     .lookup_seq       (lookup_seq),
@@ -406,6 +409,7 @@ module ulm_port #(
     .replay_timeout   (replay_timeout),
     .lane_start       (lane_start),
     .tx_hold          (tx_hold),
+    .ctrl_hold        (ctrl_hold),
     .replay_req       (restore),
     .ev_nac_received  (ev_nac_received),
     .ev_nac_sent      (ev_nac_sent),
@@ -458,6 +462,7 @@ module ulm_port #(
     .phy_hibern8_ack  (phy_hibern8_ack),
     .phy_gear         (phy_gear),
     .rx_ready         (rx_ready),
+    .frames_drained   (frames_drained && write_idle),
     .tx_drained       (tx_drained && write_idle),
     .fifo_empty       (tx_empty),
     .quiet_req        (tx_quiet_req),
@@ -466,6 +471,7 @@ module ulm_port #(
     .ctrl_sent        (ctrl_sent),
     .rx_hold          (rx_hold),
     .tx_hold          (tx_hold),
+    .ctrl_hold        (ctrl_hold),
     .restore          (restore),
     .force_afc        (force_afc),
     .state            (hibernate_state),

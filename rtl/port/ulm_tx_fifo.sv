@@ -2,7 +2,7 @@
 // Each word is stored as its two lane halves. The write and read positions cross
 // as Gray codes through two-flop synchronizers. With no stored word the read side
 // sends IDLE on both lanes, or an ALIGN once 128 words have left since the last
-// one, unless the core side holds the link quiet. The core side takes words only
+// one or since the link was last held quiet. The core side takes words only
 // once it has seen the TX side pass through reset to read position 0.
 module ulm_tx_fifo (
   input  logic        clk,
@@ -182,9 +182,11 @@ module ulm_tx_fifo (
   assign stored_align = available && entry[rd_pos[2:0]][35:32] == 4'b1111;
   assign send_align = tx_active && !available && since_align[7] && !quiet;
 
-  // Words sent since the last ALIGN, held at 128
+  // Words sent since the last ALIGN, held at 128. The count stays at 0 while
+  // the link is quiet, so that no idle ALIGN can leave ahead of the ALIGN run
+  // that follows a hibernate exit.
   always_ff @(posedge tx_clk) begin
-    if (!tx_rst_n || stored_align || send_align) begin
+    if (!tx_rst_n || stored_align || send_align || quiet) begin
       since_align <= '0;
     end else if (!since_align[7]) begin
       since_align <= since_align + 8'd1;

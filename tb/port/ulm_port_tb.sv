@@ -226,8 +226,9 @@ module ulm_port_tb;
     tx_edges++;
   end
 
-  // ALIGN run after a lane start. A TX side that restarts sends IDLE first, so ALIGN words seen
-  // before the first other word are left from before the start and are not part of the run.
+  // ALIGN run after a lane start. A TX side that restarts sends IDLE first, so words seen before the
+  // first IDLE are left from before the start. After it, the first word other than IDLE must open a
+  // run of exactly eight ALIGN words.
   localparam int ALIGN_RUN = 8;
   localparam int ALIGN_RUN_WAIT = 400;
 
@@ -242,23 +243,24 @@ module ulm_port_tb;
   always @(posedge tx_symclk) begin
     if (run_armed) begin
       run_waited++;
-      if (is_align(tx_word)) begin
-        if (run_cleared) begin
-          run_length++;
-        end
+      if (is_align(tx_word) && run_cleared) begin
+        run_length++;
       end else if (run_length > 0) begin
-        if (run_length < ALIGN_RUN) begin
+        if (run_length != ALIGN_RUN) begin
           fail($sformatf("%s: run of %0d ALIGN words, then %s", run_what, run_length, word_name(tx_word)));
         end
         run_armed = 1'b0;
         runs_checked++;
         run_lengths.push_back(run_length);
-      end else begin
+      end else if (is_idle(tx_word)) begin
         run_cleared = 1'b1;
         if (run_waited > ALIGN_RUN_WAIT) begin
           fail($sformatf("%s: no ALIGN word within %0d symbols", run_what, ALIGN_RUN_WAIT));
           run_armed = 1'b0;
         end
+      end else if (run_cleared) begin
+        fail($sformatf("%s: %s ahead of the ALIGN run", run_what, word_name(tx_word)));
+        run_armed = 1'b0;
       end
     end
   end
@@ -737,7 +739,10 @@ module ulm_port_tb;
   // Where the last word is an idle ALIGN from the FIFO's read side, PARK ends on the quiet acknowledge
   // instead: the TX side's quiet synchronizer rose at that launch or up to three TX edges later, then
   // two core edges of the acknowledge, the state and the request flop, so 4 to 9 core edges at HS-G5.
-  // Counted only where park_eod came early enough not to decide the exit.
+  // Counted only where park_eod came early enough not to decide the exit. Its own path to the request
+  // (its flop, eod_seen, the quiet request, the quiet synchronizers both ways, the state and the request
+  // flop) is about nine core edges at HS-G5, so it must come at least six core edges before the last word.
+  localparam int HIB_REQ_EOD_LEAD = 6;
   localparam int HIB_REQ_EDGES = 5;
   localparam int HIB_REQ_AFTER_ALIGN_MIN = 4;
   localparam int HIB_REQ_AFTER_ALIGN_MAX = 9;
@@ -757,13 +762,13 @@ module ulm_port_tb;
         last_align = tx_launch_align[i];
       end
     end
-    if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= 2
+    if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= HIB_REQ_EOD_LEAD
         && last_align) begin
       if (core_edges_between(last, rise) < HIB_REQ_AFTER_ALIGN_MIN || core_edges_between(last, rise) > HIB_REQ_AFTER_ALIGN_MAX) begin
         fail($sformatf("phy_hibern8_req rose %0d core edges after an idle ALIGN, the last TX word, expected %0d to %0d",
                        core_edges_between(last, rise), HIB_REQ_AFTER_ALIGN_MIN, HIB_REQ_AFTER_ALIGN_MAX));
       end
-    end else if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= 2) begin
+    end else if (core_rst_n && !test_mode && last > 0.0 && !core_edge_near(last) && core_edges_between(park_eod_edge, last) >= HIB_REQ_EOD_LEAD) begin
       hib_exact_entries++;
       if (core_edges_between(last, rise) != HIB_REQ_EDGES) begin
         fail($sformatf("phy_hibern8_req rose %0d core edges after the last TX word, expected %0d",
@@ -2338,10 +2343,11 @@ module ulm_port_tb;
   endtask
 
   // Hibernate entry and exit at a gear on an idle link, with the ALIGN run after the exit watched if asked
-  task automatic hibernate_exit_at(input int gear, input bit watch_run, input string what);
+  task automatic hibernate_exit_at(input int gear, input bit watch_run, input string what, input int stay = 0);
     bit reached;
     reg_write_word(REG_CTRL, ctrl_value(gear, 1'b1));
     poll_state(HIB_HIBERNATED, 6000, {what, ": entry"}, reached);
+    wait_cycles(stay);
     if (watch_run) begin
       arm_align_run(what);
     end
@@ -2363,13 +2369,14 @@ module ulm_port_tb;
     wait_cycles(300);
   endtask
 
+  // The TX side stays in reset for two of its clocks after the write of 0, so the run is watched from then
   task automatic tx_reset_pulse(input int apart, input string what);
     reg_write_word(REG_CTRL, ctrl_value(5, 1'b0) | 32'h10);
-    arm_align_run(what);
     if (apart > 1) begin
       wait_cycles(apart - 1);
     end
     reg_write_word(REG_CTRL, ctrl_value(5, 1'b0));
+    arm_align_run(what);
   endtask
 
   // align: the eight-ALIGN run after each kind of lane start
@@ -2429,10 +2436,26 @@ module ulm_port_tb;
     dev.tolerant = 1'b0;
     dev.expect_clean = 1'b1;
 
+    // CTRL.tx_reset with an AFC due at almost any moment
+    for (int timeout = 12; timeout <= 30; timeout += 2) begin
+      reg_write_word(REG_AFC_TIMEOUT, timeout);
+      wait_cycles(50 + timeout);
+      tx_reset_pulse(1, $sformatf("CTRL.tx_reset with AFC_TIMEOUT %0d", timeout));
+      wait_align_run();
+      wait_quiet(20000, "CTRL.tx_reset with AFCs due");
+    end
+    reg_write_word(REG_AFC_TIMEOUT, 32'hFFFF);
+
     // Hibernate exits
     hibernate_exit_at(4, 1'b1, "hibernate exit to HS-G4");
     hibernate_exit_at(2, 1'b1, "hibernate exit to HS-G2");
     hibernate_exit_at(5, 1'b1, "hibernate exit to HS-G5");
+
+    // Hibernated for longer than AFC_TIMEOUT, so that an AFC is due as the port leaves EXIT
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+    hibernate_exit_at(5, 1'b1, "hibernate exit to HS-G5 with an AFC due", 400);
+    hibernate_exit_at(4, 1'b1, "hibernate exit to HS-G4 with an AFC due", 400);
+    hibernate_exit_at(5, 1'b1, "hibernate exit to HS-G5 with an AFC due", 400);
     begin
       string lengths;
       lengths = "";
@@ -2573,6 +2596,48 @@ module ulm_port_tb;
     traffic(6, 20);
     wait_quiet(20000, "frames at HS-G5 again");
     check_link_state("align_gap");
+  endtask
+
+  // hib_afc: hibernate entry and exit with AFC_TIMEOUT shorter than a word's time in the TX FIFO
+  task automatic hibernate_short_afc(input int gear, input int timeout);
+    bit reached;
+    int afcs;
+    string what;
+    what = $sformatf("HS-G%0d, AFC_TIMEOUT %0d", gear, timeout);
+    reg_write_word(REG_AFC_TIMEOUT, timeout);
+    wait_cycles(100);
+    reg_write_word(REG_CTRL, ctrl_value(gear, 1'b1));
+    poll_state(HIB_HIBERNATED, 6000, {what, ": entry"}, reached);
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+    wait_cycles(100);
+    reg_write_word(REG_AFC_TIMEOUT, timeout);
+    reg_write_word(REG_CTRL, ctrl_value(gear, 1'b0));
+    wait (!dev.hibernated);
+    poll_state(HIB_ACTIVE, 20000, {what, ": exit"}, reached);
+    if (park_req !== 1'b0) begin
+      fail($sformatf("%s: park_req still 1 in ACTIVE", what));
+    end
+
+    // AFC words go on as the timer asks
+    afcs = dev.afcs_received;
+    wait_cycles(int'(80.0 * gear_period(gear) / core_period));
+    if (dev.afcs_received - afcs < 10) begin
+      fail($sformatf("%s: %0d AFC words in 80 symbols after the exit", what, dev.afcs_received - afcs));
+    end
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+    wait_cycles(100);
+  endtask
+
+  task automatic run_hib_afc();
+    start_link(20);
+    hibernate_short_afc(5, 2);
+    hibernate_short_afc(5, 0);
+    hibernate_short_afc(4, 8);
+    hibernate_short_afc(1, 40);
+    hibernate_short_afc(5, 4);
+    traffic(6, 20);
+    wait_quiet(20000, "frames after short AFC timers");
+    check_link_state("hib_afc");
   endtask
 
   // credits: CREDITS[31:16] holds the RX credit limit last sent
@@ -2842,6 +2907,7 @@ module ulm_port_tb;
       "hib": begin
         run_hib();
         run_align_gap();
+        run_hib_afc();
       end
       "deskew": run_deskew();
       "rst_core": begin
