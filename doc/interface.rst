@@ -229,7 +229,7 @@ Port registers
    * - 9
      - ``CREDITS``
      - RO
-     - [15:0] TX credit limit last received, [31:16] RX credit limit last sent in an AFC, NAC or INIT_REQ
+     - [15:0] TX credit limit last received, [31:16] RX credit limit last sent in an AFC, NAC or INIT_REQ (reset 128)
    * - 10
      - ``FRAMES``
      - RO

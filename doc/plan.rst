@@ -424,7 +424,8 @@ rewind reaches the SRAM through a one-cycle path from a register.
 
 The time from the NAC's last symbol arriving on the RMMI, on the later lane,
 to the first replayed symbol leaving is at most 32 core cycles with the TX
-idle. The planned sum is:
+idle or at a frame boundary. A NAC that arrives while a frame is being sent
+also waits for the rest of that frame. The planned sum is:
 
 .. list-table::
    :header-rows: 1
@@ -472,14 +473,18 @@ When the FIFO holds no word, the read side sends IDLE on both lanes, or an
 ALIGN once 128 words have left since the last ALIGN, stored or inserted. It
 counts the words in ``tx_symclk``, so the interval does not depend on the
 gear. The hibernate manager can hold the link quiet, which stops the
-inserted ALIGN words. Its request crosses into ``tx_symclk`` through a
+inserted ALIGN words and holds the count at 0, so that after a hibernate exit
+the first ALIGN on the lanes is the first of the eight-ALIGN run. Its request crosses into ``tx_symclk`` through a
 two-flop synchronizer, and the read side's acknowledge comes back the same
 way.
 
 After ``core_rst_n`` or ``CTRL.tx_reset``, the core half takes words only
 once its synchronizers have shown the TX side in reset and then out of it at
 read position 0. Every word written after the reset therefore leaves,
-starting with the eight-ALIGN run.
+starting with the eight-ALIGN run. The TX link layer writes the run ahead of
+its output register, so a word loaded in the cycle of the lane start, or
+waiting in the register while the FIFO's core half is in reset, follows the
+run.
 
 Hibernate and gear change
 -------------------------
@@ -497,7 +502,7 @@ Hibernate is requested by writing ``CTRL.hibernate`` = 1 and ended by writing
      - normal traffic
      - ``CTRL.hibernate`` = 1 and ``park_busy`` = 0
    * - ``PARK``
-     - ``park_req`` = 1; takes every ``core_tx`` word ahead of ``park_eod``, then asks the TX FIFO to hold the link quiet
+     - ``park_req`` = 1; takes every ``core_tx`` word ahead of ``park_eod``; once every frame word has left the TX link layer, asks the TX FIFO to hold the link quiet and holds AFC and NAC words
      - ``park_eod`` seen, the link up, every queued frame sent once, TX FIFO empty, and the quiet request acknowledged by the TX side
    * - ``ENTER``
      - ``phy_hibern8_req`` = 1
@@ -509,11 +514,18 @@ Hibernate is requested by writing ``CTRL.hibernate`` = 1 and ended by writing
      - ``phy_hibern8_req`` = 0 with ``phy_gear`` from ``CTRL.gear``
      - ``phy_hibern8_ack`` = 0, both lanes up, out of reset and deskew locked
    * - ``RESTORE``
-     - eight ALIGN words, replay of every outstanding frame in order, an AFC with the current credit limit
+     - eight ALIGN words, replay of every outstanding frame in order, an AFC with the current credit limit; AFC and NAC words are then held
      - the replay has sent every outstanding frame, the AFC has been sent and the TX FIFO is empty
    * - ``UNPARK``
      - ``park_req`` = 0; the top drains the parked words into the port, then reopens the direct path
      - at once, back to ``ACTIVE``
+
+``PARK`` and ``RESTORE`` end only on an empty TX FIFO, and a word spends about
+three symbol clocks in it. With ``AFC_TIMEOUT`` below that, a new AFC would
+enter before the last one left, so AFC and NAC words are held at the end of
+both states. Those held in ``PARK`` go in ``RESTORE`` with its AFC, and those
+held in ``RESTORE`` once the port is ``ACTIVE`` again. Every value of
+``AFC_TIMEOUT``, 0 included, is allowed.
 
 Sequence numbers, outstanding frames and credits are kept through hibernate.
 The device model stops sending at a frame boundary when ``phy_hibern8_req``

@@ -140,6 +140,15 @@ runs named in the table.
        cycles of the specification's stage table from read and deskew to the
        TX FIFO write, then three ``tx_symclk`` edges (TX pointer synchronizer
        and output flop). At least four of the eight rounds must be compared.
+       Then NACs while frames stream: for each payload length of 1 to 6
+       words, twelve frames queued and a NAC sent at each symbol offset from
+       0 to length + 2 after the fourth header. A NAC is timed to the first
+       header of a frame already sent once, and one whose frames are all
+       acknowledged before any is sent again is not timed. The shortest time
+       of each length is the NAC that meets a frame boundary; the worst of
+       these is printed as ``FIGURE nac_boundary_replay_cycles`` and must be
+       at most 32 over at least 30 timed NACs. The longest time, which
+       includes the frame in progress, is reported.
        A NAC during a replay. A NAC with a bad CRC, which must start no
        replay for 200 cycles and count as a bad word. A corrupted AFC
        at a full window of 13 frames with the device's AFC timer off,
@@ -198,7 +207,8 @@ runs named in the table.
        Checks that ``phy_hibern8_req`` rises only after ``park_eod`` and after
        every word taken before it has been sent, that no frame follows
        ``phy_hibern8_req``, ``phy_gear`` at exit and ``hibernate_done`` at
-       entry and exit. Where ``park_eod`` came early, ``phy_hibern8_req`` must
+       entry and exit. Where ``park_eod`` came at least six core edges before
+       the last TX word's launch, ``phy_hibern8_req`` must
        rise exactly five core edges after the launch of the last TX word: the
        read pointer's two-flop synchronizer, the FIFO's empty flag, the
        hibernate state and the output flop. At least four of the nine entries
@@ -297,13 +307,18 @@ runs named in the table.
        at HS-G5, ``core_rst_n`` for 16 cycles started at core cycle 0, 1 and
        2 after a ``tx_symclk`` edge on an idle link and once while frames
        cross, ``CTRL.tx_reset`` written 1 and then 0 at the same three
-       offsets and once while frames cross, and hibernate exits to HS-G4,
-       HS-G2 and HS-G5. Words left on the lanes from before the start are
-       skipped up to the first word other than ALIGN. The first ALIGN after
-       that must be followed by at least seven more in consecutive symbol
-       clocks.
-     - eight ALIGN words in a row after each lane start
-     - pass, every run exactly eight words
+       offsets and once while frames cross, ten times with ``AFC_TIMEOUT``
+       at 12 to 30 in steps of 2, so that an AFC is due at almost any moment,
+       hibernate exits to HS-G4, HS-G2 and HS-G5, and three exits (HS-G5,
+       HS-G4, HS-G5) with ``AFC_TIMEOUT`` at 256 after 400 cycles in
+       ``HIBERNATED``, so that an AFC is due as the port leaves ``EXIT``. A
+       ``CTRL.tx_reset`` is watched from the write of 0, while the TX side is
+       still in reset. Words left on the lanes from before the start are
+       skipped up to the first IDLE. After it, the first word other than IDLE
+       must be an ALIGN, and the run must be exactly eight ALIGN words in
+       consecutive symbol clocks.
+     - eight ALIGN words in a row after each lane start, ahead of every other word
+     - pass, 25 runs of exactly eight words
    * - ``rst_core``, second part
      - The link at HS-G1 after a hibernate exit, idle, reset just after the
        ``tx_symclk`` edge at which the TX FIFO's read position reaches a
@@ -326,9 +341,15 @@ runs named in the table.
        128 words must lie between two idle ALIGN words. An ALIGN right after
        another is taken as part of a run, and a stretch with any other word
        in it is skipped and reported. Short frames each way at each gear, and
-       back to HS-G5 at the end.
+       back to HS-G5 at the end. Then hibernate entry and exit with short AFC
+       timers: ``AFC_TIMEOUT`` at 2 and 0 at HS-G5, 8 at HS-G4, 40 at HS-G1
+       and 4 for an entry from HS-G1 and an exit to HS-G5, written before the
+       entry and again while ``HIBERNATED``. Entry must reach ``HIBERNATED``
+       within 6,000 cycles and exit ``ACTIVE`` within 20,000 with
+       ``park_req`` at 0, and the device must receive at least ten AFCs in
+       the 80 symbols after the exit.
      - one ALIGN whenever the link is idle and 128 words have left since the
-       last, at every gear
+       last, at every gear; hibernate ends with every ``AFC_TIMEOUT``
      - pass, no stretch skipped
    * - ``rxerr``, second part
      - ``AFC_TIMEOUT`` at 20,000 and ``core_rx_ready`` low. The device sends a

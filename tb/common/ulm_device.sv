@@ -181,6 +181,7 @@ module ulm_device #(
   bit          in_frame = 0;
   int          nac_tag = 0;
   bit          nac_armed = 0;
+  bit          nac_replay_due = 0;
   bit          arm_latency = 0;
   logic [4:0]  last_ack_seq_sent = 5'd31;
 
@@ -534,6 +535,7 @@ module ulm_device #(
         if (arm_latency) begin
           nac_armed = 1'b1;
           nac_tag = 0;
+          nac_replay_due = rx_expected != port_next_seq;
         end
       end
       arm_latency = 1'b0;
@@ -1125,7 +1127,9 @@ module ulm_device #(
             nac_due = 1'b1;
           end
         end
-        if (nac_armed && nac_tag != 0) begin
+        // Timed to the replay's first header, a frame already sent once. A new frame's header that was in
+        // flight when the NAC arrived does not count.
+        if (nac_armed && nac_tag != 0 && data[12:8] != port_next_seq) begin
           latency = last_tx_edge - ((tag_time[0] > tag_time[1]) ? tag_time[0] : tag_time[1]);
           if (tag_seen[0] == 1 && tag_seen[1] == 1) begin
             nac_latency_ns = latency;

@@ -1197,6 +1197,60 @@ module ulm_port_tb;
     $display("FIGURE nac_replay_cycles %0.1f", dev.nac_latency_max_ns / core_period);
     expect_reg(REG_REPLAYS, 32'hFFFF, 32'd8, "REPLAYS after eight NACs");
 
+    // NAC to replay while frames stream. For each payload length of 1 to 6 words, a NAC leaves the device at
+    // each symbol offset after a header from the port. The shortest time of a length is the NAC that meets a
+    // frame boundary; the longer ones include the rest of the frame in progress, which the figure leaves out.
+    begin
+      real idle_max;
+      real boundary_worst;
+      real stream_worst;
+      int  samples;
+      idle_max = dev.nac_latency_max_ns;
+      boundary_worst = 0.0;
+      stream_worst = 0.0;
+      samples = 0;
+      for (int length = 1; length <= 6; length++) begin
+        real best;
+        best = 1.0e9;
+        for (int offset = 0; offset < length + 3; offset++) begin
+          count = dev.nac_latency_count;
+          headers = dev.port_headers;
+          for (int i = 0; i < 12; i++) begin
+            queue_tx_exact(length);
+          end
+          wait (dev.port_headers >= headers + 4);
+          repeat (offset) @(posedge tx_symclk);
+          dev.nac_now = 1'b1;
+          wait (dev.nac_armed);
+          // Where the device acknowledges every outstanding frame before the replay's first header, no
+          // frame is sent again and the NAC is not timed
+          if (dev.nac_replay_due) begin
+            for (int waited = 0; waited < 600 && dev.nac_latency_count == count; waited++) begin
+              wait_cycles(1);
+            end
+            if (dev.nac_latency_count != count) begin
+              latency = dev.nac_latency_ns / core_period;
+              samples++;
+              best = latency < best ? latency : best;
+              stream_worst = latency > stream_worst ? latency : stream_worst;
+            end
+          end
+          wait_quiet(8000, "NAC while frames stream");
+          dev.nac_armed = 1'b0;
+        end
+        info($sformatf("frames of %0d words streaming: NAC to replay %0.1f core cycles at best", length, best));
+        boundary_worst = best > boundary_worst ? best : boundary_worst;
+      end
+      dev.nac_latency_max_ns = idle_max;
+      info($sformatf("%0d NACs while frames stream: %0.1f core cycles at a frame boundary, %0.1f with a frame in progress",
+                     samples, boundary_worst, stream_worst));
+      $display("FIGURE nac_boundary_replay_cycles %0.1f", boundary_worst);
+      if (samples < 30 || boundary_worst > 32.0) begin
+        fail($sformatf("NAC to replay at a frame boundary %0.1f core cycles over %0d NACs, at most 32 over 30 or more",
+                       boundary_worst, samples));
+      end
+    end
+
     // A NAC during a replay
     nac_round(5);
     dev.nac_on_replay = 1'b1;
