@@ -52,6 +52,10 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
 set_dont_use $dont_use_cells
 
+# Slew repaired to a limit under the library's 320 ps. Sign-off's extraction of the final
+# database read a pin at 0.02 ps over 320 ps that the last round had left just under it.
+set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+
 # The shift session's hold cells stay as they are
 set hold_cells [lsearch -all -inline -not $shift_cells port_buffer_*]
 if {[llength $hold_cells]} {

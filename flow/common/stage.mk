@@ -102,7 +102,7 @@ $(OUT)/chain_check.txt: $(OUT)/4_scan.odb $(OUT)/6_place.odb $(OUT)/final.odb sc
 # in a file of their own, which the earlier stages do not read.
 ECO_CONFIG := flow/$(LEVEL)/eco.mk
 include $(ECO_CONFIG)
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FUNC_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_PORT_BUFFER ECO_FAR_BUFFER ECO_TIGHT_REGISTERS ECO_TIGHT_UNCERTAINTY
+export ECO_MAX_SLEW_PS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FUNC_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_PORT_BUFFER ECO_FAR_BUFFER ECO_TIGHT_REGISTERS ECO_TIGHT_UNCERTAINTY
 ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco_shift.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_neighbours.tcl
 
 # Rounds: name, database before the round. The second starts from the first's routed wires,

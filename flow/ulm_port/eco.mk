@@ -12,6 +12,9 @@ ECO_FUNC_HOLD_MARGIN := 12
 # Output ports in scan shift: routing the new port buffers took 7.6 ps off their hold
 ECO_PORT_HOLD_MARGIN := 12
 
+# Slew limit of the repairs, 2% under the library's 320 ps
+ECO_MAX_SLEW_PS := 313.6
+
 # Buffer at each port whose net meets logic
 ECO_PORT_BUFFER := BUFx4_ASAP7_75t_L
 

@@ -2895,12 +2895,15 @@ module ulm_port_tb;
   end
 
   // The TX lanes carry power-up values until the core reset has reached the TX domain, which takes a core
-  // edge for the domain's run flop and up to two tx_symclk edges through its synchronizer
+  // edge for the domain's run flop and up to two tx_symclk edges through its synchronizer. In test mode
+  // the reset never reaches it, so the device stays tolerant.
   initial begin : tx_reset_reach
     dev.tolerant = 1'b1;
     @(posedge core_clk iff !core_rst_n);
     repeat (3) @(posedge tx_symclk);
-    dev.tolerant = 1'b0;
+    if (!test_mode) begin
+      dev.tolerant = 1'b0;
+    end
   end
 
   // Watchdog and dispatch
