@@ -3,8 +3,9 @@
 // The issue stage walks the frame table one link word a cycle (header, payload
 // read from ulm_replay, trailer), the words go through the SRAM stage and the
 // build stage, where the CRC is added, into a short frame word queue. The
-// output register takes INIT_REQ, AFC or NAC words ahead of frame words and
-// writes whenever the TX FIFO has room, behind the ALIGN run of a lane start.
+// output register takes INIT_REQ, AFC or NAC words ahead of frame words, but
+// never two control words in a row while a frame word waits, and writes
+// whenever the TX FIFO has room, behind the ALIGN run of a lane start.
 // The frame to issue is chosen a cycle ahead. A decoded NAC chooses its
 // replay while its CRC is checked, and the replay issues once the check passes.
 module ulm_dl_tx (
@@ -515,6 +516,8 @@ module ulm_dl_tx (
   logic        send_init;
   logic        send_ctrl;
   logic        send_frame;
+  logic        ctrl_last;
+  logic        frame_turn;
   logic [47:0] ctrl_body;
   logic [7:0]  ctrl_code;
   logic [15:0] ctrl_crc;
@@ -527,7 +530,10 @@ module ulm_dl_tx (
   assign out_free = !out_valid || (wr_ready && !run_align);
   assign load = out_free && !tx_hold;
   assign send_init = load && !link_up && init_due;
-  assign send_ctrl = load && link_up && !ctrl_hold && (afc_local || afc_due || nac_due);
+  // A frame word that waits behind a control word goes next, so AFC words that
+  // a short AFC_TIMEOUT asks for in every slot leave every other slot to frames
+  assign frame_turn = ctrl_last && queue_count != 3'd0;
+  assign send_ctrl = load && link_up && !ctrl_hold && !frame_turn && (afc_local || afc_due || nac_due);
   assign send_frame = load && !send_init && !send_ctrl && queue_count != 3'd0;
   assign queue_pop = send_frame;
   assign ctrl_sent = send_ctrl;
@@ -567,6 +573,14 @@ module ulm_dl_tx (
       out_flags <= 8'h01;
     end else if (send_frame) begin
       {out_flags, out_data} <= queue[queue_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_last <= 1'b0;
+    end else if (load) begin
+      ctrl_last <= send_ctrl;
     end
   end
 

@@ -2694,6 +2694,71 @@ module ulm_port_tb;
     check_link_state("hib_afc");
   endtask
 
+  // afc_share: frames leave while AFC_TIMEOUT asks for an AFC in every TX slot
+  task automatic frames_short_afc(input int gear, input int timeout);
+    int committed;
+    int afcs;
+    int words;
+    int limit;
+    int waited;
+    string what;
+    what = $sformatf("HS-G%0d, AFC_TIMEOUT %0d", gear, timeout);
+    reg_write_word(REG_AFC_TIMEOUT, 32'(timeout));
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'hFFFF);
+    wait_cycles(300);
+    committed = dev.frames_committed;
+    afcs = dev.afcs_received;
+    words = 0;
+    for (int i = 0; i < 12; i++) begin
+      queue_tx_exact(1 + i % 8);
+      words += 3 + i % 8;
+    end
+    // Control and frame words in turn, and a margin for the path through the port and the lanes
+    limit = int'(real'(2 * words + 40) * gear_period(gear) / core_period) + 300;
+    waited = 0;
+    while (waited < limit && !(int'(dev.frames_committed) - committed >= 12 && dev.expected_from_port() == 0)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (int'(dev.frames_committed) - committed < 12) begin
+      fail($sformatf("%s: %0d of 12 frames reached the device in %0d cycles", what,
+                     int'(dev.frames_committed) - committed, limit));
+    end else begin
+      info($sformatf("%s: 12 frames of %0d words in all reached the device in %0d cycles (limit %0d), %0d AFC words meanwhile",
+                     what, words, waited, limit, dev.afcs_received - afcs));
+    end
+    if (dev.afcs_received - afcs < 12) begin
+      fail($sformatf("%s: %0d AFC words while 12 frames were sent", what, dev.afcs_received - afcs));
+    end
+    reg_write_word(REG_AFC_TIMEOUT, 32'd512);
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'd2048);
+    wait_quiet(40000, what);
+    check_link_state(what);
+  endtask
+
+  task automatic run_afc_share();
+    start_link(20);
+    reg_write_word(REG_AFC_TIMEOUT, 32'd512);
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'd2048);
+    hibernate_exit_at(4, 1'b0, "hibernate exit to HS-G4");
+    frames_short_afc(4, 0);
+    frames_short_afc(4, 1);
+    hibernate_exit_at(3, 1'b0, "hibernate exit to HS-G3");
+    frames_short_afc(3, 4);
+    hibernate_exit_at(2, 1'b0, "hibernate exit to HS-G2");
+    frames_short_afc(2, 10);
+    hibernate_exit_at(1, 1'b0, "hibernate exit to HS-G1");
+    frames_short_afc(1, 22);
+    frames_short_afc(1, 0);
+    hibernate_exit_at(5, 1'b0, "hibernate exit to HS-G5");
+    frames_short_afc(5, 0);
+    reg_write_word(REG_AFC_TIMEOUT, 32'd256);
+    reg_write_word(REG_REPLAY_TIMEOUT, 32'd1024);
+    traffic(6, 20);
+    wait_quiet(20000, "frames after the short AFC timers");
+    check_link_state("afc_share");
+  endtask
+
   // credits: CREDITS[31:16] holds the RX credit limit last sent
   task automatic run_credits();
     logic [4:0] seq;
@@ -2960,7 +3025,10 @@ module ulm_port_tb;
         run_rxerr();
         run_credits();
       end
-      "short": run_short();
+      "short": begin
+        run_short();
+        run_afc_share();
+      end
       "hib": begin
         run_hib();
         run_align_gap();
