@@ -220,7 +220,10 @@ AFC timing
   sends the current AFC again when no AFC or NAC has been sent for that long,
   so a lost AFC is repaired without help from the other side. The timer
   compares with greater-or-equal, so a lowered ``AFC_TIMEOUT`` takes effect at
-  once. An AFC is also due when the link comes up. A duplicate frame is
+  once. An AFC is also due when the link comes up. Control words go ahead of
+  frame words, but never two in a row while a frame word waits, so AFC words
+  take at most every other TX word and frames leave with every
+  ``AFC_TIMEOUT``. A duplicate frame is
   written into the queue before its number is known; if it meets a full queue
   it is dropped as a duplicate all the same.
 

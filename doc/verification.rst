@@ -370,6 +370,20 @@ runs named in the table.
        two NACs, each of which must raise ``REPLAYS`` by exactly one.
      - ``REPLAYS`` counts replays started, one per start or restart
      - pass, up by 217 and 216 for 219 copies each
+   * - ``short``, second part
+     - A new link, a hibernate exit to HS-G4 with ``REPLAY_TIMEOUT`` at 2,048
+       and ``AFC_TIMEOUT`` at 512, then ``AFC_TIMEOUT`` at 0 and
+       ``REPLAY_TIMEOUT`` at 65,535, and 300 cycles later twelve frames of 1
+       to 8 payload words (70 link words) on ``core_tx``. The same at HS-G4
+       with 1, HS-G3 with 4, HS-G2 with 10, HS-G1 with 22 and 0, and HS-G5
+       with 0, each value at or below one symbol clock less two core cycles.
+       The twelve frames must reach the device within twice their words in
+       symbol clocks, plus 40 symbol clocks and 300 core cycles, with at
+       least 12 AFCs meanwhile, and the link state is checked at rest after
+       each.
+     - frames leave with every ``AFC_TIMEOUT``, control and frame words in
+       turn
+     - pass, 230 to 3,669 cycles for the twelve frames
 
 Running
 -------
