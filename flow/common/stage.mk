@@ -105,16 +105,18 @@ include $(ECO_CONFIG)
 export ECO_MAX_SLEW_PS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FUNC_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_PORT_BUFFER ECO_FAR_BUFFER ECO_TIGHT_REGISTERS ECO_TIGHT_UNCERTAINTY
 ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco_shift.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_neighbours.tcl
 
-# Rounds: name, database before the round. The second starts from the first's routed wires,
-# since routing the first round's cells moved slew and hold by a few ps at some pins.
+# Rounds: name, database before the round, registers that this round alone adds to
+# ECO_TIGHT_REGISTERS, and this round's ECO_TIGHT_UNCERTAINTY if it differs. The second starts
+# from the first's routed wires, since routing the first round's cells moved slew and hold by a
+# few ps at some pins.
 define eco_round
 $(OUT)/$(1).key: $(OUT)/$(2).odb FORCE
-	@$$(STAMP) $$@ $(OUT)/$(2).odb $(ECO_SCRIPTS) $(ECO_CONFIG) flow/common/load.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SDC_SHIFT) $$(SETTINGS)
+	@$$(STAMP) $$@ $(OUT)/$(2).odb $(ECO_SCRIPTS) $(ECO_CONFIG) flow/common/load.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SDC_SHIFT) $$(SETTINGS) $(if $(3),"ECO_ROUND_TIGHT=$(3)") $(if $(4),"ECO_ROUND_UNCERTAINTY=$(4)")
 
 $(OUT)/$(1).odb: $(OUT)/$(1).key
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_extract.log flow/common/eco_extract.tcl >/dev/null
 	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_shift.log flow/common/eco_shift.tcl >/dev/null
-	ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1).log flow/common/eco.tcl >/dev/null
+	$(if $(3),ECO_TIGHT_REGISTERS="$(ECO_TIGHT_REGISTERS) $(3)") $(if $(4),ECO_TIGHT_UNCERTAINTY=$(4)) ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1).log flow/common/eco.tcl >/dev/null
 	rm -f $(OUT)/$(1)_route_*.log
 	for attempt in 1 2 3 4 5; do \
 	  ECO_SOURCE=$(2) ECO_STAGE=$(1) $$(OPENROAD) -log $(OUT)/$(1)_route_$$$$attempt.log flow/common/eco_route.tcl >/dev/null && exit 0; \
@@ -130,11 +132,30 @@ $(eval $(call eco_round,9_eco2,9_eco))
 # build 4 the third round's routing left net4389 (a BUFx5 with 18 loads) at 375 ps.
 $(eval $(call eco_round,9_eco3,9_eco2))
 
-# A fourth round stands ready for a build whose third round leaves a miss. Build 8 passed every
-# sign-off check from its third round (its fourth round's start found no pin over the slew
-# limit), so the hand-off database is taken from the third.
-$(eval $(call eco_round,9_eco4,9_eco3))
-ECO_LAST := 9_eco3
+# A fourth round repairs what the third round's routing left. In partition build 11 the third
+# round's router stopped twice at a pin without access point, and the nets routed again around
+# those pins took the RX queue's ready net (BUFx5, 33 loads) from 34.7 to 43.2 fF of wire: the
+# round's report read +12.9 ps of setup, its extracted final stage -56.7 ps from core_rx_ready.
+# A fourth round with the usual margins read +12.8 ps and then -12.0 ps extracted, at
+# core_rx_sof: the RX port's other registers lie behind the same ready nets as the tight ones,
+# so this round meets them with the same margin. It read +12.4 ps with the tight uncertainty
+# and then -8.1 ps extracted at u_dl_rx.u_queue.head[1] and -0.4 ps at core_rx_data[41]: its
+# 17 resized drivers on the ready nets (BUFx6f with 52 loads and 79 fF) read up to 50 ps fast
+# as placement estimates. A fifth round meets every register behind core_rx_ready with 60 ps
+# over the SDC's uncertainty.
+$(eval $(call eco_round,9_eco4,9_eco3,core_rx_sof* core_rx_eof* core_rx_error* core_rx_valid*))
+$(eval $(call eco_round,9_eco5,9_eco4,core_rx_sof* core_rx_eof* core_rx_error* core_rx_valid* u_dl_rx.u_queue.head* u_dl_rx.u_queue.last_eof* u_dl_rx.delivered*,86.7))
+
+# The fifth round read -6.4 ps extracted, from core_rst_n into head_select, after +12.8 ps in
+# its own report. The last ECO therefore swaps threshold only, which leaves every wire as
+# routed, and times with the extracted parasitics of the routed database (flow/common/eco_vt.tcl).
+ECO_VT_SETTINGS := ECO_VT_SETUP_MARGIN=8 ECO_VT_HOLD_FLOOR=14
+$(OUT)/9_vt.key: $(OUT)/9_eco5.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco_vt.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SETTINGS) $(ECO_VT_SETTINGS)
+
+$(OUT)/9_vt.odb: $(OUT)/9_vt.key
+	$(ECO_VT_SETTINGS) ECO_SOURCE=9_eco5 ECO_STAGE=9_vt $(OPENROAD) -log $(OUT)/9_vt.log flow/common/eco_vt.tcl >/dev/null
+ECO_LAST := 9_vt
 
 # Hand-off database, DEF, netlist and extracted parasitics
 $(OUT)/final.key: $(OUT)/$(ECO_LAST).odb FORCE
