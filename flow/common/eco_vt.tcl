@@ -3,18 +3,13 @@
 # size. It has the same footprint and pins, so every wire stays as routed and the extracted
 # parasitics still hold, where the resizer's repairs turn the changed nets into placement
 # estimates. A cell is swapped only while the hold slack through it at SS and FF stays at
-# ECO_VT_HOLD_FLOOR or more. Hold buffers and port buffers are left alone.
+# ECO_VT_HOLD_FLOOR or more. Hold buffers and port buffers are left alone. The parasitics come
+# from eco_extract.tcl in a session of its own: extraction rewrites the database's wires in
+# memory, and a database saved after it streamed with a tenth of its route segments.
 source flow/common/corners.tcl
 read_db $out_dir/$::env(ECO_SOURCE).odb
 set block [ord::get_db_block]
 
-# Via resistances as in the ECO rounds' extraction (the kit's setRC.tcl figures)
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/$::env(ECO_STAGE)_start.spef
 read_spef -corner ss $out_dir/$::env(ECO_STAGE)_start.spef
 read_spef -corner ff $out_dir/$::env(ECO_STAGE)_start.spef
 

@@ -151,9 +151,10 @@ $(eval $(call eco_round,9_eco5,9_eco4,core_rx_sof* core_rx_eof* core_rx_error* c
 # routed, and times with the extracted parasitics of the routed database (flow/common/eco_vt.tcl).
 ECO_VT_SETTINGS := ECO_VT_SETUP_MARGIN=8 ECO_VT_HOLD_FLOOR=14
 $(OUT)/9_vt.key: $(OUT)/9_eco5.odb FORCE
-	@$(STAMP) $@ $< flow/common/eco_vt.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SETTINGS) $(ECO_VT_SETTINGS)
+	@$(STAMP) $@ $< flow/common/eco_extract.tcl flow/common/eco_vt.tcl $(BACK_END) $(CONFIG) $(SDC_FUNC) $(SETTINGS) $(ECO_VT_SETTINGS)
 
 $(OUT)/9_vt.odb: $(OUT)/9_vt.key
+	ECO_SOURCE=9_eco5 ECO_STAGE=9_vt $(OPENROAD) -log $(OUT)/9_vt_extract.log flow/common/eco_extract.tcl >/dev/null
 	$(ECO_VT_SETTINGS) ECO_SOURCE=9_eco5 ECO_STAGE=9_vt $(OPENROAD) -log $(OUT)/9_vt.log flow/common/eco_vt.tcl >/dev/null
 ECO_LAST := 9_vt
 
