@@ -411,11 +411,10 @@ receives with ``+device_verbose``.
 Results
 -------
 
-The runs below passed under sign-off on 28 December 2026, in the whole
-sign-off of partition build 9 against the RTL of commit 6153252. They
-simulate 3,893 to 208,571 core cycles each and take 10.7 s of simulation
-together, most of it the NAC storm of the regs run. The cycle counts include
-each run's second part.
+The runs below passed under sign-off on 30 December 2026, in the whole
+sign-off of partition build 11 against the RTL of commit 04cad46. They
+simulate 3,893 to 208,571 core cycles each, most of it the NAC storm of the
+regs run. The cycle counts include each run's second part.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +426,7 @@ each run's second part.
      - 6,854
      - TX burst and RX drain both 1.000 words per cycle
    * - ``nac``
-     - 12,573
+     - 21,392
      - NAC to replay 15.8 to 17.9 core cycles over eight phases; six rounds
        compared with the clock edges, each on the edge that nine core stages
        give; 26 cycles from a bad frame to its replay after a NAC naming the
@@ -438,10 +437,11 @@ each run's second part.
        15.3 core cycles after a payload word and 13.8 after a trailer outside
        a frame, each repeated 64.8 to 66.4 cycles later
    * - ``short``
-     - 6,908
-     - both kinds of credit ran out
+     - 26,226
+     - both kinds of credit ran out; the twelve frames with a short
+       ``AFC_TIMEOUT`` reached the device in 230 to 3,669 cycles
    * - ``hib``
-     - 49,340
+     - 57,605
      - up to 12 frames outstanding after exit, all replayed before the
        restore AFC. In the odd rounds, where a NAC reached the port in
        ``ENTER``, the port replays some frames twice before that AFC (14
@@ -465,7 +465,7 @@ each run's second part.
      - 208,571
      - 65,606 NACs sent in the storm, at about 1.9 per one-word frame
    * - ``init``
-     - 12,134
+     - 15,325
      - two INIT_REQs and two INIT_ACKs with the first INIT_ACK held, the
        waiting frame sent 26 cycles after the device delivered its queue
    * - ``scan``

@@ -274,6 +274,22 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 0; sign-off DRC and LVS pass
      - 14,302 um2 die; IR 0.801% VDD, 0.833% VSS
+   * - :doc:`ulm_port_build11` build 10: the ALIGN-run and hibernate mends (276fad6), from an empty folder
+     - final, stream, whole sign-off: SIGNOFF FAIL (26 passed; a slew of 320.022 ps, the bench's scan run)
+     - +27.3 (core_clk, final report)
+     - 0
+     - +6.7 (final report)
+     - 0
+     - 0
+     - 14,302 um2 die
+   * - :doc:`ulm_port_build11` build 11: the AFC-share mend (04cad46), from an empty folder (flow c3f863e, five ECO rounds and threshold swaps)
+     - final, stream, whole sign-off with --record: SIGNOFF PASS (28 passed)
+     - +1.9 (core_clk, sign-off)
+     - 0
+     - +6.1 (sign-off, worst of modes and corners)
+     - 0
+     - 0; sign-off DRC and LVS pass
+     - 14,302 um2 die; IR 0.814% VDD, 0.843% VSS
    * - :doc:`ulm_top_route_6` build 5: scan port buffers, scan-enable leaves, on build B's views (99cd26c)
      - final, stream, whole sign-off
      - -156.8 (core_clk, sign-off)

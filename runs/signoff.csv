@@ -1,19 +1,20 @@
 name,figure,value
+ulm_port,bench_nac_boundary_replay_cycles,24.9
 ulm_port,bench_nac_replay_cycles,17.9
 ulm_port,bench_port_words_per_cycle,1
-ulm_port,cell_area_um2,7504.81
+ulm_port,cell_area_um2,7510.42
 ulm_port,core_area_um2,13741.4
 ulm_port,die_area_um2,14301.9
 ulm_port,excepted_endpoints,504
 ulm_port,exceptions,36
-ulm_port,hold_slack_ns,0.002078
+ulm_port,hold_slack_ns,0.00613
 ulm_port,max_delays_ns,0.6
 ulm_port,period_ns,0.8888
-ulm_port,power_mw,29.4681
-ulm_port,setup_slack_ns,0.015868
-ulm_port,synth_cells,26339
-ulm_port,timed_endpoints,53185
-ulm_port,wire_length_um,448236
+ulm_port,power_mw,29.5507
+ulm_port,setup_slack_ns,0.00188
+ulm_port,synth_cells,26400
+ulm_port,timed_endpoints,53193
+ulm_port,wire_length_um,450286
 ulm_top,bench_host_words_per_cycle,4
 ulm_top,bench_workload_end_ns,1659.2
 ulm_top,bench_workload_start_ns,771.2

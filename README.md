@@ -12,26 +12,38 @@ AHB-Lite register block).
 
 ![ulm_top build 18 after its third ECO round (runs/ulm_top_mends.rst, commit 7dccd3e; the final stage's picture, reduced with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre](runs/ulm_top_build18.png)
 
-The design is **not signed off**: the partition is; the top passes every sign-off check but IR drop, which stays open on a fault of the sign-off command's IR step (a `tool:` row), and misses the core clock insertion and flat timing in the project's own checks.
+The design is **not signed off**: the partition is, on the current RTL; the top has not yet been laid out or signed off on it. The last top layout (build 18, on the RTL before the TX path mends and partition build 9's views) passes every sign-off check but IR drop, which stays open on a fault of the sign-off command's IR step (a `tool:` row), and misses the core clock insertion and flat timing in the project's own checks.
 
-The RTL was last changed at commit 6153252, which mends seven faults: the
-AHB-Lite slave now takes `hresetn` as its synchronous reset (a transfer in
-the first cycle after reset was lost, and `hreadyout` was low in reset); the
-TX link layer writes whenever the TX FIFO has room instead of pacing by a
-level estimate, and the idle ALIGN comes from the FIFO's read side every 128
-link words (the eight-ALIGN run was broken by an IDLE, and after a core reset
-at a lower gear ALIGNs came every 6 to 31 words); the TX FIFO's core half arms
-only after it has seen the TX side in reset; `CREDITS[31:16]` shows the limit
-last sent and `REPLAYS` counts replay starts. Each fault has a check in the
-benches that fails on the RTL before (commit cf6c803) and passes now.
-Synthesis maps every synchronous reset as one gate at the register's D,
-which the four-state simulation of the netlists needs.
+The RTL was last changed at commit 04cad46. With commit 276fad6 it mends
+three faults of the port's TX path: the eight-ALIGN run of a lane start now
+goes ahead of every other word (an AFC loaded in the cycle of the lane start
+or waiting while the TX side was in reset, and an idle ALIGN inserted by the
+TX FIFO's read side, could leave ahead of it); hibernate entry and exit end
+with every `AFC_TIMEOUT` (they waited for an empty TX FIFO that a timer
+shorter than a word's way through it never let empty); and frames leave with
+every `AFC_TIMEOUT` (below HS-G5 a timer shorter than a symbol clock made an
+AFC due whenever the TX link layer's output register was free, and control
+words went ahead of frame words, so frames never left; control and frame
+words now go in turn). Each has a check in the port bench that fails on the
+RTL before and passes now. The mends before them, at commit 6153252, are in
+the run records. Synthesis maps every synchronous reset as one gate at the
+register's D, which the four-state simulation of the netlists needs.
 
-- The partition, build 9 on that RTL (runs/ulm_port_mends.rst, commit
-  9efe16b): `SIGNOFF PASS ulm_port: 28 passed` in a whole run with
-  `--record`, setup +15.9 ps, hold +2.1 ps, IR 0.801% VDD and 0.833% VSS.
-  Port throughput 1.000 words a cycle and 17.9 core cycles from NAC to
-  replay; mutants 29 of 30 and 19 of 20.
+- The partition, build 11 on that RTL (runs/ulm_port_build11.rst, commit
+  c39ed77): `SIGNOFF PASS ulm_port: 28 passed` in a whole run with
+  `--record`, setup +1.9 ps, hold +6.1 ps, IR 0.814% VDD and 0.843% VSS.
+  Its ECO rounds each read about +13 ps in their own reports and missed by
+  6 to 57 ps once routed, on the RX queue's ready and reset nets; a fourth
+  and fifth round and a last stage of threshold swaps that leaves every wire
+  as routed closed it. Port throughput 1.000 words a cycle, 17.9 core cycles
+  from NAC to replay with the TX idle and 24.9 at a frame boundary; mutants
+  29 of 30 and 19 of 20. Build 10, on the RTL of 276fad6, failed sign-off on
+  a slew of 320.022 ps and on a race of the port bench's scan run, both
+  mended.
+- The top on partition build 11's views: not yet laid out. Its layout
+  (`make final gds LEVEL=ulm_top`) had reached the clock tree stage when
+  these figures were written; everything below about the top is from build
+  18, on the RTL of 87c704d and partition build 9's views.
 - The top, build 18 on that RTL and partition build 9's views
   (runs/ulm_top_mends.rst, flow of commit 7dccd3e): routed with 0
   violations and no SRAM pin open, then three ECO rounds. The third gates
@@ -49,9 +61,9 @@ which the four-state simulation of the netlists needs.
   a crossing entry that named `bus_reset_n` in shift (mended in 7d8b49e).
   The release run (runs/ulm_top_release_1.rst, commit ae97f5e, on the RTL
   before the mends) is release 1.0, not signed off.
-- The top bench on the mended RTL: all eleven runs pass under sign-off
-  (`--only design,bench`), host throughput 4.000 words a cycle; mutants 27
-  of 30 and 19 of 20.
+- The top bench on the RTL of 04cad46: all eleven runs pass under sign-off
+  (`--only design,bench`, 40 of 40 items), host throughput 4.000 words a
+  cycle; mutants 27 of 30 and 19 of 20 on build 18.
 
 ## Targets and results
 
@@ -61,31 +73,31 @@ commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `ulm_port` cells | about 22,000 | 26,339 synthesized; 33,741 placed after the tree, hold repair and the ECO rounds (final stage report) | runs/ulm_port_mends.rst, build 9, 9efe16b |
-| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +15.9 ps (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
-| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | func +39.4 ps SS, +11.8 ps FF; shift +39.4 ps SS, +5.3 ps FF (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
+| `ulm_port` cells | about 22,000 | 26,400 synthesized; 33,745 placed after the tree, hold repair and the ECO rounds (final stage report) | runs/ulm_port_build11.rst, build 11, c39ed77 |
+| `ulm_port` core_clk setup, routed and extracted | 888.8 ps period, slack >= 0 | +1.9 ps (sign-off) | runs/ulm_port_build11.rst, build 11, c39ed77 |
+| `ulm_port` hold, routed (SS and FF, both modes) | slack >= 0 | func +43.4 ps SS, +12.0 ps FF; shift +43.4 ps SS, +6.1 ps FF (sign-off) | runs/ulm_port_build11.rst, build 11, c39ed77 |
 | RMMI at the top pins, routed (through the port strip) | 892 ps budgets, slack >= 0 | setup: TX +73.4 ps, RX +148.7 ps worst over the ports (the final stage report on the views); met in every mode and corner (sign-off) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
-| symbol clock insertion and skew | at most 350 ps, 80 ps | flat over both levels (`make clock_tree`, build 18): worst insertion 250.1 ps, worst skew 18.1 ps; in the partition, from its pin with the strip's 27 ps as source latency: tx 129.3 to 134.6 ps, rx 216.7 to 259.2 ps (build 9's final stage report) | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_port_mends.rst, build 9, 9efe16b |
-| TX port flop insertion | at most 250 ps | 125.4 ps flat (`make clock_tree`, build 18); 134.6 ps in build 9's final stage report | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_port_mends.rst, build 9, 9efe16b |
-| core_clk insertion in the partition | 205 ps (share of 595 ps) | 202.6 to 270.4 ps, skew 67.9 ps (own tree, final stage report), a miss | runs/ulm_port_mends.rst, build 9, 9efe16b |
+| symbol clock insertion and skew | at most 350 ps, 80 ps | flat over both levels (`make clock_tree`, build 18): worst insertion 250.1 ps, worst skew 18.1 ps; in the partition, from its pin with the strip's 27 ps as source latency: tx 127.1 to 132.3 ps, rx 217.8 to 253.5 ps (build 11's final stage report) | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_port_build11.rst, build 11, c39ed77 |
+| TX port flop insertion | at most 250 ps | 125.4 ps flat (`make clock_tree`, build 18); 132.3 ps in build 11's final stage report | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_port_build11.rst, build 11, c39ed77 |
+| core_clk insertion in the partition | 205 ps (share of 595 ps) | 207.2 to 266.2 ps, skew 59.0 ps (own tree, final stage report), a miss | runs/ulm_port_build11.rst, build 11, c39ed77 |
 | core_clk insertion from the top root | at most 595 ps, skew 100 ps | flat over both levels (`make clock_tree`, build 18): 540.1 to 627.8 ps over 99,954 sinks, skew 87.7 ps, an insertion miss; the release run read 640.4 and 98.4 ps flat | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_top_release_1.rst, release run, ae97f5e |
 | Gray buses | delay 600 ps, skew 120 ps | 311.4 ps, 42.6 ps worst over four buses at SS (`make gray_bus` on partition build 9; doc/figures/gray_table.rst) | runs/ulm_port_mends.rst, build 9, 9efe16b |
-| `ulm_port` static IR drop | at most 1% | 0.801% VDD, 0.833% VSS (sign-off) | runs/ulm_port_mends.rst, build 9, 9efe16b |
+| `ulm_port` static IR drop | at most 1% | 0.814% VDD, 0.843% VSS (sign-off) | runs/ulm_port_build11.rst, build 11, c39ed77 |
 | hold buffers | under 5% of cells | partition 1,382 at the tree stage of build 9 (4.3% of its 32,339 placed cells); top, release run: 2,081 at the tree stage (140 on scan links, 907 on functional paths, 1,034 at ports), 2,201 in the shift stage and 354 in the ECO rounds, 4,636 of the top's 53,004 placed cells (8.7%) | runs/ulm_port_mends.rst; runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` routing | no violation | 0 router violations after the route and each ECO round; sign-off routing, DRC and LVS pass | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 3 of 3) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | `ulm_top` static IR drop | at most 2% (the top's share) | sign-off 3.13% VDD and 3.19% VSS at partition nodes on build 18, where it draws each partition's current at one node (a `tool:` row, tried again); 0.938% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`, release run, not rerun on build 18) | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` slack, routed and extracted | slack >= 0 | sign-off: setup +2.1 ps, hold +4.5 ps, every mode and corner met (45 of 45); flat over both levels (`make flat_timing`): func setup -15.4 ps at SS into `u_port2`, shift hold -62.1 ps at FF from `u_port4/core_rx_data`, a miss | runs/ulm_top_mends.rst, build 18, 7dccd3e |
-| slew | at most 320 ps | partition: 0 pins over, worst 303.0 ps (sign-off, build 9); top: 0 pins over (sign-off's electrical check, build 18) | runs/ulm_port_mends.rst; runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| slew | at most 320 ps | partition: 0 pins over, worst 306.9 ps (sign-off, build 11); top: 0 pins over (sign-off's electrical check, build 18) | runs/ulm_port_build11.rst, build 11, c39ed77; runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | `ulm_top` own cells | about 16,000 | 30,829 synthesized, 52,675 placed (sign-off) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
-| port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off of build 9, bench check, 9efe16b |
+| port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off of build 11, bench check, c39ed77 |
 | host throughput (`bench_host_words_per_cycle`) | at least 4.0 | 4.000 | top bench under sign-off (`--only design,bench`), workload run, 7e910dc |
-| NAC to first replayed symbol | at most 32 core cycles | 17.9 (worst over the nac run) | partition sign-off of build 9, bench check, 9efe16b |
+| NAC to first replayed symbol | at most 32 core cycles | 17.9 with the TX idle, 24.9 at a frame boundary while frames stream (worst over the nac run) | partition sign-off of build 11, bench check, c39ed77 |
 | partition starting utilization | 54% | 54.44% on the outline frozen with the RTL; the own check's band of 0.1 points fails | `make utilization`, runs/ulm_port_closure_1.rst, a797573 |
 | outlines | partition at most 14,302 um2, top at most 282,511 um2 | 14,301.9 um2 (183.924 x 77.760 um); 281,524.6 um2 (1511.136 x 186.300 um), sign-off's goals pass | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | channels between partitions | at most 12 um | 4.428 um, on the 4.320 um port strip (own channel check) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | SLVT share | at most 35% | 8.3% partition, 3.8% of the top's own cells, 7.5% flat (`make slvt`) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 29 of 30 and 19 of 20 (sign-off of build 9); `ulm_top` 27 of 30, 19 of 20 (sign-off of build 18) | partition and top sign-off; doc/verification_top.rst |
+| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 29 of 30 and 19 of 20 (sign-off of build 11); `ulm_top` 27 of 30, 19 of 20 (sign-off of build 18) | partition and top sign-off; doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.6% and 98.7% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains and `ulm_top` 72 chains on their final netlists, 2,315 shift cycles, with every RMMI, host and AHB-Lite input random on each shift cycle (`make scan_sim` on build 18 over build 9) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | four-state simulation | no control output unknown after reset | pass on the RTL of both levels and on both final netlists (partition 0 of 25,867 samples unknown, top 0 of 254,971; `make fourstate_netlist` on build 18 over build 9) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
@@ -118,11 +130,25 @@ signoff/pending lists each miss with its figure. In short:
 - Sizes: the partition places about 27,000 cells before the tree against
   its 22,000 estimate, and the top's own logic about 40,000 against 16,000;
   the specification's *Sizing* corrects the plan.
+- Two mutants survive the partition's sign-off without a test that kills
+  them: the quiet request's synchronizer in the TX FIFO with its reset value
+  stuck at 0, which shows only as a quiet acknowledge that reads 0 for two TX
+  clocks after a TX reset ending while the hibernate manager asks for quiet
+  (a trial run with hibernate requested under `CTRL.tx_reset` did not tell it
+  from the RTL); and the elastic buffer's write address bit 2 stuck at 0 in
+  the hold after a one-cycle reset, which the lane's reset synchronizer never
+  gives the buffer inside the port (runs/ulm_port_build11.rst).
+- The partition's setup margin is +1.9 ps at sign-off, from threshold swaps
+  on the routed database after five ECO rounds; the rounds' own reports read
+  the RX queue's ready and reset nets up to 50 ps fast.
 - Weaknesses seen and not yet acted on: with a NAC arriving during hibernate
   entry the port replays some frames twice before its restore AFC, which the
   specification allows but wastes the link; the TX link layer now fills
   the TX FIFO while frames stream, so a replay that starts then waits behind
-  up to 8 words (the 32-cycle NAC figure is for the TX idle); the port's
+  up to 8 words (the 32-cycle NAC figure holds with the TX idle and at a
+  frame boundary; a NAC that meets a frame in progress also waits for the
+  rest of it, 34.3 cycles at worst in the nac run); with `AFC_TIMEOUT`
+  below a symbol clock, AFC words take every other TX word; the port's
   initialisation count has no reset, by design. A lane whose writer starts
   2.5 to 4.5 symbols into its ALIGN run finds no partner for the rest of
   the run, and deskew flags faults and an overflow until the next idle
