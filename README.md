@@ -40,10 +40,13 @@ register's D, which the four-state simulation of the netlists needs.
   29 of 30 and 19 of 20. Build 10, on the RTL of 276fad6, failed sign-off on
   a slew of 320.022 ps and on a race of the port bench's scan run, both
   mended.
-- The top on partition build 11's views: not yet laid out. Its layout
-  (`make final gds LEVEL=ulm_top`) had reached the clock tree stage when
-  these figures were written; everything below about the top is from build
-  18, on the RTL of 87c704d and partition build 9's views.
+- The top on partition build 11's views (build 19): not finished. Its
+  layout (`make final gds LEVEL=ulm_top`, started 07:01 UTC on 30 December
+  2026) read setup -155.5 ps and hold -13.4 ps on global-route estimates
+  (build 18: -113.3 ps), routed with 0 violations, and was in its first ECO
+  round when this was written; it has no sign-off. Everything below about
+  the top is from build 18, on the RTL of 87c704d and partition build 9's
+  views.
 - The top, build 18 on that RTL and partition build 9's views
   (runs/ulm_top_mends.rst, flow of commit 7dccd3e): routed with 0
   violations and no SRAM pin open, then three ECO rounds. The third gates
