@@ -394,3 +394,11 @@ between the two runs below, so each run names its synthesized cell count.
      - 0
      - 0 after the third round's route; sign-off DRC and LVS pass
      - flat 627.8 ps, skew 87.7 ps
+   * - :doc:`ulm_top_build19` build 19: the RTL of 04cad46 on partition build 11's views, both levels from an empty folder (flow 1a98abb), three ECO rounds, then a trial fourth round of register pulls
+     - final, stream; no whole sign-off; partition rebuilt, ``SIGNOFF PASS`` (29 passed)
+     - -36.0 after three rounds, -44.9 after four (final stage)
+     - -42.2, -82.7 (final stage)
+     - +15.2 (SS); +3.4 and +4.4 (FF)
+     - 0
+     - 0 after the route and each round
+     - insertion 624.8 ps at SS (final stage, fourth round)

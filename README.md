@@ -10,9 +10,9 @@ eight times, and the top `ulm_top` (a frame store of sixteen 256x64 SRAMs in
 eight banks, the port-to-bank crossbar, a 256-bit host stream each way and an
 AHB-Lite register block).
 
-![ulm_top build 18 after its third ECO round (runs/ulm_top_mends.rst, commit 7dccd3e; the final stage's picture, reduced with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre](runs/ulm_top_build18.png)
+![ulm_top build 19 after its fourth ECO round (runs/ulm_top_build19.rst, flow of commit 1a98abb with the trial round; the final stage's picture, reduced with ImageMagick convert -resize 1400x -colors 64): the eight partitions in a row over the port strip on the south edge, the crossbar band and the frame banks above them, the host side at the north centre](runs/ulm_top_build19.png)
 
-The design is **not signed off**: the partition is, on the current RTL; the top has not yet been laid out or signed off on it. The last top layout (build 18, on the RTL before the TX path mends and partition build 9's views) passes every sign-off check but IR drop, which stays open on a fault of the sign-off command's IR step (a `tool:` row), and misses the core clock insertion and flat timing in the project's own checks.
+The design is **not signed off**. The partition is, on the current RTL. The top has been laid out on it (build 19) but misses setup by 36.0 ps at its final stage, and has had no whole sign-off run. The last top that had one (build 18, on the RTL before the TX path mends and partition build 9's views) passes every sign-off check but IR drop, which stays open on a fault of the sign-off command's IR step (a `tool:` row), and misses the core clock insertion and flat timing in the project's own checks.
 
 The RTL was last changed at commit 04cad46. With commit 276fad6 it mends
 three faults of the port's TX path: the eight-ALIGN run of a lane start now
@@ -31,7 +31,7 @@ register's D, which the four-state simulation of the netlists needs.
 
 - The partition, build 11 on that RTL (runs/ulm_port_build11.rst, commit
   c39ed77): `SIGNOFF PASS ulm_port: 28 passed` in a whole run with
-  `--record`, setup +1.9 ps, hold +6.1 ps, IR 0.814% VDD and 0.843% VSS.
+  `--record` (29 passed on its rebuild of 30 December), setup +1.9 ps, hold +6.1 ps, IR 0.814% VDD and 0.843% VSS.
   Its ECO rounds each read about +13 ps in their own reports and missed by
   6 to 57 ps once routed, on the RX queue's ready and reset nets; a fourth
   and fifth round and a last stage of threshold swaps that leaves every wire
@@ -40,13 +40,21 @@ register's D, which the four-state simulation of the netlists needs.
   29 of 30 and 19 of 20. Build 10, on the RTL of 276fad6, failed sign-off on
   a slew of 320.022 ps and on a race of the port bench's scan run, both
   mended.
-- The top on partition build 11's views (build 19): not finished. Its
-  layout (`make final gds LEVEL=ulm_top`, started 07:01 UTC on 30 December
-  2026) read setup -155.5 ps and hold -13.4 ps on global-route estimates
-  (build 18: -113.3 ps), routed with 0 violations, and was in its first ECO
-  round when this was written; it has no sign-off. Everything below about
-  the top is from build 18, on the RTL of 87c704d and partition build 9's
-  views.
+- The top on partition build 11's views, build 19 (runs/ulm_top_build19.rst,
+  flow of commit 1a98abb): both levels were rebuilt from an empty folder on
+  30 December 2026 and repeated the first layout's figures stage by stage.
+  The partition's rebuild passed a whole sign-off again (`SIGNOFF PASS
+  ulm_port: 29 passed`, setup +1.9 ps, hold +6.1 ps). The top routed with 0
+  violations, and after three ECO rounds its final stage reads setup -36.0
+  ps at SS (TNS -42.2 ps, port 0's egress word register `d[37]`), hold +15.2
+  ps at SS and +3.4 ps at FF. A trial fourth round that pulled 60 more
+  egress and ingress registers toward their partition pins ended at -44.9 ps
+  (TNS -82.7 ps) on three registers that it had not moved, so the flow keeps
+  three rounds. These registers have to be placed at their partition pins
+  before the route. Build 19 has no whole sign-off run; a run of every check
+  but gatesim on the fourth round's database is summed up in the record.
+  Everything below about the top is from build 18, on the RTL of 87c704d and
+  partition build 9's views, unless it names build 19.
 - The top, build 18 on that RTL and partition build 9's views
   (runs/ulm_top_mends.rst, flow of commit 7dccd3e): routed with 0
   violations and no SRAM pin open, then three ECO rounds. The third gates
@@ -84,13 +92,13 @@ commit of the flow that made it.
 | TX port flop insertion | at most 250 ps | 125.4 ps flat (`make clock_tree`, build 18); 132.3 ps in build 11's final stage report | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_port_build11.rst, build 11, c39ed77 |
 | core_clk insertion in the partition | 205 ps (share of 595 ps) | 207.2 to 266.2 ps, skew 59.0 ps (own tree, final stage report), a miss | runs/ulm_port_build11.rst, build 11, c39ed77 |
 | core_clk insertion from the top root | at most 595 ps, skew 100 ps | flat over both levels (`make clock_tree`, build 18): 540.1 to 627.8 ps over 99,954 sinks, skew 87.7 ps, an insertion miss; the release run read 640.4 and 98.4 ps flat | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_top_release_1.rst, release run, ae97f5e |
-| Gray buses | delay 600 ps, skew 120 ps | 311.4 ps, 42.6 ps worst over four buses at SS (`make gray_bus` on partition build 9; doc/figures/gray_table.rst) | runs/ulm_port_mends.rst, build 9, 9efe16b |
+| Gray buses | delay 600 ps, skew 120 ps | 325.9 ps, 37.1 ps worst over four buses at SS (`make gray_bus` on partition build 11's rebuild; doc/figures/gray_table.rst still shows build 9) | runs/ulm_top_build19.rst, build 11, c39ed77 |
 | `ulm_port` static IR drop | at most 1% | 0.814% VDD, 0.843% VSS (sign-off) | runs/ulm_port_build11.rst, build 11, c39ed77 |
 | hold buffers | under 5% of cells | partition 1,382 at the tree stage of build 9 (4.3% of its 32,339 placed cells); top, release run: 2,081 at the tree stage (140 on scan links, 907 on functional paths, 1,034 at ports), 2,201 in the shift stage and 354 in the ECO rounds, 4,636 of the top's 53,004 placed cells (8.7%) | runs/ulm_port_mends.rst; runs/ulm_top_release_1.rst, release run, ae97f5e |
 | `ulm_top` routing | no violation | 0 router violations after the route and each ECO round; sign-off routing, DRC and LVS pass | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | `ulm_top` DRC | no class of error beyond a stock block's | pass (sign-off, 3 of 3) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | `ulm_top` static IR drop | at most 2% (the top's share) | sign-off 3.13% VDD and 3.19% VSS at partition nodes on build 18, where it draws each partition's current at one node (a `tool:` row, tried again); 0.938% VDD and 0.945% VSS with each partition's 29.60 mW spread along its pins (`make ir_spread`, release run, not rerun on build 18) | runs/ulm_top_mends.rst, build 18, 7dccd3e; runs/ulm_top_release_1.rst, release run, ae97f5e |
-| `ulm_top` slack, routed and extracted | slack >= 0 | sign-off: setup +2.1 ps, hold +4.5 ps, every mode and corner met (45 of 45); flat over both levels (`make flat_timing`): func setup -15.4 ps at SS into `u_port2`, shift hold -62.1 ps at FF from `u_port4/core_rx_data`, a miss | runs/ulm_top_mends.rst, build 18, 7dccd3e |
+| `ulm_top` slack, routed and extracted | slack >= 0 | build 19's final stage: setup -36.0 ps at SS after three ECO rounds, -44.9 ps after a trial fourth, a miss; build 18, sign-off: setup +2.1 ps, hold +4.5 ps, every mode and corner met (45 of 45); flat over both levels (`make flat_timing`): func setup -15.4 ps at SS into `u_port2`, shift hold -62.1 ps at FF from `u_port4/core_rx_data`, a miss | runs/ulm_top_build19.rst, build 19, 1a98abb; runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | slew | at most 320 ps | partition: 0 pins over, worst 306.9 ps (sign-off, build 11); top: 0 pins over (sign-off's electrical check, build 18) | runs/ulm_port_build11.rst, build 11, c39ed77; runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | `ulm_top` own cells | about 16,000 | 30,829 synthesized, 52,675 placed (sign-off) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | port throughput (`bench_port_words_per_cycle`) | at least 1.0 | 1.000 | partition sign-off of build 11, bench check, c39ed77 |
@@ -109,6 +117,13 @@ commit of the flow that made it.
 
 signoff/pending lists each miss with its figure. In short:
 
+- The top on the current RTL (build 19) misses setup: -36.0 ps at SS after
+  three ECO rounds, on port 0's egress word register, which sits 350 um from
+  its partition pin. Each round that pulls such registers to their pins
+  reroutes the wires around them and slows registers that it left in place,
+  so the egress and ingress registers of the crossbar's first stage have to
+  be placed at their partition pins before the route. The top then needs a
+  whole sign-off run on the current RTL.
 - The core clock: flat over both levels (`make clock_tree`) build 18 reads
   627.8 ps of insertion against 595 ps, with 87.7 ps of skew. The trunk
   reaches the partition pins 44 to 72 ps later routed than at the tree stage,
