@@ -176,6 +176,45 @@ pins by global placement, which pulls them toward the centre, where their
 other ends go. The next layout has to place the crossbar's stage 0 registers
 at their partition pins before the route rather than pull them afterwards.
 
+Checks on the fourth round's database
+--------------------------------------
+
+The project's own scripts on the fourth round's final files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make scan_sim`` (top over partition build 11)
+     - pass
+   * - ``make fourstate_netlist``
+     - pass, 0 of 25,867 samples unknown in the partition's netlist and 0 of
+       254,971 in the top's
+   * - ``make clock_tree``
+     - fail: core_clk insertion 627.4 ps (limit 595), skew 89.2 ps; 24 symbol
+       clocks at 244.4 ps and 20.7 ps at worst; TX port flops 123.1 ps
+   * - ``make clock_slew``
+     - pass, worst 201.6 ps at ``u_port2/scan_clk_far_buffer/A`` (shift, SS)
+   * - ``make flat_timing``
+     - fail: func setup -26.5 ps at SS (9 endpoints, port 1's ``d[6]``),
+       shift hold -53.7 ps at FF (272 endpoints, ``u_port4/core_rx_data``
+       into ``gen_port[4].rx_data``); func hold +4.1 ps at FF
+   * - ``make slvt``
+     - pass, 3.1% of the top's own cells, 7.4% flat
+   * - ``make ir_spread``
+     - pass, 0.934% VDD and 0.943% VSS against the top's 2%
+   * - ``make utilization``
+     - fail, 54.43% against 54% within 0.1 points (the partition's known
+       miss); channels pass at 4.428 um
+
+Sign-off without gatesim (``--out build/signoff/top_partial``) passed lock,
+size, structure, equiv, design, bench (40 of 40), coverage, rtl, mutants (27
+of 30 and 19 of 20, the four survivors of build 18), crossings, grid and
+placement. Its timing, electrical, routing, macro, power, IR, DRC and LVS
+checks had not ended after 45 minutes and were stopped with the session, so
+they have no result on build 19.
+
 What was not run
 ----------------
 
