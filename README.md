@@ -52,9 +52,9 @@ register's D, which the four-state simulation of the netlists needs.
   (TNS -82.7 ps) on three registers that it had not moved, so the flow keeps
   three rounds. These registers have to be placed at their partition pins
   before the route. Build 19 has no whole sign-off run; a run of every check
-  but gatesim on the fourth round's database ended in the time left on its
-  function and logic checks, all passed; its timing, layout, DRC and LVS
-  checks have no result (see the record).
+  but gatesim on the fourth round's database passed the twelve checks that
+  ended in the time left (function, logic, grid and placement); its timing,
+  routing, power, IR, DRC and LVS checks have no result (see the record).
   Everything below about the top is from build 18, on the RTL of 87c704d and
   partition build 9's views, unless it names build 19.
 - The top, build 18 on that RTL and partition build 9's views
