@@ -1772,6 +1772,44 @@ module ulm_top_tb;
     for (int other = 0; other < PORTS; other++) begin
       while (frames_left[other] != 0 || current_position[other] != 0) @(posedge core_clk);
     end
+
+    // Every port parked again with one-word frames: a frame that starts and ends in one word takes a word
+    // and a table entry, and host_space must show the bank's free words in the cycle after each such frame,
+    // and 0 once the 32 entries are used
+    for (int other = 0; other < PORTS; other++) ahb_write(port_address(other, CTRL), 32'h0000_000B);
+    for (int other = 0; other < PORTS; other++) wait_port_state(other, 3, 4000);
+    begin
+      longint words_before [PORTS];
+      int parked;
+      bit full;
+      for (int other = 0; other < PORTS; other++) begin
+        words_before[other] = in_words[other];
+        frame_length[other] = 1;
+        frames_left[other] = BANK_FRAMES + 4;
+        stop_at_boundary[other] = 1'b0;
+        offer[other] = 1'b1;
+      end
+      full = 1'b0;
+      for (int k = 0; k < 1000 && !full; k++) begin
+        @(negedge core_clk);
+        full = 1'b1;
+        for (int other = 0; other < PORTS; other++) begin
+          parked = int'(in_words[other] - words_before[other]);
+          expected = parked >= BANK_FRAMES ? 0 : BANK_WORDS - parked;
+          if (space_of(other) != expected) begin
+            fail($sformatf("parked port %0d shows %0d words after %0d one-word frames, expected %0d", other,
+                           space_of(other), parked, expected));
+          end
+          full = full && expected == 0;
+        end
+      end
+      if (!full) fail("frame tables of the parked ports never filled with one-word frames");
+    end
+    for (int other = 0; other < PORTS; other++) ahb_write(port_address(other, CTRL), 32'h0000_000A);
+    for (int other = 0; other < PORTS; other++) wait_port_state(other, 0, 6000);
+    for (int other = 0; other < PORTS; other++) begin
+      while (frames_left[other] != 0 || current_position[other] != 0) @(posedge core_clk);
+    end
     stop_engine();
     drain(6000);
     wait_banks_free(2000);
@@ -2058,7 +2096,30 @@ module ulm_top_tb;
     allowed_faults = IRQ_CRC_ERROR | 32'h0000_0040;
     relock_after_lone_align();
 
-    // Both resets together in mid-traffic
+    // Every port parks in traffic until its bank is half full and then leaves hibernate. The TX FIFO takes
+    // only a few words, so every bank then drains at the rate of its link, one read issued after another
+    for (int port = 0; port < PORTS; port++) ahb_write(port_address(port, CTRL), 32'h0000_000B);
+    for (int port = 0; port < PORTS; port++) wait_port_state(port, 3, 4000);
+    for (int port = 0; port < PORTS; port++) begin
+      longint start;
+      start = cycle;
+      while (space_of(port) > BANK_WORDS / 2) begin
+        if (cycle - start > 3000) fail($sformatf("bank of parked port %0d never half filled", port));
+        @(posedge core_clk);
+      end
+    end
+    for (int port = 0; port < PORTS; port++) ahb_write(port_address(port, CTRL), 32'h0000_000A);
+    begin
+      longint start;
+      start = cycle;
+      do begin
+        if (cycle - start > 3000) fail($sformatf("the eight banks never drained together, BANK_STATUS %h", status));
+        ahb_read(top_address(BANK_STATUS), status);
+      end while (status[23:16] != 8'hFF);
+    end
+    wait_cycles(100);
+
+    // Both resets together in mid-traffic, while every bank drains
     fork
       apply_core_reset(16);
       begin
@@ -2070,6 +2131,17 @@ module ulm_top_tb;
     expect_read(port_address(6, CTRL), 32'h7F, 32'h0A, "CTRL in the first hclk cycle after both resets");
     wait_links_up(4000);
     wait_cycles(400);
+
+    // The reset left no bank counting a read: every port parks again, and every bank must drain and be freed
+    for (int port = 0; port < PORTS; port++) ahb_write(port_address(port, CTRL), 32'h0000_000B);
+    for (int port = 0; port < PORTS; port++) wait_port_state(port, 3, 4000);
+    wait_cycles(100);
+    for (int port = 0; port < PORTS; port++) begin
+      if (space_of(port) == BANK_WORDS) fail($sformatf("parked port %0d took no word into its bank", port));
+      ahb_write(port_address(port, CTRL), 32'h0000_000A);
+    end
+    for (int port = 0; port < PORTS; port++) wait_port_state(port, 0, 4000);
+    wait_banks_free(2000);
 
     stop_engine();
     drain(4000);
