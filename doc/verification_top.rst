@@ -148,10 +148,15 @@ Runs
        order. The lanes come back from this hibernate with the other lane
        ahead. Each device then sends one ALIGN on lane 0 alone while idle:
        every port must count a ``deskew_fault`` and lock again on the next
-       single ALIGN pair, with no ALIGN burst.
+       single ALIGN pair, with no ALIGN burst. Last, every port parks once
+       more and is sent one-word frames, each taking a word and a table
+       entry. ``host_space`` of every port is checked in every cycle: the
+       bank's free words in the cycle after each frame, and 0 once the 32
+       entries are used. The ports leave hibernate together, and every frame
+       reaches its device.
      - frame table of a bank, frame credits, every bank in use, CRC check
        of every port, a trailer with a stray flag, lock on one ALIGN pair
-       with either lane ahead
+       with either lane ahead, ``host_space`` after a one-word frame
      - pass
    * - ``+test=ahb``
      - Every top register, the reset values and access rules of every port
@@ -176,7 +181,7 @@ Runs
        the IDLE and BUSY writes to port 2 must leave its registers alone.
      - AHB-Lite reset release, ``hreadyout`` in reset, IDLE and BUSY
        responses
-     - pass (run by hand)
+     - pass
    * - ``+test=resets``
      - Both resets at their minimum lengths together from a random start
        state, ``core_rst_n`` alone in mid-traffic with the devices running,
@@ -188,8 +193,15 @@ Runs
        of every port goes down for 40 symbols in traffic, lane 0 and then
        lane 1, and every port must be locked again with no ``deskew_fault``
        or ``eb_overflow``. Then the lone ALIGN of the shortframes run, with
-       the lanes in their first order.
-     - resets, lane down on every port
+       the lanes in their first order. Before the last reset every port parks
+       in traffic until its bank is half full and then leaves hibernate. The
+       TX FIFO holds only eight words, so every bank drains at the rate of
+       its link, and both resets come 100 cycles after ``BANK_STATUS`` shows
+       all eight banks draining, while reads are in flight. After them every
+       port parks again and takes words into its bank, and every bank must
+       drain and be freed within 2,000 cycles once every port is out of
+       hibernate.
+     - resets, lane down on every port, a reset while every bank drains
      - pass
    * - ``+test=testmode``
      - The links are not brought up. After both resets the run enters
@@ -218,84 +230,89 @@ Runs
      - pass
 
 The last results are from
-``signoff run signoff/ulm_top.toml --only design,bench --out build/bench1``,
-run on 25 December 2026 at 16:07 UTC against the frozen RTL of commit
-bca65fc, with the checks that were added for the survivors of the mutant
-check (see *Mutants*). Design passed with 14 of 14 items and bench with 39
-of 39, and every run ended with ``BENCH PASS``. The workload figure was
-4.000, and in the egress run ports 3 and 6 each held 128 words and each
-delivered 200 words in the 200 cycles of its window. The ten runs took
-26.8 s together, within the 40 s budget, at a load average of about 9 on 15
-cores. The earlier column is the run
-``signoff run signoff/ulm_top.toml --only design,bench --out build/tbegress/so_bench``
-of 04:48 UTC on the RTL of commit faf1cc7, which took 24.7 s at the same
-load. A run of that bench four minutes earlier, with a second sign-off run
-of the bench going on beside it, took 37.3 s of wall time (21.9 s of CPU
-time).
+``signoff run signoff/ulm_top.toml --only design,bench --out build/tb39/so_bench``,
+run on 31 December 2026 at 16:17 UTC against the RTL of commit 04cad46 and
+the bench of commit 66379f1 (the working copy just before that commit, with
+the same bench). Design passed with 14 of 14 items and bench with 40 of 40,
+and every run ended with ``BENCH PASS``. The workload figure was 4.000. The
+eleven runs took 31.3 s together, within the 40 s budget, at a load average
+of about 2 on 15 cores. The earlier column is the same check with the bench
+of commit c7a1bba, ``--out build/tb39/so_base``, at 16:01 UTC on the same
+machine, which took 27.7 s.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - seconds, 04:48 UTC
-     - seconds, 16:07 UTC
+     - seconds, bench of c7a1bba
+     - seconds, bench of 66379f1
    * - workload
+     - 0.9
      - 1.0
-     - 1.2
    * - park
-     - 8.3
-     - 7.9
+     - 9.2
+     - 10.0
    * - full
-     - 2.2
+     - 2.8
      - 2.6
    * - close
+     - 0.5
+     - 0.8
+   * - sameport
+     - 1.4
+     - 1.3
+   * - shortframes
+     - 3.8
+     - 4.3
+   * - ahb
+     - 3.7
+     - 4.6
+   * - ahbreset
+     - 0.3
+     - 0.3
+   * - resets
+     - 2.3
+     - 3.4
+   * - testmode
+     - 2.2
+     - 2.5
+   * - egress
      - 0.6
      - 0.5
-   * - sameport
-     - 0.8
-     - 1.4
-   * - shortframes
-     - 2.7
-     - 3.6
-   * - ahb
-     - 3.4
-     - 4.2
-   * - resets
-     - 3.2
-     - 3.0
-   * - testmode
-     - 1.9
-     - 1.7
-   * - egress
-     - 0.5
-     - 0.5
 
-The three runs that gained checks grew by 0.4 s (full), 0.6 s (sameport)
-and 0.9 s (shortframes) between the two columns. The unchanged runs moved
-by up to 0.8 s with the load of the machine, so these are rough figures.
-
-The nine runs before the egress run took 26.0 s together at a load average
-of about 7, in the sign-off run of 03:12 UTC.
-
-On the same machine at the same load, with both sets run side by side, the
-eight runs as they stood before took 47.3 s of CPU time and the nine runs
-that followed, before the bad word in a frame was added, 30.9 s. Most of the gain is in park (25.1 s to 12.5 s),
-from the common clock edges after a hibernate exit and the two pairs of
-ports that take turns in the sweep. The workload window was shortened from
-2,000 to 1,000 cycles, which keeps the figure at 4.000, and the full run's
-second window, which only prints rates, from 1,000 to 300 cycles.
+The two runs that gained checks grew by 1.1 s (resets, from 6 to 8 us of
+simulated time) and 0.5 s (shortframes). The unchanged runs moved by up to
+0.9 s with the load of the machine, so these are rough figures.
 
 Mutants
 ~~~~~~~
 
-``signoff run signoff/ulm_top.toml --only coverage,mutants``, run on 28
-December 2026 against the RTL of commit 87c704d (the AHB-Lite reset release,
-the registered bus reset into the core clock and the port's TX mends) with
-the bench that has the ahbreset run, caught 27 of 30 mutants (90%, bar 85%)
-and 19 of 20 in control logic (95%, bar 70%), and reached 98.6% of lines and
-98.7% of branches. Its survivors are the two argued below (``bank_frames`` of
-``ulm_ingress.sv`` and ``lane_up[0]`` of ``ulm_port.sv:165``) and two new to
-the draw:
+``signoff run signoff/ulm_top.toml --only coverage,mutants --out build/tb39/so_mut``,
+run on 31 December 2026 from 16:21 UTC against the RTL of commit 04cad46
+and the bench of commit 66379f1, caught 26 of 30 mutants over all modules
+(86.7%, bar 85%) and 20 of 20 in control logic (100%, bar 70%), in 12
+minutes with the partition flow running beside it. It proved two mutants
+of each draw equivalent and set one control mutant aside by rule (a
+replay RAM's chip enable stuck at 1), and replaced them. The same check
+with the bench of commit c7a1bba (``--only mutants``, in a checkout of that
+commit, at 16:58 UTC) drew the same mutants and gave the same verdicts but
+one: the control mutant below, which survived it, so it read 26 of 30 and
+19 of 20.
+
+``ulm_row_pipe.sv:19``, the clear of bank 7's return stage
+(``u_return_control``) lost, named by sign-off after the net that it shares
+with port 6's crossbar status stage, is caught by the resets run with
+``port 7 IRQ_STATUS 000000a0``: port 7 reports ``tx_protocol``. With the
+clear gone the stage keeps its value through a reset. A reset that comes
+while bank 7 returns a word leaves that word's valid in the stage, and after
+the reset it enters port 7's last crossbar stage as a word that the port
+gave no credit for. The resets run now resets the top while every bank
+drains; no run did that before. A copy of the RTL in which only that stage
+keeps its value in reset fails the resets run with the same line in the
+same cycle (8,931), and from a start of zeros with the same line in cycle
+8,818.
+
+The four survivors:
 
 .. list-table::
    :header-rows: 1
@@ -308,105 +325,109 @@ the draw:
        acknowledge, and raises ``hreadyout`` in the next cycle from
        ``IDLE``, so every access takes one more wait state. The interface
        gives no count of wait states, so no check that it supports can tell
-   * - ``ulm_row_pipe.sv:19``, the reset of a crossbar status stage stuck
-       inactive (control; the net also resets bank 7's
-       ``u_return_control``)
-     - each stage on that net takes its input from registers that the same
-       core reset clears, so every reset of at least two cycles flushes it,
-       and the specification asks for 16. Not proved
+   * - ``ulm_port.sv:165``, ``lane_up[0]`` stuck at 1 in port 1's lane reset
+     - no stimulus within the interface shows it, as far as we can see. When
+       a lane's symbol domain is reset, its writer drops its active flag one
+       symbol clock before it moves its position, and the reader disarms on
+       that flag, so the core-side reset from the synchronized
+       ``phy_rx_lane_up`` repeats what the flag already does. The resets
+       and park runs pass with this change on every port in a copy of the
+       RTL. Not proved.
+   * - ``ulm_skid_buffer.sv:62``, ``advance`` stuck at 0 in the spare
+       entry's clock-gate enable of the host output stage
+     - equivalent by this argument, not proved within sign-off's time. The
+       spare entry is then loaded on every beat taken, but it is read only
+       while ``spare_valid`` is 1, which only a load with ``advance`` low
+       sets, and no beat is taken while it is 1, because ``in_ready`` is
+       low. The top sign-off run of 30 December on the same RTL and the
+       bench of c7a1bba did not list it as a survivor; both runs of 31
+       December, with either bench, did.
+   * - ``ulm_ingress.sv:317``, bit 4 inverted in ``bank_frames - 1`` of
+       port 0
+     - equivalent on the states that can be reached. From its load value of
+       32 the mutated count runs 47, 62, 45, 60 and so on and reaches 0 after
+       exactly 32 frame starts, and its decrement is 0 only at 17, which it
+       reaches after 31, as the correct count reaches 1. Every use of the
+       count is a test against 0, and every park loads 32 again, so
+       ``host_space`` never differs. The proof from zeros needs 32 frames
+       and does not finish within its minute. It survives the exact
+       ``host_space`` checks of the shortframes run, with two-word and with
+       one-word frames.
 
-``signoff run signoff/ulm_top.toml --only mutants --out build/mut1``, run
-on 25 December 2026 at 16:12 UTC against the frozen RTL of commit bca65fc
-with the bench of ``build/bench1``, caught 28 of 30 mutants (93%) over all
-modules (bar 85%) and 19 of 20 (95%) in control logic (bar 70%), in 22
-minutes on three cores. The whole sign-off run of the top before it had left six survivors.
-Two of them, ``ulm_port.sv:165`` and ``bank_frames`` in ``ulm_ingress.sv``,
-are argued in the table of survivors further down. The four others were
-new, all in control logic. Three of them are now caught by checks added to
-the full, sameport and shortframes runs, and the fourth is equivalent in
-the modes that the specification allows. Each new check was seen to fail on
-its mutant, with the error line shown below, first in a scratch build of
-the bench on the mutated netlist that sign-off writes for this RTL and then
-in ``build/mut1``, where each of the three mutants was caught by the run
-named, with the same line.
+No better test is known for these four.
+
+Two one-line faults outside the sign-off draw passed every run of the bench
+of commit c7a1bba, each in a copy of the RTL with the line changed in every
+instance of its module: all eleven runs ended with ``BENCH PASS``. The bench
+of commit 66379f1 catches both. Each was also put into one instance alone,
+in a further copy of the RTL (port 5's ingress, bank 6), and the run named
+stops there too. These copies were run with sign-off's bench build and its
+plusargs, outside sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
-     - outcome
-   * - ``ulm_dl_rx.sv:71``, ``flags_clean`` stuck at 1 in port 5's trailer
-       decode
-     - caught by shortframes. Port 5 takes a trailer whose byte 1 carries a
-       control flag as a trailer and commits the frame, so
-       ``IRQ_STATUS.bad_word`` stays clear. The run stops with ``port 5
-       IRQ_STATUS.bad_word after a trailer with a flag on byte 1 reads
-       00000001, expected 00000040 under mask 00000040``.
-   * - ``ulm_ingress.sv:303``, ``state_next == PARKED`` stuck at 1 in port
-       0's ``source_bank``
-     - caught by sameport. While port 0's bank is flushed and drained, the
-       ingress keeps the bank's space open behind a ``host_space`` of 0, so
-       a word sent then is taken without a flag. The run stops with
-       ``HOST_ERROR reads 00000000, expected 00000002 under mask
-       00000003``.
-   * - ``ulm_port_regs.sv:59``, bit 11 of ``count + 1'b1`` inverted in port
-       6's count of NACs received
-     - caught by full. Each NAC received toggles bit 11 of the count, so
-       after the one NAC from its device port 6 reads 0x0801, and the run
-       stops with ``port 6 NACS against the NACs of its device reads
-       00000801, expected 00000001 under mask 0000ffff``. No run had a
-       device send a NAC before.
-   * - ``ulm_row_pipe.sv:19``, reset lost in the return stage of bank 7
-       (``u_return_control``)
-     - equivalent in function and shift mode, argued below
+   * - fault
+     - why no run caught it
+     - caught now
+   * - ``ulm_ingress.sv:384``, ``single_allowed_before <=
+       single_allowed`` removed, so the register keeps its reset value 0
+     - a one-word frame then closes its port's ``host_space`` for one
+       cycle: it reads 0 in the cycle after the frame, and a word sent in
+       that cycle would be refused. The engine acts on ``host_space`` and
+       waits that cycle, so no word is lost, and the exact ``host_space``
+       checks ran only on two-word parked frames, where the last word's
+       outcome applies. Direct one-word frames were sent, but their
+       ``host_space`` depends on the port's credits and was not checked
+       exactly
+     - shortframes, in its last phase: ``parked port 0 shows 0 words after
+       1 one-word frames, expected 511``; with port 5 alone, ``parked port
+       5 shows 0 words after 1 one-word frames, expected 511``
+   * - ``ulm_frame_bank.sv:255``, the reset of ``reads_in_flight`` removed
+     - a core reset then keeps in the count the reads that were issued and
+       had not returned, while the return stage is cleared, so they never
+       come back. The bank never reports itself drained, its port stays in
+       the drain state with ``host_space`` at 0, and the bank is never
+       freed. From a random start the count also starts at a random value.
+       No run parked a port after a reset that came with reads in flight,
+       and the resets run, the only one from a random start, parked none
+     - resets: ``BANK_STATUS stays 00f7f7f7`` (after the second park seven
+       ports stay parked, their banks allocated and draining). From a start of
+       zeros (the same run without ``+verilator+rand+reset+2``), where only
+       the reset in mid-drain can show it, ``BANK_STATUS stays 00ffffff``.
+       With bank 6 alone, port 6's, ``BANK_STATUS stays 00404040`` from
+       both starts
 
-The NAC count is checked after a single NAC on purpose. The mutant restores
-the right count at every second NAC, and a first version of the check, in
-which the device repeated its NAC once its AFC timer ran out, passed on it.
-The device now refuses a frame instead of sending a NAC on an idle link,
-and the replayed frame clears the NAC before the timer can repeat it.
+The resets run also passes on the RTL of 04cad46 from random starts with
+seeds 3, 5 and 11 and from a start of zeros, besides the bench's seed 7.
 
-The return stage of a bank registers the read flags ``read_done``,
-``read_sof`` and ``read_eof``, which are cleared by the same pair reset
-(``pair_rst_n[3]`` for bank 7). Without its own reset the stage takes these
-flags at every edge. At the first edge of a reset it takes their values from
-before the reset, so a bank that was draining can show one more return word
-in the cycle after that edge. At the second edge it takes the cleared flags,
-and from then on it holds what the reset would have put there. The extra
-word reaches only registers that are cleared or ignored at that second edge.
-Its valid, start and end go to the last crossbar stage of port 7
-(``u_tx_control``) and to the bank's count of reads in flight, and both are
-on the same pair reset. Its data goes to the stage's data register, which
-has no reset and is read only with a valid beside it. So the two designs
-agree from the second edge of every pair reset on, provided that the reset
-lasts two edges.
-
-It always does in function mode. ``core_rst_n`` clears the top's reset
-synchronizer at once and is released through its two flops, so the
-synchronized reset is low at two rising edges at least, however short the
-input pulse is, and ``pair_rst_n[3]`` follows it two flops later with the
-same length. In test mode the synchronized resets are held released in both
-designs. A reset of one edge at pair 3 would need ``test_mode`` to fall for
-a single edge while ``core_rst_n`` is low and bank 7 drains, which is
-neither of the two modes and shorter than the 16-cycle minimum of
-``core_rst_n``, so no check at the ports can ask for a result there. All
-ten runs pass on this mutant in the scratch build, as the argument expects,
-and sign-off keeps it as a survivor.
-
-Earlier,
-``signoff run signoff/ulm_top.toml --only mutants --out build/tbtop/mut2``,
-run on 25 December 2026 at 02:45 UTC against the working RTL of that time,
-caught 27 of 30 mutants (90%) over all modules (bar 85%) and 16 of 20 (80%) in control logic (bar
-70%), in 15 minutes on four cores. The run before the additions of that
-version caught 25 of 30 (83%) on the RTL committed at 23:01 UTC, in 28
-minutes. The three survivors that those additions were written for are
-caught:
+Checks written for earlier survivors of the draw, each seen to fail on its
+mutant:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - caught by
+   * - ``ulm_dl_rx.sv:71``, ``flags_clean`` stuck at 1 in port 5's trailer
+       decode
+     - shortframes. Port 5 takes a trailer whose byte 1 carries a control
+       flag as a trailer and commits the frame, so ``IRQ_STATUS.bad_word``
+       stays clear: ``port 5 IRQ_STATUS.bad_word after a trailer with a
+       flag on byte 1 reads 00000001, expected 00000040 under mask
+       00000040``
+   * - ``ulm_ingress.sv:303``, ``state_next == PARKED`` stuck at 1 in port
+       0's ``source_bank``
+     - sameport. While port 0's bank is flushed and drained, the ingress
+       keeps the bank's space open behind a ``host_space`` of 0, so a word
+       sent then is taken without a flag: ``HOST_ERROR reads 00000000,
+       expected 00000002 under mask 00000003``
+   * - ``ulm_port_regs.sv:59``, bit 11 of ``count + 1'b1`` inverted in port
+       6's count of NACs received
+     - full. Each NAC received toggles bit 11 of the count, so after the one
+       NAC from its device port 6 reads 0x0801: ``port 6 NACS against the
+       NACs of its device reads 00000801, expected 00000001 under mask
+       0000ffff``
    * - ``ulm_reset_sync.sv:23``, ``test_mode`` stuck at 0 in port 2's RX lane
        0 reset
      - testmode: after the lane-up pulse lane 0 loses words against lane 1,
@@ -418,78 +439,32 @@ caught:
      - park: port 4's full bank reads the upper SRAM on consecutive cycles,
        and each word arrives one place early
 
-The survivors:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - why no run catches it
-   * - ``ulm_ingress.sv``, bit 4 inverted in ``bank_frames - 1`` of port 0
-     - equivalent on the states that can be reached. From its load value of
-       32 the mutated count runs 47, 62, 45, 60 and so on and reaches 0 after
-       exactly 32 frame starts, and its decrement is 0 only at 17, which it
-       reaches after 31, as the correct count reaches 1. Every use of the
-       count is a test against 0, and every park loads 32 again, so
-       ``host_space`` never differs. The proof from zeros needs 32 frames
-       and does not finish within its minute. The exact ``host_space``
-       checks of the shortframes run pass with this change in a copy of
-       the RTL.
-   * - ``ulm_port.sv:165``, ``lane_up[0]`` stuck at 1 in port 1's lane reset
-     - no stimulus within the interface shows it, as far as we can see. When
-       a lane's symbol domain is reset, its writer drops its active flag one
-       symbol clock before it moves its position, and the reader disarms on
-       that flag, so the core-side reset from the synchronized
-       ``phy_rx_lane_up`` repeats what the flag already does. The resets
-       and park runs pass with this change on every port in a copy of the
-       RTL. Not proved.
-   * - ``ulm_skid_buffer.sv:62``, ``advance`` stuck at 0 in the spare
-       entry's clock-gate enable of the host output stage
-     - equivalent. The spare entry is then loaded on every beat taken, but
-       it is read only while ``spare_valid`` is 1, which only a load with
-       ``advance`` low sets, and no beat is taken while it is 1, because
-       ``in_ready`` is low. New with the skid-stage revision.
-
-Every survivor is equivalent or, for the lane reset, not shown different by
-any stimulus we found, so no better test is known for them.
+The NAC count is checked after a single NAC on purpose. The mutant restores
+the right count at every second NAC, and a check in which the device
+repeated its NAC once its AFC timer ran out passed on it. The device refuses
+a frame instead of sending a NAC on an idle link, and the replayed frame
+clears the NAC before the timer can repeat it.
 
 Coverage
 ~~~~~~~~
 
-``signoff run signoff/ulm_top.toml --only coverage --out build/tbtop/cov2``,
-run on 25 December 2026 at 03:02 UTC, passed both bars. The runs as they
-stood before, on the same RTL, reached the same lines and three branches
-fewer: the clock mux's test-mode arm, the AHB slave waiting for the
-handshake to clear, and a parking port waiting a cycle for its bank.
+The run ``--out build/tb39/so_mut`` of *Mutants* passed both bars of the
+coverage check with the bench of commit 66379f1: lines 98.6% (1,301 of
+1,319) and branches 98.7% (542 of 549), bar 90% each. Six points in
+constant functions, or in code that constants switch off, are not counted.
+The coverage check was not run with the bench of commit c7a1bba on the same
+day, so the gain of the new checks, if any, is not measured.
 
-.. list-table::
-   :header-rows: 1
-
-   * - measure
-     - before
-     - now
-     - bar
-   * - lines
-     - 98.3% (1,293 of 1,315)
-     - 98.3% (1,293 of 1,315)
-     - 90%
-   * - branches
-     - 97.6% (533 of 546)
-     - 98.2% (536 of 546)
-     - 90%
-
-The branches not reached are in four modules. ``ulm_replay`` has four, all
-on words that break the ``core_tx`` rules and set ``IRQ_STATUS.tx_protocol``:
-a start inside an open frame, a start without a frame credit, a frame cut
-after its 36th word and a word without a word credit inside a frame.
-``ulm_dl_tx`` has three: the replay start chosen on a NAC from the device,
-which no run provokes, and the drain rates of HS-G2 and HS-G4, since every hibernate exit of this testbench
-stays at HS-G5. ``ulm_frame_bank`` has two, a parked frame of more than 63
-words, and ``ulm_ingress`` one, the flush of the park sequence waiting on
-the bank's writes. The partition testbench covers the port's cases. A frame
-of more than 36 words from the host is not forbidden by the ingress rules,
-so a run that sends one, direct and parked, would reach the frame-cut and
-bank branches; it has not been written.
+The seven branches not reached are in three modules. ``ulm_replay`` has
+four, all on words that break the ``core_tx`` rules and set
+``IRQ_STATUS.tx_protocol``: a start inside an open frame, a start without a
+frame credit, a frame cut after its 36th word and a word without a word
+credit inside a frame. ``ulm_frame_bank`` has two, on a parked frame of more
+than 63 words, and ``ulm_ingress`` one, the flush of the park sequence
+waiting on the bank's writes. The partition testbench covers the port's
+cases. A frame of more than 36 words from the host is not forbidden by the
+ingress rules, so a run that sends one, direct and parked, would reach the
+frame-cut and bank branches; it has not been written.
 
 Throughput
 ~~~~~~~~~~
@@ -554,7 +529,7 @@ stopped with the failure shown.
      - egress
      - port 6 holds a backlog of 0 words only
 
-The checks added in this version were seen to fail on faults put into a copy
+These checks were seen to fail on faults put into a copy
 of the RTL, each in every instance of its module:
 
 .. list-table::
@@ -580,6 +555,13 @@ of the RTL, each in every instance of its module:
      - egress
      - port 3 delivered 151 words in 200 cycles from its backlog (port 6,
        167), the nine other runs passing
+   * - ``single_allowed_before`` of the ingress never loaded (the one-word
+       frame's ``host_space`` outcome lost)
+     - shortframes
+     - parked port 0 shows 0 words after 1 one-word frames, expected 511
+   * - no reset of a bank's ``reads_in_flight``
+     - resets
+     - ``BANK_STATUS`` stays 00f7f7f7 after every port parked again
 
 The short egress queues were run through sign-off's bench check with a copy
 of design.json that names the changed copy of the RTL. With queues of 3 and

@@ -74,9 +74,17 @@ register's D, which the four-state simulation of the netlists needs.
   a crossing entry that named `bus_reset_n` in shift (mended in 7d8b49e).
   The release run (runs/ulm_top_release_1.rst, commit ae97f5e, on the RTL
   before the mends) is release 1.0, not signed off.
-- The top bench on the RTL of 04cad46: all eleven runs pass under sign-off
-  (`--only design,bench`, 40 of 40 items), host throughput 4.000 words a
-  cycle; mutants 27 of 30 and 19 of 20 on build 18.
+- The top bench of commit 66379f1 on the RTL of 04cad46: all eleven runs
+  pass under sign-off (`--only design,bench`, 40 of 40 items, 31.3 s),
+  host throughput 4.000 words a cycle; mutants 26 of 30 and 20 of 20,
+  lines 98.6% and branches 98.7% (`--only coverage,mutants`, 31 December).
+  It adds one-word parked frames with `host_space` checked in every cycle
+  (shortframes) and a reset while every bank drains (resets), which catch
+  two one-line faults that passed every earlier run and the control mutant
+  that survived build 18's sign-off (doc/verification_top.rst, *Mutants*).
+  Sign-off's gatesim check has not run this bench: it needs the partition's
+  timing views and the top's final netlist, which this machine did not
+  have.
 
 ## Targets and results
 
@@ -110,7 +118,7 @@ commit of the flow that made it.
 | outlines | partition at most 14,302 um2, top at most 282,511 um2 | 14,301.9 um2 (183.924 x 77.760 um); 281,524.6 um2 (1511.136 x 186.300 um), sign-off's goals pass | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | channels between partitions | at most 12 um | 4.428 um, on the 4.320 um port strip (own channel check) | runs/ulm_top_release_1.rst, release run, ae97f5e |
 | SLVT share | at most 35% | 8.3% partition, 3.8% of the top's own cells, 7.5% flat (`make slvt`) | runs/ulm_top_release_1.rst, release run, ae97f5e |
-| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 29 of 30 and 19 of 20 (sign-off of build 11); `ulm_top` 27 of 30, 19 of 20 (sign-off of build 18) | partition and top sign-off; doc/verification_top.rst |
+| mutants caught | 26 of 30, 14 of 20 control | `ulm_port` 29 of 30 and 19 of 20 (sign-off of build 11); `ulm_top` 26 of 30, 20 of 20 (`--only coverage,mutants` with the bench of 66379f1; 27 of 30 and 19 of 20 in the sign-off of build 18) | partition and top sign-off; doc/verification_top.rst |
 | coverage | 90% lines and branches | `ulm_port` 99.1% and 99.4%; `ulm_top` 98.6% and 98.7% | doc/verification.rst, doc/verification_top.rst |
 | scan shift simulation | every chain shifts | `ulm_port` 8 chains and `ulm_top` 72 chains on their final netlists, 2,315 shift cycles, with every RMMI, host and AHB-Lite input random on each shift cycle (`make scan_sim` on build 18 over build 9) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
 | four-state simulation | no control output unknown after reset | pass on the RTL of both levels and on both final netlists (partition 0 of 25,867 samples unknown, top 0 of 254,971; `make fourstate_netlist` on build 18 over build 9) | runs/ulm_top_mends.rst, build 18, 7dccd3e |
