@@ -199,7 +199,7 @@ signoff/pending lists each miss with its figure. In short:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; about 12 minutes in the last clean clone with an empty HOME, beside other runs (commit 9db90ef: 12 passed, 0 failed) |
+| `bash .ci/run` | the CI test: installs what it needs, then `make ci`; about 17 minutes in the last clean clone with an empty HOME, beside the partition flow at 8 threads (commit 4322805: 12 passed, 0 failed); 12 minutes at commit 9db90ef beside lighter runs |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement with its checks, early sign-off on both levels, the floorplan and scan chain check, in four lanes side by side |
 | `make place report` | partition flow through detailed placement and its timing report (`LEVEL=ulm_top` for the top) |
 | `make final gds handoff_port` | partition through clock trees, routing, ECO, fill, extraction, stream and its hand-off views, which the top is built on (`LEVEL=ulm_top`: the top through `final gds`) |
