@@ -280,6 +280,13 @@ machine, which took 27.7 s.
      - 0.6
      - 0.5
 
+Sign-off's gatesim check, ``--only gatesim --out build/tb39/so_gate`` at
+20:55 UTC on the same day, ran this bench on the synthesized netlist of the
+top (partition build 11's views rebuilt): all 44 runs passed, the eleven
+runs each from three random starts and from all ones. Its item for the final
+netlist failed, because this machine held no laid-out top, so the bench of
+66379f1 has not been run on the final netlist.
+
 The two runs that gained checks grew by 1.1 s (resets, from 6 to 8 us of
 simulated time) and 0.5 s (shortframes). The unchanged runs moved by up to
 0.9 s with the load of the machine, so these are rough figures.

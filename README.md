@@ -82,9 +82,11 @@ register's D, which the four-state simulation of the netlists needs.
   (shortframes) and a reset while every bank drains (resets), which catch
   two one-line faults that passed every earlier run and the control mutant
   that survived build 18's sign-off (doc/verification_top.rst, *Mutants*).
-  Sign-off's gatesim check has not run this bench: it needs the partition's
-  timing views and the top's final netlist, which this machine did not
-  have.
+  On the synthesized netlist, with partition build 11's views rebuilt,
+  sign-off's gatesim passed all eleven runs from three random starts and
+  from all ones (44 runs, `--only gatesim --out build/tb39/so_gate`). Its item
+  for the final netlist failed to build, because the top had not been laid
+  out on this machine, so the new bench has not been run on a laid-out top.
 
 ## Targets and results
 
